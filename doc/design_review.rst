@@ -1,0 +1,194 @@
+gardena-rtr design review
+=========================
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it step by step. A second review covered the plan after the first review's fixes. Each row is
+a fault shown with its failing case, with its fix as it now stands in Specification_ and the bench run
+or sign-off run that covers it. No bench run or sign-off run has been made yet, so every run named
+below is planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Connections A (into xn) and B (into yn) share a slot on xp, both with select 0. At the next router
+       they are connections 0 and 1 of one entry on xn, so B arrives with select 0 and leaves on A's
+       output without any error. A node phit carries an output link in its select field and is misread
+       at once.
+     - high
+     - Each connection stores its output and the next hop's select, the output stage writes that select
+       into the phit, and the node brings it on ``node_in_next``.
+     - bench ``+test=reserved``, shared slot and a node-injected connection, port, slot and select
+       checked at every hop (planned)
+   * - R2
+     - Input xn holds packet P on channel 0 and Q on channel 1, both for xp. The request named no channel
+       and no head, so Q's head was granted as P's next phit and the packets merged.
+     - high
+     - The spine grants a named input channel and owns output channels from head to tail.
+     - bench ``+test=interleave``, with a per-packet scoreboard (planned)
+   * - R3
+     - Configuration phits were charged to the node output's credits, and the decoder took them without
+       a return. One table update stopped a node channel for good.
+     - high
+     - The decoder returns a node-output credit for every phit it takes.
+     - bench ``+test=config``, all eight tables written, then packets streamed to the node on the same
+       channel (planned)
+   * - R4
+     - The request and grant loop moved one phit every three cycles on a single channel, and a head
+       denied by a reserved slot made the next grant send the wrong phit.
+     - high
+     - Exact allocation from per-channel phit counts, with the routes of the head packet and the one
+       behind it presented.
+     - bench ``+test=workload``, one channel per port at one phit per cycle, and ``+test=reserved``, a head
+       masked by a reserved slot (planned)
+   * - R5
+     - At ``NUM_VC`` 6 a fixed queue gave a channel 21 entries against a credit round trip of about 35
+       cycles, and every packet on a wrap link uses the dateline channel. The node port gave 4 phits a
+       channel against a round trip of 8 or more.
+     - medium
+     - A shared pool with two private entries per channel in the input buffer, and a 16-phit shared pool
+       at the node port.
+     - bench ``+test=wrap`` and ``+test=skew``, at the specified PHY latency with 10 cycles of skew, one long
+       packet through a wrap link and one through the node port (planned, and the same runs built at
+       ``NUM_VC`` 2 and 6 are planned)
+   * - R6
+     - After a core-only reset the slot counter restarted at an arbitrary phase of the neighbours' frames,
+       and the routing registers were lost, so the router ignored configuration sent to its coordinates.
+     - critical
+     - Configuration state is reset by ``rst_n`` only, and the slot counters adopt the phase again from
+       the named link's markers, all together.
+     - bench ``+test=lockdrop``, ``LOCK`` dropped at random times with neighbour models at a random phase,
+       reserved phits checked in their slots (planned)
+   * - R7
+     - A neighbour holding credits for 4 of 32 entries kept them across the router's reset, while the
+       router's own counters went back to full, so 52 phits could enter a 32-entry queue.
+     - critical
+     - Two-sided training that flushes both ends, closes partly forwarded packets with an inverted CRC,
+       releases output channels and restores full credits.
+     - bench ``+test=lockdrop`` and ``+test=peer_reset``, mid-packet at full load, queue bounds, full credits
+       and whole or inverted-CRC packets checked, and the link protocol model (planned)
+   * - R8
+     - Setting bypass moved the core to ``test_clk``, which is idle in a system, so a divider change could
+       never finish.
+     - critical
+     - ``BYPCLK`` is ``ref_clk`` outside test mode, and a reference-domain sequencer holds the core in reset
+       across the whole change.
+     - bench ``+test=divider``, a PLL model that follows ``BYPCLK`` in bypass and drops lock after the
+       change, ``test_clk`` held low, traffic resuming afterwards (planned)
+   * - R9
+     - A bit error in a configuration packet's body was applied before the tail's CRC was checked, and a
+       flipped credit field gave a credit for an entry that was never freed.
+     - high
+     - Configuration packets are held whole and applied only after a good CRC, and a phit for a full
+       buffer is dropped, counted and retrains the link. The control byte stays unprotected, which is
+       listed as a limitation.
+     - bench ``+test=errors``, each bit of a configuration packet flipped with no register changing, and
+       credit bits flipped on idles with queue bounds checked (planned)
+   * - R10
+     - With 8 writes queued 4 cycles before a frame start, the swap left 12 slots with old entries, and a
+       reserved phit then met a granted best-effort phit at P1.
+     - high
+     - A commit arms only when every write queue is empty, and a reserved phit in an unreserved slot is
+       dropped before P1 and counted.
+     - bench ``+test=commit``, commit right after a full half is written, 1 to 20 cycles before a frame
+       start, and ``+test=reserved``, reserved phits in unreserved slots under best-effort load (planned)
+   * - R11
+     - Inputs were split 650 and 350 ps and outputs 250 and 750 ps, so flat timing lost about 105 ps to
+       derate and to the offset between spine and partition clocks. The SRAM read after a grant had
+       115 ps left.
+     - high
+     - A 120 ps reserve on every boundary, and the grant is registered at the partition's inner edge
+       before the read.
+     - flat timing across both levels at SS and FF with both netlists and each copy's parasitics, no
+       negative slack through any ``rtr_link`` pin (planned)
+   * - R12
+     - About 340 ps of insertion lay past the die centre on unshared branches, so the 5% derates added
+       34 ps to 80 ps of nominal skew.
+     - medium-high
+     - Skew split 30, 30, 25 and 15 ps, a partition tree of at most 150 ps, and row branches within
+       100 ps.
+     - flat skew and latency report at SS and FF over both levels' registers, and the sign-off clock
+       check of each level (planned)
+   * - R13
+     - On a 40 um pitch a 30 x 24 um PLL lies under one bump site, and a 2 um M9 feed from the next site
+       drops 4.1% at 5.7 mA.
+     - medium
+     - ``VSSPLL`` comes from the next site north by an M9 strap of at least 6 um with a via array, and the
+       core grid is cut around both feeds.
+     - sign-off IR check of the top with sources at the real bump sites for all four nets (planned)
+
+The first review also recomputed area, pin counts, spine routing capacity, the port budgets and the
+SLVT share, and found them closing. The specification recomputes them for the current port list.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - The PHYs and the node received phits with no clock from the router to time them against, so the
+       400 ps and 500 ps budgets had no reference outside the die.
+     - critical
+     - Forwarded clocks ``clk_out_xp`` to ``clk_out_tn`` (from each partition's ``link_clk_out``) and
+       ``clk_out_node``, tapped from the tree with insertion matched to the port registers.
+     - top timing with generated clocks on the ``clk_out_*`` ports, and flat timing comparing each
+       forwarded clock with its port registers' mean arrival (planned)
+   * - R15
+     - A packet from xn is going out on xp when xp trains. The spine releases xp's channel, and the rest of
+       the packet is later granted to xp as if it were a new packet, which leaves with a freshly
+       regenerated and therefore valid CRC.
+     - high
+     - A discard state per input channel. The spine grants the rest of a cut packet through its tail with
+       drop set, so the entries are freed and the credits return but nothing is sent.
+     - bench ``+test=peer_reset``, an output link trained in mid-packet, and the link protocol model
+       (planned)
+   * - R16
+     - A bit error turns a credit field into 0. The sender's mirror never gets that credit back, and once
+       the channel's private and shared entries are used up by such losses, the channel stops for good.
+     - high
+     - Ordinary idles carry per-channel totals of phits sent and credits returned, modulo 256 under a
+       CRC, and the receiver retrains the link on a mismatch.
+     - bench ``+test=errors``, credits lost and invented on the line, with retrain and full credits
+       checked (planned)
+   * - R17
+     - Links arrive up to 10 cycles apart. With the named link given a fixed delay, a link that arrives
+       after the named one needs a negative delay for some choices of named link, and a 16-entry buffer
+       cannot align them all.
+     - medium
+     - The PHASE register gives the named link a delay D of 0 to 10, chosen as its lag behind the latest
+       link, so every other link needs 0 to 10.
+     - bench ``+test=skew``, links 10 cycles apart with each link named in turn (planned)
+   * - R18
+     - After power-up the slot tables hold arbitrary data. Entries with the reserved flag mask inputs and
+       outputs every frame, which can keep best-effort traffic, configuration packets included, from
+       ever reaching the decoder that would fix them.
+     - critical
+     - A schedule-valid bit, cleared by ``rst_n`` and set by the first swap, keeps every slot unreserved
+       until then.
+     - bench ``+test=reset``, best-effort traffic and a configuration access right after power-up
+       (planned)
+   * - R19
+     - A packet carries COMMIT and then a write of table word w. The commit arms at once, and the write
+       lands either in the half about to become active, just before the swap, or in the other half, just
+       after it, so the schedule depends on timing.
+     - high
+     - The decoder holds every later table and FRAME write from the commit's acceptance until its swap.
+     - bench ``+test=commit``, writes placed right after a commit (planned)
+
+.. _Specification: spec.html

@@ -1,0 +1,797 @@
+gardena-rtr specification
+=========================
+
+gardena-rtr is the router of the node chip's 4D torus. It has eight link ports, one for each direction
+of x, y, z and t, and one node port. Every port carries one 136-bit phit per cycle in each direction,
+made of 128 payload bits and an 8-bit control byte. A link runs 8 lanes at 17 Gb/s, so the core clock
+is the lane rate divided by 17, which is 1.0 GHz, and the nine ports together move 1.152 Tb/s of
+payload.
+
+You build the router in ASAP7 at two levels. The link partition ``rtr_link`` is hardened once and placed
+eight times. The top, ``gardena_rtr``, holds the spine (``rtr_spine``), the PLL (``gardena_pll``,
+instance ``u_pll``) and the eight partitions ``u_link_xp`` to ``u_link_tn``. The router has about
+210,000 placed cells, 32 SRAM macros and one PLL. Pins, encodings and registers are specified in
+Interface_, and what the chip team needs is in `Integration notes`_.
+
+
+Traffic
+-------
+
+Best-effort traffic
+~~~~~~~~~~~~~~~~~~~
+
+Best-effort traffic is carried as wormhole packets of two or more phits on ``NUM_VC`` virtual channels.
+``NUM_VC`` is a package constant, planned at 4 and accepted from 2 to 6, and it is the parameter that
+moves the design's size most. Throughput stays one phit per port per cycle at any value. Channel
+``NUM_VC-1`` is the dateline channel of the torus rings. A packet moves onto it when it takes a ring's
+wrap link and stays on it until it changes dimension. Routing is minimal and dimension-ordered in the
+order x, y, z, t, with ties broken toward plus. The node output has ``NUM_VC`` channels as well. The
+routing function and the channel rule are given in Interface_, section "Routing".
+
+Every packet ends with a CRC-32 in its tail. The receiving partition checks it per channel and the
+transmitting partition regenerates it. The CRC covers the payload only, so a good packet leaves with the
+CRC it arrived with. A packet that failed its check leaves with its regenerated CRC inverted, which makes
+it fail again at every later hop and at the node, and each partition that receives it counts it.
+
+Each input buffer is a pool of 128 entries in which every channel has two private entries and shares
+the rest. The sender mirrors the receiver's occupancy per channel from the phits it sent and the
+credits that came back, so it knows when a channel may use the shared part. One credit returns for
+each phit read from the buffer, in the credit field of any phit going the other way. A phit that
+arrives for a full buffer is dropped and counted, and the link trains again.
+
+Reserved traffic
+~~~~~~~~~~~~~~~~
+
+A compiled schedule reserves link cycles for bulk transfers. The schedule repeats every frame of 2 to
+256 slots (always an even number), and one slot carries one phit. Each partition holds the schedule of
+its input link in a slot table, one 256x32 single-port SRAM. A word holds the entries of two
+consecutive slots, so the table is read every second cycle and the other cycles are free for
+configuration writes. Address bit 7 selects the active or the shadow half.
+
+An entry holds a reserved flag and up to three connections. Connections share a slot only when the
+schedule compiler has found them mutually exclusive, as in the reference paper "Automated derivation of
+NoC Communication Specifications from Application Constraints", section IV.D, so at most one of them
+sends in any frame. Each connection names its output and the select that the phit must carry at the
+next hop. A reserved phit names its connection in its select field, and the output stage replaces that
+field with the next-hop select. A reserved phit from the node names its output link in the select
+field and brings its next-hop select on ``node_in_next``.
+
+The switch allocator never gives best-effort traffic an input or an output that the schedule reserves
+in that cycle, whether or not the reserved phit comes. It reads the partitions' slot entries four
+cycles ahead. A reserved phit therefore preempts best-effort traffic phit by phit, a best-effort packet
+goes on in the next free cycle, and reserved phits meet no contention. Reserved phits carry no link CRC
+and are protected end to end.
+
+A reserved phit that arrives in an unreserved slot, or for an empty connection, is dropped before P1
+and counted. If two inputs deliver reserved phits for one output in one cycle, the lower-numbered input
+wins and the other phit is dropped and counted.
+
+The slot tables hold arbitrary data after power-up, and such data could mask inputs and outputs and
+block best-effort traffic, configuration packets included. A schedule-valid bit, cleared by ``rst_n``,
+therefore marks every slot unreserved until the first commit swaps in a half that you have written.
+Reserved phits that arrive before then are dropped and counted.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration packets are best-effort packets of at most four phits with the configuration flag set.
+They route like any other packet. At the node output the spine diverts them to its configuration
+decoder instead of the node. The decoder holds each packet whole and applies its commands only if the
+CRC passes, and it returns the node-output credit of every phit it takes. Commands write the routing
+registers, the PLL divider, the phase link, the frame length and the shadow half of each slot table,
+and they read any register. Each read is answered by a reply packet on the node output. Replies carry
+the configuration flag too, and they are never diverted.
+
+You change the schedule by writing the shadow halves and the FRAME register and then writing COMMIT.
+The decoder arms the commit only when every partition's table write queue is empty. At the next frame
+start every partition swaps its halves in the same cycle, and the new frame length takes effect. From
+the moment the decoder accepts the commit until the swap, it holds every later table, FRAME and COMMIT
+write. Without this hold, a write in that window would land in the half that is about to become active
+and change it partly before and partly after the swap.
+
+
+Link training and slot phase
+----------------------------
+
+Training
+~~~~~~~~
+
+A link trains after any reset at either end. While it trains, a port sends training idles, drops
+everything it receives, and flushes its buffer, lists and credit state for that link. The spine
+releases every output channel toward the link and clears its counts for the link's input. Both ends
+come out of training with empty buffers and full credits.
+
+A port starts training in these cases:
+
+- while its core reset is asserted, and after it ends
+- when it receives a first-stage training idle while the link is up
+- after a buffer-full drop or an idle-total mismatch
+- after a PHASE write, which retrains every link
+
+Training has two stages, which the training idles name (Interface_, section "Idle phits"). In the
+first stage a port flushes and sends first-stage idles. It moves to the second stage when its flush is
+done, it has sent at least one first-stage idle, it has received a training idle of either stage since
+it began (the one that started it counts), and it has received a frame marker since the router last
+adopted its phase. In the second
+stage it sends second-stage idles, and the link is up once the port has sent at least one and has
+received one. A second-stage idle received while the link is up is left over from the peer's training
+and is ignored. The second stage exists because a port that resets while its peer is already waiting
+must still see a training idle from that peer, and an ordinary idle would not tell it that the peer has
+flushed.
+
+Training cuts packets at both ends. When an input link trains while one of its packets is partly
+forwarded, the spine closes that output channel with a tail marked bad, so the packet leaves with an
+inverted CRC. When an output link trains, every input channel whose packet was going to it enters a
+discard state. The spine grants the packet's remaining phits through its tail with drop set, which
+frees their entries and returns their credits without sending them. Without the discard state, the
+rest of the cut packet would leave as a new packet on the next output channel, and since the
+transmitter regenerates the CRC it would leave with a valid CRC.
+
+Credit errors
+~~~~~~~~~~~~~
+
+A bit error in a credit field can invent or destroy a credit, and a destroyed credit would be lost for
+good. Every ordinary idle therefore carries, for each channel, the number of phits sent on it and of
+credits returned for it, modulo 256, under a CRC-32. The receiver compares them with its own counts of
+phits and credits received. A mismatch in an idle whose CRC is good retrains the link and is counted,
+and training restores full credits. A link that runs at full load without a single idle is checked at
+its next idle.
+
+The control byte itself has no protection. A bit error in a kind, select or credit field is caught
+only by the packet CRC or the idle totals, after it has acted. The length field of a head acts before
+the tail's CRC is checked, so a corrupted length misleads the allocator for that packet. Both stay
+listed as limitations.
+
+Slot phase
+~~~~~~~~~~
+
+Every transmitter, the node output included, sends a frame marker in the credit field of the phit
+that leaves in its slot 0, unless a credit is waiting, which then takes the field. The router takes
+its slot phase from the markers of one link, which the PHASE register names. After ``rst_n`` no link is
+named and the slot counter runs free over the frame.
+
+Incoming links reach the router up to 10 cycles apart. Each partition's alignment buffer delays its
+link so that the link's markers leave the buffer in the router's own slot-0 cycle. A reserved phit
+therefore keeps its slot number from hop to hop. The named link is delayed by D cycles, set in the
+PHASE register, and the router's slot 0 follows that link's markers by this delay. Every other link
+measures its delay while it trains. A link whose delay lies in the buffer's range of 0 to 15 cycles is
+aligned. A link outside the range carries best-effort traffic only, at delay 0, and reserved phits on
+it are dropped and counted.
+
+D is what lets one buffer serve every choice of named link. If link i's markers reach the alignment
+buffer in cycle a(i) and link n is named, link i needs the delay d(i) = D + a(n) - a(i), which must lie
+between 0 and 15. A fixed D fails for some choice of n. With D = 0, for example, every link that
+arrives after the named one would need a negative delay. You set D = max a(i) - a(n), the named link's
+lag behind the latest link, so that d(i) = max a(i) - a(i), which lies between 0 and 10 for links at
+most 10 cycles apart. D therefore ranges over 0 to 10.
+
+The router adopts its phase, setting its slot counter from the named link's markers, after every core
+reset and after every PHASE write, while every link trains. At other times the counter runs free over
+the frame length. When the named link trains on its own, the counter keeps its phase, and the link is
+aligned again only if its markers come back at delay D.
+
+The node port has no alignment buffer and no training. Its output carries frame markers like a link,
+and the node times its reserved phits by them (Interface_, section "Slot timing").
+
+The link protocol described here, with training, credits, idle totals and the discard of cut
+packets, is model-checked (`Protocol models`_).
+
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - level
+     - unit
+     - contents
+   * - rtr_link
+     - ``rtr_link_align``
+     - receive pin register, 16-entry alignment buffer in flip-flops, training, marker detection and
+       delay measurement
+   * - rtr_link
+     - ``rtr_link_crc_check``
+     - per-channel CRC-32 check, credit and marker decode, idle-total check
+   * - rtr_link
+     - ``rtr_link_route``
+     - head decode, dimension-ordered route, output channel, routing registers
+   * - rtr_link
+     - ``rtr_link_slot``
+     - slot table, look-ahead reads, shadow write queue, swap
+   * - rtr_link
+     - ``rtr_link_inbuf``
+     - input buffer in three 128x64 two-port SRAMs, shared pool with per-channel lists, arrival
+       reports, head and next routes, credit return
+   * - rtr_link
+     - ``rtr_link_tx``
+     - per-channel CRC regeneration, select rewrite, credit, marker and idle-total insertion, transmit
+       register
+   * - rtr_spine
+     - ``rtr_spine_alloc``
+     - per-input-channel phit counts, output arbiters with slot masking, output channel ownership,
+       downstream credit mirrors, discard and close when a link trains
+   * - rtr_spine
+     - ``rtr_spine_xbar_row``
+     - output multiplexers and S1 registers of one partition row, reserved conflicts
+   * - rtr_spine
+     - ``rtr_spine_node``
+     - node pin registers, 16-phit injection pool in flip-flops, reserved delay line, ejection,
+       diversion of configuration packets
+   * - rtr_spine
+     - ``rtr_spine_cfg``
+     - configuration decoder, global registers, partition bus, reply source, commit, slot counter
+   * - rtr_spine
+     - ``rtr_spine_reset``
+     - reset and PLL sequencer in the reference domain, reset synchronizers, equal-depth reset
+       pipelines
+
+Allocation is exact, so an input can move one phit every cycle. The partition reports each phit it
+writes into its buffer (channel and tail) and presents, for each channel, the route and length of the
+packet at the head of its queue and of the packet behind it. The spine keeps each input channel's phit
+count, grants a named input channel to an output, owns output channels from head to tail, and mirrors
+downstream credits. The allocator has ten inputs. Inputs 0 to 7 are the partitions, input 8 is the
+node's injection pool and input 9 is the configuration reply source, and the last two behave toward
+the allocator exactly like a partition.
+
+The crossbar is distributed. The input buses run the length of the spine, and each row's output
+multiplexers sit in the spine beside that row. The table below gives the cycle in which each register
+holds the phit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - best-effort phit
+     - reserved phit
+   * - 0
+     - output arbiter in the spine
+     - leaves the alignment buffer (A)
+   * - 1
+     - spine grant register (G)
+     - partition output register (P1)
+   * - 2
+     - grant register at the partition's inner edge
+     - spine row register (S1)
+   * - 3
+     - SRAM read, which frees the entry
+     - output partition's inner register (P2)
+   * - 4
+     - partition output register (P1)
+     - transmit register at the pin (P3)
+   * - 5
+     - spine row register (S1), credit in the transmit register at the latest
+     -
+   * - 6
+     - output partition's inner register (P2)
+     -
+   * - 7
+     - transmit register at the pin (P3)
+     -
+
+A reserved phit takes 4 cycles from leaving the alignment buffer to its transmit pin, for every port
+pair, against the bound of 7. The node port's paths are given the same count by delay stages, so a
+reserved phit from the node is at P1 four cycles after it enters the node pin register, and a reserved
+phit to the node reaches ``node_out_phit`` 4 cycles after A. If the spine bus needs a second register,
+it goes into every path alike. A credit is in the transmit register 2 cycles after the read that frees
+its entry, against the bound of 4.
+
+For a reserved phit at A in cycle 0, the partition presents the slot look-ahead in cycle -3, four
+cycles before P1, and the output arbiters use it in that cycle. This keeps best-effort grants off that
+input's P1 and that output's S1. The allocation pipeline is model-checked together with the link
+protocol (`Protocol models`_).
+
+Input buffer and PHY latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A single channel must run at one phit per cycle, as every packet on a wrap link does, so its credit
+round trip must fit in what one channel can hold. A channel can hold its own two private entries and
+the whole shared pool, C = 128 - 2 (``NUM_VC`` - 1) entries. The round trip runs from the grant that
+charges an entry in the sender's mirror to the grant that reuses the returned credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 14 24
+
+   * - step
+     - cycles
+     - source
+   * - sender's grant register to its transmit register
+     - 6
+     - cycle table
+   * - transmit register to the receiver's pin register (PHY and wire)
+     - L
+     - derived here
+   * - pin register to leaving the alignment buffer, at the largest delay
+     - 1 + 15
+     - Interface_
+   * - leaving the alignment buffer to the receiver's grant register
+     - 3
+     - estimate
+   * - grant register to the credit in the receiver's transmit register
+     - 4
+     - bound in the cycle table
+   * - transmit register to the sender's pin register
+     - L
+     - derived here
+   * - pin register to leaving the alignment buffer, at the largest delay
+     - 1 + 15
+     - Interface_
+   * - leaving the alignment buffer to a grant that uses the credit
+     - 4
+     - estimate
+
+The round trip is 49 + 2 L cycles, and it must not exceed C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_VC``
+     - C (entries)
+     - largest L (cycles)
+   * - 2
+     - 126
+     - 38
+   * - 4
+     - 122
+     - 36
+   * - 6
+     - 118
+     - 34
+
+The PHY latency allowed is therefore 34 cycles (34 ns) each way over the whole ``NUM_VC`` range. L counts
+from the transmit register to the neighbour's receive pin register, so a direct wire counts 1. The
+links in the testbench run at this latency. The two estimated steps come from the RTL, and you update
+this table when it is written.
+
+The node port is credited the same way with 16 entries in each direction, the router's injection pool
+toward the node and the node's receive buffer toward the router. One channel then gets
+16 - 2 (``NUM_VC`` - 1) entries, which is 10 at ``NUM_VC`` 4 against a node round trip of about 8 cycles.
+At ``NUM_VC`` 6 a channel gets only 6 entries, so the node must then spread a stream over at least two
+channels to keep one phit per cycle.
+
+Latency model and slot table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot table follows the table format of the reference paper "Automated derivation of NoC
+Communication Specifications from Application Constraints", section IV.A, with one phit a slot, and the
+mutual exclusion of section IV.D. The schedule compiler bounds a connection's latency with the model of
+section IV.A, which adds the wait for the connection's slots in the frame, one cycle per phit, and a
+fixed delay per hop. Because every aligned link keeps the slot number, a connection uses the same slot
+on every link of its path. The fixed delay of a hop over link l, from A at one router to A at the next,
+is
+
+  H(l) = 4 + L(l) + 1 + d(l) cycles,
+
+where L(l) is the link's PHY latency as defined above and d(l) its alignment delay at the receiving
+router. A reserved phit from the node is at A three cycles after it enters the node pin register, and
+a reserved phit to the node reaches ``node_out_phit`` 4 cycles after A.
+
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 12 24
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk_core``
+     - PLL output ``u_pll/CLKOUT`` (partition: port ``clk``)
+     - 1.0 ns
+     - func
+   * - ``clk_ref``
+     - port ``ref_clk``
+     - 10.0 ns
+     - func
+   * - ``clk_test``
+     - port ``test_clk``, through the PLL bypass (partition: port ``clk``)
+     - 5.0 ns
+     - shift
+
+The reference clock is asynchronous to the core clock. The PLL (``gardena_pll``) has ``REFCLK``,
+``BYPCLK``, ``BYPASS``, ``DIV[5:0]``, ``CLKOUT`` and ``LOCK`` on its north side and the supply pins
+``VDDPLL`` and ``VSSPLL``. ``BYPCLK`` is ``ref_clk``, or ``test_clk`` in ``test_mode``, through a clock
+multiplexer wrapper, and the reference-domain registers are clocked the same way. The core clock is
+``DIV`` times the reference, and the default divider of 10 gives 1.0 GHz from 100 MHz.
+
+A divider write starts a sequencer in the reference domain. It holds the core in reset, sets bypass,
+changes the divider, waits for lock and a settling count, clears bypass and releases the reset. The
+divider thus changes only in bypass, and bypass changes only while the core is in reset, so both PLL
+inputs are static for timing. ``BYPASS`` is also forced by ``test_mode``. While the sequencer runs, the
+core clock is ``ref_clk`` at 100 MHz.
+
+The PHYs and the node need a clock to time their phits against. Each partition forwards its clock on
+``link_clk_out``, which leaves the top as ``clk_out_xp`` to ``clk_out_tn``, and the spine forwards
+``clk_out_node``. Each forwarded clock is tapped from the clock tree with its insertion matched to the
+registers of its port, so its edge at the pin coincides with the mean clock arrival at those registers.
+The 400 ps and 500 ps port budgets, which count from that mean arrival, then hold against the forwarded
+clocks. The timing that the chip team sees is given in `Integration notes`_.
+
+Resets
+~~~~~~
+
+``rst_n`` is asynchronous. The reference domain synchronizes it and ``LOCK``, and it releases the core
+reset a fixed number of reference cycles after lock. The core domain synchronizes that release and
+distributes two synchronous resets through pipelines of equal depth to the spine and to every
+partition. The configuration reset comes from ``rst_n`` only. The core reset comes from ``rst_n``, from
+loss of lock and from the divider sequencer. In ``test_mode`` the synchronizers are bypassed.
+
+The configuration state is reset by ``rst_n`` only. It holds COORD, RING, PHASE, the active and shadow
+frame lengths, the PLL divider, the active half and the schedule-valid bit. The slot tables are SRAMs
+and are never reset. Every other register of the core domain is core state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - event
+     - effect
+   * - ``rst_n``
+     - Resets everything. The PLL starts again in bypass with the default divider, no link is named, the
+       schedule is not valid and the slot counter runs free. Every link trains once the core reset ends.
+   * - loss of lock
+     - Resets the core domain alone until the PLL locks again and the settling count has passed. The
+       configuration state is kept.
+   * - divider write
+     - Resets the core domain alone for the whole change, as above, and the core then runs at the new
+       frequency.
+   * - peer reset
+     - The link to that peer trains. The rest of the router runs on.
+
+A reset of the core domain alone returns every core register to its reset value. This clears the
+buffers, lists and queues, the credit mirrors, channel ownership, the decoder's packet FIFO, the table
+write queues, a commit that was accepted but has not swapped, and every counter. Table writes that
+were queued are lost, so you check STATUS after such a reset and write the tables again if a commit was
+pending. The configuration state and the table contents survive, so once every link has trained and
+the counter has adopted its phase from the named link again, reserved phits keep their slots.
+
+The reference domain has no reset of its own. Only ``rst_n`` resets it, and with it everything else.
+
+No port accepts a phit or returns a credit while the logic behind it is in reset. The links send
+training idles then, and the node output sends training idles until the core reset ends, which tells
+the node to restore its credits (Interface_, section "Reset at the pins").
+
+Modes and test
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en`` are 1, and ``clk_test``
+reaches every register through the PLL bypass at 200 MHz. Capture uses the functional constraints.
+Full scan uses SDFH flip-flops in 4 chains in each partition and 4 in the spine, 36 in all. Only the
+asynchronous stages of the reset synchronizers stay off the chains. Clock gates are ICG cells behind a
+wrapper, with their test enable on ``scan_en``.
+
+
+Floorplan
+---------
+
+The die is a tall rectangle. Four partitions stand on each side of a vertical spine, with the rows
+holding, from north to south, the t, z, y and x pairs. East partitions (plus links) are placed R0 and
+west partitions (minus links) MY, so each pair mirrors about the spine. Every partition has its link
+pins on its outer edge, toward the PHYs at the die's east and west edges, and its ``sp_`` pins on its
+inner edge. An 8 um strip between each partition and the die edge holds the port buffers. The PLL sits
+at the south end of the spine, and the node port enters beside it on the south edge.
+
+Data flows across a partition from the outer edge to the inner edge. The alignment buffer, the CRC
+check and the transmit register sit along the outer edge. The three buffer SRAMs stand side by side
+against the north edge with their pins facing the inner edge, where their read data leaves. The slot
+table stands against the south edge near the inner edge. The arrival, route, grant and crossbar
+registers line the inner edge.
+
+Main sizes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - size
+     - value
+     - derivation
+   * - SRAM area in a partition
+     - 1,194 um2
+     - three fakeregfile_128x64 at 8.36 x 33.6 um and one fakeram7_256x32 at 8.36 x 42.0 um, from
+       their LEF views
+   * - partition outline
+     - 110 x 96 um (estimate)
+     - core area (N a + 1,194 um2) / 0.52 at the aspect ratio 110:96 of the first estimate, with N and a
+       from the table of estimates
+   * - partition height, least
+     - 76 um
+     - the buffer SRAMs (33.6 um) above the slot table (42.0 um), and on the inner edge 40 um of
+       clearance with 35 um for 629 pins at ``NUM_VC`` 6
+   * - channel between rows
+     - 10 um
+     - no logic is placed there, only the top's tap and endcap cells, and 10 um keeps 2 um below the
+       12 um limit
+   * - east and west strips
+     - 8 um
+     - one column of port buffers, tap and endcap cells, and room to jog from a die pin's track to the
+       partition pin's track
+   * - south strip
+     - 14 um
+     - 8 um as on the other edges, and 6 um more for the 77 clock, reset and test wires that run along
+       it to the spine (4.2 um at the track density below) with their port buffers
+   * - north strip
+     - 8 um
+     - as the east and west strips, with no pins
+   * - spine width
+     - 70 um
+     - the vertical wires that cross the spine at the allocator (next table)
+   * - die width
+     - 306 um (estimate)
+     - 2 x (8 + partition width) + 70
+   * - die height
+     - 436 um (estimate)
+     - 14 + 4 x partition height + 3 x 10 + 8
+
+Wires from the four partitions of one half of the die cross the spine at the allocator, together with
+every input bus. Each bus carries a P1 phit with its bad, port and reserved flags, 142 bits, and each
+partition has 121 + 36 ``NUM_VC`` control wires other than its phit buses. The vertical layers M3, M5
+and M7 give 64 tracks per micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_VC``
+     - input buses (10 x 142)
+     - control (4 partitions)
+     - total wires
+     - share of 70 um of tracks
+   * - 4
+     - 1,420
+     - 1,060
+     - 2,480
+     - 55%
+   * - 6
+     - 1,420
+     - 1,348
+     - 2,768
+     - 62%
+
+The spine is wire-bound, with about a tenth of its area in cells. At ``NUM_VC`` 6 the spine runs near
+its limit. M7 over the partitions' inner edges is free, because partitions stop at M6, and the wires can
+spill there.
+
+Pins
+~~~~
+
+Pins on the east and west edges use the horizontal layers M4 and M6, and pins on the south edge the
+vertical layers M5 and M7. Taking every second track of both layers gives 18.2 pin sites per micron.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - edge
+     - pins
+     - length
+     - sites
+     - use
+   * - partition inner edge, above the bottom 40 um
+     - 557 (``NUM_VC`` 4), 629 (``NUM_VC`` 6)
+     - 56 um
+     - 1,021
+     - 55%, 62%
+   * - partition outer edge
+     - 273
+     - 96 um
+     - 1,750
+     - 16%
+   * - die east or west edge, one row
+     - 273
+     - 96 um
+     - 1,750
+     - 16%
+   * - die south edge, west of the PLL
+     - 138
+     - 15 um
+     - 273
+     - 51%
+   * - die south edge, east of the PLL
+     - 137
+     - 15 um
+     - 273
+     - 50%
+
+The inner edge carries 413 + 36 ``NUM_VC`` pins, which are the ``sp_`` ports and 13 clock, reset and scan
+pins. The outer edge carries the 272 link pins and ``link_clk_out``. Node injection (``node_in_phit``
+and ``node_in_next``) enters west of the PLL, and ``node_out_phit`` and ``clk_out_node`` leave east of
+it. The 77 pins for ``ref_clk``, ``test_clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan chains
+sit on the south edge below the x row.
+
+The ``sp_`` pins keep off the bottom 40 um of the inner edge. In the x row that part faces the PLL's
+keep-out (20 um above the partition's south edge) and the node buses, which turn into the spine north
+of the keep-out (another 20 um). One partition constraint set serves all eight placements, so every
+partition keeps the same clearance.
+
+PLL and bumps
+~~~~~~~~~~~~~
+
+The PLL measures 30 x 24 um and sits at the south end of the spine, centred, with its halo on the die's
+south edge. With its 5 um halo the keep-out is 40 x 34 um, blocked to all cells and to signal routing on
+M1 to M7 but for the PLL's own nets. That leaves 15 um of the spine's south edge on each side for the
+node pins. The node pool, the reset sequencer and the configuration decoder sit just north of the
+keep-out.
+
+The supply comes from bumps on a 40 um pitch. The grid is placed so that one site lies over the PLL's
+centre, which gives 7 columns and 11 rows, 77 sites. ``VDDPLL`` comes from the site over the PLL and
+``VSSPLL`` from the next site north, by an M9 strap with a via array down to the PLL's pins. Both nets
+join nothing else, the core grid is cut around them, and the core's drop is computed with the 75 sites
+that remain.
+
+The PLL draws 4 mW, which is 5.7 mA at the 0.7 V of the typical corner. The ``VSSPLL`` strap runs about
+25 um from its site to the PLL's pins, and M9 has 0.4 ohm a square. A 2 um strap has 12.5 squares, 5
+ohm and a drop of 28.6 mV, which is 4.1% of the supply. A 6 um strap has 1.7 ohm and 9.5 mV, 1.4%,
+inside the top's share of 1.5%. The strap is therefore at least 6 um wide.
+
+Clock tree
+~~~~~~~~~~
+
+The clock starts at the PLL's north side. A trunk on M7, at double width and spacing, runs up the spine
+to the die centre. From there a balanced tree on double-width M7 reaches the four row taps within
+100 ps, and each tap drives both partitions' ``clk`` pins (at mid-height of the inner edge) and that
+row's spine registers. A partition's own tree stays at or below 150 ps of insertion.
+
+Power grid
+~~~~~~~~~~
+
+Partitions route on M1 to M6 and have their supply pins on M6 straps. The top routes signals up to M7,
+and its grid uses M8 and M9, fed from the bumps.
+
+
+Budgets
+-------
+
+Cells and macros
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - cells
+     - 8 x 24,000 in the partitions and 17,000 in the spine, about 210,000 placed
+   * - SRAMs
+     - 24 fakeregfile_128x64 and 8 fakeram7_256x32
+   * - utilization
+     - 52% in each partition, cells, taps and macros over the core
+   * - SLVT
+     - at most 32% of the cells at each level
+
+When both levels keep SLVT at 32% or less, the whole router does, whatever the split of cells between
+them. The first synthesis counts the cells, and ``NUM_VC`` is then set within its range to come nearest
+to 24,000 cells a partition.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every path through a port or across the boundary between the levels gets one 1,000 ps cycle, shared
+as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - path
+     - outside the router
+     - top (strip or spine)
+     - reserve
+     - partition
+   * - ``link_*_rx_phit`` to the partition's pin register
+     - 400
+     - 80
+     - 120
+     - 400
+   * - transmit register to ``link_*_tx_phit``
+     - 400
+     - 80
+     - 120
+     - 400
+   * - partition ``sp_`` output register to a spine register
+     -
+     - 730
+     - 120
+     - 150
+   * - spine register to a partition ``sp_`` input register
+     -
+     - 530
+     - 120
+     - 350
+   * - node pins to and from the spine's pin registers
+     - 500
+     - 500
+     -
+     -
+
+The partition's constraints express this as delays outside its pins. Link inputs and outputs get
+600 ps, ``sp_`` outputs 850 ps and ``sp_`` inputs 650 ps, each counted from the mean clock arrival at
+the partition's registers. The top's link ports get 400 ps and its node ports 500 ps, also from the
+mean arrival. Every ``sp_`` output is driven straight from a register at the pin, which is why its
+partition share is only 150 ps.
+
+The 120 ps reserve on every boundary covers what neither level sees when it is timed alone. Each level
+times its side against an ideal clock at the boundary, but the two registers of a boundary path can be
+up to the full skew budget of 100 ps apart. The remaining 20 ps cover the load and slew of the boundary
+wire, which each level only estimates from the other's pin. Flat timing across both levels checks the
+reserve.
+
+Skew
+~~~~
+
+Skew is limited to 100 ps across both levels, measured from ``u_pll/CLKOUT``. The derate is the part
+that the tree cannot balance. Past the die centre, the branch to any register has at most 100 ps in
+the row tree and 150 ps in a partition, 250 ps unshared. A 5% late derate on one branch and a 5% early
+derate on the other open 2 x 0.05 x 250 = 25 ps between two registers. The budget is therefore split
+into 30 ps for the top tree, 30 ps inside a partition, 25 ps for the derate and 15 ps of margin.
+
+IR drop
+~~~~~~~
+
+Static IR drop is limited to 2% on each rail. The drops of the two levels add, because a partition's
+supply pins sit at whatever the top's grid delivers. The budget is 0.5% inside a partition (3.5 mV at
+0.7 V) and 1.5% at the top (10.5 mV), on every net. The PLL supply exists only at the top and is held
+to the top's 1.5%. IR analysis counts 2 mW for each two-port SRAM, 1.2 mW for each slot table and 4 mW
+for the PLL.
+
+
+Protocol model results
+----------------------
+
+The link protocol and the allocation pipeline are checked by Murphi models, described with their sizes
+and what they leave out in `Protocol models`_. Their findings, the decisions their writer had to make,
+and the tests made from their counterexamples are entered here. No model result is recorded yet.
+
+
+Estimates to replace
+--------------------
+
+These figures rest on estimates. When a later run gives the real value, you replace it here, and the
+sizes and limits derived from it above follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - figure
+     - estimate
+     - replaced by
+   * - cells per partition, N
+     - 24,000
+     - the first synthesis of ``rtr_link``
+   * - placed area per cell, a
+     - 0.179 um2
+     - the synthesized area with its growth to placement. 0.179 um2 is what the first outline implies.
+       A count of 20% scan flip-flops (SDFHx1, 0.365 um2) and 0.09 um2 for the other cells, with 12%
+       growth, gives 0.16 um2 and an outline of about 105 x 92 um
+   * - ``NUM_VC``
+     - 4
+     - the value nearest to 24,000 cells after the first synthesis
+   * - partition outline
+     - 110 x 96 um
+     - the formula under "Main sizes"
+   * - die outline and bump grid
+     - 306 x 436 um, 7 x 11 sites
+     - the formulas under "Main sizes" and "PLL and bumps"
+   * - ``VSSPLL`` strap length
+     - 25 um
+     - the top floorplan
+   * - alignment buffer to grant, credit to grant
+     - 3 and 4 cycles
+     - the partition and spine RTL, in "Input buffer and PHY latency"
+   * - node round trip
+     - 8 cycles
+     - the node port RTL and the node's own latency
+
+.. _Interface: interface.html
+.. _Integration notes: integration.html
+.. _Protocol models: protocol_models.html

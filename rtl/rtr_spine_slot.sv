@@ -1,0 +1,163 @@
+// Master slot counter
+module rtr_spine_slot
+  import rtr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic cfg_rst_n,
+
+  // Phase and frame settings
+  input  logic [2:0] phase_link,
+  input  logic phase_enable,
+  input  logic [3:0] phase_delay,
+  input  logic phase_write,
+  input  logic [7:0] frame_shadow,
+  input  logic commit_armed,
+  input  logic [NUM_LINKS-1:0] link_marker,
+
+  // Schedule state
+  output logic [7:0] frame_active,
+  output logic sched_valid,
+  output logic swap_done,
+  output logic node_marker,
+
+  // Broadcast to the partitions
+  output logic [NUM_LINKS-1:0][SLOT_W-1:0] link_slot,
+  output logic [NUM_LINKS-1:0] link_sched_valid,
+  output logic [NUM_LINKS-1:0] link_swap,
+  output logic [NUM_LINKS-1:0] link_retrain
+);
+
+  localparam int ROWS = NUM_LINKS / 2;
+  localparam int BROADCAST_DEPTH = 2;
+
+  // A marker registered in cycle m+1 left A in cycle m+D, and the counter loaded then names the slot at
+  // A in cycle m+2+SLOT_LEAD+BROADCAST_DEPTH.
+  localparam int ADOPT_LEAD = SLOT_LEAD + BROADCAST_DEPTH + 2;
+
+  // The node output pin carries slot 0's marker three cycles after slot 0 leaves A.
+  localparam int MARKER_DELAY = SLOT_LEAD + BROADCAST_DEPTH + 2;
+
+  logic [NUM_LINKS-1:0] marker;
+  logic [SLOT_W-1:0] slot;
+  logic adopt_pending;
+  logic adopt_now;
+  logic frame_end;
+  logic swap_now;
+  logic swap;
+  logic retrain;
+  logic [SLOT_W:0] frame_length;
+  logic [SLOT_W:0] adopt_offset;
+  logic [SLOT_W-1:0] adopt_value;
+  logic [MARKER_DELAY-1:0] frame_start;
+
+  logic [SLOT_W-1:0] stage_slot;
+  logic stage_sched_valid;
+  logic stage_swap;
+  logic stage_retrain;
+  logic [ROWS-1:0][SLOT_W-1:0] row_slot;
+  logic [ROWS-1:0] row_sched_valid;
+  logic [ROWS-1:0] row_swap;
+  logic [ROWS-1:0] row_retrain;
+
+  // Register the link markers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker <= '0;
+    end else begin
+      marker <= link_marker;
+    end
+  end
+
+  // Reduce the adoption offset modulo the frame length
+  // The offset is at most ADOPT_LEAD and the frame at least 2 slots, so a few subtractions suffice.
+  always_comb begin
+    frame_length = {1'b0, frame_active} + 9'd1;
+    if (phase_delay > 4'(MAX_PHASE_DELAY)) begin
+      adopt_offset = 9'(ADOPT_LEAD - MAX_PHASE_DELAY);
+    end else begin
+      adopt_offset = 9'(ADOPT_LEAD) - {5'd0, phase_delay};
+    end
+    for (int i = 0; i < ADOPT_LEAD / 2; i++) begin
+      if (adopt_offset >= frame_length) begin
+        adopt_offset = adopt_offset - frame_length;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    adopt_value <= adopt_offset[SLOT_W-1:0];
+  end
+
+  // Count slots and adopt the named link's phase
+  assign adopt_now = adopt_pending && phase_enable && marker[phase_link];
+  assign frame_end = slot == frame_active;
+  assign swap_now = rst_n && !adopt_now && frame_end && commit_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+      adopt_pending <= 1'b1;
+      swap <= 1'b0;
+      retrain <= 1'b0;
+    end else begin
+      swap <= swap_now;
+      retrain <= adopt_now;
+      if (adopt_now) begin
+        slot <= adopt_value;
+      end else if (frame_end) begin
+        slot <= '0;
+      end else begin
+        slot <= slot + 8'd1;
+      end
+      if (phase_write) begin
+        adopt_pending <= 1'b1;
+      end else if (adopt_now) begin
+        adopt_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Swap the frame length with the table halves
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      frame_active <= 8'hFF;
+      sched_valid <= 1'b0;
+    end else if (swap_now) begin
+      frame_active <= frame_shadow;
+      sched_valid <= 1'b1;
+    end
+  end
+
+  assign swap_done = swap_now;
+
+  // Delay slot 0 to the node output pin
+  always_ff @(posedge clk) begin
+    frame_start <= {frame_start[MARKER_DELAY-2:0], slot == '0};
+  end
+
+  assign node_marker = frame_start[MARKER_DELAY-1];
+
+  // Broadcast through one shared and one row stage
+  always_ff @(posedge clk) begin
+    stage_slot <= slot;
+    stage_sched_valid <= sched_valid;
+    stage_swap <= swap;
+    stage_retrain <= retrain;
+    row_slot <= {ROWS{stage_slot}};
+    row_sched_valid <= {ROWS{stage_sched_valid}};
+    row_swap <= {ROWS{stage_swap}};
+    row_retrain <= {ROWS{stage_retrain}};
+  end
+
+  // Feed both partitions of a row
+  always_comb begin
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      link_slot[link] = row_slot[link / 2];
+      link_sched_valid[link] = row_sched_valid[link / 2];
+      link_swap[link] = row_swap[link / 2];
+      link_retrain[link] = row_retrain[link / 2];
+    end
+  end
+
+endmodule
