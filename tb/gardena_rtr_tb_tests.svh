@@ -1,0 +1,778 @@
+// Router testbench runs
+
+  // Settings of the runs
+  localparam int COMMIT_LATENCY = 12;
+  int yp_outputs [8] = '{0, 1, 3, 4, 5, 6, 7, 8};
+  int divider_steps [2] = '{8, 10};
+
+  // Reserved phit payloads carry their origin
+  function automatic payload_t reserved_payload(input int link, input int slot);
+    return {32'h5E5E_0000 | 32'(next_id++), 32'(link), 32'(slot), 32'(bench_log::cycle)};
+  endfunction
+
+  // First drive cycle after LEAD cycles in which a peer sends SLOT
+  function automatic longint slot_drive_cycle(input int link, input int slot, input int lead);
+    longint cycle;
+    cycle = bench_log::cycle + peers[link].latency_to_router + lead;
+    while (peers[link].slot_of(cycle) != slot) begin
+      cycle++;
+    end
+    return cycle;
+  endfunction
+
+  // Send a reserved phit from a link peer in its next SLOT
+  function automatic void reserve(input int link, input int slot, input int connection);
+    peers[link].send_reserved(slot, connection, reserved_payload(link, slot));
+  endfunction
+
+  // Cycles until every queued reserved phit has been sent and has left
+  task automatic reserved_settle();
+    int waited;
+    waited = 0;
+    while (waited < 1200) begin
+      int pending;
+      pending = node.reserved.size();
+      for (int link = 0; link < LINKS; link++) begin
+        pending += peers[link].reserved.size();
+      end
+      if (pending == 0) begin
+        break;
+      end
+      cycles(1);
+      waited++;
+    end
+    cycles(peers[0].latency_to_router + 40);
+  endtask
+
+  // Best-effort load: COUNT packets from each listed input to random outputs
+  function automatic void random_traffic(input int sources [$], input int count, input int max_length);
+    foreach (sources[index]) begin
+      for (int packet_index = 0; packet_index < count; packet_index++) begin
+        int out_port;
+        int dest [4];
+        int vc;
+        do begin
+          out_port = $urandom_range(0, PORTS - 1);
+        end while (out_port == sources[index]);
+        neighbour(out_port, dest);
+        vc = $urandom_range(0, NUM_VC - 1);
+        send(packet_to(sources[index], vc, dest, $urandom_range(2, max_length), $urandom_range(0, 7)));
+      end
+    end
+  endfunction
+
+  // Router about to reset: queued traffic, reserved phits in flight and the phase reference are dropped
+  int trainings_before [LINKS];
+
+  function automatic void reset_window_open(input bit pin_reset);
+    for (int link = 0; link < LINKS; link++) begin
+      peers[link].discard_queue();
+      trainings_before[link] = peers[link].trainings;
+    end
+    node.discard_queue();
+    model.forget_reserved();
+    if (pin_reset) begin
+      model.reset_configuration();
+    end else begin
+      model.reset_counters();
+    end
+    marker_check = 0;
+    period_check = 0;
+  endfunction
+
+  // Every link trained again after a reset
+  task automatic reset_window_close(input string what);
+    int waited;
+    waited = 0;
+    while (waited < 3000) begin
+      bit all_trained;
+      all_trained = !node.router_training;
+      for (int link = 0; link < LINKS; link++) begin
+        all_trained &= peers[link].trainings > trainings_before[link];
+      end
+      if (all_trained) begin
+        break;
+      end
+      cycles(1);
+      waited++;
+    end
+    wait_links_up(4000, what);
+    if (node.router_training) begin
+      bench_log::error($sformatf("node output still carries training idles after %s", what));
+    end
+    period_check = 1;
+    last_rise = 0.0;
+  endtask
+
+  // Node phits while node_out_phit still carries training idles: the router must ignore them
+  task automatic access_during_reset(input string what);
+    rtr_packet packet;
+    int dest [4];
+    int waited;
+    waited = 0;
+    while (!node.router_training && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    dest = '{3, 3, 3, 3};
+    packet = packet_to(NODE, 0, dest, 2, 0);
+    node.forced_phits = 2;
+    node.send_packet(packet);
+    bench_log::note($sformatf("node drives a packet during %s", what));
+  endtask
+
+  // Traffic queued on every port goes out in the first cycle each port allows after a reset
+  function automatic void queue_first_access();
+    int dest [4];
+    for (int port = 0; port < PORTS; port++) begin
+      neighbour(port == NODE ? 0 : NODE, dest);
+      send(packet_to(port, 0, dest, 4, 0));
+    end
+  endfunction
+
+  // Read a partition counter and compare
+  task automatic check_local(input int link, input int local_address, input int expected_value, input string what);
+    logic [31:0] data;
+    read_register('h0100 + 'h10 * link + (local_address - 'h10), data);
+    if (data !== 32'(expected_value)) begin
+      bench_log::error($sformatf("%s %s counter is %0d, expected %0d", port_name(link), what, data,
+                                 expected_value));
+    end else begin
+      bench_log::note($sformatf("%s %s counter %0d as expected", port_name(link), what, data));
+    end
+  endtask
+
+  task automatic check_local_at_least(input int link, input int local_address, input int minimum,
+                                      input string what);
+    logic [31:0] data;
+    read_register('h0100 + 'h10 * link + (local_address - 'h10), data);
+    if ($isunknown(data) || data < 32'(minimum)) begin
+      bench_log::error($sformatf("%s %s counter is %0d, expected at least %0d", port_name(link), what, data,
+                                 minimum));
+    end else begin
+      bench_log::note($sformatf("%s %s counter %0d", port_name(link), what, data));
+    end
+  endtask
+
+  // Schedule used by the reserved, alignment and reset runs
+  function automatic void base_schedule(output logic [47:0] writes [$]);
+    logic [15:0] entries [LINKS][256];
+    writes = {};
+    for (int link = 0; link < LINKS; link++) begin
+      for (int slot = 0; slot < 256; slot++) begin
+        entries[link][slot] = 16'h0000;
+      end
+    end
+
+    // Every link reaches a different output in its own slot
+    for (int link = 0; link < LINKS; link++) begin
+      int out_port;
+      out_port = (link + 2) % PORTS;
+      entries[link][16 + 8 * link] = slot_entry(out_port, link % 3, -1, 0, -1, 0, link);
+      entries[link][17 + 8 * link] = slot_entry(-1, 0, NODE, 2, -1, 0, link);
+    end
+
+    // Shared slot: xn and yn both toward xp, xn also toward yp and the node
+    entries[1][130] = slot_entry(0, 0, 2, 1, NODE, 2, 1);
+    entries[3][130] = slot_entry(0, 2, -1, 0, -1, 0, 3);
+
+    // Crossing connections in one slot
+    entries[6][150] = slot_entry(5, 1, -1, 0, -1, 0, 6);
+    entries[5][150] = slot_entry(6, 0, -1, 0, -1, 0, 5);
+
+    // Reserved flag with every connection empty
+    entries[4][170] = slot_entry(-1, 0, -1, 0, -1, 0, 4);
+
+    for (int link = 0; link < LINKS; link++) begin
+      for (int word = 0; word < 128; word++) begin
+        if (entries[link][2*word] != 0 || entries[link][2*word+1] != 0) begin
+          writes.push_back(table_write(link, word, entries[link][2*word], entries[link][2*word+1]));
+        end
+      end
+    end
+  endfunction
+
+  // Reserved phits in every configured slot of the base schedule
+  task automatic base_reserved_frame();
+    for (int link = 0; link < LINKS; link++) begin
+      reserve(link, 16 + 8 * link, 0);
+      reserve(link, 17 + 8 * link, 1);
+    end
+    reserved_settle();
+  endtask
+
+  // Sustained permutation workload
+  task automatic test_workload();
+    int permutation [PORTS] = '{1, 0, 3, 2, 5, 4, 7, 8, 6};
+    real start_ns;
+    real window_ns;
+    real gbps;
+    bring_up(default_coord, default_ring, 0, 4);
+    for (int port = 0; port < PORTS; port++) begin
+      int dest [4];
+      int vc;
+      vc = port % (NUM_VC - 1);
+      neighbour(permutation[port], dest);
+      refill_template[port] = make_packet(0, port, vc, dest, 250, vc);
+    end
+    refill = 1;
+    bench_log::note("workload: nine streams of 250-phit packets");
+    cycles(600);
+    measuring = 1;
+    start_ns = $realtime;
+    cycles(2000);
+    measuring = 0;
+    window_ns = $realtime - start_ns;
+    gbps = payload_phits * 128.0 / window_ns;
+    for (int port = 0; port < PORTS; port++) begin
+      bench_log::note($sformatf("%s output carried %0d phits in the window", port_name(port), port_phits[port]));
+    end
+    $display("FIGURE payload_gbps %0.1f", gbps);
+    if (gbps < 1150.0) begin
+      bench_log::error($sformatf("payload rate %0.1f Gb/s below the 1150 Gb/s goal", gbps));
+    end
+  endtask
+
+  // Shared slots, node connections, masking, unreserved slots, traffic before the first commit
+  task automatic test_reserved();
+    logic [47:0] writes [$];
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    longint due;
+    bring_up(default_coord, default_ring, 0, 4);
+
+    // Traffic before any commit, with random shadow contents
+    bench_log::note("best-effort and reserved traffic before the first commit");
+    writes = {};
+    for (int link = 0; link < LINKS; link++) begin
+      for (int word = 0; word < 128; word += 9) begin
+        writes.push_back(table_write(link, word, 16'($urandom()), 16'($urandom())));
+      end
+    end
+    config_commands_send(writes);
+    random_traffic(links, 6, 40);
+    for (int link = 0; link < LINKS; link++) begin
+      reserve(link, 16 + 8 * link, 0);
+    end
+    reserved_settle();
+    drain(3000);
+    for (int link = 0; link < LINKS; link++) begin
+      check_local(link, LOCAL_UNRESERVED_DROPS, model.unreserved_drops[link], "unreserved-slot drop");
+    end
+
+    // Commit the base schedule
+    base_schedule(writes);
+    commit_schedule(writes);
+    bench_log::note("schedule committed");
+
+    // Shared slot, one connection a frame, under best-effort load toward the same outputs
+    random_traffic(links, 4, 60);
+    reserve(1, 130, 0);
+    reserved_settle();
+    reserve(3, 130, 0);
+    reserved_settle();
+    reserve(1, 130, 1);
+    reserve(3, 130, 0);
+    reserved_settle();
+    reserve(1, 130, 2);
+    reserve(6, 150, 0);
+    reserve(5, 150, 0);
+    reserved_settle();
+
+    // Every configured slot, twice
+    random_traffic(links, 4, 60);
+    base_reserved_frame();
+    base_reserved_frame();
+
+    // Unreserved slots, empty connections and an out-of-range connection under load
+    random_traffic(links, 4, 60);
+    reserve(0, 100, 0);
+    reserve(4, 170, 0);
+    reserve(4, 170, 2);
+    reserve(2, 16 + 8 * 2, 1);
+    reserved_settle();
+
+    // Node connections with their next-hop select
+    for (int link = 0; link < LINKS; link++) begin
+      node.send_reserved(bench_log::cycle + 20 + 3 * link, link, link % 3, reserved_payload(NODE, link));
+    end
+    reserved_settle();
+
+    // Node phit meeting a link phit at xp: the link wins
+    due = slot_drive_cycle(1, 130, 4) + RX_TO_ALIGNED + model.link_delay[1] + RESERVED_TO_PIN;
+    reserve(1, 130, 0);
+    node.send_reserved(due - RESERVED_TO_PIN - NODE_TO_ALIGNED, 0, 1, reserved_payload(NODE, 0));
+    reserved_settle();
+
+    drain(3000);
+    for (int link = 0; link < LINKS; link++) begin
+      check_local(link, LOCAL_UNRESERVED_DROPS, model.unreserved_drops[link], "unreserved-slot drop");
+    end
+    begin
+      logic [31:0] data;
+      read_register(ADDRESS_RESERVED_CONFLICTS, data);
+    end
+  endtask
+
+  // Interleaved channels, contention, and configuration credits on the node channel
+  task automatic test_channels();
+    logic [47:0] writes [$];
+    int dest [4];
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    bring_up(default_coord, default_ring, 0, 4);
+
+    // Two channels of one input to one output, interleaved phit by phit
+    bench_log::note("interleaved channels from xn to xp");
+    neighbour(0, dest);
+    for (int index = 0; index < 6; index++) begin
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        send(packet_to(1, vc, dest, 20 + 7 * vc + index, vc));
+      end
+    end
+    neighbour(2, dest);
+    for (int index = 0; index < 4; index++) begin
+      send(packet_to(1, index % NUM_VC, dest, 9, 0));
+    end
+    drain(3000);
+
+    // Every input to every output on every channel
+    bench_log::note("random traffic on all ports");
+    random_traffic(links, 12, 50);
+    drain(4000);
+
+    // Fill every shadow table, then stream toward the node on its configuration channel
+    bench_log::note("writing all eight shadow tables");
+    writes = {};
+    for (int link = 0; link < LINKS; link++) begin
+      for (int word = 0; word < 128; word++) begin
+        writes.push_back(table_write(link, word, 16'($urandom()), 16'($urandom())));
+      end
+    end
+    config_commands_send(writes);
+    node_drain(3000);
+    bench_log::note("streaming to the node on channel 0");
+    neighbour(NODE, dest);
+    for (int link = 0; link < LINKS; link++) begin
+      for (int index = 0; index < 5; index++) begin
+        send(packet_to(link, 0, dest, 30, 0));
+      end
+    end
+    drain(4000);
+  endtask
+
+  // Dateline channel at wrap links, one channel at full rate through a wrap link and the node port
+  task automatic test_wrap();
+    int coord [4] = '{0, 3, 1, 2};
+    int dest [4];
+    int first_cycle;
+    bring_up(coord, default_ring, 0, 4);
+
+    // Long packets on one channel: xp to xn takes the x wrap link, node to yp the y wrap link
+    bench_log::note("long packets through wrap links and the node port");
+    neighbour(1, dest);
+    send(packet_to(0, 0, dest, 1000, 0));
+    neighbour(2, dest);
+    send(packet_to(NODE, 1 % NUM_VC, dest, 1000, 1));
+    neighbour(NODE, dest);
+    send(packet_to(3, 0, dest, 1000, 0));
+    first_cycle = int'(bench_log::cycle);
+    stream_watch = 1;
+    drain(4000);
+    stream_watch = 0;
+    check_stream(1, DATELINE, 1000, "xn wrap link");
+    if (NUM_VC <= 4) begin
+      check_stream(2, DATELINE, 1000, "yp wrap link from the node");
+    end
+    if (NUM_VC <= 4) begin
+      check_stream(NODE, 0, 1000, "node output");
+    end
+
+    // Dateline channel kept within a dimension, left on a dimension change, classes clamped
+    neighbour(1, dest);
+    send(packet_to(0, DATELINE, dest, 12, 0));
+    dest = '{3, 3, 1, 2};
+    send(packet_to(0, DATELINE, dest, 12, 0));
+    neighbour(4, dest);
+    send(packet_to(2, DATELINE, dest, 12, 2));
+    neighbour(0, dest);
+    send(packet_to(1, DATELINE, dest, 12, 7));
+    neighbour(3, dest);
+    send(packet_to(2, DATELINE, dest, 12, 7));
+    neighbour(NODE, dest);
+    send(packet_to(1, DATELINE, dest, 12, 5));
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      neighbour(2, dest);
+      send(packet_to(NODE, vc, dest, 8, vc));
+      neighbour(1, dest);
+      send(packet_to(6, vc, dest, 8, vc));
+    end
+    drain(3000);
+  endtask
+
+  // Pin reset alone in mid-traffic
+  task automatic test_pin_reset();
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    bring_up(default_coord, default_ring, 0, 4);
+    random_traffic(links, 20, 60);
+    cycles(300 + $urandom_range(0, 40));
+    bench_log::note("pin reset in mid-traffic");
+    reset_window_open(1);
+    #($urandom_range(1, 9) * 1.0);
+    rst_n = 1'b0;
+    access_during_reset("the pin reset");
+    #(ref_period * 5);
+    rst_n = 1'b1;
+
+    // After the reset the router is back at COORD 0: the first access goes to its own node port
+    begin
+      int dest [4] = '{0, 0, 0, 0};
+      for (int port = 0; port < PORTS; port++) begin
+        send(packet_to(port, 0, dest, 4, 0));
+      end
+    end
+    reset_window_close("the pin reset");
+    drain(3000);
+    model.drop_cut();
+
+    // Configuration is back at its reset values
+    begin
+      logic [31:0] data;
+      read_register(ADDRESS_COORD, data);
+      read_register(ADDRESS_PHASE, data);
+      read_register(ADDRESS_STATUS, data);
+      if (data[8] !== 1'b0) begin
+        bench_log::error("schedule still valid after the pin reset");
+      end
+    end
+    configure(default_coord, default_ring, 0, 4);
+    random_traffic(links, 6, 40);
+    drain(3000);
+  endtask
+
+  // Core reset alone through loss of lock, at random times under full load
+  task automatic test_core_reset();
+    logic [47:0] writes [$];
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    int offsets [LINKS];
+    for (int link = 0; link < LINKS; link++) begin
+      offsets[link] = $urandom_range(0, 6);
+    end
+    offsets[0] = 6;
+    set_offsets(offsets, 0, 2);
+    bring_up(default_coord, default_ring, 0, 2);
+    base_schedule(writes);
+    commit_schedule(writes);
+    base_reserved_frame();
+
+    for (int round = 0; round < 2; round++) begin
+      random_traffic(links, 30, 120);
+      cycles(200 + $urandom_range(0, 200));
+      bench_log::note("loss of lock in mid-traffic");
+      reset_window_open(0);
+      #($urandom_range(0, 9) * 0.1);
+      gardena_pll_ctrl::force_unlock = 1'b1;
+      access_during_reset("loss of lock");
+      #(ref_period * $urandom_range(2, 12));
+      gardena_pll_ctrl::force_unlock = 1'b0;
+      queue_first_access();
+      reset_window_close("loss of lock");
+      marker_check = 1;
+      drain(4000);
+      model.drop_cut();
+
+      // Configuration and schedule survive, and the phase is adopted again
+      base_reserved_frame();
+      check_local(1, LOCAL_FULL_DROPS, 0, "buffer-full drop");
+    end
+    begin
+      logic [31:0] data;
+      read_register(ADDRESS_COORD, data);
+      read_register(ADDRESS_PHASE, data);
+    end
+  endtask
+
+  // A link peer resets its own end in mid-packet
+  task automatic test_link_reset();
+    int dest [4];
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    int owed;
+    bring_up(default_coord, default_ring, 0, 4);
+
+    // Long packets into and out of xp
+    neighbour(0, dest);
+    send(packet_to(3, 0, dest, 400, 0));
+    send(packet_to(NODE, 1, dest, 400, 1));
+    neighbour(2, dest);
+    send(packet_to(0, 0, dest, 400, 0));
+    neighbour(3, dest);
+    send(packet_to(0, 1, dest, 400, 1));
+    cycles(150);
+    bench_log::note("xp peer resets in mid-packet");
+    peers[0].own_reset();
+
+    // Traffic waits in the xp queue and goes out in the first cycle the link is up
+    neighbour(4, dest);
+    send(packet_to(0, 0, dest, 30, 0));
+    wait_links_up(3000, "the xp peer reset");
+    drain(3000);
+    owed = peers[3].router_outstanding() + node.router_outstanding();
+    if (owed != 0) begin
+      bench_log::error($sformatf("%0d credits of the discarded packet phits never came back", owed));
+    end
+    model.drop_cut();
+    check_local_at_least(0, LOCAL_RETRAINS, 1, "retrain");
+
+    // Reset of a link that carries nothing, then traffic everywhere
+    peers[5].own_reset();
+    wait_links_up(3000, "the zn peer reset");
+    random_traffic(links, 6, 40);
+    drain(3000);
+  endtask
+
+  // Divider change with test_clk held low
+  task automatic test_pll_divider();
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    logic [47:0] commands [$];
+    bring_up(default_coord, default_ring, 0, 4);
+    random_traffic(links, 4, 30);
+    drain(2000);
+
+    foreach (divider_steps[step]) begin
+      int divider;
+      divider = divider_steps[step];
+      bench_log::note($sformatf("divider write %0d", divider));
+      random_traffic(links, 6, 40);
+      cycles(40);
+      commands = {write_command(ADDRESS_PLL, 32'(divider))};
+      config_commands_send(commands);
+      node_drain(200);
+      reset_window_open(0);
+      access_during_reset("the divider change");
+      queue_first_access();
+      reset_window_close("the divider change");
+      expected_core_period = ref_period / divider;
+      last_rise = 0.0;
+      period_check = 1;
+      marker_check = 1;
+      drain(3000);
+      model.drop_cut();
+      random_traffic(links, 6, 40);
+      drain(3000);
+      cycles(50);
+    end
+    if (test_clk !== 1'b0) begin
+      bench_log::error("test_clk moved");
+    end
+  endtask
+
+
+  // Corrupted configuration packets, CRC errors, lost and spurious credits, buffer overflow
+  task automatic test_errors();
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    int dest [4];
+    int flips;
+    logic [31:0] data;
+    bring_up(default_coord, default_ring, 0, 4);
+
+    // Flip each payload bit of a configuration packet except the address, length and flag
+    bench_log::note("configuration packets with one bit flipped");
+    flips = 0;
+    for (int phit = 0; phit < 2; phit++) begin
+      for (int bit_index = (phit == 0 ? 43 : 0); bit_index < 128; bit_index++) begin
+        logic [47:0] commands [$];
+        rtr_packet packet;
+        commands = {
+          write_command(ADDRESS_COORD, 32'h0202_0202),
+          write_command(ADDRESS_RING, 32'h0505_0505),
+          write_command(ADDRESS_PHASE, 32'h0000_0A0F)
+        };
+        packet = make_config_packet(next_id++, model.coord, commands);
+        packet.phits[phit][bit_index] = ~packet.phits[phit][bit_index];
+        node.send_packet(packet);
+        flips++;
+      end
+      node_drain(2000);
+    end
+    read_register(ADDRESS_COORD, data);
+    read_register(ADDRESS_RING, data);
+    read_register(ADDRESS_PHASE, data);
+    read_register(ADDRESS_CONFIG_CRC_ERRORS, data);
+    bench_log::note($sformatf("%0d corrupted configuration packets sent", flips));
+    random_traffic(links, 3, 20);
+    drain(2000);
+
+    // Body bit errors: the packet leaves with an inverted CRC and is counted
+    bench_log::note("packets with CRC errors");
+    for (int link = 0; link < LINKS; link++) begin
+      rtr_packet packet;
+      neighbour((link + 3) % PORTS == link ? NODE : (link + 3) % PORTS, dest);
+      packet = packet_to(link, link % NUM_VC, dest, 5 + link, link % NUM_VC);
+      packet.phits[1 + link % 3][link * 9] ^= 1'b1;
+      send(packet);
+    end
+    drain(2000);
+    for (int link = 0; link < LINKS; link++) begin
+      check_local(link, LOCAL_CRC_ERRORS, 1, "CRC error");
+    end
+
+    // Lost credit on yp and spurious credit on yn: idle totals disagree and the links train
+    bench_log::note("lost and spurious credits");
+    for (int index = 0; index < 6; index++) begin
+      neighbour(2, dest);
+      send(packet_to(NODE, index % NUM_VC, dest, 20, 0));
+      neighbour(3, dest);
+      send(packet_to(0, index % NUM_VC, dest, 20, 0));
+    end
+    cycles(60);
+    peers[2].lose_credits = 1;
+    peers[3].spurious_credits = 1;
+    cycles(400);
+    if (peers[2].router_trainings == 0) begin
+      bench_log::error("yp did not train after a lost credit");
+    end
+    if (peers[3].router_trainings == 0) begin
+      bench_log::error("yn did not train after a spurious credit");
+    end
+    wait_links_up(3000, "the credit errors");
+    drain(3000);
+    model.drop_cut();
+    check_local_at_least(2, LOCAL_TOTAL_MISMATCHES, 1, "idle-total mismatch");
+    check_local_at_least(3, LOCAL_TOTAL_MISMATCHES, 1, "idle-total mismatch");
+
+    // zp sends past its credits while zn holds its buffer: the router drops, counts and trains
+    bench_log::note("zp overruns its credits");
+    peers[5].drain_period = 1000000;
+    neighbour(5, dest);
+    for (int index = 0; index < 3; index++) begin
+      send(packet_to(4, 0, dest, 120, 0));
+    end
+    peers[4].ignore_credits = 1;
+    cycles(600);
+    peers[4].ignore_credits = 0;
+    peers[5].drain_period = 1;
+    if (peers[4].router_trainings == 0) begin
+      bench_log::error("zp did not train after overrunning the buffer");
+    end
+    wait_links_up(3000, "the overrun");
+    drain(4000);
+    model.drop_cut();
+    check_local_at_least(4, LOCAL_FULL_DROPS, 1, "buffer-full drop");
+    random_traffic(links, 3, 20);
+    drain(2000);
+  endtask
+
+  // Commit timing against the frame start, and writes held behind an armed commit
+  task automatic test_commit();
+    logic [47:0] writes [$];
+    logic [47:0] second [$];
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    bring_up(default_coord, default_ring, 0, 4);
+    base_schedule(writes);
+    commit_schedule(writes);
+
+    // Full half for yp with a schedule of its own, committed close to frame starts
+    for (int trial = 0; trial < 4; trial++) begin
+      int lead;
+      longint frame_start;
+      logic [31:0] status;
+      lead = 1 + trial * 6;
+      writes = {};
+      for (int word = 0; word < 128; word++) begin
+        writes.push_back(table_write(2, word, slot_entry(yp_outputs[(word + trial) % 8], (word + trial) % 3, -1, 0,
+                                                         -1, 0, 2), 16'h0000));
+      end
+      config_commands_send(writes);
+      node_drain(2000);
+
+      // Time the commit to reach the router LEAD cycles before a frame start
+      frame_start = slot_drive_cycle(0, 0, 60) + RX_TO_ALIGNED + model.link_delay[0];
+      cycles(int'(frame_start - bench_log::cycle) - lead - COMMIT_LATENCY);
+      second = {write_command(ADDRESS_COMMIT, 32'd1)};
+      config_commands_send(second);
+      bench_log::note($sformatf("commit %0d cycles ahead of a frame start", lead));
+
+      // Writes behind the armed commit go to the new shadow half
+      second = {table_write(2, 3, slot_entry(NODE, 1, -1, 0, -1, 0, 2), 16'h0000)};
+      config_commands_send(second);
+      random_traffic(links, 3, 40);
+      do begin
+        cycles(40);
+        read_register(ADDRESS_STATUS, status);
+      end while (status[9] === 1'b1);
+      model.apply_swap();
+
+      read_register(ADDRESS_CONFIG_CRC_ERRORS, status);
+      read_register(ADDRESS_CONFIG_HOLD_STALLS, status);
+      bench_log::note($sformatf("commands that waited for the swap: %0d", status));
+
+      // Whole new half in force, slot 6 included; odd slots unreserved
+      for (int slot = 6; slot < 256; slot += 16) begin
+        reserve(2, slot, 0);
+      end
+      reserve(2, 41, 0);
+      reserved_settle();
+    end
+
+    // The held write becomes active at the next commit
+    second = {write_command(ADDRESS_COMMIT, 32'd1)};
+    config_commands_send(second);
+    node_drain(200);
+    begin
+      logic [31:0] status;
+      do begin
+        cycles(40);
+        read_register(ADDRESS_STATUS, status);
+      end while (status[9]);
+    end
+    model.apply_swap();
+    reserve(2, 6, 0);
+    reserve(2, 8, 0);
+    reserved_settle();
+    drain(3000);
+  endtask
+
+
+  // Alignment of links ten cycles apart with the named link first or last
+  task automatic test_align(input bit named_first);
+    logic [47:0] writes [$];
+    int offsets [LINKS];
+    int named;
+    int delay;
+    int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+    named = named_first ? 0 : 7;
+    delay = named_first ? 10 : 0;
+    for (int link = 0; link < LINKS; link++) begin
+      offsets[link] = named_first ? link * 10 / 7 : 10 - link * 10 / 7;
+    end
+    offsets[named] = named_first ? 0 : 10;
+    set_offsets(offsets, named, delay);
+    bench_log::note($sformatf("named link %s, delay %0d", port_name(named), delay));
+    bring_up(default_coord, default_ring, named, delay);
+    base_schedule(writes);
+    commit_schedule(writes);
+    random_traffic(links, 4, 40);
+    base_reserved_frame();
+    base_reserved_frame();
+    drain(3000);
+    for (int link = 0; link < LINKS; link++) begin
+      check_local(link, LOCAL_UNALIGNED_DROPS, 0, "unaligned drop");
+    end
+  endtask
+
+  // Dispatch
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "reserved": test_reserved();
+      "channels": test_channels();
+      "wrap": test_wrap();
+      "pin_reset": test_pin_reset();
+      "core_reset": test_core_reset();
+      "link_reset": test_link_reset();
+      "pll_divider": test_pll_divider();
+      "errors": test_errors();
+      "commit": test_commit();
+      "align_first": test_align(1);
+      "align_last": test_align(0);
+      default: bench_log::error($sformatf("unknown run %s", name));
+    endcase
+  endtask

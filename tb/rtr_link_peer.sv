@@ -1,0 +1,467 @@
+// Link peer model
+package rtr_link_peer_pkg;
+
+  import rtr_pkg::NUM_VC;
+  import rtr_tb_pkg::*;
+  import rtr_ref_model_pkg::*;
+
+  typedef enum int {
+    LINK_TRAIN,
+    LINK_READY,
+    LINK_UP
+  } link_state_t;
+
+  // Reserved phit waiting for its slot
+  class reserved_request;
+    int slot;
+    int connection;
+    payload_t payload;
+  endclass
+
+  class rtr_link_peer;
+    int port;
+    rtr_ref_model model;
+
+    // Settings
+    int latency_to_router;
+    int latency_from_router;
+    int arrival_offset;
+    int frame_length;
+    int drain_period;
+    int minimum_training;
+    bit check_totals;
+    bit ignore_credits;
+    bit send_enable;
+
+    // Faults to inject
+    int lose_credits;
+    int spurious_credits;
+    int corrupt_totals;
+
+    // Physical layer pipes
+    phit_t to_router [$];
+    phit_t from_router [$];
+
+    // Link state
+    link_state_t state;
+    int training_count;
+    int ready_count;
+    bit seen_training;
+    bit seen_ready;
+    int trainings;
+    int router_trainings;
+    longint step_count;
+
+    // Transmit side
+    int router_occupancy [6];
+    int sent_phits [6];
+    int returned_credits [6];
+    rtr_packet queue [8][$];
+    rtr_packet current [8];
+    int position [8];
+    int last_vc;
+    reserved_request reserved [$];
+    int credits_due [$];
+    int phits_sent;
+    int reserved_sent;
+
+    // Receive side
+    int own_occupancy [6];
+    int buffer_order [$];
+    int received_phits [6];
+    int received_credits [6];
+    int totals_checked;
+    int total_mismatches;
+    int overflow_errors;
+    int markers_seen;
+
+    function new(input int port, input rtr_ref_model model);
+      this.port = port;
+      this.model = model;
+      latency_to_router = PHY_LATENCY - 1;
+      latency_from_router = PHY_LATENCY;
+      arrival_offset = 0;
+      frame_length = 256;
+      drain_period = 1;
+      minimum_training = 8;
+      check_totals = 1;
+      ignore_credits = 0;
+      send_enable = 1;
+      lose_credits = 0;
+      spurious_credits = 0;
+      corrupt_totals = 0;
+      trainings = 0;
+      router_trainings = 0;
+      step_count = 0;
+      phits_sent = 0;
+      reserved_sent = 0;
+      totals_checked = 0;
+      total_mismatches = 0;
+      overflow_errors = 0;
+      markers_seen = 0;
+      last_vc = 0;
+      for (int vc = 0; vc < 8; vc++) begin
+        current[vc] = null;
+        position[vc] = 0;
+      end
+      fill_pipes();
+      restart();
+    endfunction
+
+    // Load the pipes with training idles
+    function void fill_pipes();
+      to_router = {};
+      from_router = {};
+      for (int index = 0; index < latency_to_router; index++) begin
+        to_router.push_back(make_phit(128'd0, KIND_IDLE, SELECT_TRAINING, 3'd0));
+      end
+    endfunction
+
+    // Clear all link state and start training
+    function void restart();
+      state = LINK_TRAIN;
+      training_count = 0;
+      ready_count = 0;
+      seen_training = 0;
+      seen_ready = 0;
+      trainings++;
+      for (int vc = 0; vc < 6; vc++) begin
+        router_occupancy[vc] = 0;
+        sent_phits[vc] = 0;
+        returned_credits[vc] = 0;
+        own_occupancy[vc] = 0;
+        received_phits[vc] = 0;
+        received_credits[vc] = 0;
+      end
+      buffer_order = {};
+      credits_due = {};
+      for (int vc = 0; vc < 8; vc++) begin
+        if (current[vc] != null) begin
+          current[vc] = null;
+        end
+      end
+      if (model != null) begin
+        model.link_training(port);
+        model.stream_restart(port);
+      end
+    endfunction
+
+    // Reset this end of the link
+    function void own_reset();
+      bench_log::note($sformatf("%s peer resets its end of the link", port_name(port)));
+      restart();
+    endfunction
+
+    // Drive cycle of a phit entering the transmit pipe now
+    function longint drive_cycle();
+      return bench_log::cycle + latency_to_router;
+    endfunction
+
+    function int slot_of(input longint cycle);
+      longint offset;
+      offset = (cycle - arrival_offset) % frame_length;
+      if (offset < 0) begin
+        offset += frame_length;
+      end
+      return int'(offset);
+    endfunction
+
+    function bit is_up();
+      return state == LINK_UP;
+    endfunction
+
+    // Queue a best-effort packet
+    function void send_packet(input rtr_packet packet);
+      queue[packet.source_vc].push_back(packet);
+    endfunction
+
+    // Forget packets not yet started
+    function void discard_queue();
+      for (int vc = 0; vc < 8; vc++) begin
+        queue[vc] = {};
+      end
+      reserved = {};
+    endfunction
+
+    // Queue a reserved phit for a slot
+    function void send_reserved(input int slot, input int connection, input payload_t payload);
+      reserved_request request;
+      request = new();
+      request.slot = slot;
+      request.connection = connection;
+      request.payload = payload;
+      reserved.push_back(request);
+    endfunction
+
+    function int queued_phits();
+      int count;
+      count = 0;
+      for (int vc = 0; vc < 8; vc++) begin
+        foreach (queue[vc][index]) begin
+          count += queue[vc][index].length;
+        end
+        if (current[vc] != null) begin
+          count += current[vc].length - position[vc];
+        end
+      end
+      return count + reserved.size();
+    endfunction
+
+    function int router_outstanding();
+      int count;
+      count = 0;
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        count += router_occupancy[vc];
+      end
+      return count;
+    endfunction
+
+    // One cycle: take the router's transmit phit, give the phit for its receive pin
+    function phit_t step(input phit_t router_phit);
+      phit_t outgoing;
+      step_count++;
+
+      // Receive after the physical layer delay
+      from_router.push_back(router_phit);
+      if (from_router.size() > latency_from_router) begin
+        receive(from_router.pop_front());
+      end
+
+      // Free receive buffer entries
+      if (state == LINK_UP && buffer_order.size() > 0 && (step_count % drain_period) == 0) begin
+        int vc;
+        vc = buffer_order.pop_front();
+        own_occupancy[vc]--;
+        credits_due.push_back(vc);
+      end
+
+      // Transmit through the physical layer delay
+      to_router.push_back(transmit());
+      outgoing = to_router.pop_front();
+      return outgoing;
+    endfunction
+
+    // Second stage ends once an idle of that stage went each way
+    function void come_up();
+      if (state == LINK_READY && seen_ready && ready_count > 0) begin
+        state = LINK_UP;
+        if (model != null) begin
+          model.unsettled[port] = 0;
+        end
+        bench_log::note($sformatf("%s link up", port_name(port)));
+      end
+    endfunction
+
+    // Take one phit from the router
+    function void receive(input phit_t phit);
+      int credit;
+      int vc;
+
+      // Training idles: stage 0 flushes, stage 1 is ready
+      if (is_training(phit)) begin
+        if (payload_of(phit)[0] == 1'b0) begin
+          if (state == LINK_UP) begin
+            router_trainings++;
+            bench_log::note($sformatf("%s peer sees the router train", port_name(port)));
+            restart();
+          end
+          seen_training = 1;
+        end else if (state != LINK_UP) begin
+          seen_training = 1;
+          if (state == LINK_READY) begin
+            seen_ready = 1;
+            come_up();
+          end
+        end
+        return;
+      end
+      if (state != LINK_UP) begin
+        if (state == LINK_READY) begin
+          bench_log::error($sformatf("%s: router sent an ordinary phit before its second-stage idle",
+                                     port_name(port)));
+        end
+        return;
+      end
+
+      // Credit field
+      credit = int'(credit_of(phit));
+      if (credit == int'(CREDIT_MARKER)) begin
+        markers_seen++;
+      end else if (credit != 0) begin
+        vc = credit - 1;
+        if (vc >= NUM_VC) begin
+          bench_log::error($sformatf("%s: credit for channel %0d", port_name(port), vc));
+        end else begin
+          received_credits[vc]++;
+          if (router_occupancy[vc] == 0) begin
+            bench_log::error($sformatf("%s: credit for channel %0d with nothing outstanding", port_name(port), vc));
+          end else begin
+            router_occupancy[vc]--;
+          end
+        end
+      end
+
+      case (kind_of(phit))
+        KIND_BODY, KIND_TAIL: begin
+          vc = int'(select_of(phit));
+          if (vc >= NUM_VC) begin
+            return;
+          end
+          received_phits[vc]++;
+          if (!may_send(own_occupancy, vc, LINK_BUFFER)) begin
+            overflow_errors++;
+            bench_log::error($sformatf("%s: router sent on channel %0d without a credit (occupancy %0d)",
+                                       port_name(port), vc, own_occupancy[vc]));
+          end
+          own_occupancy[vc]++;
+          buffer_order.push_back(vc);
+        end
+        KIND_IDLE: begin
+          check_idle_totals(payload_of(phit));
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Compare the router's idle totals with what arrived here
+    function void check_idle_totals(input payload_t payload);
+      bit match;
+      if (!check_totals) begin
+        return;
+      end
+      if (!totals_crc_good(payload)) begin
+        bench_log::error($sformatf("%s: idle with a bad totals CRC %h", port_name(port), payload));
+        return;
+      end
+      match = 1;
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (payload[16*vc +: 8] != 8'(received_phits[vc]) || payload[16*vc+8 +: 8] != 8'(received_credits[vc])) begin
+          match = 0;
+        end
+      end
+      totals_checked++;
+      if (!match) begin
+        total_mismatches++;
+        bench_log::error($sformatf("%s: router idle totals %h, received here %s", port_name(port), payload[95:0],
+                                   totals_text()));
+      end
+    endfunction
+
+    function string totals_text();
+      string text;
+      text = "";
+      for (int vc = NUM_VC - 1; vc >= 0; vc--) begin
+        text = {text, $sformatf(" vc%0d %0d phits %0d credits", vc, received_phits[vc], received_credits[vc])};
+      end
+      return text;
+    endfunction
+
+    // Choose the next phit to send
+    function phit_t transmit();
+      logic [2:0] credit;
+      longint cycle;
+      int slot;
+      cycle = drive_cycle();
+      slot = slot_of(cycle);
+
+      // Training idles
+      if (state == LINK_TRAIN) begin
+        training_count++;
+        if (training_count >= minimum_training && seen_training) begin
+          state = LINK_READY;
+        end
+        return make_phit(128'd0, KIND_IDLE, SELECT_TRAINING, slot == 0 ? CREDIT_MARKER : 3'd0);
+      end
+      if (state == LINK_READY) begin
+        ready_count++;
+        come_up();
+        return make_phit(128'd1, KIND_IDLE, SELECT_TRAINING, slot == 0 ? CREDIT_MARKER : 3'd0);
+      end
+
+      // Credit field
+      credit = 3'd0;
+      if (state == LINK_UP && credits_due.size() > 0) begin
+        int vc;
+        vc = credits_due.pop_front();
+        returned_credits[vc]++;
+        credit = 3'(vc + 1);
+      end else if (slot == 0) begin
+        credit = CREDIT_MARKER;
+      end
+
+      if (state == LINK_UP && send_enable) begin
+
+        // Reserved phit for this slot
+        foreach (reserved[index]) begin
+          if (reserved[index].slot == slot) begin
+            reserved_request request;
+            request = reserved[index];
+            reserved.delete(index);
+            reserved_sent++;
+            if (model != null) begin
+              model.reserved_sent(port, slot, request.connection, request.payload, cycle);
+            end
+            return make_phit(request.payload, KIND_RESERVED, 3'(request.connection), credit);
+          end
+        end
+
+        // Best-effort phit
+        for (int turn = 1; turn <= NUM_VC; turn++) begin
+          int vc;
+          vc = (last_vc + turn) % NUM_VC;
+          if (current[vc] == null && queue[vc].size() > 0 &&
+              (ignore_credits || may_send(router_occupancy, vc, LINK_BUFFER))) begin
+            current[vc] = queue[vc].pop_front();
+            position[vc] = 0;
+            if (model != null) begin
+              model.packet_sent(current[vc], cycle);
+            end
+          end
+          if (current[vc] != null && (ignore_credits || may_send(router_occupancy, vc, LINK_BUFFER))) begin
+            rtr_packet packet;
+            logic [1:0] kind;
+            packet = current[vc];
+            kind = position[vc] == packet.length - 1 ? KIND_TAIL : KIND_BODY;
+            last_vc = vc;
+            router_occupancy[vc]++;
+            sent_phits[vc]++;
+            phits_sent++;
+            position[vc]++;
+            if (position[vc] == packet.length) begin
+              current[vc] = null;
+            end
+            return make_phit(packet.phits[position[vc]-1], kind, 3'(vc), credit);
+          end
+        end
+      end
+
+      return make_idle(credit);
+    endfunction
+
+    // Idle with totals, with the injected faults
+    function phit_t make_idle(input logic [2:0] credit);
+      payload_t payload;
+      if (lose_credits > 0 && credit != 3'd0 && credit != CREDIT_MARKER) begin
+        lose_credits--;
+        bench_log::note($sformatf("%s peer loses a credit for channel %0d on the line", port_name(port),
+                                  int'(credit) - 1));
+        payload = make_totals(sent_phits, returned_credits);
+        return make_phit(payload, KIND_IDLE, 3'd0, 3'd0);
+      end
+      if (spurious_credits > 0 && credit == 3'd0) begin
+        spurious_credits--;
+        bench_log::note($sformatf("%s peer flips an idle credit field to channel 0", port_name(port)));
+        payload = make_totals(sent_phits, returned_credits);
+        return make_phit(payload, KIND_IDLE, 3'd0, 3'd1);
+      end
+      payload = make_totals(sent_phits, returned_credits);
+      if (corrupt_totals > 0) begin
+        corrupt_totals--;
+        payload[0] = ~payload[0];
+      end
+      return make_phit(payload, KIND_IDLE, 3'd0, credit);
+    endfunction
+
+  endclass
+
+endpackage
