@@ -1,0 +1,64 @@
+# gardena_rtr functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+# The PLL multiplies the reference, so its output is the source of a clock of its own.
+create_clock -name clk_core -period 1000 [get_pins u_pll/CLKOUT]
+
+# Reference clock
+create_clock -name clk_ref -period 10000 [get_ports ref_clk]
+
+# Forwarded clocks
+# Each PHY and the node take their clk_out port as a clock, so these are clocks at the pins and not data outputs.
+foreach port [get_ports clk_out_*] {
+  create_generated_clock -name [get_name $port] -source [get_pins u_pll/CLKOUT] -master_clock clk_core -divide_by 1 $port
+}
+
+source constraints/margins.sdc
+
+# Test controls
+# Functional mode runs with the test controls low: the PLL output clocks the core and no clock gate is forced open.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set outside [at_mean_arrival clk_core]
+
+# Link ports
+set_input_delay {*}$outside -max 400 [get_ports link_*_rx_phit*]
+set_input_delay {*}$outside -min 0 [get_ports link_*_rx_phit*]
+set_output_delay {*}$outside -max 400 [get_ports link_*_tx_phit*]
+set_output_delay {*}$outside -min 0 [get_ports link_*_tx_phit*]
+
+# Node port
+set_input_delay {*}$outside -max 500 [get_ports {node_in_phit* node_in_next*}]
+set_input_delay {*}$outside -min 0 [get_ports {node_in_phit* node_in_next*}]
+set_output_delay {*}$outside -max 500 [get_ports node_out_phit*]
+set_output_delay {*}$outside -min 0 [get_ports node_out_phit*]
+
+# Reference and core domains
+# They meet only at the reset unit's synchronizers. A bound of one core period holds each crossing short, and hold has no meaning between unrelated clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
+
+# Reset pin
+# rst_n is asynchronous and reaches only the reference domain's reset synchronizer, which is bounded instead of timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# PLL lock
+# LOCK is asynchronous to both clocks and enters the reference domain through a synchronizer, which is bounded instead of timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/LOCK]
+set_false_path -hold -from [get_pins u_pll/LOCK]
+
+# Scan ports
+# scan_in reaches only scan multiplexers, which scan_en holds on the functional input in this mode.
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+
+# scan_out is sampled only in shift mode. In functional mode it carries the last chain register's value, which nothing reads.
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_false_path -to [get_ports scan_out*]
