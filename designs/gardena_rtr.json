@@ -28,16 +28,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reserved",
-      "+test=interleave",
-      "+test=config",
+      "+test=channels",
       "+test=wrap",
-      "+test=lockdrop",
-      "+test=divider",
+      "+test=pin_reset",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=pll_divider",
       "+test=errors",
       "+test=commit",
-      "+test=peer_reset",
-      "+test=reset",
-      "+test=skew"
+      "+test=align_first",
+      "+test=align_last"
     ]
   },
   "spec": null,

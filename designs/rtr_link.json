@@ -29,18 +29,18 @@
     "inc": ["tb"],
     "instance": "dut.u_link_xp",
     "plusargs": [
-      "+test=workload +period_ns=10",
-      "+test=reserved +period_ns=10",
-      "+test=interleave +period_ns=10",
-      "+test=config +period_ns=10",
-      "+test=wrap +period_ns=10",
-      "+test=lockdrop +period_ns=10",
-      "+test=divider +period_ns=10",
-      "+test=errors +period_ns=10",
-      "+test=commit +period_ns=10",
-      "+test=peer_reset +period_ns=10",
-      "+test=reset +period_ns=10",
-      "+test=skew +period_ns=10"
+      "+period_ns=10 +test=workload",
+      "+period_ns=10 +test=reserved",
+      "+period_ns=10 +test=channels",
+      "+period_ns=10 +test=wrap",
+      "+period_ns=10 +test=pin_reset",
+      "+period_ns=10 +test=core_reset",
+      "+period_ns=10 +test=link_reset",
+      "+period_ns=10 +test=pll_divider",
+      "+period_ns=10 +test=errors",
+      "+period_ns=10 +test=commit",
+      "+period_ns=10 +test=align_first",
+      "+period_ns=10 +test=align_last"
     ]
   },
   "spec": null,
