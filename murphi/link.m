@@ -1,0 +1,722 @@
+-- Link protocol model
+
+const
+  ROUTERS: 3;
+  VCS: 2;
+  BUFFER: 4;
+  PRIVATE: 1;
+  SHARED: BUFFER - PRIVATE * VCS;
+  QUEUE: PRIVATE + SHARED;
+  LENGTH: 2;
+  PACKETS: 1;
+  SOURCES: 2;
+  DEPTH: 2;
+  FAULTS: 1;
+  FAULT_LINKS: 1;
+  DATELINE_RULE: true;
+
+type
+  router: 0..ROUTERS-1;
+  channel: 0..VCS-1;
+  packet: 0..SOURCES*PACKETS-1;
+  position: 0..LENGTH-1;
+  parity: 0..1;
+  totals: array [channel] of parity;
+  level: 0..QUEUE;
+  levels: array [channel] of level;
+
+  message_kind: enum { DATA, CREDIT, IDLE, TRAIN1, TRAIN2 };
+  message: record
+    kind: message_kind;
+    vc: channel;
+    pkt: packet;
+    index: position;
+    tail: boolean;
+    bad: boolean;
+    count: totals;
+  end;
+  wire: record
+    size: 0..DEPTH;
+    slot: array [0..DEPTH-1] of message;
+  end;
+
+  phase: enum { UP, FLUSH, READY };
+  port: record
+    state: phase;
+    seen: boolean;
+    sent1: boolean;
+    sent2: boolean;
+    heard2: boolean;
+    report: boolean;
+    sent: totals;
+    received: totals;
+  end;
+
+  phit: record
+    pkt: packet;
+    index: position;
+    tail: boolean;
+    bad: boolean;
+  end;
+  queue: record
+    size: level;
+    slot: array [0..QUEUE-1] of phit;
+  end;
+  progress: record
+    busy: boolean;
+    pkt: packet;
+    index: position;
+  end;
+
+  input: enum { NODE, LINK };
+  owner: record
+    busy: boolean;
+    source: input;
+    vc: channel;
+    pkt: packet;
+    index: position;
+    closing: boolean;
+  end;
+
+  injector: record
+    done: 0..PACKETS;
+    index: position;
+    dropping: boolean;
+  end;
+
+var
+  -- link r runs from router r to router r+1
+  forward: array [router] of wire;
+  backward: array [router] of wire;
+  sender: array [router] of port;
+  receiver: array [router] of port;
+  mirror: array [router] of levels;
+  buffer: array [router] of array [channel] of queue;
+  arriving: array [router] of array [channel] of progress;
+  discard: array [router] of array [channel] of boolean;
+  output: array [router] of array [channel] of owner;
+  node_output: array [router] of owner;
+  ejecting: array [router] of progress;
+  source: array [router] of injector;
+  delivered: array [packet] of boolean;
+  resets: 0..FAULTS;
+  losses: 0..FAULTS;
+
+-- Route helpers
+
+function input_link(r: router): router;
+begin
+  return (r + ROUTERS - 1) % ROUTERS;
+end;
+
+function destination(p: packet): router;
+begin
+  return (p / PACKETS + 2) % ROUTERS;
+end;
+
+function output_vc(r: router; arrived: channel; from_link: boolean): channel;
+begin
+  if DATELINE_RULE & (r = ROUTERS - 1 | (from_link & arrived = VCS - 1)) then
+    return VCS - 1;
+  end;
+  return 0;
+end;
+
+function may_send(m: levels; v: channel): boolean;
+var extra: 0..BUFFER;
+begin
+  extra := 0;
+  for c: channel do
+    if m[c] > PRIVATE then
+      extra := extra + m[c] - PRIVATE;
+    end;
+  end;
+  return m[v] < PRIVATE | extra < SHARED;
+end;
+
+function fits(p: progress; h: phit): boolean;
+begin
+  if h.index = 0 & !h.bad then
+    return !p.busy;
+  end;
+  return p.busy & p.pkt = h.pkt & p.index = h.index;
+end;
+
+function advance(p: progress; h: phit): progress;
+var next: progress;
+begin
+  if h.tail then
+    undefine next;
+    next.busy := false;
+  else
+    next.busy := true;
+    next.pkt := h.pkt;
+    next.index := h.index + 1;
+  end;
+  return next;
+end;
+
+-- Wire helpers
+
+procedure push(var w: wire; m: message);
+begin
+  assert w.size < DEPTH "wire overflow";
+  w.slot[w.size] := m;
+  w.size := w.size + 1;
+end;
+
+procedure pop(var w: wire);
+begin
+  for k := 0 to DEPTH - 2 do
+    if k + 1 < w.size then
+      w.slot[k] := w.slot[k + 1];
+    end;
+  end;
+  w.size := w.size - 1;
+  undefine w.slot[w.size];
+end;
+
+function data_message(h: phit; v: channel): message;
+var m: message;
+begin
+  undefine m;
+  m.kind := DATA;
+  m.vc := v;
+  m.pkt := h.pkt;
+  m.index := h.index;
+  m.tail := h.tail;
+  m.bad := h.bad;
+  return m;
+end;
+
+function control_message(k: message_kind): message;
+var m: message;
+begin
+  undefine m;
+  m.kind := k;
+  return m;
+end;
+
+function credit_message(v: channel): message;
+var m: message;
+begin
+  undefine m;
+  m.kind := CREDIT;
+  m.vc := v;
+  return m;
+end;
+
+function idle_message(t: totals): message;
+var m: message;
+begin
+  undefine m;
+  m.kind := IDLE;
+  m.count := t;
+  return m;
+end;
+
+function fresh_port(heard1: boolean): port;
+var p: port;
+begin
+  p.state := FLUSH;
+  p.seen := heard1;
+  p.sent1 := false;
+  p.sent2 := false;
+  p.heard2 := false;
+  p.report := false;
+  for c: channel do
+    p.sent[c] := 0;
+    p.received[c] := 0;
+  end;
+  return p;
+end;
+
+procedure settle(var p: port);
+begin
+  if p.state = FLUSH & p.seen & p.sent1 then
+    p.state := READY;
+  end;
+  if p.state = READY & p.sent2 & p.heard2 then
+    p.state := UP;
+  end;
+end;
+
+procedure release(var o: owner);
+begin
+  undefine o;
+  o.busy := false;
+end;
+
+-- Training entry
+
+procedure train_sender(r: router; heard1: boolean);
+begin
+  sender[r] := fresh_port(heard1);
+  for c: channel do
+    mirror[r][c] := 0;
+    if output[r][c].busy & !output[r][c].closing then
+      if output[r][c].source = NODE then
+        source[r].dropping := true;
+      else
+        discard[input_link(r)][output[r][c].vc] := true;
+      end;
+    end;
+    release(output[r][c]);
+  end;
+end;
+
+procedure train_receiver(l: router; heard1: boolean);
+var q: router;
+begin
+  q := (l + 1) % ROUTERS;
+  receiver[l] := fresh_port(heard1);
+  for c: channel do
+    undefine buffer[l][c];
+    buffer[l][c].size := 0;
+    undefine arriving[l][c];
+    arriving[l][c].busy := false;
+    discard[l][c] := false;
+    if output[q][c].busy & output[q][c].source = LINK then
+      output[q][c].closing := true;
+    end;
+  end;
+
+  -- close a partly ejected packet at once
+  if node_output[q].busy & node_output[q].source = LINK then
+    assert ejecting[q].busy & ejecting[q].pkt = node_output[q].pkt "node close without a packet";
+    undefine ejecting[q];
+    ejecting[q].busy := false;
+    release(node_output[q]);
+  end;
+end;
+
+-- Message delivery
+
+ruleset l: router do
+  rule "receive forward"
+    forward[l].size > 0
+  ==>
+  var m: message;
+      h: phit;
+      total: 0..BUFFER;
+  begin
+    m := forward[l].slot[0];
+    pop(forward[l]);
+    switch receiver[l].state
+    case UP:
+      switch m.kind
+      case DATA:
+        h.pkt := m.pkt;
+        h.index := m.index;
+        h.tail := m.tail;
+        h.bad := m.bad;
+        total := 0;
+        for c: channel do
+          total := total + buffer[l][c].size;
+        end;
+        if total = BUFFER | buffer[l][m.vc].size = QUEUE then
+          error "phit arrives for a full buffer";
+        end;
+        if !fits(arriving[l][m.vc], h) then
+          error "phit breaks its packet on arrival";
+        end;
+        arriving[l][m.vc] := advance(arriving[l][m.vc], h);
+        buffer[l][m.vc].slot[buffer[l][m.vc].size] := h;
+        buffer[l][m.vc].size := buffer[l][m.vc].size + 1;
+        receiver[l].received[m.vc] := 1 - receiver[l].received[m.vc];
+      case IDLE:
+        if m.count != receiver[l].received then
+          if losses = 0 then
+            error "phit totals differ without a fault";
+          end;
+          train_receiver(l, false);
+        end;
+      case TRAIN1:
+        train_receiver(l, true);
+      case TRAIN2:
+        -- stale, the peer sent more than one
+      else
+        error "credit on the forward wire";
+      end;
+    case FLUSH:
+      switch m.kind
+      case TRAIN1:
+        receiver[l].seen := true;
+      case TRAIN2:
+        if receiver[l].seen then
+          receiver[l].heard2 := true;
+        end;
+      else
+        -- dropped while training
+      end;
+    case READY:
+      switch m.kind
+      case TRAIN1:
+        receiver[l].seen := true;
+      case TRAIN2:
+        receiver[l].heard2 := true;
+      case DATA:
+        error "phit arrives before training ends";
+      else
+      end;
+    end;
+    settle(receiver[l]);
+  end;
+
+  rule "receive backward"
+    backward[l].size > 0
+  ==>
+  var m: message;
+  begin
+    m := backward[l].slot[0];
+    pop(backward[l]);
+    switch sender[l].state
+    case UP:
+      switch m.kind
+      case CREDIT:
+        if mirror[l][m.vc] = 0 then
+          error "credit for an empty channel";
+        end;
+        mirror[l][m.vc] := mirror[l][m.vc] - 1;
+        sender[l].received[m.vc] := 1 - sender[l].received[m.vc];
+      case IDLE:
+        if m.count != sender[l].received then
+          if losses = 0 then
+            error "credit totals differ without a fault";
+          end;
+          train_sender(l, false);
+        end;
+      case TRAIN1:
+        train_sender(l, true);
+      case TRAIN2:
+      else
+        error "phit on the backward wire";
+      end;
+    case FLUSH:
+      switch m.kind
+      case TRAIN1:
+        sender[l].seen := true;
+      case TRAIN2:
+        if sender[l].seen then
+          sender[l].heard2 := true;
+        end;
+      else
+      end;
+    case READY:
+      switch m.kind
+      case TRAIN1:
+        sender[l].seen := true;
+      case TRAIN2:
+        sender[l].heard2 := true;
+      case CREDIT:
+        error "credit arrives before training ends";
+      else
+      end;
+    end;
+    settle(sender[l]);
+  end;
+end;
+
+-- Training progress
+
+ruleset l: router do
+  rule "sender training idle"
+    sender[l].state != UP & forward[l].size = 0
+  ==>
+  begin
+    if sender[l].state = FLUSH then
+      push(forward[l], control_message(TRAIN1));
+      sender[l].sent1 := true;
+    else
+      push(forward[l], control_message(TRAIN2));
+      sender[l].sent2 := true;
+    end;
+    settle(sender[l]);
+  end;
+
+  rule "receiver training idle"
+    receiver[l].state != UP & backward[l].size = 0
+  ==>
+  begin
+    if receiver[l].state = FLUSH then
+      push(backward[l], control_message(TRAIN1));
+      receiver[l].sent1 := true;
+    else
+      push(backward[l], control_message(TRAIN2));
+      receiver[l].sent2 := true;
+    end;
+    settle(receiver[l]);
+  end;
+
+  -- Idle totals
+
+  rule "sender idle"
+    sender[l].state = UP & sender[l].report & forward[l].size = 0
+  ==>
+  begin
+    push(forward[l], idle_message(sender[l].sent));
+    sender[l].report := false;
+  end;
+
+  rule "receiver idle"
+    receiver[l].state = UP & receiver[l].report & backward[l].size = 0
+  ==>
+  begin
+    push(backward[l], idle_message(receiver[l].sent));
+    receiver[l].report := false;
+  end;
+end;
+
+-- Switching
+
+function link_ready(r: router; u: channel): boolean;
+begin
+  return sender[r].state = UP & forward[r].size < DEPTH & may_send(mirror[r], u);
+end;
+
+procedure send(r: router; u: channel; h: phit);
+begin
+  push(forward[r], data_message(h, u));
+  mirror[r][u] := mirror[r][u] + 1;
+  sender[r].sent[u] := 1 - sender[r].sent[u];
+  sender[r].report := true;
+end;
+
+procedure take(var o: owner; s: input; v: channel; h: phit);
+begin
+  if h.index = 0 then
+    assert !o.busy "head granted a busy channel";
+    o.busy := true;
+    o.source := s;
+    o.vc := v;
+    o.pkt := h.pkt;
+    o.closing := false;
+  else
+    assert o.busy & o.source = s & o.vc = v & o.pkt = h.pkt & !o.closing "phit follows into a channel it does not own";
+  end;
+  if h.tail then
+    release(o);
+  else
+    o.index := h.index + 1;
+  end;
+end;
+
+function may_take(o: owner; s: input; v: channel; h: phit): boolean;
+begin
+  if h.index = 0 then
+    return !o.busy;
+  end;
+  return o.busy & o.source = s & o.vc = v & !o.closing;
+end;
+
+ruleset r: router; v: channel do
+  rule "forward from link"
+    buffer[input_link(r)][v].size > 0 & backward[input_link(r)].size < DEPTH
+  ==>
+  var l: router;
+      h: phit;
+      u: channel;
+  begin
+    l := input_link(r);
+    h := buffer[l][v].slot[0];
+    u := output_vc(r, v, true);
+
+    -- pick the action or wait
+    if discard[l][v] then
+      if h.tail then
+        discard[l][v] := false;
+      end;
+    elsif destination(h.pkt) = r then
+      if !may_take(node_output[r], LINK, v, h) then
+        return;
+      end;
+      if !fits(ejecting[r], h) then
+        error "phit breaks its packet at the node";
+      end;
+      ejecting[r] := advance(ejecting[r], h);
+      take(node_output[r], LINK, v, h);
+      if h.tail & !h.bad then
+        assert !delivered[h.pkt] "packet delivered twice";
+        delivered[h.pkt] := true;
+      end;
+    else
+      if !link_ready(r, u) | !may_take(output[r][u], LINK, v, h) then
+        return;
+      end;
+      take(output[r][u], LINK, v, h);
+      send(r, u, h);
+    end;
+
+    -- free the entry and return its credit
+    for k := 0 to QUEUE - 2 do
+      if k + 1 < buffer[l][v].size then
+        buffer[l][v].slot[k] := buffer[l][v].slot[k + 1];
+      end;
+    end;
+    buffer[l][v].size := buffer[l][v].size - 1;
+    undefine buffer[l][v].slot[buffer[l][v].size];
+    push(backward[l], credit_message(v));
+    receiver[l].sent[v] := 1 - receiver[l].sent[v];
+    receiver[l].report := true;
+  end;
+end;
+
+ruleset r: router do
+  rule "inject from node"
+    r < SOURCES & source[r].done < PACKETS
+  ==>
+  var h: phit;
+      u: channel;
+  begin
+    h.pkt := r * PACKETS + source[r].done;
+    h.index := source[r].index;
+    h.tail := source[r].index = LENGTH - 1;
+    h.bad := false;
+    u := output_vc(r, 0, false);
+    if !source[r].dropping then
+      if !link_ready(r, u) | !may_take(output[r][u], NODE, 0, h) then
+        return;
+      end;
+      take(output[r][u], NODE, 0, h);
+      send(r, u, h);
+    end;
+    if h.tail then
+      source[r].done := source[r].done + 1;
+      source[r].index := 0;
+      source[r].dropping := false;
+    else
+      source[r].index := source[r].index + 1;
+    end;
+  end;
+end;
+
+ruleset r: router; u: channel do
+  rule "close cut packet"
+    output[r][u].busy & output[r][u].closing & link_ready(r, u)
+  ==>
+  var h: phit;
+  begin
+    h.pkt := output[r][u].pkt;
+    h.index := output[r][u].index;
+    h.tail := true;
+    h.bad := true;
+    send(r, u, h);
+    release(output[r][u]);
+  end;
+end;
+
+-- Faults
+
+ruleset l: 0..FAULT_LINKS-1 do
+  rule "reset sender end"
+    resets + losses < FAULTS
+  ==>
+  begin
+    resets := resets + 1;
+    train_sender(l, false);
+  end;
+
+  rule "reset receiver end"
+    resets + losses < FAULTS
+  ==>
+  begin
+    resets := resets + 1;
+    train_receiver(l, false);
+  end;
+end;
+
+ruleset l: 0..FAULT_LINKS-1; k: 0..DEPTH-1 do
+  rule "lose credit"
+    resets + losses < FAULTS & k < backward[l].size & backward[l].slot[k].kind = CREDIT
+  ==>
+  begin
+    losses := losses + 1;
+    for j := 0 to DEPTH - 2 do
+      if j >= k & j + 1 < backward[l].size then
+        backward[l].slot[j] := backward[l].slot[j + 1];
+      end;
+    end;
+    backward[l].size := backward[l].size - 1;
+    undefine backward[l].slot[backward[l].size];
+  end;
+end;
+
+-- Start trained and empty
+
+startstate "trained"
+begin
+  undefine forward;
+  undefine backward;
+  undefine buffer;
+  undefine arriving;
+  undefine output;
+  undefine node_output;
+  undefine ejecting;
+  for r: router do
+    forward[r].size := 0;
+    backward[r].size := 0;
+    sender[r] := fresh_port(false);
+    sender[r].state := UP;
+    receiver[r] := fresh_port(false);
+    receiver[r].state := UP;
+    node_output[r].busy := false;
+    ejecting[r].busy := false;
+    source[r].done := (r < SOURCES ? 0 : PACKETS);
+    source[r].index := 0;
+    source[r].dropping := false;
+    for c: channel do
+      mirror[r][c] := 0;
+      buffer[r][c].size := 0;
+      arriving[r][c].busy := false;
+      discard[r][c] := false;
+      output[r][c].busy := false;
+    end;
+  end;
+  for p: packet do
+    delivered[p] := false;
+  end;
+  resets := 0;
+  losses := 0;
+end;
+
+-- Properties
+
+invariant "sender mirror covers the buffer"
+  forall l: router do
+    forall c: channel do
+      (sender[l].state = UP & receiver[l].state = UP) -> mirror[l][c] >= buffer[l][c].size
+    end
+  end;
+
+function settled(): boolean;
+begin
+  for r: router do
+    if source[r].done < PACKETS | sender[r].state != UP | receiver[r].state != UP | node_output[r].busy then
+      return false;
+    end;
+    for c: channel do
+      if buffer[r][c].size > 0 | output[r][c].busy | discard[r][c] | mirror[r][c] > 0 then
+        return false;
+      end;
+    end;
+    for k := 0 to DEPTH - 1 do
+      if k < forward[r].size & forward[r].slot[k].kind = DATA then
+        return false;
+      end;
+      if k < backward[r].size & backward[r].slot[k].kind = CREDIT then
+        return false;
+      end;
+    end;
+  end;
+  if resets = 0 & losses = 0 then
+    for p: packet do
+      if !delivered[p] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+liveness "traffic settles with every credit home"
+  settled();
