@@ -2,7 +2,7 @@
 package rtr_pkg;
 
   // Sizing
-  localparam int NUM_VC = 4;
+  localparam int NUM_VC = 2;
   localparam int VC_W = 3;
   localparam int NUM_PORTS = 9;
   localparam int NUM_LINKS = 8;
