@@ -23,7 +23,7 @@ module rtr_link
   output logic [VC_W-1:0]                sp_arr_vc,
   output logic                           sp_arr_tail,
 
-  // Head and next routes
+  // Head, next and after routes
   output logic [NUM_VC-1:0]              sp_head_valid,
   output logic [NUM_VC-1:0][PORT_W-1:0]  sp_head_port,
   output logic [NUM_VC-1:0][VC_W-1:0]    sp_head_ovc,
@@ -32,6 +32,10 @@ module rtr_link
   output logic [NUM_VC-1:0][PORT_W-1:0]  sp_next_port,
   output logic [NUM_VC-1:0][VC_W-1:0]    sp_next_ovc,
   output logic [NUM_VC-1:0][LEN_W-1:0]   sp_next_len,
+  output logic [NUM_VC-1:0]              sp_after_valid,
+  output logic [NUM_VC-1:0][PORT_W-1:0]  sp_after_port,
+  output logic [NUM_VC-1:0][VC_W-1:0]    sp_after_ovc,
+  output logic [NUM_VC-1:0][LEN_W-1:0]   sp_after_len,
 
   // Phit to the crossbar
   output logic [PHIT_W-1:0]              sp_phit,
@@ -82,10 +86,10 @@ module rtr_link
   logic                 a_valid;
   logic [PHIT_W-1:0]    a_phit;
   logic                 a_live;
+  logic                 named;
   logic                 measured;
   logic                 aligned;
   logic [3:0]           delay;
-  logic                 misaligned;
 
   // Link state
   logic                 link_up;
@@ -93,6 +97,8 @@ module rtr_link
   logic                 training;
   logic                 train_restart;
   logic                 retrain_event;
+  logic [3:0]           epoch;
+  logic [3:0]           echo;
 
   // Write stage
   logic                 write_valid;
@@ -112,7 +118,6 @@ module rtr_link
 
   // Frame phase
   logic                 slot_zero_measure;
-  logic                 slot_zero_leave;
   logic                 slot_zero_send;
 
   // Credit return
@@ -127,10 +132,21 @@ module rtr_link
   // Events
   logic                 crc_error;
   logic                 idle_mismatch;
-  logic                 protocol_error;
   logic                 overflow;
   logic                 resv_drop_slot;
   logic                 resv_drop_unaligned;
+
+  // Resets
+  logic                 core_reset_n;
+  logic                 config_reset_n;
+
+  // Register both resets at the inner edge
+  // The spine's reset pipeline is one stage shorter toward the partitions, so every level still leaves reset
+  // in the same cycle. The register drives the fanout of about two thousand flops with a whole cycle.
+  always_ff @(posedge clk) begin
+    core_reset_n <= rst_n;
+    config_reset_n <= cfg_rst_n;
+  end
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -143,50 +159,50 @@ module rtr_link
 
   rtr_link_align u_align (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .link_rx_phit      (link_rx_phit),
     .sp_phase_named    (sp_phase_named),
     .sp_phase_delay    (sp_phase_delay),
     .slot_zero_measure (slot_zero_measure),
-    .slot_zero_leave   (slot_zero_leave),
     .training          (training),
     .train_restart     (train_restart),
-    .link_up           (link_up),
     .a_valid           (a_valid),
     .a_phit            (a_phit),
+    .named             (named),
     .measured          (measured),
     .aligned           (aligned),
     .delay             (delay),
-    .misaligned        (misaligned),
     .sp_marker         (sp_marker)
   );
 
   rtr_link_train u_train (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_reset_n),
     .a_valid        (a_valid),
-    .a_control      (a_phit[7:0]),
-    .a_peer_ready   (a_phit[8]),
+    .a_control      (a_phit[7:3]),
+    .a_stage        (a_phit[8]),
+    .a_epochs       (a_phit[19:12]),
     .sp_retrain     (sp_retrain),
-    .protocol_error (protocol_error),
     .idle_mismatch  (idle_mismatch),
     .overflow       (overflow),
-    .misaligned     (misaligned),
+    .phase_named    (named),
     .measured       (measured),
     .link_up        (link_up),
+    .sp_link_up     (sp_link_up),
     .ready          (ready),
     .training       (training),
     .train_restart  (train_restart),
     .a_live         (a_live),
-    .retrain_event  (retrain_event)
+    .retrain_event  (retrain_event),
+    .epoch          (epoch),
+    .echo           (echo)
   );
 
-  assign sp_link_up = link_up;
 
   rtr_link_crc_check u_check (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_reset_n),
     .scan_en         (scan_en),
     .link_up         (link_up),
     .a_live          (a_live),
@@ -200,13 +216,12 @@ module rtr_link
     .sp_credit_valid (sp_credit_valid),
     .sp_credit_vc    (sp_credit_vc),
     .crc_error       (crc_error),
-    .idle_mismatch   (idle_mismatch),
-    .protocol_error  (protocol_error)
+    .idle_mismatch   (idle_mismatch)
   );
 
   rtr_link_route u_route (
     .clk        (clk),
-    .cfg_rst_n  (cfg_rst_n),
+    .cfg_rst_n  (config_reset_n),
     .port_id    (sp_port_id),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -219,8 +234,8 @@ module rtr_link
 
   rtr_link_slot u_slot (
     .clk                 (clk),
-    .rst_n               (rst_n),
-    .cfg_rst_n           (cfg_rst_n),
+    .rst_n               (core_reset_n),
+    .cfg_rst_n           (config_reset_n),
     .scan_en             (scan_en),
     .port_id             (sp_port_id),
     .sp_slot             (sp_slot),
@@ -233,10 +248,9 @@ module rtr_link
     .sp_slot_in_resv     (sp_slot_in_resv),
     .sp_slot_out_mask    (sp_slot_out_mask),
     .slot_zero_measure   (slot_zero_measure),
-    .slot_zero_leave     (slot_zero_leave),
     .slot_zero_send      (slot_zero_send),
     .a_live              (a_live),
-    .a_control           (a_phit[7:0]),
+    .a_control           (a_phit[7:3]),
     .aligned             (aligned),
     .resv_valid          (resv_valid),
     .resv_control        (resv_control),
@@ -247,7 +261,7 @@ module rtr_link
 
   rtr_link_inbuf u_inbuf (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .link_up        (link_up),
     .write_valid    (write_valid),
@@ -278,6 +292,10 @@ module rtr_link
     .sp_next_port   (sp_next_port),
     .sp_next_ovc    (sp_next_ovc),
     .sp_next_len    (sp_next_len),
+    .sp_after_valid (sp_after_valid),
+    .sp_after_port  (sp_after_port),
+    .sp_after_ovc   (sp_after_ovc),
+    .sp_after_len   (sp_after_len),
     .sp_phit        (sp_phit),
     .sp_phit_bad    (sp_phit_bad),
     .sp_phit_port   (sp_phit_port),
@@ -288,10 +306,12 @@ module rtr_link
 
   rtr_link_tx u_tx (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .link_up        (link_up),
     .ready          (ready),
+    .epoch          (epoch),
+    .echo           (echo),
     .sp_xin_phit    (sp_xin_phit),
     .sp_xin_bad     (sp_xin_bad),
     .credit_valid   (credit_valid),
@@ -302,7 +322,7 @@ module rtr_link
 
   rtr_link_regs u_regs (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_reset_n),
     .sp_cfg_valid        (sp_cfg_valid),
     .sp_cfg_write        (sp_cfg_write),
     .sp_cfg_addr         (sp_cfg_addr),

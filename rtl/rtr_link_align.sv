@@ -11,28 +11,25 @@ module rtr_link_align
   input  logic              sp_phase_named,
   input  logic [3:0]        sp_phase_delay,
   input  logic              slot_zero_measure,
-  input  logic              slot_zero_leave,
 
   // Link state
   input  logic              training,
   input  logic              train_restart,
-  input  logic              link_up,
 
   // Phit leaving the buffer (A)
   output logic              a_valid,
   output logic [PHIT_W-1:0] a_phit,
 
   // Status
+  output logic              named,
   output logic              measured,
   output logic              aligned,
   output logic [3:0]        delay,
-  output logic              misaligned,
   output logic              sp_marker
 );
 
   localparam int PTR_W = $clog2(ALIGN_DEPTH);
   localparam int PRIME_W = PTR_W + 1;
-  localparam int TIMEOUT_W = 10;
 
   // Pin register and buffer
   logic [PHIT_W-1:0]  rx_phit;
@@ -50,11 +47,10 @@ module rtr_link_align
   logic               result_found;
   logic               result_ok;
   logic [PTR_W-1:0]   result_delay;
-  logic               have_last;
-  logic               last_ok;
-  logic [PTR_W-1:0]   last_delay;
+  logic [3:0]         settle;
   logic               done;
-  logic [TIMEOUT_W-1:0] timeout;
+  logic               found_ok;
+  logic [PTR_W-1:0]   found_delay;
 
   // Register the pin
   always_ff @(posedge clk) begin
@@ -63,16 +59,16 @@ module rtr_link_align
 
   assign marker_at_pin = rx_phit[2:0] == CREDIT_MARKER;
 
-  // Report markers as they enter the buffer
+  // Report a marker in the cycle it sits in the pin register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sp_marker <= 1'b0;
     end else begin
-      sp_marker <= marker_at_pin;
+      sp_marker <= link_rx_phit[2:0] == CREDIT_MARKER;
     end
   end
 
-  // Write one entry a cycle, read DELAY + 1 entries behind
+  // Write one entry a cycle, read DELAY entries behind
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -81,7 +77,7 @@ module rtr_link_align
       a_valid <= 1'b0;
     end else begin
       write_ptr <= write_ptr + 1'b1;
-      read_ptr <= write_ptr - delay;
+      read_ptr <= write_ptr + 1'b1 - delay;
       if (!prime_count[PTR_W]) begin
         prime_count <= prime_count + 1'b1;
       end
@@ -107,8 +103,13 @@ module rtr_link_align
     assign entries[i] = entry_value;
   end
 
+  // Take the pin register itself at delay 0, so a phit leaves 1 + DELAY cycles after the pin register
   always_ff @(posedge clk) begin
-    a_phit <= entries[read_ptr];
+    if (delay == '0) begin
+      a_phit <= rx_phit;
+    end else begin
+      a_phit <= entries[read_ptr];
+    end
   end
 
   // Register the phase link setting
@@ -122,7 +123,7 @@ module rtr_link_align
     end
   end
 
-  // Time each marker to the next local slot 0
+  // Time a marker to the next local slot 0
   always_comb begin
     result_found = 1'b0;
     result_ok = 1'b0;
@@ -141,23 +142,20 @@ module rtr_link_align
     end
   end
 
-  // Accept two equal results in a row, or give up after the time-out
+  // Measure once in each training, from the first marker
+  // A retrain at a phase adoption comes with the new slot numbers, which take 7 cycles to reach the slot-0
+  // flag used here. Markers are therefore ignored for 8 cycles after a restart.
   always_ff @(posedge clk) begin
     if (!rst_n || train_restart) begin
+      settle <= '0;
       pending <= 1'b0;
       age <= '0;
-      have_last <= 1'b0;
-      last_ok <= 1'b0;
-      last_delay <= '0;
       done <= 1'b0;
-      timeout <= '0;
+      found_ok <= 1'b0;
+      found_delay <= '0;
+    end else if (!settle[3]) begin
+      settle <= settle + 1'b1;
     end else if (training && !done) begin
-      timeout <= timeout + 1'b1;
-      if (timeout == '1) begin
-        done <= 1'b1;
-        last_ok <= 1'b0;
-        last_delay <= '0;
-      end
       if (pending && !result_found) begin
         age <= age + 1'b1;
       end
@@ -167,40 +165,31 @@ module rtr_link_align
       end
       if (result_found) begin
         pending <= 1'b0;
-        have_last <= 1'b1;
-        last_ok <= result_ok;
-        last_delay <= result_delay;
-        if (have_last && last_ok == result_ok && last_delay == result_delay) begin
-          done <= 1'b1;
-        end
+        done <= 1'b1;
+        found_ok <= result_ok;
+        found_delay <= result_delay;
       end
     end
   end
 
-  assign measured = phase_named || done;
+  assign measured = done;
+  assign named = phase_named;
 
-  // Fix the delay while training; a link out of range runs at delay 0 without reserved traffic
+  // Fix the delay while training
+  // A link out of range runs at delay 0 without reserved traffic. The named link runs at D throughout and
+  // is aligned only when its markers come back at D.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aligned <= 1'b0;
       delay <= '0;
     end else if (training) begin
       if (phase_named) begin
-        aligned <= 1'b1;
+        aligned <= done && found_ok && found_delay == phase_delay;
         delay <= phase_delay;
       end else if (done) begin
-        aligned <= last_ok;
-        delay <= last_delay;
+        aligned <= found_ok;
+        delay <= found_ok ? found_delay : '0;
       end
-    end
-  end
-
-  // Check markers against slot 0 while the link is up
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      misaligned <= 1'b0;
-    end else begin
-      misaligned <= a_valid && link_up && aligned && !phase_named && a_phit[2:0] == CREDIT_MARKER && !slot_zero_leave;
     end
   end
 

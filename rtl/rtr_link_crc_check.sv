@@ -25,8 +25,7 @@ module rtr_link_crc_check
 
   // Events
   output logic                 crc_error,
-  output logic                 idle_mismatch,
-  output logic                 protocol_error
+  output logic                 idle_mismatch
 );
 
   localparam int TOTAL_W = 8;
@@ -57,6 +56,8 @@ module rtr_link_crc_check
   logic [NUM_VC-1:0]    open_flags;
   logic [TOTAL_W-1:0]   phit_totals [NUM_VC];
   logic [TOTAL_W-1:0]   credit_totals [NUM_VC];
+  logic [TOTAL_W-1:0]   credit_totals_plus [NUM_VC];
+  logic [TOTAL_W-1:0]   credit_expected [NUM_VC];
   logic [31:0]          current_state;
   logic                 current_open;
   logic                 head;
@@ -66,7 +67,6 @@ module rtr_link_crc_check
   logic [31:0]          next_state;
   logic [31:0]          received_crc;
   logic                 bad;
-  logic                 protocol_fault;
   logic                 idle_crc_ok;
   logic                 totals_ok;
   logic                 payload_clock;
@@ -99,8 +99,8 @@ module rtr_link_crc_check
   assign is_data = is_body || is_tail;
   assign is_idle = kind == KIND_IDLE && select == 3'd0;
   assign vc_ok = select < 3'(NUM_VC);
-  // A fault being reported retrains the link, so nothing behind it counts
-  assign live = check_valid && link_up && !idle_mismatch && !protocol_error;
+  // A mismatch being reported retrains the link, so nothing behind it counts
+  assign live = check_valid && link_up && !idle_mismatch;
 
   // Select the channel state
   always_comb begin
@@ -129,19 +129,18 @@ module rtr_link_crc_check
   assign received_crc = check_payload[PAYLOAD_W-1:96];
   assign bad = ~(advance96 ^ check_term96) != received_crc;
 
-  // A tail that opens a packet or an absent channel is a link fault
-  assign protocol_fault = live && is_data && (!vc_ok || (is_tail && head));
-
-  // Compare the idle totals
+  // Check the idle CRC
   assign idle_crc_ok = ~(IDLE_SEED ^ check_term96) == received_crc;
 
+  // Compare the idle totals, counting the credit that this idle carries
   always_comb begin
     totals_ok = 1'b1;
     for (int v = 0; v < NUM_VC; v++) begin
       if (check_payload[16*v +: TOTAL_W] != phit_totals[v]) begin
         totals_ok = 1'b0;
       end
-      if (check_payload[16*v+TOTAL_W +: TOTAL_W] != credit_totals[v]) begin
+      credit_expected[v] = credit == 3'(v + 1) ? credit_totals_plus[v] : credit_totals[v];
+      if (check_payload[16*v+TOTAL_W +: TOTAL_W] != credit_expected[v]) begin
         totals_ok = 1'b0;
       end
     end
@@ -153,7 +152,7 @@ module rtr_link_crc_check
     logic update;
     logic [31:0] state_value;
 
-    assign update = live && is_body && select == 3'(v);
+    assign update = live && is_body && vc_ok && select == 3'(v);
 
     rtr_clk_gate u_gate (
       .clk         (clk),
@@ -174,13 +173,15 @@ module rtr_link_crc_check
         open_flags[v] <= 1'b0;
         phit_totals[v] <= '0;
         credit_totals[v] <= '0;
+        credit_totals_plus[v] <= TOTAL_W'(1);
       end else begin
-        if (live && is_data && select == 3'(v)) begin
+        if (live && is_data && vc_ok && select == 3'(v)) begin
           open_flags[v] <= is_body;
           phit_totals[v] <= phit_totals[v] + 1'b1;
         end
         if (live && credit == 3'(v + 1)) begin
-          credit_totals[v] <= credit_totals[v] + 1'b1;
+          credit_totals[v] <= credit_totals_plus[v];
+          credit_totals_plus[v] <= credit_totals_plus[v] + 1'b1;
         end
       end
     end
@@ -198,17 +199,16 @@ module rtr_link_crc_check
   end
 
   // Write stage and events
+  // A phit on an absent channel is ignored. A tail that opens a packet goes on, and the buffer drops it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       crc_error <= 1'b0;
       idle_mismatch <= 1'b0;
-      protocol_error <= 1'b0;
     end else begin
-      write_valid <= live && is_data && !protocol_fault;
-      crc_error <= live && is_tail && !protocol_fault && bad;
+      write_valid <= live && is_data && vc_ok;
+      crc_error <= live && is_tail && vc_ok && !head && bad;
       idle_mismatch <= live && is_idle && idle_crc_ok && !totals_ok;
-      protocol_error <= protocol_fault;
     end
     write_vc <= select;
     write_head <= head;

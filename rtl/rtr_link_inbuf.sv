@@ -44,6 +44,10 @@ module rtr_link_inbuf
   output logic [NUM_VC-1:0][PORT_W-1:0]  sp_next_port,
   output logic [NUM_VC-1:0][VC_W-1:0]    sp_next_ovc,
   output logic [NUM_VC-1:0][LEN_W-1:0]   sp_next_len,
+  output logic [NUM_VC-1:0]              sp_after_valid,
+  output logic [NUM_VC-1:0][PORT_W-1:0]  sp_after_port,
+  output logic [NUM_VC-1:0][VC_W-1:0]    sp_after_ovc,
+  output logic [NUM_VC-1:0][LEN_W-1:0]   sp_after_len,
 
   // Phit to the crossbar
   output logic [PHIT_W-1:0]              sp_phit,
@@ -63,7 +67,7 @@ module rtr_link_inbuf
   localparam int ROUTE_W = PORT_W + VC_W + LEN_W;
   localparam int OCC_W = BUF_PTR_W + 1;
   localparam int SHARED_LIMIT = BUF_ENTRIES - PRIVATE_ENTRIES * NUM_VC;
-  localparam int WINDOW = 3;
+  localparam int WINDOW = 4;
   localparam int WORD_W = 64;
 
   // Grant register
@@ -84,10 +88,14 @@ module rtr_link_inbuf
   logic [OCC_W-1:0]      shared_next;
 
   // Per-channel packet queues
+  logic [ROUTE_W-1:0]    head_out [NUM_VC];
+  logic [ROUTE_W-1:0]    next_out [NUM_VC];
+  logic [ROUTE_W-1:0]    after_out [NUM_VC];
   logic [BUF_PTR_W-1:0]  packets [NUM_VC];
   logic [ROUTE_W-1:0]    window0 [NUM_VC];
   logic [ROUTE_W-1:0]    window1 [NUM_VC];
   logic [ROUTE_W-1:0]    window2 [NUM_VC];
+  logic [ROUTE_W-1:0]    window3 [NUM_VC];
   logic [ROUTE_W-1:0]    last_route [NUM_VC];
   logic [BUF_PTR_W-1:0]  last_head [NUM_VC];
   logic [BUF_PTR_W-1:0]  fetch_ptr [NUM_VC];
@@ -95,6 +103,7 @@ module rtr_link_inbuf
   logic [ROUTE_W-1:0]    window0_next [NUM_VC];
   logic [ROUTE_W-1:0]    window1_next [NUM_VC];
   logic [ROUTE_W-1:0]    window2_next [NUM_VC];
+  logic [ROUTE_W-1:0]    window3_next [NUM_VC];
   logic [ROUTE_W-1:0]    last_route_next [NUM_VC];
   logic [BUF_PTR_W-1:0]  last_head_next [NUM_VC];
   logic [BUF_PTR_W-1:0]  fetch_next [NUM_VC];
@@ -128,6 +137,26 @@ module rtr_link_inbuf
   logic                  read_link_tail;
   logic                  fold;
   logic                  descriptor_read;
+
+  // Packet length rule
+  logic [LEN_W-1:0]      tail_count [NUM_VC];
+  logic [LEN_W-1:0]      packet_len [NUM_VC];
+  logic [NUM_VC-1:0]     final_phit;
+  logic [NUM_VC-1:0]     dropping;
+  logic                  write_final;
+  logic                  write_dropping;
+  logic [LEN_W-1:0]      write_tail_count;
+  logic                  drop;
+  logic                  cut_tail;
+  logic                  early_tail;
+  logic                  stored_tail;
+  logic                  stored_bad;
+
+  // Credits of dropped phits
+  logic [OCC_W-1:0]      owed [NUM_VC];
+  logic [NUM_VC-1:0]     owed_any;
+  logic                  owed_valid;
+  logic [VC_W-1:0]       owed_vc;
 
   // Write side
   logic [OCC_W-1:0]      write_occupancy;
@@ -209,8 +238,14 @@ module rtr_link_inbuf
     write_packets = '0;
     write_last_head = '0;
     write_last_route = '0;
+    write_final = 1'b0;
+    write_dropping = 1'b0;
+    write_tail_count = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       if (write_vc == VC_W'(v)) begin
+        write_final = final_phit[v];
+        write_dropping = dropping[v];
+        write_tail_count = tail_count[v];
         write_occupancy = occupancy[v];
         write_tail_ptr = tail_ptr[v];
         write_packets = packets[v];
@@ -220,10 +255,20 @@ module rtr_link_inbuf
     end
   end
 
+  // Hold each packet to its head's length
+  // A packet that runs past its length ends in a bad tail at that length, and the rest of it up to its own
+  // tail is dropped here with its credits returned. A tail that comes early shortens the presented length,
+  // and a tail with no packet open is dropped.
+  assign drop = write_valid && link_up && (write_head ? write_tail : write_dropping);
+  assign cut_tail = !write_head && !write_dropping && write_final && !write_tail;
+  assign early_tail = !write_head && !write_dropping && !write_final && write_tail;
+  assign stored_tail = write_tail || cut_tail;
+  assign stored_bad = write_bad || cut_tail;
+
   // Check the credit rule
   assign room = write_occupancy < OCC_W'(PRIVATE_ENTRIES) || shared_used < OCC_W'(SHARED_LIMIT);
-  assign accept = write_valid && link_up && candidate_valid && room;
-  assign overflow = write_valid && link_up && !(candidate_valid && room);
+  assign accept = write_valid && link_up && !drop && candidate_valid && room;
+  assign overflow = write_valid && link_up && !drop && !(candidate_valid && room);
   assign same_vc = read_ok && accept && grant_vc == write_vc;
 
   // Link the new entry behind the channel tail
@@ -255,6 +300,7 @@ module rtr_link_inbuf
       logic fold_here;
       logic head_here;
       logic fill_here;
+      logic early_here;
       logic [BUF_PTR_W-1:0] position;
 
       arrive_here = accept && write_vc == VC_W'(v);
@@ -262,6 +308,7 @@ module rtr_link_inbuf
       fold_here = fold && grant_vc == VC_W'(v);
       head_here = arrive_here && write_head;
       fill_here = fill_valid && fill_vc == VC_W'(v);
+      early_here = arrive_here && early_tail;
       position = packets[v] - BUF_PTR_W'(fold_here);
 
       // Advance the entry list
@@ -277,7 +324,7 @@ module rtr_link_inbuf
         tail_next[v] = candidate;
         if (occupancy[v] == '0 || (read_here && occupancy[v] == OCC_W'(1))) begin
           head_next[v] = candidate;
-          head_tail_next[v] = write_tail;
+          head_tail_next[v] = stored_tail;
         end
       end
 
@@ -286,18 +333,20 @@ module rtr_link_inbuf
       window0_next[v] = window0[v];
       window1_next[v] = window1[v];
       window2_next[v] = window2[v];
+      window3_next[v] = window3[v];
       last_route_next[v] = last_route[v];
       last_head_next[v] = last_head[v];
       fetch_next[v] = fetch_ptr[v];
       if (fold_here) begin
         window0_next[v] = window1[v];
         window1_next[v] = window2[v];
-        window2_next[v] = last_route[v];
+        window2_next[v] = window3[v];
+        window3_next[v] = last_route[v];
       end
 
       // Take the fetched route
       if (fill_here) begin
-        window2_next[v] = fetched_route;
+        window3_next[v] = fetched_route;
         fetch_next[v] = fetched_link;
       end
 
@@ -312,11 +361,88 @@ module rtr_link_inbuf
         if (position == BUF_PTR_W'(2)) begin
           window2_next[v] = arrival_route;
         end
+        if (position == BUF_PTR_W'(3)) begin
+          window3_next[v] = arrival_route;
+        end
         if (position == BUF_PTR_W'(WINDOW)) begin
           fetch_next[v] = candidate;
         end
         last_route_next[v] = arrival_route;
         last_head_next[v] = candidate;
+      end
+
+      // Shorten the last packet to the phits received
+      if (early_here) begin
+        last_route_next[v][LEN_W-1:0] = write_tail_count;
+        if (position == BUF_PTR_W'(1)) begin
+          window0_next[v][LEN_W-1:0] = write_tail_count;
+        end
+        if (position == BUF_PTR_W'(2)) begin
+          window1_next[v][LEN_W-1:0] = write_tail_count;
+        end
+        if (position == BUF_PTR_W'(3)) begin
+          window2_next[v][LEN_W-1:0] = write_tail_count;
+        end
+        if (position == BUF_PTR_W'(4)) begin
+          window3_next[v][LEN_W-1:0] = write_tail_count;
+        end
+      end
+    end
+  end
+
+  // Count the phits of the open packet on each channel
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (!rst_n || !link_up) begin
+        dropping[v] <= 1'b0;
+        final_phit[v] <= 1'b0;
+      end else if (write_valid && write_vc == VC_W'(v)) begin
+        if (drop) begin
+          dropping[v] <= dropping[v] && !write_tail;
+        end else if (write_head) begin
+          dropping[v] <= 1'b0;
+          final_phit[v] <= route_len == LEN_W'(2);
+        end else begin
+          dropping[v] <= cut_tail;
+          final_phit[v] <= tail_count[v] + 1'b1 == packet_len[v];
+        end
+      end
+    end
+  end
+
+  // Keep the length that a tail in the next phit would give, so no adder sits before the presentation
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (write_valid && !drop && write_vc == VC_W'(v)) begin
+        if (write_head) begin
+          tail_count[v] <= LEN_W'(2);
+          packet_len[v] <= route_len;
+        end else begin
+          tail_count[v] <= tail_count[v] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Owe a credit for each dropped phit
+  always_comb begin
+    owed_valid = 1'b0;
+    owed_vc = '0;
+    for (int v = NUM_VC - 1; v >= 0; v--) begin
+      owed_any[v] = owed[v] != '0;
+      if (owed_any[v]) begin
+        owed_valid = 1'b1;
+        owed_vc = VC_W'(v);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (!rst_n || !link_up) begin
+        owed[v] <= '0;
+      end else begin
+        owed[v] <= owed[v] + OCC_W'(drop && write_vc == VC_W'(v)) - OCC_W'(!read_ok && owed_valid && owed_vc == VC_W'(v));
       end
     end
   end
@@ -390,6 +516,7 @@ module rtr_link_inbuf
       head_ptr[v] <= head_next[v];
       tail_ptr[v] <= tail_next[v];
       window2[v] <= window2_next[v];
+      window3[v] <= window3_next[v];
       last_route[v] <= last_route_next[v];
       last_head[v] <= last_head_next[v];
       fetch_ptr[v] <= fetch_next[v];
@@ -399,7 +526,7 @@ module rtr_link_inbuf
   // Store entry flags
   always_ff @(posedge clk) begin
     if (accept) begin
-      bad_flags[candidate] <= write_bad;
+      bad_flags[candidate] <= stored_bad;
     end
   end
 
@@ -416,7 +543,7 @@ module rtr_link_inbuf
     );
 
     always_ff @(posedge link_clock) begin
-      link_value <= {write_tail, candidate};
+      link_value <= {stored_tail, candidate};
     end
 
     assign links[e] = link_value;
@@ -455,31 +582,45 @@ module rtr_link_inbuf
   );
 
   // Report arrivals and routes
+  // The routes leave from copies of the first three windows, so the pins see no other load.
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       sp_arr_valid <= 1'b0;
       sp_head_valid <= '0;
       sp_next_valid <= '0;
+      sp_after_valid <= '0;
       sp_arr_vc <= '0;
       sp_arr_tail <= 1'b0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        head_out[v] <= '0;
+        next_out[v] <= '0;
+        after_out[v] <= '0;
+      end
     end else begin
       sp_arr_valid <= accept;
       sp_arr_vc <= write_vc;
-      sp_arr_tail <= write_tail;
+      sp_arr_tail <= stored_tail;
       for (int v = 0; v < NUM_VC; v++) begin
+        head_out[v] <= window0_next[v];
+        next_out[v] <= window1_next[v];
+        after_out[v] <= window2_next[v];
         sp_head_valid[v] <= packets_next[v] != '0;
         sp_next_valid[v] <= packets_next[v] > BUF_PTR_W'(1);
+        sp_after_valid[v] <= packets_next[v] > BUF_PTR_W'(2);
       end
     end
   end
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_present
-    assign sp_head_port[v] = window0[v][ROUTE_W-1 -: PORT_W];
-    assign sp_head_ovc[v] = window0[v][LEN_W +: VC_W];
-    assign sp_head_len[v] = window0[v][LEN_W-1:0];
-    assign sp_next_port[v] = window1[v][ROUTE_W-1 -: PORT_W];
-    assign sp_next_ovc[v] = window1[v][LEN_W +: VC_W];
-    assign sp_next_len[v] = window1[v][LEN_W-1:0];
+    assign sp_head_port[v] = head_out[v][ROUTE_W-1 -: PORT_W];
+    assign sp_head_ovc[v] = head_out[v][LEN_W +: VC_W];
+    assign sp_head_len[v] = head_out[v][LEN_W-1:0];
+    assign sp_next_port[v] = next_out[v][ROUTE_W-1 -: PORT_W];
+    assign sp_next_ovc[v] = next_out[v][LEN_W +: VC_W];
+    assign sp_next_len[v] = next_out[v][LEN_W-1:0];
+    assign sp_after_port[v] = after_out[v][ROUTE_W-1 -: PORT_W];
+    assign sp_after_ovc[v] = after_out[v][LEN_W +: VC_W];
+    assign sp_after_len[v] = after_out[v][LEN_W-1:0];
   end
 
   // Carry the read to the output register
@@ -489,13 +630,13 @@ module rtr_link_inbuf
       credit_valid <= 1'b0;
     end else begin
       phit_read <= read_phit;
-      credit_valid <= read_ok;
+      credit_valid <= read_ok || owed_valid;
     end
     phit_tail <= read_tail;
     phit_bad <= read_bad;
     phit_port <= read_route[ROUTE_W-1 -: PORT_W];
     phit_ovc <= read_route[LEN_W +: VC_W];
-    credit_vc <= grant_vc;
+    credit_vc <= read_ok ? grant_vc : owed_vc;
   end
 
   // Output register P1

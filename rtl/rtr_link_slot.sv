@@ -25,12 +25,11 @@ module rtr_link_slot
 
   // Frame phase
   output logic                 slot_zero_measure,
-  output logic                 slot_zero_leave,
   output logic                 slot_zero_send,
 
   // Reserved phit leaving the alignment buffer
   input  logic                 a_live,
-  input  logic [7:0]           a_control,
+  input  logic [4:0]           a_control,
   input  logic                 aligned,
   output logic                 resv_valid,
   output logic [7:0]           resv_control,
@@ -46,7 +45,7 @@ module rtr_link_slot
   localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
   localparam int ZERO_STAGES = 11;
-  localparam int AHEAD_STAGES = 4;
+  localparam int AHEAD_STAGES = 5;
   localparam logic [1:0] EMPTY_NEXT = 2'd3;
 
   localparam int INFO_W = 1 + CONNECTIONS * (1 + PORT_W + 2);
@@ -56,16 +55,17 @@ module rtr_link_slot
   logic [SLOT_W-1:0]          slot_2;
   logic                       odd_3;
   logic                       sched_1;
-  logic                       sched_2;
-  logic                       sched_3;
   logic                       swap_1;
   logic                       need_read;
   logic                       word_fresh;
+  logic                       pair_read;
+  logic                       word_ok_1;
+  logic                       word_ok_2;
+  logic                       word_ok_3;
   logic                       word_clock;
   logic [WORD_W-1:0]          read_word;
   logic [WORD_W-1:0]          word;
-  logic [ENTRY_W-1:0]         entry_4;
-  logic                       sched_4;
+  logic [ENTRY_W-1:0]         entry_3;
   logic                       decoded_reserved;
   logic [CONNECTIONS-1:0]     decoded_present;
   logic [PORT_W-1:0]          decoded_port [CONNECTIONS];
@@ -107,35 +107,33 @@ module rtr_link_slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sched_1 <= 1'b0;
-      sched_2 <= 1'b0;
-      sched_3 <= 1'b0;
-      sched_4 <= 1'b0;
       swap_1 <= 1'b0;
       word_fresh <= 1'b0;
+      word_ok_2 <= 1'b0;
+      word_ok_3 <= 1'b0;
     end else begin
       sched_1 <= sp_sched_valid;
-      sched_2 <= sched_1;
-      sched_3 <= sched_2;
-      sched_4 <= sched_3;
       swap_1 <= sp_swap;
       word_fresh <= need_read;
+      word_ok_2 <= word_ok_1;
+      word_ok_3 <= word_ok_2;
     end
     slot_1 <= sp_slot;
     slot_2 <= slot_1;
     odd_3 <= slot_2[0];
   end
 
-  // Flag slot 0 along the pipeline
+  // Flag the start of slot 0 along the pipeline
+  // The broadcast holds slot 0 for a few cycles as the spine leaves reset, and only the first counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       zero <= '0;
     end else begin
-      zero <= {zero[ZERO_STAGES-1:1], sp_slot == '0};
+      zero <= {zero[ZERO_STAGES-1:1], sp_slot == '0 && slot_1 != '0};
     end
   end
 
-  assign slot_zero_measure = zero[6];
-  assign slot_zero_leave = zero[SLOT_LEAD];
+  assign slot_zero_measure = zero[7];
   assign slot_zero_send = zero[ZERO_STAGES];
 
   // Swap halves when told
@@ -147,8 +145,12 @@ module rtr_link_slot
     end
   end
 
-  // Read a word at each even slot, and at an odd slot whose pair was not read
-  assign need_read = sched_1 && (!slot_1[0] || swap_1 || !(word_fresh && slot_2 + 1'b1 == slot_1));
+  // Read a word at each even slot, never in two cycles running
+  // This leaves the write queue one cycle in every two. A slot whose word was not read, which happens only
+  // after the phase jumps, counts as unreserved. Every link retrains at the jump, so no reserved phit is lost.
+  assign need_read = sched_1 && !slot_1[0] && !word_fresh;
+  assign pair_read = word_fresh && slot_1[0] && !swap_1 && slot_2 + 1'b1 == slot_1;
+  assign word_ok_1 = need_read || (sched_1 && pair_read);
   assign drain = !need_read && queue_count != '0;
 
   assign memory_enable = need_read || drain;
@@ -175,18 +177,17 @@ module rtr_link_slot
     word <= read_word;
   end
 
-  always_ff @(posedge clk) begin
-    entry_4 <= odd_3 ? word[WORD_W-1:ENTRY_W] : word[ENTRY_W-1:0];
-  end
+  // Pick the slot's entry from its word
+  assign entry_3 = odd_3 ? word[WORD_W-1:ENTRY_W] : word[ENTRY_W-1:0];
 
   // Decode the entry; output codes skip this link's own port
-  assign decoded_reserved = sched_4 && entry_4[ENTRY_W-1];
+  assign decoded_reserved = word_ok_3 && entry_3[ENTRY_W-1];
 
   for (genvar c = 0; c < CONNECTIONS; c++) begin : g_decode
     logic [2:0] code;
 
-    assign code = entry_4[5*c +: 3];
-    assign decoded_next[c] = entry_4[5*c+3 +: 2];
+    assign code = entry_3[5*c +: 3];
+    assign decoded_next[c] = entry_3[5*c+3 +: 2];
     assign decoded_present[c] = decoded_next[c] != EMPTY_NEXT;
     assign decoded_port[c] = code < port_id ? PORT_W'(code) : PORT_W'(code) + 1'b1;
     assign decoded_info[c*(PORT_W+2) +: PORT_W+2] = {decoded_port[c], decoded_next[c]};
@@ -203,7 +204,7 @@ module rtr_link_slot
     end
   end
 
-  // Present the look-ahead four cycles before P1
+  // Present the look-ahead five cycles before P1
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sp_slot_in_resv <= 1'b0;
@@ -215,16 +216,12 @@ module rtr_link_slot
   end
 
   // Delay the entry to the slot's A cycle
+  // These stages have no reset, which keeps the first from merging with the look-ahead pin register. Nothing
+  // reaches A before the link trains, so their value after reset is never used.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int s = 0; s < AHEAD_STAGES; s++) begin
-        ahead[s] <= '0;
-      end
-    end else begin
-      ahead[0] <= decoded_info;
-      for (int s = 1; s < AHEAD_STAGES; s++) begin
-        ahead[s] <= ahead[s-1];
-      end
+    ahead[0] <= decoded_info;
+    for (int s = 1; s < AHEAD_STAGES; s++) begin
+      ahead[s] <= ahead[s-1];
     end
   end
 
@@ -235,8 +232,8 @@ module rtr_link_slot
   end
 
   // Check the reserved phit against its slot
-  assign connection = a_control[5:3];
-  assign is_resv = a_live && a_control[7:6] == KIND_RESV;
+  assign connection = a_control[2:0];
+  assign is_resv = a_live && a_control[4:3] == KIND_RESV;
 
   always_comb begin
     connection_present = 1'b0;
@@ -283,7 +280,7 @@ module rtr_link_slot
   end
 
   always_ff @(posedge clk) begin
-    if (!cfg_rst_n) begin
+    if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;

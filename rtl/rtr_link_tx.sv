@@ -7,6 +7,8 @@ module rtr_link_tx
   input  logic              scan_en,
   input  logic              link_up,
   input  logic              ready,
+  input  logic [3:0]        epoch,
+  input  logic [3:0]        echo,
 
   // Phit from the crossbar
   input  logic [PHIT_W-1:0] sp_xin_phit,
@@ -42,6 +44,7 @@ module rtr_link_tx
   logic [NUM_VC-1:0]    open_flags;
   logic [TOTAL_W-1:0]   phit_totals [NUM_VC];
   logic [TOTAL_W-1:0]   credit_totals [NUM_VC];
+  logic [TOTAL_W-1:0]   credit_totals_plus [NUM_VC];
   logic [TOTALS_W-1:0]  totals;
   logic [31:0]          current_state;
   logic                 current_open;
@@ -76,12 +79,16 @@ module rtr_link_tx
   assign is_tail = kind == KIND_TAIL;
   assign is_data = is_body || is_tail;
 
-  // Collect the idle totals
+  // Collect the idle totals, counting the credit that this phit carries
   always_comb begin
     totals = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       totals[16*v +: TOTAL_W] = phit_totals[v];
-      totals[16*v+TOTAL_W +: TOTAL_W] = credit_totals[v];
+      if (credit_valid && credit_vc == VC_W'(v)) begin
+        totals[16*v+TOTAL_W +: TOTAL_W] = credit_totals_plus[v];
+      end else begin
+        totals[16*v+TOTAL_W +: TOTAL_W] = credit_totals[v];
+      end
     end
   end
 
@@ -123,7 +130,7 @@ module rtr_link_tx
   // Build the transmit phit
   always_comb begin
     if (!link_up) begin
-      phit_next = {{(PAYLOAD_W - 1){1'b0}}, ready, KIND_IDLE, SELECT_TRAIN, marker_field};
+      phit_next = {{(PAYLOAD_W - 12){1'b0}}, echo, epoch, 3'd0, ready, KIND_IDLE, SELECT_TRAIN, marker_field};
     end else if (is_tail) begin
       phit_next = {tail_crc, payload[TOTALS_W-1:0], kind, select, credit_field};
     end else if (kind == KIND_IDLE) begin
@@ -167,13 +174,15 @@ module rtr_link_tx
         open_flags[v] <= 1'b0;
         phit_totals[v] <= '0;
         credit_totals[v] <= '0;
+        credit_totals_plus[v] <= TOTAL_W'(1);
       end else begin
         if (is_data && select == 3'(v)) begin
           open_flags[v] <= is_body;
           phit_totals[v] <= phit_totals[v] + 1'b1;
         end
         if (credit_valid && credit_vc == VC_W'(v)) begin
-          credit_totals[v] <= credit_totals[v] + 1'b1;
+          credit_totals[v] <= credit_totals_plus[v];
+          credit_totals_plus[v] <= credit_totals_plus[v] + 1'b1;
         end
       end
     end

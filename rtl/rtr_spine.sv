@@ -42,6 +42,10 @@ module rtr_spine
   input  logic [NUM_LINKS-1:0][NUM_VC-1:0][PORT_W-1:0] sp_next_port,
   input  logic [NUM_LINKS-1:0][NUM_VC-1:0][VC_W-1:0] sp_next_ovc,
   input  logic [NUM_LINKS-1:0][NUM_VC-1:0][LEN_W-1:0] sp_next_len,
+  input  logic [NUM_LINKS-1:0][NUM_VC-1:0] sp_after_valid,
+  input  logic [NUM_LINKS-1:0][NUM_VC-1:0][PORT_W-1:0] sp_after_port,
+  input  logic [NUM_LINKS-1:0][NUM_VC-1:0][VC_W-1:0] sp_after_ovc,
+  input  logic [NUM_LINKS-1:0][NUM_VC-1:0][LEN_W-1:0] sp_after_len,
 
   // Partition P1 phits and slot look-ahead
   input  logic [NUM_LINKS-1:0][PHIT_W-1:0] sp_phit,
@@ -104,6 +108,10 @@ module rtr_spine
   logic [NUM_INPUTS-1:0][NUM_VC-1:0][PORT_W-1:0] next_port;
   logic [NUM_INPUTS-1:0][NUM_VC-1:0][VC_W-1:0] next_ovc;
   logic [NUM_INPUTS-1:0][NUM_VC-1:0][LEN_W-1:0] next_len;
+  logic [NUM_INPUTS-1:0][NUM_VC-1:0] after_valid;
+  logic [NUM_INPUTS-1:0][NUM_VC-1:0][PORT_W-1:0] after_port;
+  logic [NUM_INPUTS-1:0][NUM_VC-1:0][VC_W-1:0] after_ovc;
+  logic [NUM_INPUTS-1:0][NUM_VC-1:0][LEN_W-1:0] after_len;
   logic [NUM_INPUTS-1:0] slot_in_resv;
   logic [NUM_INPUTS-1:0][NUM_PORTS-1:0] slot_out_mask;
   logic [NUM_PORTS-1:0] credit_valid;
@@ -117,6 +125,7 @@ module rtr_spine
   logic [NUM_INPUTS-1:0] grant_drop;
   logic [NUM_PORTS-1:0][NUM_INPUTS-1:0] xbar_select;
   logic [NUM_PORTS-1:0][VC_W-1:0] xbar_vc;
+  logic [NUM_PORTS-1:0] xbar_head;
   logic [NUM_PORTS-1:0] xbar_tail;
   logic [NUM_PORTS-1:0] xbar_close;
 
@@ -142,6 +151,10 @@ module rtr_spine
   logic [NUM_VC-1:0][PORT_W-1:0] node_next_port;
   logic [NUM_VC-1:0][VC_W-1:0] node_next_ovc;
   logic [NUM_VC-1:0][LEN_W-1:0] node_next_len;
+  logic [NUM_VC-1:0] node_after_valid;
+  logic [NUM_VC-1:0][PORT_W-1:0] node_after_port;
+  logic [NUM_VC-1:0][VC_W-1:0] node_after_ovc;
+  logic [NUM_VC-1:0][LEN_W-1:0] node_after_len;
   logic node_arr_valid;
   logic [VC_W-1:0] node_arr_vc;
   logic node_arr_tail;
@@ -229,6 +242,10 @@ module rtr_spine
       next_port[link] = sp_next_port[link];
       next_ovc[link] = sp_next_ovc[link];
       next_len[link] = sp_next_len[link];
+      after_valid[link] = sp_after_valid[link];
+      after_port[link] = sp_after_port[link];
+      after_ovc[link] = sp_after_ovc[link];
+      after_len[link] = sp_after_len[link];
       slot_in_resv[link] = sp_slot_in_resv[link];
       slot_out_mask[link] = sp_slot_out_mask[link];
       credit_valid[link] = sp_credit_valid[link];
@@ -254,6 +271,10 @@ module rtr_spine
     next_port[NODE_PORT] = node_next_port;
     next_ovc[NODE_PORT] = node_next_ovc;
     next_len[NODE_PORT] = node_next_len;
+    after_valid[NODE_PORT] = node_after_valid;
+    after_port[NODE_PORT] = node_after_port;
+    after_ovc[NODE_PORT] = node_after_ovc;
+    after_len[NODE_PORT] = node_after_len;
     slot_in_resv[NODE_PORT] = node_slot_in_resv;
     slot_out_mask[NODE_PORT] = node_slot_out_mask;
     credit_valid[NODE_PORT] = node_credit_valid;
@@ -274,6 +295,11 @@ module rtr_spine
     next_port[REPLY_INPUT] = reply_next_port;
     next_ovc[REPLY_INPUT] = reply_next_ovc;
     next_len[REPLY_INPUT] = reply_next_len;
+    // Present no third reply, because the reply source holds at most two
+    after_valid[REPLY_INPUT] = '0;
+    after_port[REPLY_INPUT] = reply_next_port;
+    after_ovc[REPLY_INPUT] = reply_next_ovc;
+    after_len[REPLY_INPUT] = reply_next_len;
     slot_in_resv[REPLY_INPUT] = 1'b0;
     slot_out_mask[REPLY_INPUT] = '0;
     in_phit[REPLY_INPUT] = reply_phit;
@@ -301,6 +327,10 @@ module rtr_spine
     .next_port           (next_port),
     .next_ovc            (next_ovc),
     .next_len            (next_len),
+    .after_valid         (after_valid),
+    .after_port          (after_port),
+    .after_ovc           (after_ovc),
+    .after_len           (after_len),
     .slot_in_resv        (slot_in_resv),
     .slot_out_mask       (slot_out_mask),
     .credit_valid        (credit_valid),
@@ -312,6 +342,7 @@ module rtr_spine
     .grant_drop          (grant_drop),
     .xbar_select         (xbar_select),
     .xbar_vc             (xbar_vc),
+    .xbar_head           (xbar_head),
     .xbar_tail           (xbar_tail),
     .xbar_close          (xbar_close)
   );
@@ -335,6 +366,7 @@ module rtr_spine
       .in_resv    (in_resv),
       .xbar_select(xbar_select[2 * row +: 2]),
       .xbar_vc    (xbar_vc[2 * row +: 2]),
+      .xbar_head  (xbar_head[2 * row +: 2]),
       .xbar_tail  (xbar_tail[2 * row +: 2]),
       .xbar_close (xbar_close[2 * row +: 2]),
       .out_phit   (out_phit[2 * row +: 2]),
@@ -357,6 +389,7 @@ module rtr_spine
     .in_resv    (in_resv),
     .xbar_select(xbar_select[NODE_PORT +: 1]),
     .xbar_vc    (xbar_vc[NODE_PORT +: 1]),
+    .xbar_head  (xbar_head[NODE_PORT +: 1]),
     .xbar_tail  (xbar_tail[NODE_PORT +: 1]),
     .xbar_close (xbar_close[NODE_PORT +: 1]),
     .out_phit   (out_phit[NODE_PORT +: 1]),
@@ -406,6 +439,10 @@ module rtr_spine
     .next_port    (node_next_port),
     .next_ovc     (node_next_ovc),
     .next_len     (node_next_len),
+    .after_valid  (node_after_valid),
+    .after_port   (node_after_port),
+    .after_ovc    (node_after_ovc),
+    .after_len    (node_after_len),
     .slot_in_resv (node_slot_in_resv),
     .slot_out_mask(node_slot_out_mask),
     .grant_valid  (grant_valid[NODE_PORT]),

@@ -16,7 +16,7 @@ module rtr_spine_alloc
   input  logic [NUM_INPUTS-1:0][VC_W-1:0] arr_vc,
   input  logic [NUM_INPUTS-1:0] arr_tail,
 
-  // Head and next presentation
+  // Presented packets
   input  logic [NUM_INPUTS-1:0][NUM_VC-1:0] head_valid,
   input  logic [NUM_INPUTS-1:0][NUM_VC-1:0][PORT_W-1:0] head_port,
   input  logic [NUM_INPUTS-1:0][NUM_VC-1:0][VC_W-1:0] head_ovc,
@@ -25,6 +25,10 @@ module rtr_spine_alloc
   input  logic [NUM_INPUTS-1:0][NUM_VC-1:0][PORT_W-1:0] next_port,
   input  logic [NUM_INPUTS-1:0][NUM_VC-1:0][VC_W-1:0] next_ovc,
   input  logic [NUM_INPUTS-1:0][NUM_VC-1:0][LEN_W-1:0] next_len,
+  input  logic [NUM_INPUTS-1:0][NUM_VC-1:0] after_valid,
+  input  logic [NUM_INPUTS-1:0][NUM_VC-1:0][PORT_W-1:0] after_port,
+  input  logic [NUM_INPUTS-1:0][NUM_VC-1:0][VC_W-1:0] after_ovc,
+  input  logic [NUM_INPUTS-1:0][NUM_VC-1:0][LEN_W-1:0] after_len,
 
   // Slot look-ahead
   input  logic [NUM_INPUTS-1:0] slot_in_resv,
@@ -44,13 +48,30 @@ module rtr_spine_alloc
   // Crossbar control
   output logic [NUM_PORTS-1:0][NUM_INPUTS-1:0] xbar_select,
   output logic [NUM_PORTS-1:0][VC_W-1:0] xbar_vc,
+  output logic [NUM_PORTS-1:0] xbar_head,
   output logic [NUM_PORTS-1:0] xbar_tail,
   output logic [NUM_PORTS-1:0] xbar_close
 );
 
 
-  // Crossing wires
+  // Captured inputs
+  logic [NUM_INPUTS-1:0] link_up_in;
+  logic [NUM_PORTS-1:0] link_up_out;
+  logic [NUM_INPUTS-1:0][NUM_VC-1:0] arrival;
+  logic [NUM_INPUTS-1:0] arrival_tail;
+  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0] packet_valid;
+  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][PORT_W-1:0] packet_port;
+  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][VC_W-1:0] packet_ovc;
+  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][LEN_W-1:0] packet_len;
+  logic [NUM_INPUTS-1:0] input_reserved;
   logic [NUM_PORTS-1:0] masked;
+  logic [NUM_PORTS-1:0] returned_valid;
+  logic [NUM_PORTS-1:0][VC_W-1:0] returned_vc;
+  logic decoder_returned_valid;
+  logic [VC_W-1:0] decoder_returned_vc;
+
+  // Crossing wires
+  logic [NUM_PORTS-1:0] mask_merged;
   logic [NUM_PORTS-1:0][NUM_VC-1:0] head_ready;
   logic [NUM_PORTS-1:0][NUM_VC-1:0] body_ready;
   logic [NUM_INPUTS-1:0] request_valid;
@@ -64,29 +85,74 @@ module rtr_spine_alloc
   logic [NUM_INPUTS-1:0] output_grant;
 
   // Merge the slot look-ahead of every input
+  // The look-ahead arrives a cycle ahead of the loop, so the merged mask is registered with the rest.
   always_comb begin
-    masked = '0;
+    mask_merged = '0;
     for (int i = 0; i < NUM_INPUTS; i++) begin
-      masked |= slot_out_mask[i];
+      mask_merged |= slot_out_mask[i];
     end
   end
 
-  // Route requests to outputs and grants back
-  always_comb begin
-    output_grant = '0;
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      for (int i = 0; i < NUM_INPUTS; i++) begin
-        port_request[o][i] = request_valid[i] & request_port[i][o];
-        output_grant[i] |= port_grant[o][i];
+  // Capture every input in one register stage
+  // The loop below runs only from these registers and its own state, so the wires from the rows end here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up_in <= '0;
+      link_up_out <= '0;
+      input_reserved <= '0;
+      masked <= '0;
+    end else begin
+      link_up_in <= in_link_up;
+      link_up_out <= out_link_up;
+      input_reserved <= slot_in_resv;
+      masked <= mask_merged;
+    end
+  end
+
+  // Capture the presentation, arrivals and credits
+  // Their sources are held in reset for several cycles with the spine, so these flops need no reset.
+  always_ff @(posedge clk) begin
+    returned_valid <= credit_valid;
+    decoder_returned_valid <= decoder_credit_valid;
+    arrival_tail <= arr_tail;
+    returned_vc <= credit_vc;
+    decoder_returned_vc <= decoder_credit_vc;
+    for (int i = 0; i < NUM_INPUTS; i++) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        arrival[i][v] <= arr_valid[i] && arr_vc[i] == VC_W'(v);
+        packet_valid[i][0][v] <= head_valid[i][v];
+        packet_valid[i][1][v] <= next_valid[i][v];
+        packet_valid[i][2][v] <= after_valid[i][v];
+        packet_port[i][0][v] <= head_port[i][v];
+        packet_port[i][1][v] <= next_port[i][v];
+        packet_port[i][2][v] <= after_port[i][v];
+        packet_ovc[i][0][v] <= head_ovc[i][v];
+        packet_ovc[i][1][v] <= next_ovc[i][v];
+        packet_ovc[i][2][v] <= after_ovc[i][v];
+        packet_len[i][0][v] <= head_len[i][v];
+        packet_len[i][1][v] <= next_len[i][v];
+        packet_len[i][2][v] <= after_len[i][v];
       end
     end
   end
 
+  // Route requests to outputs and grants back
+  for (genvar i = 0; i < NUM_INPUTS; i++) begin : g_route
+    logic [NUM_PORTS-1:0] granted_by;
+
+    for (genvar o = 0; o < NUM_PORTS; o++) begin : g_port
+      assign port_request[o][i] = request_valid[i] & request_port[i][o];
+      assign granted_by[o] = port_grant[o][i];
+    end
+
+    assign output_grant[i] = granted_by != '0;
+  end
+
   // Input channels
   for (genvar i = 0; i < NUM_INPUTS; i++) begin : g_input
-    // Size the configuration reply source to its single channel and the node pool to 16 phits
+    // Size the reply source to its one channel and four phits, and the node pool to its entries
     localparam int CHANNELS = (i > NODE_PORT) ? 1 : NUM_VC;
-    localparam int COUNT_W = (i == NODE_PORT) ? $clog2(NODE_POOL + 1) : $clog2(BUF_ENTRIES + 1);
+    localparam int COUNT_W = (i > NODE_PORT) ? 3 : (i == NODE_PORT) ? $clog2(NODE_POOL + 1) : $clog2(BUF_ENTRIES + 1);
 
     rtr_spine_alloc_input #(
       .INPUT_ID(i),
@@ -95,20 +161,23 @@ module rtr_spine_alloc
     ) u_input (
       .clk            (clk),
       .rst_n          (rst_n),
-      .link_up        (in_link_up[i]),
-      .out_link_up    (out_link_up),
-      .arr_valid      (arr_valid[i]),
-      .arr_vc         (arr_vc[i]),
-      .arr_tail       (arr_tail[i]),
-      .head_valid     (head_valid[i][CHANNELS-1:0]),
-      .head_port      (head_port[i][CHANNELS-1:0]),
-      .head_ovc       (head_ovc[i][CHANNELS-1:0]),
-      .head_len       (head_len[i][CHANNELS-1:0]),
-      .next_valid     (next_valid[i][CHANNELS-1:0]),
-      .next_port      (next_port[i][CHANNELS-1:0]),
-      .next_ovc       (next_ovc[i][CHANNELS-1:0]),
-      .next_len       (next_len[i][CHANNELS-1:0]),
-      .slot_in_resv   (slot_in_resv[i]),
+      .link_up        (link_up_in[i]),
+      .out_link_up    (link_up_out),
+      .arrival        (arrival[i][CHANNELS-1:0]),
+      .arr_tail       (arrival_tail[i]),
+      .head_valid     (packet_valid[i][0][CHANNELS-1:0]),
+      .head_port      (packet_port[i][0][CHANNELS-1:0]),
+      .head_ovc       (packet_ovc[i][0][CHANNELS-1:0]),
+      .head_len       (packet_len[i][0][CHANNELS-1:0]),
+      .next_valid     (packet_valid[i][1][CHANNELS-1:0]),
+      .next_port      (packet_port[i][1][CHANNELS-1:0]),
+      .next_ovc       (packet_ovc[i][1][CHANNELS-1:0]),
+      .next_len       (packet_len[i][1][CHANNELS-1:0]),
+      .after_valid    (packet_valid[i][2][CHANNELS-1:0]),
+      .after_port     (packet_port[i][2][CHANNELS-1:0]),
+      .after_ovc      (packet_ovc[i][2][CHANNELS-1:0]),
+      .after_len      (packet_len[i][2][CHANNELS-1:0]),
+      .slot_in_resv   (input_reserved[i]),
       .head_ready     (head_ready),
       .body_ready     (body_ready),
       .request_valid  (request_valid[i]),
@@ -133,8 +202,8 @@ module rtr_spine_alloc
 
     // Take the decoder's returns on the node output only
     if (o == NODE_PORT) begin : g_node
-      assign extra_credit_valid = decoder_credit_valid;
-      assign extra_credit_vc = decoder_credit_vc;
+      assign extra_credit_valid = decoder_returned_valid;
+      assign extra_credit_vc = decoder_returned_vc;
     end else begin : g_link
       assign extra_credit_valid = 1'b0;
       assign extra_credit_vc = '0;
@@ -147,11 +216,11 @@ module rtr_spine_alloc
     ) u_output (
       .clk               (clk),
       .rst_n             (rst_n),
-      .link_up           (out_link_up[o]),
-      .in_link_up        (in_link_up),
+      .link_up           (link_up_out[o]),
+      .in_link_up        (link_up_in),
       .masked            (masked[o]),
-      .credit_valid      (credit_valid[o]),
-      .credit_vc         (credit_vc[o]),
+      .credit_valid      (returned_valid[o]),
+      .credit_vc         (returned_vc[o]),
       .extra_credit_valid(extra_credit_valid),
       .extra_credit_vc   (extra_credit_vc),
       .head_ready        (head_ready[o]),
@@ -164,6 +233,7 @@ module rtr_spine_alloc
       .grant             (port_grant[o]),
       .xbar_select       (xbar_select[o]),
       .xbar_vc           (xbar_vc[o]),
+      .xbar_head         (xbar_head[o]),
       .xbar_tail         (xbar_tail[o]),
       .xbar_close        (xbar_close[o])
     );

@@ -12,11 +12,10 @@ module rtr_spine_alloc_input
   input  logic [NUM_PORTS-1:0] out_link_up,
 
   // Arrival report
-  input  logic arr_valid,
-  input  logic [VC_W-1:0] arr_vc,
+  input  logic [CHANNELS-1:0] arrival,
   input  logic arr_tail,
 
-  // Head and next presentation
+  // Presented packets
   input  logic [CHANNELS-1:0] head_valid,
   input  logic [CHANNELS-1:0][PORT_W-1:0] head_port,
   input  logic [CHANNELS-1:0][VC_W-1:0] head_ovc,
@@ -25,6 +24,10 @@ module rtr_spine_alloc_input
   input  logic [CHANNELS-1:0][PORT_W-1:0] next_port,
   input  logic [CHANNELS-1:0][VC_W-1:0] next_ovc,
   input  logic [CHANNELS-1:0][LEN_W-1:0] next_len,
+  input  logic [CHANNELS-1:0] after_valid,
+  input  logic [CHANNELS-1:0][PORT_W-1:0] after_port,
+  input  logic [CHANNELS-1:0][VC_W-1:0] after_ovc,
+  input  logic [CHANNELS-1:0][LEN_W-1:0] after_len,
   input  logic slot_in_resv,
 
   // Output channel readiness
@@ -56,19 +59,16 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0] discard;
   logic [CHANNELS-1:0] tail_recent;
   logic [CHANNELS-1:0] tail_older;
+  logic [CHANNELS-1:0] skip_none;
+  logic [CHANNELS-1:0] skip_one;
+  logic [CHANNELS-1:0] skip_two;
+  logic [CHANNELS-1:0] filled;
 
   // Per-channel request
-  logic [CHANNELS-1:0] use_next;
-  logic [CHANNELS-1:0] present_valid;
-  logic [CHANNELS-1:0][PORT_W-1:0] present_port;
-  logic [CHANNELS-1:0][VC_W-1:0] present_ovc;
   logic [CHANNELS-1:0][LEN_W-1:0] present_len;
-  logic [CHANNELS-1:0] present_legal;
   logic [CHANNELS-1:0][PORT_W-1:0] channel_port;
   logic [CHANNELS-1:0][VC_W-1:0] channel_ovc;
   logic [CHANNELS-1:0][NUM_PORTS-1:0] port_hot;
-  logic [CHANNELS-1:0][NUM_VC-1:0] ovc_hot;
-  logic [CHANNELS-1:0] channel_ready;
   logic [CHANNELS-1:0] available;
   logic [CHANNELS-1:0] channel_drop;
   logic [CHANNELS-1:0] channel_request;
@@ -81,53 +81,78 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0] channel_grant;
 
   // Channel next state
-  logic [CHANNELS-1:0] arrival;
-  logic [CHANNELS-1:0] truncated;
   logic [CHANNELS-1:0] tail_grant;
-  logic [CHANNELS-1:0][LEN_W-1:0] remaining_next;
+  logic [CHANNELS-1:0][LEN_W-1:0] remaining_keep;
+  logic [CHANNELS-1:0][LEN_W-1:0] remaining_take;
+  logic [CHANNELS-1:0] last_keep;
+  logic [CHANNELS-1:0] last_take;
+  logic [CHANNELS-1:0][COUNT_W-1:0] count_kept;
+  logic [CHANNELS-1:0][COUNT_W-1:0] count_taken;
   logic [CHANNELS-1:0] discard_next;
+  logic [CHANNELS-1:0] tails_one;
+  logic [CHANNELS-1:0] tails_two;
+  logic [CHANNELS-1:0] filled_kept;
+  logic [CHANNELS-1:0] filled_taken;
+
+  // Flatten the readiness tables
+  logic [NUM_PORTS*NUM_VC-1:0] head_flat;
+  logic [NUM_PORTS*NUM_VC-1:0] body_flat;
+
+  assign head_flat = head_ready;
+  assign body_flat = body_ready;
 
   // Choose the presented packet and build each channel's request
   always_comb begin
     for (int v = 0; v < CHANNELS; v++) begin
-      // A tail granted in the last two cycles is not yet in the presentation, so its head entry is stale.
-      use_next[v] = tail_recent[v] | tail_older[v];
-      present_valid[v] = use_next[v] ? next_valid[v] : head_valid[v];
-      present_port[v] = use_next[v] ? next_port[v] : head_port[v];
-      present_ovc[v] = use_next[v] ? next_ovc[v] : head_ovc[v];
-      present_len[v] = use_next[v] ? next_len[v] : head_len[v];
-      if (present_len[v] < LEN_W'(2)) begin
-        present_len[v] = LEN_W'(2);
+      logic valid;
+      logic legal;
+      logic ready;
+      logic open;
+      logic [PORT_W-1:0] port;
+      logic [VC_W-1:0] ovc;
+      logic [LEN_W-1:0] length;
+      logic [PORT_W-1:0] chosen_port;
+      logic [VC_W-1:0] chosen_ovc;
+      logic [NUM_PORTS-1:0] hot;
+
+      // Skip the packets whose tails were granted in the last three cycles
+      // The presentation reaches this register a cycle after the partition's, so up to two such tails
+      // are not yet folded into it.
+      valid = (skip_none[v] & head_valid[v]) | (skip_one[v] & next_valid[v]) | (skip_two[v] & after_valid[v]);
+      port = ({PORT_W{skip_none[v]}} & head_port[v]) | ({PORT_W{skip_one[v]}} & next_port[v]) | ({PORT_W{skip_two[v]}} & after_port[v]);
+      ovc = ({VC_W{skip_none[v]}} & head_ovc[v]) | ({VC_W{skip_one[v]}} & next_ovc[v]) | ({VC_W{skip_two[v]}} & after_ovc[v]);
+      length = ({LEN_W{skip_none[v]}} & head_len[v]) | ({LEN_W{skip_one[v]}} & next_len[v]) | ({LEN_W{skip_two[v]}} & after_len[v]);
+      if (length < LEN_W'(2)) begin
+        length = LEN_W'(2);
+      end
+      present_len[v] = length;
+
+      legal = valid && port < PORT_W'(NUM_PORTS) && ovc < VC_W'(NUM_VC);
+      if (INPUT_ID < NUM_LINKS && port == PORT_W'(INPUT_ID)) begin
+        legal = 1'b0;
       end
 
-      present_legal[v] = present_valid[v];
-      present_legal[v] &= present_port[v] < PORT_W'(NUM_PORTS);
-      present_legal[v] &= present_ovc[v] < VC_W'(NUM_VC);
-      if (INPUT_ID < NUM_LINKS) begin
-        present_legal[v] &= present_port[v] != PORT_W'(INPUT_ID);
-      end
+      chosen_port = in_packet[v] ? route_port[v] : port;
+      chosen_ovc = in_packet[v] ? route_ovc[v] : ovc;
+      channel_port[v] = chosen_port;
+      channel_ovc[v] = chosen_ovc;
+      hot = NUM_PORTS'(1) << chosen_port;
+      port_hot[v] = hot;
 
-      channel_port[v] = in_packet[v] ? route_port[v] : present_port[v];
-      channel_ovc[v] = in_packet[v] ? route_ovc[v] : present_ovc[v];
+      ready = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
-        port_hot[v][o] = channel_port[v] == PORT_W'(o);
-      end
-      for (int c = 0; c < NUM_VC; c++) begin
-        ovc_hot[v][c] = channel_ovc[v] == VC_W'(c);
-      end
-
-      channel_ready[v] = 1'b0;
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        channel_ready[v] |= port_hot[v][o] & ((ovc_hot[v] & (in_packet[v] ? body_ready[o] : head_ready[o])) != '0);
+        for (int c = 0; c < NUM_VC; c++) begin
+          open = in_packet[v] ? body_flat[o * NUM_VC + c] : head_flat[o * NUM_VC + c];
+          ready |= hot[o] & (chosen_ovc == VC_W'(c)) & open;
+        end
       end
 
-      available[v] = count[v] != '0;
-      available[v] &= link_up;
-      available[v] &= !slot_in_resv;
+      available[v] = filled[v] && link_up && !slot_in_resv;
       channel_drop[v] = available[v] & discard[v];
-      channel_request[v] = channel_drop[v];
-      if (!discard[v]) begin
-        channel_request[v] = available[v] & channel_ready[v] & (in_packet[v] | present_legal[v]);
+      if (discard[v]) begin
+        channel_request[v] = channel_drop[v];
+      end else begin
+        channel_request[v] = available[v] & ready & (in_packet[v] | legal);
       end
     end
   end
@@ -155,16 +180,15 @@ module rtr_spine_alloc_input
     request_ovc = '0;
     request_head = 1'b0;
     request_tail = 1'b0;
+    // The pick is one-hot, so the request fields are an AND-OR.
     for (int v = 0; v < CHANNELS; v++) begin
-      if (pick[v]) begin
-        pick_index = VC_W'(v);
-        pick_drop = channel_drop[v];
-        request_valid = !channel_drop[v];
-        request_port = port_hot[v];
-        request_ovc = channel_ovc[v];
-        request_head = !in_packet[v];
-        request_tail = in_packet[v] & last[v];
-      end
+      pick_index |= {VC_W{pick[v]}} & VC_W'(v);
+      pick_drop |= pick[v] & channel_drop[v];
+      request_valid |= pick[v] & !channel_drop[v];
+      request_port |= {NUM_PORTS{pick[v]}} & port_hot[v];
+      request_ovc |= {VC_W{pick[v]}} & channel_ovc[v];
+      request_head |= pick[v] & !in_packet[v];
+      request_tail |= pick[v] & in_packet[v] & last[v];
     end
     request_channel = pick_index;
   end
@@ -173,22 +197,36 @@ module rtr_spine_alloc_input
   assign channel_grant = granted ? pick : '0;
 
   // Track packet progress
+  // Both outcomes of the late grant are prepared, and the grant only picks one.
   always_comb begin
     for (int v = 0; v < CHANNELS; v++) begin
-      arrival[v] = arr_valid & (arr_vc == VC_W'(v));
+      logic cut;
+
       tail_grant[v] = channel_grant[v] & in_packet[v] & last[v];
 
       // An early tail (a packet closed upstream) ends the packet after the phits already counted.
-      truncated[v] = in_packet[v] & arrival[v] & arr_tail;
-      truncated[v] &= LEN_W'(count[v]) < remaining[v] - LEN_W'(1);
+      cut = in_packet[v] & arrival[v] & arr_tail & (LEN_W'(count[v]) < remaining[v] - LEN_W'(1));
 
       if (!in_packet[v]) begin
-        remaining_next[v] = present_len[v] - LEN_W'(1);
-      end else if (truncated[v]) begin
-        remaining_next[v] = LEN_W'(count[v]) + LEN_W'(!channel_grant[v]);
+        remaining_keep[v] = remaining[v];
+        remaining_take[v] = present_len[v] - LEN_W'(1);
+      end else if (cut) begin
+        remaining_keep[v] = LEN_W'(count[v]) + LEN_W'(1);
+        remaining_take[v] = LEN_W'(count[v]);
       end else begin
-        remaining_next[v] = remaining[v] - LEN_W'(channel_grant[v]);
+        remaining_keep[v] = remaining[v];
+        remaining_take[v] = remaining[v] - LEN_W'(1);
       end
+      last_keep[v] = remaining_keep[v] == LEN_W'(1);
+      last_take[v] = remaining_take[v] == LEN_W'(1);
+
+      count_kept[v] = count[v] + COUNT_W'(arrival[v]);
+      count_taken[v] = count_kept[v] - COUNT_W'(1);
+      filled_kept[v] = count[v] != '0 || arrival[v];
+      filled_taken[v] = count[v] > COUNT_W'(1) || (count[v] != '0 && arrival[v]);
+
+      tails_one[v] = tail_recent[v] ^ tail_older[v];
+      tails_two[v] = tail_recent[v] & tail_older[v];
 
       discard_next[v] = discard[v];
       if (in_packet[v] && !out_link_up[route_port[v]]) begin
@@ -212,13 +250,16 @@ module rtr_spine_alloc_input
       discard <= '0;
       tail_recent <= '0;
       tail_older <= '0;
+      skip_none <= '1;
+      skip_one <= '0;
+      skip_two <= '0;
+      filled <= '0;
     end else begin
       for (int v = 0; v < CHANNELS; v++) begin
-        count[v] <= count[v] + COUNT_W'(arrival[v]) - COUNT_W'(channel_grant[v]);
-        if (in_packet[v] || channel_grant[v]) begin
-          remaining[v] <= remaining_next[v];
-          last[v] <= remaining_next[v] == LEN_W'(1);
-        end
+        count[v] <= channel_grant[v] ? count_taken[v] : count_kept[v];
+        filled[v] <= channel_grant[v] ? filled_taken[v] : filled_kept[v];
+        remaining[v] <= channel_grant[v] ? remaining_take[v] : remaining_keep[v];
+        last[v] <= channel_grant[v] ? last_take[v] : last_keep[v];
         if (channel_grant[v]) begin
           in_packet[v] <= !tail_grant[v];
           route_port[v] <= channel_port[v];
@@ -228,6 +269,18 @@ module rtr_spine_alloc_input
       discard <= discard_next;
       tail_recent <= tail_grant;
       tail_older <= tail_recent;
+      // Count the tails of the last three cycles, the oldest leaving as the newest enters
+      for (int v = 0; v < CHANNELS; v++) begin
+        if (tail_grant[v]) begin
+          skip_none[v] <= 1'b0;
+          skip_one[v] <= !tail_recent[v] & !tail_older[v];
+          skip_two[v] <= tail_recent[v] | tail_older[v];
+        end else begin
+          skip_none[v] <= !tail_recent[v] & !tail_older[v];
+          skip_one[v] <= tails_one[v];
+          skip_two[v] <= tails_two[v];
+        end
+      end
     end
   end
 

@@ -33,19 +33,20 @@ module rtr_spine_alloc_output
   // Crossbar control at P1
   output logic [NUM_INPUTS-1:0] xbar_select,
   output logic [VC_W-1:0] xbar_vc,
+  output logic xbar_head,
   output logic xbar_tail,
   output logic xbar_close
 );
 
   localparam int INDEX_W = $clog2(NUM_INPUTS);
-  localparam int OCC_W = $clog2(CAPACITY + 2) + 1;
-  localparam int PRIVATE_W = $clog2(PRIVATE_ENTRIES * NUM_VC + 1);
+  localparam int OCC_W = $clog2(CAPACITY + 1);
   localparam int SHARED = CAPACITY - PRIVATE_ENTRIES * NUM_VC;
   localparam int XBAR_DELAY = 3;
 
   // Mirror and ownership state
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy;
-  logic [OCC_W-1:0] total;
+  logic [NUM_VC-1:0] private_free;
+  logic shared_free;
   logic [NUM_VC-1:0] owned;
   logic [NUM_VC-1:0][INDEX_W-1:0] owner_input;
   logic [NUM_VC-1:0][VC_W-1:0] owner_channel;
@@ -53,14 +54,13 @@ module rtr_spine_alloc_output
 
   // Credit check
   logic [NUM_VC-1:0][1:0] returned;
-  logic [2:0] returned_total;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_kept;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_charged;
-  logic [OCC_W-1:0] total_kept;
-  logic [OCC_W-1:0] total_charged;
-  logic [PRIVATE_W-1:0] private_used;
+  logic [NUM_VC-1:0] beyond_private;
+  logic [OCC_W-1:0] shared_used;
   logic [NUM_VC-1:0] can_send;
   logic [NUM_VC-1:0] charge;
+  logic charge_shared;
   logic open;
 
   // Arbitration
@@ -81,23 +81,13 @@ module rtr_spine_alloc_output
   logic [XBAR_DELAY-1:0] stage_valid;
   logic [XBAR_DELAY-1:0][INDEX_W-1:0] stage_input;
   logic [XBAR_DELAY-1:0][VC_W-1:0] stage_vc;
+  logic [XBAR_DELAY-1:0] stage_head;
   logic [XBAR_DELAY-1:0] stage_tail;
   logic [XBAR_DELAY-1:0] stage_close;
 
-  // Check the private entry and the shared pool
-  always_comb begin
-    private_used = '0;
-    for (int v = 0; v < NUM_VC; v++) begin
-      if (occupancy[v] >= OCC_W'(PRIVATE_ENTRIES)) begin
-        private_used += PRIVATE_W'(PRIVATE_ENTRIES);
-      end else begin
-        private_used += PRIVATE_W'(occupancy[v]);
-      end
-    end
-    for (int v = 0; v < NUM_VC; v++) begin
-      can_send[v] = (occupancy[v] < OCC_W'(PRIVATE_ENTRIES)) || (total < OCC_W'(SHARED) + OCC_W'(private_used));
-    end
-  end
+  // Send on a free private entry or a free shared one
+  // Both bits are registered from the next occupancy, so the loop reads them without arithmetic.
+  assign can_send = private_free | {NUM_VC{shared_free}};
 
   // Mark output channels that may take a phit this cycle
   assign open = link_up & !masked;
@@ -139,14 +129,13 @@ module rtr_spine_alloc_output
     winner_head = 1'b0;
     winner_tail = 1'b0;
     winner_channel = '0;
+    // The arbiter's grant is one-hot, so the winner's fields are an AND-OR.
     for (int i = 0; i < NUM_INPUTS; i++) begin
-      if (arbiter_grant[i]) begin
-        winner = INDEX_W'(i);
-        winner_ovc = request_ovc[i];
-        winner_head = request_head[i];
-        winner_tail = request_tail[i];
-        winner_channel = request_channel[i];
-      end
+      winner |= {INDEX_W{arbiter_grant[i]}} & INDEX_W'(i);
+      winner_ovc |= {VC_W{arbiter_grant[i]}} & request_ovc[i];
+      winner_head |= arbiter_grant[i] & request_head[i];
+      winner_tail |= arbiter_grant[i] & request_tail[i];
+      winner_channel |= {VC_W{arbiter_grant[i]}} & request_channel[i];
     end
     for (int v = 0; v < NUM_VC; v++) begin
       winner_hit[v] = winner_valid && winner_ovc == VC_W'(v);
@@ -154,29 +143,34 @@ module rtr_spine_alloc_output
   end
 
   // Prepare both mirror values ahead of the late grant
+  // The shared pool holds what each channel has beyond its private entries.
   always_comb begin
-    returned_total = '0;
+    shared_used = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       returned[v] = 2'(credit_valid && credit_vc == VC_W'(v)) + 2'(extra_credit_valid && extra_credit_vc == VC_W'(v));
       occupancy_kept[v] = occupancy[v] - OCC_W'(returned[v]);
-      occupancy_charged[v] = occupancy[v] + OCC_W'(1) - OCC_W'(returned[v]);
-      returned_total += 3'(returned[v]);
+      occupancy_charged[v] = occupancy_kept[v] + OCC_W'(1);
+      beyond_private[v] = occupancy_kept[v] >= OCC_W'(PRIVATE_ENTRIES);
+      if (beyond_private[v]) begin
+        shared_used += occupancy_kept[v] - OCC_W'(PRIVATE_ENTRIES);
+      end
       charge[v] = winner_hit[v] | (close_grant & close_hit[v]);
     end
-    total_kept = total - OCC_W'(returned_total);
-    total_charged = total + OCC_W'(1) - OCC_W'(returned_total);
+    charge_shared = (charge & beyond_private) != '0;
   end
 
   // Update mirrors
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       occupancy <= '0;
-      total <= '0;
+      private_free <= '1;
+      shared_free <= 1'b1;
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
         occupancy[v] <= charge[v] ? occupancy_charged[v] : occupancy_kept[v];
+        private_free[v] <= charge[v] ? occupancy_charged[v] < OCC_W'(PRIVATE_ENTRIES) : !beyond_private[v];
       end
-      total <= (charge != '0) ? total_charged : total_kept;
+      shared_free <= charge_shared ? shared_used + OCC_W'(1) < OCC_W'(SHARED) : shared_used < OCC_W'(SHARED);
     end
   end
 
@@ -231,19 +225,16 @@ module rtr_spine_alloc_output
   always_ff @(posedge clk) begin
     stage_input <= {stage_input[XBAR_DELAY-2:0], winner};
     stage_vc <= {stage_vc[XBAR_DELAY-2:0], close_grant ? close_vc : winner_ovc};
+    stage_head <= {stage_head[XBAR_DELAY-2:0], winner_head};
     stage_tail <= {stage_tail[XBAR_DELAY-2:0], winner_tail};
     xbar_vc <= stage_vc[XBAR_DELAY-1];
+    xbar_head <= stage_head[XBAR_DELAY-1];
     xbar_tail <= stage_tail[XBAR_DELAY-1];
   end
 
-`ifndef SYNTHESIS
   // Check grants against credits, ownership and masks
-  for (genvar v = 0; v < NUM_VC; v++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n || !link_up) OCC_W'(returned[v]) <= occupancy[v])
-      else $error("credit for empty channel %0d of output %0d", v, OUTPUT_ID);
-  end
-
   logic owner_matches;
+  logic [NUM_INPUTS:0] all_grants;
 
   always_comb begin
     owner_matches = 1'b0;
@@ -254,29 +245,29 @@ module rtr_spine_alloc_output
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({close_grant, grant}))
-    else $error("two grants to output %0d in one cycle", OUTPUT_ID);
+  assign all_grants = {close_grant, grant};
 
-  assert property (@(posedge clk) disable iff (!rst_n) winner_valid |-> (winner_hit & can_send) != '0)
-    else $error("grant to output %0d channel %0d without a credit", OUTPUT_ID, winner_ovc);
-
-  assert property (@(posedge clk) disable iff (!rst_n) close_grant |-> (close_hit & can_send) != '0)
-    else $error("close on output %0d channel %0d without a credit", OUTPUT_ID, close_vc);
-
-  assert property (@(posedge clk) disable iff (!rst_n) (winner_valid || close_grant) |-> open)
-    else $error("grant to output %0d while it is reserved or down", OUTPUT_ID);
-
-  assert property (@(posedge clk) disable iff (!rst_n) (winner_valid && winner_head) |-> (winner_hit & owned) == '0)
-    else $error("head granted to output %0d channel %0d while it is owned", OUTPUT_ID, winner_ovc);
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (winner_valid && !winner_head) |-> owner_matches)
-    else $error("output %0d channel %0d changed owner inside a packet", OUTPUT_ID, winner_ovc);
-
-  if (OUTPUT_ID < NUM_LINKS) begin : g_no_turn
-    assert property (@(posedge clk) disable iff (!rst_n) !grant[OUTPUT_ID])
-      else $error("link %0d granted its own input", OUTPUT_ID);
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        assert (!link_up || OCC_W'(returned[v]) <= occupancy[v])
+          else $error("credit for empty channel %0d of output %0d", v, OUTPUT_ID);
+      end
+      assert ((all_grants & (all_grants - 1'b1)) == '0)
+        else $error("two grants to output %0d in one cycle", OUTPUT_ID);
+      assert (!winner_valid || (winner_hit & can_send) != '0)
+        else $error("grant to output %0d channel %0d without a credit", OUTPUT_ID, winner_ovc);
+      assert (!close_grant || (close_hit & can_send) != '0)
+        else $error("close on output %0d channel %0d without a credit", OUTPUT_ID, close_vc);
+      assert (!(winner_valid || close_grant) || open)
+        else $error("grant to output %0d while it is reserved or down", OUTPUT_ID);
+      assert (!(winner_valid && winner_head) || (winner_hit & owned) == '0)
+        else $error("head granted to output %0d channel %0d while it is owned", OUTPUT_ID, winner_ovc);
+      assert (!(winner_valid && !winner_head) || owner_matches)
+        else $error("output %0d channel %0d changed owner inside a packet", OUTPUT_ID, winner_ovc);
+      assert (OUTPUT_ID >= NUM_LINKS || !grant[OUTPUT_ID % NUM_INPUTS])
+        else $error("link %0d granted its own input", OUTPUT_ID);
+    end
   end
-`endif
 
 endmodule

@@ -73,7 +73,7 @@ module rtr_spine_cfg
   localparam logic [5:0] DIV_DEFAULT = 6'd10;
   localparam logic [2:0] COMMIT_SETTLE = 3'd7;
   localparam logic [1:0] READ_WAIT = 2'd3;
-  localparam int COUNTERS = 4;
+  localparam int COUNTERS = 5;
 
   // Global addresses
   localparam logic [13:0] ADDR_ID = 14'h0000;
@@ -119,6 +119,9 @@ module rtr_spine_cfg
   logic is_table_write;
   logic is_held;
   logic is_pll_write;
+  logic table_spacing;
+  logic table_last_valid;
+  logic [2:0] table_last_link;
   logic commit_hold;
   logic pll_pending;
   logic reply_full;
@@ -143,6 +146,7 @@ module rtr_spine_cfg
   logic [2:0] commit_settle;
   logic commit_armed;
   logic swap_done;
+  logic adopt_timeout;
   logic [NUM_LINKS-1:0] wq_empty;
   logic coord_gated_clk;
   logic ring_gated_clk;
@@ -220,10 +224,26 @@ module rtr_spine_cfg
   assign pll_pending = pll_request != pll_done;
   assign commit_hold = is_held && commit_pending;
 
+  // Space table writes to one partition
+  // Its write queue drains one word every second cycle, so a second write in the next cycle waits.
+  assign table_spacing = is_table_write && table_last_valid && table_last_link == command_link;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_last_valid <= 1'b0;
+    end else begin
+      table_last_valid <= execute && is_table_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_last_link <= command_link;
+  end
+
   always_comb begin
     if (!command_valid) begin
       execute = 1'b0;
-    end else if (commit_hold || (is_pll_write && pll_pending)) begin
+    end else if (commit_hold || table_spacing || (is_pll_write && pll_pending)) begin
       execute = 1'b0;
     end else if (command_read && is_local) begin
       execute = read_busy && read_count == READ_WAIT;
@@ -461,6 +481,7 @@ module rtr_spine_cfg
     .sched_valid     (sched_valid),
     .swap_done       (swap_done),
     .node_marker     (node_marker),
+    .adopt_timeout   (adopt_timeout),
     .link_slot       (link_slot),
     .link_sched_valid(link_sched_valid),
     .link_swap       (link_swap),
@@ -548,6 +569,7 @@ module rtr_spine_cfg
   assign counter_add[1] = resv_conflicts;
   assign counter_add[2] = {7'd0, node_resv_drop};
   assign counter_add[3] = {7'd0, command_valid && commit_hold && !held_last};
+  assign counter_add[4] = {7'd0, adopt_timeout};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [32:0] sum;

@@ -51,7 +51,7 @@ module rtr_spine_cfg_rx
   logic [DEPTH-1:0] entry_good;
   logic [DEPTH-1:0] entry_gated_clk;
   logic [INDEX_W-1:0] write_index;
-  logic [INDEX_W-1:0] read_index;
+  logic [DEPTH-1:0] read_slot;
   logic [INDEX_W:0] count;
 
   logic front_valid;
@@ -60,7 +60,6 @@ module rtr_spine_cfg_rx
   logic [31:0] engine_start;
   logic [PAYLOAD_W-1:0] engine_data;
   logic engine_tail;
-  logic [31:0] crc_upper;
   logic [31:0] crc_next;
   logic [1:0] position;
   logic discard_now;
@@ -91,13 +90,18 @@ module rtr_spine_cfg_rx
   end
 
   // Advance the CRC
-  // A tail feeds only its low 96 bits, so its upper word skips the first 32 steps. The reply source
-  // borrows the engine in cycles without a configuration phit.
+  // The reply source borrows the engine in cycles without a configuration phit.
   assign engine_start = in_valid ? crc_start : crc_seed;
   assign engine_data = in_valid ? in_payload : crc_data;
   assign engine_tail = in_valid ? in_tail : crc_tail;
-  assign crc_upper = crc32_step(engine_start, {96'd0, engine_data[127:96]}, 32);
-  assign crc_next = crc32_step(engine_tail ? engine_start : crc_upper, {32'd0, engine_data[95:0]}, 96);
+
+  rtr_spine_crc u_crc (
+    .state (engine_start),
+    .data  (engine_data),
+    .tail  (engine_tail),
+    .result(crc_next)
+  );
+
   assign crc_taken = crc_request && !in_valid;
   assign crc_result = crc_next;
 
@@ -195,28 +199,40 @@ module rtr_spine_cfg_rx
   end
 
   // Move the pointers
+  // The read pointer is one-hot, so the wide front selection is a plain AND-OR.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index <= '0;
+      read_slot <= DEPTH'(1);
       count <= '0;
     end else begin
       if (write) begin
         write_index <= write_index == INDEX_W'(DEPTH - 1) ? '0 : write_index + INDEX_W'(1);
       end
       if (pop) begin
-        read_index <= read_index == INDEX_W'(DEPTH - 1) ? '0 : read_index + INDEX_W'(1);
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
       count <= count + (INDEX_W + 1)'(write) - (INDEX_W + 1)'(pop);
     end
   end
 
   // Present the oldest entry
+  always_comb begin
+    front_first = 1'b0;
+    front_ready = 1'b0;
+    front_good = 1'b0;
+    front_vc = '0;
+    front_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      front_first |= read_slot[entry] & entry_first[entry];
+      front_ready |= read_slot[entry] & (!entry_first[entry] || entry_complete[entry]);
+      front_good |= read_slot[entry] & entry_good[entry];
+      front_vc |= {VC_W{read_slot[entry]}} & entry_vc[entry];
+      front_data |= {96{read_slot[entry]}} & entry_data[entry];
+    end
+    front_ready &= front_valid;
+  end
+
   assign front_valid = count != '0;
-  assign front_first = entry_first[read_index];
-  assign front_ready = front_valid && (!front_first || entry_complete[read_index]);
-  assign front_good = entry_good[read_index];
-  assign front_vc = entry_vc[read_index];
-  assign front_data = entry_data[read_index];
 
 endmodule

@@ -29,6 +29,10 @@ module rtr_spine_node
   output logic [NUM_VC-1:0][PORT_W-1:0] next_port,
   output logic [NUM_VC-1:0][VC_W-1:0] next_ovc,
   output logic [NUM_VC-1:0][LEN_W-1:0] next_len,
+  output logic [NUM_VC-1:0] after_valid,
+  output logic [NUM_VC-1:0][PORT_W-1:0] after_port,
+  output logic [NUM_VC-1:0][VC_W-1:0] after_ovc,
+  output logic [NUM_VC-1:0][LEN_W-1:0] after_len,
   output logic slot_in_resv,
   output logic [NUM_PORTS-1:0] slot_out_mask,
   input  logic grant_valid,
@@ -69,6 +73,7 @@ module rtr_spine_node
   logic pin_best_effort;
   logic [2:0] pin_select;
   logic [1:0] pin_kind;
+  logic pin_resv;
 
   logic [DELAY_STAGES-1:0] delay_valid;
   logic [DELAY_STAGES-1:0][PAYLOAD_W-1:0] delay_payload;
@@ -98,6 +103,11 @@ module rtr_spine_node
   logic [7:0] p1_control;
   logic p1_gated_clk;
 
+  logic [PAYLOAD_W-1:0] eject_payload;
+  logic [7:3] eject_control;
+  logic eject_bad;
+  logic eject_reply;
+  logic eject_gated_clk;
   logic [1:0] out_kind;
   logic [VC_W-1:0] out_vc;
   logic out_best_effort;
@@ -118,7 +128,15 @@ module rtr_spine_node
   assign in_select = phit_select(node_in_phit);
   assign in_credit = phit_credit(node_in_phit);
 
-  // Register the pin and the slot look-ahead
+  // Present the slot look-ahead from the pin
+  // The allocator registers it, so it is taken before the pin register, five cycles ahead of P1.
+  always_comb begin
+    slot_in_resv = in_kind == KIND_RESV && sched_valid;
+    slot_out_mask = '0;
+    slot_out_mask[{1'b0, in_select}] = slot_in_resv;
+  end
+
+  // Register the pin
   // A reserved phit is the delay line's first stage here, four cycles ahead of its P1 register.
   always_ff @(posedge clk) begin
     pin_phit <= node_in_phit;
@@ -128,15 +146,12 @@ module rtr_spine_node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_best_effort <= 1'b0;
-      slot_in_resv <= 1'b0;
-      slot_out_mask <= '0;
+      pin_resv <= 1'b0;
       resv_drop <= 1'b0;
       credit_valid <= 1'b0;
     end else begin
       pin_best_effort <= (in_kind == KIND_BODY || in_kind == KIND_TAIL) && in_select < VC_W'(NUM_VC);
-      slot_in_resv <= in_kind == KIND_RESV && sched_valid;
-      slot_out_mask <= '0;
-      slot_out_mask[{1'b0, in_select}] <= in_kind == KIND_RESV && sched_valid;
+      pin_resv <= slot_in_resv;
       resv_drop <= in_kind == KIND_RESV && !sched_valid;
       credit_valid <= in_credit != CREDIT_NONE && in_credit <= 3'(NUM_VC);
     end
@@ -154,11 +169,11 @@ module rtr_spine_node
     if (!rst_n) begin
       delay_valid <= '0;
     end else begin
-      delay_valid <= {delay_valid[DELAY_STAGES-2:0], slot_in_resv};
+      delay_valid <= {delay_valid[DELAY_STAGES-2:0], pin_resv};
     end
   end
 
-  assign delay_load = {delay_valid[DELAY_STAGES-2:0], slot_in_resv};
+  assign delay_load = {delay_valid[DELAY_STAGES-2:0], pin_resv};
 
   for (genvar stage = 0; stage < DELAY_STAGES; stage++) begin : g_delay
     rtr_clk_gate u_delay_gate (
@@ -259,6 +274,10 @@ module rtr_spine_node
     .next_port    (next_port),
     .next_ovc     (next_ovc),
     .next_len     (next_len),
+    .after_valid  (after_valid),
+    .after_port   (after_port),
+    .after_ovc    (after_ovc),
+    .after_len    (after_len),
     .grant_valid  (grant_valid),
     .grant_vc     (grant_vc),
     .grant_drop   (grant_drop),
@@ -306,11 +325,36 @@ module rtr_spine_node
 
   assign phit = {p1_payload, p1_control};
 
+  // Hold S1 one stage
+  // The stage gives the node output the same four cycles from A to its pin as a link output.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eject_control <= {KIND_IDLE, 3'd0};
+      eject_bad <= 1'b0;
+      eject_reply <= 1'b0;
+    end else begin
+      eject_control <= out_phit[7:3];
+      eject_bad <= out_bad;
+      eject_reply <= reply_at_s1;
+    end
+  end
+
+  rtr_clk_gate u_eject_gate (
+    .clk        (clk),
+    .enable     (phit_kind(out_phit) != KIND_IDLE),
+    .test_enable(scan_en),
+    .gated_clk  (eject_gated_clk)
+  );
+
+  always_ff @(posedge eject_gated_clk) begin
+    eject_payload <= out_phit[PHIT_W-1:8];
+  end
+
   // Find configuration packets at the output
   // A reply from the decoder also carries the configuration flag, so a head that follows the reply
-  // source's P1 phit by one cycle goes to the pin.
-  assign out_kind = phit_kind(out_phit);
-  assign out_vc = phit_select(out_phit);
+  // source's P1 phit by two cycles goes to the pin.
+  assign out_kind = eject_control[7:6];
+  assign out_vc = eject_control[5:3];
   assign out_best_effort = out_kind == KIND_BODY || out_kind == KIND_TAIL;
   assign out_tail = out_kind == KIND_TAIL;
 
@@ -320,7 +364,7 @@ module rtr_spine_node
     for (int vc = 0; vc < NUM_VC; vc++) begin
       if (out_vc == VC_W'(vc)) begin
         out_head = out_best_effort && out_expect_head[vc];
-        out_divert = out_best_effort && (out_expect_head[vc] ? out_phit[50] && !reply_at_s1 : out_config[vc]);
+        out_divert = out_best_effort && (out_expect_head[vc] ? eject_payload[42] && !eject_reply : out_config[vc]);
       end
     end
   end
@@ -342,19 +386,16 @@ module rtr_spine_node
   end
 
   assign cfg_valid = out_divert;
-  assign cfg_payload = out_phit[PHIT_W-1:8];
+  assign cfg_payload = eject_payload;
   assign cfg_vc = out_vc;
   assign cfg_head = out_head;
   assign cfg_tail = out_tail;
-  assign cfg_bad = out_bad;
+  assign cfg_bad = eject_bad;
 
-  // Mark a failed packet by inverting its CRC
-  always_comb begin
-    out_payload = out_phit[PHIT_W-1:8];
-    if (out_tail && out_bad) begin
-      out_payload[127:96] = ~out_phit[PHIT_W-1:104];
-    end
-  end
+  // Pass the payload unchanged
+  // No CRC is regenerated toward the node, so a failed packet keeps the CRC it arrived with and fails the
+  // node's own check.
+  assign out_payload = eject_payload;
 
   // Merge the credit or frame marker
   always_comb begin

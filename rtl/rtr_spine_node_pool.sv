@@ -28,6 +28,10 @@ module rtr_spine_node_pool
   output logic [NUM_VC-1:0][PORT_W-1:0] next_port,
   output logic [NUM_VC-1:0][VC_W-1:0] next_ovc,
   output logic [NUM_VC-1:0][LEN_W-1:0] next_len,
+  output logic [NUM_VC-1:0] after_valid,
+  output logic [NUM_VC-1:0][PORT_W-1:0] after_port,
+  output logic [NUM_VC-1:0][VC_W-1:0] after_ovc,
+  output logic [NUM_VC-1:0][LEN_W-1:0] after_len,
   input  logic grant_valid,
   input  logic [VC_W-1:0] grant_vc,
   input  logic grant_drop,
@@ -49,7 +53,7 @@ module rtr_spine_node_pool
   logic [ENTRIES-1:0] entry_tail;
   logic [ENTRIES-1:0][VC_W-1:0] entry_ovc;
   logic [ENTRIES-1:0][PORT_W-1:0] entry_port;
-  logic [ENTRIES-1:0][LEN_W-1:0] entry_len;
+  logic [ENTRIES-1:0][LEN_W-1:0] entry_length;
   logic [ENTRIES-1:0][INDEX_W-1:0] entry_next;
   logic [ENTRIES-1:0][INDEX_W-1:0] entry_next_head;
   logic [ENTRIES-1:0] entry_next_head_valid;
@@ -61,7 +65,7 @@ module rtr_spine_node_pool
   logic [NUM_VC-1:0][INDEX_W-1:0] list_write;
   logic [NUM_VC-1:0][INDEX_W:0] list_count;
   logic [NUM_VC-1:0][INDEX_W-1:0] last_head;
-  logic [NUM_VC-1:0][INDEX_W-1:0] next_index;
+  logic [NUM_VC-1:0][INDEX_W-1:0] after_index;
 
   // Allocation and grant
   logic [INDEX_W-1:0] alloc_index;
@@ -73,12 +77,16 @@ module rtr_spine_node_pool
   logic [INDEX_W-1:0] grant_index;
   logic grant_is_tail;
   logic grant_pop;
-  logic [INDEX_W-1:0] read_index;
+  logic [ENTRIES-1:0] read_slot;
   logic read_drop;
 
   // Folded presentation
   logic [INDEX_W-1:0] following_index;
   logic following_valid;
+  logic [ENTRIES-1:0] following_slot;
+  logic [PORT_W-1:0] following_port;
+  logic [VC_W-1:0] following_ovc;
+  logic [LEN_W-1:0] following_len;
 
   // Find a free entry
   always_comb begin
@@ -107,21 +115,19 @@ module rtr_spine_node_pool
     logic tail;
     logic [VC_W-1:0] ovc;
     logic [PORT_W-1:0] port;
-    logic [LEN_W-1:0] len;
 
     always_ff @(posedge entry_gated_clk[entry]) begin
       payload <= write_payload;
       tail <= write_tail;
       ovc <= write_ovc;
       port <= write_port;
-      len <= write_len;
     end
 
     assign entry_payload[entry] = payload;
     assign entry_tail[entry] = tail;
     assign entry_ovc[entry] = ovc;
     assign entry_port[entry] = port;
-    assign entry_len[entry] = len;
+    assign entry_length[entry] = payload[41:32];
   end
 
   // Report the arrival
@@ -201,7 +207,7 @@ module rtr_spine_node_pool
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (write && alloc_index == INDEX_W'(entry)) begin
           free[entry] <= 1'b0;
-        end else if (free_valid && read_index == INDEX_W'(entry)) begin
+        end else if (free_valid && read_slot[entry]) begin
           free[entry] <= 1'b1;
         end
       end
@@ -217,33 +223,59 @@ module rtr_spine_node_pool
     end
   end
 
+  // The read slot is one-hot, so the wide read is a plain AND-OR.
   always_ff @(posedge clk) begin
-    read_index <= grant_index;
+    read_slot <= ENTRIES'(1) << grant_index;
     read_drop <= grant_stage_drop;
     free_vc <= grant_stage_vc;
   end
 
   assign read_valid = free_valid && !read_drop;
-  assign read_payload = entry_payload[read_index];
-  assign read_tail = entry_tail[read_index];
-  assign read_ovc = entry_ovc[read_index];
 
-  // Find the packet after the next one
-  // A head written in this cycle behind the next packet becomes the following packet at once.
   always_comb begin
-    following_index = entry_next_head[next_index[grant_stage_vc]];
-    following_valid = entry_next_head_valid[next_index[grant_stage_vc]];
-    if (write && write_head && write_vc == grant_stage_vc && last_head[grant_stage_vc] == next_index[grant_stage_vc]) begin
+    read_payload = '0;
+    read_tail = 1'b0;
+    read_ovc = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      read_payload |= {PAYLOAD_W{read_slot[entry]}} & entry_payload[entry];
+      read_tail |= read_slot[entry] & entry_tail[entry];
+      read_ovc |= {VC_W{read_slot[entry]}} & entry_ovc[entry];
+    end
+  end
+
+  // Find the packet behind the third one
+  // A head written in this cycle directly behind the third packet is taken at once.
+  always_comb begin
+    following_index = entry_next_head[after_index[grant_stage_vc]];
+    following_valid = entry_next_head_valid[after_index[grant_stage_vc]];
+    if (write && write_head && write_vc == grant_stage_vc && last_head[grant_stage_vc] == after_index[grant_stage_vc]) begin
       following_index = alloc_index;
       following_valid = 1'b1;
     end
   end
 
-  // Present the head and next packets
+  // Read the following head's route, and its length from its payload
+  assign following_slot = ENTRIES'(1) << following_index;
+
+  always_comb begin
+    logic [LEN_W-1:0] length;
+    following_port = '0;
+    following_ovc = '0;
+    length = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      following_port |= {PORT_W{following_slot[entry]}} & entry_port[entry];
+      following_ovc |= {VC_W{following_slot[entry]}} & entry_ovc[entry];
+      length |= {LEN_W{following_slot[entry]}} & entry_length[entry];
+    end
+    following_len = length < LEN_W'(2) ? LEN_W'(2) : length;
+  end
+
+  // Present the head, next and after packets
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= '0;
       next_valid <= '0;
+      after_valid <= '0;
     end else begin
       for (int vc = 0; vc < NUM_VC; vc++) begin
         logic head_write;
@@ -251,18 +283,26 @@ module rtr_spine_node_pool
         head_write = write && write_head && write_vc == VC_W'(vc);
         fold = grant_pop && grant_is_tail && grant_stage_vc == VC_W'(vc);
         if (fold) begin
-          if (next_valid[vc]) begin
+          if (after_valid[vc]) begin
             head_valid[vc] <= 1'b1;
-            next_valid[vc] <= following_valid;
+            next_valid[vc] <= 1'b1;
+            after_valid[vc] <= following_valid;
+          end else if (next_valid[vc]) begin
+            head_valid[vc] <= 1'b1;
+            next_valid[vc] <= head_write;
+            after_valid[vc] <= 1'b0;
           end else begin
             head_valid[vc] <= head_write;
             next_valid[vc] <= 1'b0;
+            after_valid[vc] <= 1'b0;
           end
         end else if (head_write) begin
           if (!head_valid[vc]) begin
             head_valid[vc] <= 1'b1;
-          end else begin
+          end else if (!next_valid[vc]) begin
             next_valid[vc] <= 1'b1;
+          end else begin
+            after_valid[vc] <= 1'b1;
           end
         end
       end
@@ -273,25 +313,43 @@ module rtr_spine_node_pool
     for (int vc = 0; vc < NUM_VC; vc++) begin
       logic head_write;
       logic fold;
+      logic behind_after;
       head_write = write && write_head && write_vc == VC_W'(vc);
       fold = grant_pop && grant_is_tail && grant_stage_vc == VC_W'(vc);
-      if (fold && next_valid[vc]) begin
+      behind_after = head_write && last_head[vc] == after_index[vc];
+      if (fold && after_valid[vc]) begin
         head_port[vc] <= next_port[vc];
         head_ovc[vc] <= next_ovc[vc];
         head_len[vc] <= next_len[vc];
-        next_index[vc] <= following_index;
-        next_port[vc] <= head_write && last_head[vc] == next_index[vc] ? write_port : entry_port[following_index];
-        next_ovc[vc] <= head_write && last_head[vc] == next_index[vc] ? write_ovc : entry_ovc[following_index];
-        next_len[vc] <= head_write && last_head[vc] == next_index[vc] ? write_len : entry_len[following_index];
+        next_port[vc] <= after_port[vc];
+        next_ovc[vc] <= after_ovc[vc];
+        next_len[vc] <= after_len[vc];
+        after_index[vc] <= following_index;
+        after_port[vc] <= behind_after ? write_port : following_port;
+        after_ovc[vc] <= behind_after ? write_ovc : following_ovc;
+        after_len[vc] <= behind_after ? write_len : following_len;
+      end else if (fold && next_valid[vc]) begin
+        head_port[vc] <= next_port[vc];
+        head_ovc[vc] <= next_ovc[vc];
+        head_len[vc] <= next_len[vc];
+        if (head_write) begin
+          next_port[vc] <= write_port;
+          next_ovc[vc] <= write_ovc;
+          next_len[vc] <= write_len;
+        end
       end else if (head_write && (fold || !head_valid[vc])) begin
         head_port[vc] <= write_port;
         head_ovc[vc] <= write_ovc;
         head_len[vc] <= write_len;
       end else if (head_write && !next_valid[vc]) begin
-        next_index[vc] <= alloc_index;
         next_port[vc] <= write_port;
         next_ovc[vc] <= write_ovc;
         next_len[vc] <= write_len;
+      end else if (head_write && !after_valid[vc]) begin
+        after_index[vc] <= alloc_index;
+        after_port[vc] <= write_port;
+        after_ovc[vc] <= write_ovc;
+        after_len[vc] <= write_len;
       end
       if (head_write) begin
         last_head[vc] <= alloc_index;
@@ -307,7 +365,7 @@ module rtr_spine_node_pool
       end
     end
     for (int vc = 0; vc < NUM_VC; vc++) begin
-      if (write && write_head && write_vc == VC_W'(vc) && head_valid[vc] && next_valid[vc]) begin
+      if (write && write_head && write_vc == VC_W'(vc) && head_valid[vc] && next_valid[vc] && after_valid[vc]) begin
         entry_next_head[last_head[vc]] <= alloc_index;
         entry_next_head_valid[last_head[vc]] <= 1'b1;
       end

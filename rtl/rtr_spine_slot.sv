@@ -20,6 +20,7 @@ module rtr_spine_slot
   output logic sched_valid,
   output logic swap_done,
   output logic node_marker,
+  output logic adopt_timeout,
 
   // Broadcast to the partitions
   output logic [NUM_LINKS-1:0][SLOT_W-1:0] link_slot,
@@ -31,17 +32,23 @@ module rtr_spine_slot
   localparam int ROWS = NUM_LINKS / 2;
   localparam int BROADCAST_DEPTH = 2;
 
-  // A marker registered in cycle m+1 left A in cycle m+D, and the counter loaded then names the slot at
-  // A in cycle m+2+SLOT_LEAD+BROADCAST_DEPTH.
-  localparam int ADOPT_LEAD = SLOT_LEAD + BROADCAST_DEPTH + 2;
+  // A marker reported in cycle m leaves A in cycle m+1+D, and the counter loaded in cycle m+2 names the
+  // slot at A in cycle m+2+SLOT_LEAD+BROADCAST_DEPTH.
+  localparam int ADOPT_LEAD = SLOT_LEAD + BROADCAST_DEPTH + 1;
 
-  // The node output pin carries slot 0's marker three cycles after slot 0 leaves A.
-  localparam int MARKER_DELAY = SLOT_LEAD + BROADCAST_DEPTH + 2;
+  // The node output pin carries slot 0's marker four cycles after slot 0 leaves A.
+  localparam int MARKER_DELAY = SLOT_LEAD + BROADCAST_DEPTH + 3;
+
+  // Cycles the links are held in training for an adoption that does not come
+  localparam int ADOPT_WAIT = 1024;
 
   logic [NUM_LINKS-1:0] marker;
   logic [SLOT_W-1:0] slot;
   logic adopt_pending;
   logic adopt_now;
+  logic adopt_stale;
+  logic adopt_expired;
+  logic [$clog2(ADOPT_WAIT)-1:0] adopt_wait;
   logic frame_end;
   logic swap_now;
   logic swap;
@@ -89,8 +96,25 @@ module rtr_spine_slot
     adopt_value <= adopt_offset[SLOT_W-1:0];
   end
 
+  // Skip a marker in the cycle after a PHASE write or a swap
+  // The registered offset still holds the old delay or frame length then, so that marker is not adopted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adopt_stale <= 1'b1;
+    end else begin
+      adopt_stale <= phase_write || swap_now;
+    end
+  end
+
   // Count slots and adopt the named link's phase
-  assign adopt_now = adopt_pending && phase_enable && marker[phase_link];
+  // Every link is held in training from a PHASE write until the adopted phase reaches sp_slot, so no link
+  // measures its delay against the old phase. The retrain level travels with the slot count.
+  assign adopt_now = adopt_pending && phase_enable && marker[phase_link] && !adopt_stale;
+
+  // Give up an adoption after ADOPT_WAIT cycles
+  // A named link that never delivers a marker would otherwise hold every link in training. The router
+  // keeps its own phase until the next PHASE write, and the time-out is counted.
+  assign adopt_expired = adopt_pending && phase_enable && !adopt_now && adopt_wait == '1;
   assign frame_end = slot == frame_active;
   assign swap_now = rst_n && !adopt_now && frame_end && commit_armed;
 
@@ -98,11 +122,19 @@ module rtr_spine_slot
     if (!rst_n) begin
       slot <= '0;
       adopt_pending <= 1'b1;
+      adopt_wait <= '0;
+      adopt_timeout <= 1'b0;
       swap <= 1'b0;
       retrain <= 1'b0;
     end else begin
+      adopt_timeout <= adopt_expired && !phase_write;
+      if (phase_write || !adopt_pending || !phase_enable) begin
+        adopt_wait <= '0;
+      end else begin
+        adopt_wait <= adopt_wait + 1'b1;
+      end
       swap <= swap_now;
-      retrain <= adopt_now;
+      retrain <= phase_write || (adopt_pending && phase_enable && !adopt_now && !adopt_expired);
       if (adopt_now) begin
         slot <= adopt_value;
       end else if (frame_end) begin
@@ -112,7 +144,7 @@ module rtr_spine_slot
       end
       if (phase_write) begin
         adopt_pending <= 1'b1;
-      end else if (adopt_now) begin
+      end else if (adopt_now || adopt_expired) begin
         adopt_pending <= 1'b0;
       end
     end

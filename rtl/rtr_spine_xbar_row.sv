@@ -18,6 +18,7 @@ module rtr_spine_xbar_row
   // Allocator control for this row
   input  logic [OUTPUTS-1:0][NUM_INPUTS-1:0] xbar_select,
   input  logic [OUTPUTS-1:0][VC_W-1:0] xbar_vc,
+  input  logic [OUTPUTS-1:0] xbar_head,
   input  logic [OUTPUTS-1:0] xbar_tail,
   input  logic [OUTPUTS-1:0] xbar_close,
 
@@ -32,7 +33,7 @@ module rtr_spine_xbar_row
   // S1 state
   logic [OUTPUTS-1:0][PHIT_W-1:8] payload;
   logic [OUTPUTS-1:0][7:0] control;
-  logic [OUTPUTS-1:0][NUM_VC-1:0] poisoned;
+  logic [OUTPUTS-1:0][NUM_VC-1:0] closed;
 
   for (genvar k = 0; k < OUTPUTS; k++) begin : g_output
     localparam int PORT = FIRST_PORT + k;
@@ -47,10 +48,12 @@ module rtr_spine_xbar_row
     logic [PHIT_W-1:0] selected_phit;
     logic selected_bad;
     logic selected_present;
+    logic [NUM_INPUTS-1:0] present;
     logic [NUM_VC-1:0] vc_hit;
+    logic closed_hit;
     logic [PHIT_W-1:0] next_phit;
     logic next_bad;
-    logic [NUM_VC-1:0] poisoned_next;
+    logic [NUM_VC-1:0] closed_next;
 
     // Find reserved phits for this output
     always_comb begin
@@ -68,56 +71,61 @@ module rtr_spine_xbar_row
     assign reserved_any = reserved_hit != '0;
 
     // Select the granted best-effort phit unless a reserved phit claims the output
+    // A granted phit that did not reach P1, or one of a channel already closed, takes no data at all.
     always_comb begin
       select = xbar_select[k];
       if (PORT < NUM_LINKS) begin
         select[PORT] = 1'b0;
       end
-      select_any = select != '0;
-      for (int i = 0; i < NUM_INPUTS; i++) begin
-        source[i] = reserved_winner[i] | (!reserved_any & select[i]);
+      for (int v = 0; v < NUM_VC; v++) begin
+        vc_hit[v] = xbar_vc[k] == VC_W'(v);
       end
+      closed_hit = (closed[k] & vc_hit) != '0;
+      for (int i = 0; i < NUM_INPUTS; i++) begin
+        present[i] = phit_kind(in_phit[i]) == KIND_BODY || phit_kind(in_phit[i]) == KIND_TAIL;
+      end
+      select_any = select != '0;
+      selected_present = (select & present) != '0;
+      source = reserved_winner | ({NUM_INPUTS{!reserved_any && !closed_hit}} & select & present);
       selected_phit = '0;
       selected_bad = 1'b0;
       for (int i = 0; i < NUM_INPUTS; i++) begin
-        if (source[i]) begin
-          selected_phit |= in_phit[i];
-          selected_bad |= in_bad[i];
-        end
-      end
-      selected_present = phit_kind(selected_phit) == KIND_BODY || phit_kind(selected_phit) == KIND_TAIL;
-      for (int v = 0; v < NUM_VC; v++) begin
-        vc_hit[v] = xbar_vc[k] == VC_W'(v);
+        selected_phit |= {PHIT_W{source[i]}} & in_phit[i];
+        selected_bad |= source[i] & in_bad[i];
       end
     end
 
     // Build the S1 phit in priority order
+    // The first granted phit that did not arrive (its input trains) becomes the bad close tail, and the
+    // channel's later grants in flight send nothing until its tail grant or the allocator's close.
     always_comb begin
       next_phit = selected_phit;
       next_bad = 1'b0;
-      poisoned_next = poisoned[k];
+      closed_next = closed[k];
       if (!reserved_any && select_any) begin
-        next_bad = selected_bad;
-        // A granted phit that never reached P1 (its input link went down) is replaced so that the
-        // output keeps its packet framing and the credit already charged is used.
-        if (!selected_present) begin
-          next_phit[7:6] = xbar_tail[k] ? KIND_TAIL : KIND_BODY;
-          next_phit[5:3] = xbar_vc[k];
-          next_phit[2:0] = CREDIT_NONE;
-        end
-        if (xbar_tail[k]) begin
-          next_bad |= (poisoned[k] & vc_hit) != '0;
-          next_bad |= !selected_present;
-          poisoned_next &= ~vc_hit;
+        if (closed_hit) begin
+          if (xbar_tail[k]) begin
+            closed_next &= ~vc_hit;
+          end
         end else if (!selected_present) begin
-          poisoned_next |= vc_hit;
+          // A head that never left needs no close tail, as the packet has not started at this output.
+          if (!xbar_head[k]) begin
+            next_phit[7:0] = {KIND_TAIL, xbar_vc[k], CREDIT_NONE};
+            next_bad = 1'b1;
+          end
+          if (!xbar_tail[k]) begin
+            closed_next |= vc_hit;
+          end
+        end else begin
+          next_bad = selected_bad;
         end
       end else if (!reserved_any && xbar_close[k]) begin
-        next_phit[7:6] = KIND_TAIL;
-        next_phit[5:3] = xbar_vc[k];
-        next_phit[2:0] = CREDIT_NONE;
-        next_bad = 1'b1;
-        poisoned_next &= ~vc_hit;
+        if (closed_hit) begin
+          closed_next &= ~vc_hit;
+        end else begin
+          next_phit[7:0] = {KIND_TAIL, xbar_vc[k], CREDIT_NONE};
+          next_bad = 1'b1;
+        end
       end
     end
 
@@ -126,12 +134,12 @@ module rtr_spine_xbar_row
       if (!rst_n) begin
         control[k] <= '0;
         out_bad[k] <= 1'b0;
-        poisoned[k] <= '0;
+        closed[k] <= '0;
         resv_drops[k] <= '0;
       end else begin
         control[k] <= next_phit[7:0];
         out_bad[k] <= next_bad;
-        poisoned[k] <= poisoned_next;
+        closed[k] <= closed_next;
         resv_drops[k] <= reserved_any ? reserved_count - 4'd1 : 4'd0;
       end
     end
@@ -142,15 +150,16 @@ module rtr_spine_xbar_row
 
     assign out_phit[k] = {payload[k], control[k]};
 
-`ifndef SYNTHESIS
     // Check that the schedule kept best-effort traffic off reserved cycles
-    assert property (@(posedge clk) disable iff (!rst_n) reserved_any |-> !(select_any || xbar_close[k]))
-      else $error("reserved and best-effort phits met at output %0d", PORT);
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-      (!reserved_any && select_any && selected_present) |-> (phit_kind(selected_phit) == (xbar_tail[k] ? KIND_TAIL : KIND_BODY)))
-      else $error("phit kind at output %0d differs from the grant", PORT);
-`endif
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!reserved_any || !(select_any || xbar_close[k]))
+          else $error("reserved and best-effort phits met at output %0d", PORT);
+        assert (!(!reserved_any && select_any && selected_present && !closed_hit)
+                || phit_kind(selected_phit) == (xbar_tail[k] ? KIND_TAIL : KIND_BODY))
+          else $error("phit kind at output %0d differs from the grant", PORT);
+      end
+    end
   end
 
 endmodule
