@@ -2,10 +2,13 @@ gardena-rtr design review
 =========================
 
 The plan was reviewed against the requirements before any design work, by working concrete cases
-through it step by step. A second review covered the plan after the first review's fixes. Each row is
-a fault shown with its failing case, with its fix as it now stands in Specification_ and the bench run
-or sign-off run that covers it. No bench run or sign-off run has been made yet, so every run named
-below is planned.
+through it step by step. A second review covered the plan after the first review's fixes. The faults
+under "Later changes" were shown by the protocol models and by the first placement of the spine, and
+their fixes changed the architecture. Each row is a fault shown with its failing case, with its fix as
+it now stands in Specification_ and the run that covers it.
+
+Bench runs are named as you select them (``+test=NAME``), and their results are in the run table in
+the README. The bench is built at the ``NUM_VC`` of 2. A check marked planned has no run yet.
 
 First review
 ------------
@@ -27,29 +30,31 @@ First review
      - high
      - Each connection stores its output and the next hop's select, the output stage writes that select
        into the phit, and the node brings it on ``node_in_next``.
-     - bench ``+test=reserved``, shared slot and a node-injected connection, port, slot and select
-       checked at every hop (planned)
+     - ``+test=reserved``, a shared slot, node connections with their next-hop select, port, slot and
+       select checked at every output (see the run table in the README)
    * - R2
      - Input xn holds packet P on channel 0 and Q on channel 1, both for xp. The request named no channel
        and no head, so Q's head was granted as P's next phit and the packets merged.
      - high
      - The spine grants a named input channel and owns output channels from head to tail.
-     - bench ``+test=interleave``, with a per-packet scoreboard (planned)
+     - ``+test=channels``, two channels of one input to one output interleaved phit by phit, with a
+       per-packet scoreboard (see the run table in the README)
    * - R3
      - Configuration phits were charged to the node output's credits, and the decoder took them without
        a return. One table update stopped a node channel for good.
      - high
      - The decoder returns a node-output credit for every phit it takes.
-     - bench ``+test=config``, all eight tables written, then packets streamed to the node on the same
-       channel (planned)
+     - ``+test=channels``, all eight shadow tables written, then packets streamed to the node on the
+       configuration channel (see the run table in the README)
    * - R4
      - The request and grant loop moved one phit every three cycles on a single channel, and a head
        denied by a reserved slot made the next grant send the wrong phit.
      - high
      - Exact allocation from per-channel phit counts, with the routes of the head packet and the one
        behind it presented.
-     - bench ``+test=workload``, one channel per port at one phit per cycle, and ``+test=reserved``, a head
-       masked by a reserved slot (planned)
+     - ``+test=workload``, nine streams at one phit per cycle with the payload rate measured, and
+       ``+test=reserved``, best-effort load toward outputs that reserved slots mask (see the run table
+       in the README)
    * - R5
      - At ``NUM_VC`` 6 a fixed queue gave a channel 21 entries against a credit round trip of about 35
        cycles, and every packet on a wrap link uses the dateline channel. The node port gave 4 phits a
@@ -57,33 +62,35 @@ First review
      - medium
      - A shared pool with two private entries per channel in the input buffer, and a 16-phit shared pool
        at the node port.
-     - bench ``+test=wrap`` and ``+test=skew``, at the specified PHY latency with 10 cycles of skew, one long
-       packet through a wrap link and one through the node port (planned, and the same runs built at
-       ``NUM_VC`` 2 and 6 are planned)
+     - ``+test=wrap``, 1,000-phit packets on one channel through two wrap links and the node port at a
+       PHY latency of 34 cycles (see the run table in the README). The same run built at ``NUM_VC`` 6,
+       where the margin is smallest, is planned
    * - R6
      - After a core-only reset the slot counter restarted at an arbitrary phase of the neighbours' frames,
        and the routing registers were lost, so the router ignored configuration sent to its coordinates.
      - critical
      - Configuration state is reset by ``rst_n`` only, and the slot counters adopt the phase again from
        the named link's markers, all together.
-     - bench ``+test=lockdrop``, ``LOCK`` dropped at random times with neighbour models at a random phase,
-       reserved phits checked in their slots (planned)
+     - ``+test=core_reset``, ``LOCK`` dropped twice at random times under load, configuration, schedule
+       and alignment checked afterwards and reserved phits checked in their slots (see the run table in
+       the README)
    * - R7
      - A neighbour holding credits for 4 of 32 entries kept them across the router's reset, while the
        router's own counters went back to full, so 52 phits could enter a 32-entry queue.
      - critical
-     - Two-sided training that flushes both ends, closes partly forwarded packets with an inverted CRC,
+     - Two-sided training that flushes both ends, closes partly forwarded packets with a bad tail,
        releases output channels and restores full credits.
-     - bench ``+test=lockdrop`` and ``+test=peer_reset``, mid-packet at full load, queue bounds, full credits
-       and whole or inverted-CRC packets checked, and the link protocol model (planned)
+     - ``+test=core_reset``, ``+test=pin_reset`` and ``+test=link_reset``, resets in mid-packet under
+       load with queue bounds, credits and whole or bad-tail packets checked (see the run table in the
+       README), and the link protocol model
    * - R8
      - Setting bypass moved the core to ``test_clk``, which is idle in a system, so a divider change could
        never finish.
      - critical
      - ``BYPCLK`` is ``ref_clk`` outside test mode, and a reference-domain sequencer holds the core in reset
        across the whole change.
-     - bench ``+test=divider``, a PLL model that follows ``BYPCLK`` in bypass and drops lock after the
-       change, ``test_clk`` held low, traffic resuming afterwards (planned)
+     - ``+test=pll_divider``, divider writes of 8 and 10 with ``test_clk`` held low, the core period
+       checked and traffic resuming afterwards (see the run table in the README)
    * - R9
      - A bit error in a configuration packet's body was applied before the tail's CRC was checked, and a
        flipped credit field gave a credit for an entry that was never freed.
@@ -91,16 +98,18 @@ First review
      - Configuration packets are held whole and applied only after a good CRC, and a phit for a full
        buffer is dropped, counted and retrains the link. The control byte stays unprotected, which is
        listed as a limitation.
-     - bench ``+test=errors``, each bit of a configuration packet flipped with no register changing, and
-       credit bits flipped on idles with queue bounds checked (planned)
+     - ``+test=errors``, each payload bit of a configuration packet but the destination, length and
+       flag flipped with no register changing, a buffer overrun, and lost and spurious credits (see the run
+       table in the README)
    * - R10
      - With 8 writes queued 4 cycles before a frame start, the swap left 12 slots with old entries, and a
        reserved phit then met a granted best-effort phit at P1.
      - high
      - A commit arms only when every write queue is empty, and a reserved phit in an unreserved slot is
        dropped before P1 and counted.
-     - bench ``+test=commit``, commit right after a full half is written, 1 to 20 cycles before a frame
-       start, and ``+test=reserved``, reserved phits in unreserved slots under best-effort load (planned)
+     - ``+test=commit``, a commit right after a full half is written, 1 to 19 cycles before a frame
+       start, and ``+test=reserved``, reserved phits in unreserved slots under best-effort load (see the
+       run table in the README)
    * - R11
      - Inputs were split 650 and 350 ps and outputs 250 and 750 ps, so flat timing lost about 105 ps to
        derate and to the offset between spine and partition clocks. The SRAM read after a grant had
@@ -156,24 +165,27 @@ Second review
      - high
      - A discard state per input channel. The spine grants the rest of a cut packet through its tail with
        drop set, so the entries are freed and the credits return but nothing is sent.
-     - bench ``+test=peer_reset``, an output link trained in mid-packet, and the link protocol model
-       (planned)
+     - ``+test=link_reset``, the xp peer reset while packets go out on xp, with the credits of the
+       discarded phits checked (see the run table in the README), and the link protocol model
    * - R16
      - A bit error turns a credit field into 0. The sender's mirror never gets that credit back, and once
        the channel's private and shared entries are used up by such losses, the channel stops for good.
      - high
      - Ordinary idles carry per-channel totals of phits sent and credits returned, modulo 256 under a
        CRC, and the receiver retrains the link on a mismatch.
-     - bench ``+test=errors``, credits lost and invented on the line, with retrain and full credits
-       checked (planned)
+     - ``+test=errors``, a credit lost on yp and one invented on yn, with the retrain and the counter
+       checked (see the run table in the README)
    * - R17
      - Links arrive up to 10 cycles apart. With the named link given a fixed delay, a link that arrives
        after the named one needs a negative delay for some choices of named link, and a 16-entry buffer
        cannot align them all.
      - medium
      - The PHASE register gives the named link a delay D of 0 to 10, chosen as its lag behind the latest
-       link, so every other link needs 0 to 10.
-     - bench ``+test=skew``, links 10 cycles apart with each link named in turn (planned)
+       link, so every other link needs 0 to 10. Every link measures its delay at the first marker of
+       each training, and the named link is aligned only at delay D.
+     - ``+test=align_first`` and ``+test=align_last``, links 10 cycles apart with xp named first at
+       D = 10 and tn named last at D = 0 (see the run table in the README). Naming each of the other
+       links in turn is planned
    * - R18
      - After power-up the slot tables hold arbitrary data. Entries with the reserved flag mask inputs and
        outputs every frame, which can keep best-effort traffic, configuration packets included, from
@@ -181,14 +193,71 @@ Second review
      - critical
      - A schedule-valid bit, cleared by ``rst_n`` and set by the first swap, keeps every slot unreserved
        until then.
-     - bench ``+test=reset``, best-effort traffic and a configuration access right after power-up
-       (planned)
+     - ``+test=reserved``, traffic before the first commit with random shadow contents, and
+       ``+test=pin_reset``, an access in the first cycle after the reset and the schedule-valid bit
+       checked (see the run table in the README)
    * - R19
      - A packet carries COMMIT and then a write of table word w. The commit arms at once, and the write
        lands either in the half about to become active, just before the swap, or in the other half, just
        after it, so the schedule depends on timing.
      - high
      - The decoder holds every later table and FRAME write from the commit's acceptance until its swap.
-     - bench ``+test=commit``, writes placed right after a commit (planned)
+     - ``+test=commit``, table writes placed right after a commit (see the run table in the README)
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The link protocol model: a port's transmit end resets, both ends exchange their training idles,
+       and the transmit end comes up and sends a head. The head reaches the receive end after it has
+       sent and received its second-stage idles but before it has come up, so the head is taken as
+       a training phit and the packet loses its head.
+     - high
+     - A port comes up in the cycle its condition holds, before it handles the next phit.
+     - ``+test=link_reset`` and ``+test=core_reset``, traffic queued during training that leaves in the
+       first cycle the link allows (see the run table in the README), and the link protocol model
+   * - R21
+     - The link protocol model: a lost credit retrains link 1, the transmit end comes up and sends a
+       head, and the receive end is then reset while the transmit end's second-stage idle is still on
+       the wire. The receive end takes that stale idle as the peer's readiness and comes up, and the
+       rest of the cut packet arrives as a new packet.
+     - high
+     - Training idles carry the sender's 4-bit epoch and an echo of the last epoch received. A port
+       moves to the second stage and comes up only on idles that echo its current epoch.
+     - ``+test=link_reset``, a peer that resets in mid-packet and sends stale second-stage idles until
+       it sees the new epoch (see the run table in the README). The link protocol model checks the
+       older rule (a second-stage idle counts only after a first-stage idle of the same training), not
+       the epochs
+   * - R22
+     - A bit error in a head's length field acts at once, before the tail's CRC can be checked. With a
+       length that is too short the allocator would close the packet early and treat its remaining
+       phits as a new packet, and with one that is too long it would wait for phits that belong to the
+       next packet.
+     - medium
+     - None for the early action, because checking the CRC first would mean holding every packet
+       whole. It is listed as a limitation. The partition keeps the allocator in step whatever the
+       length says: a packet whose tail comes early is presented with the phits received, and one whose
+       tail has not come at its length is cut there with a bad tail, its remaining phits dropped and
+       their credits returned.
+     - planned, because no run corrupts a head's length yet
+   * - R23
+     - The first placement of the spine: the path from a far row's ``sp_`` pins through readiness and
+       two arbiters to an allocator register failed setup by 1.1 ns.
+     - high
+     - The spine registers every ``sp_`` input before the allocator, and the partitions present a third
+       route per channel (``sp_after_*``) because the registered presentation can lag by two granted
+       tails. The slot look-ahead moves one cycle earlier, and the cycle counts at the pins stay as
+       they were.
+     - every bench run (see the run table in the README), and the spine's placed timing at SS
+       (planned)
 
 .. _Specification: spec.html

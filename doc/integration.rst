@@ -61,9 +61,15 @@ timing reports it.
      - changes no earlier than the edge of ``clk_out_node`` and is valid from 500 ps after it until the
        next edge
 
-Inputs must meet these figures, and outputs are guaranteed to. Flight time between the router and a PHY, in either
-direction, comes out of the PHY's share of the cycle. How the cycle is shared inside the router is
-derived in Specification_, section "Port budgets".
+Inputs must meet these figures, and outputs are guaranteed to. Flight time between the router and a
+PHY, in either direction, comes out of the PHY's share of the cycle. How the cycle is shared inside the
+router is derived in Specification_, section "Port budgets".
+
+A link's PHY and wire may take up to 37 cycles each way, from one router's transmit register to the
+neighbour's receive pin register, at the ``NUM_VC`` of 2 that is built. Beyond that a single channel
+can no longer run at one phit per cycle. The bound is derived in Specification_, section "Input buffer
+and PHY latency". The node must credit its receive buffer to the router as 16 entries with two private
+per channel (Interface_, section "Credits").
 
 Resets
 ------

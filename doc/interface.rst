@@ -164,6 +164,10 @@ and are named from the partition's side. V stands for ``NUM_VC``.
      - out
      - V x (1, 4, 3, 10)
      - the same for the packet behind it
+   * - ``sp_after_valid``, ``sp_after_port``, ``sp_after_ovc``, ``sp_after_len``
+     - out
+     - V x (1, 4, 3, 10)
+     - the same for the packet after next
    * - ``sp_phit``, ``sp_phit_bad``, ``sp_phit_port``, ``sp_phit_resv``
      - out
      - 136, 1, 4, 1
@@ -172,7 +176,7 @@ and are named from the partition's side. V stands for ``NUM_VC``.
    * - ``sp_slot_in_resv``, ``sp_slot_out_mask``
      - out
      - 1, 9
-     - the slot whose reserved phits are at P1 four cycles later reserves this input and these outputs
+     - the slot whose reserved phits are at P1 five cycles later reserves this input and these outputs
    * - ``sp_credit_valid``, ``sp_credit_vc``
      - out
      - 1, 3
@@ -184,7 +188,8 @@ and are named from the partition's side. V stands for ``NUM_VC``.
    * - ``sp_marker``
      - out
      - 1
-     - this link's frame marker entered the alignment buffer
+     - this link's frame marker is in the pin register, so with delay d it leaves the alignment buffer
+       d + 1 cycles later
    * - ``sp_wq_empty``
      - out
      - 1
@@ -217,18 +222,24 @@ and are named from the partition's side. V stands for ``NUM_VC``.
    * - ``sp_retrain``
      - in
      - 1
-     - retrain the link
+     - level, holds the link in training while 1, and the link's epoch steps once for each rise
    * - ``sp_cfg_valid``, ``sp_cfg_write``, ``sp_cfg_addr``, ``sp_cfg_wdata``
      - in
      - 1, 1, 8, 32
      - configuration bus, valid only at the addressed partition except for COORD and RING writes, which
        reach all eight
 
+The partition has 686 + 54 V pins, 794 at the ``NUM_VC`` of 2 that is built. Of these, 273 are on
+the outer edge (the link phits and ``link_clk_out``) and 413 + 54 V on the inner edge.
+
 A partition presents routes in cycle t that include every arrival it reported up to cycle t and every
-grant that was in the spine's grant register up to cycle t - 2. A head's arrival report never comes
-before the presentation that includes its route, and a phit is in the SRAM before any grant for it can
-reach the read stage. The table write queue holds four words and drains one every second cycle, and
-the spine must not send a table write to a partition whose queue could be full.
+grant that was in the spine's grant register up to cycle t - 2. The head, next and after routes are
+those of the first three packets on the channel that these leave unread. A head's arrival report
+never comes before the presentation that includes its route, and a phit is in the SRAM before any
+grant for it can reach the read stage. The spine registers every ``sp_`` output before using it, so
+when its allocator sees a presentation, up to two granted tails can be missing from it. The table
+write queue holds four words and drains one every second cycle. The spine sends at most one table
+write to a partition every second cycle, so the queue never overflows.
 
 
 Phits
@@ -291,8 +302,15 @@ Head and tail
    * - [127:112]
      - free
 
-The length must match the packet. A tail carries the packet's CRC in payload [127:96], and the rest of
-its payload is data.
+A tail carries the packet's CRC in payload [127:96], and the rest of its payload is data.
+
+The length must match the packet. A receiving partition acts on the length before it can check the
+CRC, and it handles a mismatch so that the buffer and the allocator stay in step. A packet whose tail
+arrives before its length is reached is forwarded with the phits that arrived. A packet whose tail has
+not arrived when its length is reached is forwarded with exactly that many phits, the last of them sent
+as a tail marked bad, and its phits up to and including its own tail are dropped in the partition,
+with their credits returned. When the mismatch comes from a bit error in the length, the packet's CRC
+check fails as well, because the CRC covers the length field.
 
 CRC
 ~~~
@@ -302,17 +320,33 @@ result complemented (the parameters known as CRC-32/BZIP2, whose check value ove
 "123456789" is 0xFC891918). Bits are fed most significant first. A packet feeds payload bits 127 to 0 of
 every phit but the tail, then bits 95 to 0 of the tail. Control bytes are not covered.
 
-For example, the reply to a read of ID (``NUM_VC`` 4) from the router at x 1, y 2, z 3, t 4 has the head
-payload 0x00000000_6A700004_00000402_04030201, and its tail carries 0x34D28B86 in [127:96] with zeros
+For example, the reply to a read of ID (``NUM_VC`` 2) from the router at x 1, y 2, z 3, t 4 has the head
+payload 0x00000000_6A700002_00000402_04030201, and its tail carries 0xA0C41F40 in [127:96] with zeros
 below.
 
 Idle phits
 ~~~~~~~~~~
 
-A training idle has select 7. Payload bit 0 gives its stage, 0 in the first stage (flushing) and 1 in
-the second (ready), and the rest of its payload is 0. Its credit field holds only a frame marker or 0.
+A training idle has select 7, and its credit field holds only a frame marker or 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - payload bits
+     - contents
+   * - [0]
+     - stage, 0 in the first stage (flushing) and 1 in the second (ready)
+   * - [7:4]
+     - the sender's epoch, which steps by 1 (modulo 16) each time the sender begins to train
+   * - [11:8]
+     - echo, the epoch of the last training idle that the sender received, not counting second-stage
+       idles received while its link was up
+   * - all other bits
+     - 0
+
 While its core reset is asserted, a partition sends first-stage training idles with an all-zero
-payload.
+payload, and its epoch and echo start from 0 when the reset ends.
 
 An ordinary idle has select 0 and carries the link's totals since it last came up.
 
@@ -333,6 +367,9 @@ Fields of channels ``NUM_VC`` and above are 0. With all totals at zero the CRC i
 receiver compares an idle with its own counts of phits received on each channel and credits received
 for it, this idle's credit included. An idle with a bad CRC is ignored.
 
+A packet that failed its CRC check leaves a link with its regenerated CRC inverted. Toward the node no
+CRC is regenerated, and the packet reaches ``node_out_phit`` with the CRC it arrived with.
+
 
 Links
 -----
@@ -342,10 +379,13 @@ Training
 
 A port enters the first stage of training while its core reset is asserted and after it ends, when it
 receives a first-stage training idle while the link is up, after a buffer-full drop or an idle-total
-mismatch, and when a PHASE write retrains every link. While the link is not up, the port drops every
-phit it receives and returns no credit. The stages and the conditions that end them are given in
+mismatch, and while the spine holds ``sp_retrain`` at 1 after a PHASE write or while an adoption of the
+phase is pending. While the link is not up, the port drops every phit it receives and returns no
+credit. The stages, the use of the epoch and echo, and the conditions that end each stage are given in
 Specification_, section "Training". When the link comes up, both ends count every channel empty and
-the totals start from zero, and every phit after the training idles is taken normally.
+the totals start from zero, and every phit after the training idles is taken normally. A port comes up
+in the cycle its condition holds, so the phit that follows the peer's last training idle is already
+taken normally.
 
 Credits
 ~~~~~~~
@@ -356,9 +396,10 @@ credit field before a frame marker does.
 
 The sender keeps occ(v), its count of phits sent on channel v minus credits received for it. It may
 send on v when occ(v) < 2, or when the shared part in use, the sum over all channels of
-max(0, occ(c) - 2), is below 128 - 2 ``NUM_VC``. The node port follows the same rule with 16 entries in
-place of 128, in both directions. The router credits the node's injection pool toward the node, and the
-node must credit its own receive buffer to the router as 16 entries with two private per channel.
+max(0, occ(c) - 2), is below 128 - 2 ``NUM_VC``. The node port follows the same rule in both
+directions with max(16, 8 + 2 ``NUM_VC``) entries in place of 128, which is 16 at the ``NUM_VC`` of 2
+that is built. The router credits the node's injection pool toward the node, and the node must credit
+its own receive buffer to the router as the same number of entries with two private per channel.
 
 Routing
 ~~~~~~~
@@ -403,13 +444,17 @@ A phit in a link's pin register in cycle t leaves the alignment buffer in cycle 
 the link's delay, and a reserved phit is then in its output's transmit register in cycle t + 5 + d. A
 link's markers must therefore be in its pin register in cycle M - 5 - d. For the named link d is D,
 so once the phase is adopted the router's own markers follow the named link's markers in its pin
-register by 5 + D cycles. Every other link measures d as the cycles from its marker in the pin register
-to M - 5, modulo F, and it is aligned when d lies in 0 to 15. The slot of a phit on an aligned link is
-its distance in cycles from that link's last marker, modulo F, and it keeps that slot at every hop.
+register by 5 + D cycles. Every link measures d, at the first marker it receives in each training, as
+the cycles from that marker in the pin register to M - 5, modulo F. A link other than the named one is
+aligned when d lies in 0 to 15, and the named link is aligned when d equals D. STATUS of the partition
+shows the result. The slot of a phit on an aligned link is its distance in cycles from that link's last
+marker, modulo F, and it keeps that slot at every hop.
 
-A reserved phit to the node is in ``node_out_phit`` in the cycle of its slot. A reserved phit from the
-node for slot s must be in the ``node_in_phit`` pin register in cycle M + s - 7, that is, driven in
-cycle M + s - 8, with its output link in the select field and its next-hop select on ``node_in_next``.
+Every output, ``node_out_phit`` included, is 4 cycles behind the alignment buffer. A reserved phit to
+the node is in ``node_out_phit`` in the cycle of its slot, M + s, and the node output carries the
+router's frame marker in cycle M like every link. A reserved phit from the node for slot s must be in
+the ``node_in_phit`` pin register in cycle M + s - 7, that is, driven in cycle M + s - 8, with its
+output link in the select field and its next-hop select on ``node_in_next``.
 
 
 Configuration
@@ -441,7 +486,8 @@ Every packet with the configuration flag that reaches the node output goes to th
 the node, except the decoder's own replies. The decoder returns a node-output credit for every phit it
 takes. It applies the packet's commands in order, and only if the tail's CRC passes. A packet that
 fails its CRC, or that is longer than four phits, is discarded and counted in 0x0008. The decoder holds
-up to 16 phits, which are charged to the node output's credits, so it cannot overflow.
+as many phits as the node port's buffer, max(16, 8 + 2 ``NUM_VC``), and they are charged to the node
+output's credits, so it cannot overflow.
 
 Each read command produces one reply packet on the node output, on channel 0, with the configuration
 flag set, in command order. Its head has this router's COORD in [31:0], length 2 in [41:32], the
@@ -528,6 +574,11 @@ returns 0, and a write to a read-only or unused address is ignored.
      - rw
      - 0
      - commands that waited for a swap
+   * - 0x000C
+     - counter
+     - rw
+     - 0
+     - phase adoptions given up after 1,024 cycles without a marker from the named link
    * - 0x0100 + 0x10 p + a
      - partition p
      - as local
@@ -603,9 +654,14 @@ frame length, at the first frame start that the spine can still reach, which is 
 8 cycles after arming. The first swap also sets the schedule-valid bit. No frame mixes entries of both
 halves.
 
-A PHASE write retrains every link. If a link is named and enabled, the router sets its slot counter
-from that link's first marker after the write, and the other links measure their delays against the new
-phase while they train.
+A PHASE write starts an adoption, and so does the end of a core reset while PHASE is enabled. If a
+link is named and enabled, the router sets its slot counter from that link's first marker after the
+write. A marker that the named partition reports on ``sp_marker`` in cycle m leaves its alignment
+buffer in cycle m + 1 + D, which the counter takes as slot 0. From the write until the adopted phase
+reaches ``sp_slot``, the spine holds ``sp_retrain`` at 1 in every partition, so every link trains and
+measures its delay against the new phase. If the named link delivers no marker for 1,024 cycles, the
+spine releases ``sp_retrain`` and counts the event in 0x000C. A PHASE write with enable 0 retrains
+every link once and leaves the counter running free.
 
 
 Where requests meet
@@ -649,8 +705,14 @@ Where requests meet
      - The core goes into reset once the sequencer starts. Whether the commands after the PLL write in its
        packet, and later packets, are applied first is free, so you put the PLL write last.
    * - grants against an input link that goes down
-     - The partition ignores grants while its link is not up. Any packet of that input that has partly
-       left is closed with a bad tail and leaves with an inverted CRC.
+     - The partition ignores grants while its link is not up. An output that has sent part of a
+       packet from that input sends a bad tail in place of the first granted phit that does not
+       arrive, and nothing for the channel's later grants. No phit is repeated and no phit of another
+       input is sent in its place. Toward a link the bad tail carries an inverted CRC, and toward the
+       node an all-zero payload. If the missing phit is the head, nothing is sent.
+   * - a training idle of an older training against the current one
+     - An idle whose echo differs from the port's epoch never moves the port to the second stage or
+       up, so stale second-stage idles still on the wire are ignored.
    * - grants against an output link that goes down
      - Phits already granted to that output are not sent. Each input channel whose packet was going there
        discards the rest of it through its tail, and its credits return. Packets that had not started

@@ -28,14 +28,14 @@ Link model
    * - faults
      - one per run on link 0: a reset of either end, or the loss of one credit
 
-Routers 0 and 1 inject a packet at the node. Each packet is forwarded once and ejected at the router two hops on, so the packet of router 0 passes through router 1 on channel 0 and the packet of router 1 takes the wrap link on the dateline channel. Routing, the dateline channel and the credit rule follow the interface specification: the output channel is the dateline channel on the wrap link or when the packet arrived on it, and a sender may send on channel v when its mirror of v is below the private count or the shared entries in use are below the shared count.
+Routers 0 and 1 inject a packet at the node. Each packet is forwarded once and ejected at the router two hops on, so the packet of router 0 passes through router 1 on channel 0 and the packet of router 1 takes the wrap link on the dateline channel. Routing, the dateline channel and the credit rule follow Interface_, sections "Routing" and "Credits": the output channel is the dateline channel on the wrap link or when the packet arrived on it, and a sender may send on channel v when its mirror of v is below the private count or the shared entries in use are below the shared count.
 
 The model contains:
 
 - the credit mirror of every sender and the per-channel queues of every receiver;
 - ownership of every output channel from head to tail, for link outputs and the node output;
 - two-sided training after a reset of either end, with the flush of the receiver's queues;
-- the close of a partly forwarded packet with a bad tail (inverted CRC) when its input link trains;
+- the close of a partly forwarded packet with a bad tail when its input link trains;
 - the discard of a cut packet's remaining phits (``sp_grant_drop``) when its output link trains;
 - the idle totals, kept modulo 2 per channel, and the retrain that follows a mismatch.
 
@@ -63,7 +63,7 @@ Invariants and properties
 Training handshake
 ~~~~~~~~~~~~~~~~~~
 
-The interface specification says only that a port leaves training when both ends have trained. The model uses this handshake, and the RTL must implement it:
+Specification_, section "Training", gives the design's handshake, in which every training idle carries the sender's 4-bit epoch and an echo of the last epoch it received, and a port moves on only on idles that echo its current epoch. The model abstracts that handshake to the ordering below. It keeps the two stages and the rule that a second-stage idle counts only after a first-stage idle of the same training, which is what the epochs enforce in the design, but it has no epoch numbers:
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,8 @@ The interface specification says only that a port leaves training when both ends
      - it has sent at least one TRAIN2 and has received a TRAIN2 after the TRAIN1 of the step above; it then enters up
 
 Phits, credits and idles that arrive in flush are dropped. A TRAIN2 that arrives at a port that is up is stale and is ignored. A port enters up in the cycle in which its condition holds, before it handles the next message from the wire.
+
+The design's conditions differ from the model's in ways the model does not check. The design moves to the second stage on a training idle of either stage that echoes its epoch, and only once its flush is done and it has measured its alignment delay. The named phase link also waits for the phase adoption after a core reset, and the spine holds every link in training with ``sp_retrain`` while an adoption is pending. The epoch is 4 bits and wraps, while the model's same-training rule never wraps.
 
 Allocation model
 ----------------
@@ -131,7 +133,7 @@ The model holds these tables:
      - downstream
      - occupancy and the packet in progress on each output channel
 
-The presentation in cycle t reflects every arrival up to cycle t and every grant whose G register was valid in cycle t-2 or before. The spine therefore keeps the two youngest grants of each input and counts the tails among them. With no such tail it uses the head presentation, with one it uses the next presentation, and with two it stops with an error. Each output grants one phit a cycle and each input takes one grant a cycle. Priority is fixed (input 0 before input 1, channel 0 before channel 1), which is one legal outcome of the round-robin arbiters. The only stall is the reserved-slot mask on output 0. No bypass is modelled, because the specification states none.
+The presentation in cycle t reflects every arrival up to cycle t and every grant whose G register was valid in cycle t-2 or before, and the model's spine reads it in the same cycle. The spine therefore keeps the two youngest grants of each input and counts the tails among them. With no such tail it uses the head presentation, with one it uses the next presentation, and with two it stops with an error. This is the allocator of the plan. The design now registers every partition signal in the spine before the allocator (Specification_, section "Units and pipeline"), so its allocator sees each presentation one cycle later, can have two unaccounted tails, and uses a third presentation (``sp_after_*``). The model does not include that register or the third presentation. Each output grants one phit a cycle and each input takes one grant a cycle. Priority is fixed (input 0 before input 1, channel 0 before channel 1), which is one legal outcome of the round-robin arbiters. The only stall is the reserved-slot mask on output 0. No bypass is modelled, because the specification states none.
 
 When the partition reads a granted phit, the model checks that the phit has arrived, that its packet's route is the output and channel that the spine granted, that the tail marking agrees, and that the phit continues the packet in progress on that output channel.
 
@@ -157,19 +159,19 @@ Invariants and properties
 Decisions
 ---------
 
-The interface specification leaves these points open, and the models fix them:
+The interface left these points open when the models were written, and the models fixed them. The design has taken each of them over, the first in the form of the epochs:
 
 - The training handshake above, including the rule that a TRAIN2 counts only after a TRAIN1 of the same training.
 - A credit carried in the credit field of an idle counts in that idle's totals at both ends. The model sends the credit ahead of the idle on the same wire.
 - A port that trains drops everything it receives and returns no credit for the entries it flushes. Its peer restores its mirror to empty when it enters training.
 - Packets cut by training are lost, not retransmitted. A cut packet ends as a bad tail at its next receiver or is dropped whole.
 - The node output uses the head's class as its channel, so two packets that arrive on different channels and eject at one node share node channel 0 and are serialized by its ownership.
-- The spine decides head or next from the tail bits of its own two youngest grants per input, not from the presentation.
+- The spine decides which presentation to use from the tail bits of its own youngest grants per input, not from the presentation.
 
 Counterexamples
 ---------------
 
-Each trace below is a testbench case for the link partition and the spine. Both were found in earlier runs of the link model with faults allowed on every link, before it was cut down.
+Each trace below is a testbench case for the link partition and the spine, in the runs named in Specification_, section "Protocol model results". Both were found in earlier runs of the link model with faults allowed on every link, before it was cut down.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +181,9 @@ Each trace below is a testbench case for the link partition and the spine. Both 
    * - Link 1 transmit end resets and sends TRAIN1. The receive end trains, and both exchange TRAIN1 and TRAIN2. The transmit end comes up and sends the head of a packet, which reaches the receive end while that end has sent and received TRAIN2 but has not yet left ready.
      - A port enters up in the cycle its condition holds, before it handles another phit from the wire.
    * - A credit on link 1 is lost. The receive end's idle shows the mismatch, and the transmit end retrains. Both ends exchange TRAIN1 and TRAIN2, and the transmit end comes up and sends a head. The receive end is then reset while the transmit end's TRAIN2 is still on the wire. It takes that stale TRAIN2 as the peer's readiness, enters ready after its own TRAIN1, and the head arrives. Had it come up, the body of the cut packet would have been taken as a new packet.
-     - A TRAIN2 counts only if a TRAIN1 was received earlier in the same training. The stale TRAIN2 is ignored, the transmit end sees the new TRAIN1 and retrains, and its phits in flight are dropped in flush.
+     - A TRAIN2 counts only if a TRAIN1 was received earlier in the same training. The stale TRAIN2 is ignored, the transmit end sees the new TRAIN1 and retrains, and its phits in flight are dropped in flush. The design enforces the same-training rule with the epoch and echo of every training idle.
 
-The allocation model found no counterexample. At its size no input channel ever had two granted tails that its presentation did not yet reflect, so the head and next presentations are enough lookahead under the timing rule of the interface specification, and the spine never granted a phit to an output other than its packet's route.
+The allocation model found no counterexample. At its size, with the spine reading the presentation in the cycle the partition drives it, no input channel ever had two granted tails that its presentation did not yet reflect, and the spine never granted a phit to an output other than its packet's route. That result does not carry over to the design's allocator, which reads a registered presentation one cycle later and needs the third presentation for the case of two tails.
 
 Results
 -------
@@ -219,4 +221,9 @@ Both models were cut down until they finish inside the limit. The larger runs th
 - The free list of the input buffer is abstracted to per-channel queues and a total count, so the one-owner rule of a buffer entry is checked as the bound on occupancy.
 - The allocation model has no reserved phits, no node or configuration inputs, no input mask, no link training, no close or discard requests, and credits return one per cycle at most. Its arbiters use a fixed priority, so the rotation of the round-robin arbiters and their fairness are not checked.
 - The allocation model's liveness property (every packet delivered, every credit home) was dropped. Its state space was explored in full, but the liveness proof still had 750,622 states to go after 300 s. The work-conservation check and the drain invariant stand in for it, and they do not show that delivery is always reachable.
-- Neither model includes the slot table, the CRC itself, alignment or configuration packets.
+- Neither model includes the slot table, the CRC itself, alignment, the phase adoption or configuration packets.
+- The link model has no epochs or echo, no delay measurement and no ``sp_retrain`` level. Its same-training rule stands in for the epochs, so the wrap of the 4-bit epoch after 16 trainings is not checked.
+- The allocation model has the plan's presentation timing. The spine's input register, the two-tail case it creates and the ``sp_after_*`` presentation are not modelled.
+
+.. _Specification: spec.html
+.. _Interface: interface.html

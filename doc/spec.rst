@@ -9,9 +9,10 @@ payload.
 
 You build the router in ASAP7 at two levels. The link partition ``rtr_link`` is hardened once and placed
 eight times. The top, ``gardena_rtr``, holds the spine (``rtr_spine``), the PLL (``gardena_pll``,
-instance ``u_pll``) and the eight partitions ``u_link_xp`` to ``u_link_tn``. The router has about
-210,000 placed cells, 32 SRAM macros and one PLL. Pins, encodings and registers are specified in
-Interface_, and what the chip team needs is in `Integration notes`_.
+instance ``u_pll``) and the eight partitions ``u_link_xp`` to ``u_link_tn``. The router was planned
+at about 210,000 placed cells, with 32 SRAM macros and one PLL, and the sizes measured so far are
+given under Budgets_. Pins, encodings and registers are specified in Interface_, and what the chip
+team needs is in `Integration notes`_.
 
 
 Traffic
@@ -22,7 +23,9 @@ Best-effort traffic
 
 Best-effort traffic is carried as wormhole packets of two or more phits on ``NUM_VC`` virtual channels.
 ``NUM_VC`` is a package constant, planned at 4 and accepted from 2 to 6, and it is the parameter that
-moves the design's size most. Throughput stays one phit per port per cycle at any value. Channel
+moves the design's size most. The design works at every value in that range and is built at 2, the
+value that comes nearest to the partition's cell budget (section "Cells and macros"). Throughput stays
+one phit per port per cycle at any value. Channel
 ``NUM_VC-1`` is the dateline channel of the torus rings. A packet moves onto it when it takes a ring's
 wrap link and stays on it until it changes dimension. Routing is minimal and dimension-ordered in the
 order x, y, z, t, with ties broken toward plus. The node output has ``NUM_VC`` channels as well. The
@@ -30,8 +33,10 @@ routing function and the channel rule are given in Interface_, section "Routing"
 
 Every packet ends with a CRC-32 in its tail. The receiving partition checks it per channel and the
 transmitting partition regenerates it. The CRC covers the payload only, so a good packet leaves with the
-CRC it arrived with. A packet that failed its check leaves with its regenerated CRC inverted, which makes
-it fail again at every later hop and at the node, and each partition that receives it counts it.
+CRC it arrived with. A packet that failed its check leaves a link with its regenerated CRC inverted,
+which makes it fail again at every later hop, and each partition that receives it counts it. Toward the
+node no CRC is regenerated. A packet that failed its check keeps the CRC it arrived with, so it fails
+the node's check exactly as it failed the partition's.
 
 Each input buffer is a pool of 128 entries in which every channel has two private entries and shares
 the rest. The sender mirrors the receiver's occupancy per channel from the phits it sent and the
@@ -106,41 +111,61 @@ A port starts training in these cases:
 - while its core reset is asserted, and after it ends
 - when it receives a first-stage training idle while the link is up
 - after a buffer-full drop or an idle-total mismatch
-- after a PHASE write, which retrains every link
+- while the spine asserts ``sp_retrain``, after a PHASE write and while an adoption of the phase is
+  pending (section "Slot phase")
 
-Training has two stages, which the training idles name (Interface_, section "Idle phits"). In the
-first stage a port flushes and sends first-stage idles. It moves to the second stage when its flush is
-done, it has sent at least one first-stage idle, it has received a training idle of either stage since
-it began (the one that started it counts), and it has received a frame marker since the router last
-adopted its phase. In the second
-stage it sends second-stage idles, and the link is up once the port has sent at least one and has
-received one. A second-stage idle received while the link is up is left over from the peer's training
-and is ignored. The second stage exists because a port that resets while its peer is already waiting
-must still see a training idle from that peer, and an ordinary idle would not tell it that the peer has
+Every training idle carries its stage, the sender's epoch and an echo (Interface_, section "Idle
+phits"). A port steps its 4-bit epoch once each time it begins to train, however long the cause
+lasts, so a level on ``sp_retrain`` steps it once. The echo is the epoch of the last training idle
+received from the peer, except that a second-stage idle received while the link is up is not echoed.
+An echo equal to the port's own epoch therefore shows that the peer has seen this training, and idles
+left in flight from an older training never match it.
+
+In the first stage a port flushes and sends first-stage idles. It moves to the second stage when its
+flush is done, it has measured its alignment delay in this training, and it has received a training
+idle of either stage whose echo equals its epoch. In the second stage it sends second-stage idles, and
+the link is up once the port receives a second-stage idle whose echo equals its epoch. A
+second-stage idle received while the link is up is left over from the peer's training and is
+ignored. The second stage exists because a port that resets while its peer is already waiting must
+still see a training idle from that peer, and an ordinary idle would not tell it that the peer has
 flushed.
 
+The named phase link has one more condition. After a core reset it stays in the first stage until
+``sp_retrain`` has been asserted, so it cannot come up before the router has adopted its phase from
+it.
+
 Training cuts packets at both ends. When an input link trains while one of its packets is partly
-forwarded, the spine closes that output channel with a tail marked bad, so the packet leaves with an
-inverted CRC. When an output link trains, every input channel whose packet was going to it enters a
-discard state. The spine grants the packet's remaining phits through its tail with drop set, which
-frees their entries and returns their credits without sending them. Without the discard state, the
-rest of the cut packet would leave as a new packet on the next output channel, and since the
-transmitter regenerates the CRC it would leave with a valid CRC.
+forwarded, the output carries that packet's phits up to the first granted phit that does not arrive,
+and in its place the spine sends a tail marked bad. Nothing is sent for that channel's later grants,
+so no phit is repeated and no phit of another input appears in the packet. Toward a link the bad tail
+leaves with an inverted CRC. Toward the node the close tail carries an all-zero payload, so its CRC
+field is zero, and the node also sees that the packet is shorter than its head's length. If the
+missing phit was the head, nothing is sent at all, because the packet never started at that output.
+
+When an output link trains, every input channel whose packet was going to it enters a discard state.
+The spine grants the packet's remaining phits through its tail with drop set, which frees their
+entries and returns their credits without sending them. Without the discard state, the rest of the cut
+packet would leave as a new packet on the next output channel, and since the transmitter regenerates
+the CRC it would leave with a valid CRC.
 
 Credit errors
 ~~~~~~~~~~~~~
 
 A bit error in a credit field can invent or destroy a credit, and a destroyed credit would be lost for
 good. Every ordinary idle therefore carries, for each channel, the number of phits sent on it and of
-credits returned for it, modulo 256, under a CRC-32. The receiver compares them with its own counts of
-phits and credits received. A mismatch in an idle whose CRC is good retrains the link and is counted,
-and training restores full credits. A link that runs at full load without a single idle is checked at
-its next idle.
+credits returned for it, modulo 256, under a CRC-32. The credit that the idle itself carries is
+included. The receiver compares them with its own counts of phits and credits received, the idle's own
+credit included. A mismatch in an idle whose CRC is good retrains the link and is counted, and
+training restores full credits. A link that runs at full load without a single idle is checked at its
+next idle.
 
 The control byte itself has no protection. A bit error in a kind, select or credit field is caught
-only by the packet CRC or the idle totals, after it has acted. The length field of a head acts before
-the tail's CRC is checked, so a corrupted length misleads the allocator for that packet. Both stay
-listed as limitations.
+only by the packet CRC or the idle totals, after it has acted. The length field of a head also acts
+before the tail's CRC is checked, so a corrupted length misleads the allocator for that packet. The
+partition keeps the allocator in step with the buffer whatever the length says. It presents a packet
+whose tail comes early with the phits that arrived, and it cuts a packet whose tail has not come at its
+length with a bad tail there (Interface_, section "Head and tail"). The unprotected control byte and
+the early action of the length stay listed as limitations.
 
 Slot phase
 ~~~~~~~~~~
@@ -153,10 +178,12 @@ named and the slot counter runs free over the frame.
 Incoming links reach the router up to 10 cycles apart. Each partition's alignment buffer delays its
 link so that the link's markers leave the buffer in the router's own slot-0 cycle. A reserved phit
 therefore keeps its slot number from hop to hop. The named link is delayed by D cycles, set in the
-PHASE register, and the router's slot 0 follows that link's markers by this delay. Every other link
-measures its delay while it trains. A link whose delay lies in the buffer's range of 0 to 15 cycles is
-aligned. A link outside the range carries best-effort traffic only, at delay 0, and reserved phits on
-it are dropped and counted.
+PHASE register, and the router's slot 0 follows that link's markers by this delay. Every link, the
+named one included, measures its delay from the first marker of each training. A link whose delay
+lies in the buffer's range of 0 to 15 cycles is aligned, except that the named link is aligned only if
+its measured delay equals D. A link that is not aligned carries best-effort traffic only, at delay 0,
+and reserved phits on it are dropped and counted. A link that is not aligned stays up, and nothing
+retrains it for that reason.
 
 D is what lets one buffer serve every choice of named link. If link i's markers reach the alignment
 buffer in cycle a(i) and link n is named, link i needs the delay d(i) = D + a(n) - a(i), which must lie
@@ -166,15 +193,26 @@ lag behind the latest link, so that d(i) = max a(i) - a(i), which lies between 0
 most 10 cycles apart. D therefore ranges over 0 to 10.
 
 The router adopts its phase, setting its slot counter from the named link's markers, after every core
-reset and after every PHASE write, while every link trains. At other times the counter runs free over
-the frame length. When the named link trains on its own, the counter keeps its phase, and the link is
-aligned again only if its markers come back at delay D.
+reset and after every PHASE write. A marker that the named partition reports on ``sp_marker`` in cycle
+m leaves its alignment buffer in cycle m + 1 + D, and the spine loads its counter on that basis. From
+the PHASE write, or from the end of the core reset when PHASE is enabled, until the adopted phase
+reaches the slot broadcast, the spine holds ``sp_retrain`` at 1, which keeps every link in training.
+No link can then measure its delay against the old phase. A partition ignores markers for 8 cycles
+after its training begins, the time the new slot numbers take to reach its delay measurement, and a
+link whose marker falls in that window measures at its next marker. If the named link delivers no
+marker for 1,024 cycles while an adoption is pending, the spine releases ``sp_retrain``, counts the
+event (Interface_, section "Global registers"), and the links train against the free-running counter.
+
+At other times the counter runs free over the frame length. When the named link trains on its own, the
+counter keeps its phase, and the link is aligned again only if its markers come back at delay D.
 
 The node port has no alignment buffer and no training. Its output carries frame markers like a link,
-and the node times its reserved phits by them (Interface_, section "Slot timing").
+in the same cycle M as the link outputs, and the node times its reserved phits by them (Interface_,
+section "Slot timing").
 
 The link protocol described here, with training, credits, idle totals and the discard of cut
-packets, is model-checked (`Protocol models`_).
+packets, is model-checked. What the models cover is described in `Protocol models`_ and their results
+under `Protocol model results`_.
 
 
 Units and pipeline
@@ -203,21 +241,22 @@ Units and pipeline
    * - rtr_link
      - ``rtr_link_inbuf``
      - input buffer in three 128x64 two-port SRAMs, shared pool with per-channel lists, arrival
-       reports, head and next routes, credit return
+       reports, head, next and after routes, credit return
    * - rtr_link
      - ``rtr_link_tx``
      - per-channel CRC regeneration, select rewrite, credit, marker and idle-total insertion, transmit
        register
    * - rtr_spine
      - ``rtr_spine_alloc``
-     - per-input-channel phit counts, output arbiters with slot masking, output channel ownership,
-       downstream credit mirrors, discard and close when a link trains
+     - input registers for every signal from the partitions, per-input-channel phit counts, output
+       arbiters with slot masking, output channel ownership, downstream credit mirrors, discard and
+       close when a link trains
    * - rtr_spine
      - ``rtr_spine_xbar_row``
      - output multiplexers and S1 registers of one partition row, reserved conflicts
    * - rtr_spine
      - ``rtr_spine_node``
-     - node pin registers, 16-phit injection pool in flip-flops, reserved delay line, ejection,
+     - node pin registers, injection pool in flip-flops, reserved delay line, ejection stage,
        diversion of configuration packets
    * - rtr_spine
      - ``rtr_spine_cfg``
@@ -229,11 +268,21 @@ Units and pipeline
 
 Allocation is exact, so an input can move one phit every cycle. The partition reports each phit it
 writes into its buffer (channel and tail) and presents, for each channel, the route and length of the
-packet at the head of its queue and of the packet behind it. The spine keeps each input channel's phit
-count, grants a named input channel to an output, owns output channels from head to tail, and mirrors
-downstream credits. The allocator has ten inputs. Inputs 0 to 7 are the partitions, input 8 is the
-node's injection pool and input 9 is the configuration reply source, and the last two behave toward
-the allocator exactly like a partition.
+packet at the head of its queue, of the packet behind it, and of the packet after that. The spine
+keeps each input channel's phit count, grants a named input channel to an output, owns output channels
+from head to tail, and mirrors downstream credits. The allocator has ten inputs. Inputs 0 to 7 are the
+partitions, input 8 is the node's injection pool and input 9 is the configuration reply source, and
+the last two behave toward the allocator exactly like a partition.
+
+The spine registers every signal from the partitions, the node pool and the reply source once before
+the allocator, which sits at the middle of the spine. A path from a far row's pins through two
+arbiters cannot close in one cycle, and with the input register the allocator's one-cycle loop
+(channel state, readiness, input and output arbitration, grant) uses spine registers only. The
+allocator then sees each presentation one cycle late, when up to two of its own granted tails are not
+yet reflected in it. It counts the tails among its youngest grants of each input channel and uses the
+head, next or after presentation accordingly. A best-effort phit therefore waits one cycle more
+between its arrival and its grant, and a returned credit reaches the mirror one cycle later. The
+cycle counts at the pins do not change.
 
 The crossbar is distributed. The input buses run the length of the spine, and each row's output
 multiplexers sit in the spine beside that row. The table below gives the cycle in which each register
@@ -274,14 +323,15 @@ holds the phit.
 A reserved phit takes 4 cycles from leaving the alignment buffer to its transmit pin, for every port
 pair, against the bound of 7. The node port's paths are given the same count by delay stages, so a
 reserved phit from the node is at P1 four cycles after it enters the node pin register, and a reserved
-phit to the node reaches ``node_out_phit`` 4 cycles after A. If the spine bus needs a second register,
-it goes into every path alike. A credit is in the transmit register 2 cycles after the read that frees
-its entry, against the bound of 4.
+phit to the node reaches ``node_out_phit`` 4 cycles after A, through one stage between S1 and the
+node pin register. If the spine bus needs a second register, it goes into every path alike. A credit
+is in the transmit register 2 cycles after the read that frees its entry, against the bound of 4.
 
-For a reserved phit at A in cycle 0, the partition presents the slot look-ahead in cycle -3, four
-cycles before P1, and the output arbiters use it in that cycle. This keeps best-effort grants off that
-input's P1 and that output's S1. The allocation pipeline is model-checked together with the link
-protocol (`Protocol models`_).
+For a reserved phit at A in cycle 0, the partition presents the slot look-ahead in cycle -4, five
+cycles before P1. The spine registers it in cycle -3, and the output arbiters use it in that cycle, so
+no best-effort phit granted then reaches that input's P1 or that output's S1. ``sp_slot`` names the
+slot 8 cycles before it leaves A, which leaves the partition 4 cycles to read its table. The
+allocation pipeline is model-checked together with the link protocol (`Protocol models`_).
 
 Input buffer and PHY latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,8 +357,9 @@ charges an entry in the sender's mirror to the grant that reuses the returned cr
    * - pin register to leaving the alignment buffer, at the largest delay
      - 1 + 15
      - Interface_
-   * - leaving the alignment buffer to the receiver's grant register
-     - 3
+   * - leaving the alignment buffer to the receiver's grant register, through the spine's input
+       register
+     - 4
      - estimate
    * - grant register to the credit in the receiver's transmit register
      - 4
@@ -319,11 +370,12 @@ charges an entry in the sender's mirror to the grant that reuses the returned cr
    * - pin register to leaving the alignment buffer, at the largest delay
      - 1 + 15
      - Interface_
-   * - leaving the alignment buffer to a grant that uses the credit
-     - 4
+   * - leaving the alignment buffer to a grant that uses the credit, through the spine's input
+       register
+     - 5
      - estimate
 
-The round trip is 49 + 2 L cycles, and it must not exceed C.
+The round trip is 51 + 2 L cycles, and it must not exceed C.
 
 .. list-table::
    :header-rows: 1
@@ -333,24 +385,26 @@ The round trip is 49 + 2 L cycles, and it must not exceed C.
      - largest L (cycles)
    * - 2
      - 126
-     - 38
+     - 37
    * - 4
      - 122
-     - 36
+     - 35
    * - 6
      - 118
-     - 34
+     - 33
 
-The PHY latency allowed is therefore 34 cycles (34 ns) each way over the whole ``NUM_VC`` range. L counts
-from the transmit register to the neighbour's receive pin register, so a direct wire counts 1. The
-links in the testbench run at this latency. The two estimated steps come from the RTL, and you update
-this table when it is written.
+At the ``NUM_VC`` of 2 that is built, the PHY latency allowed is 37 cycles (37 ns) each way, and over
+the whole ``NUM_VC`` range it is 33 cycles. L counts from the transmit register to the neighbour's
+receive pin register, so a direct wire counts 1. The links in the testbench run at 34 cycles, inside
+the bound of the built design. The two estimated steps come from the RTL's pipeline, and you update
+this table when they are measured.
 
-The node port is credited the same way with 16 entries in each direction, the router's injection pool
-toward the node and the node's receive buffer toward the router. One channel then gets
-16 - 2 (``NUM_VC`` - 1) entries, which is 10 at ``NUM_VC`` 4 against a node round trip of about 8 cycles.
-At ``NUM_VC`` 6 a channel gets only 6 entries, so the node must then spread a stream over at least two
-channels to keep one phit per cycle.
+The node port is credited the same way in each direction, the router's injection pool toward the node
+and the node's receive buffer toward the router. Both hold max(16, 8 + 2 ``NUM_VC``) entries, which is
+16 up to ``NUM_VC`` 4 and 20 at ``NUM_VC`` 6. One channel then gets at least 10 entries (14 at
+``NUM_VC`` 2) against a node round trip of about 10 cycles, which includes the spine's input register
+on the credit and arrival paths. If the node's own latency makes the round trip longer than a
+channel's entries, the node must spread a stream over two channels to keep one phit per cycle.
 
 Latency model and slot table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,6 +543,11 @@ registers line the inner edge.
 Main sizes
 ~~~~~~~~~~
 
+The partition's figures below come from the first synthesis and placement of ``rtr_link`` in the
+flow, at ``NUM_VC`` 2 and the slow corner. Its flip-flops were not yet scan flip-flops, so scan
+insertion will add area to these figures. The top's figures are derived from the partition's and stay
+estimates until the top is placed.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 16 56
@@ -500,14 +559,22 @@ Main sizes
      - 1,194 um2
      - three fakeregfile_128x64 at 8.36 x 33.6 um and one fakeram7_256x32 at 8.36 x 42.0 um, from
        their LEF views
+   * - partition core
+     - 104.5 x 91.3 um
+     - (3,678 um2 of synthesized cells + 1,194 um2 of SRAMs + 61 um2 of taps) / 0.52 = 9,485 um2 at
+       the aspect ratio 110:96 of the plan, rounded up to the 0.432 um placement grid and to whole
+       pairs of rows, which gives 9,541 um2
    * - partition outline
-     - 110 x 96 um (estimate)
-     - core area (N a + 1,194 um2) / 0.52 at the aspect ratio 110:96 of the first estimate, with N and a
-       from the table of estimates
+     - 106.7 x 93.4 um
+     - the core with a 1.08 um margin on every side
+   * - utilization
+     - 51.7%, 51.5%
+     - cells, taps and macros over the core, after the floorplan and after placement (24,342 cells
+       and 2,189 taps, 3,724 um2)
    * - partition height, least
-     - 76 um
+     - 76 um (81 um at ``NUM_VC`` 6)
      - the buffer SRAMs (33.6 um) above the slot table (42.0 um), and on the inner edge 40 um of
-       clearance with 35 um for 629 pins at ``NUM_VC`` 6
+       clearance with 29 um for 521 pins at ``NUM_VC`` 2 (41 um for 737 pins at ``NUM_VC`` 6)
    * - channel between rows
      - 10 um
      - no logic is placed there, only the top's tap and endcap cells, and 10 um keeps 2 um below the
@@ -527,16 +594,16 @@ Main sizes
      - 70 um
      - the vertical wires that cross the spine at the allocator (next table)
    * - die width
-     - 306 um (estimate)
-     - 2 x (8 + partition width) + 70
+     - 299.4 um (estimate)
+     - 2 x (8 + 106.7) + 70
    * - die height
-     - 436 um (estimate)
-     - 14 + 4 x partition height + 3 x 10 + 8
+     - 425.7 um (estimate)
+     - 14 + 4 x 93.4 + 3 x 10 + 8
 
 Wires from the four partitions of one half of the die cross the spine at the allocator, together with
 every input bus. Each bus carries a P1 phit with its bad, port and reserved flags, 142 bits, and each
-partition has 121 + 36 ``NUM_VC`` control wires other than its phit buses. The vertical layers M3, M5
-and M7 give 64 tracks per micron.
+partition has 121 + 54 ``NUM_VC`` control wires other than its phit buses. The vertical layers M3, M5
+and M7 give 64 tracks per micron, 4,480 across the spine.
 
 .. list-table::
    :header-rows: 1
@@ -546,26 +613,32 @@ and M7 give 64 tracks per micron.
      - control (4 partitions)
      - total wires
      - share of 70 um of tracks
-   * - 4
+   * - 2
      - 1,420
-     - 1,060
-     - 2,480
-     - 55%
-   * - 6
+     - 916
+     - 2,336
+     - 52%
+   * - 4
      - 1,420
      - 1,348
      - 2,768
      - 62%
+   * - 6
+     - 1,420
+     - 1,780
+     - 3,200
+     - 71%
 
-The spine is wire-bound, with about a tenth of its area in cells. At ``NUM_VC`` 6 the spine runs near
-its limit. M7 over the partitions' inner edges is free, because partitions stop at M6, and the wires can
-spill there.
+The spine is wire-bound. Its 45,258 cells at ``NUM_VC`` 2, at the 0.14 um2 a cell of the top's
+synthesis, fill about a quarter of its area. M7 over the partitions' inner edges is free, because
+partitions stop at M6, and the wires can spill there at the larger ``NUM_VC`` values.
 
 Pins
 ~~~~
 
 Pins on the east and west edges use the horizontal layers M4 and M6, and pins on the south edge the
 vertical layers M5 and M7. Taking every second track of both layers gives 18.2 pin sites per micron.
+The partition edges below are those of the outline in "Main sizes".
 
 .. list-table::
    :header-rows: 1
@@ -577,19 +650,19 @@ vertical layers M5 and M7. Taking every second track of both layers gives 18.2 p
      - sites
      - use
    * - partition inner edge, above the bottom 40 um
-     - 557 (``NUM_VC`` 4), 629 (``NUM_VC`` 6)
-     - 56 um
-     - 1,021
-     - 55%, 62%
+     - 521 (``NUM_VC`` 2), 737 (``NUM_VC`` 6)
+     - 53.4 um
+     - 972
+     - 54%, 76%
    * - partition outer edge
      - 273
-     - 96 um
-     - 1,750
+     - 93.4 um
+     - 1,700
      - 16%
    * - die east or west edge, one row
      - 273
-     - 96 um
-     - 1,750
+     - 93.4 um
+     - 1,700
      - 16%
    * - die south edge, west of the PLL
      - 138
@@ -602,8 +675,8 @@ vertical layers M5 and M7. Taking every second track of both layers gives 18.2 p
      - 273
      - 50%
 
-The inner edge carries 413 + 36 ``NUM_VC`` pins, which are the ``sp_`` ports and 13 clock, reset and scan
-pins. The outer edge carries the 272 link pins and ``link_clk_out``. Node injection (``node_in_phit``
+The inner edge carries 413 + 54 ``NUM_VC`` pins, which are the ``sp_`` ports and 13 clock, reset and
+scan pins. The outer edge carries the 272 link pins and ``link_clk_out``. Node injection (``node_in_phit``
 and ``node_in_next``) enters west of the PLL, and ``node_out_phit`` and ``clk_out_node`` leave east of
 it. The 77 pins for ``ref_clk``, ``test_clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the scan chains
 sit on the south edge below the x row.
@@ -656,21 +729,37 @@ Cells and macros
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 30 52
 
    * - item
      - budget
-   * - cells
-     - 8 x 24,000 in the partitions and 17,000 in the spine, about 210,000 placed
+     - measured
+   * - cells, partition
+     - 24,000
+     - 24,217 mapped cells at ``NUM_VC`` 2 in the first synthesis of ``rtr_link``, 26,309 at 3 and
+       28,002 at 4. The first synthesis and placement in the flow gave 24,869 cells after synthesis
+       and 24,342 placed
+   * - cells, spine
+     - 17,000
+     - 45,258 mapped cells at ``NUM_VC`` 2 in a synthesis of the spine
+   * - cells, router
+     - about 210,000 placed
+     - about 240,000, from 8 x 24,342 placed and 45,258 mapped
    * - SRAMs
      - 24 fakeregfile_128x64 and 8 fakeram7_256x32
+     - as budgeted
    * - utilization
      - 52% in each partition, cells, taps and macros over the core
+     - 51.5% after placement
    * - SLVT
      - at most 32% of the cells at each level
+     - 2.3% in the placed partition
 
 When both levels keep SLVT at 32% or less, the whole router does, whatever the split of cells between
-them. The first synthesis counts the cells, and ``NUM_VC`` is then set within its range to come nearest
-to 24,000 cells a partition.
+them. ``NUM_VC`` is set within its range to the value that comes nearest to 24,000 cells a partition in
+the first synthesis, which is 2. The spine is 2.7 times its planned size. The top's sign-off limit is
+34,000 cells, twice the plan, and sign-off accepts a synthesized netlist of up to 1.5 times that,
+51,000 cells with buffers and ties left out, against which the spine's 45,258 are counted.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -748,15 +837,43 @@ Protocol model results
 ----------------------
 
 The link protocol and the allocation pipeline are checked by Murphi models, described with their sizes
-and what they leave out in `Protocol models`_. Their findings, the decisions their writer had to make,
-and the tests made from their counterexamples are entered here. No model result is recorded yet.
+and what they leave out in `Protocol models`_. Both run without error at their sizes.
 
+The link model found two holes in training, and each trace is now a testbench case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - finding
+     - rule in the design
+     - testbench run
+   * - A port that had sent and received its second-stage idles but had not yet come up received the
+       peer's first head while still in training.
+     - A port comes up in the cycle its condition holds, before it handles the next phit.
+     - ``link_reset`` and ``core_reset``, traffic that leaves in the first cycle the link is up
+   * - After a reset, a second-stage idle left on the wire from the previous training brought a port
+       to the second stage and up, and the rest of a cut packet was taken as a new one.
+     - Training idles carry the sender's epoch and an echo, and only idles that echo the current
+       epoch move a port on (section "Training").
+     - ``link_reset``, a peer that resets in mid-packet and sends stale second-stage idles
+
+The models' writer had to decide these points, which the design follows:
+
+- A credit carried by an idle counts in that idle's totals at both ends.
+- A port that trains drops everything it receives and returns no credit for the entries it flushes,
+  and its peer restores its mirror to empty when it enters training.
+- Packets cut by training are lost, not retransmitted.
+- The node output uses the head's class as its channel.
+- The spine decides which presentation to use from the tail bits of its own youngest grants of each
+  input channel, not from the presentation.
 
 Estimates to replace
 --------------------
 
-These figures rest on estimates. When a later run gives the real value, you replace it here, and the
-sizes and limits derived from it above follow.
+These figures started as estimates. Where a run has given the real value, it is entered in the last
+column, and the sizes and limits derived from it above follow. The others are replaced in the same way
+when their run is made.
 
 .. list-table::
    :header-rows: 1
@@ -764,32 +881,30 @@ sizes and limits derived from it above follow.
 
    * - figure
      - estimate
-     - replaced by
+     - measured value, or the run that replaces it
    * - cells per partition, N
      - 24,000
-     - the first synthesis of ``rtr_link``
+     - 24,342 placed, from the first placement of ``rtr_link``
    * - placed area per cell, a
      - 0.179 um2
-     - the synthesized area with its growth to placement. 0.179 um2 is what the first outline implies.
-       A count of 20% scan flip-flops (SDFHx1, 0.365 um2) and 0.09 um2 for the other cells, with 12%
-       growth, gives 0.16 um2 and an outline of about 105 x 92 um
+     - 0.150 um2 after placement, taps left out
    * - ``NUM_VC``
      - 4
-     - the value nearest to 24,000 cells after the first synthesis
+     - 2, from the first synthesis
    * - partition outline
      - 110 x 96 um
-     - the formula under "Main sizes"
+     - 106.7 x 93.4 um, from the first floorplan of ``rtr_link``
    * - die outline and bump grid
-     - 306 x 436 um, 7 x 11 sites
-     - the formulas under "Main sizes" and "PLL and bumps"
+     - 299.4 x 425.7 um, 7 x 11 sites
+     - the formulas under "Main sizes" and "PLL and bumps", until the top is placed
    * - ``VSSPLL`` strap length
      - 25 um
      - the top floorplan
    * - alignment buffer to grant, credit to grant
-     - 3 and 4 cycles
+     - 4 and 5 cycles
      - the partition and spine RTL, in "Input buffer and PHY latency"
    * - node round trip
-     - 8 cycles
+     - 10 cycles
      - the node port RTL and the node's own latency
 
 .. _Interface: interface.html
