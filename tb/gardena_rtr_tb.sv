@@ -78,6 +78,7 @@ module gardena_rtr_tb;
   longint marker_base;
   int marker_frame;
   int markers_checked;
+  int training_markers;
 
   // Single-channel rate
   bit stream_watch;
@@ -144,6 +145,29 @@ module gardena_rtr_tb;
     return $sformatf("k%0d s%0d c%0d %h", kind_of(phit), select_of(phit), credit_of(phit), payload_of(phit));
   endfunction
 
+  // Check frame markers, training idles included
+  function automatic void check_marker(input int port, input phit_t phit);
+    longint phase;
+    if (!marker_check) begin
+      return;
+    end
+    phase = (bench_log::cycle - marker_base) % marker_frame;
+    if (credit_of(phit) == CREDIT_MARKER) begin
+      markers_checked++;
+      if (is_training(phit)) begin
+        training_markers++;
+      end
+      assert (phase == 0)
+      else bench_log::error_of_kind($sformatf("marker %0d", port), $sformatf(
+          "%s: frame marker %0d cycles after the expected slot-0 position%s", port_name(port), phase,
+          is_training(phit) ? " in a training idle" : ""));
+    end else if (phase == 0 && credit_of(phit) == 3'd0) begin
+      bench_log::error_of_kind($sformatf("no marker %0d", port), $sformatf(
+          "%s: no frame marker and no credit in slot 0%s", port_name(port),
+          is_training(phit) ? " of a training idle" : ""));
+    end
+  endfunction
+
   // Watch one router output
   function automatic void monitor(input int port, input phit_t phit);
     int credit;
@@ -156,6 +180,7 @@ module gardena_rtr_tb;
           model.link_training(port);
           model.output_restart(port);
         end
+        check_marker(port, phit);
         return;
       end
       pin_training[port] = 0;
@@ -163,16 +188,8 @@ module gardena_rtr_tb;
 
     // Credit field
     credit = int'(credit_of(phit));
-    if (credit == int'(CREDIT_MARKER)) begin
-      if (marker_check) begin
-        longint phase;
-        phase = (bench_log::cycle - marker_base) % marker_frame;
-        markers_checked++;
-        assert (phase == 0)
-        else bench_log::error($sformatf("%s: frame marker %0d cycles after the expected slot-0 position",
-                                        port_name(port), phase));
-      end
-    end else if (credit != 0) begin
+    check_marker(port, phit);
+    if (credit != 0 && credit != int'(CREDIT_MARKER)) begin
       model.pin_credit(port, credit - 1);
     end
 
@@ -408,6 +425,8 @@ module gardena_rtr_tb;
         model.link_delay[link] = -1;
       end
     end
+    bench_log::note($sformatf("slot 0 reaches the pins at offsets %p, named %s, expected delays %p", offsets,
+                              port_name(named), model.link_delay));
     marker_base = offsets[named] + RX_TO_ALIGNED + delay + MARKER_LAG;
     marker_frame = peers[named].frame_length;
   endfunction
@@ -504,6 +523,7 @@ module gardena_rtr_tb;
     refill = 0;
     drain(3000);
     void'(model.outstanding(1));
+    model.check_unfinished();
     model.check_reserved_lost(bench_log::cycle + 100);
     for (int link = 0; link < LINKS; link++) begin
       if (peers[link].router_outstanding() != 0) begin
@@ -524,9 +544,9 @@ module gardena_rtr_tb;
       bench_log::error("forwarded clocks never toggled");
     end
     $display("FIGURE cycles %0d", bench_log::cycle);
-    $display("summary: %0d packets predicted, %0d delivered, %0d cut, %0d phits, %0d reserved predicted, %0d seen, %0d markers checked",
+    $display("summary: %0d packets predicted, %0d delivered, %0d cut, %0d phits, %0d reserved predicted, %0d seen, %0d markers checked (%0d in training)",
              model.packets_predicted, model.packets_delivered, model.packets_cut, model.phits_delivered,
-             model.reserved_predicted, model.reserved_seen, markers_checked);
+             model.reserved_predicted, model.reserved_seen, markers_checked, training_markers);
     if (bench_log::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -605,6 +625,7 @@ module gardena_rtr_tb;
     node = new(model);
     marker_check = 0;
     markers_checked = 0;
+    training_markers = 0;
     stream_watch = 0;
     measuring = 0;
     payload_phits = 0;

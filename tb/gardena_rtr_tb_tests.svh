@@ -154,6 +154,22 @@
     end
   endtask
 
+  // Check link alignment
+  task automatic check_alignment();
+    for (int link = 0; link < LINKS; link++) begin
+      logic [31:0] data;
+      int delay;
+      delay = model.link_delay[link] < 0 ? 0 : model.link_delay[link];
+      read_register('h0100 + 'h10 * link + (LOCAL_STATUS - 'h10), data);
+      if (data[0] !== 1'b1 || data[1] !== (model.link_delay[link] >= 0) || data[7:4] !== 4'(delay)) begin
+        bench_log::error($sformatf("%s STATUS %h: expected up, aligned %0d, delay %0d", port_name(link), data[7:0],
+                                   model.link_delay[link] >= 0, delay));
+      end else begin
+        bench_log::note($sformatf("%s aligned at delay %0d", port_name(link), delay));
+      end
+    end
+  endtask
+
   // Schedule used by the reserved, alignment and reset runs
   function automatic void base_schedule(output logic [47:0] writes [$]);
     logic [15:0] entries [LINKS][256];
@@ -379,12 +395,8 @@
     drain(4000);
     stream_watch = 0;
     check_stream(1, DATELINE, 1000, "xn wrap link");
-    if (NUM_VC <= 4) begin
-      check_stream(2, DATELINE, 1000, "yp wrap link from the node");
-    end
-    if (NUM_VC <= 4) begin
-      check_stream(NODE, 0, 1000, "node output");
-    end
+    check_stream(2, DATELINE, 1000, "yp wrap link from the node");
+    check_stream(NODE, 0, 1000, "node output");
 
     // Dateline channel kept within a dimension, left on a dimension change, classes clamped
     neighbour(1, dest);
@@ -459,6 +471,7 @@
     offsets[0] = 6;
     set_offsets(offsets, 0, 2);
     bring_up(default_coord, default_ring, 0, 2);
+    check_alignment();
     base_schedule(writes);
     commit_schedule(writes);
     base_reserved_frame();
@@ -480,6 +493,7 @@
       model.drop_cut();
 
       // Configuration and schedule survive, and the phase is adopted again
+      check_alignment();
       base_reserved_frame();
       check_local(1, LOCAL_FULL_DROPS, 0, "buffer-full drop");
     end
@@ -503,16 +517,18 @@
     send(packet_to(NODE, 1, dest, 400, 1));
     neighbour(2, dest);
     send(packet_to(0, 0, dest, 400, 0));
-    neighbour(3, dest);
+    neighbour(NODE, dest);
     send(packet_to(0, 1, dest, 400, 1));
     cycles(150);
-    bench_log::note("xp peer resets in mid-packet");
+    bench_log::note("xp peer resets in mid-packet and sends stale second-stage idles until it sees the new epoch");
+    peers[0].stale_ready = 1;
     peers[0].own_reset();
 
     // Traffic waits in the xp queue and goes out in the first cycle the link is up
     neighbour(4, dest);
     send(packet_to(0, 0, dest, 30, 0));
     wait_links_up(3000, "the xp peer reset");
+    peers[0].stale_ready = 0;
     drain(3000);
     owed = peers[3].router_outstanding() + node.router_outstanding();
     if (owed != 0) begin
@@ -542,9 +558,14 @@
       bench_log::note($sformatf("divider write %0d", divider));
       random_traffic(links, 6, 40);
       cycles(40);
+
+      // Stop the clock and marker checks before the write, because the core reset can start as soon as the write
+      // leaves the node's queue
+      marker_check = 0;
+      period_check = 0;
       commands = {write_command(ADDRESS_PLL, 32'(divider))};
       config_commands_send(commands);
-      node_drain(200);
+      node_drain(2000);
       reset_window_open(0);
       access_during_reset("the divider change");
       queue_first_access();
@@ -612,6 +633,57 @@
     drain(2000);
     for (int link = 0; link < LINKS; link++) begin
       check_local(link, LOCAL_CRC_ERRORS, 1, "CRC error");
+    end
+
+    // Corrupted packets from the node
+    // No partition checks them, so a link output carries a good regenerated CRC and the node output the CRC as sent.
+    bench_log::note("corrupted packets from the node");
+    for (int out_port = 0; out_port < PORTS; out_port += 4) begin
+      rtr_packet packet;
+      neighbour(out_port, dest);
+      packet = packet_to(NODE, 1, dest, 6, 1);
+      packet.phits[2][77] ^= 1'b1;
+      send(packet);
+      neighbour(out_port, dest);
+      packet = packet_to(NODE, 0, dest, 3, 0);
+      packet.phits[2][100] ^= 1'b1;
+      send(packet);
+    end
+    drain(2000);
+
+    // Corrupt length fields, then send whole packets behind them
+    bench_log::note("packets with a corrupted length");
+    for (int index = 0; index < 3; index++) begin
+      rtr_packet packet;
+      int source;
+      int out_port;
+      source = index == 2 ? 3 : 1;
+      out_port = index == 2 ? NODE : 2;
+      neighbour(out_port, dest);
+      packet = packet_to(source, 0, dest, index == 1 ? 6 : 13, 0);
+      packet.phits[0][35] ^= 1'b1;
+      if (index != 1) begin
+        packet.cut_length = int'(packet.phits[0][41:32]);
+      end
+      send(packet);
+      send(packet_to(source, 0, dest, 7, 0));
+    end
+    drain(2000);
+
+    // Channels above NUM_VC on tp, ignored without a retrain
+    bench_log::note("phits and credits for channels the router does not have");
+    begin
+      int trainings;
+      trainings = peers[6].router_trainings;
+      neighbour(1, dest);
+      send(packet_to(6, 0, dest, 12, 0));
+      peers[6].foreign_phits = 3;
+      peers[6].foreign_credits = 3;
+      cycles(300);
+      if (peers[6].router_trainings != trainings) begin
+        bench_log::error("tp trained after phits and credits for channels the router does not have");
+      end
+      drain(1000);
     end
 
     // Lost credit on yp and spurious credit on yn: idle totals disagree and the links train
@@ -727,6 +799,53 @@
     reserve(2, 6, 0);
     reserve(2, 8, 0);
     reserved_settle();
+
+    // Commit a frame of 128 slots
+    bench_log::note("frame length 128 committed");
+    second = {
+      table_write(2, 3, slot_entry(NODE, 1, -1, 0, -1, 0, 2), 16'h0000),
+      table_write(2, 63, 16'h0000, slot_entry(5, 2, -1, 0, -1, 0, 2)),
+      table_write(0, 35, slot_entry(7, 0, -1, 0, -1, 0, 0), 16'h0000),
+      write_command(ADDRESS_FRAME, 32'd126),
+      write_command(ADDRESS_COMMIT, 32'd1)
+    };
+    config_commands_send(second);
+    node_drain(400);
+    marker_check = 0;
+    begin
+      logic [31:0] status;
+      int waited;
+      waited = 0;
+      do begin
+        cycles(40);
+        read_register(ADDRESS_STATUS, status);
+        waited++;
+      end while (status[9] && waited < 20);
+      if (status[9]) begin
+        bench_log::error("commit of the 128-slot frame did not complete");
+      end
+    end
+    model.apply_swap();
+
+    // Switch the peers at their next 256-slot frame start after the swap. A 128-slot frame divides it, so
+    // their markers never contradict the router's new phase.
+    for (int link = 0; link < LINKS; link++) begin
+      peers[link].pending_frame = 128;
+    end
+    marker_frame = 128;
+    marker_check = 1;
+    begin
+      logic [31:0] data;
+      read_register(ADDRESS_FRAME, data);
+    end
+    cycles(256 + 2 * PHY_LATENCY);
+    random_traffic(links, 2, 30);
+    reserve(2, 6, 0);
+    reserve(2, 6, 0);
+    reserve(2, 127, 0);
+    reserve(0, 70, 0);
+    reserve(0, 70, 0);
+    reserved_settle();
     drain(3000);
   endtask
 
@@ -747,6 +866,7 @@
     set_offsets(offsets, named, delay);
     bench_log::note($sformatf("named link %s, delay %0d", port_name(named), delay));
     bring_up(default_coord, default_ring, named, delay);
+    check_alignment();
     base_schedule(writes);
     commit_schedule(writes);
     random_traffic(links, 4, 40);
@@ -756,6 +876,45 @@
     for (int link = 0; link < LINKS; link++) begin
       check_local(link, LOCAL_UNALIGNED_DROPS, 0, "unaligned drop");
     end
+    if (!named_first) begin
+      adoption_timeout();
+    end
+  endtask
+
+  // Name a link that sends no markers: every link stays in training until the adoption gives up
+  task automatic adoption_timeout();
+    logic [47:0] commands [$];
+    logic [31:0] data;
+    bench_log::note("yn named while its peer sends no markers");
+    peers[3].send_markers = 0;
+    commands = {write_command(ADDRESS_PHASE, 32'((2 << 8) | 8 | 3))};
+    config_commands_send(commands);
+    node_drain(200);
+    marker_check = 0;
+    cycles(1000);
+    for (int link = 0; link < LINKS; link++) begin
+      if (peers[link].is_up()) begin
+        bench_log::error($sformatf("%s up while the adoption from yn is pending", port_name(link)));
+      end
+    end
+
+    // Links come up against the free-running counter once the adoption gives up, yn once it sends markers
+    for (int waited = 0; waited < 2000; waited++) begin
+      bit others_up;
+      others_up = 1;
+      for (int link = 0; link < LINKS; link++) begin
+        others_up &= link == 3 || peers[link].is_up();
+      end
+      if (others_up) begin
+        bench_log::note("links up after the adoption gave up");
+        break;
+      end
+      cycles(1);
+    end
+    peers[3].send_markers = 1;
+    wait_links_up(1000, "the adoption time-out");
+    model.adoption_timeouts++;
+    read_register(ADDRESS_ADOPTION_TIMEOUTS, data);
   endtask
 
   // Dispatch

@@ -36,6 +36,8 @@ package rtr_link_peer_pkg;
     // Faults to inject
     int lose_credits;
     int spurious_credits;
+    int foreign_phits;
+    int foreign_credits;
     int corrupt_totals;
 
     // Physical layer pipes
@@ -48,6 +50,17 @@ package rtr_link_peer_pkg;
     int ready_count;
     bit seen_training;
     bit seen_ready;
+    int epoch;
+    int echo;
+    int router_epoch;
+    bit router_idle_seen;
+    int pending_frame;
+    int sent_echo;
+    longint echo_since;
+    longint ready_since;
+    bit stale_ready;
+    int restart_echo;
+    bit send_markers;
     int trainings;
     int router_trainings;
     longint step_count;
@@ -82,6 +95,15 @@ package rtr_link_peer_pkg;
       latency_from_router = PHY_LATENCY;
       arrival_offset = 0;
       frame_length = 256;
+      pending_frame = 0;
+      epoch = 0;
+      echo = 0;
+      sent_echo = -1;
+      echo_since = 0;
+      ready_since = -1;
+      stale_ready = 0;
+      send_markers = 1;
+      router_idle_seen = 0;
       drain_period = 1;
       minimum_training = 8;
       check_totals = 1;
@@ -89,6 +111,8 @@ package rtr_link_peer_pkg;
       send_enable = 1;
       lose_credits = 0;
       spurious_credits = 0;
+      foreign_phits = 0;
+      foreign_credits = 0;
       corrupt_totals = 0;
       trainings = 0;
       router_trainings = 0;
@@ -113,7 +137,7 @@ package rtr_link_peer_pkg;
       to_router = {};
       from_router = {};
       for (int index = 0; index < latency_to_router; index++) begin
-        to_router.push_back(make_phit(128'd0, KIND_IDLE, SELECT_TRAINING, 3'd0));
+        to_router.push_back(make_training(0, 0, 0, 3'd0));
       end
     endfunction
 
@@ -124,6 +148,8 @@ package rtr_link_peer_pkg;
       ready_count = 0;
       seen_training = 0;
       seen_ready = 0;
+      restart_echo = echo;
+      epoch = (epoch + 1) % 16;
       trainings++;
       for (int vc = 0; vc < 6; vc++) begin
         router_occupancy[vc] = 0;
@@ -241,7 +267,7 @@ package rtr_link_peer_pkg;
       return outgoing;
     endfunction
 
-    // Second stage ends once an idle of that stage went each way
+    // Come up after an echoed second-stage idle
     function void come_up();
       if (state == LINK_READY && seen_ready && ready_count > 0) begin
         state = LINK_UP;
@@ -259,16 +285,22 @@ package rtr_link_peer_pkg;
 
       // Training idles: stage 0 flushes, stage 1 is ready
       if (is_training(phit)) begin
-        if (payload_of(phit)[0] == 1'b0) begin
-          if (state == LINK_UP) begin
-            router_trainings++;
-            bench_log::note($sformatf("%s peer sees the router train", port_name(port)));
-            restart();
-          end
+        check_training_idle(phit);
+        if (stage_of(phit) == 1'b0 && state == LINK_UP) begin
+          router_trainings++;
+          bench_log::note($sformatf("%s peer sees the router train (epoch %0d)", port_name(port), epoch_of(phit)));
+          restart();
+        end
+        if (state == LINK_UP) begin
+          return;
+        end
+        if (stage_of(phit) == 1'b1) begin
+          check_router_ready(epoch_of(phit));
+        end
+        echo = epoch_of(phit);
+        if (echo_of(phit) == epoch) begin
           seen_training = 1;
-        end else if (state != LINK_UP) begin
-          seen_training = 1;
-          if (state == LINK_READY) begin
+          if (stage_of(phit) == 1'b1) begin
             seen_ready = 1;
             come_up();
           end
@@ -276,10 +308,7 @@ package rtr_link_peer_pkg;
         return;
       end
       if (state != LINK_UP) begin
-        if (state == LINK_READY) begin
-          bench_log::error($sformatf("%s: router sent an ordinary phit before its second-stage idle",
-                                     port_name(port)));
-        end
+        check_router_up();
         return;
       end
 
@@ -323,6 +352,65 @@ package rtr_link_peer_pkg;
       endcase
     endfunction
 
+    // Check training idles
+    function void check_training_idle(input phit_t phit);
+      if ((payload_of(phit) & ~TRAINING_FIELDS) != '0) begin
+        bench_log::error($sformatf("%s: training idle with payload %h", port_name(port), payload_of(phit)));
+      end
+      if (credit_of(phit) != 3'd0 && credit_of(phit) != CREDIT_MARKER) begin
+        bench_log::error($sformatf("%s: training idle carries credit field %0d", port_name(port), credit_of(phit)));
+      end
+      if (stage_of(phit) == 1'b0) begin
+        router_idle_seen = 0;
+      end else begin
+        if (router_idle_seen && epoch_of(phit) != router_epoch) begin
+          bench_log::error($sformatf("%s: second-stage idles of epochs %0d and %0d in one training", port_name(port),
+                                     router_epoch, epoch_of(phit)));
+        end
+        router_idle_seen = 1;
+        router_epoch = epoch_of(phit);
+      end
+    endfunction
+
+    // Check the router's second stage
+    function void check_router_ready(input int router_training_epoch);
+      longint sent;
+      sent = bench_log::cycle - latency_from_router;
+      if (router_training_epoch != sent_echo || sent < echo_since + 2) begin
+        bench_log::error_of_kind($sformatf("ready %0d", port), $sformatf(
+            "%s: router sent a second-stage idle of epoch %0d in cycle %0d, before any idle echoing it could arrive",
+            port_name(port), router_training_epoch, sent));
+      end
+    endfunction
+
+    // Check the router coming up
+    function void check_router_up();
+      longint sent;
+      sent = bench_log::cycle - latency_from_router;
+      if (!router_idle_seen) begin
+        bench_log::error_of_kind($sformatf("up %0d", port), $sformatf(
+            "%s: router sent an ordinary phit in cycle %0d with no second-stage idle since its first-stage ones",
+            port_name(port), sent));
+      end else if (router_epoch != sent_echo || ready_since < 0 || sent < ready_since + 2) begin
+        bench_log::error_of_kind($sformatf("up %0d", port), $sformatf(
+            "%s: router came up in epoch %0d in cycle %0d, before a second-stage idle echoing it could arrive",
+            port_name(port), router_epoch, sent));
+      end
+    endfunction
+
+    // Send a training idle
+    function phit_t training_idle(input bit stage, input longint cycle, input logic [2:0] credit);
+      if (echo != sent_echo) begin
+        sent_echo = echo;
+        echo_since = cycle;
+        ready_since = -1;
+      end
+      if (stage && ready_since < 0) begin
+        ready_since = cycle;
+      end
+      return make_training(stage, epoch, echo, credit);
+    endfunction
+
     // Compare the router's idle totals with what arrived here
     function void check_idle_totals(input payload_t payload);
       bit match;
@@ -362,6 +450,10 @@ package rtr_link_peer_pkg;
       longint cycle;
       int slot;
       cycle = drive_cycle();
+      if (pending_frame > 0 && slot_of(cycle) == 0) begin
+        frame_length = pending_frame;
+        pending_frame = 0;
+      end
       slot = slot_of(cycle);
 
       // Training idles
@@ -370,12 +462,17 @@ package rtr_link_peer_pkg;
         if (training_count >= minimum_training && seen_training) begin
           state = LINK_READY;
         end
-        return make_phit(128'd0, KIND_IDLE, SELECT_TRAINING, slot == 0 ? CREDIT_MARKER : 3'd0);
+
+        // Send stale second-stage idles
+        if (stale_ready && training_count > 1 && echo == restart_echo) begin
+          return training_idle(1, cycle, slot == 0 && send_markers ? CREDIT_MARKER : 3'd0);
+        end
+        return training_idle(0, cycle, slot == 0 && send_markers ? CREDIT_MARKER : 3'd0);
       end
       if (state == LINK_READY) begin
         ready_count++;
         come_up();
-        return make_phit(128'd1, KIND_IDLE, SELECT_TRAINING, slot == 0 ? CREDIT_MARKER : 3'd0);
+        return training_idle(1, cycle, slot == 0 && send_markers ? CREDIT_MARKER : 3'd0);
       end
 
       // Credit field
@@ -385,8 +482,18 @@ package rtr_link_peer_pkg;
         vc = credits_due.pop_front();
         returned_credits[vc]++;
         credit = 3'(vc + 1);
-      end else if (slot == 0) begin
+      end else if (slot == 0 && send_markers) begin
         credit = CREDIT_MARKER;
+      end
+
+      // Send phits and credits for absent channels
+      if (state == LINK_UP && foreign_phits > 0) begin
+        foreign_phits--;
+        return make_phit({$urandom(), $urandom(), $urandom(), $urandom()}, KIND_BODY, 3'd7, credit);
+      end
+      if (state == LINK_UP && foreign_credits > 0 && credit == 3'd0 && NUM_VC < 6) begin
+        foreign_credits--;
+        return make_phit(make_totals(sent_phits, returned_credits), KIND_IDLE, 3'd0, 3'(NUM_VC + 1));
       end
 
       if (state == LINK_UP && send_enable) begin

@@ -62,6 +62,7 @@ package rtr_ref_model_pkg;
     int reserved_conflicts;
     int config_crc_failures;
     int node_drops;
+    int adoption_timeouts;
 
     // Alignment of each link: delay in cycles, or -1 when outside the buffer
     int link_delay [LINKS];
@@ -144,6 +145,7 @@ package rtr_ref_model_pkg;
       reserved_conflicts = 0;
       config_crc_failures = 0;
       node_drops = 0;
+      adoption_timeouts = 0;
       commit_pending = 0;
       held_writes = {};
       for (int link = 0; link < LINKS; link++) begin
@@ -214,9 +216,6 @@ package rtr_ref_model_pkg;
       if (packet.input_bad && packet.source < LINKS) begin
         crc_errors[packet.source]++;
       end
-      if (packet.input_bad && packet.source == NODE) begin
-        bench_log::error("bench: a corrupted best-effort packet from the node has no specified outcome");
-      end
       route(packet.source, packet.source_vc, packet.dest, packet.traffic_class, packet.out_port, packet.out_vc);
       if (packet.out_port == packet.source && packet.source < LINKS) begin
         bench_log::error($sformatf("bench: packet %0d would turn back on %s", packet.id, port_name(packet.source)));
@@ -234,19 +233,20 @@ package rtr_ref_model_pkg;
 
     // Mark every packet that touches a training link as possibly cut
     function void link_training(input int link);
-      int marked;
-      marked = 0;
       for (int index = 0; index < PORTS * 8; index++) begin
         foreach (expected[index][position]) begin
           if (expected[index][position].source == link || index / 8 == link) begin
-            if (!expected[index][position].may_cut) begin
-              marked++;
-            end
             expected[index][position].may_cut = 1;
+          end
+          if (expected[index][position].source == link) begin
+            expected[index][position].source_cut = 1;
           end
         end
         if (receiving[index] != null && (receiving[index].source == link || index / 8 == link)) begin
           receiving[index].may_cut = 1;
+        end
+        if (receiving[index] != null && receiving[index].source == link) begin
+          receiving[index].source_cut = 1;
         end
       end
       for (int position = credit_checks.size() - 1; position >= 0; position--) begin
@@ -416,14 +416,14 @@ package rtr_ref_model_pkg;
       logic [31:0] state;
       payload = payload_of(phit);
 
-      // Credit owed at the input
-      if (!packet.may_cut && packet.source <= NODE) begin
+      // Credit owed at the input, unless its link trained
+      if (!packet.source_cut && packet.source <= NODE) begin
         credit_check check;
         check = new();
         check.source = packet.source;
         check.vc = packet.source_vc;
         check.count = packet.first_index + position + 1;
-        check.deadline = cycle + (port == NODE ? NODE_OUT_CREDIT_SLACK : 0);
+        check.deadline = cycle;
         check.packet_id = packet.id;
         credit_checks.push_back(check);
       end
@@ -433,16 +433,48 @@ package rtr_ref_model_pkg;
         return;
       end
 
-      if (kind_of(phit) == KIND_TAIL && position < packet.length - 1) begin
+      // Expected tail
+      wanted = packet.phits[packet.length - 1];
+      if (port != NODE) begin
+        good_crc = packet.crc_of_content();
+        wanted[127:96] = packet.input_bad && packet.source < LINKS ? ~good_crc : good_crc;
+      end
+
+      // Packet cut to its head length
+      if (packet.cut_length > 0 && position == packet.cut_length - 1) begin
+        wanted = packet.phits[position];
+        if (port != NODE) begin
+          wanted[127:96] = ~receive_crc[index];
+        end
+        if (kind_of(phit) != KIND_TAIL || payload != wanted) begin
+          bench_log::error($sformatf("%s vc %0d: packet %0d of %0d phits with head length %0d ends %s %h, expected a tail %h",
+                                     port_name(port), vc, packet.id, packet.length, packet.cut_length,
+                                     kind_of(phit) == KIND_TAIL ? "in a tail" : "in a body phit", payload, wanted));
+        end else begin
+          bench_log::note($sformatf("%s vc %0d: packet %0d cut to its head length %0d by a bad tail", port_name(port),
+                                    vc, packet.id, packet.cut_length));
+        end
+        packets_delivered++;
+        return;
+      end
+
+      // Close tail after an input trained
+      if (kind_of(phit) == KIND_TAIL && (position < packet.length - 1 || (packet.may_cut && payload != wanted))) begin
         state = receive_crc[index];
         if (!packet.may_cut) begin
           bench_log::error($sformatf("%s vc %0d: packet %0d ends after %0d of %0d phits", port_name(port), vc,
                                      packet.id, position + 1, packet.length));
-        end else if (payload[127:96] == state) begin
-          bench_log::error($sformatf("%s vc %0d: cut packet %0d leaves after %0d phits with a valid CRC",
-                                     port_name(port), vc, packet.id, position + 1));
+        end else if (port == NODE && payload != '0) begin
+          bench_log::error($sformatf("node vc %0d: cut packet %0d closes after %0d phits with payload %h, not zero",
+                                     vc, packet.id, position + 1, payload));
+        end else if (port != NODE && payload[127:96] != ~state) begin
+          bench_log::error($sformatf("%s vc %0d: cut packet %0d closes after %0d phits with CRC %h, expected the inverted %h",
+                                     port_name(port), vc, packet.id, position + 1, payload[127:96], ~state));
         end else begin
           packets_cut++;
+          bench_log::note($sformatf("%s vc %0d: packet %0d from %s closed by a bad tail after %0d of %0d phits",
+                                    port_name(port), vc, packet.id, port_name(packet.source), position + 1,
+                                    packet.length));
         end
         return;
       end
@@ -452,22 +484,20 @@ package rtr_ref_model_pkg;
         return;
       end
 
-      wanted = packet.phits[position];
       if (position == packet.length - 1) begin
         if (kind_of(phit) != KIND_TAIL) begin
           bench_log::error($sformatf("%s vc %0d: packet %0d phit %0d should be its tail", port_name(port), vc,
                                      packet.id, position));
           return;
         end
-        good_crc = packet.crc_of_content();
-        wanted[127:96] = packet.input_bad ? ~good_crc : good_crc;
         if (payload != wanted) begin
           bench_log::error($sformatf("%s vc %0d: packet %0d tail %h, expected %h%s", port_name(port), vc, packet.id,
-                                     payload, wanted, packet.input_bad ? " (inverted CRC)" : ""));
+                                     payload, wanted, packet.input_bad ? " (bad packet)" : ""));
         end
         packets_delivered++;
         return;
       end
+      wanted = packet.phits[position];
       if (payload != wanted) begin
         bench_log::error($sformatf("%s vc %0d: packet %0d phit %0d is %h, expected %h", port_name(port), vc,
                                    packet.id, position, payload, wanted));
@@ -580,7 +610,7 @@ package rtr_ref_model_pkg;
           phase_enable = data[3];
           phase_delay = int'(data[11:8]);
         end
-        ADDRESS_FRAME: frame_shadow = int'(data[7:0]);
+        ADDRESS_FRAME: frame_shadow = int'(data[7:0]) | 1;
         ADDRESS_COMMIT: commit_pending = 1;
         ADDRESS_PLL: divider = int'(data[5:0]);
         default: begin
@@ -638,12 +668,21 @@ package rtr_ref_model_pkg;
           data = 32'(divider);
           mask = 32'h3F;
         end
+        // Runs read STATUS only with every link up and the PLL locked
+        ADDRESS_STATUS: begin
+          data = 32'h4FF;
+          mask = 32'h4FF;
+        end
         ADDRESS_NODE_RESERVED_DROPS: begin
           data = 32'(node_drops);
           mask = '1;
         end
         ADDRESS_CONFIG_CRC_ERRORS: begin
           data = 32'(config_crc_failures);
+          mask = '1;
+        end
+        ADDRESS_ADOPTION_TIMEOUTS: begin
+          data = 32'(adoption_timeouts);
           mask = '1;
         end
         ADDRESS_RESERVED_CONFLICTS: begin
@@ -850,6 +889,18 @@ package rtr_ref_model_pkg;
         end
       end
       return count;
+    endfunction
+
+    // Unfinished packets
+    function void check_unfinished();
+      for (int index = 0; index < PORTS * 8; index++) begin
+        if (receiving[index] != null) begin
+          bench_log::error($sformatf("%s vc %0d: packet %0d from %s stopped after %0d of %0d phits with no tail",
+                                     port_name(index / 8), index % 8, receiving[index].id,
+                                     port_name(receiving[index].source), receive_index[index],
+                                     receiving[index].length));
+        end
+      end
     endfunction
 
     // Forget packets that may have been cut

@@ -13,7 +13,7 @@ package rtr_tb_pkg;
 
   // Buffers
   localparam int LINK_BUFFER = 128;
-  localparam int NODE_BUFFER = 16;
+  localparam int NODE_BUFFER = 8 + 2 * NUM_VC > 16 ? 8 + 2 * NUM_VC : 16;
   localparam int PRIVATE_ENTRIES = 2;
 
   // Phit fields
@@ -30,7 +30,6 @@ package rtr_tb_pkg;
   localparam int RESERVED_BOUND = 7;
   localparam int NODE_TO_ALIGNED = 4;
   localparam int NODE_OUT_EXTRA = 0;
-  localparam int NODE_OUT_CREDIT_SLACK = 1;
   localparam int MARKER_LAG = 4;
 
   // Link latency from a transmit register to the far pin register, each way
@@ -49,6 +48,7 @@ package rtr_tb_pkg;
   localparam int ADDRESS_RESERVED_CONFLICTS = 'h0009;
   localparam int ADDRESS_NODE_RESERVED_DROPS = 'h000A;
   localparam int ADDRESS_CONFIG_HOLD_STALLS = 'h000B;
+  localparam int ADDRESS_ADOPTION_TIMEOUTS = 'h000C;
   localparam int ADDRESS_TABLE = 'h2000;
 
   // Partition local registers
@@ -73,6 +73,20 @@ package rtr_tb_pkg;
       errors++;
       if (printed < 40) begin
         printed++;
+        $display("BENCH ERROR cycle %0d: %s", cycle, text);
+      end
+    endfunction
+
+    // Print a few errors of each kind
+    static int kind_count [string];
+
+    static function void error_of_kind(input string kind, input string text);
+      if (!kind_count.exists(kind)) begin
+        kind_count[kind] = 0;
+      end
+      kind_count[kind]++;
+      errors++;
+      if (kind_count[kind] <= 3) begin
         $display("BENCH ERROR cycle %0d: %s", cycle, text);
       end
     endfunction
@@ -122,6 +136,31 @@ package rtr_tb_pkg;
   function automatic bit is_training(input phit_t phit);
     return kind_of(phit) == KIND_IDLE && select_of(phit) == SELECT_TRAINING;
   endfunction
+
+  // Training idle fields
+  function automatic phit_t make_training(input bit stage, input int epoch, input int echo, input logic [2:0] credit);
+    payload_t payload;
+    payload = '0;
+    payload[0] = stage;
+    payload[7:4] = 4'(epoch);
+    payload[11:8] = 4'(echo);
+    return make_phit(payload, KIND_IDLE, SELECT_TRAINING, credit);
+  endfunction
+
+  function automatic bit stage_of(input phit_t phit);
+    return phit[8];
+  endfunction
+
+  function automatic int epoch_of(input phit_t phit);
+    return int'(phit[15:12]);
+  endfunction
+
+  function automatic int echo_of(input phit_t phit);
+    return int'(phit[19:16]);
+  endfunction
+
+  // Training idle field mask
+  localparam payload_t TRAINING_FIELDS = 128'hF_F1;
 
   function automatic bit is_packet_phit(input phit_t phit);
     return kind_of(phit) == KIND_BODY || kind_of(phit) == KIND_TAIL;
@@ -229,14 +268,18 @@ package rtr_tb_pkg;
     // prediction
     int out_port;
     int out_vc;
+    int cut_length;
     bit may_cut;
+    bit source_cut;
     bit must_vanish;
     bit consumed;
     int first_index;
     longint send_cycle;
 
     function new();
+      cut_length = 0;
       may_cut = 0;
+      source_cut = 0;
       must_vanish = 0;
       consumed = 0;
       input_bad = 0;
