@@ -76,7 +76,7 @@ module rtr_spine_alloc
   logic [NUM_PORTS-1:0][NUM_VC-1:0] body_ready;
   logic [NUM_INPUTS-1:0] request_valid;
   logic [NUM_INPUTS-1:0][NUM_PORTS-1:0] request_port;
-  logic [NUM_INPUTS-1:0][VC_W-1:0] request_ovc;
+  logic [NUM_INPUTS-1:0][NUM_VC-1:0] request_ovc;
   logic [NUM_INPUTS-1:0] request_head;
   logic [NUM_INPUTS-1:0] request_tail;
   logic [NUM_INPUTS-1:0][VC_W-1:0] request_channel;

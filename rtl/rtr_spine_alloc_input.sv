@@ -37,7 +37,7 @@ module rtr_spine_alloc_input
   // Request to the output arbiters
   output logic request_valid,
   output logic [NUM_PORTS-1:0] request_port,
-  output logic [VC_W-1:0] request_ovc,
+  output logic [NUM_VC-1:0] request_ovc,
   output logic request_head,
   output logic request_tail,
   output logic [VC_W-1:0] request_channel,
@@ -51,6 +51,7 @@ module rtr_spine_alloc_input
 
   // Channel state
   logic [CHANNELS-1:0][COUNT_W-1:0] count;
+  logic [CHANNELS-1:0] count_grant;
   logic [CHANNELS-1:0] in_packet;
   logic [CHANNELS-1:0][LEN_W-1:0] remaining;
   logic [CHANNELS-1:0] last;
@@ -62,6 +63,7 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0] skip_none;
   logic [CHANNELS-1:0] skip_one;
   logic [CHANNELS-1:0] skip_two;
+  logic [CHANNELS-1:0][1:0] skip_count;
   logic [CHANNELS-1:0] filled;
 
   // Per-channel request
@@ -69,6 +71,7 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0][PORT_W-1:0] channel_port;
   logic [CHANNELS-1:0][VC_W-1:0] channel_ovc;
   logic [CHANNELS-1:0][NUM_PORTS-1:0] port_hot;
+  logic [CHANNELS-1:0][NUM_VC-1:0] ovc_hot;
   logic [CHANNELS-1:0] available;
   logic [CHANNELS-1:0] channel_drop;
   logic [CHANNELS-1:0] channel_request;
@@ -86,34 +89,30 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0][LEN_W-1:0] remaining_take;
   logic [CHANNELS-1:0] last_keep;
   logic [CHANNELS-1:0] last_take;
-  logic [CHANNELS-1:0][COUNT_W-1:0] count_kept;
-  logic [CHANNELS-1:0][COUNT_W-1:0] count_taken;
+  logic [CHANNELS-1:0][COUNT_W-1:0] held;
+  logic [CHANNELS-1:0][COUNT_W-1:0] count_next;
   logic [CHANNELS-1:0] discard_next;
   logic [CHANNELS-1:0] tails_one;
   logic [CHANNELS-1:0] tails_two;
   logic [CHANNELS-1:0] filled_kept;
   logic [CHANNELS-1:0] filled_taken;
 
-  // Flatten the readiness tables
-  logic [NUM_PORTS*NUM_VC-1:0] head_flat;
-  logic [NUM_PORTS*NUM_VC-1:0] body_flat;
-
-  assign head_flat = head_ready;
-  assign body_flat = body_ready;
-
   // Choose the presented packet and build each channel's request
+  // Readiness is looked up separately for the packet in progress and for a new head, so the route
+  // registers and the presentation select never sit in series with the table.
   always_comb begin
     for (int v = 0; v < CHANNELS; v++) begin
       logic valid;
       logic legal;
-      logic ready;
-      logic open;
+      logic ready_body;
+      logic ready_head;
       logic [PORT_W-1:0] port;
       logic [VC_W-1:0] ovc;
       logic [LEN_W-1:0] length;
-      logic [PORT_W-1:0] chosen_port;
-      logic [VC_W-1:0] chosen_ovc;
-      logic [NUM_PORTS-1:0] hot;
+      logic [NUM_PORTS-1:0] body_port_hot;
+      logic [NUM_VC-1:0] body_ovc_hot;
+      logic [NUM_PORTS-1:0] head_port_hot;
+      logic [NUM_VC-1:0] head_ovc_hot;
 
       // Skip the packets whose tails were granted in the last three cycles
       // The presentation reaches this register a cycle after the partition's, so up to two such tails
@@ -121,7 +120,12 @@ module rtr_spine_alloc_input
       valid = (skip_none[v] & head_valid[v]) | (skip_one[v] & next_valid[v]) | (skip_two[v] & after_valid[v]);
       port = ({PORT_W{skip_none[v]}} & head_port[v]) | ({PORT_W{skip_one[v]}} & next_port[v]) | ({PORT_W{skip_two[v]}} & after_port[v]);
       ovc = ({VC_W{skip_none[v]}} & head_ovc[v]) | ({VC_W{skip_one[v]}} & next_ovc[v]) | ({VC_W{skip_two[v]}} & after_ovc[v]);
-      length = ({LEN_W{skip_none[v]}} & head_len[v]) | ({LEN_W{skip_one[v]}} & next_len[v]) | ({LEN_W{skip_two[v]}} & after_len[v]);
+      // Select the length by its own copy of the skip, to keep load off the route select
+      case (skip_count[v])
+        2'd0: length = head_len[v];
+        2'd1: length = next_len[v];
+        default: length = after_len[v];
+      endcase
       if (length < LEN_W'(2)) begin
         length = LEN_W'(2);
       end
@@ -132,27 +136,35 @@ module rtr_spine_alloc_input
         legal = 1'b0;
       end
 
-      chosen_port = in_packet[v] ? route_port[v] : port;
-      chosen_ovc = in_packet[v] ? route_ovc[v] : ovc;
-      channel_port[v] = chosen_port;
-      channel_ovc[v] = chosen_ovc;
-      hot = NUM_PORTS'(1) << chosen_port;
-      port_hot[v] = hot;
+      // Decode both targets
+      body_port_hot = NUM_PORTS'(1) << route_port[v];
+      head_port_hot = NUM_PORTS'(1) << port;
+      for (int c = 0; c < NUM_VC; c++) begin
+        body_ovc_hot[c] = route_ovc[v] == VC_W'(c);
+        head_ovc_hot[c] = ovc == VC_W'(c);
+      end
 
-      ready = 1'b0;
+      // Look up both readiness bits
+      ready_body = 1'b0;
+      ready_head = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
         for (int c = 0; c < NUM_VC; c++) begin
-          open = in_packet[v] ? body_flat[o * NUM_VC + c] : head_flat[o * NUM_VC + c];
-          ready |= hot[o] & (chosen_ovc == VC_W'(c)) & open;
+          ready_body |= body_port_hot[o] & body_ovc_hot[c] & body_ready[o][c];
+          ready_head |= head_port_hot[o] & head_ovc_hot[c] & head_ready[o][c];
         end
       end
+
+      channel_port[v] = in_packet[v] ? route_port[v] : port;
+      channel_ovc[v] = in_packet[v] ? route_ovc[v] : ovc;
+      port_hot[v] = in_packet[v] ? body_port_hot : head_port_hot;
+      ovc_hot[v] = in_packet[v] ? body_ovc_hot : head_ovc_hot;
 
       available[v] = filled[v] && link_up && !slot_in_resv;
       channel_drop[v] = available[v] & discard[v];
       if (discard[v]) begin
         channel_request[v] = channel_drop[v];
       end else begin
-        channel_request[v] = available[v] & ready & (in_packet[v] | legal);
+        channel_request[v] = available[v] & (in_packet[v] ? ready_body : ready_head & legal);
       end
     end
   end
@@ -186,7 +198,7 @@ module rtr_spine_alloc_input
       pick_drop |= pick[v] & channel_drop[v];
       request_valid |= pick[v] & !channel_drop[v];
       request_port |= {NUM_PORTS{pick[v]}} & port_hot[v];
-      request_ovc |= {VC_W{pick[v]}} & channel_ovc[v];
+      request_ovc |= {NUM_VC{pick[v]}} & ovc_hot[v];
       request_head |= pick[v] & !in_packet[v];
       request_tail |= pick[v] & in_packet[v] & last[v];
     end
@@ -205,14 +217,18 @@ module rtr_spine_alloc_input
       tail_grant[v] = channel_grant[v] & in_packet[v] & last[v];
 
       // An early tail (a packet closed upstream) ends the packet after the phits already counted.
-      cut = in_packet[v] & arrival[v] & arr_tail & (LEN_W'(count[v]) < remaining[v] - LEN_W'(1));
+      // Take last cycle's grant off the count here, so the count register needs no late grant
+      held[v] = count[v] - COUNT_W'(count_grant[v]);
+      count_next[v] = held[v] + COUNT_W'(arrival[v]);
+
+      cut = in_packet[v] & arrival[v] & arr_tail & (LEN_W'(held[v]) < remaining[v] - LEN_W'(1));
 
       if (!in_packet[v]) begin
         remaining_keep[v] = remaining[v];
         remaining_take[v] = present_len[v] - LEN_W'(1);
       end else if (cut) begin
-        remaining_keep[v] = LEN_W'(count[v]) + LEN_W'(1);
-        remaining_take[v] = LEN_W'(count[v]);
+        remaining_keep[v] = LEN_W'(held[v]) + LEN_W'(1);
+        remaining_take[v] = LEN_W'(held[v]);
       end else begin
         remaining_keep[v] = remaining[v];
         remaining_take[v] = remaining[v] - LEN_W'(1);
@@ -220,10 +236,8 @@ module rtr_spine_alloc_input
       last_keep[v] = remaining_keep[v] == LEN_W'(1);
       last_take[v] = remaining_take[v] == LEN_W'(1);
 
-      count_kept[v] = count[v] + COUNT_W'(arrival[v]);
-      count_taken[v] = count_kept[v] - COUNT_W'(1);
-      filled_kept[v] = count[v] != '0 || arrival[v];
-      filled_taken[v] = count[v] > COUNT_W'(1) || (count[v] != '0 && arrival[v]);
+      filled_kept[v] = count_next[v] != '0;
+      filled_taken[v] = count_next[v] > COUNT_W'(1);
 
       tails_one[v] = tail_recent[v] ^ tail_older[v];
       tails_two[v] = tail_recent[v] & tail_older[v];
@@ -242,35 +256,31 @@ module rtr_spine_alloc_input
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       count <= '0;
+      count_grant <= '0;
       in_packet <= '0;
-      remaining <= '0;
-      last <= '0;
-      route_port <= '0;
-      route_ovc <= '0;
       discard <= '0;
       tail_recent <= '0;
       tail_older <= '0;
       skip_none <= '1;
       skip_one <= '0;
       skip_two <= '0;
+      skip_count <= '0;
       filled <= '0;
     end else begin
       for (int v = 0; v < CHANNELS; v++) begin
-        count[v] <= channel_grant[v] ? count_taken[v] : count_kept[v];
+        count[v] <= count_next[v];
         filled[v] <= channel_grant[v] ? filled_taken[v] : filled_kept[v];
-        remaining[v] <= channel_grant[v] ? remaining_take[v] : remaining_keep[v];
-        last[v] <= channel_grant[v] ? last_take[v] : last_keep[v];
         if (channel_grant[v]) begin
           in_packet[v] <= !tail_grant[v];
-          route_port[v] <= channel_port[v];
-          route_ovc[v] <= channel_ovc[v];
         end
       end
+      count_grant <= channel_grant;
       discard <= discard_next;
       tail_recent <= tail_grant;
       tail_older <= tail_recent;
       // Count the tails of the last three cycles, the oldest leaving as the newest enters
       for (int v = 0; v < CHANNELS; v++) begin
+        skip_count[v] <= 2'(tail_grant[v]) + 2'(tail_recent[v]) + 2'(tail_older[v]);
         if (tail_grant[v]) begin
           skip_none[v] <= 1'b0;
           skip_one[v] <= !tail_recent[v] & !tail_older[v];
@@ -280,6 +290,20 @@ module rtr_spine_alloc_input
           skip_one[v] <= tails_one[v];
           skip_two[v] <= tails_two[v];
         end
+      end
+    end
+  end
+
+  // Packet progress and route
+  // These are read only inside a packet, so they need no reset and the late grant meets only a mux.
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < CHANNELS; v++) begin
+      remaining[v] <= channel_grant[v] ? remaining_take[v] : remaining_keep[v];
+      last[v] <= channel_grant[v] ? last_take[v] : last_keep[v];
+      // Follow the presented route until a head is granted, then hold it for the packet
+      if (!in_packet[v]) begin
+        route_port[v] <= channel_port[v];
+        route_ovc[v] <= channel_ovc[v];
       end
     end
   end

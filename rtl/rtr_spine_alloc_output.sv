@@ -24,7 +24,7 @@ module rtr_spine_alloc_output
 
   // Requests and grant
   input  logic [NUM_INPUTS-1:0] request,
-  input  logic [NUM_INPUTS-1:0][VC_W-1:0] request_ovc,
+  input  logic [NUM_INPUTS-1:0][NUM_VC-1:0] request_ovc,
   input  logic [NUM_INPUTS-1:0] request_head,
   input  logic [NUM_INPUTS-1:0] request_tail,
   input  logic [NUM_INPUTS-1:0][VC_W-1:0] request_channel,
@@ -45,17 +45,21 @@ module rtr_spine_alloc_output
 
   // Mirror and ownership state
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy;
+  logic [NUM_VC-1:0] occupancy_charge;
   logic [NUM_VC-1:0] private_free;
   logic shared_free;
   logic [NUM_VC-1:0] owned;
   logic [NUM_VC-1:0][INDEX_W-1:0] owner_input;
   logic [NUM_VC-1:0][VC_W-1:0] owner_channel;
   logic [NUM_VC-1:0] close_pending;
+  logic [NUM_VC-1:0] head_won;
+  logic [INDEX_W-1:0] head_winner;
+  logic [VC_W-1:0] head_winner_channel;
 
   // Credit check
   logic [NUM_VC-1:0][1:0] returned;
+  logic [NUM_VC-1:0][OCC_W-1:0] occupancy_held;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_kept;
-  logic [NUM_VC-1:0][OCC_W-1:0] occupancy_charged;
   logic [NUM_VC-1:0] beyond_private;
   logic [OCC_W-1:0] shared_used;
   logic [NUM_VC-1:0] can_send;
@@ -125,20 +129,21 @@ module rtr_spine_alloc_output
 
   always_comb begin
     winner = '0;
-    winner_ovc = '0;
+    winner_hit = '0;
     winner_head = 1'b0;
     winner_tail = 1'b0;
     winner_channel = '0;
     // The arbiter's grant is one-hot, so the winner's fields are an AND-OR.
     for (int i = 0; i < NUM_INPUTS; i++) begin
       winner |= {INDEX_W{arbiter_grant[i]}} & INDEX_W'(i);
-      winner_ovc |= {VC_W{arbiter_grant[i]}} & request_ovc[i];
+      winner_hit |= {NUM_VC{grant[i]}} & request_ovc[i];
       winner_head |= arbiter_grant[i] & request_head[i];
       winner_tail |= arbiter_grant[i] & request_tail[i];
       winner_channel |= {VC_W{arbiter_grant[i]}} & request_channel[i];
     end
+    winner_ovc = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      winner_hit[v] = winner_valid && winner_ovc == VC_W'(v);
+      winner_ovc |= {VC_W{winner_hit[v]}} & VC_W'(v);
     end
   end
 
@@ -148,8 +153,8 @@ module rtr_spine_alloc_output
     shared_used = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       returned[v] = 2'(credit_valid && credit_vc == VC_W'(v)) + 2'(extra_credit_valid && extra_credit_vc == VC_W'(v));
-      occupancy_kept[v] = occupancy[v] - OCC_W'(returned[v]);
-      occupancy_charged[v] = occupancy_kept[v] + OCC_W'(1);
+      occupancy_held[v] = occupancy[v] + OCC_W'(occupancy_charge[v]);
+      occupancy_kept[v] = occupancy_held[v] - OCC_W'(returned[v]);
       beyond_private[v] = occupancy_kept[v] >= OCC_W'(PRIVATE_ENTRIES);
       if (beyond_private[v]) begin
         shared_used += occupancy_kept[v] - OCC_W'(PRIVATE_ENTRIES);
@@ -160,37 +165,51 @@ module rtr_spine_alloc_output
   end
 
   // Update mirrors
+  // The occupancy register takes each charge a cycle late, so only the two free bits wait for the grant.
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       occupancy <= '0;
+      occupancy_charge <= '0;
       private_free <= '1;
       shared_free <= 1'b1;
     end else begin
+      occupancy <= occupancy_kept;
+      occupancy_charge <= charge;
       for (int v = 0; v < NUM_VC; v++) begin
-        occupancy[v] <= charge[v] ? occupancy_charged[v] : occupancy_kept[v];
-        private_free[v] <= charge[v] ? occupancy_charged[v] < OCC_W'(PRIVATE_ENTRIES) : !beyond_private[v];
+        private_free[v] <= charge[v] ? occupancy_kept[v] < OCC_W'(PRIVATE_ENTRIES - 1) : !beyond_private[v];
       end
       shared_free <= charge_shared ? shared_used + OCC_W'(1) < OCC_W'(SHARED) : shared_used < OCC_W'(SHARED);
     end
   end
 
   // Update ownership and close requests
+  // The owner's index is written a cycle after its head grant, out of the grant's path, and the close
+  // check skips that one cycle.
+  always_ff @(posedge clk) begin
+    head_winner <= winner;
+    head_winner_channel <= winner_channel;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       owned <= '0;
       owner_input <= '0;
       owner_channel <= '0;
       close_pending <= '0;
+      head_won <= '0;
     end else begin
+      head_won <= winner_head ? winner_hit : '0;
       for (int v = 0; v < NUM_VC; v++) begin
-        if (owned[v] && !in_link_up[owner_input[v]]) begin
+        if (owned[v] && !head_won[v] && !in_link_up[owner_input[v]]) begin
           close_pending[v] <= 1'b1;
+        end
+        if (head_won[v]) begin
+          owner_input[v] <= head_winner;
+          owner_channel[v] <= head_winner_channel;
         end
         if (winner_hit[v]) begin
           if (winner_head) begin
             owned[v] <= 1'b1;
-            owner_input[v] <= winner;
-            owner_channel[v] <= winner_channel;
           end
           if (winner_tail) begin
             owned[v] <= 1'b0;
@@ -239,7 +258,11 @@ module rtr_spine_alloc_output
   always_comb begin
     owner_matches = 1'b0;
     for (int v = 0; v < NUM_VC; v++) begin
-      if (winner_hit[v] && owned[v] && owner_input[v] == winner && owner_channel[v] == winner_channel) begin
+      logic [INDEX_W-1:0] owner;
+      logic [VC_W-1:0] channel;
+      owner = head_won[v] ? head_winner : owner_input[v];
+      channel = head_won[v] ? head_winner_channel : owner_channel[v];
+      if (winner_hit[v] && owned[v] && owner == winner && channel == winner_channel) begin
         owner_matches = 1'b1;
       end
     end
@@ -250,7 +273,7 @@ module rtr_spine_alloc_output
   always @(posedge clk) begin
     if (rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        assert (!link_up || OCC_W'(returned[v]) <= occupancy[v])
+        assert (!link_up || OCC_W'(returned[v]) <= occupancy_held[v])
           else $error("credit for empty channel %0d of output %0d", v, OUTPUT_ID);
       end
       assert ((all_grants & (all_grants - 1'b1)) == '0)

@@ -57,6 +57,8 @@ module rtr_spine_reset
   logic cfg_run;
   logic core_stage;
   logic cfg_stage;
+  logic spine_core_stage;
+  logic spine_cfg_stage;
 
   // Select the reference-domain clock
   rtr_clk_mux u_ref_clk_mux (
@@ -210,12 +212,16 @@ module rtr_spine_reset
   assign core_run = test_mode ? rst_n : core_run_sync;
   assign cfg_run = test_mode ? rst_n : cfg_run_sync;
 
-  // Distribute both resets at equal depth
+  // Distribute both resets
+  // The partitions register their resets once more at their inner edge, so the spine's own pipeline is
+  // one stage longer and every block leaves reset in the same cycle.
   always_ff @(posedge clk) begin
     core_stage <= core_run;
     cfg_stage <= cfg_run;
-    spine_rst_n <= core_stage;
-    spine_cfg_rst_n <= cfg_stage;
+    spine_core_stage <= core_stage;
+    spine_cfg_stage <= cfg_stage;
+    spine_rst_n <= spine_core_stage;
+    spine_cfg_rst_n <= spine_cfg_stage;
     link_rst_n <= {NUM_LINKS{core_stage}};
     link_cfg_rst_n <= {NUM_LINKS{cfg_stage}};
   end
