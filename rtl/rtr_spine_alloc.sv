@@ -59,9 +59,8 @@ module rtr_spine_alloc
   logic [NUM_PORTS-1:0] link_up_out;
   logic [NUM_INPUTS-1:0][NUM_VC-1:0] arrival;
   logic [NUM_INPUTS-1:0] arrival_tail;
-  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0] packet_valid;
-  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][PORT_W-1:0] packet_port;
-  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][VC_W-1:0] packet_ovc;
+  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][NUM_PORTS-1:0] packet_port;
+  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][NUM_VC-1:0] packet_ovc;
   logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][LEN_W-1:0] packet_len;
   logic [NUM_INPUTS-1:0] input_reserved;
   logic [NUM_PORTS-1:0] masked;
@@ -109,6 +108,24 @@ module rtr_spine_alloc
     end
   end
 
+  // Decode a presented target
+  // The port is one-hot and empty when the packet is absent or its target is illegal, so the loop
+  // reads readiness without a decoder.
+  function automatic logic [NUM_PORTS-1:0] target_port(input int index, input logic valid,
+                                                       input logic [PORT_W-1:0] port,
+                                                       input logic [VC_W-1:0] ovc);
+    logic legal;
+    legal = valid && port < PORT_W'(NUM_PORTS) && ovc < VC_W'(NUM_VC);
+    if (index < NUM_LINKS && port == PORT_W'(index)) begin
+      legal = 1'b0;
+    end
+    return legal ? NUM_PORTS'(1) << port : '0;
+  endfunction
+
+  function automatic logic [NUM_VC-1:0] target_ovc(input logic [VC_W-1:0] ovc);
+    return NUM_VC'(1) << ovc;
+  endfunction
+
   // Capture the presentation, arrivals and credits
   // Their sources are held in reset for several cycles with the spine, so these flops need no reset.
   always_ff @(posedge clk) begin
@@ -120,15 +137,12 @@ module rtr_spine_alloc
     for (int i = 0; i < NUM_INPUTS; i++) begin
       for (int v = 0; v < NUM_VC; v++) begin
         arrival[i][v] <= arr_valid[i] && arr_vc[i] == VC_W'(v);
-        packet_valid[i][0][v] <= head_valid[i][v];
-        packet_valid[i][1][v] <= next_valid[i][v];
-        packet_valid[i][2][v] <= after_valid[i][v];
-        packet_port[i][0][v] <= head_port[i][v];
-        packet_port[i][1][v] <= next_port[i][v];
-        packet_port[i][2][v] <= after_port[i][v];
-        packet_ovc[i][0][v] <= head_ovc[i][v];
-        packet_ovc[i][1][v] <= next_ovc[i][v];
-        packet_ovc[i][2][v] <= after_ovc[i][v];
+        packet_port[i][0][v] <= target_port(i, head_valid[i][v], head_port[i][v], head_ovc[i][v]);
+        packet_port[i][1][v] <= target_port(i, next_valid[i][v], next_port[i][v], next_ovc[i][v]);
+        packet_port[i][2][v] <= target_port(i, after_valid[i][v], after_port[i][v], after_ovc[i][v]);
+        packet_ovc[i][0][v] <= target_ovc(head_ovc[i][v]);
+        packet_ovc[i][1][v] <= target_ovc(next_ovc[i][v]);
+        packet_ovc[i][2][v] <= target_ovc(after_ovc[i][v]);
         packet_len[i][0][v] <= head_len[i][v];
         packet_len[i][1][v] <= next_len[i][v];
         packet_len[i][2][v] <= after_len[i][v];
@@ -155,7 +169,6 @@ module rtr_spine_alloc
     localparam int COUNT_W = (i > NODE_PORT) ? 3 : (i == NODE_PORT) ? $clog2(NODE_POOL + 1) : $clog2(BUF_ENTRIES + 1);
 
     rtr_spine_alloc_input #(
-      .INPUT_ID(i),
       .CHANNELS(CHANNELS),
       .COUNT_W (COUNT_W)
     ) u_input (
@@ -165,15 +178,12 @@ module rtr_spine_alloc
       .out_link_up    (link_up_out),
       .arrival        (arrival[i][CHANNELS-1:0]),
       .arr_tail       (arrival_tail[i]),
-      .head_valid     (packet_valid[i][0][CHANNELS-1:0]),
       .head_port      (packet_port[i][0][CHANNELS-1:0]),
       .head_ovc       (packet_ovc[i][0][CHANNELS-1:0]),
       .head_len       (packet_len[i][0][CHANNELS-1:0]),
-      .next_valid     (packet_valid[i][1][CHANNELS-1:0]),
       .next_port      (packet_port[i][1][CHANNELS-1:0]),
       .next_ovc       (packet_ovc[i][1][CHANNELS-1:0]),
       .next_len       (packet_len[i][1][CHANNELS-1:0]),
-      .after_valid    (packet_valid[i][2][CHANNELS-1:0]),
       .after_port     (packet_port[i][2][CHANNELS-1:0]),
       .after_ovc      (packet_ovc[i][2][CHANNELS-1:0]),
       .after_len      (packet_len[i][2][CHANNELS-1:0]),

@@ -2,7 +2,6 @@
 module rtr_spine_alloc_input
   import rtr_pkg::*;
 #(
-  parameter int INPUT_ID = 0,
   parameter int CHANNELS = NUM_VC,
   parameter int COUNT_W = 8
 ) (
@@ -16,17 +15,14 @@ module rtr_spine_alloc_input
   input  logic arr_tail,
 
   // Presented packets
-  input  logic [CHANNELS-1:0] head_valid,
-  input  logic [CHANNELS-1:0][PORT_W-1:0] head_port,
-  input  logic [CHANNELS-1:0][VC_W-1:0] head_ovc,
+  input  logic [CHANNELS-1:0][NUM_PORTS-1:0] head_port,
+  input  logic [CHANNELS-1:0][NUM_VC-1:0] head_ovc,
   input  logic [CHANNELS-1:0][LEN_W-1:0] head_len,
-  input  logic [CHANNELS-1:0] next_valid,
-  input  logic [CHANNELS-1:0][PORT_W-1:0] next_port,
-  input  logic [CHANNELS-1:0][VC_W-1:0] next_ovc,
+  input  logic [CHANNELS-1:0][NUM_PORTS-1:0] next_port,
+  input  logic [CHANNELS-1:0][NUM_VC-1:0] next_ovc,
   input  logic [CHANNELS-1:0][LEN_W-1:0] next_len,
-  input  logic [CHANNELS-1:0] after_valid,
-  input  logic [CHANNELS-1:0][PORT_W-1:0] after_port,
-  input  logic [CHANNELS-1:0][VC_W-1:0] after_ovc,
+  input  logic [CHANNELS-1:0][NUM_PORTS-1:0] after_port,
+  input  logic [CHANNELS-1:0][NUM_VC-1:0] after_ovc,
   input  logic [CHANNELS-1:0][LEN_W-1:0] after_len,
   input  logic slot_in_resv,
 
@@ -55,8 +51,8 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0] in_packet;
   logic [CHANNELS-1:0][LEN_W-1:0] remaining;
   logic [CHANNELS-1:0] last;
-  logic [CHANNELS-1:0][PORT_W-1:0] route_port;
-  logic [CHANNELS-1:0][VC_W-1:0] route_ovc;
+  logic [CHANNELS-1:0][NUM_PORTS-1:0] route_port;
+  logic [CHANNELS-1:0][NUM_VC-1:0] route_ovc;
   logic [CHANNELS-1:0] discard;
   logic [CHANNELS-1:0] tail_recent;
   logic [CHANNELS-1:0] tail_older;
@@ -68,8 +64,6 @@ module rtr_spine_alloc_input
 
   // Per-channel request
   logic [CHANNELS-1:0][LEN_W-1:0] present_len;
-  logic [CHANNELS-1:0][PORT_W-1:0] channel_port;
-  logic [CHANNELS-1:0][VC_W-1:0] channel_ovc;
   logic [CHANNELS-1:0][NUM_PORTS-1:0] port_hot;
   logic [CHANNELS-1:0][NUM_VC-1:0] ovc_hot;
   logic [CHANNELS-1:0] available;
@@ -98,16 +92,15 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0] filled_taken;
 
   // Choose the presented packet and build each channel's request
-  // Readiness is looked up separately for the packet in progress and for a new head, so the route
-  // registers and the presentation select never sit in series with the table.
+  // The presented packets arrive decoded, so the skip registers meet a one-hot AND-OR ahead of the
+  // readiness table instead of a select, a decoder and the table.
   always_comb begin
     for (int v = 0; v < CHANNELS; v++) begin
-      logic valid;
-      logic legal;
       logic ready_body;
       logic ready_head;
-      logic [PORT_W-1:0] port;
-      logic [VC_W-1:0] ovc;
+      logic [2:0] skip;
+      logic [2:0][NUM_PORTS-1:0] offer_port_hot;
+      logic [2:0][NUM_VC-1:0] offer_ovc_hot;
       logic [LEN_W-1:0] length;
       logic [NUM_PORTS-1:0] body_port_hot;
       logic [NUM_VC-1:0] body_ovc_hot;
@@ -117,9 +110,18 @@ module rtr_spine_alloc_input
       // Skip the packets whose tails were granted in the last three cycles
       // The presentation reaches this register a cycle after the partition's, so up to two such tails
       // are not yet folded into it.
-      valid = (skip_none[v] & head_valid[v]) | (skip_one[v] & next_valid[v]) | (skip_two[v] & after_valid[v]);
-      port = ({PORT_W{skip_none[v]}} & head_port[v]) | ({PORT_W{skip_one[v]}} & next_port[v]) | ({PORT_W{skip_two[v]}} & after_port[v]);
-      ovc = ({VC_W{skip_none[v]}} & head_ovc[v]) | ({VC_W{skip_one[v]}} & next_ovc[v]) | ({VC_W{skip_two[v]}} & after_ovc[v]);
+      skip = {skip_two[v], skip_one[v], skip_none[v]};
+      offer_port_hot = {after_port[v], next_port[v], head_port[v]};
+      offer_ovc_hot = {after_ovc[v], next_ovc[v], head_ovc[v]};
+
+      // Select the presented packet by the skip
+      head_port_hot = '0;
+      head_ovc_hot = '0;
+      for (int s = 0; s < 3; s++) begin
+        head_port_hot |= {NUM_PORTS{skip[s]}} & offer_port_hot[s];
+        head_ovc_hot |= {NUM_VC{skip[s]}} & offer_ovc_hot[s];
+      end
+
       // Select the length by its own copy of the skip, to keep load off the route select
       case (skip_count[v])
         2'd0: length = head_len[v];
@@ -131,20 +133,9 @@ module rtr_spine_alloc_input
       end
       present_len[v] = length;
 
-      legal = valid && port < PORT_W'(NUM_PORTS) && ovc < VC_W'(NUM_VC);
-      if (INPUT_ID < NUM_LINKS && port == PORT_W'(INPUT_ID)) begin
-        legal = 1'b0;
-      end
-
-      // Decode both targets
-      body_port_hot = NUM_PORTS'(1) << route_port[v];
-      head_port_hot = NUM_PORTS'(1) << port;
-      for (int c = 0; c < NUM_VC; c++) begin
-        body_ovc_hot[c] = route_ovc[v] == VC_W'(c);
-        head_ovc_hot[c] = ovc == VC_W'(c);
-      end
-
       // Look up both readiness bits
+      body_port_hot = route_port[v];
+      body_ovc_hot = route_ovc[v];
       ready_body = 1'b0;
       ready_head = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
@@ -154,8 +145,6 @@ module rtr_spine_alloc_input
         end
       end
 
-      channel_port[v] = in_packet[v] ? route_port[v] : port;
-      channel_ovc[v] = in_packet[v] ? route_ovc[v] : ovc;
       port_hot[v] = in_packet[v] ? body_port_hot : head_port_hot;
       ovc_hot[v] = in_packet[v] ? body_ovc_hot : head_ovc_hot;
 
@@ -164,7 +153,7 @@ module rtr_spine_alloc_input
       if (discard[v]) begin
         channel_request[v] = channel_drop[v];
       end else begin
-        channel_request[v] = available[v] & (in_packet[v] ? ready_body : ready_head & legal);
+        channel_request[v] = available[v] & (in_packet[v] ? ready_body : ready_head);
       end
     end
   end
@@ -243,7 +232,7 @@ module rtr_spine_alloc_input
       tails_two[v] = tail_recent[v] & tail_older[v];
 
       discard_next[v] = discard[v];
-      if (in_packet[v] && !out_link_up[route_port[v]]) begin
+      if (in_packet[v] && (route_port[v] & ~out_link_up) != '0) begin
         discard_next[v] = 1'b1;
       end
       if (tail_grant[v]) begin
@@ -302,8 +291,8 @@ module rtr_spine_alloc_input
       last[v] <= channel_grant[v] ? last_take[v] : last_keep[v];
       // Follow the presented route until a head is granted, then hold it for the packet
       if (!in_packet[v]) begin
-        route_port[v] <= channel_port[v];
-        route_ovc[v] <= channel_ovc[v];
+        route_port[v] <= port_hot[v];
+        route_ovc[v] <= ovc_hot[v];
       end
     end
   end

@@ -39,39 +39,48 @@ module rtr_spine_xbar_row
     localparam int PORT = FIRST_PORT + k;
 
     logic [NUM_INPUTS-1:0] reserved_hit;
+    logic [NUM_INPUTS-1:0] reserved_below;
     logic [NUM_INPUTS-1:0] reserved_winner;
     logic reserved_any;
+    logic [NUM_INPUTS-1:0] reserved_held;
     logic [3:0] reserved_count;
     logic [NUM_INPUTS-1:0] select;
+    logic [NUM_INPUTS-1:0] present;
     logic [NUM_INPUTS-1:0] source;
     logic select_any;
+    logic selected_present;
     logic [PHIT_W-1:0] selected_phit;
     logic selected_bad;
-    logic selected_present;
-    logic [NUM_INPUTS-1:0] present;
     logic [NUM_VC-1:0] vc_hit;
     logic closed_hit;
-    logic [PHIT_W-1:0] next_phit;
+    logic close_tail;
+    logic [7:0] next_control;
     logic next_bad;
     logic [NUM_VC-1:0] closed_next;
 
     // Find reserved phits for this output
     always_comb begin
-      reserved_count = '0;
       for (int i = 0; i < NUM_INPUTS; i++) begin
         reserved_hit[i] = in_resv[i] && phit_kind(in_phit[i]) != KIND_IDLE && in_port[i] == PORT_W'(PORT);
         if (PORT < NUM_LINKS && i == PORT) begin
           reserved_hit[i] = 1'b0;
         end
-        reserved_count += 4'(reserved_hit[i]);
       end
     end
 
-    assign reserved_winner = reserved_hit & (~reserved_hit + 1'b1);
+    // Pick the lowest reserved input
+    for (genvar i = 0; i < NUM_INPUTS; i++) begin : g_below
+      localparam logic [NUM_INPUTS-1:0] BELOW = NUM_INPUTS'((2 ** i) - 1);
+
+      assign reserved_below[i] = (reserved_hit & BELOW) != '0;
+    end
+
+    assign reserved_winner = reserved_hit & ~reserved_below;
     assign reserved_any = reserved_hit != '0;
 
-    // Select the granted best-effort phit unless a reserved phit claims the output
-    // A granted phit that did not reach P1, or one of a channel already closed, takes no data at all.
+    // Select the data of the winner or of the granted best-effort phit
+    // The allocator never grants an output in a reserved cycle, so the best-effort source skips the
+    // reserved check. A granted phit that did not reach P1, or one of a closed channel, takes no data.
     always_comb begin
       select = xbar_select[k];
       if (PORT < NUM_LINKS) begin
@@ -86,47 +95,51 @@ module rtr_spine_xbar_row
       end
       select_any = select != '0;
       selected_present = (select & present) != '0;
-      source = reserved_winner | ({NUM_INPUTS{!reserved_any && !closed_hit}} & select & present);
+      source = reserved_winner | ({NUM_INPUTS{!closed_hit}} & select & present);
       selected_phit = '0;
       selected_bad = 1'b0;
       for (int i = 0; i < NUM_INPUTS; i++) begin
         selected_phit |= {PHIT_W{source[i]}} & in_phit[i];
-        selected_bad |= source[i] & in_bad[i];
+        selected_bad |= select[i] & present[i] & in_bad[i];
       end
     end
 
-    // Build the S1 phit in priority order
+    // Add the close tail and track closed channels
     // The first granted phit that did not arrive (its input trains) becomes the bad close tail, and the
-    // channel's later grants in flight send nothing until its tail grant or the allocator's close.
+    // channel's later grants in flight send nothing until its tail grant or the allocator's close. A head
+    // that never left needs no close tail, as the packet has not started at this output.
     always_comb begin
-      next_phit = selected_phit;
-      next_bad = 1'b0;
+      close_tail = 1'b0;
       closed_next = closed[k];
-      if (!reserved_any && select_any) begin
+      if (select_any) begin
         if (closed_hit) begin
           if (xbar_tail[k]) begin
             closed_next &= ~vc_hit;
           end
         end else if (!selected_present) begin
-          // A head that never left needs no close tail, as the packet has not started at this output.
-          if (!xbar_head[k]) begin
-            next_phit[7:0] = {KIND_TAIL, xbar_vc[k], CREDIT_NONE};
-            next_bad = 1'b1;
-          end
+          close_tail = !xbar_head[k];
           if (!xbar_tail[k]) begin
             closed_next |= vc_hit;
           end
-        end else begin
-          next_bad = selected_bad;
         end
-      end else if (!reserved_any && xbar_close[k]) begin
+      end else if (xbar_close[k]) begin
         if (closed_hit) begin
           closed_next &= ~vc_hit;
         end else begin
-          next_phit[7:0] = {KIND_TAIL, xbar_vc[k], CREDIT_NONE};
-          next_bad = 1'b1;
+          close_tail = 1'b1;
         end
       end
+      next_control = selected_phit[7:0] | ({8{close_tail}} & {KIND_TAIL, xbar_vc[k], CREDIT_NONE});
+      next_bad = close_tail || (!closed_hit && selected_bad);
+    end
+
+    // Count dropped reserved phits behind the register
+    always_comb begin
+      reserved_count = '0;
+      for (int i = 0; i < NUM_INPUTS; i++) begin
+        reserved_count += 4'(reserved_held[i]);
+      end
+      resv_drops[k] = reserved_held != '0 ? reserved_count - 4'd1 : 4'd0;
     end
 
     // S1 registers
@@ -135,17 +148,17 @@ module rtr_spine_xbar_row
         control[k] <= '0;
         out_bad[k] <= 1'b0;
         closed[k] <= '0;
-        resv_drops[k] <= '0;
+        reserved_held <= '0;
       end else begin
-        control[k] <= next_phit[7:0];
+        control[k] <= next_control;
         out_bad[k] <= next_bad;
         closed[k] <= closed_next;
-        resv_drops[k] <= reserved_any ? reserved_count - 4'd1 : 4'd0;
+        reserved_held <= reserved_hit;
       end
     end
 
     always_ff @(posedge clk) begin
-      payload[k] <= next_phit[PHIT_W-1:8];
+      payload[k] <= selected_phit[PHIT_W-1:8];
     end
 
     assign out_phit[k] = {payload[k], control[k]};
