@@ -154,6 +154,45 @@
     end
   endtask
 
+  // Read several registers in one packet
+  task automatic read_together(input int addresses [$], input string what);
+    logic [47:0] commands [$];
+    int count;
+    int waited;
+    count = model.replies.size();
+    commands = {};
+    foreach (addresses[index]) begin
+      commands.push_back(read_command(addresses[index]));
+    end
+    config_commands_send(commands);
+    waited = 0;
+    while (model.replies.size() < count + addresses.size() && waited < 1500) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.replies.size() < count + addresses.size()) begin
+      bench_log::error($sformatf("%s: %0d of %0d replies arrived", what, model.replies.size() - count,
+                                 addresses.size()));
+    end else begin
+      bench_log::note($sformatf("%s: %0d replies in order", what, addresses.size()));
+    end
+  endtask
+
+  // Held peer buffer at the credit limit
+  function automatic void check_filled(input int link, input int expected, input string what);
+    int held;
+    held = 0;
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      held += peers[link].own_occupancy[vc];
+    end
+    if (held != expected) begin
+      bench_log::error($sformatf("%s: router filled %0d entries of the peer, expected %0d (%p by channel)", what,
+                                 held, expected, peers[link].own_occupancy));
+    end else begin
+      bench_log::note($sformatf("%s: router filled %0d entries of the peer", what, held));
+    end
+  endfunction
+
   // Check link alignment
   task automatic check_alignment();
     for (int link = 0; link < LINKS; link++) begin
@@ -354,6 +393,52 @@
     bench_log::note("random traffic on all ports");
     random_traffic(links, 12, 50);
     drain(4000);
+
+    // Several reads in one packet
+    begin
+      int addresses [$] = '{ADDRESS_ID, ADDRESS_COORD, ADDRESS_RING, ADDRESS_PHASE, ADDRESS_FRAME, ADDRESS_PLL,
+                            ADDRESS_ID};
+      read_together(addresses, "seven reads in one packet");
+      addresses = '{ADDRESS_STATUS, ADDRESS_COORD};
+      read_together(addresses, "two reads in one packet");
+    end
+
+    // Fill the tp output and input buffers
+    bench_log::note("filling the tp output and the tp input buffer");
+    begin
+      int trainings;
+      trainings = peers[6].router_trainings;
+      peers[6].drain_period = 1000000;
+      peers[5].drain_period = 1000000;
+      neighbour(6, dest);
+      send(packet_to(0, 0, dest, 90, 0));
+      send(packet_to(NODE, 0, dest, 40, 0));
+      for (int vc = 1; vc < NUM_VC; vc++) begin
+        send(packet_to(7, DATELINE, dest, 40, 0));
+        send(packet_to(NODE, vc, dest, 20, vc));
+      end
+      neighbour(5, dest);
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        for (int index = 0; index < 3; index++) begin
+          send(packet_to(6, vc, dest, 60, 0));
+        end
+      end
+      cycles(700);
+
+      // Channel 0 alone reaches zn
+      check_filled(6, LINK_BUFFER, "tp output");
+      check_filled(5, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1), "zn output");
+      if (peers[6].router_outstanding() != LINK_BUFFER) begin
+        bench_log::error($sformatf("tp input buffer holds %0d phits, expected %0d", peers[6].router_outstanding(),
+                                   LINK_BUFFER));
+      end
+      if (peers[6].router_trainings != trainings) begin
+        bench_log::error("tp trained while its input buffer filled within its credits");
+      end
+      peers[6].drain_period = 1;
+      peers[5].drain_period = 1;
+      drain(4000);
+    end
 
     // Fill every shadow table, then stream toward the node on its configuration channel
     bench_log::note("writing all eight shadow tables");
@@ -635,6 +720,32 @@
       check_local(link, LOCAL_CRC_ERRORS, 1, "CRC error");
     end
 
+    // Counter writes clear only their own counter
+    begin
+      logic [47:0] commands [$];
+      int addresses [$];
+      commands = {};
+      for (int link = 0; link < LINKS; link++) begin
+        for (int local_address = LOCAL_FULL_DROPS; local_address <= LOCAL_TOTAL_MISMATCHES; local_address++) begin
+          commands.push_back(write_command('h0100 + 'h10 * link + (local_address - 'h10), 32'h0));
+        end
+      end
+      write_registers(commands);
+      commands = {};
+      for (int link = 0; link < LINKS; link += 2) begin
+        commands.push_back(write_command('h0100 + 'h10 * link, 32'h0));
+      end
+      write_registers(commands);
+      for (int first = 0; first < LINKS; first += 4) begin
+        addresses = {};
+        for (int link = first; link < first + 4; link++) begin
+          addresses.push_back('h0100 + 'h10 * link);
+          addresses.push_back('h0100 + 'h10 * link + (LOCAL_UNRESERVED_DROPS - 'h10));
+        end
+        read_together(addresses, "counters after clearing writes");
+      end
+    end
+
     // Corrupted packets from the node
     // No partition checks them, so a link output carries a good regenerated CRC and the node output the CRC as sent.
     bench_log::note("corrupted packets from the node");
@@ -669,6 +780,24 @@
       send(packet_to(source, 0, dest, 7, 0));
     end
     drain(2000);
+
+    // Length cut on every link
+    neighbour(NODE, dest);
+    for (int link = 0; link < LINKS; link++) begin
+      rtr_packet packet;
+      packet = packet_to(link, 0, dest, 13, 0);
+      packet.phits[0][35] ^= 1'b1;
+      packet.cut_length = int'(packet.phits[0][41:32]);
+      send(packet);
+      send(packet_to(link, 0, dest, 7, 0));
+    end
+    drain(2000);
+    for (int link = 0; link < LINKS; link++) begin
+      if (peers[link].router_outstanding() != 0) begin
+        bench_log::error($sformatf("%s: %0d credits of the dropped phits never returned", port_name(link),
+                                   peers[link].router_outstanding()));
+      end
+    end
 
     // Channels above NUM_VC on tp, ignored without a retrain
     bench_log::note("phits and credits for channels the router does not have");
@@ -710,24 +839,29 @@
     check_local_at_least(2, LOCAL_TOTAL_MISMATCHES, 1, "idle-total mismatch");
     check_local_at_least(3, LOCAL_TOTAL_MISMATCHES, 1, "idle-total mismatch");
 
-    // zp sends past its credits while zn holds its buffer: the router drops, counts and trains
-    bench_log::note("zp overruns its credits");
-    peers[5].drain_period = 1000000;
-    neighbour(5, dest);
-    for (int index = 0; index < 3; index++) begin
-      send(packet_to(4, 0, dest, 120, 0));
+    // Overrun zp and tp while zn and tn hold
+    bench_log::note("zp and tp overrun their credits");
+    for (int link = 4; link < LINKS; link += 2) begin
+      peers[link + 1].drain_period = 1000000;
+      neighbour(link + 1, dest);
+      for (int index = 0; index < 3; index++) begin
+        send(packet_to(link, 0, dest, 120, 0));
+      end
+      peers[link].ignore_credits = 1;
     end
-    peers[4].ignore_credits = 1;
     cycles(600);
-    peers[4].ignore_credits = 0;
-    peers[5].drain_period = 1;
-    if (peers[4].router_trainings == 0) begin
-      bench_log::error("zp did not train after overrunning the buffer");
+    for (int link = 4; link < LINKS; link += 2) begin
+      peers[link].ignore_credits = 0;
+      peers[link + 1].drain_period = 1;
+      if (peers[link].router_trainings == 0) begin
+        bench_log::error($sformatf("%s did not train after overrunning the buffer", port_name(link)));
+      end
     end
     wait_links_up(3000, "the overrun");
     drain(4000);
     model.drop_cut();
     check_local_at_least(4, LOCAL_FULL_DROPS, 1, "buffer-full drop");
+    check_local_at_least(6, LOCAL_FULL_DROPS, 1, "buffer-full drop");
     random_traffic(links, 3, 20);
     drain(2000);
   endtask
