@@ -32,9 +32,9 @@ step() {
   return $status
 }
 
-# Lock, design files and bench at both levels
+# Lock, design files, bench and mutants at both levels
 for level in rtr_link gardena_rtr; do
-  step "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level.function" -j "$threads"
+  step "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/$level.function" -j "$threads"
 done
 
 # Place the partition, then hold it to its constraints and floorplan

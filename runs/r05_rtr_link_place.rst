@@ -1,0 +1,25 @@
+rtr_link: placement on the designed floorplan
+=============================================
+
+``make place LEVEL=rtr_link`` took the partition (NUM_VC 2, RTL as committed in 787e4bb) through the
+project's synthesis, floorplan, power grid and placement scripts, with
+``constraints/rtr_link_func.sdc`` (port budgets of the plan, 5% derates, 10% on the SRAMs). The
+outline is derived from the synthesized area for 52% utilization and comes to 107.136 x 93.960 um.
+
+.. code-block:: text
+
+   setup WNS  5.6 ps
+   setup TNS  0.0 ps
+   hold WNS   -12.0 ps (ideal clocks)
+   cells      24837 (6064 flops), 2206 taps, 4 macros
+   cell area  3785.0 um2 (taps included), macros 1193.8 um2, core 9636.8 um2
+   utilization 51.7 %
+   Vt         7556 LVT, 16731 RVT, 550 SLVT (SLVT 2.2 %)
+
+The worst path is a presentation flop driving its pin, ``sp_head_ovc[4]_reg`` to ``sp_head_ovc[4]``,
+which the 850 ps output delay leaves 120 ps for; it arrives at 114.4 ps. Every internal path
+passes. Unlike r03, this run has no scan margin in the uncertainty, so its slack is about 18 ps
+better than the partition will see once the scan flops are in.
+
+Not judged: hold (ideal clocks), real scan flops (about 18 ps each in ASAP7, which r03 allowed for),
+the clock tree and routing.
