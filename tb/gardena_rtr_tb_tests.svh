@@ -338,6 +338,23 @@
     base_reserved_frame();
     base_reserved_frame();
 
+    // Reserved phits inside channel 1 packets
+    bench_log::note("reserved phits preempting packets on channel 1");
+    begin
+      int dest [4];
+      neighbour(3, dest);
+      send(packet_to(2, DATELINE, dest, 500, 0));
+      send(packet_to(NODE, 1 % NUM_VC, dest, 500, 1));
+      neighbour(6, dest);
+      send(packet_to(7, DATELINE, dest, 500, 0));
+      send(packet_to(NODE, 1 % NUM_VC, dest, 500, 1));
+      cycles(20);
+      reserve(1, 24, 0);
+      reserve(4, 48, 0);
+      reserved_settle();
+      drain(3000);
+    end
+
     // Unreserved slots, empty connections and an out-of-range connection under load
     random_traffic(links, 4, 60);
     reserve(0, 100, 0);
@@ -425,6 +442,10 @@
       end
       cycles(700);
 
+      // Credits for absent channels
+      peers[6].foreign_credits = 2 * (6 - NUM_VC);
+      cycles(100);
+
       // Channel 0 alone reaches zn
       check_filled(6, LINK_BUFFER, "tp output");
       check_filled(5, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1), "zn output");
@@ -501,6 +522,104 @@
       send(packet_to(NODE, vc, dest, 8, vc));
       neighbour(1, dest);
       send(packet_to(6, vc, dest, 8, vc));
+    end
+    drain(3000);
+
+    // Long packets queued on one channel
+    bench_log::note("long packets queued on one input channel");
+    neighbour(0, dest);
+    send(packet_to(1, 0, dest, 520, 0));
+    send(packet_to(1, 0, dest, 6, 0));
+    send(packet_to(1, 0, dest, 530, 0));
+    send(packet_to(1, 0, dest, 4, 0));
+    for (int index = 0; index < 12; index++) begin
+      send(packet_to(NODE, 0, dest, 8, 0));
+    end
+    drain(4000);
+
+    // Large rings and coordinates, every wrap link
+    begin
+      int ring [4] = '{20, 30, 200, 40};
+      int sweep_coord [4] = '{0, 20, 199, 17};
+      int targets [$] = '{12, 5, 10, 11, 19, 8, 9,
+                          256 + 2, 256 + 5, 256 + 4, 256 + 6, 256 + 28, 256 + 29, 256 + 21, 256 + 19, 256 + 0,
+                          512 + 0, 512 + 150, 512 + 99, 512 + 98, 512 + 100, 512 + 198, 512 + 40,
+                          768 + 30, 768 + 38, 768 + 0, 768 + 3, 768 + 16, 768 + 37, 768 + 24};
+      route_sweep(sweep_coord, ring, targets);
+    end
+    begin
+      int ring [4] = '{20, 30, 200, 40};
+      int sweep_coord [4] = '{19, 0, 0, 39};
+      int targets [$] = '{3, 8, 5, 9, 18, 10, 0,
+                          256 + 25, 256 + 16, 256 + 15, 256 + 8, 256 + 29, 256 + 14,
+                          512 + 150, 512 + 24, 512 + 100, 512 + 101, 512 + 199,
+                          768 + 0, 768 + 20, 768 + 18, 768 + 19, 768 + 38};
+      route_sweep(sweep_coord, ring, targets);
+    end
+    begin
+      int ring [4] = '{255, 128, 33, 17};
+      int sweep_coord [4] = '{240, 112, 32, 16};
+      int targets [$] = '{0, 100, 110, 113, 254, 241,
+                          256 + 0, 256 + 47, 256 + 48, 256 + 49, 256 + 127, 256 + 120,
+                          512 + 0, 512 + 15, 512 + 16, 512 + 31,
+                          768 + 0, 768 + 7, 768 + 8, 768 + 15};
+      route_sweep(sweep_coord, ring, targets);
+    end
+    begin
+      int ring [4] = '{1, 0, 9, 2};
+      int sweep_coord [4] = '{3, 200, 8, 1};
+      int targets [$] = '{7, 256 + 4, 512 + 0, 512 + 4, 512 + 3, 768 + 0};
+      route_sweep(sweep_coord, ring, targets);
+    end
+    for (int round = 0; round < 2; round++) begin
+      int ring [4];
+      int sweep_coord [4];
+      int targets [$];
+      targets = {};
+      for (int dimension = 0; dimension < 4; dimension++) begin
+        ring[dimension] = $urandom_range(2, 255);
+        sweep_coord[dimension] = $urandom_range(0, ring[dimension] - 1);
+        for (int index = 0; index < 4; index++) begin
+          targets.push_back(256 * dimension + $urandom_range(0, ring[dimension] - 1));
+        end
+      end
+      route_sweep(sweep_coord, ring, targets);
+    end
+  endtask
+
+  // Route short packets under new COORD and RING values. A target is 256 times its dimension plus the
+  // destination coordinate.
+  task automatic route_sweep(input int sweep_coord [4], input int ring [4], input int targets [$]);
+    logic [47:0] commands [$];
+    bench_log::note($sformatf("routing with COORD %p and RING %p", sweep_coord, ring));
+    drain(3000);
+    commands = {
+      write_command(ADDRESS_COORD, {8'(sweep_coord[3]), 8'(sweep_coord[2]), 8'(sweep_coord[1]), 8'(sweep_coord[0])}),
+      write_command(ADDRESS_RING, {8'(ring[3]), 8'(ring[2]), 8'(ring[1]), 8'(ring[0])})
+    };
+    config_commands_send(commands);
+    node_drain(200);
+    cycles(40);
+
+    // Send from three inputs
+    foreach (targets[index]) begin
+      int dest [4];
+      int out_port;
+      int out_vc;
+      int sources [3];
+      dest = sweep_coord;
+      dest[targets[index] / 256] = targets[index] % 256;
+      model.route(NODE, 0, dest, 0, out_port, out_vc);
+      if (out_port < LINKS) begin
+        sources = '{NODE, out_port ^ 1, ((out_port / 2 + 1) % 4) * 2 + 1};
+      end else begin
+        sources = '{NODE, 0, 3};
+      end
+      foreach (sources[slot]) begin
+        int vc;
+        vc = sources[slot] == NODE ? $urandom_range(0, NUM_VC - 1) : DATELINE;
+        send(packet_to(sources[slot], vc, dest, $urandom_range(2, 4), $urandom_range(0, 7)));
+      end
     end
     drain(3000);
   endtask
@@ -785,11 +904,11 @@
     neighbour(NODE, dest);
     for (int link = 0; link < LINKS; link++) begin
       rtr_packet packet;
-      packet = packet_to(link, 0, dest, 13, 0);
+      packet = packet_to(link, link % NUM_VC, dest, 13, link % NUM_VC);
       packet.phits[0][35] ^= 1'b1;
       packet.cut_length = int'(packet.phits[0][41:32]);
       send(packet);
-      send(packet_to(link, 0, dest, 7, 0));
+      send(packet_to(link, link % NUM_VC, dest, 7, link % NUM_VC));
     end
     drain(2000);
     for (int link = 0; link < LINKS; link++) begin

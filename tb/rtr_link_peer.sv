@@ -493,7 +493,8 @@ package rtr_link_peer_pkg;
       end
       if (state == LINK_UP && foreign_credits > 0 && credit == 3'd0 && NUM_VC < 6) begin
         foreign_credits--;
-        return make_phit(make_totals(sent_phits, returned_credits), KIND_IDLE, 3'd0, 3'(NUM_VC + 1));
+        return make_phit(make_totals(sent_phits, returned_credits), KIND_IDLE, 3'd0,
+                         3'(NUM_VC + 1 + foreign_credits % (6 - NUM_VC)));
       end
 
       if (state == LINK_UP && send_enable) begin
