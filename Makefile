@@ -1,0 +1,175 @@
+# gardena-rtr implementation flow
+
+LEVEL ?= rtr_link
+LEVELS := rtr_link gardena_rtr
+THREADS ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+TIMED := /usr/bin/time -f "%e s elapsed, %M kB peak"
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Kit views
+VTS := LVT RVT SLVT
+LIB_DIR := build/lib
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+lib_files = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SRAM_NAMES := fakeregfile_128x64 fakeram7_256x32
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+SRAM_LIBS := $(foreach m,$(SRAM_NAMES),$(NLDM)/$(m).lib)
+
+# PLL views
+PLL_LEF := views/gardena_pll.lef
+pll_lib = views/gardena_pll_$(1).lib
+
+# Sources by level
+RTL_COMMON := rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(wildcard rtl/rtr_sram_*.sv rtl/rtr_clk_*.sv rtl/rtr_sync.sv))
+RTL_rtr_link := $(RTL_COMMON) $(wildcard rtl/rtr_link*.sv)
+RTL_gardena_rtr := rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(wildcard rtl/*.sv))
+sdc_file = constraints/$(1)_func.sdc
+
+# Write a stamp of the inputs' contents; it changes only when they do
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(1)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE all synth floorplan pdn place abstract clean-level model libs help ci
+
+all: place
+
+help:
+	@echo "make synth|floorplan|pdn|place LEVEL=rtr_link|gardena_rtr"
+	@echo "make abstract        partition LEF and timing views in build/rtr_link/views"
+	@echo "make model           protocol models (murphi/model.mk)"
+	@echo "make ci              the checks that CI runs"
+
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+pdn: build/$(LEVEL)/3_pdn.odb
+place: build/$(LEVEL)/4_place.odb build/$(LEVEL)/4_place.png
+abstract: $(foreach corner,ss tt ff,build/rtr_link/views/rtr_link_$(corner).lib) build/rtr_link/views/rtr_link.lef
+
+# Checks on every landing
+ci:
+	bash ci/ci.sh
+
+clean-level:
+	rm -rf build/$(LEVEL)/[0-9]_* build/$(LEVEL)/logs build/$(LEVEL)/reports
+
+# Unzip the kit's Liberty at run time
+libs: $(LIB_DIR)/.done
+$(LIB_DIR)/.done:
+	@mkdir -p $(LIB_DIR)
+	@echo "unzip Liberty into $(LIB_DIR)"
+	@for f in $(NLDM)/asap7sc7p5t_*_{LVT,RVT,SLVT}_{SS,FF,TT}_nldm_*.lib.gz; do \
+	  gunzip -c $$f > $(LIB_DIR)/$$(basename $$f .gz); done
+	@touch $@
+
+# Layers in the layout pictures besides cell outlines, blockages and guides
+IMAGE_LAYERS_rtr_link := M5 M6
+IMAGE_LAYERS_gardena_rtr := M9
+
+# Stages of one level
+define level_rules
+$(1)_SDC := $(or $(SDC_$(1)),$(call sdc_file,$(1)))
+$(1)_LIBS_SS := $(call lib_files,SS) $(SRAM_LIBS) $(call pll_lib,ss)
+$(1)_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(PLL_LEF) $(if $(filter gardena_rtr,$(1)),build/rtr_link/views/rtr_link.lef)
+$(1)_BLOCK_LIBS_SS := $(if $(filter gardena_rtr,$(1)),build/rtr_link/views/rtr_link_ss.lib)
+
+build/$(1)/1_synth.sha: FORCE $(LIB_DIR)/.done $(PLL_LEF) $(call pll_lib,ss)
+	$$(call stamp,flow/synth.tcl flow/$(1)/config.tcl $(RTL_$(1)) $(call pll_lib,ss))
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.sha
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "synth $(1)"
+	@LEVEL=$(1) RTL_FILES="$(RTL_$(1))" LIB_FILES="$$($(1)_LIBS_SS)" \
+	  $(TIMED) $(YOSYS) -c flow/synth.tcl -l build/$(1)/logs/1_synth.log > /dev/null 2> build/$(1)/logs/1_synth.time \
+	  || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
+	@cat build/$(1)/logs/1_synth.time
+	@cat build/$(1)/reports/synth_summary.txt
+
+build/$(1)/2_floorplan.sha: FORCE build/$(1)/1_synth.v $$($(1)_SDC) $$($(1)_LEFS) $$($(1)_BLOCK_LIBS_SS)
+	$$(call stamp,flow/common.tcl flow/floorplan.tcl flow/$(1)/config.tcl flow/$(1)/floorplan.tcl \
+	  build/$(1)/1_synth.v $$($(1)_SDC) $(PLL_LEF) $(call pll_lib,ss) $$(filter build/%,$$($(1)_LEFS) $$($(1)_BLOCK_LIBS_SS)))
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.sha
+	$$(call run_openroad,$(1),floorplan,2_floorplan)
+
+build/$(1)/3_pdn.sha: FORCE build/$(1)/2_floorplan.odb
+	$$(call stamp,flow/common.tcl flow/pdn.tcl $$(wildcard flow/$(1)/pdn.tcl) flow/$(1)/config.tcl build/$(1)/2_floorplan.odb)
+
+build/$(1)/3_pdn.odb: build/$(1)/3_pdn.sha
+	$$(call run_openroad,$(1),pdn,3_pdn)
+
+build/$(1)/4_place.sha: FORCE build/$(1)/3_pdn.odb
+	$$(call stamp,flow/common.tcl flow/place.tcl flow/$(1)/config.tcl build/$(1)/3_pdn.odb $$($(1)_SDC))
+
+build/$(1)/4_place.odb: build/$(1)/4_place.sha
+	$$(call run_openroad,$(1),place,4_place)
+
+build/$(1)/4_place.png.sha: FORCE build/$(1)/4_place.odb
+	$$(call stamp,flow/image.py build/$(1)/4_place.def)
+
+build/$(1)/4_place.png: build/$(1)/4_place.png.sha
+	@LEF_FILES="$$($(1)_LEFS)" IMAGE_LAYERS="$(IMAGE_LAYERS_$(1))" $(PYTHON_EXE) flow/image.py build/$(1) 4_place 2> /dev/null \
+	  | grep -v "^Warning: No mapping"
+endef
+
+# Run one OpenROAD stage: level, script, checkpoint
+define run_openroad
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "$(2) $(1)"
+	@LEVEL=$(1) STAGE=$(3) SDC_FILE="$($(1)_SDC)" LEF_FILES="$($(1)_LEFS)" \
+	  LIB_FILES="$($(1)_LIBS_SS) $($(1)_BLOCK_LIBS_SS)" \
+	  $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(2).tcl \
+	  -log build/$(1)/logs/$(3).log > /dev/null 2> build/$(1)/logs/$(3).time \
+	  || { tail -30 build/$(1)/logs/$(3).log; cat build/$(1)/logs/$(3).time; exit 1; }
+	@cat build/$(1)/logs/$(3).time
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition abstract: LEF and one timing view a corner, each corner in its own session
+# With several corners loaded, the fast view would get the slow clock-to-output.
+ABSTRACT_ENV = LEVEL=rtr_link SDC_FILE="$(rtr_link_SDC)" LEF_FILES="$(rtr_link_LEFS)"
+
+build/rtr_link/views/rtr_link.sha: FORCE build/rtr_link/4_place.odb
+	$(call stamp,flow/common.tcl flow/abstract.tcl build/rtr_link/4_place.odb $(rtr_link_SDC))
+
+build/rtr_link/views/rtr_link.lef build/rtr_link/views/rtr_link_ss.lib &: build/rtr_link/views/rtr_link.sha
+	@mkdir -p build/rtr_link/logs
+	@echo "abstract rtr_link ss"
+	@$(ABSTRACT_ENV) CORNER=ss LIB_FILES="$(rtr_link_LIBS_SS)" $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  flow/abstract.tcl -log build/rtr_link/logs/abstract_ss.log > /dev/null
+
+build/rtr_link/views/rtr_link_%.lib: build/rtr_link/views/rtr_link.sha build/rtr_link/views/rtr_link.lef
+	@echo "abstract rtr_link $*"
+	@$(ABSTRACT_ENV) CORNER=$* LIB_FILES="$(call lib_files,$(shell echo $* | tr a-z A-Z)) $(SRAM_LIBS) $(call pll_lib,$*)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/abstract.tcl -log build/rtr_link/logs/abstract_$*.log > /dev/null
+
+# Protocol models
+ifneq ($(wildcard murphi/model.mk),)
+include murphi/model.mk
+else
+model:
+	@echo "model: murphi/model.mk is missing, no model was run"
+	@exit 1
+endif

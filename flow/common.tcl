@@ -1,0 +1,53 @@
+# Stage setup
+
+set level $::env(LEVEL)
+set build build/$level
+set reports $build/reports
+file mkdir $reports
+source flow/$level/config.tcl
+set_thread_count $::env(THREADS)
+
+# Read the technology, cells and macros
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+suppress_message STA 1212
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# Round a coordinate in microns to a grid, downward
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Set the wire models
+# The platform's clock estimate is 51 ohm/um; the clock will run on M5 and above.
+proc set_wire_models {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# List the ports that match some patterns, bits in numeric order
+proc sorted_ports {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# List the instances of a master, by name
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}

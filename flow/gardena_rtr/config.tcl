@@ -1,0 +1,22 @@
+# gardena_rtr settings
+
+# Synthesis
+set top_module gardena_rtr
+set black_box_modules {rtr_link}
+set clock_period_ps 1000
+
+# Floorplan
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# Placement
+# Routability mode is left off. With it, and with the row guides that the floorplan once had,
+# the placer diverged (GPL-0307); it has not been tried since those guides were removed.
+set place_modes {-timing_driven}
+set buffer_ports 1
+set place_density 0.55
+set density_margin 0.06
+# Setup repair is left off. The spine misses mostly in logic depth that sizing cannot recover, and
+# with the earlier floorplan repair_timing ran over 10 minutes on one endpoint without a first pass.
+set setup_repair 0
+set max_displacement {60 60}

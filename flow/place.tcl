@@ -1,0 +1,131 @@
+# Placement
+
+source flow/common.tcl
+read_db $build/3_pdn.odb
+read_sdc $::env(SDC_FILE)
+set_wire_models
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# Bar weak, scan and clock-gate cells from repair
+# The scan script swaps in SDFH flops later, and clock gates stay as the RTL instantiates them.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Buffer the ports in the edge strips
+# The partition registers its link and spine ports at the pin, so only the top buffers them.
+if {$buffer_ports} {
+  buffer_ports
+}
+
+# Set the target density above what the rows can hold at least
+# Rows around macros are cut, so the free area is below the core area that sets the utilization.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+}
+set movable_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    set movable_area [expr {$movable_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+}
+set fixed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set fixed_area [expr {$fixed_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+}
+set least_density [expr {$movable_area / ($row_area - $fixed_area)}]
+set density [expr {max($place_density, $least_density + $density_margin)}]
+puts [format "density: movable %.1f um2 in %.1f um2 of free rows, least %.3f, target %.3f" \
+  $movable_area [expr {$row_area - $fixed_area}] $least_density $density]
+
+# Place globally
+global_placement {*}$place_modes -density $density -pad_left 1 -pad_right 1
+
+# Give each tie load its own tie cell
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Repair setup where the level asks for it
+# The partition's outputs leave registers at the pin with 150 ps to spare, so their flops and
+# inverters are sized here, before the tree is built.
+if {$setup_repair} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+}
+
+# Connect the supply pins of the new cells
+global_connect
+
+# Legalize
+# Repair buffers on the top's long nets can land over a partition, up to half its width from a row.
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at SS
+estimate_parasitics -placement
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $reports/place_setup.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.txt
+set summary [open $reports/place_summary.txt w]
+puts $summary [format "setup WNS  %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup TNS  %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold WNS   %.1f ps (ideal clocks)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+report_wns
+report_tns
+report_design_area
+
+# Count cells and Vt
+set counts {cells 0 flops 0 taps 0 macros 0 LVT 0 RVT 0 SLVT 0}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts cells
+  if {[string match DFF* $name] || [string match SDF* $name] || [string match ASYNC_DFF* $name]} {
+    dict incr counts flops
+  }
+  switch -glob $name {
+    *_ASAP7_75t_SL { dict incr counts SLVT }
+    *_ASAP7_75t_L { dict incr counts LVT }
+    *_ASAP7_75t_R { dict incr counts RVT }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set summary [open $reports/place_summary.txt a]
+puts $summary [format "cells      %d (%d flops), %d taps, %d macros" [dict get $counts cells] [dict get $counts flops] \
+  [dict get $counts taps] [dict get $counts macros]]
+puts $summary [format "cell area  %.1f um2 (taps included), macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
+puts $summary [format "utilization %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "Vt         %d LVT, %d RVT, %d SLVT (SLVT %.1f %%)" [dict get $counts LVT] [dict get $counts RVT] \
+  [dict get $counts SLVT] [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]]
+close $summary
+puts [read [open $reports/place_summary.txt]]
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
