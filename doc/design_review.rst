@@ -248,7 +248,8 @@ Later changes
        length says: a packet whose tail comes early is presented with the phits received, and one whose
        tail has not come at its length is cut there with a bad tail, its remaining phits dropped and
        their credits returned.
-     - planned, because no run corrupts a head's length yet
+     - ``+test=errors``, heads whose length is shorter and longer than the packet, with every credit
+       checked to return
    * - R23
      - The first placement of the spine: the path from a far row's ``sp_`` pins through readiness and
        two arbiters to an allocator register failed setup by 1.1 ns.
@@ -257,7 +258,7 @@ Later changes
        route per channel (``sp_after_*``) because the registered presentation can lag by two granted
        tails. The slot look-ahead moves one cycle earlier, and the cycle counts at the pins stay as
        they were.
-     - every bench run (see the run table in the README), and the spine's placed timing at SS
-       (planned)
+     - every bench run (see the run table in the README), and the spine's placed timing at SS, which
+       still misses (run records r04 and r06)
 
 .. _Specification: spec.html

@@ -100,3 +100,23 @@ beside this table.
      - n/a
      - 3,785.0
      - r05_rtr_link_place
+   * - r06 c
+     - gardena_rtr, NUM_VC 2
+     - placement
+     - -1,985.3
+     - -1,664,858
+     - +17.9 (ideal)
+     - n/a
+     - n/a
+     - 8,924.7
+     - r06_gardena_rtr_place
+   * - r06 e2
+     - gardena_rtr, NUM_VC 2
+     - placement
+     - -381.3
+     - -184,182
+     - +23.1 (ideal)
+     - n/a
+     - n/a
+     - 7,945.6
+     - r06_gardena_rtr_place
