@@ -21,5 +21,7 @@ which the 850 ps output delay leaves 120 ps for; it arrives at 114.4 ps. Every i
 passes. Unlike r03, this run has no scan margin in the uncertainty, so its slack is about 18 ps
 better than the partition will see once the scan flops are in.
 
+.. image:: images/r05_rtr_link_place.png
+
 Not judged: hold (ideal clocks), real scan flops (about 18 ps each in ASAP7, which r03 allowed for),
 the clock tree and routing.
