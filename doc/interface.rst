@@ -494,6 +494,13 @@ flag set, in command order. Its head has this router's COORD in [31:0], length 2
 configuration flag in [42], the address in [61:48] and the data in [95:64], and all other bits are 0.
 Its tail carries only the CRC.
 
+The decoder works through its packets strictly in arrival order, and its replies need node-output
+credits on channel 0, which the packets waiting in the decoder also hold. Read packets sent back to
+back on channel 0 can therefore fill the decoder and leave its replies without credits, which stops
+the decoder for good. To avoid this, wait for the replies of one read packet before you send the next,
+and do not interleave configuration packets on one channel. The router does not protect against this
+case.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
