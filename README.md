@@ -84,7 +84,7 @@ installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 | `signoff run signoff/gardena_rtr.toml` | the full sign-off of a level |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
-`make ci` takes about 45 minutes on 8 threads, most of it in the mutant runs.
+`make ci` took about 30 minutes on 6 threads in a clean clone, 14 of them in the top level's mutant runs.
 
 ## Documents
 
