@@ -51,9 +51,14 @@ global_placement {*}$place_modes -density $density -pad_left 1 -pad_right 1
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, the test nets included
+# The SDC holds the test controls by case analysis, which hides their fanout (every clock gate's
+# test enable) from repair_design; they are freed while it runs and held again afterwards.
 estimate_parasitics -placement
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 
 # Repair setup where the level asks for it
 # The partition's outputs leave registers at the pin with 150 ps to spare, so their flops and
