@@ -29,8 +29,8 @@ placement settings; the figures are at SS with ideal clocks, ``repair_design`` a
      - node guide only, timing-driven global placement
      - placed, setup WNS -372.9 ps, TNS -188,534 ps, 55,679 cells, SLVT 8.3%
    * - e2
-     - run e repeated on the flow and RTL of cc0d88a
-     - placed, setup WNS -381.3 ps, TNS -184,182 ps, 55,631 cells, SLVT 8.3%
+     - run e repeated on the flow and RTL of 071b121, from a clean clone
+     - placed, setup WNS -381.3 ps, TNS -184,182 ps, 55,644 cells, SLVT 8.3%
 
 The placer keeps every cell that is not a member out of a guide. Synthesis keeps names on flops
 only, so the row guides held about 400 cells each, the spine beside rows y, z and t stayed empty, and

@@ -93,12 +93,12 @@ beside this table.
    * - r05
      - rtr_link, NUM_VC 2
      - placement
-     - +5.6
+     - +11.9
      - 0.0
      - -12.0 (ideal)
      - n/a
      - n/a
-     - 3,785.0
+     - 3,782.4
      - r05_rtr_link_place
    * - r06 c
      - gardena_rtr, NUM_VC 2
@@ -118,5 +118,5 @@ beside this table.
      - +23.1 (ideal)
      - n/a
      - n/a
-     - 7,945.6
+     - 7,949.6
      - r06_gardena_rtr_place

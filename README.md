@@ -21,19 +21,19 @@ full sign-off run have not been made yet. The open items are listed in `signoff/
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` placed: WNS +5.6 ps, TNS 0; top placed: WNS -381.3 ps, TNS -184.2 ns, all in the spine's allocator loop (ideal clocks, no scan flops) | r05, r06 at cc0d88a |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` placed: WNS +11.9 ps, TNS 0; top placed: WNS -381.3 ps, TNS -184.2 ns, all in the spine's allocator loop (ideal clocks, no scan flops) | r05, r06 at 071b121 |
 | hold at FF | 8 ps uncertainty | not measured (no clock tree) | |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; scan chains not inserted yet | |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival; early sign-off `sdc` passes | CI |
 | skew | 100 ps across both levels | not measured (no clock tree) | |
-| partition utilization | 52% | 51.7% placed | r05 |
+| partition utilization | 52% | 51.6% placed | r05 |
 | channels between partitions | at most 12 um | 10.1 um between rows; 7.8 um strips at the east and west edges | top floorplan, r06 |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | set in the flow; not routed yet | |
 | SLVT share | at most 32% of cells | `rtr_link` 2.2%, top level 8.3%, placed | r05, r06 |
 | static IR drop | 2% (0.5% partition, 1.5% top) | not measured | |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 787e4bb |
-| cells | about 210,000 placed | 254,327: 8 x 24,837 in `rtr_link` and 55,631 in the top, placed (taps not counted) | r05, r06 |
+| cells | about 210,000 placed | 254,284: 8 x 24,830 in `rtr_link` and 55,644 in the top, placed (taps not counted) | r05, r06 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
@@ -43,7 +43,7 @@ The run records are in `runs/`, with the run table in `runs/runs.rst`.
 The top-level testbench (`tb/`) drives all nine ports through independent link and node peer models
 and checks every packet and reserved phit against a transaction-level reference model. Every run
 below passed in `signoff run signoff/gardena_rtr.toml --only lock,design,bench,mutants` from a clean
-clone of cc0d88a, at `NUM_VC` 2.
+clone of cc0d88a, at `NUM_VC` 2 (the RTL and bench are unchanged since).
 
 | run | what it covers |
 |---|---|
