@@ -65,6 +65,20 @@ and 17 of 20 in `rtr_link`, and 26 of 30 and 17 of 20 in `gardena_rtr`. Coverage
 in a separate run at both levels; it joins CI at RTL freeze. Scan shift and `test_mode` are not
 exercised by any run yet.
 
+Mutants that survive, and why:
+
+| level | mutant | reason |
+|---|---|---|
+| `rtr_link` | 22, credit codes above `NUM_VC` | the spine drops such credits, so no port shows the difference |
+| `rtr_link` | 25, named link held until adoption | the spine's retrain level holds the link in every tested sequence |
+| `rtr_link` | 94, alignment prime count | would need stale alignment entries to act after a core reset; no port sequence found |
+| `rtr_link` | 96, 107, P1 loads and drop grants | change only P1 contents that the spine never forwards |
+| `gardena_rtr` | 3, reply spacing | changes only the gap between reply packets, which the specification leaves free |
+| `gardena_rtr` | 5, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
+| `gardena_rtr` | 16, counter clear address | adds a clear at a local address that the global map cannot reach |
+| `gardena_rtr` | 20, SRAM write clock inverted | the write lands half a cycle later with the same values in a zero-delay simulation |
+| `gardena_rtr` | 92, 99, 110 | named link `tp` after a core reset, output arbiter fairness, counter saturation at 2^32 events: no run yet |
+
 ## Tools
 
 The flow needs the machine's installed tools: Yosys (with `read_slang`), OpenROAD, Verilator,
