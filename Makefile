@@ -127,7 +127,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.sha
 	$$(call run_openroad,$(1),floorplan,2_floorplan)
 
 build/$(1)/3_pdn.sha: FORCE build/$(1)/2_floorplan.odb
-	$$(call stamp,flow/common.tcl flow/pdn.tcl $$(wildcard flow/$(1)/pdn.tcl) flow/$(1)/config.tcl build/$(1)/2_floorplan.odb)
+	$$(call stamp,flow/common.tcl flow/pdn.tcl flow/scan.tcl $$(wildcard flow/$(1)/pdn.tcl) flow/$(1)/config.tcl build/$(1)/2_floorplan.odb $$($(1)_SDC))
 
 build/$(1)/3_pdn.odb: build/$(1)/3_pdn.sha
 	$$(call run_openroad,$(1),pdn,3_pdn)

@@ -5,14 +5,12 @@ read_db $build/3_pdn.odb
 source flow/gates.tcl
 
 # Read the constraints, stopping at the end on names that match nothing and on unconstrained endpoints
-set gate_failures [concat [gate_constraints $::env(SDC_FILE) $reports/place_sdc.log] \
-  [gate_endpoints $reports/place_check_setup.txt]]
+set gate_failures [gate_constraints $::env(SDC_FILE) $reports/place_sdc.log]
 set_wire_models
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
-# Swap in scan flops
+# The scan flops were swapped in at the end of the power grid stage
 source flow/scan.tcl
-scan_swap
 
 # Bar weak cells, clock gates and the flop without a scan twin from repair
 # Clock gates stay as the RTL instantiates them.
@@ -22,6 +20,33 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
 # The partition registers its link and spine ports at the pin, so only the top buffers them.
 if {$buffer_ports} {
   buffer_ports
+}
+
+# Buffer the few inputs that meet logic at the pin
+# The partition registers almost every input at the pin; sign-off wants a buffer ahead of any other
+# load (link_rx_phit[0..2], sp_link_up and sp_port_id fed logic directly in run r09).
+if {!$buffer_ports} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [regexp {^(clk|scan_en|test_mode|scan_in)} [$bterm getName]]} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name input_buffer_$buffered -net_name input_buffered_$buffered
+      incr buffered
+    }
+  }
+  puts "inputs buffered at the pin: $buffered"
 }
 
 # Set the target density above what the rows can hold at least
@@ -57,6 +82,10 @@ global_placement {*}$place_modes -density $density -pad_left 1 -pad_right 1
 
 # Stitch the scan chains by location
 scan_stitch $own_scan_chains
+
+# Stop at the end on unconstrained endpoints
+# The check waits for the chains, since a scan input is an endpoint that only stitching connects.
+set gate_failures [concat $gate_failures [gate_endpoints $reports/place_check_setup.txt]]
 
 # Give each tie load its own tie cell
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]

@@ -180,8 +180,9 @@ proc scan_stitch {chains} {
 
     # Drive the port from a buffer of its own beside the pin
     # Repair removes buffers between a flop and its port, which would put two ports on one net, so
-    # this one is marked dont_touch. global_connect passes over dont_touch cells, so its supply
-    # pins are connected here.
+    # the port's net is marked dont_touch, which keeps the buffer. The buffer itself is not: repair
+    # must be free to buffer the net into its input (RSZ-3006 at the top otherwise). Its supply pins
+    # are connected here.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$chain]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
@@ -191,7 +192,6 @@ proc scan_stitch {chains} {
     $port connect $port_net
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
-    $buffer setDoNotTouch 1
     $port_net setDoNotTouch 1
     puts $report [format "%-6d %-7d %-48s %s" $chain $length [[lindex $members 0] getName] [[lindex $members end] getName]]
   }
