@@ -8,6 +8,18 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
 set block [ord::get_db_block]
 
+# Size up the clock gates
+# Each gate drives its subtree's root buffer. At x1 one gate's output slewed 373 ps and took 220 ps,
+# and with the buffer after it its branch arrived 490 ps after the free registers beside it (run r11).
+set gates_sized 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx1_(ASAP7_75t_.*)$} [[$inst getMaster] getName] -> flavor]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_$flavor]
+    incr gates_sized
+  }
+}
+puts "clock gates sized up to x4: $gates_sized"
+
 # Build the tree
 # The level's own script builds it, since the top's trunk and row taps differ from the partition's tree.
 source flow/$level/cts.tcl
