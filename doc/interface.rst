@@ -123,7 +123,8 @@ and are named from the partition's side. V stands for ``NUM_VC``.
    * - ``rst_n``
      - in
      - 1
-     - core reset, synchronous, active low, from the spine's reset pipeline
+     - core reset, synchronous, active low, from the spine's reset pipeline, and registered once more
+       inside, so the outputs take their reset values at the second rising edge that samples it low
    * - ``cfg_rst_n``
      - in
      - 1
@@ -664,6 +665,11 @@ frame length, at the first frame start that the spine can still reach, which is 
 8 cycles after arming. The first swap also sets the schedule-valid bit. No frame mixes entries of both
 halves.
 
+The slot tables are never reset, and after power-up both halves hold arbitrary data. A swap makes the
+shadow half active as it stands, so every word that the new frame reads must have been written into
+that half since power-up. With the 256-slot frame you therefore write all 128 words of every
+partition's shadow half before the first commit, and those of the other half before the second.
+
 A PHASE write starts an adoption, and so does the end of a core reset while PHASE is enabled. If a
 link is named and enabled, the router sets its slot counter from that link's first marker after the
 write. A marker that the named partition reports on ``sp_marker`` in cycle m leaves its alignment
@@ -735,6 +741,10 @@ Reset at the pins
 While the core reset is asserted, every ``link_*_tx_phit`` carries first-stage training idles and
 ``node_out_phit`` carries training idles. The router ignores ``link_*_rx_phit`` and ``node_in_phit`` and
 returns no credits. When the core reset ends, every link trains.
+
+The core reset is distributed through registers, so the outputs hold their reset values from the
+second rising edge of the core clock after ``rst_n`` falls. Before that edge they go on as before the
+reset, and after power-up they are undefined, so you must not act on them until then.
 
 ``node_out_phit`` carries ordinary idles from the first cycle after the core reset. The node may drive
 phits from the cycle in which ``node_out_phit`` first carries something other than a training idle, and

@@ -214,16 +214,28 @@ module rtr_spine_reset
 
   // Distribute both resets
   // The partitions register their resets once more at their inner edge, so the spine's own pipeline is
-  // one stage longer and every block leaves reset in the same cycle.
-  always_ff @(posedge clk) begin
-    core_stage <= core_run;
-    cfg_stage <= cfg_run;
-    spine_core_stage <= core_stage;
-    spine_cfg_stage <= cfg_stage;
-    spine_rst_n <= spine_core_stage;
-    spine_cfg_rst_n <= spine_cfg_stage;
-    link_rst_n <= {NUM_LINKS{core_stage}};
-    link_cfg_rst_n <= {NUM_LINKS{cfg_stage}};
+  // one stage longer and every block leaves reset in the same cycle. The pin clears the pipeline at
+  // once: from a power-up state of ones it otherwise released the core for the first clock edges.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_stage <= 1'b0;
+      cfg_stage <= 1'b0;
+      spine_core_stage <= 1'b0;
+      spine_cfg_stage <= 1'b0;
+      spine_rst_n <= 1'b0;
+      spine_cfg_rst_n <= 1'b0;
+      link_rst_n <= '0;
+      link_cfg_rst_n <= '0;
+    end else begin
+      core_stage <= core_run;
+      cfg_stage <= cfg_run;
+      spine_core_stage <= core_stage;
+      spine_cfg_stage <= cfg_stage;
+      spine_rst_n <= spine_core_stage;
+      spine_cfg_rst_n <= spine_cfg_stage;
+      link_rst_n <= {NUM_LINKS{core_stage}};
+      link_cfg_rst_n <= {NUM_LINKS{cfg_stage}};
+    end
   end
 
 endmodule

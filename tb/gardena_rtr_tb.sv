@@ -70,6 +70,10 @@ module gardena_rtr_tb;
   int seed;
   int next_id;
 
+  // Pin reset progress, in core clock edges since rst_n fell
+  int reset_edges = 0;
+  bit outputs_defined = 0;
+
   // Monitor state
   bit running;
   bit pin_training [PORTS];
@@ -135,6 +139,36 @@ module gardena_rtr_tb;
     end
     last_rise = now;
   end
+
+  // Count core clock edges in the pin reset
+  // The outputs are undefined after power-up until the reset reaches them, so they are judged only from then on.
+  always @(negedge rst_n) begin
+    reset_edges = 0;
+  end
+
+  always @(posedge clk_out[0]) begin
+    if (!rst_n && reset_edges < RESET_TO_PINS) begin
+      reset_edges++;
+      if (reset_edges == RESET_TO_PINS && !outputs_defined) begin
+        outputs_defined = 1;
+        bench_log::note("pin reset reached the outputs");
+      end
+    end
+  end
+
+  // Stand in the reset value for an output that the reset has not reached
+  function automatic phit_t reset_value();
+    return make_phit('0, KIND_IDLE, SELECT_TRAINING, 3'd0);
+  endfunction
+
+  // Check for training idles once the pin reset has reached the outputs, with an all-zero payload on links
+  function automatic void check_reset_output(input int port, input phit_t phit);
+    if (!is_training(phit) || (port < LINKS && payload_of(phit) != '0)) begin
+      bench_log::error_of_kind($sformatf("reset %0d", port), $sformatf(
+          "%s: %s %0d core clock edges into the pin reset, expected %s", port_name(port), phit_text(phit),
+          reset_edges, port < LINKS ? "a first-stage training idle with an all-zero payload" : "a training idle"));
+    end
+  endfunction
 
   // Trace of the pins for debugging
   longint trace_from;
@@ -217,6 +251,7 @@ module gardena_rtr_tb;
   // Step the peers once a core cycle, half a cycle away from the router's edges
   always @(negedge clk_out[0]) begin
     phit_t next_rx [PORTS];
+    phit_t seen [PORTS];
     logic [1:0] select;
     if (running) begin
       bench_log::cycle++;
@@ -227,14 +262,18 @@ module gardena_rtr_tb;
         if (bench_log::cycle >= trace_from && bench_log::cycle <= trace_to && (trace_port < 0 || trace_port == port)) begin
           $display("[%0d] %s tx %s | rx %s", bench_log::cycle, port_name(port), phit_text(tx[port]), phit_text(rx[port]));
         end
-        monitor(port, tx[port]);
+        seen[port] = outputs_defined ? tx[port] : reset_value();
+        if (!rst_n && reset_edges >= RESET_TO_PINS) begin
+          check_reset_output(port, tx[port]);
+        end
+        monitor(port, seen[port]);
       end
       model.check_credits(bench_log::cycle);
       model.check_reserved_lost(bench_log::cycle);
       for (int link = 0; link < LINKS; link++) begin
-        next_rx[link] = peers[link].step(tx[link]);
+        next_rx[link] = peers[link].step(seen[link]);
       end
-      next_rx[NODE] = node.step(tx[NODE], select);
+      next_rx[NODE] = node.step(seen[NODE], select);
       for (int port = 0; port < PORTS; port++) begin
         rx[port] <= next_rx[port];
       end
@@ -478,14 +517,19 @@ module gardena_rtr_tb;
     last_rise = 0.0;
   endtask
 
+  // Send whole shadow halves, which take about a cycle a word
+  task automatic write_tables(input logic [47:0] table_writes [$]);
+    config_commands_send(table_writes);
+    node_drain(3000);
+  endtask
+
   // Write a schedule, commit it, and wait for the swap
   task automatic commit_schedule(input logic [47:0] table_writes [$]);
     logic [47:0] commands [$];
     logic [31:0] status;
     int waited;
-    commands = table_writes;
-    commands.push_back(write_command(ADDRESS_FRAME, 32'd255));
-    commands.push_back(write_command(ADDRESS_COMMIT, 32'd1));
+    write_tables(table_writes);
+    commands = {write_command(ADDRESS_FRAME, 32'd255), write_command(ADDRESS_COMMIT, 32'd1)};
     write_registers(commands);
     waited = 0;
     do begin
@@ -601,7 +645,7 @@ module gardena_rtr_tb;
     void'($value$plusargs("trace_port=%d", trace_port));
     void'($urandom(seed));
     next_id = 1;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     test_clk = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -634,6 +678,12 @@ module gardena_rtr_tb;
     period_check = 0;
     period_errors = 0;
     last_rise = 0.0;
+
+    // Start the pin reset with a falling edge
+    // Event-driven simulation clears the asynchronous synchronizers only on that edge, where silicon clears
+    // them on the low level, and a synchronizer left at 1 would release the core for one cycle.
+    #0.001;
+    rst_n = 1'b0;
     running = 1;
     $display("run %s: NUM_VC %0d, reference period %0.2f ns", test_name, NUM_VC, ref_period);
     run_test(test_name);

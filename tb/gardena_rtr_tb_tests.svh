@@ -241,11 +241,11 @@
     // Reserved flag with every connection empty
     entries[4][170] = slot_entry(-1, 0, -1, 0, -1, 0, 4);
 
-    for (int link = 0; link < LINKS; link++) begin
-      for (int word = 0; word < 128; word++) begin
-        if (entries[link][2*word] != 0 || entries[link][2*word+1] != 0) begin
-          writes.push_back(table_write(link, word, entries[link][2*word], entries[link][2*word+1]));
-        end
+    // Write every word, because the tables hold arbitrary data after power-up
+    // The words go to the links in turn, so the decoder never has to space two writes to one partition.
+    for (int word = 0; word < 128; word++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        writes.push_back(table_write(link, word, entries[link][2*word], entries[link][2*word+1]));
       end
     end
   endfunction
@@ -1017,6 +1017,9 @@
     bring_up(default_coord, default_ring, 0, 4);
     base_schedule(writes);
     commit_schedule(writes);
+
+    // Fill the other half too, since the commits below rewrite only yp
+    write_tables(writes);
 
     // Full half for yp with a schedule of its own, committed close to frame starts
     for (int trial = 0; trial < 4; trial++) begin

@@ -32,6 +32,9 @@ package rtr_tb_pkg;
   localparam int NODE_OUT_EXTRA = 0;
   localparam int MARKER_LAG = 4;
 
+  // Core clock edges from the fall of rst_n until every output pin holds its reset value
+  localparam int RESET_TO_PINS = 2;
+
   // Link latency from a transmit register to the far pin register, each way
   localparam int PHY_LATENCY = 34;
 
