@@ -15,24 +15,37 @@ write_slack_summary $reports/eco_before.txt
 
 # Take out the fill and decap cells, which were placed after routing
 set block [ord::get_db_block]
+set fill_count 0
 foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
+    incr fill_count
   }
 }
+puts "eco: removed $fill_count fill cells"
 
-# Hold the placed cells, so that only new and resized cells move
-set held {}
-set masters {}
+# Return a cell's outline as a list
+proc outline {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Record each cell's master, place and nets
+set before {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getOrient] $nets [outline $inst]]
 }
 
 # Repair setup, then hold, on the extracted parasitics
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
@@ -40,31 +53,166 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 4 -allow_setup_violations
 set_case_analysis 0 $test_ports
 global_connect
+
+# Legalize the new and resized cells only
+# Every other cell is locked, since a cell that moves drags its pins away from their wires.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement -max_displacement {10 10}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-detailed_placement -max_displacement {10 10}
 
-# Take the wires off every net of a new or resized cell, so that they are routed afresh
-set changed 0
+# Collect the changed cells: new, resized, moved or reconnected, and removed ones
+set changed_names {}
+set areas {}
+set nets_to_clear {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  incr changed
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq $now} {
+    continue
+  }
+  lappend changed_names $name
+  lappend areas [outline $inst]
+  if {[dict exists $before $name]} {
+    lappend areas [lindex [dict get $before $name] 4]
+    foreach net_name [lindex [dict get $before $name] 3] {
+      dict set nets_to_clear $net_name 1
+    }
+  }
+  foreach net_name $nets {
+    dict set nets_to_clear $net_name 1
+  }
+}
+set removed 0
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    lappend areas [lindex $record 4]
+    foreach net_name [lindex $record 3] {
+      dict set nets_to_clear $net_name 1
     }
   }
 }
-puts "eco: $changed new or resized cells"
+puts "eco: [llength $changed_names] new, resized, moved or reconnected cells, $removed removed"
+
+# Widen each changed area by one site, to reach the cells that abut it in its row
+# The areas go into buckets of 5 um, so that each cell is tested against a few only.
+set margin_x [[[lindex [$block getRows] 0] getSite] getWidth]
+set margin_y 0
+set bucket [ord::microns_to_dbu 5]
+set buckets {}
+foreach area $areas {
+  lassign $area x0 y0 x1 y1
+  set box [list [expr {$x0 - $margin_x}] [expr {$y0 - $margin_y}] \
+    [expr {$x1 + $margin_x}] [expr {$y1 + $margin_y}]]
+  lassign $box x0 y0 x1 y1
+  for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+    for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+      dict lappend buckets $gx,$gy $box
+    }
+  }
+}
+
+# Return 1 if a rectangle overlaps one of the widened areas
+proc near_change {x0 y0 x1 y1} {
+  set bucket $::bucket
+  for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+    for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+      if {![dict exists $::buckets $gx,$gy]} {
+        continue
+      }
+      foreach box [dict get $::buckets $gx,$gy] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Add the nets on the pins of neighbouring cells
+# A neighbour's via or pin escape can clash with a new cell's pins, and the router keeps old wires in its first passes.
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+    continue
+  }
+  if {![near_change {*}[outline $inst]]} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets_to_clear [$net getName] 1
+    }
+  }
+}
+puts "eco: $neighbours cells in or beside the changed areas"
+
+# Take the wires off the collected nets, so that they are routed afresh
+set cleared 0
+foreach net_name [dict keys $nets_to_clear] {
+  if {$net_name eq ""} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: removed the wires of $cleared nets"
 global_route -end_incremental
 
-# Route the changed nets and fill again
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# Take the non-default rule off the nets that keep their wires until routing is done
+# Read back from the database, these clock wires showed over 500 spacing misses to rails, pins and
+# other nets, which the router's first, incremental passes cannot repair.
+set ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend ruled_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: [expr {[llength $ruled_nets] / 2}] routed nets with a non-default rule"
+
+# Route the cleared nets
+set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires, at most twice
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.txt
+foreach {net rule} $ruled_nets {
+  $net setNonDefaultRule $rule
+}
+
+# Fill the rows again
 set fill_masters {}
 foreach vt {L R SL} {
   foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -78,10 +226,12 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# Write the final views, then extract and report
+# Write the final views first, since extraction drops the router's patches
 write_db $build/9_eco.odb
 write_def $build/9_eco.def
 write_verilog $build/9_eco.v
+
+# Extract parasitics and report both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/9_eco.spef
