@@ -169,6 +169,21 @@ proc scan_stitch {chains} {
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_[$inst getName]"]
         $output connect $net
+      } elseif {[$net getBTermCount] > 0} {
+        # Take the hop off a port's net through a buffer
+        # Sign-off wants nothing but a buffer between a port and logic, and the next flop's scan
+        # input on the port's net broke that (sp_link_up, run r13).
+        set hop_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+          scan_hop_buffer_[incr ::scan_hops]]
+        lassign [$inst getLocation] x y
+        $hop_buffer setLocation $x $y
+        $hop_buffer setPlacementStatus PLACED
+        set hop [odb::dbNet_create $block scan_hop_$::scan_hops]
+        [$hop_buffer findITerm A] connect $net
+        [$hop_buffer findITerm Y] connect $hop
+        [$hop_buffer findITerm VDD] connect [$block findNet VDD]
+        [$hop_buffer findITerm VSS] connect [$block findNet VSS]
+        set net $hop
       }
     }
     set port [$block findBTerm "scan_out\[$chain\]"]

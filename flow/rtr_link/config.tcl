@@ -19,7 +19,9 @@ set own_scan_chains 4
 
 # Clock tree and repair
 set setup_margin 10
-set hold_margin 6
+# Hold repair keeps 12 ps in hand: at 6 ps, 11 SRAM write-data pins missed by up to 2.8 ps at FF
+# after extraction (run r13), and flat timing reads hold inside a block a few picoseconds worse.
+set hold_margin 12
 
 # Global routing
 # M2 carries the pin escapes under the rails, so it keeps half its tracks in reserve.
