@@ -180,3 +180,33 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - not read
      - r11_gardena_rtr_route_attempt
+   * - r12
+     - gardena_rtr at 89d459d (r11's database, fresh session); PLL trial design
+     - placement read again; PLL pin access trials
+     - -1,036.5
+     - n/a
+     - n/a
+     - n/a
+     - DRT-0073 on r11's PLL view, 0 on the new one
+     - n/a
+     - r12_placement_timing_and_pll_pins
+   * - r13
+     - rtr_link at f2e66b9
+     - sign-off (25 passed, slack and electrical failed)
+     - +2.8
+     - 0
+     - -2.8 at FF
+     - 0
+     - 0
+     - 4,985.5
+     - r13_rtr_link_rebuild
+   * - r14
+     - rtr_link, ECO on r09's final database
+     - ECO routed, extracted
+     - +2.3
+     - 0
+     - +2.7 at FF
+     - n/a
+     - 0
+     - not read
+     - r14_rtr_link_eco

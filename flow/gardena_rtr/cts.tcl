@@ -70,7 +70,6 @@ foreach row {x y z t} {
     [dict get $tap_nets $row]]
 }
 set moved {x 0 y 0 z 0 t 0}
-set spine_sinks {x {} y {} z {} t {}}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isOutputSignal] || [string match clk_trunk_* [$inst getName]]} {
@@ -87,9 +86,6 @@ foreach iterm [$root_net getITerms] {
       }
     }
     set target [dict get $spine_nets $row]
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      dict lappend spine_sinks $row "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
   }
   $iterm disconnect
   $iterm connect $target
@@ -173,12 +169,44 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 }
 puts [format "partition insertion at SS: %.1f ps" $insertion]
 
+# Find the row whose spine root clocks a register, through the tree's buffers and clock gates
+proc spine_row {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set source [$driver getInst]
+    if {[regexp {^clk_spine_([xyzt])$} [$source getName] -> row]} {
+      return $row
+    }
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+      set net [[$source getFirstInput] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# List each row's spine registers, gated ones included
+set spine_sinks {x {} y {} z {} t {}}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [set row [spine_row $inst]] ne ""} {
+    dict lappend spine_sinks $row "[$inst getName]/CLK"
+  }
+}
+dict for {row pins} $spine_sinks {
+  puts "row $row: [llength $pins] spine registers"
+}
+
 # Delay each row's spine root until its registers meet the partitions' registers
 # The spine's registers are timed against the partitions' at every boundary, so they are set to
-# arrive with the partitions' own registers: the tap's arrival at the clock pins plus the
-# partition's insertion delay. Each pass adds a chain of buffers ahead of the spine root.
+# arrive with the partitions' own registers on average: the tap's arrival at the clock pins plus the
+# partition's insertion delay. Each pass adds buffers to a chain ahead of the spine root, or takes
+# some off, by the step that the chain's buffers measure.
 set_propagated_clock [all_clocks]
 set step_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set step 25.0
 set delays 0
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
@@ -190,16 +218,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
       set total [expr {$total + [rise_arrival $pin]}]
     }
     set spine [expr {$total / max(1, [llength [dict get $spine_sinks $row]])}]
-    set count [expr {int(($partition - $spine) / 22.0)}]
-    puts [format "row %s: partitions %.1f ps, spine registers %.1f ps, %d delay buffers" $row $partition $spine $count]
+    set count [expr {int(round(($partition - $spine) / $step))}]
+    puts [format "row %s: partitions %.1f ps, spine registers %.1f ps, %+d delay buffers" $row $partition $spine $count]
     set root [$block findInst clk_spine_$row]
     lassign [$root getLocation] x y
+    set input [$root findITerm A]
     for {set index 0} {$index < $count} {incr index} {
       set name clk_delay_[incr delays]
       set buffer [odb::dbInst_create $block $step_master $name]
       $buffer setLocation $x [expr {$y + 270}]
       $buffer setPlacementStatus PLACED
-      set input [$root findITerm A]
       set feed [$input getNet]
       set net [odb::dbNet_create $block ${name}_clk]
       $net setSigType CLOCK
@@ -207,6 +235,18 @@ for {set pass 0} {$pass < 3} {incr pass} {
       $input connect $net
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $net
+    }
+    for {set index 0} {$index > $count} {incr index -1} {
+      set net [$input getNet]
+      set buffer [[$net getFirstOutput] getInst]
+      if {![string match clk_delay_* [$buffer getName]]} {
+        break
+      }
+      set feed [[$buffer findITerm A] getNet]
+      $input disconnect
+      $input connect $feed
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
     }
   }
   join_node_guide
