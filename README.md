@@ -12,34 +12,34 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r09: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-Its first sign-off run passed DRC, LVS (ASAP7 has no deck, so wires were traced to the pins),
-equivalence, crossings, coverage, mutants, IR drop and routing; it is open on a few picoseconds of
-slack, clock slew and skew, unbuffered ports and the gate-level bench (see `signoff/pending`).
 
-**This design is not signed off.** The link partition has been taken through scan insertion, clock
-tree, routing and fill to GDS, and its first sign-off run is recorded in r09. The top level has a
-clock tree and a global route, but the detailed router cannot reach the PLL's pins, so the top has
-no routed database, GDS or sign-off run yet (r11), and its timing misses by about 1 ns at SS. RTL
-freeze is not declared. The open items are listed in `signoff/pending`.
+**This design is not signed off.** The link partition goes from RTL to GDS with scan, a clock tree,
+routing and fill. Its sign-off run r13 passed 25 of 27 checks (DRC, LVS, equivalence, crossings,
+clocks, IR drop, power, coverage, mutants and the gate-level bench among them) and failed on hold at
+FF by 2.8 ps on 11 SRAM inputs and on one port whose net also carried a scan hop; run r15 repairs
+both. The top level is placed and has its clock tree (r16). It misses setup by 212.7 ps at SS after
+the tree, mostly in clock-gate enables that lose about 250 ps to the spread between gated and free
+registers inside the spine. Its global route, detailed route, GDS and sign-off have not finished.
+RTL freeze is not declared. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` routed and extracted: WNS -2.8 ps, TNS -2.8 ps; sign-off: output setup -23.8 ps on 2 of 442 outputs. Top after global route, unrepaired: WNS -1,080.6 ps, TNS -836 ns | r09 at 843056b, r11 at 89d459d |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: -3.4 ps on 11 of 12,523 endpoints; top after global route, unrepaired: -254.9 ps | r09, r11 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` routed and extracted: WNS +2.8 ps; sign-off setup met. Top placed: WNS -92.6 ps, TNS -4.6 ns; after the tree: WNS -212.7 ps, TNS -38.1 ns | r13 at f2e66b9, r16 at f0a9350 |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: -2.8 ps on 11 of 12,523 endpoints; top after the tree: +3.5 ps at FF, +7.3 ps at SS, with 10,631 hold buffers | r13, r16 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | not measured: the top is not routed. Inside the partition, clock pins 134 to 440 ps from its clock port (FF to SS, the latest an SRAM) | r09 |
-| partition utilization | 52% | 53.4% placed with scan flops; 60.9% routed, with 6,672 hold buffers and the clock tree | r09 |
+| skew | 100 ps across both levels | not measured across the levels: the top is not routed. Partition port skew 28.5 ps at SS (sign-off), latest register 314 ps from the clock port; inside the spine, clock gates and free registers near 380 ps and gated registers up to 633 ps | r13, r16 |
+| partition utilization | 52% | 53.4% placed with scan flops; 60.4% routed, with 5,619 hold buffers and the clock tree | r13 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), not yet frozen | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; edge strips 7.8 to 8.5 um | top floorplan, r11 |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top not routed | r09 |
-| SLVT share | at most 32% of cells | `rtr_link` 2.8% routed; top 14.6% placed | r09, r11 |
-| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.38% (2.7 mV) at 36.3 mW in the bench workload; top not measured | r09 sign-off |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top not routed | r13 |
+| SLVT share | at most 32% of cells | `rtr_link` 3.1% routed (own script); top 14.4% placed | r13, r16 |
+| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.47% (3.3 mV on VSS) at 36.4 mW in the bench workload; top not measured | r13 sign-off |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | 251,532 placed: 8 x 25,015 in `rtr_link` and 51,412 at the top (taps not counted) | r09, r11 |
+| cells | about 210,000 placed | 253,896 placed: 8 x 25,009 in `rtr_link` and 53,824 at the top (taps not counted) | r13, r16 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
@@ -66,9 +66,11 @@ below passed in `signoff run signoff/gardena_rtr.toml --only lock,design,bench` 
 | `align_first`, `align_last` | links 10 cycles apart with the named link earliest (D = 10) and latest (D = 0) |
 
 The reserved bound (7 cycles from the alignment buffer to the transmit pin) and the credit bound (4
-cycles from the buffer read) are assertions on the ports in every run. The mutant draws catch 28 of 30
-and 17 of 20 in `rtr_link` (sign-off run r09), and 26 of 30 and 17 of 20 in `gardena_rtr` (on the
-RTL of 3b40f61). Coverage is 98.8% of lines and 97.6% of branches in `rtr_link` (r09), and was 99.0%
+cycles from the buffer read) are assertions on the ports in every run. The bench judges the pins from
+the second core clock edge after `rst_n` falls and writes every slot-table word before a commit, so
+that the gate-level runs may start from any flop and SRAM state; all 24 passed on the partition in
+sign-off run r13. The mutant draws catch 28 of 30 and 17 of 20 in `rtr_link` (sign-off run r13), and 26 of 30 and 17 of 20 in `gardena_rtr` (on the
+RTL of 3b40f61). Coverage is 98.8% of lines and 97.6% of branches in `rtr_link` (r13), and was 99.0%
 and 97.7% in `gardena_rtr` in a separate run; it now runs in CI. The bench does not exercise scan
 shift or `test_mode`; the scan shift simulation (`make scan-sim`) shifts a pattern through every
 chain of the final netlist instead, and passed on the routed partition (r09).
