@@ -51,11 +51,18 @@ proc scan_swap {} {
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
     set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster SDFHx$drive$suffix] $name]
     $scan setLocation $x $y
     $scan setOrient $orient
     $scan setPlacementStatus $status
+
+    # Keep the flop in its placement guide
+    # Without this the top's node guide lost 5,600 of its 5,700 cells (run r16).
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     dict set nets SE $enable_net
     dict for {pin net} $nets {
       if {$net ne "NULL"} {

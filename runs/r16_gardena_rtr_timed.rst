@@ -76,5 +76,14 @@ Global route
 ------------
 
 Pin access found a planar access point on every macro pin, the PLL's included (``#macroNoAp = 0``).
-Global routing was still in the router's congestion iterations after 30 minutes, where run r11
-(without the hold buffers) took under 5 minutes for the whole stage.
+Global routing was still in the router's congestion iterations (``FastRouteCore::mazeRouteMSMD``)
+after 60 minutes, where run r11 took under 5 minutes for the whole stage, and it was stopped.
+
+.. image:: images/r16_gardena_rtr_cts.png
+
+The picture of the clock tree's database shows why: the node guide north of the PLL (hatched) is
+almost empty, and the rest of the spine is packed. The floorplan put 5,718 cells in the guide, but
+the database after the tree has 81 members. The scan swap rebuilds each flop, and the rebuilt flop
+joined no group, so the node units' 5,600 registers were placed all along the spine (their mean y
+is 207 um, against a guide from 37 to 105 um). This was so in every run of the top since the swap
+was added. The swap now puts each rebuilt flop back into its group (run r17).
