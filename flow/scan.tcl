@@ -177,20 +177,25 @@ proc scan_stitch {chains} {
         set net [odb::dbNet_create $block "scan_[$inst getName]"]
         $output connect $net
       } elseif {[$net getBTermCount] > 0} {
-        # Take the hop off a port's net through a buffer
-        # Sign-off wants nothing but a buffer between a port and logic, and the next flop's scan
-        # input on the port's net broke that (sp_link_up, run r13).
-        set hop_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
-          scan_hop_buffer_[incr ::scan_hops]]
-        lassign [$inst getLocation] x y
-        $hop_buffer setLocation $x $y
-        $hop_buffer setPlacementStatus PLACED
-        set hop [odb::dbNet_create $block scan_hop_$::scan_hops]
-        [$hop_buffer findITerm A] connect $net
-        [$hop_buffer findITerm Y] connect $hop
-        [$hop_buffer findITerm VDD] connect [$block findNet VDD]
-        [$hop_buffer findITerm VSS] connect [$block findNet VSS]
-        set net $hop
+        # Give a port that a chain member drives a buffer of its own
+        # Sign-off wants nothing but a buffer between a port and logic. The next flop's scan input
+        # on the port's net broke that (sp_link_up, run r13), and so did a buffer for the hop
+        # beside the port (run r15).
+        foreach bterm [$net getBTerms] {
+          set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
+            scan_port_buffer_[incr ::scan_port_buffers]]
+          lassign [$inst getLocation] x y
+          $port_buffer setLocation $x $y
+          $port_buffer setPlacementStatus PLACED
+          set port_net [odb::dbNet_create $block scan_port_net_$::scan_port_buffers]
+          $bterm disconnect
+          $bterm connect $port_net
+          [$port_buffer findITerm A] connect $net
+          [$port_buffer findITerm Y] connect $port_net
+          [$port_buffer findITerm VDD] connect [$block findNet VDD]
+          [$port_buffer findITerm VSS] connect [$block findNet VSS]
+          $port_net setDoNotTouch 1
+        }
       }
     }
     set port [$block findBTerm "scan_out\[$chain\]"]
