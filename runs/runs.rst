@@ -210,3 +210,23 @@ routing. The record of each run that decided something is beside this table.
      - 0
      - not read
      - r14_rtr_link_eco
+   * - r15
+     - rtr_link at 26bd95c
+     - sign-off (26 passed, electrical and a stale record row failed)
+     - +1.6
+     - 0
+     - +3.1 at FF
+     - 0
+     - 0
+     - 5,171.3
+     - r15_rtr_link_hold_margin
+   * - r16
+     - gardena_rtr at f0a9350, partition views of r13
+     - clock tree; global route stopped after 60 minutes
+     - -212.7
+     - -38,146
+     - +3.5 at FF
+     - not reached
+     - n/a
+     - not read
+     - r16_gardena_rtr_timed
