@@ -110,11 +110,9 @@ installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 | `make signoff` | both levels to GDS, the sign-off command at each level and every check above (hours) |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
-`make ci` took 31 minutes on 6 threads in a clean clone of 8470d64, 14 of them in the top level's
-mutants. That run failed three steps: a stale pending row in both early runs, the lock pin's input
-delay that sign-off refuses, and the supply case of the placement-gate test. Each is fixed in a later
-commit and was run again alone (both early runs and the gate test pass); the whole of CI was not run
-again.
+`make ci` took 39 minutes on 4 threads, with an empty `HOME`, in a clean clone of 99f5813, 19 of them
+in the top level's bench and mutants, and every step passed. Later commits change the scan script, the
+records and the open items; CI was not run again on them.
 
 ## Documents
 
