@@ -30,3 +30,39 @@ node guide north of the PLL now holds all 5,718 cells that the floorplan gave it
 Setup repair ended at +0.07 ps with no violating endpoint, and legalization then cost 62 ps. The
 worst path is now in the configuration decoder, from ``u_spine.u_cfg.u_rx.read_slot[1]_reg`` to
 ``u_spine.u_cfg.u_reply.entry_data[50]_reg``, where r16's was the allocator loop.
+
+Clock tree
+----------
+
+With the node units in one place, the rows' spine registers end within 17 ps of the partitions'
+registers on average (r16: row x 56 ps late), and hold repair needed 1,918 buffers instead of
+10,631. The stage took 632 s (1,978 s in r16).
+
+.. code-block:: text
+
+   row x: partitions 559.9 ps, spine registers 573.2 ps   (5,905 registers)
+   row y: partitions 558.2 ps, spine registers 566.4 ps   (1,764 registers)
+   row z: partitions 558.1 ps, spine registers 574.7 ps   (1,855 registers)
+   row t: partitions 558.4 ps, spine registers 572.0 ps   (650 registers)
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - SS
+     - -167.6 ps
+     - -43.3 ns
+     - +6.3 ps
+   * - FF
+     - +100.4 ps
+     - 0
+     - -0.0 ps
+
+The worst path is again a configuration counter's clock gate enable: launched at 601.5 ps from
+``u_spine.cfg_payload[42]_reg``, it reaches ``u_spine.u_cfg.g_counter[0].u_counter_gate.u_icg/ENA`` at
+1,496.5 ps, while the gate is clocked at 390.0 ps. Such gates hang on the spine root's tree beside
+their own registers' parents, so every enable loses the gate and its subtree, about 200 ps. Setup
+repair waits for global route at the top.
