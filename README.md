@@ -15,30 +15,31 @@ the slot-table SRAM at the south-west, the spine pins on the west edge and the l
 
 **This design is not signed off.** The link partition goes from RTL to GDS with scan, a clock tree,
 routing and fill. Its sign-off run r15 passed 26 checks (slack, DRC, LVS, equivalence, crossings,
-clocks, IR drop, power, coverage, mutants and the gate-level bench among them) and failed only on one
-port whose net also carries a scan hop (and on a pending row made stale by the run itself). The top level is placed and has its clock tree (r16). It misses setup by 212.7 ps at SS after
-the tree, mostly in clock-gate enables that lose about 250 ps to the spread between gated and free
-registers inside the spine. Its global route, detailed route, GDS and sign-off have not finished.
-RTL freeze is not declared. The open items are listed in `signoff/pending`.
+clocks, IR drop, power, coverage, mutants and the gate-level bench among them) and failed only on
+one port whose net also carries a scan hop (and on a pending row made stale by the run itself). The
+top level is placed and has its clock tree (r17). It misses setup by 167.6 ps at SS after the tree,
+mostly in clock-gate enables: a gate is clocked about 200 ps before the registers behind it. Its
+global route, detailed route, GDS and sign-off have not finished. RTL freeze is not declared. The
+open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +8.6 ps. Top placed: WNS -92.6 ps, TNS -4.6 ns; after the tree: WNS -212.7 ps, TNS -38.1 ns | r15 at 26bd95c, r16 at f0a9350 |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +3.1 ps; top after the tree: +3.5 ps at FF, +7.3 ps at SS, with 10,631 hold buffers | r15, r16 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +8.6 ps. Top placed: WNS -62.0 ps, TNS -8.9 ns; after the tree: WNS -167.6 ps, TNS -43.3 ns | r15 at 26bd95c, r17 at a2815ce |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +3.1 ps; top after the tree: -0.0 ps at FF, +6.3 ps at SS, with 1,918 hold buffers | r15, r17 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | not measured across the levels: the top is not routed. Partition port skew 29.4 ps at SS (sign-off r15), latest register 314 ps from the clock port; inside the spine, clock gates and free registers near 380 ps and gated registers up to 633 ps | r13, r16 |
+| skew | 100 ps across both levels | not measured across the levels: the top is not routed. Partition port skew 29.4 ps at SS (sign-off r15), latest register 314 ps from the clock port; inside the spine, each row's registers within 17 ps of the partitions' on average, clock gates about 200 ps before their registers | r15, r17 |
 | partition utilization | 52% | 53.4% placed with scan flops; 62.2% routed (sign-off's figure), with 8,164 hold buffers and the clock tree | r15 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), not yet frozen | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; edge strips 7.8 to 8.5 um | top floorplan, r11 |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top not routed | r13 |
-| SLVT share | at most 32% of cells | `rtr_link` 3.1% routed (own script); top 14.4% placed | r13, r16 |
+| SLVT share | at most 32% of cells | `rtr_link` 3.1% routed (own script, r13); top 13.1% placed | r13, r17 |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.47% (3.3 mV on VSS) at 36.5 mW in the bench workload; top not measured | r15 sign-off |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | 253,896 placed: 8 x 25,009 in `rtr_link` and 53,824 at the top (taps not counted) | r13, r16 |
+| cells | about 210,000 placed | 253,329 placed: 8 x 25,010 in `rtr_link` and 53,249 at the top (taps not counted) | r15, r17 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
