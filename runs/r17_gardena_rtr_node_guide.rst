@@ -66,3 +66,14 @@ The worst path is again a configuration counter's clock gate enable: launched at
 1,496.5 ps, while the gate is clocked at 390.0 ps. Such gates hang on the spine root's tree beside
 their own registers' parents, so every enable loses the gate and its subtree, about 200 ps. Setup
 repair waits for global route at the top.
+
+Global route
+------------
+
+Global routing with the flow's settings was still in the router's maze stage
+(``FastRouteCore::mazeRouteMSMD``) after 30 minutes, as in r16, where run r11 had routed the top in
+under 5 minutes with no overflow. A second session with only 5 congestion iterations and
+``-allow_congestion`` was started to read the overflow and its map, and had not finished either when
+this record was written. The cause is not found. What differs from r11 is the placement: r11's
+placer and repair did not see the scan flops (record r12), and the timed placement packs the spine's
+logic tighter around the crossbar. Detailed routing, GDS and sign-off of the top were not reached.

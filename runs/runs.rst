@@ -230,3 +230,13 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - not read
      - r16_gardena_rtr_timed
+   * - r17
+     - gardena_rtr at a2815ce, partition views of r13
+     - clock tree; global route not finished
+     - -167.6
+     - -43,334
+     - -0.0 at FF
+     - not reached
+     - n/a
+     - not read
+     - r17_gardena_rtr_node_guide
