@@ -31,7 +31,7 @@ open items are listed in `signoff/pending`.
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | not measured across the levels: the top is not routed. Partition port skew 29.4 ps at SS (sign-off r15), latest register 314 ps from the clock port; inside the spine, each row's registers within 17 ps of the partitions' on average, clock gates about 200 ps before their registers | r15, r17 |
+| skew | 100 ps across both levels | not measured across the levels: the top is not routed. Partition port skew 29.4 ps at SS (sign-off r15), latest register 338 ps from the clock port; inside the spine, each row's registers within 17 ps of the partitions' on average, clock gates about 200 ps before their registers | r15, r17 |
 | partition utilization | 52% | 53.4% placed with scan flops; 62.2% routed (sign-off's figure), with 8,164 hold buffers and the clock tree | r15 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), not yet frozen | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; edge strips 7.8 to 8.5 um | top floorplan, r11 |
