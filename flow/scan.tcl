@@ -180,22 +180,25 @@ proc scan_stitch {chains} {
         # Give a port that a chain member drives a buffer of its own
         # Sign-off wants nothing but a buffer between a port and logic. The next flop's scan input
         # on the port's net broke that (sp_link_up, run r13), and so did a buffer for the hop
-        # beside the port (run r15).
-        foreach bterm [$net getBTerms] {
-          set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
-            scan_port_buffer_[incr ::scan_port_buffers]]
-          lassign [$inst getLocation] x y
-          $port_buffer setLocation $x $y
-          $port_buffer setPlacementStatus PLACED
-          set port_net [odb::dbNet_create $block scan_port_net_$::scan_port_buffers]
-          $bterm disconnect
-          $bterm connect $port_net
-          [$port_buffer findITerm A] connect $net
-          [$port_buffer findITerm Y] connect $port_net
-          [$port_buffer findITerm VDD] connect [$block findNet VDD]
-          [$port_buffer findITerm VSS] connect [$block findNet VSS]
-          $port_net setDoNotTouch 1
+        # beside the port (run r15). The port keeps its net, whose name the netlist gives the port,
+        # and the flop moves to a new one; moving the port instead left two nets of the port's name
+        # in the written netlist (run r18).
+        set port_net $net
+        set net [odb::dbNet_create $block "scan_[$inst getName]"]
+        foreach iterm [$port_net getITerms] {
+          $iterm disconnect
+          $iterm connect $net
         }
+        set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
+          scan_port_buffer_[incr ::scan_port_buffers]]
+        lassign [$inst getLocation] x y
+        $port_buffer setLocation $x $y
+        $port_buffer setPlacementStatus PLACED
+        [$port_buffer findITerm A] connect $net
+        [$port_buffer findITerm Y] connect $port_net
+        [$port_buffer findITerm VDD] connect [$block findNet VDD]
+        [$port_buffer findITerm VSS] connect [$block findNet VSS]
+        $port_net setDoNotTouch 1
       }
     }
     set port [$block findBTerm "scan_out\[$chain\]"]
