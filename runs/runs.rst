@@ -240,3 +240,13 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - not read
      - r17_gardena_rtr_node_guide
+   * - r18
+     - rtr_link at 9149a5f
+     - sign-off stopped after structure failed (two drivers on sp_link_up)
+     - +1.0
+     - 0
+     - +1.3 at FF
+     - 0
+     - 0
+     - not read
+     - r18_rtr_link_port_buffer
