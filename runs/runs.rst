@@ -250,3 +250,13 @@ routing. The record of each run that decided something is beside this table.
      - 0
      - not read
      - r18_rtr_link_port_buffer
+   * - r19
+     - rtr_link at f57a0ba
+     - sign-off: SIGNOFF PASS
+     - +1.3
+     - 0
+     - +0.7 at FF
+     - 0
+     - 0
+     - 5,171.3
+     - r19_rtr_link_signoff

@@ -6,11 +6,11 @@ rtr_link,core_area_um2,10346.4
 rtr_link,die_area_um2,10791.5
 rtr_link,excepted_endpoints,88
 rtr_link,exceptions,8
-rtr_link,hold_slack_ns,0.003079
+rtr_link,hold_slack_ns,0.000737
 rtr_link,max_delays_ns,1
 rtr_link,period_ns,1
-rtr_link,power_mw,36.477
-rtr_link,setup_slack_ns,0.008564
+rtr_link,power_mw,36.4809
+rtr_link,setup_slack_ns,0.007879
 rtr_link,synth_cells,24810
 rtr_link,timed_endpoints,25930
-rtr_link,wire_length_um,186617
+rtr_link,wire_length_um,186562

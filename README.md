@@ -13,21 +13,19 @@ configuration decoder, reset sequencer) and the PLL.
 The picture is the routed link partition from run r09: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
 
-**This design is not signed off.** The link partition goes from RTL to GDS with scan, a clock tree,
-routing and fill. Its sign-off run r15 passed 26 checks (slack, DRC, LVS, equivalence, crossings,
-clocks, IR drop, power, coverage, mutants and the gate-level bench among them) and failed only on
-one port whose net also carries a scan hop (and on a pending row made stale by the run itself). The
-top level is placed and has its clock tree (r17). It misses setup by 167.6 ps at SS after the tree,
-mostly in clock-gate enables: a gate is clocked about 200 ps before the registers behind it. Its
-global route, detailed route, GDS and sign-off have not finished. RTL freeze is not declared. The
+**This design is not signed off.** The link partition `rtr_link` is signed off: run r19 at f57a0ba
+passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS). The top level is placed and has
+its clock tree (r17). It misses setup by 167.6 ps at SS after the tree, mostly in clock-gate
+enables: a gate is clocked about 200 ps before the registers behind it. Its global route did not
+finish, and its detailed route, GDS and sign-off have not been run. RTL freeze is not declared. The
 open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +8.6 ps. Top placed: WNS -62.0 ps, TNS -8.9 ns; after the tree: WNS -167.6 ps, TNS -43.3 ns | r15 at 26bd95c, r17 at a2815ce |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +3.1 ps; top after the tree: -0.0 ps at FF, +6.3 ps at SS, with 1,918 hold buffers | r15, r17 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps. Top placed: WNS -62.0 ps, TNS -8.9 ns; after the tree: WNS -167.6 ps, TNS -43.3 ns | r19 at f57a0ba, r17 at a2815ce |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps; top after the tree: -0.0 ps at FF, +6.3 ps at SS, with 1,918 hold buffers | r19, r17 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
