@@ -156,6 +156,7 @@ module rtr_spine_cfg
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0][7:0] counter_add;
   logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] counter_wake;
   logic [COUNTERS-1:0] counter_gated_clk;
 
   logic [NUM_LINKS-1:0] bus_valid;
@@ -356,23 +357,29 @@ module rtr_spine_cfg
     end
   end
 
+  // Open the decoder's clock gates for any command at the front
+  // A gate is clocked about 150 ps ahead of its registers, and the decode of a command takes most of a
+  // cycle, so each gate opens whenever a command is presented and the exact condition selects the
+  // register's input instead.
   rtr_clk_gate u_bus_gate (
     .clk        (clk),
-    .enable     (bus_issue),
+    .enable     (front_ready),
     .test_enable(scan_en),
     .gated_clk  (bus_gated_clk)
   );
 
   always_ff @(posedge bus_gated_clk) begin
-    link_cfg_write <= bus_write;
-    link_cfg_addr <= bus_addr;
-    link_cfg_wdata <= bus_wdata;
+    if (bus_issue) begin
+      link_cfg_write <= bus_write;
+      link_cfg_addr <= bus_addr;
+      link_cfg_wdata <= bus_wdata;
+    end
   end
 
   // Write the global registers
   rtr_clk_gate u_coord_gate (
     .clk        (clk),
-    .enable     (!cfg_rst_n || (execute && !command_read && command_addr == ADDR_COORD)),
+    .enable     (!cfg_rst_n || front_ready),
     .test_enable(scan_en),
     .gated_clk  (coord_gated_clk)
   );
@@ -380,14 +387,14 @@ module rtr_spine_cfg
   always_ff @(posedge coord_gated_clk) begin
     if (!cfg_rst_n) begin
       coord <= '0;
-    end else begin
+    end else if (execute && !command_read && command_addr == ADDR_COORD) begin
       coord <= command_data;
     end
   end
 
   rtr_clk_gate u_ring_gate (
     .clk        (clk),
-    .enable     (!cfg_rst_n || (execute && !command_read && command_addr == ADDR_RING)),
+    .enable     (!cfg_rst_n || front_ready),
     .test_enable(scan_en),
     .gated_clk  (ring_gated_clk)
   );
@@ -395,7 +402,7 @@ module rtr_spine_cfg
   always_ff @(posedge ring_gated_clk) begin
     if (!cfg_rst_n) begin
       ring <= '0;
-    end else begin
+    end else if (execute && !command_read && command_addr == ADDR_RING) begin
       ring <= command_data;
     end
   end
@@ -571,6 +578,14 @@ module rtr_spine_cfg
   assign counter_add[3] = {7'd0, command_valid && commit_hold && !held_last};
   assign counter_add[4] = {7'd0, adopt_timeout};
 
+  // Wake each counter ahead of its event
+  // A clear or a held command needs a command at the front, and a CRC failure an arriving phit.
+  assign counter_wake[0] = rx_valid;
+  assign counter_wake[1] = resv_conflicts != '0;
+  assign counter_wake[2] = node_resv_drop;
+  assign counter_wake[3] = 1'b0;
+  assign counter_wake[4] = adopt_timeout;
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [7:0] increment;
     logic [32:0] sum;
@@ -578,8 +593,8 @@ module rtr_spine_cfg
     assign counter_clear[index] = execute && !command_read && command_addr == ADDR_COUNTER + 14'(index);
 
     // Add one for a single-bit event, leaving the event out of the carry
-    // The counter is clocked only for its event, a clear or a reset, so the event is always set when the
-    // sum is taken. This keeps the command decode and the CRC check off the 32-bit carry.
+    // The event selects the sum instead, which keeps the command decode and the CRC check off the
+    // 32-bit carry.
     if (index == 1) begin : g_conflicts
       assign increment = counter_add[index];
     end else begin : g_single
@@ -590,7 +605,7 @@ module rtr_spine_cfg
 
     rtr_clk_gate u_counter_gate (
       .clk        (clk),
-      .enable     (!rst_n || counter_clear[index] || counter_add[index] != '0),
+      .enable     (!rst_n || front_ready || counter_wake[index]),
       .test_enable(scan_en),
       .gated_clk  (counter_gated_clk[index])
     );
@@ -600,10 +615,8 @@ module rtr_spine_cfg
     always_ff @(posedge counter_gated_clk[index]) begin
       if (!rst_n || counter_clear[index]) begin
         value <= '0;
-      end else if (sum[32]) begin
-        value <= '1;
-      end else begin
-        value <= sum[31:0];
+      end else if (counter_add[index] != '0) begin
+        value <= sum[32] ? '1 : sum[31:0];
       end
     end
 
