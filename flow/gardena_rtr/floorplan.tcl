@@ -91,39 +91,13 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   }
 }
 
-# Guide the node units north of the PLL
-# The node pool, reset sequencer and configuration decoder sit just north of the PLL, next to the
-# node pins and the PLL controls, and fill the spine up to the top of the x row. The placer keeps
-# every other cell out of a region, so the rows' crossbar logic gets no region of its own: guides
-# beside rows y, z and t emptied the spine there and pushed the allocator into the row channels.
-# Instance names keep the RTL hierarchy, with its brackets escaped. Synthesis names the P1
-# registers of the node pool and the reply source after the crossbar's input bus, so they are
-# matched by that name and kept beside the pool and decoder that load them.
-set node_cells {}
-foreach inst [$block getInsts] {
-  foreach prefix {u_spine.u_node. u_spine.u_reset. u_spine.u_cfg. u_spine.u_xbar_node. node_out_phit
-    u_spine.g_row\\[0\\].u_xbar_row.in_} {
-    if {[string first $prefix [$inst getName]] == 0} {
-      lappend node_cells $inst
-      break
-    }
-  }
-}
-set node_area 0.0
-foreach inst $node_cells {
-  set master [$inst getMaster]
-  set node_area [expr {$node_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-}
-set node_top [expr {[dict get $row_y x] + $link_height}]
-set region [odb::dbRegion_create $block node]
-odb::dbBox_create $region [expr {int($spine_left * $dbu)}] [expr {int($ky1 * $dbu)}] \
-  [expr {int($spine_right * $dbu)}] [expr {int($node_top * $dbu)}]
-set group [odb::dbGroup_create $region node]
-foreach inst $node_cells {
-  $group addInst $inst
-}
-puts [format "guide node: %d cells, %.1f um2, in (%.1f %.1f) (%.1f %.1f)" [llength $node_cells] $node_area \
-  $spine_left $ky1 $spine_right $node_top]
+# No placement guide for the node units
+# A guide held the node pool, reset sequencer and configuration decoder north of the PLL (runs r16,
+# r17). It could hold only their registers: synthesis names the logic between them by number, and
+# the placer keeps every cell that is not a member out of a guide. That logic went beside the PLL and
+# above the guide, so its wires crossed the guide's edge and the PLL's keep-out, and global routing
+# overflowed on 174,702 edges after five passes (r17, all clock rules removed). The placer now sets
+# the node units beside their pins and their logic by itself.
 
 # Set the routing layers
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
