@@ -712,8 +712,18 @@ Clock tree
 
 The clock starts at the PLL's north side. A trunk on M7, at double width and spacing, runs up the spine
 to the die centre. From there a balanced tree on double-width M7 reaches the four row taps within
-100 ps, and each tap drives both partitions' ``clk`` pins (at mid-height of the inner edge) and that
-row's spine registers. A partition's own tree stays at or below 150 ps of insertion.
+100 ps, and each tap drives both partitions' ``clk`` pins (at mid-height of the inner edge). A
+partition's own tree stays at or below 150 ps of insertion.
+
+The spine's registers and clock gates hang on one root beside the trunk's centre buffer. The
+allocator and the crossbar run the whole length of the spine, so a path between two rows shares its
+clock down to that root, and only the spine's own tree is left to the derate. A delay chain ahead of
+the root sets the spine registers' mean arrival to the partitions' registers' (the taps' arrival plus
+the partition's insertion). The tree builder traces through the clock gates from that root, so gated
+and free registers arrive together. A gate is therefore clocked about 150 ps before its registers, and
+each gate's enable is an early condition (a command at the decoder's front, for example), while the
+exact condition selects the register's input. With a root for each row instead, two rows of spine
+registers were clocked 90 ps apart, and gated registers 150 to 190 ps after the free ones (run r17).
 
 Power grid
 ~~~~~~~~~~

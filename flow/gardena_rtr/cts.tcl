@@ -59,17 +59,15 @@ foreach row {x y z t} parent [list $south_out $south_out $north_out $north_out] 
   dict set tap_nets $row [trunk_buffer clk_tap_$row $buffer $spine_x [dict get $row_centre $row] $parent]
 }
 
-# Give each row's spine registers a root of their own beside the tap
-# The partitions' clock pins hang on the tap itself. The spine's registers and clock gates go to the
-# root of the row whose centre is nearest, so that a delay can be set between them below.
-set spine_nets {}
-foreach row {x y z t} {
-  set tap [$block findInst clk_tap_$row]
-  lassign [$tap getLocation] x y
-  dict set spine_nets $row [trunk_buffer clk_spine_$row BUFx12f_ASAP7_75t_L [expr {$x + 4 * $dbu}] $y \
-    [dict get $tap_nets $row]]
-}
-set moved {x 0 y 0 z 0 t 0}
+
+# Give the spine's registers and clock gates one root beside the trunk's middle
+# The allocator and the crossbar run the length of the spine, so their registers share one tree,
+# and a path between two rows has its clock in common down to that tree. With a root and a delay
+# chain for each row, rows y and z were clocked 90 ps apart and the allocator missed by 68 ps at SS
+# (run r17). The partitions' clock pins hang on the taps.
+set middle_y [lindex [[$block findInst clk_trunk_middle] getLocation] 1]
+set spine_net [trunk_buffer clk_spine BUFx12f_ASAP7_75t_L [expr {$spine_x + 4 * $dbu}] $middle_y $middle_out]
+set moved {partitions 0 spine 0}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isOutputSignal] || [string match clk_trunk_* [$inst getName]]} {
@@ -77,76 +75,44 @@ foreach iterm [$root_net getITerms] {
   }
   if {[regexp {^u_link_([xyzt])[pn]$} [$inst getName] -> row]} {
     set target [dict get $tap_nets $row]
+    dict incr moved partitions
   } else {
-    set y [lindex [$inst getLocation] 1]
-    set row x
-    foreach other {y z t} {
-      if {abs($y - [dict get $row_centre $other]) < abs($y - [dict get $row_centre $row])} {
-        set row $other
-      }
-    }
-    set target [dict get $spine_nets $row]
+    set target $spine_net
+    dict incr moved spine
   }
   $iterm disconnect
   $iterm connect $target
-  dict incr moved $row
 }
-dict for {row count} $moved {
-  puts "clock tap $row: $count sinks"
-}
-
-# Let new cells that stand in the node guide join it
-# The placer keeps every cell that is not a member out of a guide, so a clock or repair buffer
-# placed among the node units would otherwise be pushed out of the spine.
-proc join_node_guide {} {
-  set block [ord::get_db_block]
-  set group [$block findGroup node]
-  if {$group eq "NULL"} {
-    return
-  }
-  set box [lindex [[$group getRegion] getBoundaries] 0]
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $group addInst $inst
-    }
-  }
-}
+puts "clock taps: [dict get $moved partitions] partition pins, [dict get $moved spine] spine sinks"
 
 # Keep the trunk where it stands
-join_node_guide
 detailed_placement -max_displacement $max_displacement
-foreach name {clk_trunk_root clk_trunk_middle clk_trunk_south clk_trunk_north} {
+foreach name {clk_trunk_root clk_trunk_middle clk_trunk_south clk_trunk_north clk_spine} {
   [$block findInst $name] setPlacementStatus FIRM
 }
 foreach row {x y z t} {
   [$block findInst clk_tap_$row] setPlacementStatus FIRM
 }
 
-# Build a tree below each spine root and below each clock gate
-# A gated net left off the builder's list gets no tree. The builder splits its list at spaces and
-# reads the brackets of escaped names as patterns, so each gated net takes a plain name first.
-set clock_nets [dict values $spine_nets]
-set gated 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    $net rename clk_gated_[incr gated]
-    lappend clock_nets $net
+# Build the spine's tree below its root, through the clock gates
+# The builder traces from each clock's source, so the constraints' clocks are set aside and one clock
+# is defined at the spine root while it runs: the trunk and taps above stay as drawn. Traced this
+# way the builder balances the gated branches against the free registers. Given the gated nets as a
+# list instead (run r17), it built each branch on its own, and gated registers were clocked 150 to
+# 190 ps after the free registers beside them.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
   }
 }
-set clock_net_names {}
-foreach net $clock_nets {
-  lappend clock_net_names [$net getName]
-}
-clock_tree_synthesis -clk_nets $clock_net_names -root_buf BUFx12f_ASAP7_75t_L \
+delete_clock [all_clocks]
+create_clock -name spine_tree -period 1000 [get_pins clk_spine/Y]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
 repair_clock_nets
-join_node_guide
+delete_clock [all_clocks]
+read_sdc $::env(SDC_FILE)
 
 # Latest rising arrival at a pin over the loaded corners, in ps
 proc rise_arrival {pin_name} {
@@ -169,15 +135,18 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 }
 puts [format "partition insertion at SS: %.1f ps" $insertion]
 
-# Find the row whose spine root clocks a register, through the tree's buffers and clock gates
-proc spine_row {inst} {
+# List the spine's registers, free and gated
+# A register is the spine's when its clock traces back to the spine root through buffers and gates.
+proc spine_register_kind {inst} {
   set net [[$inst findITerm CLK] getNet]
+  set kind free
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
     set source [$driver getInst]
-    if {[regexp {^clk_spine_([xyzt])$} [$source getName] -> row]} {
-      return $row
+    if {[$source getName] eq "clk_spine"} {
+      return $kind
     }
     if {[string match ICG* [[$source getMaster] getName]]} {
+      set kind gated
       set net [[$source findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
       set net [[$source getFirstInput] getNet]
@@ -187,69 +156,80 @@ proc spine_row {inst} {
   }
   return ""
 }
-
-# List each row's spine registers, gated ones included
-set spine_sinks {x {} y {} z {} t {}}
+set spine_sinks {free {} gated {}}
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [set row [spine_row $inst]] ne ""} {
-    dict lappend spine_sinks $row "[$inst getName]/CLK"
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [set kind [spine_register_kind $inst]] ne ""} {
+    dict lappend spine_sinks $kind "[$inst getName]/CLK"
   }
 }
-dict for {row pins} $spine_sinks {
-  puts "row $row: [llength $pins] spine registers"
+set spine_pins [concat [dict get $spine_sinks free] [dict get $spine_sinks gated]]
+puts "spine registers: [llength [dict get $spine_sinks free]] free, [llength [dict get $spine_sinks gated]] gated"
+if {[llength $spine_pins] == 0} {
+  error "cts: no register traces back to the spine root"
 }
 
-# Delay each row's spine root until its registers meet the partitions' registers
+# Mean arrival over a list of pins, in ps
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rise_arrival $pin]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Delay the spine root until its registers meet the partitions' registers
 # The spine's registers are timed against the partitions' at every boundary, so they are set to
-# arrive with the partitions' own registers on average: the tap's arrival at the clock pins plus the
-# partition's insertion delay. Each pass adds buffers to a chain ahead of the spine root, or takes
-# some off, by the step that the chain's buffers measure.
+# arrive with the partitions' own registers on average: the taps' mean arrival at the clock pins plus
+# the partition's insertion delay. Each pass adds buffers to a chain ahead of the spine root, or
+# takes some off, by the step that the chain's buffers measure.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_link_[xyzt][pn]$} [$inst getName]]} {
+    lappend partition_pins "[$inst getName]/clk"
+  }
+}
 set_propagated_clock [all_clocks]
 set step_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set step 25.0
 set delays 0
+set root [$block findInst clk_spine]
+lassign [$root getLocation] root_x root_y
+set input [$root findITerm A]
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  foreach row {x y z t} {
-    set partition [expr {[rise_arrival u_link_${row}p/clk] + $insertion}]
-    set total 0.0
-    foreach pin [dict get $spine_sinks $row] {
-      set total [expr {$total + [rise_arrival $pin]}]
-    }
-    set spine [expr {$total / max(1, [llength [dict get $spine_sinks $row]])}]
-    set count [expr {int(round(($partition - $spine) / $step))}]
-    puts [format "row %s: partitions %.1f ps, spine registers %.1f ps, %+d delay buffers" $row $partition $spine $count]
-    set root [$block findInst clk_spine_$row]
-    lassign [$root getLocation] x y
-    set input [$root findITerm A]
-    for {set index 0} {$index < $count} {incr index} {
-      set name clk_delay_[incr delays]
-      set buffer [odb::dbInst_create $block $step_master $name]
-      $buffer setLocation $x [expr {$y + 270}]
-      $buffer setPlacementStatus PLACED
-      set feed [$input getNet]
-      set net [odb::dbNet_create $block ${name}_clk]
-      $net setSigType CLOCK
-      $input disconnect
-      $input connect $net
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-    }
-    for {set index 0} {$index > $count} {incr index -1} {
-      set net [$input getNet]
-      set buffer [[$net getFirstOutput] getInst]
-      if {![string match clk_delay_* [$buffer getName]]} {
-        break
-      }
-      set feed [[$buffer findITerm A] getNet]
-      $input disconnect
-      $input connect $feed
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-    }
+  set partition [expr {[mean_arrival $partition_pins] + $insertion}]
+  set free [mean_arrival [dict get $spine_sinks free]]
+  set gated [mean_arrival [dict get $spine_sinks gated]]
+  set spine [mean_arrival $spine_pins]
+  set count [expr {int(round(($partition - $spine) / $step))}]
+  puts [format "spine pass %d: partitions %.1f ps, spine registers %.1f ps (free %.1f, gated %.1f), %+d delay buffers" \
+    $pass $partition $spine $free $gated $count]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_delay_[incr delays]
+    set buffer [odb::dbInst_create $block $step_master $name]
+    $buffer setLocation $root_x [expr {$root_y + 270}]
+    $buffer setPlacementStatus PLACED
+    set feed [$input getNet]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
   }
-  join_node_guide
+  for {set index 0} {$index > $count} {incr index -1} {
+    set net [$input getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    if {![string match clk_delay_* [$buffer getName]]} {
+      break
+    }
+    set feed [[$buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
   detailed_placement -max_displacement $max_displacement
 }
 
