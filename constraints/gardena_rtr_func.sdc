@@ -55,10 +55,12 @@ set_false_path -hold -from [get_pins u_pll/LOCK]
 
 # Scan ports
 # scan_in reaches only scan multiplexers, which scan_en holds on the functional input in this mode.
-set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+# The chains of the north partitions run 400 um from their pins on the south edge, so the outside
+# keeps 200 ps of the cycle here. The tester uses these ports only in shift mode.
+set_input_delay {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # scan_out carries the last chain register's value in functional mode. Nothing reads it, but it is
 # timed like any other output so that no endpoint is left without a check.
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -85,6 +85,15 @@ from = ["test_mode", "scan_en"]
 reason = "test controls, held still within each mode by the tester and changed only between modes"
 
 # Ports that the locked limits leave open
+# Scan ports carry nothing in functional mode, and the north partitions' chains cross the die to them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
