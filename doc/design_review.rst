@@ -260,5 +260,33 @@ Later changes
        they were.
      - every bench run (see the run table in the README), and the spine's placed timing at SS, which
        still misses (run records r04 and r06)
+   * - R24
+     - The clock of a path between the spine and a partition is common only down to the trunk's centre.
+       With 291 ps of insertion inside the partition (the plan allowed 150 ps), up to about 391 ps of
+       each side's clock is not shared, and the derate takes about 39 ps of such a path against the 25 ps
+       that the plan assumed.
+     - high
+     - None in the tree; the spine registers' mean arrival is set to the partitions' registers', and
+       the boundary paths are judged with both levels together.
+     - planned: flat timing across both levels at SS and FF, and the cross-level skew from
+       ``u_pll/CLKOUT``
+   * - R25
+     - With the tree traced through the clock gates, a gate is clocked about 150 ps before its
+       registers, so each gate's enable has that much less of the cycle. An enable that the decoder
+       drew from the exact write condition missed by 153 ps at SS after the trial tree of run r17.
+     - medium
+     - Each gate opens on an early superset (a command at the decoder's front, a counter's wake-up
+       events, reset) and the exact condition selects the register's input, which holds its value
+       otherwise.
+     - every bench run, coverage and the mutants at the commit that made the change, and the clock
+       gating checks of the top's sign-off at SS (planned)
+   * - R26
+     - The node port's registers hang on the spine root and arrive at about 571 ps. The question was
+       whether the node port's budgets then miss their outside.
+     - not a fault
+     - None. The constraints count the port budgets from the registers' mean arrival
+       (``at_mean_arrival``), and the forwarded clocks are matched to them.
+     - the top's sign-off port timing (planned); hold at FF between the spine and rows x and t is left
+       to flat timing at FF
 
 .. _Specification: spec.html
