@@ -238,3 +238,44 @@ create_ndr -name trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
 foreach net [list $root_net $root_out $middle_out $south_out $north_out {*}[dict values $tap_nets]] {
   assign_ndr -ndr trunk -net [$net getName]
 }
+
+# Delay the scan hops that the tree leaves short of hold
+# The chains are stitched by location before the tree, so a hop can run from a register on one branch
+# to one on another that is clocked later. After the tree of run r20's trial, 1,309 of the 1,756 hold
+# misses were such hops in shift mode, and hold repair, which takes one endpoint at a time and times
+# the whole design after each, had not finished after 40 minutes. Each short hop gets a string of
+# buffers here, sized from one timing update; hold repair takes what is left.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
+set hop_report [file join $reports cts_scan_hops.txt]
+report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end \
+  > $hop_report
+set hop_step 12.0
+set hop_margin 6.0
+set hops 0
+set hop_buffers 0
+set report_file [open $hop_report]
+while {[gets $report_file line] >= 0} {
+  if {![regexp {^(\S+/SI) \(SDFH\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name slack]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1} {
+    error "cts: scan hop $pin_name not found"
+  }
+  set count [expr {int(ceil((-$slack + $hop_margin) / $hop_step))}]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  incr hops
+  for {set index 0} {$index < $count} {incr index} {
+    incr hop_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name scan_hold_$hop_buffers -net_name scan_hold_${hop_buffers}_net
+  }
+}
+close $report_file
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts "scan hops short of hold: $hops, given $hop_buffers buffers"
