@@ -9,8 +9,8 @@ rtr_link,exceptions,8
 rtr_link,hold_slack_ns,0.000737
 rtr_link,max_delays_ns,1
 rtr_link,period_ns,1
-rtr_link,power_mw,36.4809
+rtr_link,power_mw,36.4813
 rtr_link,setup_slack_ns,0.007879
 rtr_link,synth_cells,24810
 rtr_link,timed_endpoints,25930
-rtr_link,wire_length_um,186562
+rtr_link,wire_length_um,186560
