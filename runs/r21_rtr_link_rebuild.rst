@@ -2,7 +2,7 @@ rtr_link: built again from the repository on a new machine, signed off
 ======================================================================
 
 The build folder was lost with the machine that held it, so the partition went through every
-stage again from the committed files at commit 4af92d5, whose partition sources, scripts and
+stage again from the committed files at commit 21c177e, whose partition sources, scripts and
 constraints are those of run r19 (``make final abstract LEVEL=rtr_link THREADS=6``, the thread
 count of r19). The new machine has 15 cores at 2.0 GHz. ``signoff run signoff/rtr_link.toml
 --record -j 5`` then ran on the result.
