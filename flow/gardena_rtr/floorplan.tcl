@@ -39,18 +39,23 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # strap of the partition on the top's tracks, in both orientations.
 set macro_halo_x 1.08
 set macro_halo_y 1.08
-set west_x $edge_strip
-set east_x [expr {$die_width - $edge_strip - $link_width}]
+set west_x [snap $edge_strip 0.432]
+# The east column mirrors the west about the die's centre. Snapped down from the die's east edge
+# (up to run r22), it stood one grid step west of that, and its inner-edge pins fell 0.024 um past a
+# line of the global router's 0.57 um grid, in the first column of cells inside the partition, which
+# has no vertical track. Global routing overflowed there at rows x and t (run r20), and no longer
+# did when a probe moved the column east by that step.
+set east_x [expr {round(($die_width - $west_x - $link_width) / 0.432) * 0.432}]
 set row_y {}
 for {set index 0} {$index < 4} {incr index} {
   set row [lindex $rows $index]
   set y [snap [expr {$edge_strip + $index * ($link_height + $row_channel)}] 0.192]
   dict set row_y $row $y
-  place_macro -macro_name u_link_${row}p -location [list [snap $east_x 0.432] $y] -orientation R0 -exact
-  place_macro -macro_name u_link_${row}n -location [list [snap $west_x 0.432] $y] -orientation MY -exact
+  place_macro -macro_name u_link_${row}p -location [list $east_x $y] -orientation R0 -exact
+  place_macro -macro_name u_link_${row}n -location [list $west_x $y] -orientation MY -exact
 }
-set spine_left [expr {[snap $west_x 0.432] + $link_width}]
-set spine_right [snap $east_x 0.432]
+set spine_left [expr {$west_x + $link_width}]
+set spine_right $east_x
 set spine_centre [expr {($spine_left + $spine_right) / 2.0}]
 
 # Place the PLL at the south end of the spine, centred
