@@ -260,3 +260,33 @@ routing. The record of each run that decided something is beside this table.
      - 0
      - 5,171.3
      - r19_rtr_link_signoff
+   * - r20
+     - gardena_rtr at 4af92d5, interim partition views from r21's clock-tree database
+     - clock tree without repair; global route stopped after 60 minutes (a 3-pass probe left 10 overflows)
+     - -0.5 placed (ideal clocks); -69.7 after the tree
+     - -0.5 placed; -6,490 after the tree
+     - -76.5 at SS, -56.9 at FF, before repair
+     - 10 (probe, 3 passes)
+     - n/a
+     - 8,828.5 placed, taps included
+     - r20_gardena_rtr_one_root
+   * - r21
+     - rtr_link at 21c177e (the sources of r19)
+     - sign-off: SIGNOFF PASS
+     - +1.3
+     - 0
+     - +0.7 at FF
+     - 0
+     - 0
+     - 5,171.3
+     - r21_rtr_link_rebuild
+   * - r22
+     - gardena_rtr at e81ec56, partition views of r21
+     - clock tree, stopped in hold repair (floorplan changed)
+     - -13.7 placed (ideal clocks); -66.2 after the tree
+     - -13.7 placed
+     - not read
+     - not reached
+     - n/a
+     - 8,842.7 placed, taps included
+     - r22_gardena_rtr_final_views
