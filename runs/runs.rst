@@ -290,3 +290,13 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - 8,842.7 placed, taps included
      - r22_gardena_rtr_final_views
+   * - r23
+     - gardena_rtr at 062b74f, partition views of r21
+     - placement; clock tree running
+     - -7.1 placed (ideal clocks)
+     - -12.9 placed
+     - not reached
+     - not reached
+     - n/a
+     - 8,824.4 placed, taps included
+     - r23_gardena_rtr_mirrored

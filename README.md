@@ -16,8 +16,9 @@ the slot-table SRAM at the south-west, the spine pins on the west edge and the l
 **This design is not signed off.** The link partition `rtr_link` is signed off: run r19 at f57a0ba
 passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS), and run r21 built it again from
 the repository at 21c177e and passed again with the same slack. The top level is placed with the
-final partition views (r22, setup -13.7 ps at SS with ideal clocks) and its clock tree is balanced
-(r20, r22), but it is not routed: global routing leaves a few overflows in the east partitions' pin
+final partition views on a floorplan with the east partitions mirrored about the die centre (r23,
+setup -7.1 ps at SS with ideal clocks) and its clock tree is balanced (r20, r22), but it is not
+routed: global routing on the earlier floorplan left a few overflows in the east partitions' pin
 fields and did not finish its congestion passes (r20). Its detailed route, GDS and sign-off have not
 been run. RTL freeze is not declared. The open items are listed in `signoff/pending`.
 
@@ -25,7 +26,7 @@ been run. RTL freeze is not declared. The open items are listed in `signoff/pend
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -13.7 ps, TNS -13.7 ps (r22); after the tree, before repair: WNS -69.7 ps, TNS -6.5 ns (r20) | r19 at f57a0ba, r21 at 21c177e, r22 at e81ec56, r20 at 4af92d5 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -7.1 ps, TNS -12.9 ps (r23; -13.7 ps on the earlier floorplan, r22); after the tree, before repair: WNS -69.7 ps, TNS -6.5 ns (r20) | r19 at f57a0ba, r21 at 21c177e, r23 at 062b74f, r22 at e81ec56, r20 at 4af92d5 |
 | hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree, before repair: -56.9 ps at FF, -76.5 ps at SS, 1,309 of the 1,756 misses on scan hops (r20) | r19, r21, r20 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
@@ -35,10 +36,10 @@ been run. RTL freeze is not declared. The open items are listed in `signoff/pend
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), not yet frozen | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before) | top floorplan, r11, r23 |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top not routed | r13 |
-| SLVT share | at most 32% of cells | `rtr_link` 3.1% routed (own script, r13), 2.1% placed (r21); top 14.2% placed | r13, r21, r22 |
+| SLVT share | at most 32% of cells | `rtr_link` 3.1% routed (own script, r13), 2.1% placed (r21); top 14.0% placed | r13, r21, r23 |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.47% (3.3 mV on VSS) at 36.5 mW in the bench workload; top not measured | r15 sign-off |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | 254,687 placed: 8 x 25,010 in `rtr_link` and 54,607 at the top (taps not counted) | r21, r22 |
+| cells | about 210,000 placed | 254,642 placed: 8 x 25,010 in `rtr_link` and 54,562 at the top (taps not counted) | r21, r23 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
