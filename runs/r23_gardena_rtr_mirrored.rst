@@ -24,8 +24,45 @@ Placement
 The stage took 1,397 s. The picture is ``images/r23_gardena_rtr_place.png``: as in r20, the spine's
 logic fills rows y and z densely and thins out toward the PLL and above row t.
 
+Clock tree
+----------
+
+.. code-block:: text
+
+   clock gates sized up to x4: 51
+   spine pass 0: partitions 571.0 ps, spine registers 458.3 ps (free 455.9, gated 460.6), +5 delay buffers
+   spine pass 1: partitions 570.3 ps, spine registers 593.3 ps (free 590.4, gated 596.3), -1 delay buffers
+   spine pass 2: partitions 570.3 ps, spine registers 567.7 ps (free 564.8, gated 570.7), +0 delay buffers
+   scan hops short of hold: 1458, given 2654 buffers
+   [INFO RSZ-0046] Found 2591 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2801 hold buffers.
+
+Before the hop pass, 1,894 endpoints missed hold with the test controls free, 1,460 of them scan
+hops. Hold repair then took the rest in about 35 minutes; the whole stage took 2,393 s. Setup repair
+waits for global route (the level's settings), so setup still misses after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+   * - SS
+     - -59.1 ps
+     - -4.96 ns
+     - +6.4 ps
+   * - FF
+     - +149.1 ps
+     - 0
+     - +2.3 ps
+
+The worst setup paths run from the router's coordinate register ``u_spine.coord[25]_reg`` to the
+node pool's output-channel fields (``u_spine.u_node.u_pool.entry_ovc[45]_reg``). The design area
+after the stage is 96,605 um2 (73% of the core, partitions and PLL included).
+
 Later stages
 ------------
 
-The clock tree stage was running when this record was written; its results, global and detailed
+Global routing was started on this database when this record was written; its results, detailed
 routing, GDS and sign-off are not in this record.

@@ -292,10 +292,10 @@ routing. The record of each run that decided something is beside this table.
      - r22_gardena_rtr_final_views
    * - r23
      - gardena_rtr at 062b74f, partition views of r21
-     - placement; clock tree running
-     - -7.1 placed (ideal clocks)
-     - -12.9 placed
-     - not reached
+     - clock tree; global route running
+     - -7.1 placed (ideal clocks); -59.1 after the tree
+     - -12.9 placed; -4,964 after the tree
+     - +2.3 at FF
      - not reached
      - n/a
      - 8,824.4 placed, taps included

@@ -26,8 +26,8 @@ been run. RTL freeze is not declared. The open items are listed in `signoff/pend
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -7.1 ps, TNS -12.9 ps (r23; -13.7 ps on the earlier floorplan, r22); after the tree, before repair: WNS -69.7 ps, TNS -6.5 ns (r20) | r19 at f57a0ba, r21 at 21c177e, r23 at 062b74f, r22 at e81ec56, r20 at 4af92d5 |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree, before repair: -56.9 ps at FF, -76.5 ps at SS, 1,309 of the 1,756 misses on scan hops (r20) | r19, r21, r20 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -7.1 ps, TNS -12.9 ps (r23; -13.7 ps on the earlier floorplan, r22); after the tree, before setup repair: WNS -59.1 ps, TNS -5.0 ns (r23) | r19 at f57a0ba, r21 at 21c177e, r23 at 062b74f, r22 at e81ec56, r20 at 4af92d5 |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.3 ps at FF, +6.4 ps at SS, with 2,654 buffers on scan hops and 2,801 from repair (r23) | r19, r21, r23 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
