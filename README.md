@@ -17,8 +17,8 @@ the slot-table SRAM at the south-west, the spine pins on the west edge and the l
 passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS), and run r21 built it again from
 the repository at 21c177e and passed again with the same slack. The top level is placed with the
 final partition views on a floorplan with the east partitions mirrored about the die centre (r23,
-setup -7.1 ps at SS with ideal clocks) and its clock tree is balanced (r20, r22), but it is not
-routed: global routing on the earlier floorplan left a few overflows in the east partitions' pin
+setup -7.1 ps at SS with ideal clocks) and has its clock tree, with hold met at both corners and
+setup at -59.1 ps before repair (r23), but it is not routed: global routing on the earlier floorplan left a few overflows in the east partitions' pin
 fields and did not finish its congestion passes (r20). Its detailed route, GDS and sign-off have not
 been run. RTL freeze is not declared. The open items are listed in `signoff/pending`.
 
