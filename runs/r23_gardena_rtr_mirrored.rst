@@ -61,8 +61,26 @@ The worst setup paths run from the router's coordinate register ``u_spine.coord[
 node pool's output-channel fields (``u_spine.u_node.u_pool.entry_ovc[45]_reg``). The design area
 after the stage is 96,605 um2 (73% of the core, partitions and PLL included).
 
-Later stages
+Global route
 ------------
 
-Global routing was started on this database when this record was written; its results, detailed
+Pin access and global routing took about 12 minutes together (16:23 to 16:35 by the reports'
+times), where r20's placement had kept the router's congestion passes going for over 60 minutes.
+The stage calls ``global_route`` without ``-allow_congestion``, which stops the stage on any overflow
+left, and the stage went on to its reports; no congestion report file was written. The overflow
+figures themselves were still in the log's buffer when this record was written.
+
+Before repair, with global-route parasitics:
+
+.. code-block:: text
+
+   ss  setup WNS   -148.7 ps  TNS     -31000.8 ps
+   ss  hold  WNS    -22.7 ps  TNS      -1843.7 ps
+   ff  setup WNS    180.1 ps  TNS          0.0 ps
+   ff  hold  WNS     -9.3 ps  TNS       -195.8 ps
+
+   u_spine.u_alloc.g_input[2].u_input.skip_count[1]_reg -> u_spine.u_alloc.g_input[2].u_input.last[0]_reg
+
+Setup is 90 ps worse than the tree stage's placement estimate, on the allocator's loop again. The
+stage's setup and hold repair were running when this record was written; their results, detailed
 routing, GDS and sign-off are not in this record.

@@ -292,11 +292,11 @@ routing. The record of each run that decided something is beside this table.
      - r22_gardena_rtr_final_views
    * - r23
      - gardena_rtr at 062b74f, partition views of r21
-     - clock tree; global route running
-     - -7.1 placed (ideal clocks); -59.1 after the tree
-     - -12.9 placed; -4,964 after the tree
-     - +2.3 at FF
-     - not reached
+     - global route (repair running)
+     - -7.1 placed (ideal clocks); -59.1 after the tree; -148.7 at global route before repair
+     - -12.9 placed; -4,964 after the tree; -31,001 at global route before repair
+     - +2.3 at FF after the tree; -9.3 at FF at global route before repair
+     - none left (the stage stops on overflow)
      - n/a
      - 8,824.4 placed, taps included
      - r23_gardena_rtr_mirrored

@@ -18,9 +18,10 @@ passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS), and run r21 
 the repository at 21c177e and passed again with the same slack. The top level is placed with the
 final partition views on a floorplan with the east partitions mirrored about the die centre (r23,
 setup -7.1 ps at SS with ideal clocks) and has its clock tree, with hold met at both corners and
-setup at -59.1 ps before repair (r23), but it is not routed: global routing on the earlier
-floorplan left a few overflows in the east partitions' pin fields and did not finish its congestion
-passes (r20). Its detailed route, GDS and sign-off have not been run. RTL freeze is not declared. The open items are listed in `signoff/pending`.
+setup at -59.1 ps before repair (r23). Its global route finished in about 12 minutes on that
+floorplan with no overflow left (r23; on the earlier floorplan the congestion passes did not finish,
+r20), and misses setup by 148.7 ps at SS before repair. Its detailed route, GDS and sign-off have not
+been run. RTL freeze is not declared. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
