@@ -146,7 +146,7 @@ build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
 	$$(call run_openroad,$(1),cts,5_cts,ff)
 
 build/$(1)/6_grt.sha: FORCE build/$(1)/5_cts.odb
-	$$(call stamp,flow/common.tcl flow/grt.tcl flow/$(1)/config.tcl build/$(1)/5_cts.odb $$($(1)_SDC))
+	$$(call stamp,flow/common.tcl flow/grt.tcl $$(wildcard flow/$(1)/grt.tcl) flow/$(1)/config.tcl build/$(1)/5_cts.odb $$($(1)_SDC))
 
 build/$(1)/6_grt.odb: build/$(1)/6_grt.sha
 	$$(call run_openroad,$(1),grt,6_grt,ff)

@@ -1,0 +1,54 @@
+gardena_rtr: setup repair at global route
+=========================================
+
+The global-route stage of run r23 was cut off during its repair. Run r24 runs it again on r23's
+clock-tree database (``make grt LEVEL=gardena_rtr THREADS=8``), first with the scripts of commit
+4883b70 and then with setup repair limited to the worst endpoint.
+
+First attempt: every violating endpoint
+---------------------------------------
+
+Pin access and global routing took 14 minutes (17:24 to 17:38), and the timing before repair was
+the same as r23's to the last digit:
+
+.. code-block:: text
+
+   ss  setup WNS   -148.7 ps  TNS     -31000.8 ps
+   ss  hold  WNS    -22.7 ps  TNS      -1843.7 ps
+   ff  setup WNS    180.1 ps  TNS          0.0 ps
+   ff  hold  WNS     -9.3 ps  TNS       -195.8 ps
+
+The stage's log is written in large blocks, and nothing of the repair reached it. A stack trace taken
+after 40 and 62 minutes showed ``repair_timing -setup -repair_tns 100`` in the timer's arrival and
+required-time updates. The stage was stopped after 83 minutes of repair (5,813 s in all), with no
+result.
+
+Probe: the worst endpoint alone
+-------------------------------
+
+A copy of the stage's steps, run beside it at six threads with its output unbuffered, left out
+``pin_access`` ahead of ``global_route``. Global routing took 136 s and ``repair_design`` 28 s, and
+the timing before repair was much better than the stage's:
+
+.. code-block:: text
+
+   wns max -65.93
+   tns max -13081.92
+   [INFO RSZ-0094] Found 634 endpoints with setup violations.
+
+With ``-repair_tns 0`` the repair reached -28.7 ps within its first 200 iterations and then
+stayed there on ``u_spine.u_cfg.counter[26]_reg`` (the statistics counters' 32-bit saturating
+add), working down the TNS (-13.1 ns to -1.76 ns by iteration 300, 403 endpoints left). The probe
+was stopped there.
+
+Where the stage's worst path runs, in r23's clock-tree database: ``skip_count[1]_reg`` of
+allocator input 2 drives a BUFx5 at y = 275.7 um, whose net runs 81 um down to the length select
+at y = 194.4 um (OA211x2, 319 ps with the slew that the wire gives it); the path then climbs back
+to ``last[0]_reg`` near y = 283 um. Why pin access ahead of global routing makes the stage's
+estimate 83 ps worse than the probe's was not found.
+
+Second attempt
+--------------
+
+Setup repair at the top now works on the worst endpoint only (``grt_repair_tns 0`` in the top's
+settings for this stage alone). The stage was started again at 19:16.
