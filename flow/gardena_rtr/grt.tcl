@@ -1,7 +1,9 @@
 # gardena_rtr settings for global routing alone, so that changing them restarts no earlier stage
 
-# Setup repair works on the worst endpoint only. Working through every violating endpoint ran for
-# 83 minutes from -148.7 ps without finishing (run r24). On the worst endpoint alone, a probe from
-# the same clock tree went from -65.9 to -28.7 ps in its first 200 iterations. The endpoints left
-# go to the ECO stage on the routed database.
+# Setup repair works on the worst endpoint only, for at most 300 iterations. Working through every
+# violating endpoint ran for 83 minutes from -148.7 ps without finishing (run r24), and the worst
+# endpoint alone was still at it after 38 minutes. A probe from the same clock tree went from -65.9
+# to -28.7 ps on the worst endpoint in its first 200 iterations, and no further in the next 100, at
+# about 9 s an iteration. The endpoints left go to the ECO stage on the routed database.
 set grt_repair_tns 0
+set grt_repair_iterations 300
