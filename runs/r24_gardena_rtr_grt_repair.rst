@@ -47,8 +47,50 @@ at y = 194.4 um (OA211x2, 319 ps with the slew that the wire gives it); the path
 to ``last[0]_reg`` near y = 283 um. Why pin access ahead of global routing makes the stage's
 estimate 83 ps worse than the probe's was not found.
 
-Second attempt
---------------
+Pin access decides the estimate
+-------------------------------
 
-Setup repair at the top now works on the worst endpoint only (``grt_repair_tns 0`` in the top's
-settings for this stage alone). The stage was started again at 19:16.
+Two more probes ran the same steps at three threads each, one with ``pin_access`` ahead of
+``global_route`` and one without, and read the stage's worst path and its nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - setup WNS
+     - ``net16680`` (BUFx5 to the length select)
+     - guide boxes of ``net16680``
+     - worst path through ``place16680``
+   * - without pin access
+     - -65.9 ps
+     - 20.4 fF
+     - 32
+     - +35.8 ps
+   * - with pin access
+     - -148.7 ps
+     - 37.5 fF
+     - 193
+     - -148.7 ps
+
+With pin access the router sends that net round a detour of about twice its length, and the
+same happens elsewhere (TNS -31.0 against -13.1 ns). The stage keeps pin access, as the stock flow
+does, since the detailed router follows these guides; the cause of the detours was not found.
+
+Second and third attempts
+-------------------------
+
+Setup repair at the top then worked on the worst endpoint only (``grt_repair_tns 0`` in
+``flow/gardena_rtr/grt.tcl``, settings for this stage alone, commit bd92c91). From 19:29 it was
+still repairing at 20:07 (38 minutes), with nothing in the log, and was stopped. The limit of 300
+iterations (commit 1b32d05) bounds it at about 45 minutes at the probe's rate. The stage was started
+again at 20:07.
+
+The partition's stamp
+---------------------
+
+``flow/grt.tcl`` is shared, so these edits change the inputs of the partition's global-route
+stage, though the partition runs the same commands as before. Its stage was run once again from
+r21's clock tree (949 s at six threads): every cell, master, location, orientation and connection in
+the new ``6_grt.odb`` matched r21's, but the file's bytes did not, so the stamp of the next stage
+would have changed. r21's database and stamp were put back, and the top's runs since then use
+``make -o build/rtr_link/6_grt.odb``. A plain ``make`` runs the partition again from global route.
