@@ -25,16 +25,21 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/grt_setup
 write_slack_summary $reports/grt_before_repair.txt
 unset_case_analysis $test_ports
 repair_design
-# The share of violating endpoints that setup repair works through, and the most iterations it may
-# take (0 for no limit); a level may set them in flow/LEVEL/grt.tcl, which holds its settings for
-# this stage alone
+# The share of violating endpoints that setup repair works through, the most iterations it may
+# take (0 for no limit), and whether it ends with its last-gasp sizing pass, which visits every
+# violating endpoint whatever the share; a level may set them in flow/LEVEL/grt.tcl, which holds
+# its settings for this stage alone
 set grt_repair_tns 100
 set grt_repair_iterations 0
+set grt_last_gasp 1
 if {[file exists flow/$level/grt.tcl]} {
   source flow/$level/grt.tcl
 }
 if {![info exists grt_setup_repair] || $grt_setup_repair} {
   set limit [expr {$grt_repair_iterations > 0 ? [list -max_iterations $grt_repair_iterations] : {}}]
+  if {!$grt_last_gasp} {
+    lappend limit -skip_last_gasp
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns $grt_repair_tns {*}$limit
 }
 if {![info exists grt_hold_repair] || $grt_hold_repair} {
