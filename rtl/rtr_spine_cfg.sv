@@ -97,6 +97,7 @@ module rtr_spine_cfg
   logic [95:0] front_data;
   logic pop;
   logic crc_fail;
+  logic crc_fail_q;
   logic crc_request;
   logic [31:0] crc_seed;
   logic [PAYLOAD_W-1:0] crc_data;
@@ -571,16 +572,25 @@ module rtr_spine_cfg
     end
   end
 
+  // Count a CRC failure a cycle after it, which keeps the CRC check off the counter's enable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_fail_q <= 1'b0;
+    end else begin
+      crc_fail_q <= crc_fail;
+    end
+  end
+
   // Count events
-  assign counter_add[0] = {7'd0, crc_fail};
+  assign counter_add[0] = {7'd0, crc_fail_q};
   assign counter_add[1] = resv_conflicts;
   assign counter_add[2] = {7'd0, node_resv_drop};
   assign counter_add[3] = {7'd0, command_valid && commit_hold && !held_last};
   assign counter_add[4] = {7'd0, adopt_timeout};
 
   // Wake each counter ahead of its event
-  // A clear or a held command needs a command at the front, and a CRC failure an arriving phit.
-  assign counter_wake[0] = rx_valid;
+  // A clear or a held command needs a command at the front; a CRC failure is counted from its register.
+  assign counter_wake[0] = crc_fail_q;
   assign counter_wake[1] = resv_conflicts != '0;
   assign counter_wake[2] = node_resv_drop;
   assign counter_wake[3] = 1'b0;
