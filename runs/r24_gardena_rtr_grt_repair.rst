@@ -82,8 +82,12 @@ Second and third attempts
 Setup repair at the top then worked on the worst endpoint only (``grt_repair_tns 0`` in
 ``flow/gardena_rtr/grt.tcl``, settings for this stage alone, commit bd92c91). From 19:29 it was
 still repairing at 20:07 (38 minutes), with nothing in the log, and was stopped. The limit of 300
-iterations (commit 1b32d05) bounds it at about 45 minutes at the probe's rate. The stage was started
-again at 20:07.
+iterations (commit 1b32d05) was meant to bound it at about 45 minutes at the probe's rate, but the
+stage, started again at 20:07, was still repairing 57 minutes after its report before repair. In
+OpenROAD's source, the last-gasp pass that follows the endpoint loop sizes cells on every violating
+endpoint, whatever ``-repair_tns`` says, so commit 35975f3 skips it at the top. Started again at
+21:10, the stage was in setup repair from 21:19 and still at 22:01, when it was stopped to leave its
+cores to run r25 on the new RTL. Run r24 ends there, with no database after global route.
 
 The partition's stamp
 ---------------------

@@ -300,3 +300,23 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - 8,824.4 placed, taps included
      - r23_gardena_rtr_mirrored
+   * - r24
+     - gardena_rtr at 4883b70 to 35975f3, r23's clock tree
+     - global route, stopped in setup repair four times
+     - -148.7 at global route before repair
+     - -31,001 at global route before repair
+     - -22.7 at SS, -9.3 at FF, before repair
+     - none left
+     - n/a
+     - n/a
+     - r24_gardena_rtr_grt_repair
+   * - r25
+     - gardena_rtr at 6ba7282 (CRC-failure count registered), partition views of r21
+     - global route (repair running)
+     - -17.1 placed (ideal clocks); -57.4 after the tree; -92.9 at global route before repair
+     - -45.7 placed; -3,826 after the tree; -12,787 at global route before repair
+     - +2.5 at FF after the tree; -19.4 at SS at global route before repair
+     - none left
+     - n/a
+     - 8,675.4 placed, taps included
+     - r25_gardena_rtr_crc_count

@@ -1,0 +1,70 @@
+gardena_rtr: the CRC-failure count registered
+=============================================
+
+Run r25 builds the top from synthesis with the RTL of commit 6ba7282, where a configuration packet's
+CRC failure is registered before it reaches its counter, against the partition views of run r21.
+Synthesis, floorplan, grid, placement and clock tree ran at six threads
+(``make grt LEVEL=gardena_rtr THREADS=6``, with ``-o build/rtr_link/6_grt.odb`` as record r24
+explains); global routing ran with the settings of commit 35975f3.
+
+Why the RTL changed
+-------------------
+
+In run r24's probe, setup repair with global-route parasitics stopped at -28.7 ps on
+``u_spine.u_cfg.counter[26]_reg``, a bit of the CRC-failure counter. The path ran 28 stages from the
+node's eject register ``u_spine.u_node.eject_control[6]_reg`` through the configuration receiver's
+CRC check into the enable of the counter's 32 registers:
+
+.. code-block:: text
+
+   u_spine.u_node.eject_control[6]_reg/CLK   549.0
+   ...  XNOR2 / XOR2 stages of the CRC check, then the counter's enable tree
+   u_spine.u_cfg.counter[26]_reg/D          1529.3   slack -65.9 ps before repair
+
+Nothing else reads the failure, so it is now counted a cycle later, and the registered failure wakes
+the counter's clock gate. The bench, the mutant draws and coverage pass on the new RTL
+(``signoff run signoff/gardena_rtr.toml --only lock,design,bench,mutants`` and ``--only coverage``):
+16 of 16 bench items, 26 of 30 and 17 of 20 mutants caught, the same survivors as before under new
+numbers.
+
+Placement and clock tree
+------------------------
+
+.. code-block:: text
+
+   setup WNS  -17.1 ps
+   setup TNS  -45.7 ps
+   cells      53225 (10201 flops), 11549 taps, 9 macros
+   cell area  8675.4 um2 (taps included)
+   Vt         20194 LVT, 25977 RVT, 7054 SLVT (SLVT 13.3 %)
+
+   spine pass 2: partitions 570.3 ps, spine registers 568.6 ps (free 565.4, gated 571.7)
+   scan hops short of hold: 1545, given 2415 buffers
+   [INFO RSZ-0032] Inserted 2982 hold buffers.
+
+   ss  setup WNS    -57.4 ps  TNS      -3826.0 ps
+   ss  hold  WNS      7.0 ps  TNS          0.0 ps
+   ff  setup WNS    155.1 ps  TNS          0.0 ps
+   ff  hold  WNS      2.5 ps  TNS          0.0 ps
+
+Placement took 1,153 s and the clock tree 1,862 s. The worst setup path after the tree runs inside
+the allocator, from ``g_output[8].u_output.owned[1]_reg`` to ``g_input[0].u_input.last[0]_reg``.
+
+Global route
+------------
+
+Before repair, with global-route parasitics:
+
+.. code-block:: text
+
+   ss  setup WNS    -92.9 ps  TNS     -12786.9 ps
+   ss  hold  WNS    -19.4 ps  TNS      -2733.6 ps
+   ff  setup WNS    207.5 ps  TNS          0.0 ps
+   ff  hold  WNS    -11.9 ps  TNS       -693.2 ps
+
+   u_spine.u_cfg.u_rx.read_slot[9]_reg -> u_spine.ring[19]_reg
+
+Against r24 on the earlier RTL (-148.7 ps, TNS -31.0 ns), both figures are better; the allocator
+path that r24 found worst is not among the five worst here. The worst path now runs from
+the configuration receiver to the ring-size register, and its capture clock arrives 81 ps before
+its launch clock (457.3 against 538.1 ps). Setup repair began at 21:19.
