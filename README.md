@@ -15,20 +15,21 @@ the slot-table SRAM at the south-west, the spine pins on the west edge and the l
 
 **This design is not signed off.** The link partition `rtr_link` is signed off: run r19 at f57a0ba
 passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS), and run r21 built it again from
-the repository at 21c177e and passed again with the same slack. The top level is placed with the
-final partition views on a floorplan with the east partitions mirrored about the die centre (r23,
-setup -7.1 ps at SS with ideal clocks) and has its clock tree, with hold met at both corners and
-setup at -59.1 ps before repair (r23). Its global route finished in about 12 minutes on that
-floorplan with no overflow left (r23; on the earlier floorplan the congestion passes did not finish,
-r20), and misses setup by 148.7 ps at SS before repair. Its detailed route, GDS and sign-off have not
-been run. RTL freeze is not declared. The open items are listed in `signoff/pending`.
+the repository at 21c177e and passed again with the same slack. The top level has been placed and
+given its clock tree with the final partition views on a floorplan with the east partitions mirrored
+about the die centre, first on the earlier RTL (r23) and then on the RTL of 6ba7282, where a
+configuration CRC failure is counted a cycle later (r25: setup -17.1 ps placed, -57.4 ps after the
+tree, hold met at both corners). Its global route leaves no overflow; before repair it misses setup
+by 92.9 ps at SS (r25; 148.7 ps on the earlier RTL, r23). Setup repair at global route has not yet
+finished at the top (r24), and its detailed route, GDS and sign-off have not been run. RTL freeze is
+not declared. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -7.1 ps, TNS -12.9 ps (r23; -13.7 ps on the earlier floorplan, r22); after the tree, before setup repair: WNS -59.1 ps, TNS -5.0 ns (r23) | r19 at f57a0ba, r21 at 21c177e, r23 at 062b74f, r22 at e81ec56, r20 at 4af92d5 |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.3 ps at FF, +6.4 ps at SS, with 2,654 buffers on scan hops and 2,801 from repair (r23) | r19, r21, r23 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route before repair: WNS -92.9 ps, TNS -12.8 ns (r25) | r19 at f57a0ba, r21 at 21c177e, r25 at 6ba7282, r23 at 062b74f |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25) | r19, r21, r25 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
@@ -37,10 +38,10 @@ been run. RTL freeze is not declared. The open items are listed in `signoff/pend
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), not yet frozen | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before) | top floorplan, r11, r23 |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top not routed | r13 |
-| SLVT share | at most 32% of cells | `rtr_link` 3.1% routed (own script, r13), 2.1% placed (r21); top 14.0% placed | r13, r21, r23 |
+| SLVT share | at most 32% of cells | `rtr_link` 3.1% routed (own script, r13), 2.1% placed (r21); top 13.3% placed | r13, r21, r25 |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.47% (3.3 mV on VSS) at 36.5 mW in the bench workload; top not measured | r15 sign-off |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | 254,642 placed: 8 x 25,010 in `rtr_link` and 54,562 at the top (taps not counted) | r21, r23 |
+| cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted) | r21, r25 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
@@ -71,8 +72,9 @@ cycles from the buffer read) are assertions on the ports in every run. The bench
 the second core clock edge after `rst_n` falls and writes every slot-table word before a commit, so
 that the gate-level runs may start from any flop and SRAM state; all 24 passed on the partition in
 sign-off run r13. The mutant draws catch 28 of 30 and 17 of 20 in `rtr_link` (sign-off run r13), and 26 of 30 and 17 of 20 in `gardena_rtr` (on the
-RTL of 3b40f61). Coverage is 98.8% of lines and 97.6% of branches in `rtr_link` (r13), and was 99.0%
-and 97.7% in `gardena_rtr` in a separate run; it now runs in CI. The bench does not exercise scan
+RTL of 6ba7282, as on 3b40f61). Coverage is 98.8% of lines and 97.6% of branches in `rtr_link` (r13), and 99.1% of
+lines and 97.8% of branches in `gardena_rtr` on the RTL of 6ba7282 (`signoff run --only coverage`); it
+runs in CI. The bench does not exercise scan
 shift or `test_mode`; the scan shift simulation (`make scan-sim`) shifts a pattern through every
 chain of the final netlist instead, and passed on the routed partition (r09).
 
@@ -84,11 +86,11 @@ Mutants that survive, and why:
 | `rtr_link` | 25, named link held until adoption | the spine's retrain level holds the link in every tested sequence |
 | `rtr_link` | 94, alignment prime count | would need stale alignment entries to act after a core reset; no port sequence found |
 | `rtr_link` | 96, 107, P1 loads and drop grants | change only P1 contents that the spine never forwards |
-| `gardena_rtr` | 3, reply spacing | changes only the gap between reply packets, which the specification leaves free |
-| `gardena_rtr` | 5, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
+| `gardena_rtr` | 2, reply spacing | changes only the gap between reply packets, which the specification leaves free |
+| `gardena_rtr` | 4, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
 | `gardena_rtr` | 16, counter clear address | adds a clear at a local address that the global map cannot reach |
 | `gardena_rtr` | 20, SRAM write clock inverted | the write lands half a cycle later with the same values in a zero-delay simulation |
-| `gardena_rtr` | 92, 99, 110 | named link `tp` after a core reset, output arbiter fairness, counter saturation at 2^32 events: no run yet |
+| `gardena_rtr` | 92, 100, 111 | named link `tp` after a core reset, output arbiter fairness, counter saturation at 2^32 events: no run yet |
 
 ## Tools
 
