@@ -67,4 +67,38 @@ Before repair, with global-route parasitics:
 Against r24 on the earlier RTL (-148.7 ps, TNS -31.0 ns), both figures are better; the allocator
 path that r24 found worst is not among the five worst here. The worst path now runs from
 the configuration receiver to the ring-size register, and its capture clock arrives 81 ps before
-its launch clock (457.3 against 538.1 ps). Setup repair began at 21:19.
+its launch clock (457.3 against 538.1 ps).
+
+Repair then followed the top's settings for the stage (worst endpoint, at most 300 iterations, no
+last-gasp pass), and the stage ended at 22:17, after 4,039 s in all:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 732 endpoints with setup violations.
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+       final |       0 |    1192 |       13 |      2 |    26 |    +0.0% |  -23.589 |    -1646.5 |     -224.0 |     69 | u_spine.u_alloc.g_input\[0\].u_input.last\[0\]_reg/D
+   [INFO RSZ-0051] Resized 1192 instances: 65 up, 0 up match, 0 down, 1127 VT
+   [INFO RSZ-0046] Found 940 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 959 hold buffers.
+   Total          6591482       1505418           22.84%             0 /  0 /  0
+
+   ss  setup WNS    -51.5 ps  TNS      -1025.9 ps
+   ss  hold  WNS     -1.0 ps  TNS         -1.0 ps
+   ff  setup WNS    187.8 ps  TNS          0.0 ps
+   ff  hold  WNS     -2.0 ps  TNS         -6.5 ps
+
+   u_spine.u_alloc.g_output[1].u_output.private_free[1]_reg -> u_spine.u_alloc.g_input[1].u_input.remaining[9]_reg
+
+Setup repair took the worst path from -92.9 to -23.6 ps, mostly by swapping 1,127 cells to a faster
+threshold voltage. The 959 hold buffers and the second global route of the repaired nets then cost
+28 ps: after the stage, the worst paths are again the allocator's loop into input 1's ``remaining``
+and ``last`` registers (-51.5 ps; TNS -1.03 ns). Global routing leaves no overflow, with 22.8% of the
+resources used and 988,085 um of wire. The design area is 96,526 um2 (73% of the core, partitions
+and PLL included), 61,303 cells with taps.
+
+Detailed route
+--------------
+
+With no overflow and TNS at -1.03 ns, detailed routing began at 22:22
+(``make route LEVEL=gardena_rtr THREADS=12``), so that the top has a routed database for the ECO
+stage and sign-off; the setup misses left go to the ECO stage.

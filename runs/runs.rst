@@ -312,10 +312,10 @@ routing. The record of each run that decided something is beside this table.
      - r24_gardena_rtr_grt_repair
    * - r25
      - gardena_rtr at 6ba7282 (CRC-failure count registered), partition views of r21
-     - global route (repair running)
-     - -17.1 placed (ideal clocks); -57.4 after the tree; -92.9 at global route before repair
-     - -45.7 placed; -3,826 after the tree; -12,787 at global route before repair
-     - +2.5 at FF after the tree; -19.4 at SS at global route before repair
+     - global route; detailed route running
+     - -17.1 placed (ideal clocks); -57.4 after the tree; -92.9 at global route before repair, -51.5 after
+     - -45.7 placed; -3,826 after the tree; -12,787 at global route before repair, -1,026 after
+     - +2.5 at FF after the tree; -2.0 at FF, -1.0 at SS after global route
      - none left
      - n/a
      - 8,675.4 placed, taps included
