@@ -19,16 +19,16 @@ the repository at 21c177e and passed again with the same slack. The top level ha
 given its clock tree with the final partition views on a floorplan with the east partitions mirrored
 about the die centre, first on the earlier RTL (r23) and then on the RTL of 6ba7282, where a
 configuration CRC failure is counted a cycle later (r25: setup -17.1 ps placed, -57.4 ps after the
-tree, hold met at both corners). Its global route leaves no overflow; before repair it misses setup
-by 92.9 ps at SS (r25; 148.7 ps on the earlier RTL, r23). Setup repair at global route has not yet
-finished at the top (r24), and its detailed route, GDS and sign-off have not been run. RTL freeze is
+tree, hold met at both corners). Its global route leaves no overflow and misses setup by 51.5 ps at SS
+after repair (TNS -1.03 ns; 92.9 ps before repair), with hold at -2.0 ps at FF (r25). Its detailed
+route was started in r25; GDS and sign-off of the top have not been run. RTL freeze is
 not declared. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route before repair: WNS -92.9 ps, TNS -12.8 ns (r25) | r19 at f57a0ba, r21 at 21c177e, r25 at 6ba7282, r23 at 062b74f |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25) | r19 at f57a0ba, r21 at 21c177e, r25 at 6ba7282, r23 at 062b74f |
 | hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25) | r19, r21, r25 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
