@@ -48,8 +48,9 @@ Placement and clock tree
    ff  hold  WNS      2.5 ps  TNS          0.0 ps
 
 Placement took 1,153 s and the clock tree 1,862 s. The picture is
-``images/r25_gardena_rtr_place.png``: the spine's cells fill the column between the partitions from
-row y to row t, as in r23, and thin out toward the PLL and the north edge. The worst setup path after the tree runs inside
+``images/r25_gardena_rtr_place.png``: as in r23, the spine's cells fill the column between the
+partitions densely from the second row of partitions from the north down to the south row, and thin
+out toward the PLL and the north edge. The worst setup path after the tree runs inside
 the allocator, from ``g_output[8].u_output.owned[1]_reg`` to ``g_input[0].u_input.last[0]_reg``.
 
 Global route
