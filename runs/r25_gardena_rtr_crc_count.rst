@@ -105,3 +105,7 @@ Detailed route
 With no overflow and TNS at -1.03 ns, detailed routing began at 22:22
 (``make route LEVEL=gardena_rtr THREADS=12``), so that the top has a routed database for the ECO
 stage and sign-off; the setup misses left go to the ECO stage.
+
+Pin access took 2.5 minutes and track assignment 35 s. The router's first pass took 23 minutes
+at up to 19.3 GB and left 28,992 violations (the partition's first pass left 8,162 in r21).
+The later passes were running when this record was written.
