@@ -114,9 +114,9 @@ installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 | `make signoff` | both levels to GDS, the sign-off command at each level and every check above (hours) |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
-`make ci` took 39 minutes on 4 threads, with an empty `HOME`, in a clean clone of 99f5813, 19 of them
-in the top level's bench and mutants, and every step passed. Later commits change the scan script, the
-records and the open items; CI was not run again on them.
+`.ci/run` took 46 minutes on 3 threads, with an empty `HOME`, in a clean clone of 7a695ab, beside a
+detailed route of the top on 12 threads, and all 12 steps passed. Later commits change only the run
+records.
 
 ## Documents
 
