@@ -110,5 +110,5 @@ Pin access took 2.5 minutes and track assignment 35 s. The router's first pass t
 at up to 19.3 GB and left 28,992 violations (the partition's first pass left 8,162 in r21).
 The second pass took 38 minutes (peak 22.1 GB) and left 6,674 violations, with 875,701 um of
 wire and 723,383 vias. The third to fifth passes left 5,767, 339 and 50 violations in 25, 15 and
-6 minutes, and the sixth to eighth passes 21 each; at 00:59 the router was still working on those
+6 minutes, the sixth 24 and the seventh and eighth 21 each; at 00:59 the router was still working on those
 21, with no routed database written yet.
