@@ -152,7 +152,7 @@ build/$(1)/6_grt.odb: build/$(1)/6_grt.sha
 	$$(call run_openroad,$(1),grt,6_grt,ff)
 
 build/$(1)/7_route.sha: FORCE build/$(1)/6_grt.odb
-	$$(call stamp,flow/common.tcl flow/route.tcl flow/$(1)/config.tcl build/$(1)/6_grt.odb)
+	$$(call stamp,flow/common.tcl flow/route.tcl $$(wildcard flow/$(1)/route.tcl) flow/$(1)/config.tcl build/$(1)/6_grt.odb)
 
 build/$(1)/7_route.odb: build/$(1)/7_route.sha
 	$$(call run_openroad,$(1),route,7_route,ff)

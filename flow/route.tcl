@@ -9,8 +9,16 @@ set_wire_models
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
 # Route in detail
+# A level may cap the router's passes in flow/LEVEL/route.tcl, which holds its settings for this
+# stage alone; without a cap the router stops after its default of 64.
 set route_args [list -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1]
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+if {[info exists route_end_iteration]} {
+  lappend route_args -droute_end_iter $route_end_iteration
+}
 detailed_route {*}$route_args
 
 # Repair antennas and route the new diodes, at most twice
