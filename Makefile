@@ -164,7 +164,7 @@ build/$(1)/8_final.odb: build/$(1)/8_final.sha
 	$$(call run_openroad,$(1),final,8_final,ff)
 
 build/$(1)/9_eco.sha: FORCE build/$(1)/8_final.odb
-	$$(call stamp,flow/common.tcl flow/eco.tcl flow/$(1)/config.tcl build/$(1)/8_final.odb build/$(1)/8_final.spef $$($(1)_SDC))
+	$$(call stamp,flow/common.tcl flow/eco.tcl flow/skew.tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/eco.tcl) build/$(1)/8_final.odb build/$(1)/8_final.spef $$($(1)_SDC))
 
 build/$(1)/9_eco.odb: build/$(1)/9_eco.sha
 	$$(call run_openroad,$(1),eco,9_eco,ff)

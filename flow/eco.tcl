@@ -49,7 +49,26 @@ foreach {layer adjustment} $grt_adjustments {
 global_route -start_incremental
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+# The share of violating endpoints that setup repair works through, the most iterations it may
+# take (0 for no limit), and whether it ends with its last-gasp sizing pass; a level may set them in
+# flow/LEVEL/eco.tcl, which holds its settings for this stage alone
+# A level may also delay the clocks of early registers that miss setup first (flow/skew.tcl).
+set eco_repair_tns 100
+set eco_repair_iterations 0
+set eco_last_gasp 1
+set eco_useful_skew 0
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
+if {$eco_useful_skew} {
+  source flow/skew.tcl
+  useful_skew $skew_buffer $skew_delay_ss $skew_delay_ff $skew_margin $skew_endpoints $reports/eco_skew.txt
+}
+set limit [expr {$eco_repair_iterations > 0 ? [list -max_iterations $eco_repair_iterations] : {}}]
+if {!$eco_last_gasp} {
+  lappend limit -skip_last_gasp
+}
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns $eco_repair_tns {*}$limit
 repair_timing -hold -hold_margin 4 -allow_setup_violations
 set_case_analysis 0 $test_ports
 global_connect
