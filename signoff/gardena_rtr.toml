@@ -2,10 +2,17 @@
 include = ["signoff/gardena_rtr.limits.toml", "signoff/gardena_rtr_power.toml"]
 design = "designs/gardena_rtr.json"
 
+# The top's timing and drawing tools run on 61,000 cells and eight partitions
+patience = 4
+
+# The stage judged: 8_final from the flow, or 9_eco after the ECO stage (-D stage=9_eco)
+[vars]
+stage = "8_final"
+
 [files]
 synth = "build/gardena_rtr/1_synth.v"
-odb = "build/gardena_rtr/8_final.odb"
-gds = "build/gardena_rtr/8_final.gds"
+odb = "build/gardena_rtr/$stage.odb"
+gds = "build/gardena_rtr/$stage.gds"
 
 [[mode]]
 name = "func"
