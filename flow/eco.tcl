@@ -49,6 +49,9 @@ foreach {layer adjustment} $grt_adjustments {
 global_route -start_incremental
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
+
+# Repair slew, capacitance and fanout first: routed parasitics can put a long net over its limits
+repair_design
 # The share of violating endpoints that setup repair works through, the most iterations it may
 # take (0 for no limit), and whether it ends with its last-gasp sizing pass; a level may set them in
 # flow/LEVEL/eco.tcl, which holds its settings for this stage alone
@@ -219,6 +222,9 @@ puts "eco: [expr {[llength $ruled_nets] / 2}] routed nets with a non-default rul
 
 # Route the cleared nets
 set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+if {[info exists eco_route_end_iteration]} {
+  lappend route_args -droute_end_iter $eco_route_end_iteration
+}
 detailed_route {*}$route_args
 
 # Repair antennas on the new wires, at most twice
