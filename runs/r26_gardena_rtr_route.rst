@@ -1,0 +1,96 @@
+gardena_rtr: detailed route with a pass cap, and the partition signed off on the new RTL
+========================================================================================
+
+Run r26 takes run r25's global-route database of the top (RTL of commit 6ba7282, partition views
+of run r21) through detailed routing, and signs the partition off again on the same RTL.
+
+Partition sign-off on the RTL of 6ba7282
+----------------------------------------
+
+The top's ``levels`` check needs a passing run of the partition on the same GDS and RTL. Run r21's
+sign-off of ``rtr_link`` read ``rtl/rtr_spine_cfg.sv`` among its inputs (the partition is tested
+where it stands, by the top's bench), and commit 6ba7282 changed that file, so the partition was
+signed off again, with its r21 layout unchanged
+(``signoff run signoff/rtr_link.toml --out build/signoff/rtr_link -j 3``, 58 minutes, beside the
+top's detailed route):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  record       17 of 17 items passed
+   figures: bench_payload_gbps=1152 bench_cycles=3923 synth_cells=24810 die_area_um2=10792
+   core_area_um2=10346 cell_area_um2=5171.3 wire_length_um=1.8656e+05 power_mw=36.481 period_ns=1
+   setup_slack_ns=0.007879 hold_slack_ns=0.000737 timed_endpoints=25930 exceptions=8
+   excepted_endpoints=88 max_delays_ns=1
+   SIGNOFF PASS rtr_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure equals run r21's. Coverage of the partition's RTL is 98.8% of lines and 97.6% of
+branches; 93.3% of the mutants and 85.0% of the control mutants were caught.
+
+Detailed route
+--------------
+
+Run r25's detailed route (12 threads, no cap on its passes) left 50 violations after 107 minutes in
+five passes, then 24, 21 and 21, and was still working on those 21 when the session ended, with
+no database written. The router's default is 64 passes, so the top now caps them at 12
+(``flow/gardena_rtr/route.tcl``, commit 749a9a9), and what is left goes to the ECO stage's route.
+Run r26 started at 02:15 on 14 threads
+(``make -o build/rtr_link/8_final.odb route LEVEL=gardena_rtr THREADS=14``; the ``-o`` keeps the
+partition's database, whose route stamp changed with ``flow/route.tcl``).
+
+The first two passes left the same counts as r25's (28,992 and 6,674), in 23 and 41 minutes (38 in
+r25; the partition's sign-off shared the machine).
+
+.. code-block:: text
+
+   pass           1       2      3     4     5     6     7     8     9    10    11    12
+   violations  28992   6674   5767   339    50    24    21    21    18    18    18    18
+   minutes        23     41     30    17     7    19    11     8     6     9    12     7
+
+From the sixth pass on, the router's CPU time equals its elapsed time: it works on a few places,
+one thread at a time. Detailed routing took 3 hours 9 minutes and the stage 11,642 s, at up to
+23.9 GB. No antenna violation was found, so no diode was added. The wire is 875,751 um long
+(M2 104,063, M3 288,433, M4 136,677, M5 209,228, M6 33,148, M7 104,200 um), with 724,624 vias;
+166,769 fill cells were placed.
+
+The 18 violations left are all on clock nets (``reports/route_drc.rpt``):
+
+.. code-block:: text
+
+   12  Rect Only, M5   clk_tap_y_clk   three places near y = 163.5 um, three markers each
+    3  Rect Only, M5   clk_core        near (154.1, 32.0) um
+    3  M3, M4          pll_bypclk      at the PLL's pins, against its obstructions and VDD
+
+The first two are nets of the top's own trunk, routed with the tree's double-width rule; a marker a
+few nanometres across where two wide shapes meet points at the jog of a wide wire, which M5's
+rectangle-only rule forbids. They go to the ECO stage, whose route takes that rule off the nets that
+keep their wires.
+
+Final database
+--------------
+
+``make final`` (250 s) wrote the database, its parasitics and the GDS; the picture is
+``images/r26_gardena_rtr_final.png`` (outlines and M7: the partitions' M7 straps, the spine's column
+filled with cells and fill, the PLL at the south). Timing from the flow's own extraction:
+
+.. code-block:: text
+
+   ss  setup WNS    -67.7 ps  TNS      -4002.0 ps
+   ss  hold  WNS     -4.4 ps  TNS        -10.2 ps
+   ff  setup WNS    174.2 ps  TNS          0.0 ps
+   ff  hold  WNS    -12.5 ps  TNS        -41.8 ps
+
+   u_spine.u_alloc.g_input[1].u_input.g_arbiter.u_arbiter.priority_mask[1]_reg/CLK   552.5
+   ...  27 stages of the allocator's loop
+   u_spine.u_alloc.g_input[0].u_input.last[0]_reg/D                                  1535.7
+   capture clock 472.4 ps, reconvergence pessimism 48.7 ps               slack -67.7 ps
+
+Routed parasitics cost 16 ps against the global route's estimate (-51.5 ps). The worst paths are
+still the allocator's loop from one input's arbiter or an output's state into an input's ``last``
+and ``remaining`` registers, and their capture clocks arrive about 80 ps before their launch clocks
+on the same spine register tree. 130 pins are over the 320 ps slew limit at SS, 78 of them the
+AO222 loads of one BUFx10 from placement (``place13644``, 407 ps at the far loads).
+The design area is 96,526 um2, 73% of the core with partitions and PLL.
