@@ -88,6 +88,12 @@ reason = "the divider value stays still from its request toggle until the acknow
 
 [[crossing]]
 scheme = "static"
+from = ["u_link_tn.sp_phit", "u_link_tp.sp_phit", "u_link_xn.sp_phit", "u_link_xp.sp_phit", "u_link_yn.sp_phit", "u_link_yp.sp_phit", "u_link_zn.sp_phit", "u_link_zp.sp_phit"]
+to = ["sp_xin_phit[*]_reg"]
+reason = "bits 2 to 0 of each partition's spine phit are its credit field, which the partition always sends as no credit (zero); synthesis ties them low inside the partition, so its timing view gives them no arc and the spine's input register sees them as unclocked"
+
+[[crossing]]
+scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "test controls, held still within each mode by the tester and changed only between modes"
 
