@@ -94,3 +94,85 @@ and ``remaining`` registers, and their capture clocks arrive about 80 ps before 
 on the same spine register tree. 130 pins are over the 320 ps slew limit at SS, 78 of them the
 AO222 loads of one BUFx10 from placement (``place13644``, 407 ps at the far loads).
 The design area is 96,526 um2, 73% of the core with partitions and PLL.
+
+The project's own target checks
+-------------------------------
+
+``make targets`` on the two final databases (the partition's of r21, the top's of r26):
+
+.. code-block:: text
+
+   FAIL    utilization  62.2% of the core (target 52%, within 3 points)
+   PASS    channels     26 channels, widest 10.13 um (u_link_xn to u_link_yn), 0 over the 12 um limit
+   PASS    slvt         rtr_link 2.9%, 994 of 34490 cells (at most 32%)
+   PASS    slvt         gardena_rtr 13.6%, 8316 of 61312 cells (at most 32%)
+   PASS    cells        337232 placed: 61312 at the top + 8 x 34490 in rtr_link (about 210000 asked, +61%; not judged)
+
+The cell counts are of the routed databases, clock-tree, hold and repair buffers included; at
+placement they were 53,225 at the top and 25,010 in the partition (253,305 in all).
+
+The top's first full sign-off run
+---------------------------------
+
+``signoff run signoff/gardena_rtr.toml --out build/signoff/gardena_rtr -j 8`` on the final database,
+started at 05:39, beside the partition's second sign-off run (below) and the ECO stage. Checks
+reported by 06:50:
+
+.. code-block:: text
+
+   PASS  lock, design, bench (16 of 16), coverage
+   pass  antenna, size, placement, structure, grid, equiv, gatesim, parasitics, corners
+         (reported FAIL only for their pending rows, under which nothing fails now)
+   OPEN  crossings    8 of 9: 168 paths from bits 2 to 0 of the partitions' spine phit, unclocked
+   OPEN  power, ir    error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout,
+                      with a power above zero
+   OPEN  electrical   slew/func/SS: 129 pins over; worst _51065_/Y 0.3941 ns (at most 0.32)
+                      port_buffers: ref_clk meets logic with no buffer or pad between
+   OPEN  slack        setup/func/SS: -0.067707 ns, 189 of 23057 endpoints, -4.073 ns in all
+                      hold/func/FF: -0.006304 ns, scan_in[32] to u_spine.u_node.pin_next[1]_reg/SI
+                      hold/shift/SS: -0.64015 ns, u_spine.u_reset.cfg_run_ref_reg/QN to
+                      u_spine.u_reset.u_cfg_sync.stage1_reg/D; 98 endpoints
+   OPEN  routing      Rect_Only/M5: 15 (clk_core, clk_tap_y_clk); Metal_Spacing/M5: 1 and Short/M3,
+                      M4: 1 each (pll_bypclk at the PLL's pin)
+
+- The crossings are the partition's credit field, which it always sends as zero; synthesis ties
+  the three bits low inside the partition. Commit 370d898 lists them as static, and
+  ``--only crossings`` then passed every item.
+- Power and IR drop stop on the locked SRAM powers: at the top, the SRAMs are inside the hardened
+  partition and not macros of the top's layout. This stands open as a ``tool:`` item.
+- In shift mode the reference domain is clocked straight from ``test_clk`` through its clock
+  multiplexer (95 ps), while the core domain's registers are clocked through the PLL's bypass and
+  the whole core tree (535 ps). The reset synchronizers' first stages, which are not on a scan
+  chain, capture from the reference domain and miss hold by up to 640 ps. Not changed in this run.
+
+The partition's second sign-off run
+-----------------------------------
+
+The top's GDS target streamed the partition's GDS again from its unchanged DEF (11 s), and the new
+file differs in its bytes from the one that the partition's first r26 run read. The partition was
+signed off once more on the new file, so that the top's ``levels`` check finds a run on this GDS
+(``-j 3``): ``SIGNOFF PASS rtr_link: 28 passed``, every figure unchanged.
+
+Scan shift and flat timing
+--------------------------
+
+The scan shift simulation stopped at build on a missing model: the routed netlists use 206 ICGx4
+clock gates, and its models had ICGx1 only. With every size modelled (commit 457c42f), the shift
+passed through all 36 chains of the top (built in 286 s, shifted in 15 s) and all 4 of the
+partition.
+
+``make flat-timing`` on the two sign-off runs, SS functional session:
+
+.. code-block:: text
+
+   setup: WNS -67.7 ps, TNS -5859.8 ps over the router
+   FAIL    setup        SS func: worst -62.2 ps through a partition pin, 182 of 6233 endpoints negative
+   hold: WNS -20.2 ps, TNS -167.0 ps over the router
+   PASS    hold         SS func: worst 11.1 ps through a partition pin, 0 of 6233 endpoints negative
+   earliest 415.2 ps at u_link_yp/u_align.entries[1861]_reg/CLK, latest 575.3 ps at
+   u_spine.u_node.u_pool.entry_payload[106]_reg/CLK, from u_pll/CLKOUT with derates
+   FAIL    skew         SS: 160.1 ps, latest late arrival less earliest early one (at most 100.0 ps)
+
+The worst path through a partition pin is the configuration read chain, from
+``u_link_xn/sp_cfg_rvalid_reg`` through four OA211/OR3 stages of about 155 ps each into
+``u_spine.u_cfg.read_capture[30]_reg``, whose clock arrives 56 ps before the partition's.

@@ -312,7 +312,7 @@ routing. The record of each run that decided something is beside this table.
      - r24_gardena_rtr_grt_repair
    * - r25
      - gardena_rtr at 6ba7282 (CRC-failure count registered), partition views of r21
-     - global route; detailed route running
+     - global route; its detailed route ended with the session, unfinished (no database)
      - -17.1 placed (ideal clocks); -57.4 after the tree; -92.9 at global route before repair, -51.5 after
      - -45.7 placed; -3,826 after the tree; -12,787 at global route before repair, -1,026 after
      - +2.5 at FF after the tree; -2.0 at FF, -1.0 at SS after global route
@@ -320,3 +320,23 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - 8,675.4 placed, taps included
      - r25_gardena_rtr_crc_count
+   * - r26
+     - rtr_link at 6ba7282 (layout of r21), sign-off only
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +7.9
+     - 0
+     - +0.7 at FF
+     - none left
+     - 0
+     - 5,171.3 (sign-off's cell area)
+     - r26_gardena_rtr_route
+   * - r26
+     - gardena_rtr at 6ba7282, from r25's global route
+     - detailed route capped at 12 passes; final database, GDS; full sign-off run
+     - -67.7 (flow's extraction and sign-off)
+     - -4,002 (flow); -4,073 (sign-off)
+     - -12.5 at FF (flow); -6.3 at FF in func, -640 at SS in shift (sign-off)
+     - none left
+     - 18 router violations, all on clock nets
+     - 96,526 design area, 73% of the core with partitions and PLL
+     - r26_gardena_rtr_route

@@ -14,34 +14,36 @@ The picture is the routed link partition from run r09: the three buffer SRAMs al
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
 
 **This design is not signed off.** The link partition `rtr_link` is signed off: run r19 at f57a0ba
-passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS), and run r21 built it again from
-the repository at 21c177e and passed again with the same slack. The top level has been placed and
-given its clock tree with the final partition views on a floorplan with the east partitions mirrored
-about the die centre, first on the earlier RTL (r23) and then on the RTL of 6ba7282, where a
-configuration CRC failure is counted a cycle later (r25: setup -17.1 ps placed, -57.4 ps after the
-tree, hold met at both corners). Its global route leaves no overflow and misses setup by 51.5 ps at SS
-after repair (TNS -1.03 ns; 92.9 ps before repair), with hold at -2.0 ps at FF (r25). Its detailed
-route was started in r25; GDS and sign-off of the top have not been run. RTL freeze is
-not declared. The open items are listed in `signoff/pending`.
+passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS), run r21 built it again from the
+repository at 21c177e and passed again with the same slack, and run r26 passed again on the RTL of
+6ba7282 (28 checks, every figure as in r21). The top level was routed in r26 on the RTL of 6ba7282
+with the final partition views; the router stopped at its cap of 12 passes with 18 violations, all on
+clock nets. The top's first full sign-off run (r26, on `build/gardena_rtr/8_final.odb`) misses
+setup by 67.7 ps at SS inside the switch allocator's loop, hold by 6.3 ps at FF in functional mode
+and by 640 ps in shift mode at the reset synchronizers, and the slew limit on 129 pins; power and IR
+drop do not run at the top (a `tool:` item, see below). Flat timing across both levels misses setup
+by 62.2 ps through a partition pin and skew by 60 ps (160.1 ps, SS). RTL freeze is not declared:
+the allocator's loop and the configuration read chain still call for RTL changes. The open items
+are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25) | r19 at f57a0ba, r21 at 21c177e, r25 at 6ba7282, r23 at 062b74f |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25) | r19, r21, r25 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25); routed, sign-off: -67.7 ps, 189 endpoints, -4.07 ns, inside the allocator's loop (r26) | r19 at f57a0ba, r21 at 21c177e, r25 and r26 at 6ba7282, r23 at 062b74f |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25); routed, sign-off: -6.3 ps at FF in func (15 endpoints), -640 ps in shift at SS at the reset synchronizers (r26) | r19, r21, r25, r26 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | not measured across the levels: the top is not routed. Partition port skew 29.4 ps at SS (sign-off r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20 |
-| partition utilization | 52% | 53.4% placed with scan flops; 62.2% routed (sign-off's figure), with 8,164 hold buffers and the clock tree | r15 |
+| skew | 100 ps across both levels | 160.1 ps across both levels at SS from the PLL output, 415.2 to 575.3 ps (`make flat-timing` on r26's sign-off runs; 90.1 ps counted midway between early and late arrivals). Partition port skew 29.4 ps at SS (sign-off r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20, r26 |
+| partition utilization | 52% | 53.4% placed with scan flops; 62.2% routed (sign-off's figure and `make targets`), with 8,164 hold buffers and the clock tree | r15, r26 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), not yet frozen | r09, r11 |
-| channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before) | top floorplan, r11, r23 |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top not routed | r13 |
-| SLVT share | at most 32% of cells | `rtr_link` 3.1% routed (own script, r13), 2.1% placed (r21); top 13.3% placed | r13, r21, r25 |
-| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.47% (3.3 mV on VSS) at 36.5 mW in the bench workload; top not measured | r15 sign-off |
+| channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before); widest 10.13 um on the routed top (`make targets`) | top floorplan, r11, r23, r26 |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top routed on M2-M7 (875,751 um of wire, 104,200 um on M7) | r13, r26 |
+| SLVT share | at most 32% of cells | `rtr_link` 2.9% routed (`make targets`, r21's database); top 13.3% placed, 13.6% routed | r21, r25, r26 |
+| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.47% (3.3 mV on VSS) at 36.5 mW in the bench workload (r15, again in r26); top not measured: sign-off's power and ir stop on the locked SRAM powers, whose SRAMs sit inside the partition (`tool:` item) | r15, r26 sign-off |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted) | r21, r25 |
+| cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted); 337,232 routed with clock, hold and repair buffers: 8 x 34,490 and 61,312 | r21, r25, r26 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
@@ -97,6 +99,10 @@ Mutants that survive, and why:
 The flow needs the machine's installed tools: Yosys (with `read_slang`), OpenROAD, Verilator,
 KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the
 installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS counts as signed off.
+At the top it cannot yet judge power and IR drop: the locked limits give the SRAMs' power, and the
+SRAMs sit inside the partition, not in the top's layout, so both checks stop with an error (run r26).
+These stand open in `signoff/pending` with reasons that start with `tool:`. No check of the
+project's own stands in for them yet; the partition's own sign-off covers its drop (0.47%).
 `make model` runs the protocol models with `rumur` from Debian's packages.
 
 ## Use
@@ -115,8 +121,9 @@ installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS cou
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
 `.ci/run` took 46 minutes on 3 threads, with an empty `HOME`, in a clean clone of 7a695ab, beside a
-detailed route of the top on 12 threads, and all 12 steps passed. Later commits change only the run
-records.
+detailed route of the top on 12 threads, and all 12 steps passed. It has not been run since: later
+commits change the route, ECO and sign-off settings, the top's crossing list and the scan shift
+simulation's cell models, besides the run records.
 
 ## Documents
 
