@@ -176,3 +176,19 @@ partition.
 The worst path through a partition pin is the configuration read chain, from
 ``u_link_xn/sp_cfg_rvalid_reg`` through four OA211/OR3 stages of about 155 ps each into
 ``u_spine.u_cfg.read_capture[30]_reg``, whose clock arrives 56 ps before the partition's.
+
+The other three flat sessions:
+
+.. code-block:: text
+
+   PASS    setup        SS shift: worst 2184.1 ps through a partition pin
+   FAIL    hold         SS shift: worst -4.3 ps through a partition pin, 8 of 6233 endpoints negative, -12.5 ps in all
+   PASS    setup        FF func: worst 313.4 ps through a partition pin
+   PASS    hold         FF func: worst 9.4 ps through a partition pin, 0 of 6233 endpoints negative
+   PASS    skew         FF: 96.9 ps, latest late arrival less earliest early one (at most 100.0 ps)
+   PASS    setup        FF shift: worst 2481.9 ps through a partition pin
+   FAIL    hold         FF shift: worst -22.5 ps through a partition pin, 1044 of 6233 endpoints negative, -9225.8 ps in all
+
+In shift mode the link input ports (``link_tn_rx_phit[135]`` first) miss hold into the partitions'
+align registers: the shift constraints give the ports a minimum input delay of 0 against a clock
+that reaches the partitions' registers late.
