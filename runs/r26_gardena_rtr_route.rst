@@ -211,3 +211,24 @@ Equivalence between the synthesized and final netlists passed, so the ``rtl`` mi
 pairing the RTL's registers with the netlist's: duplicated registers that synthesis merged have no
 partner, and their loads then differ. This was not looked into further. Most DRC markers lie where
 the clock trunk's double-width wires run (y = 163.5 um, the x row's tap, and y = 331.8 um).
+
+The run ended after 12,287 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gardena_rtr (not signed off): 6 passed; failed: gatesim, size, equiv, structure,
+   placement, macros, grid, antenna, corners, parasitics, sdc, constrained, exceptions; open: rtl,
+   crossings, routing, power, ir, drc, lvs, slack, clocks, electrical, levels, record
+
+Every "failed" check failed only on its pending row, under which nothing fails now; those rows are
+removed. mutants passed. clocks: slew 211.6 ps at TT (at most 60) at the reference domain's
+``pll_div`` registers, 26 pins. levels: the top's run began before the partition's second run,
+on the GDS streamed again, had passed.
+
+ECO stage on r26 (running at the end of the session)
+----------------------------------------------------
+
+repair_design mended 50 slew violations; useful skew kept 28 groups (89 registers); setup repair
+(437 cells resized, 49 pin swaps) ended at WNS -13.9 ps with 7 endpoints left, by the resizer's
+estimate; hold repair added 157 buffers. Its detailed route was at 6 violations at 09:15; no
+``9_eco`` database was written before the session's end.
