@@ -310,14 +310,25 @@ module rtr_spine_cfg
     end
   end
 
+  // Capture the addressed partition's read data
+  // Only the addressed partition answers a read, so its data is taken by an AND-OR and not by a
+  // priority chain across the eight partitions.
   always_ff @(posedge clk) begin
     if (|link_cfg_rvalid) begin
-      read_capture <= '0;
+      logic [31:0] data;
+
+      data = '0;
       for (int link = 0; link < NUM_LINKS; link++) begin
-        if (link_cfg_rvalid[link]) begin
-          read_capture <= link_cfg_rdata[link];
-        end
+        data |= {32{link_cfg_rvalid[link]}} & link_cfg_rdata[link];
       end
+      read_capture <= data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((link_cfg_rvalid & (link_cfg_rvalid - 1'b1)) == '0)
+        else $error("read data from two partitions in one cycle");
     end
   end
 
