@@ -21,10 +21,10 @@ step() {
   fi
 }
 
-# Build both levels to GDS
+# Build both levels to GDS, the top through its ECO stage
 step rtr_link-layout make final LEVEL=rtr_link THREADS="$threads"
 step rtr_link-views make abstract THREADS="$threads"
-step gardena_rtr-layout make final LEVEL=gardena_rtr THREADS="$threads"
+step gardena_rtr-layout make eco LEVEL=gardena_rtr THREADS="$threads"
 
 # Run the sign-off command at each level, the partition first
 step rtr_link-signoff signoff run signoff/rtr_link.toml --out "$out/rtr_link" -j "$threads"

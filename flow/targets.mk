@@ -1,7 +1,7 @@
 # Targets that sign-off leaves to the project
 
 TARGETS_PARTITION_DB ?= build/rtr_link/8_final.odb
-TARGETS_TOP_DB ?= build/gardena_rtr/8_final.odb
+TARGETS_TOP_DB ?= build/gardena_rtr/9_eco.odb
 TARGETS_LOGS := build/targets
 STA ?= sta
 

@@ -5,9 +5,9 @@ design = "designs/gardena_rtr.json"
 # The top's timing and drawing tools run on 61,000 cells and eight partitions
 patience = 4
 
-# The stage judged: 8_final from the flow, or 9_eco after the ECO stage (-D stage=9_eco)
+# The stage judged: 9_eco after the ECO stage, or 8_final from the flow (-D stage=8_final)
 [vars]
-stage = "8_final"
+stage = "9_eco"
 
 [files]
 synth = "build/gardena_rtr/1_synth.v"
