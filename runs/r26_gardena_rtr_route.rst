@@ -230,5 +230,5 @@ ECO stage on r26 (running at the end of the session)
 
 repair_design mended 50 slew violations; useful skew kept 28 groups (89 registers); setup repair
 (437 cells resized, 49 pin swaps) ended at WNS -13.9 ps with 7 endpoints left, by the resizer's
-estimate; hold repair added 157 buffers. Its detailed route was at 6 violations at 09:15; no
-``9_eco`` database was written before the session's end.
+estimate; hold repair added 157 buffers. Its detailed route was at 6 violations at 09:15 when this
+record was written. The stage finished later and wrote its database; its results are in record r27.

@@ -340,3 +340,23 @@ routing. The record of each run that decided something is beside this table.
      - 18 router violations, all on clock nets
      - 96,526 design area, 73% of the core with partitions and PLL
      - r26_gardena_rtr_route
+   * - r27
+     - gardena_rtr at 6ba7282, ECO stage on r26's final database
+     - ECO (slew, useful skew, setup and hold repair, route); layout and timing sign-off checks
+     - -38.9 (flow's extraction and sign-off)
+     - -225.7 (flow and sign-off)
+     - +1.4 at FF (flow); func passes, -647 at SS in shift (sign-off)
+     - none left
+     - 3 router violations, at the PLL's BYPCLK pin
+     - 61,499 cells at the top
+     - r27_gardena_rtr_eco
+   * - r27
+     - rtr_link at b8fbfab (layout of r21), sign-off only
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +7.9
+     - 0
+     - +0.7 at FF
+     - none left
+     - 0
+     - 5,171.3 (sign-off's cell area)
+     - r27_gardena_rtr_eco

@@ -15,35 +15,52 @@ the slot-table SRAM at the south-west, the spine pins on the west edge and the l
 
 **This design is not signed off.** The link partition `rtr_link` is signed off: run r19 at f57a0ba
 passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS), run r21 built it again from the
-repository at 21c177e and passed again with the same slack, and run r26 passed again on the RTL of
-6ba7282 (28 checks, every figure as in r21). The top level was routed in r26 on the RTL of 6ba7282
-with the final partition views; the router stopped at its cap of 12 passes with 18 violations, all on
-clock nets. The top's first full sign-off run (r26, on `build/gardena_rtr/8_final.odb`) misses
-setup by 67.7 ps at SS inside the switch allocator's loop, hold by 6.3 ps at FF in functional mode
-and by 640 ps in shift mode at the reset synchronizers, and the slew limit on 129 pins; power and IR
-drop do not run at the top (a `tool:` item, see below). Flat timing across both levels misses setup
-by 62.2 ps through a partition pin and skew by 60 ps (160.1 ps, SS). RTL freeze is not declared:
-the allocator's loop and the configuration read chain still call for RTL changes. The open items
-are listed in `signoff/pending`.
+repository at 21c177e and passed again with the same slack, and runs r26 and r27 passed again on the
+RTL of 6ba7282 and b8fbfab (28 checks, every figure as in r21). The top level was routed in r26 on the
+RTL of 6ba7282 and taken through the ECO stage in r27 (`build/gardena_rtr/9_eco.odb`). Sign-off of
+that database misses setup by 38.9 ps at SS inside the switch allocator's loop (19 endpoints), hold
+by 647 ps in shift mode at the reset synchronizers, and the slew limit on 62 pins; the router left 3
+violations at the PLL's `BYPCLK` pin. The r26 run's DRC found wide-wire width and bend markers at
+the clock trunk's double-width wires. Power and IR drop do not run at the top (a `tool:` item, see
+below). Flat timing across both levels misses setup by 14.1 ps through a partition pin and skew by
+66.7 ps (166.7 ps, SS). The open items are listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit b8fbfab. The die outline for the locked limits, set in runs r09 and r11 for 52%
+partition utilization, is:
+
+| outline | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| `rtr_link` | 111.024 | 97.200 | 10,791 |
+| `gardena_rtr` die | 308.448 | 435.240 | 134,249 |
+
+From here on, an RTL change needs a reason from a report, a review finding or a failing test,
+written in its commit. The last change before the freeze (b8fbfab) replaced the configuration read
+capture's priority chain across the eight partitions, which missed setup by 62.2 ps in flat timing
+(r26), with a one-hot AND-OR. The allocator's loop was left as it stands: after the ECO stage it
+misses by 38.9 ps, and its capture clock arrives 78 ps before its launch clock on the same spine
+tree (r27), so the miss is closed in the clock tree and not in the RTL. The top's layouts of r26
+and r27 were built from the RTL of 6ba7282 and do not yet carry b8fbfab.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25); routed, sign-off: -67.7 ps, 189 endpoints, -4.07 ns, inside the allocator's loop (r26) | r19 at f57a0ba, r21 at 21c177e, r25 and r26 at 6ba7282, r23 at 062b74f |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25); routed, sign-off: -6.3 ps at FF in func (15 endpoints), -640 ps in shift at SS at the reset synchronizers (r26) | r19, r21, r25, r26 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25); routed, sign-off: -67.7 ps, 189 endpoints, -4.07 ns, inside the allocator's loop (r26); after the ECO stage, sign-off: -38.9 ps, 19 endpoints, -0.23 ns (r27) | r19 at f57a0ba, r21 at 21c177e, r25, r26 and r27 at 6ba7282, r23 at 062b74f |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25); routed, sign-off: -6.3 ps at FF in func (15 endpoints), -640 ps in shift at SS at the reset synchronizers (r26); after the ECO stage, func passes at every corner (+1.4 ps at FF by the flow), shift -647 ps at SS (r27) | r19, r21, r25, r26, r27 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | 160.1 ps across both levels at SS from the PLL output, 415.2 to 575.3 ps (`make flat-timing` on r26's sign-off runs; 90.1 ps counted midway between early and late arrivals). Partition port skew 29.4 ps at SS (sign-off r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20, r26 |
+| skew | 100 ps across both levels | 166.7 ps across both levels at SS from the PLL output, 419.6 to 586.2 ps, and 95.8 ps at FF (`make flat-timing` on r27's sign-off runs; 160.1 ps in r26, before the ECO's skew buffers). Partition port skew 29.4 ps at SS (sign-off r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20, r26, r27 |
 | partition utilization | 52% | 53.4% placed with scan flops; 62.2% routed (sign-off's figure and `make targets`), with 8,164 hold buffers and the clock tree | r15, r26 |
-| die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), not yet frozen | r09, r11 |
+| die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), frozen with the RTL at b8fbfab | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before); widest 10.13 um on the routed top (`make targets`) | top floorplan, r11, r23, r26 |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top routed on M2-M7 (875,751 um of wire, 104,200 um on M7) | r13, r26 |
-| SLVT share | at most 32% of cells | `rtr_link` 2.9% routed (`make targets`, r21's database); top 13.3% placed, 13.6% routed | r21, r25, r26 |
+| SLVT share | at most 32% of cells | `rtr_link` 2.9% routed (`make targets`, r21's database); top 13.3% placed, 13.6% routed, 14.1% after the ECO stage | r21, r25, r26, r27 |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.47% (3.3 mV on VSS) at 36.5 mW in the bench workload (r15, again in r26); top not measured: sign-off's power and ir stop on the locked SRAM powers, whose SRAMs sit inside the partition (`tool:` item) | r15, r26 sign-off |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted); 337,232 routed with clock, hold and repair buffers: 8 x 34,490 and 61,312 | r21, r25, r26 |
+| cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted); 337,232 routed with clock, hold and repair buffers: 8 x 34,490 and 61,312; 337,419 after the ECO stage (61,499 at the top) | r21, r25, r26, r27 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
