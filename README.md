@@ -118,8 +118,11 @@ KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLO
 installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS counts as signed off.
 At the top it cannot yet judge power and IR drop: the locked limits give the SRAMs' power, and the
 SRAMs sit inside the partition, not in the top's layout, so both checks stop with an error (run r26).
-These stand open in `signoff/pending` with reasons that start with `tool:`. No check of the
-project's own stands in for them yet; the partition's own sign-off covers its drop (0.47%).
+These stand open in `signoff/pending` with reasons that start with `tool:`. `make ir-check` stands in
+for the drop: an OpenROAD analysis of VDD, VSS, VDDPLL and VSSPLL on the ECO database, fed at the
+bumps, with each partition lumped at its signed-off power. On r27 it reads 39.6 mV (5.66%) on VDD and
+43.1 mV (6.16%) on VSS at TT against the top's 1.5%, so the top's grid fails its share; its cases
+are in `tests/ir_check_test.sh`. The partition's own sign-off covers its drop (0.47%).
 `make model` runs the protocol models with `rumur` from Debian's packages.
 
 ## Use
