@@ -14,9 +14,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power.macro_mw]
-# IR-analysis figures from the specification; the PLL on its own supply
-fakeregfile_128x64 = 2.0
-fakeram7_256x32 = 1.2
+# The PLL on its own supply; each partition counts with the power of its own sign-off run
 gardena_pll = 4.0
 
 [[timing.clock]]
@@ -57,3 +55,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_payload_gbps"
 min = 1150
+
+# outline from 52% partition utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 134250

@@ -30,3 +30,8 @@ name = "clk_test"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline from 52% partition utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 10792
