@@ -245,3 +245,112 @@ proc scan_stitch {chains} {
   close $report
   puts "scan_stitch: $count flops in $chains chains (reports/scan_chains.txt)"
 }
+
+# Return the flop whose scan input a net drives, or NULL
+proc scan_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Reorder each chain so that neighbours share a leaf clock net
+# A hop whose two flops hang on different leaves sees their skew, and at FF the 33 ps from clock to
+# QN then leave less than the hold margin. Each chain keeps its flops, its first input and its last
+# flop, which drives the scan output. The leaves are visited nearest first, and the flops of one
+# leaf in a row.
+proc scan_reorder_by_clock {} {
+  set block [ord::get_db_block]
+  set report [open $::reports/scan_reorder.txt w]
+  set hops_before 0
+  set hops_after 0
+  foreach port [$block getBTerms] {
+    if {![string match {scan_in\[*} [$port getName]] || [$port getNet] eq "NULL"} {
+      continue
+    }
+
+    # Trace the chain
+    set head_net [$port getNet]
+    set members {}
+    set net $head_net
+    while {[set inst [scan_next $net]] ne "NULL"} {
+      lappend members $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[llength $members] < 3} {
+      continue
+    }
+    set tail [lindex $members end]
+    set body [lrange $members 0 end-1]
+
+    # Group the flops by leaf clock net
+    set leaves {}
+    foreach inst $body {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    foreach inst [lrange $members 1 end] previous [lrange $members 0 end-1] {
+      if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+        incr hops_before
+      }
+    }
+
+    # Visit the leaves nearest first from the scan input, and each leaf's flops nearest first
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set order {}
+    while {[dict size $leaves]} {
+      set best 1e15
+      dict for {name insts} $leaves {
+        foreach inst $insts {
+          lassign [$inst getLocation] ix iy
+          set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $name
+          }
+        }
+      }
+      set insts [dict get $leaves $nearest]
+      dict unset leaves $nearest
+      while {[llength $insts]} {
+        set best 1e15
+        set index 0
+        foreach inst $insts {
+          lassign [$inst getLocation] ix iy
+          set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+          if {$distance < $best} {
+            set best $distance
+            set pick $index
+          }
+          incr index
+        }
+        set inst [lindex $insts $pick]
+        set insts [lreplace $insts $pick $pick]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+      }
+    }
+    lappend order $tail
+
+    # Connect the scan inputs in the new order
+    set net $head_net
+    foreach inst $order {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    foreach inst [lrange $order 1 end] previous [lrange $order 0 end-1] {
+      if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+        incr hops_after
+      }
+    }
+    puts $report [format "%-14s %5d flops" [$port getName] [llength $order]]
+  }
+  puts $report "hops between leaf clock nets: $hops_before before, $hops_after after"
+  close $report
+  puts "scan_reorder_by_clock: hops between leaf clock nets $hops_before before, $hops_after after"
+}
