@@ -76,3 +76,23 @@ proc write_slack_summary {file_name} {
   close $summary
   puts [read [open $file_name]]
 }
+
+# Give paths that end at a macro's clock pins more hold in repair
+# The allowance is added to the specification's 8 ps of hold uncertainty, at those pins only.
+proc widen_macro_hold {allowance} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold [expr {8.0 + $allowance}] $pins
+  }
+  puts "macro hold allowance: $allowance ps at [llength $pins] clock pins"
+}

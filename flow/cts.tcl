@@ -40,6 +40,9 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/cts_setup
 
 # Repair setup, then hold at both corners
 # Repair sees the test controls free, so the shift paths get hold buffers too.
+if {[info exists macro_hold_allowance]} {
+  widen_macro_hold $macro_hold_allowance
+}
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 repair_design

@@ -23,6 +23,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/grt_setup_before_repair.txt
 write_slack_summary $reports/grt_before_repair.txt
+if {[info exists macro_hold_allowance]} {
+  widen_macro_hold $macro_hold_allowance
+}
 unset_case_analysis $test_ports
 repair_design
 # The share of violating endpoints that setup repair works through, the most iterations it may

@@ -22,6 +22,9 @@ set setup_margin 10
 # Hold repair keeps 12 ps in hand: at 6 ps, 11 SRAM write-data pins missed by up to 2.8 ps at FF
 # after extraction (run r13), and flat timing reads hold inside a block a few picoseconds worse.
 set hold_margin 12
+# The SRAMs' write inputs keep 10 ps more: after routing, wdata_in[59] of u_inbuf.u_data_low missed
+# by 0.7 ps at FF with 12 ps of margin at global route (run r28).
+set macro_hold_allowance 10
 
 # Global routing
 # M2 carries the pin escapes under the rails, so it keeps half its tracks in reserve.
