@@ -21,6 +21,14 @@ foreach module $black_box_modules {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top_module
 
+# Keep equal registers apart where the level asks for it
+# Merged, the top's per-row and per-link copies (97 registers) left the registers that read them
+# without partners in sign-off's comparison with the RTL (run r26). Registers with a constant value
+# are still removed.
+if {[info exists keep_registers] && $keep_registers} {
+  setattr -set keep 1 t:\$dff t:\$adff t:\$sdff t:\$dffe t:\$adffe t:\$sdffe t:\$sdffce
+}
+
 # Elaborate and flatten
 synth -top $top_module -flatten -noabc -run :fine
 opt -full
