@@ -1,12 +1,12 @@
 # IR feed points at the bumps
 
 # Read the bump sites and the M9 straps of the top's grid, and write signoff's feed points:
-# three points along the strap of its own net that runs under each core bump (a 16 um pad).
+# points on every strap of its own net under each core bump's 20 um pad, at 5 um steps.
 source flow/common.tcl
 read_db $build/3_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set pad_half 8.0
+set pad_half 10.0
 
 # Collect each core net's M9 straps
 set straps {VDD {} VSS {}}
@@ -21,7 +21,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Find the strap under each bump
+# Find the straps under each bump
 set points {VDD {} VSS {}}
 set bumps [open $reports/bumps.txt]
 gets $bumps
@@ -34,17 +34,16 @@ while {[gets $bumps line] >= 0} {
   foreach strap [dict get $straps $net_name] {
     lassign $strap x0 y0 x1 y1
     set centre [expr {($x0 + $x1) / 2.0 / $dbu}]
-    if {abs($centre - $x) > $pad_half || $y * $dbu < $y0 || $y * $dbu > $y1} {
+    if {abs($centre - $x) > $pad_half - 0.8 || $y * $dbu < $y0 || $y * $dbu > $y1} {
       continue
     }
-    foreach offset {-6.0 0.0 6.0} {
+    foreach offset {-7.5 -2.5 2.5 7.5} {
       set point_y [expr {$y + $offset}]
       if {$point_y * $dbu >= $y0 && $point_y * $dbu <= $y1} {
         dict lappend points $net_name [format {["M9", %.3f, %.3f]} $centre $point_y]
       }
     }
-    set found 1
-    break
+    incr found
   }
   if {!$found} {
     error "power_sources: no $net_name strap on M9 under the bump at ($x, $y)"

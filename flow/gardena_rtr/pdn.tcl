@@ -49,37 +49,52 @@ for {set x $first_column} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
 }
 close $bumps
 
-# Keep the core's M8 and M9 off the PLL and its supply straps
-# The obstructions stand only while the core grid is built.
-set strap_half 3.0
-set vsspll_top [expr {$bump_y + $bump_pitch + $strap_half}]
+# Lay out the PLL's supply straps
+# Each PLL net runs on parallel M9 straps from its bump site to the PLL's M8 pin. M9 may be at most
+# 2 um wide, so the width that the drop needs is split over straps side by side.
+set pll_strap_count 7
+set pll_strap_width 1.9
+set pll_strap_pitch 2.9
+set pll_span [expr {($pll_strap_count - 1) * $pll_strap_pitch + $pll_strap_width}]
+set pll_strap_x0 [expr {$bump_x - $pll_span / 2.0}]
+set pad_half 10.0
+set vsspll_top [expr {$bump_y + $bump_pitch + $pad_half}]
+
+# Keep the core's M5 to M9 off the PLL and its supply straps
+# The obstructions stand only while the core grid is built. M5 to M7 stay out of the keep-out, since
+# a VDD strap on M5 that ended at the PLL's north edge left BYPCLK's M5 pin without a clean access
+# path (3 router markers, run r27).
 set keepout 5.0
 set blocked {}
-lappend blocked [odb::dbObstruction_create $block [$tech findLayer M8] \
-  [expr {int(($pll_x0 - $keepout) * $dbu)}] [expr {int(($pll_y0 - $keepout) * $dbu)}] \
-  [expr {int(($pll_x1 + $keepout) * $dbu)}] [expr {int(($pll_y1 + $keepout) * $dbu)}]]
+foreach layer_name {M5 M6 M7 M8} {
+  lappend blocked [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    [expr {int(($pll_x0 - $keepout) * $dbu)}] [expr {int(($pll_y0 - $keepout) * $dbu)}] \
+    [expr {int(($pll_x1 + $keepout) * $dbu)}] [expr {int(($pll_y1 + $keepout) * $dbu)}]]
+}
 lappend blocked [odb::dbObstruction_create $block [$tech findLayer M9] \
-  [expr {int(($bump_x - $strap_half - 4.0) * $dbu)}] [expr {int(($pll_y0 - $keepout) * $dbu)}] \
-  [expr {int(($bump_x + $strap_half + 4.0) * $dbu)}] [expr {int(($vsspll_top + 4.0) * $dbu)}]]
+  [expr {int(($pll_strap_x0 - 2.0) * $dbu)}] [expr {int(($pll_y0 - $keepout) * $dbu)}] \
+  [expr {int(($pll_strap_x0 + $pll_span + 2.0) * $dbu)}] [expr {int(($vsspll_top + 2.0) * $dbu)}]]
 
 # Define the core grid
-# M8 and M9 carry strap pairs centred on the bump rows and columns and halfway between them.
-# M7 joins them to the spine's M6 straps and to every partition's M6 supply pins, and the
-# spine's cells hang on M1/M2 rails under M5 and M6 straps as in the partition.
-set pair_pitch 20.0
+# M8 and M9 carry VDD and VSS straps in pairs every 10 um, each pair centred on a bump row or
+# column, so that a 20 um bump pad lands on two straps of its own net on M9. M7 pairs every 5.4 um
+# join them to the spine's M6 straps and to every partition's M6 supply pins, and the spine's cells
+# hang on M1/M2 rails under M5 and M6 straps as in the partition. The specification derives the
+# sizes.
+set pair_pitch 10.0
 set strap_width 1.6
-set strap_spacing 2.4
+set strap_spacing [expr {$pair_pitch / 2.0 - $strap_width}]
 set pair_half [expr {$strap_width + $strap_spacing / 2.0}]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
-set m9_offset [expr {fmod($bump_x - $core_x0 - $pair_half + 2 * $pair_pitch, $pair_pitch)}]
-set m8_offset [expr {fmod($bump_y - $core_y0 - $pair_half + 2 * $pair_pitch, $pair_pitch)}]
+set m9_offset [expr {fmod($bump_x - $core_x0 - $pair_half + 20 * $pair_pitch, $pair_pitch)}]
+set m8_offset [expr {fmod($bump_y - $core_y0 - $pair_half + 20 * $pair_pitch, $pair_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -106,44 +121,49 @@ set m9 [$tech findLayer M9]
 set via [$tech findVia VIA89]
 set via_pitch 0.12
 foreach {net_name strap_y0 strap_y1} [list \
-  VDDPLL [expr {$pll_y0 + 1.0}] [expr {$bump_y + $strap_half}] \
-  VSSPLL [expr {$bump_y + $strap_half + 1.0}] $vsspll_top] {
+  VDDPLL [expr {$pll_y0 + 1.0}] [expr {$bump_y + 1.0}] \
+  VSSPLL [expr {$bump_y + 2.0}] $vsspll_top] {
   set net [$block findNet $net_name]
   $net setSpecial
   set wire [odb::dbSWire_create $net ROUTED]
-  set x0 [expr {$bump_x - $strap_half}]
-  set x1 [expr {$bump_x + $strap_half}]
-  odb::dbSBox_create $wire $m9 [expr {int($x0 * $dbu)}] [expr {int($strap_y0 * $dbu)}] \
-    [expr {int($x1 * $dbu)}] [expr {int($strap_y1 * $dbu)}] STRIPE
-  set vias 0
-  foreach mterm [[$pll getMaster] getMTerms] {
-    if {[$mterm getName] ne $net_name} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        set pin_y0 [expr {$pll_y0 + [$geometry yMin] / double($dbu)}]
-        set pin_y1 [expr {$pll_y0 + [$geometry yMax] / double($dbu)}]
-        set y0 [expr {max($pin_y0, $strap_y0) + 0.1}]
-        set y1 [expr {min($pin_y1, $strap_y1) - 0.1}]
-        for {set y $y0} {$y <= $y1} {set y [expr {$y + $via_pitch}]} {
-          for {set x [expr {$x0 + 0.1}]} {$x <= $x1 - 0.1} {set x [expr {$x + $via_pitch}]} {
-            odb::dbSBox_create $wire $via [expr {int($x * $dbu)}] [expr {int($y * $dbu)}] STRIPE
-            incr vias
-          }
-        }
-      }
-    }
-  }
-  puts [format "pll supply: %s strap %.2f-%.2f x %.2f-%.2f um, %d vias to the PLL" $net_name $x0 $x1 $strap_y0 $strap_y1 $vias]
-
-  # Make the strap's bump site a pin of the block
   set site_y [expr {$net_name eq "VDDPLL" ? $bump_y : $bump_y + $bump_pitch}]
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setSigType [expr {$net_name eq "VDDPLL" ? "POWER" : "GROUND"}]
   $bterm setIoType INOUT
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $m9 [expr {int($x0 * $dbu)}] [expr {int(($site_y - $strap_half) * $dbu)}] \
-    [expr {int($x1 * $dbu)}] [expr {int(($site_y + $strap_half) * $dbu)}]
-  $bpin setPlacementStatus FIRM
+  set vias 0
+  for {set strap 0} {$strap < $pll_strap_count} {incr strap} {
+    set x0 [expr {$pll_strap_x0 + $strap * $pll_strap_pitch}]
+    set x1 [expr {$x0 + $pll_strap_width}]
+    odb::dbSBox_create $wire $m9 [expr {int($x0 * $dbu)}] [expr {int($strap_y0 * $dbu)}] \
+      [expr {int($x1 * $dbu)}] [expr {int($strap_y1 * $dbu)}] STRIPE
+    foreach mterm [[$pll getMaster] getMTerms] {
+      if {[$mterm getName] ne $net_name} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set pin_x0 [expr {$pll_x0 + [$geometry xMin] / double($dbu)}]
+          set pin_x1 [expr {$pll_x0 + [$geometry xMax] / double($dbu)}]
+          set pin_y0 [expr {$pll_y0 + [$geometry yMin] / double($dbu)}]
+          set pin_y1 [expr {$pll_y0 + [$geometry yMax] / double($dbu)}]
+          set y0 [expr {max($pin_y0, $strap_y0) + 0.1}]
+          set y1 [expr {min($pin_y1, $strap_y1) - 0.1}]
+          for {set y $y0} {$y <= $y1} {set y [expr {$y + $via_pitch}]} {
+            for {set x [expr {max($x0, $pin_x0) + 0.1}]} {$x <= min($x1, $pin_x1) - 0.1} {set x [expr {$x + $via_pitch}]} {
+              odb::dbSBox_create $wire $via [expr {int($x * $dbu)}] [expr {int($y * $dbu)}] STRIPE
+              incr vias
+            }
+          }
+        }
+      }
+    }
+
+    # Make the strap's part under the bump pad a pin of the block
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m9 [expr {int($x0 * $dbu)}] [expr {int(max($strap_y0, $site_y - $pad_half) * $dbu)}] \
+      [expr {int($x1 * $dbu)}] [expr {int(min($strap_y1, $site_y + $pad_half) * $dbu)}]
+    $bpin setPlacementStatus FIRM
+  }
+  puts [format "pll supply: %s on %d straps over %.2f-%.2f um, %d vias to the PLL" $net_name \
+    $pll_strap_count $strap_y0 $strap_y1 $vias]
 }
