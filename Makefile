@@ -98,6 +98,9 @@ $(LIB_DIR)/.done:
 IMAGE_LAYERS_rtr_link := M5 M6
 IMAGE_LAYERS_gardena_rtr := M9
 
+# Scripts that one level's clock tree reads besides its own
+CTS_SCRIPTS_gardena_rtr := flow/clock_leaves.tcl flow/scan.tcl flow/shift_hold.tcl constraints/gardena_rtr_shift.sdc
+
 # Stages of one level
 define level_rules
 $(1)_SDC := $(or $(SDC_$(1)),$(call sdc_file,$(1)))
@@ -139,11 +142,12 @@ build/$(1)/4_place.odb: build/$(1)/4_place.sha
 	$$(call run_openroad,$(1),place,4_place)
 
 build/$(1)/5_cts.sha: FORCE build/$(1)/4_place.odb $$($(1)_BLOCK_LIBS_FF)
-	$$(call stamp,flow/common.tcl flow/cts.tcl flow/$(1)/cts.tcl flow/$(1)/config.tcl build/$(1)/4_place.odb $$($(1)_SDC) \
+	$$(call stamp,flow/common.tcl flow/cts.tcl flow/$(1)/cts.tcl $(CTS_SCRIPTS_$(1)) flow/$(1)/config.tcl build/$(1)/4_place.odb $$($(1)_SDC) \
 	  $$(filter build/%,$$($(1)_BLOCK_LIBS_FF)))
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.sha
 	$$(call run_openroad,$(1),cts,5_cts,ff)
+	$(if $(filter gardena_rtr,$(1)),$$(call run_openroad,$(1),shift_hold,5_cts_shift,ff))
 
 build/$(1)/6_grt.sha: FORCE build/$(1)/5_cts.odb
 	$$(call stamp,flow/common.tcl flow/grt.tcl $$(wildcard flow/$(1)/grt.tcl) flow/$(1)/config.tcl build/$(1)/5_cts.odb $$($(1)_SDC))
@@ -187,7 +191,7 @@ endef
 define run_openroad
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "$(2) $(1)"
-	@LEVEL=$(1) STAGE=$(3) SDC_FILE="$($(1)_SDC)" LEF_FILES="$($(1)_LEFS)" \
+	@LEVEL=$(1) STAGE=$(3) SDC_FILE="$($(1)_SDC)" SHIFT_SDC_FILE=constraints/$(1)_shift.sdc LEF_FILES="$($(1)_LEFS)" \
 	  LIB_FILES="$($(1)_LIBS_SS) $($(1)_BLOCK_LIBS_SS)" \
 	  $(if $(4),LIB_FILES_FF="$($(1)_LIBS_FF) $($(1)_BLOCK_LIBS_FF)") \
 	  $(TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(2).tcl \
@@ -251,3 +255,4 @@ signoff/gardena_rtr_power.toml: build/gardena_rtr/3_pdn.odb flow/power_sources.t
 	  OUT_FILE=$@ THREADS=2 $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/power_sources.tcl
 
 include flow/targets.mk
+include flow/handoff.mk

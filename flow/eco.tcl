@@ -51,7 +51,9 @@ set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 
 # Repair slew, capacitance and fanout first: routed parasitics can put a long net over its limits
-repair_design
+# The 10% margin covers sign-off's view of the same nets: after a pass without one, 62 pins stayed
+# over the 320 ps slew limit at SS there (run r27).
+repair_design -slew_margin 10 -cap_margin 10
 # The share of violating endpoints that setup repair works through, the most iterations it may
 # take (0 for no limit), and whether it ends with its last-gasp sizing pass; a level may set them in
 # flow/LEVEL/eco.tcl, which holds its settings for this stage alone
@@ -73,6 +75,9 @@ if {!$eco_last_gasp} {
 }
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns $eco_repair_tns {*}$limit
 repair_timing -hold -hold_margin 4 -allow_setup_violations
+
+# Repair slew again for the nets that the hold buffers and resized cells changed
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
 global_connect
 

@@ -30,6 +30,8 @@ set hold_margin 6
 # after the tree ran for over an hour at the top without finishing, most of it in hold repair
 # endpoint by endpoint (run r09).
 set cts_setup_repair 0
+# Shift-mode hold repair gives paths into a partition this much more hold, in ps
+set partition_hold_allowance 25
 
 # Global routing
 set grt_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

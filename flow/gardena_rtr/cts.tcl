@@ -94,12 +94,33 @@ foreach row {x y z t} {
   [$block findInst clk_tap_$row] setPlacementStatus FIRM
 }
 
-# Build the spine's tree below its root, through the clock gates
+# Read the leaf and scan procedures
+source flow/clock_leaves.tcl
+source flow/scan.tcl
+
+# Buffer the reference and test clock pins
+# Both meet the clock multiplexer's logic at the pin, and sign-off wants a buffer ahead of it.
+foreach port_name {ref_clk test_clk} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port_name] \
+    -buffer_name ${port_name}_buffer -net_name ${port_name}_buffered
+}
+
+# Give the reference domain leaf buffers of its own
+# Hung straight on the multiplexer's output, its registers' clock slewed 211.6 ps at TT (run r26).
+set reference_net [[$pll findITerm BYPCLK] getNet]
+clock_leaves $reference_net clkbuf_ref 18 ICGx2_ASAP7_75t_R BUFx4_ASAP7_75t_L
+
+# Hang the spine's registers and clock gates on leaf drivers
+# The builder then balances only the leaf drivers' inputs. Traced through the clock gates from the
+# spine root, it balanced the gated branches against the free registers coarsely, and the allocator
+# loop's capture registers were clocked 78 ps before its launch registers (run r27).
+clock_leaves $spine_net clkbuf_spine 18 ICGx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+scan_reorder_by_clock
+detailed_placement -max_displacement $max_displacement
+
+# Build the spine's tree over its leaf drivers
 # The builder traces from each clock's source, so the constraints' clocks are set aside and one clock
-# is defined at the spine root while it runs: the trunk and taps above stay as drawn. Traced this
-# way the builder balances the gated branches against the free registers. Given the gated nets as a
-# list instead (run r17), it built each branch on its own, and gated registers were clocked 150 to
-# 190 ps after the free registers beside them.
+# is defined at the spine root while it runs: the trunk and taps above stay as drawn.
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
     delete_generated_clock $clock
@@ -107,12 +128,34 @@ foreach clock [all_clocks] {
 }
 delete_clock [all_clocks]
 create_clock -name spine_tree -period 1000 [get_pins clk_spine/Y]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
+clock_tree_synthesis -clk_nets [$spine_net getName] -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 25
 repair_clock_nets
 delete_clock [all_clocks]
 read_sdc $::env(SDC_FILE)
+
+# Size the spine's leaf drivers to one arrival
+# The spine's tree runs the die's height, and its leaves arrived 108 ps apart at SS before sizing.
+# The target is the upper quartile, and groups that stay early get delay buffers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set spine_leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match clkbuf_spine_* [$inst getName]]} {
+    lappend spine_leaves $inst
+  }
+}
+size_leaf_drivers $spine_leaves {
+  ICG {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_R
+    ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx3_ASAP7_75t_SL
+    ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  BUF {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L
+    BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL}
+} 0.75 3
 
 # Latest rising arrival at a pin over the loaded corners, in ps
 proc rise_arrival {pin_name} {
@@ -233,8 +276,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
   detailed_placement -max_displacement $max_displacement
 }
 
-# Route the trunk at double width and spacing
-create_ndr -name trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Route the trunk at double spacing
+# At double width too, the trunk broke the wide-wire rules (widths an even multiple of the minimum,
+# and bends) on M4, M5 and M7 (run r26).
+create_ndr -name trunk -spacing {M4:M7 *2}
 foreach net [list $root_net $root_out $middle_out $south_out $north_out {*}[dict values $tap_nets]] {
   assign_ndr -ndr trunk -net [$net getName]
 }
