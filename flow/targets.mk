@@ -1,6 +1,7 @@
 # Targets that sign-off leaves to the project
 
 TARGETS_PARTITION_DB ?= build/rtr_link/8_final.odb
+TARGETS_FLOORPLAN_DB ?= build/rtr_link/3_pdn.odb
 TARGETS_TOP_DB ?= build/gardena_rtr/9_eco.odb
 TARGETS_LOGS := build/targets
 STA ?= sta
@@ -15,7 +16,7 @@ FLAT_SESSIONS := SS-func SS-shift FF-func FF-shift
 # Run every check, then fail if any failed
 targets:
 	@failed=0; \
-	for check in "utilization DESIGN=$(TARGETS_PARTITION_DB)" "channels DESIGN=$(TARGETS_TOP_DB)" \
+	for check in "utilization DESIGN=$(TARGETS_FLOORPLAN_DB) ROUTED=$(TARGETS_PARTITION_DB)" "channels DESIGN=$(TARGETS_TOP_DB)" \
 	  "slvt DESIGN=$(TARGETS_PARTITION_DB)" "slvt DESIGN=$(TARGETS_TOP_DB)" \
 	  "cells PARTITION=$(TARGETS_PARTITION_DB) TOP=$(TARGETS_TOP_DB)"; do \
 	  set -- $$check; name=$$1; shift; \

@@ -2,15 +2,16 @@
 
 source [file join [file dirname [info script]] level.tcl]
 
-# The specification's floorplan defines utilization as standard cells, taps and macros over the
-# core. The 3 point tolerance is the one that the floorplan check already holds the placed
-# partition to, so the two never disagree; it leaves room for the clock tree and hold buffers
-# added after the outline is fixed.
+# The specification's floorplan defines utilization as standard cells with scan flops, taps and
+# macros over the core, after global placement and before the clock tree and repair, which is the
+# figure of the database after scan insertion, since global placement adds no cell. The 3 point
+# tolerance is the one that the floorplan check holds the placed partition to. A routed database
+# in ROUTED is measured the same way and reported beside it, not judged.
 set target 52.0
 set tolerance 3.0
 
-run_check utilization {
-  set block [open_level [input DESIGN]]
+# Return the share of the core that cells, taps and macros take, in percent
+proc core_share {block} {
   if {[$block getName] ne "rtr_link"} {
     error "the design is [$block getName], not rtr_link"
   }
@@ -41,9 +42,16 @@ run_check utilization {
   }
   puts [format "core %.1f um2; %d cells and taps, %.1f um2; %d macros, %.1f um2" \
     $core_area $cells $cell_area $macros $macro_area]
+  return [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+}
 
-  # Judge the figure
-  set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+run_check utilization {
+  set percent [core_share [open_level [input DESIGN]]]
   set text [format "%.1f%% of the core (target %.0f%%, within %.0f points)" $percent $target $tolerance]
+
+  # Add the routed figure
+  if {[info exists ::env(ROUTED)] && $::env(ROUTED) ne ""} {
+    append text [format "; routed %.1f%%" [core_share [open_level $::env(ROUTED)]]]
+  }
   report [expr {abs($percent - $target) <= $tolerance ? "PASS" : "FAIL"}] utilization $text
 }
