@@ -288,5 +288,36 @@ Later changes
        (``at_mean_arrival``), and the forwarded clocks are matched to them.
      - the top's sign-off port timing (planned); hold at FF between the spine and rows x and t is left
        to flat timing at FF
+   * - R27
+     - The partition's tree builder put each clock gate's branch below the gate and balanced neither
+       the gated branches against each other nor against the free registers. Registers arrived over
+       291 to 371 ps at SS (run r08), and hold repair added 7,930 buffers at the tree and 8,164 on the
+       routed partition, which took its utilization from 53.4% placed to 62.2% routed.
+     - high
+     - One level of leaf drivers within a few microns of their registers: each clock gate is copied
+       for every local group of up to 18 of its registers, free registers get leaf buffers, and each
+       driver is sized so that its group's mean arrival meets one target. The chains are reordered
+       so that neighbours share a leaf. The spine's tree is built the same way.
+     - run r28 (the partition's tree, hold buffers and routed utilization) and the top's trial r29
+   * - R28
+     - The top's grid (M8 and M9 pairs every 20 um, fed on one M9 strap under each bump) dropped
+       39.6 mV (5.66%) on VDD and 43.1 mV (6.16%) on VSS at TT, against the top's 1.5% (``make
+       ir-check`` on r27). The ``VSSPLL`` strap, 6 um wide, broke M9's 2 um maximum width.
+     - high
+     - M8 and M9 pairs every 10 um with two straps of each net under every 20 um pad, M7 pairs every
+       5.4 um, and the PLL's supplies on seven parallel M9 straps of 1.9 um, derived in the
+       specification's power grid section.
+     - ``make ir-check`` on the top's trial r29, and sign-off's ir on the routed top (planned)
+   * - R29
+     - In shift mode the reference domain is clocked straight from ``test_clk``, about 600 ps ahead of
+       the core tree, and feeds the core domain's synchronizers, which missed hold by 647 ps at SS
+       (r27). The link inputs missed shift-mode hold in flat timing by up to 21.6 ps at FF, where the
+       top alone, through the partition's timing view, saw them pass.
+     - high
+     - A hold repair in shift mode after the tree (``flow/shift_hold.tcl``), with 25 ps more hold at
+       the partitions' clock pins; functional repair may not remove its buffers. The tester's minimum
+       input delay stays at 0.
+     - the top's trial r29 (misses before and after the repair), and sign-off's shift-mode slack and
+       flat timing on the routed top (planned)
 
 .. _Specification: spec.html

@@ -696,41 +696,141 @@ M1 to M7 but for the PLL's own nets. That leaves 15 um of the spine's south edge
 node pins. The node pool, the reset sequencer and the configuration decoder sit just north of the
 keep-out.
 
-The supply comes from bumps on a 40 um pitch. The grid is placed so that one site lies over the PLL's
-centre, which gives 7 columns and 11 rows, 77 sites. ``VDDPLL`` comes from the site over the PLL and
-``VSSPLL`` from the next site north, by an M9 strap with a via array down to the PLL's pins. Both nets
-join nothing else, the core grid is cut around them, and the core's drop is computed with the 75 sites
-that remain.
+The supply comes from bumps on a 40 um pitch, each landing on a 20 um pad. The grid of sites is placed
+so that one site lies over the PLL's centre, which gives 7 columns and 11 rows, 77 sites. ``VDDPLL``
+comes from the site over the PLL and ``VSSPLL`` from the next site north, each by M9 straps with via
+arrays down to the PLL's M8 pins. Both nets join nothing else, the core grid is cut around them, and the
+core's drop is computed with the 75 sites that remain.
 
-The PLL draws 4 mW, which is 5.7 mA at the 0.7 V of the typical corner. The ``VSSPLL`` strap runs about
-25 um from its site to the PLL's pins, and M9 has 0.4 ohm a square. A 2 um strap has 12.5 squares, 5
-ohm and a drop of 28.6 mV, which is 4.1% of the supply. A 6 um strap has 1.7 ohm and 9.5 mV, 1.4%,
-inside the top's share of 1.5%. The strap is therefore at least 6 um wide.
+The PLL draws 4 mW, which is 5.7 mA at the 0.7 V of the typical corner. The ``VSSPLL`` pad's near edge
+is 20 um north of the PLL's ``VSSPLL`` pin, and M9 has 0.36 ohm a square. M9 may be at most 2 um wide,
+so the width that the drop needs is split over straps side by side. Seven straps of 1.9 um at a 2.9 um
+pitch are 13.3 um wide in all and fit under the pad. Over the 20 um they have 0.54 ohm, 3.1 mV and
+0.44% of drop. The PLL's own current enters its pin over the strap's whole width, which the analysis
+below takes as a single point, so it reads more.
 
 Clock tree
 ~~~~~~~~~~
 
-The clock starts at the PLL's north side. A trunk on M7, at double width and spacing, runs up the spine
-to the die centre. From there a balanced tree on double-width M7 reaches the four row taps within
-100 ps, and each tap drives both partitions' ``clk`` pins (at mid-height of the inner edge). A
-partition's own tree stays at or below 150 ps of insertion.
+The clock starts at the PLL's north side. A trunk on M7, at double spacing, runs up the spine to the
+die centre. From there a balanced tree reaches the four row taps, and each tap drives both partitions'
+``clk`` pins (at mid-height of the inner edge). The trunk's wires keep the minimum width, since
+double-width wires broke the kit's wide-wire rules on M4, M5 and M7 (run r26).
+
+Every register is clocked by a leaf driver within a few microns of it. Each clock gate is copied for
+every local group of up to 18 of its registers, and the copies share the gate's enables, so the
+registers see the same gated clock. The free registers are grouped under leaf buffers in the same way,
+and each SRAM gets a leaf buffer beside its clock pins. The tree builder then balances only the leaf
+drivers' inputs, and each driver is sized so that the mean arrival of its group meets a common
+target. The scan chains are reordered so that neighbours share a leaf, because a hop between two
+leaves sees their skew, and at FF the 33 ps from clock to QN leave less than the hold margin. Left to
+itself the builder put each gate's branch below the gate, and the registers of a partition arrived
+over 291 to 371 ps at SS (run r08).
+
+In the partition, on its placement (run r28), the registers' arrivals at SS span 230.5 to 259.2 ps,
+with about 245 ps of insertion. The insertion is more than the 150 ps first planned, because the tree
+has four stages at SS (root, branch, cluster buffer and leaf driver) of 35 to 75 ps each. The skew
+budget below allows for it.
 
 The spine's registers and clock gates hang on one root beside the trunk's centre buffer. The
 allocator and the crossbar run the whole length of the spine, so a path between two rows shares its
 clock down to that root, and only the spine's own tree is left to the derate. A delay chain ahead of
 the root sets the spine registers' mean arrival to the partitions' registers' (the taps' arrival plus
-the partition's insertion). The tree builder traces through the clock gates from that root, so gated
-and free registers arrive together. A gate is therefore clocked about 150 ps before its registers, and
-each gate's enable is an early condition (a command at the decoder's front, for example), while the
-exact condition selects the register's input. With a root for each row instead, two rows of spine
-registers were clocked 90 ps apart, and gated registers 150 to 190 ps after the free ones (run r17).
+the partition's insertion). The spine's leaf drivers are built as in the partition. The spine's tree
+runs the die's height, so its leaves differ more in arrival, and the spine's drivers are sized to the
+upper quartile of the leaves' arrivals, with a delay buffer ahead of any group that stays early. A
+clock gate is clocked one leaf stage before its registers, and each gate's enable is still an early
+condition (a command at the decoder's front, for example), while the exact condition selects the
+register's input.
+
+The reference domain's 26 registers hang on two leaf buffers of their own behind the clock
+multiplexer, and ``ref_clk`` and ``test_clk`` each enter through a buffer at the pin.
 
 Power grid
 ~~~~~~~~~~
 
 Partitions route on M1 to M6 and have their supply pins on M6 straps. The top routes signals up to M7,
-and its grid uses M8 and M9, fed from the bumps.
+and its grid uses M7 to M9. The grid is sized from the current that it carries.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - value
+     - source
+   * - partition power in the bench workload, TT
+     - 36.5 mW, 52.1 mA
+     - sign-off of ``rtr_link`` (r21)
+   * - partition current density
+     - 4.8 uA/um2
+     - 52.1 mA over 10,792 um2
+   * - spine cells at default activity, TT
+     - 55 mW, 78 mA
+     - ``make ir-check`` on r27
+   * - core current on each of VDD and VSS
+     - 0.50 A
+     - 8 x 52.1 mA + 78 mA
+   * - core bump sites
+     - 37 or 38 a net
+     - 75 sites, VDD and VSS alternating
+   * - current per bump
+     - 13.3 mA
+     - 0.50 A over 37.5 sites
+
+The sites alternate between VDD and VSS like a checkerboard, so the sites of one net lie 56.6 um apart
+on the diagonals and each feeds 3,200 um2. Taken as a disc of that area, radius 31.9 um, fed at the
+edge of its 20 um pad, a sheet of resistance R drops R J / 2 (Rc^2 ln(Rc / r0) - (Rc^2 - r0^2) / 2)
+from the pad to the disc's edge, with Rc = 31.9 um, r0 = 10 um and J the current density. That is
+R x J x 361 um2.
+
+M8 and M9 run at right angles, each with VDD and VSS straps of 1.6 um in pairs every 10 um, and each
+pair is centred on a row or column of sites. Each net thus has 16% of both layers, and a sheet of
+0.36 / 0.16 = 2.25 ohm a square in each direction. Over a partition that spreads the current with
+2.25 x 4.8 uA/um2 x 361 um2 = 3.9 mV, 0.56%. Every pad sits on two M9 straps of its own net, and the
+sign-off's feed points are on both, four along each under the pad (``flow/power_sources.tcl``).
+Pairs every 20 um, fed on one strap under each pad, had twice the sheet resistance and, with a feed
+only a few microns across, a drop of about 21 mV.
+
+M7 runs at right angles to M8 and joins it to the partitions' M6 pins and the spine's M6 straps, with
+VDD and VSS straps of 0.544 um in pairs every 5.4 um. Each M7 strap crosses an M8 strap of its net
+every 10 um. M7 carries the top's signals as well, but only along the spine and across the channels:
+the partitions' pins face the spine and the die's edges. The routed top of run r26 used 104,200 um of
+M7 wire against about 1.6 million um of M7 tracks, so the 11% of M7 that the pairs every 5.4 um take
+costs no routing.
+
+The top's static drop was analysed with OpenROAD's psm (``make ir-check``) on a trial placement of the
+top (run r29), each partition lumped at 36.5 mW.
+psm puts each partition's whole current on one point of its supply pins, so its figures are high
+inside the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - grid
+     - VDD
+     - VSS
+     - VSSPLL
+   * - M8/M9 pairs every 20 um, one strap under each pad, M7 every 10.8 um (r27's grid)
+     - 29.3 mV, 4.19%
+     - 31.4 mV, 4.48%
+     - 34.2 mV, 4.88%
+   * - M8/M9 pairs every 10 um, two straps under each pad, M7 every 10.8 um
+     - 9.2 mV, 1.32%
+     - 9.3 mV, 1.33%
+     -
+   * - as above, M8/M9 pairs every 8 um
+     - 8.1 mV, 1.15%
+     - 9.0 mV, 1.29%
+     -
+   * - M8/M9 pairs every 10 um, M7 every 5.4 um, seven ``VSSPLL`` straps (the grid built)
+     - 6.7 mV, 0.96%
+     - 5.8 mV, 0.82%
+     - 9.0 mV, 1.28%
+
+``VDDPLL`` dropped 0.21 mV (0.03%). Every net of the grid built stays inside the top's 1.5% (10.5 mV).
+Sign-off's ir then judges the routed top with the partitions at the power of their own sign-off.
 
 Budgets
 -------
@@ -830,9 +930,10 @@ Skew
 
 Skew is limited to 100 ps across both levels, measured from ``u_pll/CLKOUT``. The derate is the part
 that the tree cannot balance. Past the die centre, the branch to any register has at most 100 ps in
-the row tree and 150 ps in a partition, 250 ps unshared. A 5% late derate on one branch and a 5% early
-derate on the other open 2 x 0.05 x 250 = 25 ps between two registers. The budget is therefore split
-into 30 ps for the top tree, 30 ps inside a partition, 25 ps for the derate and 15 ps of margin.
+the row tree and about 245 ps in a partition, 345 ps unshared. A 5% late derate on one branch and a 5%
+early derate on the other open 2 x 0.05 x 345 = 35 ps between two registers. The budget is therefore
+split into 30 ps for the top tree, 30 ps inside a partition, 35 ps for the derate and 5 ps of margin.
+The partition's registers span 29 ps at SS on its placement (run r28).
 
 IR drop
 ~~~~~~~
