@@ -44,6 +44,19 @@
     cycles(peers[0].latency_to_router + 40);
   endtask
 
+  // A packet's head has left the router once the model no longer waits for it at its output
+  function automatic bit head_left(input rtr_packet packet);
+    if (packet.out_port < 0) begin
+      return 0;
+    end
+    foreach (model.expected[packet.out_port * 8 + packet.out_vc][position]) begin
+      if (model.expected[packet.out_port * 8 + packet.out_vc][position] == packet) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // Best-effort load: COUNT packets from each listed input to random outputs
   function automatic void random_traffic(input int sources [$], input int count, input int max_length);
     foreach (sources[index]) begin
@@ -361,6 +374,7 @@
     // Unreserved slots, empty connections and an out-of-range connection under load
     random_traffic(links, 4, 60);
     reserve(0, 100, 0);
+    reserve(3, 102, 0);
     reserve(4, 170, 0);
     reserve(4, 170, 2);
     reserve(2, 16 + 8 * 2, 1);
@@ -408,6 +422,41 @@
       send(packet_to(1, index % NUM_VC, dest, 9, 0));
     end
     drain(3000);
+
+    // Race one node packet against a stream of xp packets at yn
+    bench_log::note("one node packet against a stream of xp packets at yn");
+    begin
+      rtr_packet stream [$];
+      rtr_packet single;
+      int ahead;
+      int waited;
+      neighbour(3, dest);
+      for (int index = 0; index < 6; index++) begin
+        stream.push_back(packet_to(0, 0, dest, 40, 0));
+        send(stream[index]);
+      end
+      cycles(PHY_LATENCY + 20);
+      single = packet_to(NODE, 0, dest, 10, 0);
+      send(single);
+      waited = 0;
+      while (!head_left(single) && waited < 600) begin
+        cycles(1);
+        waited++;
+      end
+
+      // Allow the xp packet that holds the channel and the one granted as the node's head arrives
+      ahead = 0;
+      foreach (stream[index]) begin
+        ahead += int'(head_left(stream[index]));
+      end
+      if (ahead > 2) begin
+        bench_log::error($sformatf("yn: %0d xp packets left ahead of the node packet that waited for the channel",
+                                   ahead));
+      end else begin
+        bench_log::note($sformatf("yn: node packet left after %0d of the 6 xp packets", ahead));
+      end
+      drain(3000);
+    end
 
     // Every input to every output on every channel
     bench_log::note("random traffic on all ports");
@@ -1156,9 +1205,35 @@
     for (int link = 0; link < LINKS; link++) begin
       check_local(link, LOCAL_UNALIGNED_DROPS, 0, "unaligned drop");
     end
-    if (!named_first) begin
+    if (named_first) begin
+      phase_from_tp(offsets);
+    end else begin
       adoption_timeout();
     end
+  endtask
+
+  // Name tp, which lags the latest link by 2 cycles, then lose lock with tp named
+  // tp comes up only after the retrain that adopts its phase, and the router's slot 0 stays where it was.
+  task automatic phase_from_tp(input int offsets [LINKS]);
+    int delay;
+    delay = 10 - offsets[6];
+    bench_log::note($sformatf("tp named, delay %0d", delay));
+    marker_check = 0;
+    set_offsets(offsets, 6, delay);
+    configure(default_coord, default_ring, 6, delay);
+    check_alignment();
+    base_reserved_frame();
+
+    bench_log::note("loss of lock with tp named");
+    reset_window_open(0);
+    gardena_pll_ctrl::force_unlock = 1'b1;
+    #(ref_period * 4);
+    gardena_pll_ctrl::force_unlock = 1'b0;
+    reset_window_close("loss of lock with tp named");
+    marker_check = 1;
+    check_alignment();
+    base_reserved_frame();
+    drain(3000);
   endtask
 
   // Name a link that sends no markers: every link stays in training until the adoption gives up
