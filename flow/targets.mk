@@ -10,6 +10,7 @@ STA ?= sta
 TOP_RUN ?= build/signoff/gardena_rtr
 LINK_RUN ?= build/signoff/rtr_link
 FLAT_SESSIONS := SS-func SS-shift FF-func FF-shift
+FLAT_CHECKS ?= timing,skew,forwarded
 
 .PHONY: targets flat-timing
 
@@ -35,6 +36,6 @@ flat-timing-%:
 	@mkdir -p $(TARGETS_LOGS)
 	@echo "flat timing $(word 1,$(subst -, ,$*)) $(word 2,$(subst -, ,$*)), log $(TARGETS_LOGS)/flat_$*.log"
 	@CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*)) TOP_RUN=$(TOP_RUN) LINK_RUN=$(LINK_RUN) \
-	  TOP_NETLIST=$(TOP_NETLIST) LINK_NETLIST=$(LINK_NETLIST) NO_SPEF=$(NO_SPEF) WORK=$(TARGETS_LOGS)/$* \
+	  TOP_NETLIST=$(TOP_NETLIST) LINK_NETLIST=$(LINK_NETLIST) NO_SPEF=$(NO_SPEF) CHECKS=$(FLAT_CHECKS) WORK=$(TARGETS_LOGS)/$* \
 	  $(STA) -no_splash -threads $(THREADS) -exit tests/targets/flat_timing.tcl > $(TARGETS_LOGS)/flat_$*.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|NA) |^WARNING:|^(setup|hold):' $(TARGETS_LOGS)/flat_$*.log; exit $$status
+	  status=$$?; grep -E '^(PASS|FAIL|NA) |^WARNING:|^(setup|hold):|^forwarded ' $(TARGETS_LOGS)/flat_$*.log; exit $$status

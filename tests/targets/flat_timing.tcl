@@ -32,6 +32,7 @@ proc ps {seconds} {
 
 set partitions {u_link_xp u_link_xn u_link_yp u_link_yn u_link_zp u_link_zn u_link_tp u_link_tn}
 set skew_limit 100e-12
+set forwarded_limit 30e-12
 set macro_cells {fakeregfile_128x64 fakeram7_256x32 gardena_pll}
 
 # Name the Liberty views of one corner
@@ -102,7 +103,8 @@ proc active_edge {vertex} {
 }
 
 # The early or late arrival of a clock's edge at a pin, from the clock's source
-proc clock_arrival {vertex edge side clock} {
+# With a source edge (^ or v) given, only that edge of the clock at its source is counted.
+proc clock_arrival {vertex edge side clock {source ""}} {
   set found ""
   set paths [$vertex path_iterator $edge $side]
   while {[$paths has_next]} {
@@ -110,11 +112,27 @@ proc clock_arrival {vertex edge side clock} {
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name mark] || $name ne $clock} {
       continue
     }
+    if {$source ne "" && $mark ne $source} {
+      continue
+    }
     set time [expr {[$path arrival] - [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
     set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
   }
   $paths finish
   return $found
+}
+
+# The core clock, which must start at the PLL's output
+proc core_clock {} {
+  set clock [get_clocks -quiet clk_core]
+  if {$clock eq ""} {
+    error "the constraints create no clk_core"
+  }
+  set sources [sta::get_full_name [lindex [get_property $clock sources] 0]]
+  if {$sources ne "u_pll/CLKOUT"} {
+    error "clk_core starts at $sources, not u_pll/CLKOUT"
+  }
+  return $clock
 }
 
 if {[catch {
@@ -238,14 +256,7 @@ if {[catch {
     if {$mode ne "func"} {
       report NA skew "skew is judged in func, where clk_core leaves u_pll/CLKOUT"
     } else {
-      set clock [get_clocks clk_core]
-      if {$clock eq ""} {
-        error "the constraints create no clk_core"
-      }
-      set sources [sta::get_full_name [lindex [get_property $clock sources] 0]]
-      if {$sources ne "u_pll/CLKOUT"} {
-        error "clk_core starts at $sources, not u_pll/CLKOUT"
-      }
+      core_clock
       sta::worst_slack_cmd max
       set early {}
       set late {}
@@ -283,6 +294,92 @@ if {[catch {
       set skew [expr {$latest - $soonest}]
       set text "$corner: [ps $skew] ps, latest late arrival less earliest early one (at most [ps $skew_limit] ps)"
       report [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] skew $text
+    }
+  }
+
+  # Compare each forwarded clock with the registers that launch its port's phits
+  if {"forwarded" in $checks} {
+    if {$mode ne "func"} {
+      report NA forwarded "forwarded clocks are judged in func, where clk_core leaves u_pll/CLKOUT"
+    } else {
+      set core [core_clock]
+      sta::worst_slack_cmd max
+      set outputs [get_ports -quiet clk_out_*]
+      if {![llength $outputs]} {
+        error "the router has no clk_out port"
+      }
+
+      # Collect the core clock's register pins
+      set core_registers {}
+      foreach pin [all_registers -clock_pins -clock clk_core] {
+        dict set core_registers [sta::get_full_name $pin] $pin
+      }
+
+      set worst 0.0
+      set worst_port ""
+      foreach output $outputs {
+        set port [get_full_name $output]
+        set name [string range $port [string length clk_out_] end]
+        set pattern [expr {$name eq "node" ? "node_out_phit*" : "link_${name}_tx_phit*"}]
+        set data [get_ports -quiet $pattern]
+        if {![llength $data]} {
+          error "$port has no data ports $pattern"
+        }
+
+        # Find the launching registers by fan-in from the data ports
+        set middles {}
+        foreach start [get_fanin -to $data -startpoints_only -flat] {
+          set start_name [sta::get_full_name $start]
+          if {![dict exists $core_registers $start_name]} {
+            continue
+          }
+          set vertex [lindex [$start vertices] 0]
+          set edge [active_edge $vertex]
+          if {$edge eq ""} {
+            continue
+          }
+          set first [clock_arrival $vertex $edge min clk_core ^]
+          set last [clock_arrival $vertex $edge max clk_core ^]
+          if {$first eq "" || $last eq ""} {
+            error "the rising edge of clk_core does not reach $start_name"
+          }
+          lappend middles [expr {($first + $last) / 2}]
+        }
+        if {![llength $middles]} {
+          error "no register on clk_core launches $pattern"
+        }
+        set registers [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+
+        # Take the pin's edge from its generated clock, or else from clk_core
+        # A generated clock stops clk_core's own arrivals at its source pin, but its propagated source
+        # latency is the same path from u_pll/CLKOUT with the same derates.
+        set pin [sta::get_port_pin $output]
+        set pin_clock clk_core
+        foreach clock [all_clocks] {
+          if {[$clock is_generated] && $pin in [get_property $clock sources]} {
+            set pin_clock [get_name $clock]
+            if {[$clock period] != [$core period] || [$clock waveform] ne [$core waveform]} {
+              error "the clock $pin_clock on $port is not a copy of clk_core"
+            }
+          }
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set first [clock_arrival $vertex rise min $pin_clock ^]
+        set last [clock_arrival $vertex rise max $pin_clock ^]
+        if {$first eq "" || $last eq ""} {
+          error "the rising edge of clk_core does not reach $port"
+        }
+        set forwarded [expr {($first + $last) / 2}]
+
+        set difference [expr {$forwarded - $registers}]
+        puts "forwarded $port: [ps $difference] ps, [ps $forwarded] ps at the pin less [ps $registers] ps mean over [llength $middles] [expr {[llength $middles] == 1 ? "register" : "registers"}] of $pattern"
+        if {abs($difference) >= abs($worst)} {
+          set worst $difference
+          set worst_port $port
+        }
+      }
+      set text "$corner: worst [ps $worst] ps at $worst_port over [llength $outputs] clk_out ports, pin less mean port register arrival (within [ps $forwarded_limit] ps)"
+      report [expr {abs($worst) <= $forwarded_limit ? "PASS" : "FAIL"}] forwarded $text
     }
   }
 } message]} {

@@ -36,7 +36,7 @@ run_case() {
   if [[ -n $wanted ]] && ! grep -qF -- "$wanted" "$log"; then
     ok=0
   fi
-  grep -E '^(PASS|FAIL|NA) |^WARNING:' "$log" | sed 's/^/  /'
+  grep -E '^(PASS|FAIL|NA) |^WARNING:|^forwarded ' "$log" | sed 's/^/  /'
   if (( ok )); then
     echo "  ok: exit $status, as expected"
     passed=$((passed + 1))
@@ -85,6 +85,12 @@ run_case "partition linked as a black box" fail "u_link_xp is not linked to the 
   TOP_RUN=$flat_cases/flat_good/top LINK_RUN=$flat_cases/flat_good/link LINK_NETLIST=$flat_cases/flat_good/top/layout/final.v
 run_case "trial without parasitics" pass "WARNING: NO_SPEF=1" flat_timing "${flat[@]}" NO_SPEF=1 \
   TOP_RUN=$flat_cases/flat_good/top LINK_RUN=$flat_cases/flat_good/link
+
+# Forwarded clocks
+run_case "forwarded clock matched to its transmit register" pass "PASS    forwarded    SS: worst" flat_timing "${flat[@]}" \
+  CHECKS=timing,skew,forwarded TOP_RUN=$flat_cases/flat_good/top LINK_RUN=$flat_cases/flat_good/link
+run_case "forwarded clock 12 buffers late" fail "FAIL    forwarded    SS: worst" flat_timing "${flat[@]}" CHECKS=forwarded \
+  TOP_RUN=$flat_cases/flat_forward_late/top LINK_RUN=$flat_cases/flat_forward_late/link
 
 rm -f "$log"
 echo "$passed passed, $failed failed"

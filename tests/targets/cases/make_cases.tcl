@@ -88,7 +88,10 @@ if {$flat_folder eq ""} {
     "set_clock_uncertainty -setup 30 \[all_clocks\]" "set_clock_uncertainty -hold 8 \[all_clocks\]" \
     "set_timing_derate -early 0.95" "set_timing_derate -late 1.05" \
     "set_input_delay -clock clk_core -max 100 \[get_ports node_in\]" \
-    "set_input_delay -clock clk_core -min 100 \[get_ports node_in\]"] "\n"]
+    "set_input_delay -clock clk_core -min 100 \[get_ports node_in\]" \
+    "foreach port \[get_ports -quiet clk_out_*\] {" \
+    "  create_generated_clock -name \[get_name \$port\] -source \[get_pins u_pll/CLKOUT\] -master_clock clk_core -divide_by 1 \$port" \
+    "}"] "\n"]
   exit 0
 }
 set folder $flat_folder
@@ -179,12 +182,15 @@ proc spef {module ports cells} {
   return [join $lines "\n"]
 }
 
-# Partition: two flops behind a chain of clock buffers, with a chain of buffers on the spine input
-proc link_cells {clock_buffers input_buffers} {
+# Partition: three flops behind a chain of clock buffers, with a chain of buffers on the spine input
+# and the forwarded clock tapped from the partition's clock through a chain of its own
+# The clock buffers are BUFx6f because a BUFx2 under the transmit register's load, behind the PLL's
+# slow edge, puts the good case's skew just over its limit.
+proc link_cells {clock_buffers input_buffers forward_buffers} {
   set cells {}
   set clock clk
   for {set stage 0} {$stage < $clock_buffers} {incr stage} {
-    lappend cells [list u_clk_buf_$stage BUFx2_ASAP7_75t_R [list A I $clock Y O clk_$stage]]
+    lappend cells [list u_clk_buf_$stage BUFx6f_ASAP7_75t_R [list A I $clock Y O clk_$stage]]
     set clock clk_$stage
   }
   set data sp_in
@@ -193,30 +199,40 @@ proc link_cells {clock_buffers input_buffers} {
     set data in_$stage
   }
   lappend cells [list u_in_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I $data QN O q_in]] \
-    [list u_out_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I q_in QN O sp_out]]
+    [list u_out_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I q_in QN O sp_out]] \
+    [list u_tx_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I q_in QN O tx]]
+  set forward clk
+  for {set stage 0} {$stage < $forward_buffers} {incr stage} {
+    set next [expr {$stage == $forward_buffers - 1 ? "clk_out" : "forward_$stage"}]
+    lappend cells [list u_forward_buf_$stage BUFx2_ASAP7_75t_R [list A I $forward Y O $next]]
+    set forward $next
+  }
   return $cells
 }
-set link_ports {input clk input sp_in output sp_out}
+set link_ports {input clk input sp_in output sp_out output tx output clk_out}
 
-# Top: the PLL's output clocks a spine flop that feeds every partition, and one flop that each partition feeds
-set top_ports {input ref_clk input node_in}
+# Top: the PLL's output clocks a spine flop that feeds every partition, and one flop that each partition
+# feeds. Only u_link_xp sends its forwarded clock and transmit phit out of the top.
+set top_ports {input ref_clk input node_in output clk_out_xp output link_xp_tx_phit}
 set top_cells [list [list u_pll gardena_pll {REFCLK I ref_clk BYPCLK I ref_clk BYPASS I 1'b0 DIV I 6'd10 CLKOUT O clk_core LOCK O {}}] \
   [list u_spine_launch DFFHQNx1_ASAP7_75t_R {CLK I clk_core D I node_in QN O spine_q}]]
 foreach partition {xp xn yp yn zp zn tp tn} {
-  lappend top_cells [list u_link_$partition rtr_link [list clk I clk_core sp_in I spine_q sp_out O back_$partition]] \
+  set outside [expr {$partition eq "xp" ? {tx O link_xp_tx_phit clk_out O clk_out_xp} : {tx O {} clk_out O {}}}]
+  lappend top_cells [list u_link_$partition rtr_link [list clk I clk_core sp_in I spine_q sp_out O back_$partition {*}$outside]] \
     [list u_spine_$partition DFFHQNx1_ASAP7_75t_R [list CLK I clk_core D I back_$partition QN O {}]]
 }
 
-foreach {name clock_buffers input_buffers} {flat_good 1 0 flat_slow 1 90 flat_skewed 12 0} {
+foreach {name clock_buffers input_buffers forward_buffers} {flat_good 1 0 1 flat_slow 1 90 1 flat_skewed 12 0 1
+  flat_forward_late 1 0 13} {
   write_case $name/top/layout/final.v [netlist gardena_rtr $top_ports $top_cells]
   write_case $name/top/parasitics/SS.spef [spef gardena_rtr $top_ports $top_cells]
-  set cells [link_cells $clock_buffers $input_buffers]
+  set cells [link_cells $clock_buffers $input_buffers $forward_buffers]
   write_case $name/link/layout/final.v [netlist rtr_link $link_ports $cells]
   write_case $name/link/parasitics/SS.spef [spef rtr_link $link_ports $cells]
 }
 
 # A partition SPEF that misses the nets of the clock tree
-set cells [link_cells 1 0]
+set cells [link_cells 1 0 1]
 set text [spef rtr_link $link_ports $cells]
 regsub {\*D_NET clk .*?\*END\n} $text {} text
 write_case flat_unannotated/link/layout/final.v [netlist rtr_link $link_ports $cells]
