@@ -1,6 +1,7 @@
 # gardena-rtr implementation flow
 
 LEVEL ?= rtr_link
+STAGE ?= 5_cts
 LEVELS := rtr_link gardena_rtr
 THREADS ?= 8
 
@@ -52,12 +53,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts grt route final eco abstract signoff clean-level model libs help ci
+.PHONY: FORCE all synth floorplan pdn place cts grt route final eco abstract signoff clean-level model libs help ci clock-image
 
 all: place
 
 help:
 	@echo "make synth|floorplan|pdn|place|cts|grt|route|final|eco LEVEL=rtr_link|gardena_rtr"
+	@echo "make clock-image LEVEL=... STAGE=5_cts   clock tree picture build/LEVEL/STAGE_clock.png"
 	@echo "make abstract        partition LEF and timing views in build/rtr_link/views"
 	@echo "make model           protocol models (murphi/model.mk)"
 	@echo "make ci              the checks that CI runs"
@@ -72,6 +74,7 @@ grt: build/$(LEVEL)/6_grt.odb
 route: build/$(LEVEL)/7_route.odb
 final: build/$(LEVEL)/8_final.odb build/$(LEVEL)/8_final.gds
 eco: build/$(LEVEL)/9_eco.odb build/$(LEVEL)/9_eco.gds
+clock-image: build/$(LEVEL)/$(STAGE)_clock.png
 abstract: $(foreach corner,ss tt ff,build/rtr_link/views/rtr_link_$(corner).lib) build/rtr_link/views/rtr_link.lef
 
 # Full sign-off: both levels to GDS, the command at each level and the project's own checks
@@ -185,6 +188,12 @@ build/$(1)/4_place.png.sha: FORCE build/$(1)/4_place.odb
 build/$(1)/4_place.png: build/$(1)/4_place.png.sha
 	@LEF_FILES="$$($(1)_LEFS)" IMAGE_LAYERS="$(IMAGE_LAYERS_$(1))" $(PYTHON_EXE) flow/image.py build/$(1) 4_place 2> /dev/null \
 	  | grep -v "^Warning: No mapping"
+
+build/$(1)/%_clock.png: build/$(1)/%.odb flow/clock_image.tcl flow/clock_image.py
+	@mkdir -p build/$(1)/logs
+	@LEVEL=$(1) STAGE=$$* LEF_FILES="$$($(1)_LEFS)" $(OPENROAD) -no_init -no_splash -exit -threads 2 flow/clock_image.tcl \
+	  -log build/$(1)/logs/$$*_clock.log | grep "^clock image"
+	@$(PYTHON_EXE) flow/clock_image.py build/$(1)/$$*_clock.txt $$@
 endef
 
 # Run one OpenROAD stage: level, script, checkpoint

@@ -147,7 +147,7 @@ foreach inst [$block getInsts] {
     lappend spine_leaves $inst
   }
 }
-size_leaf_drivers $spine_leaves {
+set leaf_sizes {
   ICG {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_R
     ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_R ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx3_ASAP7_75t_SL
     ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
@@ -155,7 +155,8 @@ size_leaf_drivers $spine_leaves {
     BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
     BUFx8_ASAP7_75t_SL}
-} 0.75 3
+}
+size_leaf_drivers $spine_leaves $leaf_sizes 0.75 3
 
 # Latest rising arrival at a pin over the loaded corners, in ps
 proc rise_arrival {pin_name} {
@@ -275,6 +276,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   detailed_placement -max_displacement $max_displacement
 }
+
+# Size the spine's leaf drivers again on their legal places
+# The delay chain and legalization move the leaves' arrivals: after them, a spine register on the
+# partition boundary was clocked 65 ps before the spine's mean in the trial r29.
+estimate_parasitics -placement
+size_leaf_drivers $spine_leaves $leaf_sizes 0.5 1
+detailed_placement -max_displacement $max_displacement
 
 # Route the trunk at double spacing
 # At double width too, the trunk broke the wide-wire rules (widths an even multiple of the minimum,
