@@ -102,6 +102,7 @@ IMAGE_LAYERS_rtr_link := M5 M6
 IMAGE_LAYERS_gardena_rtr := M9
 
 # Scripts that one level's clock tree reads besides its own
+CTS_SCRIPTS_rtr_link := flow/clock_leaves.tcl flow/scan.tcl
 CTS_SCRIPTS_gardena_rtr := flow/clock_leaves.tcl flow/scan.tcl flow/shift_hold.tcl constraints/gardena_rtr_shift.sdc
 
 # Stages of one level

@@ -128,13 +128,23 @@ proc leaf_delay {inst master_name index} {
   [$buffer findITerm Y] connect $net
 }
 
+# Return the worst clock slew over some pins, in ps
+proc leaf_worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Size each leaf driver so that its registers' mean clock arrival comes nearest a common target
 # The gates' and buffers' delays follow their loads, so one size a kind leaves the groups tens of
 # picoseconds apart. Every size is tried twice over, since a driver's input loads its neighbours'.
-# The target is the given quantile of the groups' arrivals, and a group that no size brings within
-# the tolerance of it is given a delay buffer ahead of its driver and sized again, up to the given
-# number of rounds.
-proc size_leaf_drivers {drivers sizes {quantile 0.5} {delay_rounds 0} {tolerance 8.0}} {
+# A size that slews its registers' clock past the limit is passed over, because the clock pins must
+# stay under 60 ps at TT, about 92 ps at SS; the limit leaves room for the routed wire. The target is
+# the given quantile of the groups' arrivals, and a group that no size brings within the tolerance of
+# it is given a delay buffer ahead of its driver and sized again, up to the given number of rounds.
+proc size_leaf_drivers {drivers sizes {quantile 0.5} {delay_rounds 0} {tolerance 8.0} {slew_limit 70.0}} {
   set db [ord::get_db]
   set leaves {}
   foreach inst $drivers {
@@ -162,22 +172,33 @@ proc size_leaf_drivers {drivers sizes {quantile 0.5} {delay_rounds 0} {tolerance
     foreach pass {1 2} {
       foreach leaf $todo {
         lassign $leaf inst kind pins
-        set best_master [$inst getMaster]
+        set best_master ""
         set best_error 1e30
+        set sharpest_master ""
+        set sharpest_slew 1e30
         foreach master_name [dict get $sizes $kind] {
           $inst swapMaster [$db findMaster $master_name]
+          set slew [leaf_worst_slew $pins]
+          if {$slew < $sharpest_slew} {
+            set sharpest_slew $slew
+            set sharpest_master [$inst getMaster]
+          }
+          if {$slew > $slew_limit} {
+            continue
+          }
           set error [expr {abs([leaf_mean_arrival $pins] - $target)}]
           if {$error < $best_error} {
             set best_error $error
             set best_master [$inst getMaster]
           }
         }
-        $inst swapMaster $best_master
+        $inst swapMaster [expr {$best_master ne "" ? $best_master : $sharpest_master}]
       }
     }
     set arrivals [lmap leaf $leaves {leaf_mean_arrival [lindex $leaf 2]}]
-    puts [format "leaf drivers sized, round %d: mean arrivals %.1f to %.1f ps, %d delay buffers" $round \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $delays]
+    set slews [lmap leaf $leaves {leaf_worst_slew [lindex $leaf 2]}]
+    puts [format "leaf drivers sized, round %d: mean arrivals %.1f to %.1f ps, worst slew %.1f ps, %d delay buffers" \
+      $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews] $delays]
     if {$round >= $delay_rounds} {
       break
     }

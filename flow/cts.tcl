@@ -45,7 +45,9 @@ if {[info exists macro_hold_allowance]} {
 }
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
-repair_design
+# The 10% margin covers sign-off's view of the same nets: the clock gates' enable nets, fanned out
+# to the gates' copies, slewed 324.7 ps against the 320 ps limit there (run r28, first pass).
+repair_design -slew_margin 10 -cap_margin 10
 if {![info exists cts_setup_repair] || $cts_setup_repair} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }

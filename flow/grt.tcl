@@ -27,7 +27,9 @@ if {[info exists macro_hold_allowance]} {
   widen_macro_hold $macro_hold_allowance
 }
 unset_case_analysis $test_ports
-repair_design
+# The 10% margin covers sign-off's view of the same nets: the clock gates' enable nets, fanned out
+# to the gates' copies, slewed 324.7 ps against the 320 ps limit there (run r28, first pass).
+repair_design -slew_margin 10 -cap_margin 10
 # The share of violating endpoints that setup repair works through, the most iterations it may
 # take (0 for no limit), and whether it ends with its last-gasp sizing pass, which visits every
 # violating endpoint whatever the share; a level may set them in flow/LEVEL/grt.tcl, which holds
