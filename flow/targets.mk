@@ -11,8 +11,9 @@ TOP_RUN ?= build/signoff/gardena_rtr
 LINK_RUN ?= build/signoff/rtr_link
 FLAT_SESSIONS := SS-func SS-shift FF-func FF-shift
 FLAT_CHECKS ?= timing,skew,forwarded
+BUDGET_SESSIONS := SS-func FF-func SS-shift FF-shift
 
-.PHONY: targets flat-timing
+.PHONY: targets flat-timing budgets
 
 # Run every check, then fail if any failed
 targets:
@@ -39,3 +40,17 @@ flat-timing-%:
 	  TOP_NETLIST=$(TOP_NETLIST) LINK_NETLIST=$(LINK_NETLIST) NO_SPEF=$(NO_SPEF) CHECKS=$(FLAT_CHECKS) WORK=$(TARGETS_LOGS)/$* \
 	  $(STA) -no_splash -threads $(THREADS) -exit tests/targets/flat_timing.tcl > $(TARGETS_LOGS)/flat_$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|NA) |^WARNING:|^(setup|hold):|^forwarded ' $(TARGETS_LOGS)/flat_$*.log; exit $$status
+
+# Partition budgets in each session, gathered into one table
+budgets:
+	@mkdir -p $(TARGETS_LOGS); rm -f $(TARGETS_LOGS)/budgets.rst; failed=0; \
+	for session in $(BUDGET_SESSIONS); do \
+	  corner=$${session%-*}; mode=$${session#*-}; log=$(TARGETS_LOGS)/budgets_$$session.log; \
+	  echo "partition budgets $$corner $$mode, log $$log"; \
+	  CORNER=$$corner MODE=$$mode TOP_RUN=$(TOP_RUN) LINK_RUN=$(LINK_RUN) TOP_NETLIST=$(TOP_NETLIST) LINK_NETLIST=$(LINK_NETLIST) \
+	    WORK=$(TARGETS_LOGS)/budgets/$$session TABLE=$(TARGETS_LOGS)/budgets.rst \
+	    $(STA) -no_splash -threads $(THREADS) -exit tests/targets/budgets.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	  grep -E '^FAIL |^worst (setup|hold) margin|^TARGET ' $$log; \
+	done; \
+	echo "budgets: $$failed of $(words $(BUDGET_SESSIONS)) sessions failed, table $(TARGETS_LOGS)/budgets.rst"; \
+	test $$failed -eq 0

@@ -23,8 +23,8 @@ run_case() {
   local name=$1 expect=$2 wanted=$3 check=$4
   shift 4
   echo "case: $name"
-  if [[ $check == flat_timing ]]; then
-    env "$@" WORK="$work" sta -no_splash -exit tests/targets/flat_timing.tcl > "$log" 2>&1
+  if [[ $check == flat_timing || $check == budgets ]]; then
+    env "$@" WORK="$work" sta -no_splash -exit "tests/targets/$check.tcl" > "$log" 2>&1
   else
     env "$@" LEFS="$lefs" openroad -no_splash -exit "tests/targets/$check.tcl" > "$log" 2>&1
   fi
@@ -36,7 +36,11 @@ run_case() {
   if [[ -n $wanted ]] && ! grep -qF -- "$wanted" "$log"; then
     ok=0
   fi
-  grep -E '^(PASS|FAIL|NA) |^WARNING:|^forwarded ' "$log" | sed 's/^/  /'
+  local shown='^(PASS|FAIL|NA) |^WARNING:|^forwarded '
+  if [[ $check == budgets ]]; then
+    shown='^FAIL |^worst (setup|hold) margin'
+  fi
+  grep -E "$shown" "$log" | sed 's/^/  /'
   if (( ok )); then
     echo "  ok: exit $status, as expected"
     passed=$((passed + 1))
@@ -91,6 +95,20 @@ run_case "forwarded clock matched to its transmit register" pass "PASS    forwar
   CHECKS=timing,skew,forwarded TOP_RUN=$flat_cases/flat_good/top LINK_RUN=$flat_cases/flat_good/link
 run_case "forwarded clock 12 buffers late" fail "FAIL    forwarded    SS: worst" flat_timing "${flat[@]}" CHECKS=forwarded \
   TOP_RUN=$flat_cases/flat_forward_late/top LINK_RUN=$flat_cases/flat_forward_late/link
+
+# Partition budgets
+run_case "top within every budget" pass "PASS    u_link_tn    sp_ outputs, 1 of 1 pins timed" budgets "${flat[@]}" \
+  TOP_RUN=$flat_cases/flat_good/top LINK_RUN=$flat_cases/flat_good/link
+run_case "slow path inside every partition" pass "PASS    u_link_xp    sp_ inputs" budgets "${flat[@]}" \
+  TOP_RUN=$flat_cases/flat_slow/top LINK_RUN=$flat_cases/flat_slow/link
+run_case "spine input 16 buffers late" fail "FAIL    u_link_zn    sp_ inputs, 1 of 1 pins timed: setup uses" budgets "${flat[@]}" \
+  TOP_RUN=$flat_cases/flat_spine_slow/top LINK_RUN=$flat_cases/flat_spine_slow/link
+run_case "partition clock 12 buffers late" fail "worst hold margin: -" budgets "${flat[@]}" \
+  TOP_RUN=$flat_cases/flat_skewed/top LINK_RUN=$flat_cases/flat_skewed/link
+run_case "partition constraints of another mode" fail "the flat constraints create no clk_test" budgets "${flat[@]}" \
+  LINK_SDC=constraints/rtr_link_shift.sdc TOP_RUN=$flat_cases/flat_good/top LINK_RUN=$flat_cases/flat_good/link
+run_case "no SPEF for the fast corner" fail "there is no $flat_cases/flat_good/top/parasitics/FF.spef" budgets \
+  CORNER=FF MODE=func SDC=$cases/flat_func.sdc TOP_RUN=$flat_cases/flat_good/top LINK_RUN=$flat_cases/flat_good/link
 
 rm -f "$log"
 echo "$passed passed, $failed failed"

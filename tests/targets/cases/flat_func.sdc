@@ -8,6 +8,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_input_delay -clock clk_core -max 100 [get_ports node_in]
 set_input_delay -clock clk_core -min 100 [get_ports node_in]
+set_input_delay -clock clk_core -max 400 [get_ports link_*_rx_phit]
+set_input_delay -clock clk_core -min 200 [get_ports link_*_rx_phit]
+set_output_delay -clock clk_core -max 400 [get_ports link_*_tx_phit]
+set_output_delay -clock clk_core -min 0 [get_ports link_*_tx_phit]
 foreach port [get_ports -quiet clk_out_*] {
   create_generated_clock -name [get_name $port] -source [get_pins u_pll/CLKOUT] -master_clock clk_core -divide_by 1 $port
 }

@@ -89,6 +89,10 @@ if {$flat_folder eq ""} {
     "set_timing_derate -early 0.95" "set_timing_derate -late 1.05" \
     "set_input_delay -clock clk_core -max 100 \[get_ports node_in\]" \
     "set_input_delay -clock clk_core -min 100 \[get_ports node_in\]" \
+    "set_input_delay -clock clk_core -max 400 \[get_ports link_*_rx_phit\]" \
+    "set_input_delay -clock clk_core -min 200 \[get_ports link_*_rx_phit\]" \
+    "set_output_delay -clock clk_core -max 400 \[get_ports link_*_tx_phit\]" \
+    "set_output_delay -clock clk_core -min 0 \[get_ports link_*_tx_phit\]" \
     "foreach port \[get_ports -quiet clk_out_*\] {" \
     "  create_generated_clock -name \[get_name \$port\] -source \[get_pins u_pll/CLKOUT\] -master_clock clk_core -divide_by 1 \$port" \
     "}"] "\n"]
@@ -161,6 +165,9 @@ proc spef {module ports cells} {
 
   # Give each net 2 fF and 20 ohm to each load
   dict for {net driver} $drivers {
+    if {![dict exists $loads $net]} {
+      continue
+    }
     set ends [dict get $loads $net]
     set capacitance [expr {2.0 * [llength $ends]}]
     lappend lines "*D_NET $net $capacitance" "*CONN" [join $driver " "]
@@ -182,10 +189,11 @@ proc spef {module ports cells} {
   return [join $lines "\n"]
 }
 
-# Partition: three flops behind a chain of clock buffers, with a chain of buffers on the spine input
+# Partition: four flops behind a chain of clock buffers, with a chain of buffers on the spine input
 # and the forwarded clock tapped from the partition's clock through a chain of its own
 # The clock buffers are BUFx6f because a BUFx2 under the transmit register's load, behind the PLL's
-# slow edge, puts the good case's skew just over its limit.
+# slow edge, puts the good case's skew just over its limit. The ports carry the partition's own names,
+# test and reset ports included, so that its own constraints apply to the case.
 proc link_cells {clock_buffers input_buffers forward_buffers} {
   set cells {}
   set clock clk
@@ -200,30 +208,44 @@ proc link_cells {clock_buffers input_buffers forward_buffers} {
   }
   lappend cells [list u_in_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I $data QN O q_in]] \
     [list u_out_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I q_in QN O sp_out]] \
-    [list u_tx_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I q_in QN O tx]]
+    [list u_rx_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I link_rx_phit QN O q_rx]] \
+    [list u_tx_reg DFFHQNx1_ASAP7_75t_R [list CLK I $clock D I q_rx QN O link_tx_phit]]
   set forward clk
   for {set stage 0} {$stage < $forward_buffers} {incr stage} {
-    set next [expr {$stage == $forward_buffers - 1 ? "clk_out" : "forward_$stage"}]
+    set next [expr {$stage == $forward_buffers - 1 ? "link_clk_out" : "forward_$stage"}]
     lappend cells [list u_forward_buf_$stage BUFx2_ASAP7_75t_R [list A I $forward Y O $next]]
     set forward $next
   }
   return $cells
 }
-set link_ports {input clk input sp_in output sp_out output tx output clk_out}
+set link_ports {input clk input rst_n input cfg_rst_n input test_mode input scan_en input scan_in output scan_out
+  input link_rx_phit output link_tx_phit output link_clk_out input sp_port_id input sp_in output sp_out}
 
-# Top: the PLL's output clocks a spine flop that feeds every partition, and one flop that each partition
-# feeds. Only u_link_xp sends its forwarded clock and transmit phit out of the top.
-set top_ports {input ref_clk input node_in output clk_out_xp output link_xp_tx_phit}
-set top_cells [list [list u_pll gardena_pll {REFCLK I ref_clk BYPCLK I ref_clk BYPASS I 1'b0 DIV I 6'd10 CLKOUT O clk_core LOCK O {}}] \
-  [list u_spine_launch DFFHQNx1_ASAP7_75t_R {CLK I clk_core D I node_in QN O spine_q}]]
-foreach partition {xp xn yp yn zp zn tp tn} {
-  set outside [expr {$partition eq "xp" ? {tx O link_xp_tx_phit clk_out O clk_out_xp} : {tx O {} clk_out O {}}}]
-  lappend top_cells [list u_link_$partition rtr_link [list clk I clk_core sp_in I spine_q sp_out O back_$partition {*}$outside]] \
-    [list u_spine_$partition DFFHQNx1_ASAP7_75t_R [list CLK I clk_core D I back_$partition QN O {}]]
+# Top: the PLL's output clocks a spine flop that feeds every partition through a chain of buffers, and
+# one flop that each partition feeds. Every partition has its link ports at the top, but only u_link_xp
+# sends its forwarded clock out.
+proc top_case {spine_buffers} {
+  set ports {input ref_clk input node_in output clk_out_xp}
+  set cells [list [list u_pll gardena_pll {REFCLK I ref_clk BYPCLK I ref_clk BYPASS I 1'b0 DIV I 6'd10 CLKOUT O clk_core LOCK O {}}] \
+    [list u_spine_launch DFFHQNx1_ASAP7_75t_R {CLK I clk_core D I node_in QN O spine_q}]]
+  set spine spine_q
+  for {set stage 0} {$stage < $spine_buffers} {incr stage} {
+    lappend cells [list u_spine_buf_$stage BUFx2_ASAP7_75t_R [list A I $spine Y O spine_$stage]]
+    set spine spine_$stage
+  }
+  foreach partition {xp xn yp yn zp zn tp tn} {
+    lappend ports input link_${partition}_rx_phit output link_${partition}_tx_phit
+    set forwarded [expr {$partition eq "xp" ? "clk_out_xp" : ""}]
+    lappend cells [list u_link_$partition rtr_link [list clk I clk_core sp_in I $spine sp_out O back_$partition \
+      link_rx_phit I link_${partition}_rx_phit link_tx_phit O link_${partition}_tx_phit link_clk_out O $forwarded]] \
+      [list u_spine_$partition DFFHQNx1_ASAP7_75t_R [list CLK I clk_core D I back_$partition QN O {}]]
+  }
+  return [list $ports $cells]
 }
 
-foreach {name clock_buffers input_buffers forward_buffers} {flat_good 1 0 1 flat_slow 1 90 1 flat_skewed 12 0 1
-  flat_forward_late 1 0 13} {
+foreach {name clock_buffers input_buffers forward_buffers spine_buffers} {flat_good 1 0 1 0 flat_slow 1 90 1 0
+  flat_skewed 12 0 1 0 flat_forward_late 1 0 13 0 flat_spine_slow 1 0 1 16} {
+  lassign [top_case $spine_buffers] top_ports top_cells
   write_case $name/top/layout/final.v [netlist gardena_rtr $top_ports $top_cells]
   write_case $name/top/parasitics/SS.spef [spef gardena_rtr $top_ports $top_cells]
   set cells [link_cells $clock_buffers $input_buffers $forward_buffers]
