@@ -62,9 +62,10 @@ else
   failures+=(gardena_rtr-early)
 fi
 
-# Show the floorplan and target checks failing on bad cases
+# Show the floorplan, target and hand-off checks failing on bad cases
 step floorplan-cases tests/check_floorplan_test.sh
 step target-cases tests/targets/run_tests.sh
+step handoff-cases make handoff-test
 
 echo "CI: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
 echo "$passed passed, $failed failed"
