@@ -11,32 +11,29 @@ set leaf_group_size 14
 set sram_buffer BUFx8_ASAP7_75t_L
 set sram_buffer_offset 6.0
 
-# Give each SRAM a leaf buffer beside its clock pins
+# Give each SRAM clock pin a leaf buffer of its own, south of the pin
+# A two-port SRAM's clock pins load about 46 fF each. With one buffer on both pins, the buffer's own
+# current dropped 3.79 mV on VSS at the pins' row and 4.11 mV 6 um further south, against the
+# partition's 3.5 mV (run r28, passes 2 and 3), so each pin has its own buffer, in rows 4 um apart.
 set clock_net [$block findNet clk]
 set sram_pins {}
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    dict lappend sram_pins [$inst getName] $iterm
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
   }
 }
 set index 0
-dict for {sram_name iterms} $sram_pins {
-  set sinks {}
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
+set previous ""
+foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $sram_pins] {
+  set box [$iterm getBBox]
+  set sinks [list [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] clkbuf_sram_$index]
   [$buffer findITerm A] connect $clock_net
   leaf_drive_group $buffer Y clknet_sram_$index $sinks
-
-  # Keep the buffer off the north edge's row stubs
-  # The clock pins sit 2 um below an SRAM's top, beside the core's north edge, where the rows
-  # between the SRAMs end in short stubs. A leaf buffer there dropped 3.79 mV on VSS, against the
-  # partition's 3.5 mV, while the rows 4 um further south dropped under 0.1 mV (run r28, first pass).
+  set offset [expr {[$iterm getInst] eq $previous ? $sram_buffer_offset + 4.0 : $sram_buffer_offset}]
   lassign [$buffer getLocation] x y
-  $buffer setLocation $x [expr {$y - [ord::microns_to_dbu $sram_buffer_offset]}]
+  $buffer setLocation $x [expr {$y - [ord::microns_to_dbu $offset]}]
+  set previous [$iterm getInst]
   incr index
 }
 puts "leaf drivers: $index SRAM buffers"
