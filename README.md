@@ -8,22 +8,22 @@ design is built in ASAP7 at two levels: the link partition `rtr_link`, hardened 
 times, and the top `gardena_rtr`, which holds the spine (crossbar, switch allocator, node port,
 configuration decoder, reset sequencer) and the PLL.
 
-![rtr_link routed](runs/images/r09_rtr_link_final.png)
+![rtr_link routed](runs/images/r28_rtr_link_final.png)
 
-The picture is the routed link partition from run r09: the three buffer SRAMs along the north edge,
+The picture is the routed link partition from run r28: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
+The top's last routed picture is `runs/images/r27_gardena_rtr_eco.png`, of the RTL of 6ba7282.
 
-**This design is not signed off.** The link partition `rtr_link` is signed off: run r19 at f57a0ba
-passed all 27 of sign-off's checks that apply to it (SIGNOFF PASS), run r21 built it again from the
-repository at 21c177e and passed again with the same slack, and runs r26 and r27 passed again on the
-RTL of 6ba7282 and b8fbfab (28 checks, every figure as in r21). The top level was routed in r26 on the
-RTL of 6ba7282 and taken through the ECO stage in r27 (`build/gardena_rtr/9_eco.odb`). Sign-off of
-that database misses setup by 38.9 ps at SS inside the switch allocator's loop (19 endpoints), hold
-by 647 ps in shift mode at the reset synchronizers, and the slew limit on 62 pins; the router left 3
-violations at the PLL's `BYPCLK` pin. The r26 run's DRC found wide-wire width and bend markers at
-the clock trunk's double-width wires. Power and IR drop do not run at the top (a `tool:` item, see
-below). Flat timing across both levels misses setup by 14.1 ps through a partition pin and skew by
-66.7 ps (166.7 ps, SS). The open items are listed in `signoff/pending`.
+**This design is not signed off.** The link partition `rtr_link` is signed off on the frozen RTL
+(b8fbfab): run r28 rebuilt it with a clock tree on leaf drivers and passed all 28 of sign-off's
+checks that apply to it (SIGNOFF PASS, setup +1.0 ps, hold +7.1 ps, IR drop 0.34%). The top level
+was last routed in r26 and taken through the ECO stage in r27, both on the RTL of 6ba7282 and r21's
+partition, and that layout failed sign-off on setup in the allocator's loop, shift-mode hold, slew,
+routing at the PLL and DRC, and its grid failed the project's IR check. Each of these has a fix in the flow: a spine clock tree on
+leaf drivers, a shift-mode hold repair, slew repair with margin, a grid redesigned from its current
+(0.96% and 0.82% of drop in psm on a trial placement, r29), the PLL's keep-out cleared of core
+straps, and a trunk rule the kit allows. The top is being rebuilt with them on r28's views (r30).
+The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -47,18 +47,18 @@ and r27 were built from the RTL of 6ba7282 and do not yet carry b8fbfab.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +7.9 ps (r19, again in r21). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25); routed, sign-off: -67.7 ps, 189 endpoints, -4.07 ns, inside the allocator's loop (r26); after the ECO stage, sign-off: -38.9 ps, 19 endpoints, -0.23 ns (r27) | r19 at f57a0ba, r21 at 21c177e, r25, r26 and r27 at 6ba7282, r23 at 062b74f |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +0.7 ps (r19, r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25); routed, sign-off: -6.3 ps at FF in func (15 endpoints), -640 ps in shift at SS at the reset synchronizers (r26); after the ECO stage, func passes at every corner (+1.4 ps at FF by the flow), shift -647 ps at SS (r27) | r19, r21, r25, r26, r27 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +1.0 ps (r28; +7.9 ps in r19 and r21 on the old tree). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25); routed, sign-off: -67.7 ps, 189 endpoints, -4.07 ns, inside the allocator's loop (r26); after the ECO stage, sign-off: -38.9 ps, 19 endpoints, -0.23 ns (r27) | r19 at f57a0ba, r21 at 21c177e, r25, r26 and r27 at 6ba7282, r23 at 062b74f |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +7.1 ps (r28; +0.7 ps in r19 and r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25); routed, sign-off: -6.3 ps at FF in func (15 endpoints), -640 ps in shift at SS at the reset synchronizers (r26); after the ECO stage, func passes at every corner (+1.4 ps at FF by the flow), shift -647 ps at SS (r27) | r19, r21, r25, r26, r27 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | 166.7 ps across both levels at SS from the PLL output, 419.6 to 586.2 ps, and 95.8 ps at FF (`make flat-timing` on r27's sign-off runs; 160.1 ps in r26, before the ECO's skew buffers). Partition port skew 29.4 ps at SS (sign-off r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20, r26, r27 |
-| partition utilization | 52% | 53.4% placed with scan flops; 62.2% routed (sign-off's figure and `make targets`), with 8,164 hold buffers and the clock tree | r15, r26 |
+| skew | 100 ps across both levels | 166.7 ps across both levels at SS from the PLL output, 419.6 to 586.2 ps, and 95.8 ps at FF (`make flat-timing` on r27's sign-off runs; 160.1 ps in r26, before the ECO's skew buffers). Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28; port skew 29.4 ps in r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20, r26, r27 |
+| partition utilization | 52% | 51.9% as the plan defines it (cells with scan flops, taps and macros after global placement, `make targets`); 57.1% routed, with 2,878 hold buffers and 214 clock delay buffers (62.2% routed with 8,164 hold buffers on the old tree, r26) | r28 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), frozen with the RTL at b8fbfab | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before); widest 10.13 um on the routed top (`make targets`) | top floorplan, r11, r23, r26 |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top routed on M2-M7 (875,751 um of wire, 104,200 um on M7) | r13, r26 |
 | SLVT share | at most 32% of cells | `rtr_link` 2.9% routed (`make targets`, r21's database); top 13.3% placed, 13.6% routed, 14.1% after the ECO stage | r21, r25, r26, r27 |
-| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.47% (3.3 mV on VSS) at 36.5 mW in the bench workload (r15, again in r26); top not measured: sign-off's power and ir stop on the locked SRAM powers, whose SRAMs sit inside the partition (`tool:` item) | r15, r26 sign-off |
+| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.34% (2.41 mV) at 36.66 mW in the bench workload (sign-off r28); top: `make ir-check` with the new grid on a trial placement reads 0.96% on VDD, 0.82% on VSS and 1.28% on VSSPLL at TT (r29; 5.66% and 6.16% on r27's grid), sign-off not yet run on a layout of it | r28, r29 |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
 | cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted); 337,232 routed with clock, hold and repair buffers: 8 x 34,490 and 61,312; 337,419 after the ECO stage (61,499 at the top) | r21, r25, r26, r27 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
@@ -75,8 +75,8 @@ below passed in `signoff run signoff/gardena_rtr.toml --only lock,design,bench` 
 | run | what it covers |
 |---|---|
 | `workload` | nine-port permutation of 250-phit packets; prints `FIGURE payload_gbps` (1152); power workload |
-| `reserved` | shared slots and next-hop selects, a node-injected connection, heads masked by reserved slots, reserved phits in unreserved slots and for empty connections, traffic before the first commit |
-| `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet |
+| `reserved` | shared slots and next-hop selects, a node-injected connection, heads masked by reserved slots, reserved phits in unreserved slots (two on one link, so that its counter must read 2) and for empty connections, traffic before the first commit |
+| `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet, round-robin order at one output between a link streaming six packets and the node port |
 | `wrap` | one channel at one phit per cycle through wrap links and the node port, the dateline rule, routing over large rings in every dimension |
 | `pin_reset` | `rst_n` alone in mid-traffic and the first access after it |
 | `core_reset` | loss of lock alone in mid-traffic at random phases, reserved slots kept, credits full afterwards; after the second reset, second-stage idles that echo the port's previous epoch, and the epoch's step at every core reset |
@@ -84,15 +84,16 @@ below passed in `signoff run signoff/gardena_rtr.toml --only lock,design,bench` 
 | `pll_divider` | divider changes with `test_clk` held low, traffic resuming |
 | `errors` | bit flips in configuration packets, CRC errors, lost and invented credits caught by the idle totals, buffer overrun, wrong head lengths, counter writes |
 | `commit` | commits 1 to 19 cycles before a frame start, writes after an armed commit, a 128-slot frame |
-| `align_first`, `align_last` | links 10 cycles apart with the named link earliest (D = 10) and latest (D = 0) |
+| `align_first`, `align_last` | links 10 cycles apart with the named link earliest (D = 10) and latest (D = 0); `align_first` also names `tp` by a PHASE write and loses lock with `tp` named |
 
 The reserved bound (7 cycles from the alignment buffer to the transmit pin) and the credit bound (4
 cycles from the buffer read) are assertions on the ports in every run. The bench judges the pins from
 the second core clock edge after `rst_n` falls and writes every slot-table word before a commit, so
 that the gate-level runs may start from any flop and SRAM state; all 24 passed on the partition in
-sign-off run r13. The mutant draws catch 28 of 30 and 17 of 20 in `rtr_link` (sign-off run r13), and 26 of 30 and 17 of 20 in `gardena_rtr` (on the
-RTL of 6ba7282, as on 3b40f61). Coverage is 98.8% of lines and 97.6% of branches in `rtr_link` (r13), and 99.1% of
-lines and 97.8% of branches in `gardena_rtr` on the RTL of 6ba7282 (`signoff run --only coverage`); it
+sign-off run r13. The mutant draws catch 28 of 30 and 17 of 20 in `rtr_link`, and 26 of 30 and 19 of 20 in
+`gardena_rtr` (`signoff run --only design,bench,mutants` on the frozen RTL at 3fd9da8). Coverage is
+98.8% of lines and 97.6% of branches in `rtr_link`, and 99.1% of lines and 97.8% of branches in
+`gardena_rtr` (`signoff run --only coverage` at 3fd9da8); it
 runs in CI. The bench does not exercise scan
 shift or `test_mode`; the scan shift simulation (`make scan-sim`) shifts a pattern through every
 chain of the final netlist instead, and passed on the routed partition (r09).
@@ -101,28 +102,31 @@ Mutants that survive, and why:
 
 | level | mutant | reason |
 |---|---|---|
-| `rtr_link` | 22, credit codes above `NUM_VC` | the spine drops such credits, so no port shows the difference |
-| `rtr_link` | 25, named link held until adoption | the spine's retrain level holds the link in every tested sequence |
-| `rtr_link` | 94, alignment prime count | would need stale alignment entries to act after a core reset; no port sequence found |
+| `rtr_link` | 22, credit codes above `NUM_VC` | the spine compares all three bits of `sp_credit_vc` with each channel number, so it ignores the extra credit for channel 2 and no router pin shows it |
+| `rtr_link` | 25, named link held until adoption | the spine asserts `sp_retrain` in the first cycle after every core reset while PHASE is enabled, and it reaches the partition long before the 8-cycle settle and 16-cycle flush let the named link leave its first stage, so the flag never decides |
+| `rtr_link` | 94, alignment prime count | the port starts reading its peer's idles 14 cycles after a core reset instead of 16, a window that the specification leaves open |
 | `rtr_link` | 96, 107, P1 loads and drop grants | change only P1 contents that the spine never forwards |
 | `gardena_rtr` | 2, reply spacing | changes only the gap between reply packets, which the specification leaves free |
 | `gardena_rtr` | 4, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
 | `gardena_rtr` | 16, counter clear address | adds a clear at a local address that the global map cannot reach |
 | `gardena_rtr` | 20, SRAM write clock inverted | the write lands half a cycle later with the same values in a zero-delay simulation |
-| `gardena_rtr` | 92, 100, 111 | named link `tp` after a core reset, output arbiter fairness, counter saturation at 2^32 events: no run yet |
+| `gardena_rtr` | 92, named link `tp` after a core reset | `align_first` names `tp` and resets with it named, but the flag is redundant for the same reason as `rtr_link` mutant 25 |
+
+Counter saturation (mutant 111) is caught by a second count. Saturation at 2^32 events is not
+simulated, because the bench may not reach inside the design and no run is long enough.
 
 ## Tools
 
 The flow needs the machine's installed tools: Yosys (with `read_slang`), OpenROAD, Verilator,
 KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Sign-off is the
 installed `signoff` command, configured in `signoff/`; only its SIGNOFF PASS counts as signed off.
-At the top it cannot yet judge power and IR drop: the locked limits give the SRAMs' power, and the
-SRAMs sit inside the partition, not in the top's layout, so both checks stop with an error (run r26).
-These stand open in `signoff/pending` with reasons that start with `tool:`. `make ir-check` stands in
-for the drop: an OpenROAD analysis of VDD, VSS, VDDPLL and VSSPLL on the ECO database, fed at the
-bumps, with each partition lumped at its signed-off power. On r27 it reads 39.6 mV (5.66%) on VDD and
-43.1 mV (6.16%) on VSS at TT against the top's 1.5%, so the top's grid fails its share; its cases
-are in `tests/ir_check_test.sh`. The partition's own sign-off covers its drop (0.47%).
+Sign-off judges power and static IR drop at both levels. At the top each partition counts with the
+power of its own sign-off run and the PLL with its data sheet's 4 mW, and the supplies are fed at the
+bump pads' points in `signoff/gardena_rtr_power.toml`, which `flow/power_sources.tcl` writes from the
+grid. `make ir-check` is a cross-check of the top's drop with OpenROAD's psm, with each partition
+lumped at its signed-off power. On a trial placement of the top with the present grid (run r29) it
+reads 0.96% on VDD, 0.82% on VSS and 1.28% on VSSPLL at TT, against the top's 1.5%. Its cases are
+in `tests/ir_check_test.sh`.
 `make model` runs the protocol models with `rumur` from Debian's packages.
 
 ## Use
@@ -135,15 +139,18 @@ are in `tests/ir_check_test.sh`. The partition's own sign-off covers its drop (0
 | `make cts`, `grt`, `route`, `final`, `eco` | clock tree, global route, detailed route and fill, final database with SPEF, netlist and GDS, and a timing ECO on the routed database |
 | `make abstract` | the partition's LEF and timing views for the top from its final database, one corner per session |
 | `make scan-sim LEVEL=rtr_link`, `make four-state` | the scan shift simulation of the final netlist, and the four-state reset check in Icarus |
-| `make targets`, `make flat-timing` | the targets that sign-off does not measure, and flat timing and skew across both levels |
+| `make targets`, `make flat-timing` | the targets that sign-off does not measure, and flat timing, skew and the forwarded clocks across both levels |
+| `make budgets` | each partition instance's margin against its constraint set on every interface, from flat timing |
+| `make ir-check` | the top's static drop in OpenROAD's psm, a cross-check of sign-off's ir |
+| `make clock-image LEVEL=... STAGE=5_cts` | a picture of a level's clock tree |
+| `make handoff` | the hand-off views of both levels with their read-back checks and a manifest (`make handoff-test` shows the read-back failing on bad views) |
 | `make model` | the Murphi models of the link protocol and the allocation pipeline |
 | `make signoff` | both levels to GDS, the sign-off command at each level and every check above (hours) |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
-`.ci/run` took 46 minutes on 3 threads, with an empty `HOME`, in a clean clone of 7a695ab, beside a
-detailed route of the top on 12 threads, and all 12 steps passed. It has not been run since: later
-commits change the route, ECO and sign-off settings, the top's crossing list and the scan shift
-simulation's cell models, besides the run records.
+`.ci/run` took 34 minutes on 3 threads, with an empty `HOME`, in a clean clone of f361c5c, beside
+the partition's rebuild on 10 threads, and all 12 steps passed. The later commits add the budget and
+hand-off cases to CI, which passed when run by hand.
 
 ## Documents
 
