@@ -360,3 +360,23 @@ routing. The record of each run that decided something is beside this table.
      - 0
      - 5,171.3 (sign-off's cell area)
      - r27_gardena_rtr_eco
+   * - r28
+     - rtr_link at b8fbfab, clock tree on leaf drivers (four passes)
+     - final database, GDS and views; full sign-off: SIGNOFF PASS, 28 checks
+     - +1.0 (sign-off)
+     - 0
+     - +7.1 at FF (sign-off)
+     - none at global route
+     - 0
+     - 4,652.4 (sign-off's cell area), 57.1% routed
+     - r28_rtr_link_leaf_tree
+   * - r29
+     - gardena_rtr trial at b8fbfab, partition views from r28's first global route
+     - placement and clock tree; four power grids in make ir-check
+     - -157.5 after the tree, before setup repair (estimate)
+     - -51,710 (estimate)
+     - +1.6 at SS in shift after its repair (estimate)
+     - n/a
+     - n/a
+     - 96,026 design area (estimate)
+     - r29_gardena_rtr_grid_and_tree_trial
