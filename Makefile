@@ -266,3 +266,4 @@ signoff/gardena_rtr_power.toml: build/gardena_rtr/3_pdn.odb flow/power_sources.t
 
 include flow/targets.mk
 include flow/handoff.mk
+include flow/tests.mk

@@ -63,8 +63,12 @@ First review
      - A shared pool with two private entries per channel in the input buffer, and a 16-phit shared pool
        at the node port.
      - ``+test=wrap``, 1,000-phit packets on one channel through two wrap links and the node port at a
-       PHY latency of 34 cycles (see the run table in the README). The same run built at ``NUM_VC`` 6,
-       where the margin is smallest, is planned
+       PHY latency of 34 cycles (see the run table in the README). ``make num-vc`` builds the bench on a
+       copy of the RTL at ``NUM_VC`` 6, where the margin is smallest and 34 cycles is one above the
+       specified bound. There the wrap run passes with 1,000 phits in 1,000 cycles on channel 5 at both
+       wrap links, and the other eleven runs pass too. The ``channels`` run's buffer fill toward zn
+       takes about 3,000 cycles there, where 800 suffice at ``NUM_VC`` 2, because the five channels
+       waiting for the same output channel hold the tp pool.
    * - R6
      - After a core-only reset the slot counter restarted at an arbitrary phase of the neighbours' frames,
        and the routing registers were lost, so the router ignored configuration sent to its coordinates.
@@ -184,8 +188,8 @@ Second review
        link, so every other link needs 0 to 10. Every link measures its delay at the first marker of
        each training, and the named link is aligned only at delay D.
      - ``+test=align_first`` and ``+test=align_last``, links 10 cycles apart with xp named first at
-       D = 10 and tn named last at D = 0 (see the run table in the README). Naming each of the other
-       links in turn is planned
+       D = 10 and tn named last at D = 0 (see the run table in the README). ``make align-links`` runs
+       both with each of the eight links named in turn (``+named=LINK``), and all 16 runs pass.
    * - R18
      - After power-up the slot tables hold arbitrary data. Entries with the reserved flag mask inputs and
        outputs every frame, which can keep best-effort traffic, configuration packets included, from

@@ -194,13 +194,30 @@
     end
   endtask
 
-  // Held peer buffer at the credit limit
-  function automatic void check_filled(input int link, input int expected, input string what);
+  // Entries that the router holds in a peer's buffer
+  function automatic int peer_held(input int link);
     int held;
     held = 0;
     for (int vc = 0; vc < NUM_VC; vc++) begin
       held += peers[link].own_occupancy[vc];
     end
+    return held;
+  endfunction
+
+  // Wait up to LIMIT cycles for a held peer buffer to reach EXPECTED entries
+  task automatic wait_filled(input int link, input int expected, input int limit);
+    int waited;
+    waited = 0;
+    while (peer_held(link) < expected && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Held peer buffer at the credit limit
+  function automatic void check_filled(input int link, input int expected, input string what);
+    int held;
+    held = peer_held(link);
     if (held != expected) begin
       bench_log::error($sformatf("%s: router filled %0d entries of the peer, expected %0d (%p by channel)", what,
                                  held, expected, peers[link].own_occupancy));
@@ -499,6 +516,10 @@
       cycles(100);
 
       // Channel 0 alone reaches zn
+      // Every channel of tp waits for zn channel 0, so the waiting channels fill the tp pool and the packet
+      // being served moves on its two private entries. The fill takes about 3,000 cycles at NUM_VC 6, and
+      // it gets 800 more cycles for each channel above two.
+      wait_filled(5, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1), 800 * (NUM_VC - 2));
       check_filled(6, LINK_BUFFER, "tp output");
       check_filled(5, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1), "zn output");
       if (peers[6].router_outstanding() != LINK_BUFFER) begin
@@ -1188,8 +1209,13 @@
     int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
     named = named_first ? 0 : 7;
     delay = named_first ? 10 : 0;
+    named_from_plusarg(named);
+
+    // Spread the links over 10 cycles in port order from the named link
     for (int link = 0; link < LINKS; link++) begin
-      offsets[link] = named_first ? link * 10 / 7 : 10 - link * 10 / 7;
+      int step;
+      step = (link - named + (named_first ? 8 : 7)) % 8;
+      offsets[link] = named_first ? step * 10 / 7 : 10 - step * 10 / 7;
     end
     offsets[named] = named_first ? 0 : 10;
     set_offsets(offsets, named, delay);
@@ -1212,7 +1238,22 @@
     end
   endtask
 
-  // Name tp, which lags the latest link by 2 cycles, then lose lock with tp named
+  // Take the named link from +named=LINK
+  function automatic void named_from_plusarg(inout int named);
+    string name;
+    if (!$value$plusargs("named=%s", name)) begin
+      return;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (port_name(link) == name) begin
+        named = link;
+        return;
+      end
+    end
+    bench_log::error($sformatf("+named=%s is not a link", name));
+  endfunction
+
+  // Name tp, 2 cycles behind the latest link unless +named moves the spread, then lose lock with tp named
   // tp comes up only after the retrain that adopts its phase, and the router's slot 0 stays where it was.
   task automatic phase_from_tp(input int offsets [LINKS]);
     int delay;
