@@ -281,7 +281,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # The delay chain and legalization move the leaves' arrivals: after them, a spine register on the
 # partition boundary was clocked 65 ps before the spine's mean in the trial r29.
 estimate_parasitics -placement
-size_leaf_drivers $spine_leaves $leaf_sizes 0.5 1
+size_leaf_drivers $spine_leaves $leaf_sizes 0.5 0
 detailed_placement -max_displacement $max_displacement
 
 # Route the trunk at double spacing
