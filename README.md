@@ -145,6 +145,7 @@ in `tests/ir_check_test.sh`.
 | `make clock-image LEVEL=... STAGE=5_cts` | a picture of a level's clock tree |
 | `make handoff` | the hand-off views of both levels with their read-back checks and a manifest (`make handoff-test` shows the read-back failing on bad views) |
 | `make model` | the Murphi models of the link protocol and the allocation pipeline |
+| `make num-vc`, `make align-links` | every bench run on a copy of the RTL at `NUM_VC` 6, and the alignment runs with each link named in turn (`+named=LINK`) |
 | `make signoff` | both levels to GDS, the sign-off command at each level and every check above (hours) |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
