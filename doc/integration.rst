@@ -248,7 +248,10 @@ Scan
 The router has 36 scan chains, four in each partition and four in the spine. Chain 4p + k (k from 0 to
 3) runs through partition p, with partitions numbered 0 ``xp`` to 7 ``tn``, and chains 32 to 35 run
 through the spine. Each enters on ``scan_in[n]`` and leaves on ``scan_out[n]``. Every clock gate takes
-its test enable from ``scan_en``, so the gates are open while the chains shift.
+its test enable from ``scan_en``, so the gates are open while the chains shift. Two groups of
+registers are on no chain (``build/gardena_rtr/reports/scan_swap.txt``, run r30): the reference
+domain's 26 registers, which are not clocked by the core clock, and 12 core-domain registers of the
+reset pipeline and its synchronizers, whose asynchronous reset no scan flip-flop of the kit has.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +263,16 @@ its test enable from ``scan_en``, so the gates are open while the chains shift.
    * - 4p
      - 1,517 flip-flops
      - partition chain 0, from the partition's placement report
-       ``build/rtr_link/reports/scan_chains.txt`` (run r09 recorded chains of 1,516 or 1,517)
+       ``build/rtr_link/reports/scan_chains.txt`` (runs r09 and r28)
    * - 4p + 1 to 4p + 3
      - 1,516 flip-flops
      - partition chains 1 to 3, from the same report
-   * - 32 to 35
-     - not recorded
-     - written to ``build/gardena_rtr/reports/scan_chains.txt`` by the top's placement, which balances
-       them to within one flip-flop
+   * - 32
+     - 2,563 flip-flops
+     - the top's placement report ``build/gardena_rtr/reports/scan_chains.txt`` (run r30)
+   * - 33 to 35
+     - 2,562 flip-flops
+     - the same report
 
 .. list-table::
    :header-rows: 1
