@@ -14,9 +14,6 @@ set_propagated_clock [all_clocks]
 set_wire_models
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}]
 
-# Let repair use the delay cells, which the platform bars with every weak cell
-# Each gives about three buffers' delay, and the paths here are short single loads.
-unset_dont_use [get_lib_cells HB*xp*_ASAP7*]
 estimate_parasitics -placement
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -digits 1 > $reports/shift_hold_before.txt
 write_slack_summary $reports/shift_hold_before_summary.txt
@@ -27,20 +24,57 @@ write_slack_summary $reports/shift_hold_before_summary.txt
 set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == rtr_link" *] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {8.0 + $partition_hold_allowance}] $partition_clocks
 
-# Repair, and keep the new buffers through the functional stages that follow
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+# Delay each short endpoint on its own branch, and keep the delays through the functional stages
+# repair_timing put its buffers at the drivers, so a node port's buffers for the pin registers also
+# delayed its functional paths into the spine, which then missed setup by 166 ps at global route
+# (run r30, first pass). Delay cells go right ahead of the endpoint pin instead, large ones for the
+# reference domain's crossings and small ones for the rest, a round a corner on fresh timing. The
+# steps are each cell's delay at that corner, rounded down. Sized on the fast corner first, the
+# crossings keep their functional maximum delay of 1,000 ps at SS.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+set delay_cells {
+  ff {HB4xp67_ASAP7_75t_R 60.0 HB1xp67_ASAP7_75t_R 10.0}
+  ss {HB4xp67_ASAP7_75t_R 110.0 HB1xp67_ASAP7_75t_R 18.0}
 }
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 10
+set dbu [$block getDbUnitsPerMicron]
 set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr added
+foreach {round corner} {1 ff 2 ss 3 ff} {
+  set cells [dict get $delay_cells $corner]
+  set report $reports/shift_hold_round$round.txt
+  report_checks -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 100000 \
+    -endpoint_path_count 1 -format end > $report
+  set short {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin_name slack]} {
+      lappend short $pin_name $slack
+    }
   }
+  close $file
+  foreach {pin_name slack} $short {
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      error "shift hold: endpoint $pin_name not found"
+    }
+    set load [sta::sta_to_db_pin $pin]
+    lassign [[$load getInst] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set deficit [expr {$hold_margin - $slack}]
+    foreach {cell step} $cells {
+      set count [expr {$cell eq [lindex $cells end-1] ? int(ceil($deficit / $step)) : int(floor($deficit / $step))}]
+      for {set index 0} {$index < $count} {incr index} {
+        incr added
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+          -buffer_name shift_hold_$added -net_name shift_hold_${added}_net
+        [[[$load getNet] getFirstOutput] getInst] setDoNotTouch 1
+      }
+      set deficit [expr {$deficit - $count * $step}]
+    }
+  }
+  puts "shift hold, round $round at $corner: [expr {[llength $short] / 2}] endpoints short, $added delay cells in all"
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
 }
-puts "shift hold: $added buffers, kept from functional repair"
 
 # Legalize
 detailed_placement -max_displacement $max_displacement
