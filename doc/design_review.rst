@@ -318,8 +318,9 @@ Later changes
        (r27). The link inputs missed shift-mode hold in flat timing by up to 21.6 ps at FF, where the
        top alone, through the partition's timing view, saw them pass.
      - high
-     - A hold repair in shift mode after the tree (``flow/shift_hold.tcl``), with 25 ps more hold at
-       the partitions' clock pins; functional repair may not remove its buffers. The tester's minimum
+     - A shift-mode hold step after the tree (``flow/shift_hold.tcl``), with 25 ps more hold at the
+       partitions' clock pins, that puts delay cells right ahead of each short endpoint pin, so that
+       no functional path shares them; functional repair may not remove them. The tester's minimum
        input delay stays at 0.
      - the top's trial r29 (misses before and after the repair), and sign-off's shift-mode slack and
        flat timing on the routed top (planned)
