@@ -380,3 +380,13 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - 96,026 design area (estimate)
      - r29_gardena_rtr_grid_and_tree_trial
+   * - r30
+     - gardena_rtr at b8fbfab on r28's views (two passes of the tree)
+     - placement, clock tree and shift-mode hold; global route of pass 1 (stopped), pass 2 running
+     - -65.9 after the tree, before setup repair; -166.4 at global route of pass 1, before repair
+     - -6,389 after the tree; -20,962 at global route of pass 1
+     - +3.2 at FF after the tree; shift -11.6 at FF after pass 2's shift step
+     - none (pass 1)
+     - n/a
+     - 72.3% placed with partitions and PLL
+     - r30_gardena_rtr_rebuild
