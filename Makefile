@@ -177,10 +177,10 @@ build/$(1)/9_eco.sha: FORCE build/$(1)/8_final.odb
 build/$(1)/9_eco.odb: build/$(1)/9_eco.sha
 	$$(call run_openroad,$(1),eco,9_eco,ff)
 
-build/$(1)/8_final.gds: build/$(1)/8_final.odb $(if $(filter gardena_rtr,$(1)),build/rtr_link/8_final.gds)
+build/$(1)/8_final.gds: build/$(1)/8_final.odb $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))
 	$$(call stream_gds,$(1),8_final)
 
-build/$(1)/9_eco.gds: build/$(1)/9_eco.odb $(if $(filter gardena_rtr,$(1)),build/rtr_link/8_final.gds)
+build/$(1)/9_eco.gds: build/$(1)/9_eco.odb $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))
 	$$(call stream_gds,$(1),9_eco)
 
 build/$(1)/4_place.png.sha: FORCE build/$(1)/4_place.odb
@@ -210,13 +210,19 @@ define run_openroad
 	@cat build/$(1)/logs/$(3).time
 endef
 
+# The partition's GDS as the top merges it: its via cells renamed apart from the top's, whose DEF can
+# give a via of the same name other shapes (flow/partition_gds.py)
+PARTITION_GDS := build/rtr_link/8_final_merge.gds
+$(PARTITION_GDS): build/rtr_link/8_final.gds flow/partition_gds.py
+	@klayout -zz -rd in_file=$< -rd out_file=$@ -rd prefix=rtr_link_ -r flow/partition_gds.py
+
 # Stream one stage's DEF to GDS with the kit's cells; the partition's GDS goes into the top's
 define stream_gds
 	@echo "gds $(1) $(2)"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) --lef-files $($(1)_LEFS)
 	@GDS_ALLOW_EMPTY='fake.*|gardena_pll' $(TIMED) klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/$(2).def \
-	  -rd in_files="$(CELL_GDS) $(if $(filter gardena_rtr,$(1)),build/rtr_link/8_final.gds)" -rd seal_file="" \
+	  -rd in_files="$(CELL_GDS) $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))" -rd seal_file="" \
 	  -rd out_file=build/$(1)/$(2).gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/$(2)_gds.log 2> build/$(1)/logs/$(2)_gds.time \
 	  || { tail -20 build/$(1)/logs/$(2)_gds.log; exit 1; }
