@@ -3,6 +3,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Each level's runs repeat exactly only at the thread count its records name: 8 for the partition,
+# 14 for the top
+link_threads=${LINK_THREADS:-8}
+top_threads=${TOP_THREADS:-14}
 threads=${THREADS:-8}
 out=build/signoff
 failures=()
@@ -22,9 +26,9 @@ step() {
 }
 
 # Build both levels to GDS, the top through its ECO stage
-step rtr_link-layout make final LEVEL=rtr_link THREADS="$threads"
-step rtr_link-views make abstract THREADS="$threads"
-step gardena_rtr-layout make eco LEVEL=gardena_rtr THREADS="$threads"
+step rtr_link-layout make final LEVEL=rtr_link THREADS="$link_threads"
+step rtr_link-views make abstract THREADS="$link_threads"
+step gardena_rtr-layout make eco LEVEL=gardena_rtr THREADS="$top_threads"
 
 # Run the sign-off command at each level, the partition first
 step rtr_link-signoff signoff run signoff/rtr_link.toml --out "$out/rtr_link" -j "$threads"
