@@ -75,6 +75,25 @@ lappend blocked [odb::dbObstruction_create $block [$tech findLayer M9] \
   [expr {int(($pll_strap_x0 - 2.0) * $dbu)}] [expr {int(($pll_y0 - $keepout) * $dbu)}] \
   [expr {int(($pll_strap_x0 + $pll_span + 2.0) * $dbu)}] [expr {int(($vsspll_top + 2.0) * $dbu)}]]
 
+# Keep M5 straps off each PLL pin's track for one M6 pitch north of the keep-out
+# A pin's wire leaves the keep-out's north strip on M5 and needs room there to step down to M4.
+# BYPCLK lies under a VDD strap, which began 88 nm above the strip and left the wire no clean
+# path (4 router markers in run r33, 3 in r27).
+set pin_track_length 4.32
+foreach mterm [[$pll getMaster] getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set pin_x [expr {$pll_x0 + ([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+      lappend blocked [odb::dbObstruction_create $block [$tech findLayer M5] \
+        [expr {int(($pin_x - 0.5) * $dbu)}] [expr {int(($pll_y1 + $keepout) * $dbu)}] \
+        [expr {int(($pin_x + 0.5) * $dbu)}] [expr {int(($pll_y1 + $keepout + $pin_track_length) * $dbu)}]]
+    }
+  }
+}
+
 # Define the core grid
 # M8 and M9 carry VDD and VSS straps in pairs every 10 um, each pair centred on a bump row or
 # column, so that a 20 um bump pad lands on two straps of its own net on M9. M7 pairs every 5.4 um
