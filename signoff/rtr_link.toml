@@ -29,6 +29,14 @@ model = ["models/fakeram7_256x32.v"]
 name = "gardena_pll"
 model = ["models/gardena_pll_ctrl.sv", "models/gardena_pll.v"]
 
+# Partition bench at its own pins
+# It drives spine inputs in orders that the spine never produces, for the partition's own rules.
+[[extra_bench]]
+top = "rtr_link_tb"
+files = ["tb/rtr_tb_pkg.sv", "tb/rtr_ref_model.sv", "tb/rtr_link_peer.sv", "tb/rtr_link_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=credits", "+test=named_hold"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,442 @@
+// Link partition testbench
+`timescale 1ns / 1ps
+module rtr_link_tb;
+
+  import rtr_pkg::NUM_VC;
+  import rtr_pkg::VC_W;
+  import rtr_pkg::PORT_W;
+  import rtr_pkg::LEN_W;
+  import rtr_pkg::NUM_PORTS;
+  import rtr_pkg::SLOT_W;
+  import rtr_tb_pkg::*;
+  import rtr_link_peer_pkg::*;
+
+  // Clock, resets and test pins
+  real period;
+  logic clk;
+  logic rst_n;
+  logic cfg_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+
+  // Link pins
+  phit_t link_rx_phit;
+  phit_t link_tx_phit;
+  logic link_clk_out;
+
+  // Spine side
+  logic [2:0] sp_port_id;
+  logic sp_arr_valid;
+  logic [VC_W-1:0] sp_arr_vc;
+  logic sp_arr_tail;
+  logic [NUM_VC-1:0] sp_head_valid;
+  logic [NUM_VC-1:0][PORT_W-1:0] sp_head_port;
+  logic [NUM_VC-1:0][VC_W-1:0] sp_head_ovc;
+  logic [NUM_VC-1:0][LEN_W-1:0] sp_head_len;
+  logic [NUM_VC-1:0] sp_next_valid;
+  logic [NUM_VC-1:0][PORT_W-1:0] sp_next_port;
+  logic [NUM_VC-1:0][VC_W-1:0] sp_next_ovc;
+  logic [NUM_VC-1:0][LEN_W-1:0] sp_next_len;
+  logic [NUM_VC-1:0] sp_after_valid;
+  logic [NUM_VC-1:0][PORT_W-1:0] sp_after_port;
+  logic [NUM_VC-1:0][VC_W-1:0] sp_after_ovc;
+  logic [NUM_VC-1:0][LEN_W-1:0] sp_after_len;
+  phit_t sp_phit;
+  logic sp_phit_bad;
+  logic [PORT_W-1:0] sp_phit_port;
+  logic sp_phit_resv;
+  logic sp_slot_in_resv;
+  logic [NUM_PORTS-1:0] sp_slot_out_mask;
+  logic sp_credit_valid;
+  logic [VC_W-1:0] sp_credit_vc;
+  logic sp_link_up;
+  logic sp_marker;
+  logic sp_wq_empty;
+  logic [31:0] sp_cfg_rdata;
+  logic sp_cfg_rvalid;
+  logic sp_grant_valid;
+  logic [VC_W-1:0] sp_grant_vc;
+  logic sp_grant_drop;
+  phit_t sp_xin_phit;
+  logic sp_xin_bad;
+  logic [SLOT_W-1:0] sp_slot;
+  logic sp_sched_valid;
+  logic sp_swap;
+  logic sp_phase_named;
+  logic [3:0] sp_phase_delay;
+  logic sp_retrain;
+  logic sp_cfg_valid;
+  logic sp_cfg_write;
+  logic [7:0] sp_cfg_addr;
+  logic [31:0] sp_cfg_wdata;
+
+  rtr_link dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_rst_n        (cfg_rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .link_rx_phit     (link_rx_phit),
+    .link_tx_phit     (link_tx_phit),
+    .link_clk_out     (link_clk_out),
+    .sp_port_id       (sp_port_id),
+    .sp_arr_valid     (sp_arr_valid),
+    .sp_arr_vc        (sp_arr_vc),
+    .sp_arr_tail      (sp_arr_tail),
+    .sp_head_valid    (sp_head_valid),
+    .sp_head_port     (sp_head_port),
+    .sp_head_ovc      (sp_head_ovc),
+    .sp_head_len      (sp_head_len),
+    .sp_next_valid    (sp_next_valid),
+    .sp_next_port     (sp_next_port),
+    .sp_next_ovc      (sp_next_ovc),
+    .sp_next_len      (sp_next_len),
+    .sp_after_valid   (sp_after_valid),
+    .sp_after_port    (sp_after_port),
+    .sp_after_ovc     (sp_after_ovc),
+    .sp_after_len     (sp_after_len),
+    .sp_phit          (sp_phit),
+    .sp_phit_bad      (sp_phit_bad),
+    .sp_phit_port     (sp_phit_port),
+    .sp_phit_resv     (sp_phit_resv),
+    .sp_slot_in_resv  (sp_slot_in_resv),
+    .sp_slot_out_mask (sp_slot_out_mask),
+    .sp_credit_valid  (sp_credit_valid),
+    .sp_credit_vc     (sp_credit_vc),
+    .sp_link_up       (sp_link_up),
+    .sp_marker        (sp_marker),
+    .sp_wq_empty      (sp_wq_empty),
+    .sp_cfg_rdata     (sp_cfg_rdata),
+    .sp_cfg_rvalid    (sp_cfg_rvalid),
+    .sp_grant_valid   (sp_grant_valid),
+    .sp_grant_vc      (sp_grant_vc),
+    .sp_grant_drop    (sp_grant_drop),
+    .sp_xin_phit      (sp_xin_phit),
+    .sp_xin_bad       (sp_xin_bad),
+    .sp_slot          (sp_slot),
+    .sp_sched_valid   (sp_sched_valid),
+    .sp_swap          (sp_swap),
+    .sp_phase_named   (sp_phase_named),
+    .sp_phase_delay   (sp_phase_delay),
+    .sp_retrain       (sp_retrain),
+    .sp_cfg_valid     (sp_cfg_valid),
+    .sp_cfg_write     (sp_cfg_write),
+    .sp_cfg_addr      (sp_cfg_addr),
+    .sp_cfg_wdata     (sp_cfg_wdata)
+  );
+
+  // Peer at the far end of the link
+  rtr_link_peer peer;
+  string test_name;
+  int seed;
+
+  // Core reset progress
+  int reset_edges;
+  bit outputs_defined;
+  bit running;
+
+  // Monitors
+  bit hold_check;
+  int link_drops;
+  bit link_up_seen;
+  int credits_reported [NUM_VC];
+  int phits_sent [NUM_VC];
+  int occupancy [NUM_VC];
+  phit_t send_queue [$];
+
+  // Core clock
+  initial begin
+    period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    clk = 1'b0;
+    forever begin
+      #(period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Judge the outputs from the second edge that samples the core reset low
+  function automatic phit_t seen_phit();
+    return outputs_defined ? link_tx_phit : make_training(0, 0, 0, 3'd0);
+  endfunction
+
+  always @(posedge clk) begin
+    phit_t seen;
+    phit_t xin;
+    if (running) begin
+      bench_log::cycle++;
+      seen = seen_phit();
+
+      // Check the named link's hold after a core reset
+      if (hold_check && outputs_defined && rst_n) begin
+        if (sp_link_up) begin
+          bench_log::error_of_kind("hold up", "named link up after a core reset before sp_retrain was asserted");
+        end
+        if (is_training(seen) && stage_of(seen)) begin
+          bench_log::error_of_kind("hold stage", $sformatf(
+              "named link sent a second-stage idle (epoch %0d, echo %0d) before sp_retrain was asserted",
+              epoch_of(seen), echo_of(seen)));
+        end
+      end
+
+      // Count credits reported to the spine
+      if (outputs_defined && sp_credit_valid) begin
+        if (int'(sp_credit_vc) >= NUM_VC) begin
+          bench_log::error_of_kind("credit channel", $sformatf(
+              "sp_credit_vc %0d reported, but only channels 0 to %0d exist", sp_credit_vc, NUM_VC - 1));
+        end else begin
+          credits_reported[sp_credit_vc]++;
+          occupancy[sp_credit_vc]--;
+          if (occupancy[sp_credit_vc] < 0) begin
+            bench_log::error($sformatf("credit for channel %0d with nothing outstanding", sp_credit_vc));
+          end
+        end
+      end
+
+      // Follow the link state
+      if (outputs_defined && rst_n) begin
+        if (sp_link_up) begin
+          link_up_seen = 1;
+        end else if (link_up_seen) begin
+          link_up_seen = 0;
+          link_drops++;
+        end
+      end
+
+      // Feed the peer and the receive pin
+      link_rx_phit <= peer.step(seen);
+      sp_slot <= sp_slot + 1'b1;
+
+      // Send one queued phit toward the peer when its channel has a credit
+      xin = '0;
+      if (sp_link_up && outputs_defined && send_queue.size() > 0) begin
+        int vc;
+        vc = int'(select_of(send_queue[0]));
+        if (occupancy[vc] < 2) begin
+          xin = send_queue.pop_front();
+          occupancy[vc]++;
+          phits_sent[vc]++;
+        end
+      end
+      sp_xin_phit <= xin;
+
+      // Count core clock edges in reset
+      if (!rst_n && reset_edges < RESET_TO_PINS) begin
+        reset_edges++;
+        if (reset_edges == RESET_TO_PINS) begin
+          outputs_defined = 1;
+        end
+      end
+    end
+  end
+
+  // Wait whole core cycles
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Pulse the core reset, or both resets, for COUNT cycles
+  // Inputs change at the falling edge, away from the edge that samples them.
+  task automatic reset_pulse(input int count, input bit configuration);
+    @(negedge clk);
+    reset_edges = 0;
+    rst_n = 1'b0;
+    if (configuration) begin
+      cfg_rst_n = 1'b0;
+    end
+    cycles(count);
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    if (configuration) begin
+      bench_log::note("core and configuration resets end");
+    end else begin
+      bench_log::note("core reset ends");
+    end
+  endtask
+
+  // Wait for both ends to come up
+  task automatic wait_up(input int limit, input string what);
+    for (int waited = 0; waited < limit; waited++) begin
+      if (sp_link_up && peer.is_up()) begin
+        bench_log::note($sformatf("link up %s", what));
+        return;
+      end
+      cycles(1);
+    end
+    bench_log::error($sformatf("link not up %0d cycles %s", limit, what));
+  endtask
+
+  // Queue a best-effort packet of LENGTH phits on channel VC toward the peer
+  function automatic void queue_packet(input int vc, input int length);
+    for (int index = 0; index < length; index++) begin
+      payload_t payload;
+      payload = {$urandom(), $urandom(), $urandom(), $urandom()};
+      send_queue.push_back(make_phit(payload, index == length - 1 ? KIND_TAIL : KIND_BODY, 3'(vc), 3'd0));
+    end
+  endfunction
+
+  // Credits for absent channels are ignored, and every credit for a present channel reaches the spine
+  task automatic test_credits();
+    @(negedge clk);
+    sp_phase_named = 1'b0;
+    reset_pulse(6, 1);
+    wait_up(600, "after the reset");
+
+    // Interleave phits out with credits for absent channels in
+    // At NUM_VC 6 every credit code names a channel, so only the phits go out.
+    peer.foreign_credits = NUM_VC < 6 ? 60 : 0;
+    for (int index = 0; index < 24; index++) begin
+      queue_packet(index % NUM_VC, 2 + index % 4);
+    end
+    for (int waited = 0; waited < 2000 && (send_queue.size() > 0 || peer.foreign_credits > 0); waited++) begin
+      cycles(1);
+    end
+    cycles(200);
+    bench_log::note($sformatf("%0d absent-channel credits left to send", peer.foreign_credits));
+    if (peer.foreign_credits > 0 || send_queue.size() > 0) begin
+      bench_log::error("the peer did not send every absent-channel credit, or phits were left unsent");
+    end
+
+    // Compare the credits seen at both ends
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      bench_log::note($sformatf("channel %0d: %0d phits sent, %0d credits returned by the peer, %0d reported",
+                                vc, phits_sent[vc], peer.returned_credits[vc], credits_reported[vc]));
+      if (credits_reported[vc] != peer.returned_credits[vc] || credits_reported[vc] != phits_sent[vc]) begin
+        bench_log::error($sformatf("channel %0d: %0d credits reported on sp_credit_valid, the peer returned %0d for %0d phits",
+                                   vc, credits_reported[vc], peer.returned_credits[vc], phits_sent[vc]));
+      end
+    end
+    if (link_drops != 0 || peer.router_trainings != 0) begin
+      bench_log::error($sformatf("link went down %0d times while absent-channel credits arrived", link_drops));
+    end
+    if (peer.totals_checked == 0) begin
+      bench_log::error("no idle totals from the partition were checked");
+    end
+  endtask
+
+  // The named link stays in its first stage after a core reset until sp_retrain is asserted
+  task automatic named_round(input string what);
+    int epoch_before;
+    hold_check = 1;
+    cycles(400);
+    hold_check = 0;
+    bench_log::note($sformatf("named link held in its first stage for 400 cycles %s", what));
+    epoch_before = peer.router_last_epoch;
+    @(negedge clk);
+    sp_retrain = 1'b1;
+    cycles(30);
+    @(negedge clk);
+    sp_retrain = 1'b0;
+    wait_up(600, $sformatf("after sp_retrain %s", what));
+
+    // Check one epoch step for the level on sp_retrain
+    if (peer.router_epoch != (epoch_before + 1) % 16) begin
+      bench_log::error($sformatf("link came up in epoch %0d after sp_retrain, expected %0d", peer.router_epoch,
+                                 (epoch_before + 1) % 16));
+    end
+  endtask
+
+  task automatic test_named_hold();
+    @(negedge clk);
+    sp_phase_named = 1'b1;
+    sp_phase_delay = 4'd4;
+    reset_pulse(6, 1);
+    named_round("after the first reset");
+    cycles(100);
+    reset_pulse(6, 0);
+    named_round("after a core reset alone");
+    cycles(100);
+  endtask
+
+  // Watchdogs in cycles and in time
+  longint cycle_limit;
+
+  always @(negedge clk) begin
+    if (bench_log::cycle > cycle_limit) begin
+      watchdog_fail($sformatf("%0d cycles", cycle_limit));
+    end
+  end
+
+  initial begin
+    #(200000.0);
+    watchdog_fail("200 us");
+  end
+
+  function automatic void watchdog_fail(input string what);
+    bench_log::error($sformatf("watchdog: run %s still going after %s", test_name, what));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  endfunction
+
+  // Main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "credits";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    cycle_limit = 10000;
+
+    // Drive every input
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    link_rx_phit = make_training(0, 0, 0, 3'd0);
+    sp_port_id = 3'd0;
+    sp_grant_valid = 1'b0;
+    sp_grant_vc = '0;
+    sp_grant_drop = 1'b0;
+    sp_xin_phit = '0;
+    sp_xin_bad = 1'b0;
+    sp_slot = '0;
+    sp_sched_valid = 1'b0;
+    sp_swap = 1'b0;
+    sp_phase_named = 1'b0;
+    sp_phase_delay = '0;
+    sp_retrain = 1'b0;
+    sp_cfg_valid = 1'b0;
+    sp_cfg_write = 1'b0;
+    sp_cfg_addr = '0;
+    sp_cfg_wdata = '0;
+    reset_edges = 0;
+    outputs_defined = 0;
+    hold_check = 0;
+    link_drops = 0;
+    link_up_seen = 0;
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      credits_reported[vc] = 0;
+      phits_sent[vc] = 0;
+      occupancy[vc] = 0;
+    end
+
+    // Peer two cycles away in each direction
+    peer = new(0, null);
+    peer.latency_to_router = 2;
+    peer.latency_from_router = 2;
+    peer.fill_pipes();
+    running = 1;
+
+    $display("run %s: NUM_VC %0d, period %0.2f ns", test_name, NUM_VC, period);
+    case (test_name)
+      "credits": test_credits();
+      "named_hold": test_named_hold();
+      default: bench_log::error($sformatf("unknown run %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", bench_log::cycle);
+    if (bench_log::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", bench_log::errors);
+    end
+    $finish;
+  end
+
+endmodule

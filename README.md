@@ -86,12 +86,24 @@ below passed in `signoff run signoff/gardena_rtr.toml --only lock,design,bench` 
 | `commit` | commits 1 to 19 cycles before a frame start, writes after an armed commit, a 128-slot frame |
 | `align_first`, `align_last` | links 10 cycles apart with the named link earliest (D = 10) and latest (D = 0); `align_first` also names `tp` by a PHASE write and loses lock with `tp` named |
 
+The link partition also has a bench of its own, `tb/rtr_link_tb.sv`, which drives one `rtr_link` at its
+pins with the same link peer and stands in for the spine. It checks rules of the partition that the
+spine's own behaviour hides, so that no router pin shows them. It is an `[[extra_bench]]` of
+`signoff/rtr_link.toml`, and it counts toward that level's coverage and mutants but not at a release.
+Its two runs take well under a second together.
+
+| run | what it covers |
+|---|---|
+| `credits` | 60 credits for absent channels (codes 3 to 6 at `NUM_VC` 2) among the credits for 84 phits sent on channels 0 and 1. No credit for a channel at or above `NUM_VC` reaches `sp_credit_valid`, every other credit does, and the link stays up |
+| `named_hold` | the named link stays in its first stage for 400 cycles with `sp_retrain` low after the first reset and again after a core reset alone, then comes up one epoch later once `sp_retrain` has been asserted |
+
 The reserved bound (7 cycles from the alignment buffer to the transmit pin) and the credit bound (4
 cycles from the buffer read) are assertions on the ports in every run. The bench judges the pins from
 the second core clock edge after `rst_n` falls and writes every slot-table word before a commit, so
 that the gate-level runs may start from any flop and SRAM state; all 24 passed on the partition in
-sign-off run r13. The mutant draws catch 28 of 30 and 17 of 20 in `rtr_link`, and 26 of 30 and 19 of 20 in
-`gardena_rtr` (`signoff run --only design,bench,mutants` on the frozen RTL at 3fd9da8). Coverage is
+sign-off run r13. The mutant draws catch 30 of 30 and 17 of 20 in `rtr_link` with the partition bench
+(28 of 30 and 17 of 20 by the top-level bench alone, the figure that binds at a release), and 26 of 30
+and 19 of 20 in `gardena_rtr` (`signoff run --only design,bench,mutants` on the frozen RTL). Coverage is
 98.8% of lines and 97.6% of branches in `rtr_link`, and 99.1% of lines and 97.8% of branches in
 `gardena_rtr` (`signoff run --only coverage` at 3fd9da8); it
 runs in CI. The bench does not exercise scan
@@ -102,15 +114,13 @@ Mutants that survive, and why:
 
 | level | mutant | reason |
 |---|---|---|
-| `rtr_link` | 22, credit codes above `NUM_VC` | the spine compares all three bits of `sp_credit_vc` with each channel number, so it ignores the extra credit for channel 2 and no router pin shows it |
-| `rtr_link` | 25, named link held until adoption | the spine asserts `sp_retrain` in the first cycle after every core reset while PHASE is enabled, and it reaches the partition long before the 8-cycle settle and 16-cycle flush let the named link leave its first stage, so the flag never decides |
-| `rtr_link` | 94, alignment prime count | the port starts reading its peer's idles 14 cycles after a core reset instead of 16, a window that the specification leaves open |
+| `rtr_link` | 94, alignment prime count | the port starts to read its alignment buffer 14 cycles after a core reset ends instead of 16. With D at most 10 every entry it then reads was written after the reset, so only the echo of a training idle in those two cycles differs, and the specification does not say from which cycle after a core reset a port takes its peer's idles |
 | `rtr_link` | 96, 107, P1 loads and drop grants | change only P1 contents that the spine never forwards |
 | `gardena_rtr` | 2, reply spacing | changes only the gap between reply packets, which the specification leaves free |
 | `gardena_rtr` | 4, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
 | `gardena_rtr` | 16, counter clear address | adds a clear at a local address that the global map cannot reach |
 | `gardena_rtr` | 20, SRAM write clock inverted | the write lands half a cycle later with the same values in a zero-delay simulation |
-| `gardena_rtr` | 92, named link `tp` after a core reset | `align_first` names `tp` and resets with it named, but the flag is redundant for the same reason as `rtr_link` mutant 25 |
+| `gardena_rtr` | 92, named link `tp` after a core reset | the mutant starts `tp` as if its phase were already adopted. A link is named only while PHASE is enabled, and the spine then raises `sp_retrain` in the first cycle after every core reset, so it reaches `tp` within 4 cycles, long before the 8-cycle settle and 16-cycle flush could let `tp` leave its first stage. The partition bench's `named_hold` run checks the rule at the partition's pins |
 
 Counter saturation (mutant 111) is caught by a second count. Saturation at 2^32 events is not
 simulated, because the bench may not reach inside the design and no run is long enough.
