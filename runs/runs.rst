@@ -410,3 +410,13 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - 8,636.5 cells and taps placed, 72.1% with partitions and PLL
      - r32_gardena_rtr_fanout_cap
+   * - r33
+     - gardena_rtr, r32's build routed in detail (8 passes) and its final database
+     - detailed route and final; the ECO stage stopped with a script error
+     - -100.6 extracted at SS (allocator's loop); ECO estimate -40.5 before it stopped
+     - -21,390 extracted; ECO estimate -80.7 at the endpoints
+     - -4.4 at FF, +2.6 at SS (extracted, before hold repair)
+     - none
+     - 4 router markers (2 at the PLL's BYPCLK, 2 at u_link_yn's east edge)
+     - 96,435 design area, 73%
+     - r33_gardena_rtr_routed
