@@ -420,3 +420,13 @@ routing. The record of each run that decided something is beside this table.
      - 4 router markers (2 at the PLL's BYPCLK, 2 at u_link_yn's east edge)
      - 96,435 design area, 73%
      - r33_gardena_rtr_routed
+   * - r34
+     - gardena_rtr at a341d34 (PLL pin tracks kept free of M5 straps), rebuilt from the grid
+     - detailed route, final and lvs; ECO stage running at the landing
+     - -99.6 extracted at SS; ECO estimate -45.8 before its route
+     - -21,836 extracted; ECO estimate -93.7 at the endpoints
+     - -5.4 at FF, +3.1 at SS (extracted, before hold repair)
+     - none
+     - 0 router markers; lvs passes; drc not finished
+     - 96,435 design area, 73%
+     - r34_gardena_rtr_grid_pin_tracks

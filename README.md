@@ -12,7 +12,7 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r28: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-The top's last routed picture is `runs/images/r27_gardena_rtr_eco.png`, of the RTL of 6ba7282.
+The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 straps over the die), of the frozen RTL.
 
 **This design is not signed off.** The link partition `rtr_link` is signed off on the frozen RTL
 (b8fbfab): run r28 rebuilt it with a clock tree on leaf drivers and passed all 28 of sign-off's
@@ -22,7 +22,7 @@ partition, and that layout failed sign-off on setup in the allocator's loop, shi
 routing at the PLL and DRC, and its grid failed the project's IR check. Each of these has a fix in the flow: a spine clock tree on
 leaf drivers, a shift-mode hold repair, slew repair with margin, a grid redesigned from its current
 (0.96% and 0.82% of drop in psm on a trial placement, r29), the PLL's keep-out cleared of core
-straps, and a trunk rule the kit allows. The top was rebuilt with them on r28's views (r30 to r32) up to global route: the spine's leaves now end 16 to 20 ps apart at SS, shift-mode hold passes at both corners with the reference domain clocked from a chain of the core tree's insertion, and global route has no overflow, but setup missed by 88.9 ps at SS (TNS -9.49 ns) after repair in the allocator's loop and the configuration receiver (r31), so detailed routing was not started. Run r32 adds a fanout cap to placement (-12.5 ps placed, -53.5 ps in the allocator's loop after the tree, against -23.8 and -68.9 ps); at its global route, with no overflow, setup misses by 59.7 ps (TNS -5.70 ns) after repair, and a second repair pass is the next step before detailed routing.
+straps, and a trunk rule the kit allows. The top was rebuilt with them on r28's views (r30 to r34) and routed: run r33 (r32's build) left 4 router markers, and run r34, with the PLL's pin tracks kept free of M5 straps, routed with none. On r34's final database sign-off's lvs passes, and on r33's rtl passes; the `gds/cells` mismatch of r26 came from a via of one name with different shapes in the two levels' DEFs and is fixed in the GDS merge. Setup still misses by 99.6 ps at SS (TNS -21.8 ns) on the extracted final database of r34, because the spine's clock leaves, balanced to 12 ps on placement parasitics, spread over 44 ps once extracted (record r33). The ECO stage estimated -45.8 ps after its repair on r34. A leaf balance on the extracted parasitics is the next change.
 The open items are listed in `signoff/pending`.
 
 ## RTL freeze
