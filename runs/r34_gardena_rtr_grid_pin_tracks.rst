@@ -77,4 +77,16 @@ estimate, before its detailed route:
    repair_timing -hold   207 endpoints, 360 buffers; WNS -32.0 -> +4.0 ps
    changes            1,791 cells new, resized, moved or reconnected; wires of 5,110 nets removed
 
-Its detailed route was running at the landing, so the ECO's database is not yet measured.
+The stage took 2,881 s at up to 26.2 GB. Its detailed route ended with no marker (16,513, 1,575,
+803, 44, 8, 6, 6, 0). From the stage's own extraction (``reports/eco_summary.txt``):
+
+.. code-block:: text
+
+   ss  setup WNS    -75.8 ps  TNS   -443.5 ps   (final: -99.6 ps, -21,835.8 ps)
+   ss  hold  WNS     +8.4 ps
+   ff  hold  WNS     +1.5 ps                    (final: -5.4 ps)
+   -75.8  u_spine.u_alloc.g_output[1].u_output.masked_reg -> the allocator's inputs
+   -41.7  u_spine.u_alloc.g_output[4].u_output.shared_free_reg
+
+The resizer's estimate (-45.8 ps) missed by 30 ps once the changed nets were routed and extracted.
+Sign-off has not yet run on the ECO's database.

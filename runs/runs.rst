@@ -422,11 +422,11 @@ routing. The record of each run that decided something is beside this table.
      - r33_gardena_rtr_routed
    * - r34
      - gardena_rtr at a341d34 (PLL pin tracks kept free of M5 straps), rebuilt from the grid
-     - detailed route, final and lvs; ECO stage running at the landing
-     - -99.6 extracted at SS; ECO estimate -45.8 before its route
-     - -21,836 extracted; ECO estimate -93.7 at the endpoints
-     - -5.4 at FF, +3.1 at SS (extracted, before hold repair)
+     - detailed route, final, lvs on the final database, ECO stage
+     - -99.6 extracted at SS on the final database; -75.8 after the ECO
+     - -21,836 on the final database; -443.5 after the ECO
+     - +1.5 at FF, +8.4 at SS after the ECO (-5.4 at FF before it)
      - none
-     - 0 router markers; lvs passes; drc not finished
+     - 0 router markers, after the ECO too; lvs passes on the final database; drc not finished
      - 96,435 design area, 73%
      - r34_gardena_rtr_grid_pin_tracks

@@ -22,7 +22,7 @@ partition, and that layout failed sign-off on setup in the allocator's loop, shi
 routing at the PLL and DRC, and its grid failed the project's IR check. Each of these has a fix in the flow: a spine clock tree on
 leaf drivers, a shift-mode hold repair, slew repair with margin, a grid redesigned from its current
 (0.96% and 0.82% of drop in psm on a trial placement, r29), the PLL's keep-out cleared of core
-straps, and a trunk rule the kit allows. The top was rebuilt with them on r28's views (r30 to r34) and routed: run r33 (r32's build) left 4 router markers, and run r34, with the PLL's pin tracks kept free of M5 straps, routed with none. On r34's final database sign-off's lvs passes, and on r33's rtl passes; the `gds/cells` mismatch of r26 came from a via of one name with different shapes in the two levels' DEFs and is fixed in the GDS merge. Setup still misses by 99.6 ps at SS (TNS -21.8 ns) on the extracted final database of r34, because the spine's clock leaves, balanced to 12 ps on placement parasitics, spread over 44 ps once extracted (record r33). The ECO stage estimated -45.8 ps after its repair on r34. A leaf balance on the extracted parasitics is the next change.
+straps, and a trunk rule the kit allows. The top was rebuilt with them on r28's views (r30 to r34) and routed: run r33 (r32's build) left 4 router markers, and run r34, with the PLL's pin tracks kept free of M5 straps, routed with none. On r34's final database sign-off's lvs passes, and on r33's rtl passes; the `gds/cells` mismatch of r26 came from a via of one name with different shapes in the two levels' DEFs and is fixed in the GDS merge. Setup still misses by 99.6 ps at SS (TNS -21.8 ns) on the extracted final database of r34, because the spine's clock leaves, balanced to 12 ps on placement parasitics, spread over 44 ps once extracted (record r33). After r34's ECO stage, setup misses by 75.8 ps (TNS -0.44 ns) and hold passes at both corners, from the flow's extraction. A leaf balance on the extracted parasitics is the next change.
 The open items are listed in `signoff/pending`.
 
 ## RTL freeze
