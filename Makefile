@@ -140,7 +140,7 @@ build/$(1)/3_pdn.odb: build/$(1)/3_pdn.sha
 	$$(call run_openroad,$(1),pdn,3_pdn)
 
 build/$(1)/4_place.sha: FORCE build/$(1)/3_pdn.odb
-	$$(call stamp,flow/common.tcl flow/place.tcl flow/gates.tcl flow/scan.tcl flow/$(1)/config.tcl build/$(1)/3_pdn.odb $$($(1)_SDC))
+	$$(call stamp,flow/common.tcl flow/place.tcl flow/place_bound.tcl flow/gates.tcl flow/scan.tcl flow/$(1)/config.tcl build/$(1)/3_pdn.odb $$($(1)_SDC))
 
 build/$(1)/4_place.odb: build/$(1)/4_place.sha
 	$$(call run_openroad,$(1),place,4_place)

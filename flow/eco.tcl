@@ -54,6 +54,69 @@ unset_case_analysis $test_ports
 # The 10% margin covers sign-off's view of the same nets: after a pass without one, 62 pins stayed
 # over the 320 ps slew limit at SS there (run r27).
 repair_design -slew_margin 10 -cap_margin 10
+
+# Upsize the drivers that stay over the slew limit on the extracted parasitics
+# repair_design judged the nets that it changed on wire load models (EST-0027, no estimate having
+# been made), saw no wire, and left 15 pins over the 320 ps slew limit at sign-off: INVx2 cells
+# driving 175 um of spine wire into a partition, at 333 ps (run r34). A larger driver of the same
+# kind keeps the net and its extracted parasitics, so its slew here is the routed one. Clock nets
+# are judged at the same time against a limit of their own: sign-off holds clock slew to 60 ps at
+# TT, and three registers on one leaf, whose BUFx6f drives 11 sinks along a partition's edge, read
+# 62.9 ps there and 82.1 ps at SS (run r34); this stage has the slow and the fast corner only, so a
+# limit at SS stands in. Each driver goes up one size a pass, for at most five passes.
+proc eco_upsize {signal_limit clock_limit} {
+  set families {
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  }
+  set block [ord::get_db_block]
+  set upsized 0
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set found {SIGNAL 0 CLOCK 0}
+    foreach net [$block getNets] {
+      set kind [$net getSigType]
+      if {$kind ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^((INV|BUF)x[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size family flavor] ||
+          [$inst isDoNotTouch]} {
+        continue
+      }
+      set limit [expr {$kind eq "CLOCK" ? $clock_limit : $signal_limit}]
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      set sizes [dict get $families $family]
+      set index [lsearch -exact $sizes $size]
+      if {$worst <= $limit || $index < 0 || $index == [llength $sizes] - 1} {
+        continue
+      }
+      set bigger [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavor
+      if {[[ord::get_db] findMaster $bigger] eq "NULL"} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $bigger] 0]
+      dict incr found $kind
+      incr upsized
+    }
+    puts "eco: upsizing, pass $pass: [dict get $found SIGNAL] drivers over $signal_limit ps and [dict get $found CLOCK] clock drivers over $clock_limit ps at SS"
+    if {[dict get $found SIGNAL] + [dict get $found CLOCK] == 0} {
+      break
+    }
+  }
+  return $upsized
+}
+eco_upsize 288 70
 # The share of violating endpoints that setup repair works through, the most iterations it may
 # take (0 for no limit), and whether it ends with its last-gasp sizing pass; a level may set them in
 # flow/LEVEL/eco.tcl, which holds its settings for this stage alone
@@ -62,6 +125,60 @@ set eco_repair_tns 100
 set eco_repair_iterations 0
 set eco_last_gasp 1
 set eco_useful_skew 0
+
+# Give paths from the input ports more hold than the functional repair leaves them
+# The ports' constraints refer to the mean clock arrival of the mode, and in shift mode the test
+# clock's mean lies later than the core clock's, so a path from a port that the functional repair
+# left with a few ps of hold missed it in shift mode at sign-off: scan_in[32] into a node-port
+# register's scan input by 14.9 ps at FF (run r34). This stage times the functional mode only, so
+# each endpoint of such a path with less than the allowance at either corner gets delay cells
+# ahead of its pin, as the shift-hold stage gives them, as long as its setup slack at SS keeps
+# three times the added delay.
+proc port_hold_allowance {allowance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set steps {ff 11.0 ss 22.0}
+  set added 0
+  set skipped 0
+  # The partitions' inputs keep the allowance that the shift-hold stage gave them (flow/shift_hold.tcl).
+  set ports [delete_from_list [all_inputs -no_clocks] [get_ports {test_mode scan_en rst_n ref_clk}]]
+  unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
+  foreach corner {ff ss} {
+    set step [dict get $steps $corner]
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -from $ports \
+                    -slack_max $allowance -group_path_count 100000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      if {[get_property $endpoint is_port] || [[[[sta::sta_to_db_pin $endpoint] getInst] getMaster] isBlock]} {
+        continue
+      }
+      lappend ends [get_full_name $endpoint] [get_property $path slack]
+    }
+    foreach {pin_name slack} $ends {
+      set count [expr {int(ceil(($allowance - $slack) / $step))}]
+      set pin [get_pins $pin_name]
+      set setup [get_property $pin slack_max]
+      if {$setup < 3.0 * $count * [dict get $steps ss]} {
+        incr skipped
+        continue
+      }
+      set load [sta::sta_to_db_pin $pin]
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        error "eco: endpoint $pin_name has no pin shape"
+      }
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      for {set index 0} {$index < $count} {incr index} {
+        incr added
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -location $location \
+          -buffer_name port_hold_$corner$added -net_name port_hold_$corner${added}_net
+      }
+    }
+    puts "eco: port hold at $corner: [expr {[llength $ends] / 2}] endpoints under $allowance ps, $added delay cells in all, $skipped left for setup"
+  }
+  set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
+}
+
 if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
@@ -75,9 +192,13 @@ if {!$eco_last_gasp} {
 }
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns $eco_repair_tns {*}$limit
 repair_timing -hold -hold_margin 4 -allow_setup_violations
+if {[info exists eco_port_hold_allowance]} {
+  port_hold_allowance $eco_port_hold_allowance
+}
 
 # Repair slew again for the nets that the hold buffers and resized cells changed
 repair_design -slew_margin 10 -cap_margin 10
+eco_upsize 288 70
 set_case_analysis 0 $test_ports
 global_connect
 

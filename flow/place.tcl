@@ -77,8 +77,11 @@ set density [expr {max($place_density, $least_density + $density_margin)}]
 puts [format "density: movable %.1f um2 in %.1f um2 of free rows, least %.3f, target %.3f" \
   $movable_area [expr {$row_area - $fixed_area}] $least_density $density]
 
-# Place globally
+# Place globally, within the level's placement bounds (flow/place_bound.tcl)
+source flow/place_bound.tcl
+set bounds [create_bounds [expr {[info exists place_bounds] ? $place_bounds : {}}]]
 global_placement {*}$place_modes -density $density -pad_left 1 -pad_right 1
+lift_bounds $bounds
 
 # Stitch the scan chains by location
 scan_stitch $own_scan_chains

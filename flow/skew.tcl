@@ -62,6 +62,29 @@ proc skew_take_out {buffer_name} {
   odb::dbNet_destroy $out_net
 }
 
+# Return 1 if a register is at a port: a data input reaches one of its inputs, or it reaches an output
+# The test controls and the asynchronous reset are no data inputs.
+proc skew_at_port {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    set direction [get_property $pin direction]
+    set name [get_property $pin lib_pin_name]
+    if {$direction eq "input" && $name ni {CLK SE}} {
+      foreach start [get_fanin -to $pin -flat -startpoints_only] {
+        if {[get_property $start is_port] && [get_full_name $start] ni {test_mode scan_en rst_n test_clk ref_clk}} {
+          return 1
+        }
+      }
+    } elseif {$direction eq "output"} {
+      foreach end [get_fanout -from $pin -flat -endpoints_only] {
+        if {[get_property $end is_port]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Delay the clock of qualifying registers
 # buffer_delay and hold_delay are the delays in ps that one buffer is expected to add at the slow and
 # the fast corner; margin is the slack in ps left on every side. Hold is screened with the fast
@@ -78,6 +101,11 @@ proc useful_skew {buffer_cell buffer_delay hold_delay margin max_endpoints repor
     }
   }
   puts $report [format "latest register clock %.1f ps" $latest]
+
+  # Registers at the ports keep their clocks: sign-off holds them within 50 ps of their mean arrival,
+  # and a register given two buffers for setup (u_spine.node_credit_valid_reg) ended 69.4 ps after
+  # it (run r34). They are the registers that a data input reaches through logic, and those that
+  # reach an output (skew_at_port).
 
   # Pick the registers and the number of buffers for each
   set groups {}
@@ -105,6 +133,10 @@ proc useful_skew {buffer_cell buffer_delay hold_delay margin max_endpoints repor
       continue
     }
     if {[dict exists $groups_seen $inst_name]} {
+      continue
+    }
+    if {[skew_at_port $cell]} {
+      puts $report [format "%-70s slack %7.1f skipped: a register at a port" $pin_name $slack]
       continue
     }
     lassign [skew_register_pins $cell] inputs outputs clock_pin

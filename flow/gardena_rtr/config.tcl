@@ -25,6 +25,17 @@ set setup_repair 1
 # route (run r31); with it placement read setup -12.5 ps and TNS -14.3 ps against -23.8 and -37.3.
 set max_fanout 24
 set max_displacement {60 60}
+# The allocator's inputs 0 and 1 (the x links) are bound to the allocator's core during global
+# placement (flow/place_bound.tcl). Left free, their registers sat 80 to 110 um up the spine, beside
+# the x partitions, 200 um from the output stages in their one-cycle loop: after the ECO stage the
+# worst path ran from an output's masked_reg to input 0's filled_reg, with 320 ps of it in the last
+# 200 um of wire, and all but one of the 30 missing endpoints were input 0's (run r34). The box is
+# where the output stages lie. Global placement counts 1,374 um2 of fixed cells against any region
+# of this design, whatever its size, so the box holds them and the unit's 585 um2 (843 um2 with the
+# placer's padding) at 58%. In placement trials of run r35, a box of 4,587 um2 over the spine's middle
+# for the whole allocator was refused (GPL-0301, over 100%), and one of 9,035 um2 did not converge
+# (overflow near 0.73 after 1,330 iterations).
+set place_bounds {{alloc_x {^u_spine\.u_alloc\.g_input\\?\[[01]\\?\]} 128.0 262.0 183.0 332.0}}
 set own_scan_chains 4
 
 # Clock tree and repair

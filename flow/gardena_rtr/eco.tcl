@@ -19,3 +19,6 @@ set skew_endpoints 300
 
 # The ECO's detailed route stops after 12 passes, as the stage's route does (flow/gardena_rtr/route.tcl).
 set eco_route_end_iteration 12
+
+# Paths from the input ports keep 20 ps of hold at both corners (flow/eco.tcl, port_hold_allowance).
+set eco_port_hold_allowance 20
