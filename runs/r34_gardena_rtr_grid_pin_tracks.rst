@@ -89,4 +89,52 @@ The stage took 2,881 s at up to 26.2 GB. Its detailed route ended with no marker
    -41.7  u_spine.u_alloc.g_output[4].u_output.shared_free_reg
 
 The resizer's estimate (-45.8 ps) missed by 30 ps once the changed nets were routed and extracted.
-Sign-off has not yet run on the ECO's database.
+
+Sign-off on the ECO's database
+------------------------------
+
+``signoff run signoff/gardena_rtr.toml -D stage=9_eco --only timing,routing,antenna,power,ir,lvs,placement,macros,grid -j 6``
+(``build/signoff_r34eco_a``, 3,533 s; drc and the function and logic groups were left out of this
+run):
+
+.. code-block:: text
+
+   PASS  placement    4 of 4      PASS  grid         11 of 11    PASS  parasitics   3 of 3
+   PASS  corners     11 of 11     PASS  macros      11 of 11     PASS  lvs          7 of 7
+   PASS  constrained 19 of 19     PASS  exceptions   3 of 3      PASS  sdc         21 of 21
+   FAIL  power        3 of 4      fail pending/*: nothing fails under the pending row gardena_rtr:power
+   FAIL  routing      6 of 7      fail pending/*: nothing fails under the pending row gardena_rtr:routing
+   FAIL  ir           4 of 5      fail pending/*: nothing fails under the pending row gardena_rtr:ir
+   OPEN  slack       32 of 36
+         fail setup/func/SS: -0.075814 ns, u_spine.u_alloc.g_output[1].u_output.masked_reg/QN to
+              u_spine.u_alloc.g_input[0].u_input.filled[1]_reg/D; 30 of 23521 endpoints miss, by 0.4435 ns in all
+         fail hold/shift/SS: -2.3e-05 ns, node_in_phit[52] to u_spine.u_node.pin_phit[52]_reg/D
+         fail hold/shift/TT: -0.005651 ns, scan_in[32] to u_spine.u_node.pin_phit[77]_reg/SI
+         fail hold/shift/FF: -0.014876 ns, scan_in[32] to u_spine.u_node.pin_phit[77]_reg/SI
+   OPEN  electrical  11 of 13
+         fail slew/func/SS and slew/shift/SS: 15 pins over; worst _51049_/Y 0.3333 ns (at most 0.32)
+   OPEN  clocks       7 of 10
+         fail port_skew/func/SS/clk_core: 0.069364 ns (at most 0.05), u_spine.node_credit_valid_reg/CLK
+              at 0.4991, mean 0.4298; 1 of 296 port registers over
+         fail slew/func/TT and slew/shift/TT: 62.877 ps (at most 60), u_spine.out_phit[1209]_reg/CLK; 3 of 10287 pins over
+   figures: power_mw=318.41 cell_area_um2=9098.2 wire_length_um=9.0381e+05 setup_slack_ns=-0.075814
+
+Power, routing and ir pass on a routed top for the first time; their pending rows are removed. The
+misses, each read from the reports named in the log:
+
+- Setup: 29 of the 30 endpoints are input 0's of the allocator (x link, partition at the die's
+  south edge). Its registers sat 80 to 110 um up the spine, beside the x partitions, while the
+  output stages lie at 250 to 358 um. On the worst path 320 ps of the 953 ps of data are the last
+  200 um of wire (BUFx12f stages of 119.8 and 72.0 ps); the launch leaf reads 462.2 ps late and
+  the capture leaf 396.8 ps early, the 5% derates on the unshared 255 ps of tree costing about
+  25 ps. Useful skew cannot help: input 0's registers launch into the same loop (-25.2 ps).
+- Slew: the 15 pins are INVx2 cells driving 175 um of spine wire into u_link_tn (40 fF). The ECO's
+  repair_design judged the nets that it changed on wire load models (EST-0027), so it saw them
+  repaired.
+- Port skew: u_spine.node_credit_valid_reg, which node_in_phit[0..2] reach through logic, took two
+  useful-skew buffers.
+- Clock slew: a BUFx6f leaf with 11 sinks along a partition's edge, 82.1 ps at SS in the flow.
+- Shift hold: the ports' constraints refer to each mode's mean clock arrival, which lies later in
+  shift mode; the functional repair left scan_in[32]'s path with a few ps.
+
+Run r35 carries a fix for each (commit 04df0c6).
