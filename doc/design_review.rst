@@ -137,7 +137,10 @@ First review
      - medium
      - ``VSSPLL`` comes from the next site north by an M9 strap of at least 6 um with a via array, and the
        core grid is cut around both feeds.
-     - sign-off IR check of the top with sources at the real bump sites for all four nets (planned)
+     - sign-off's ir on run r34's routed top (ECO database): VDD fed at its 296 bump points and VSS at
+       its 304, VDDPLL and VSSPLL over their seven M9 pin shapes each; drop VDD 1.00%, VSS 0.86%,
+       VSSPLL 1.09%, VDDPLL 0.03% against 1.5%, passing. The PLL's supplies are fed over their pins,
+       not at bump sites of their own
 
 The first review also recomputed area, pin counts, spine routing capacity, the port budgets and the
 SLVT share, and found them closing. The specification recomputes them for the current port list.
@@ -311,7 +314,8 @@ Later changes
      - M8 and M9 pairs every 10 um with two straps of each net under every 20 um pad, M7 pairs every
        5.4 um, and the PLL's supplies on seven parallel M9 straps of 1.9 um, derived in the
        specification's power grid section.
-     - ``make ir-check`` on the top's trial r29, and sign-off's ir on the routed top (planned)
+     - ``make ir-check`` on the top's trial r29, and sign-off's ir on run r34's routed top (VDD 1.00%,
+       VSS 0.86%, VSSPLL 1.09%, passing)
    * - R29
      - In shift mode the reference domain is clocked straight from ``test_clk``, about 600 ps ahead of
        the core tree, and feeds the core domain's synchronizers, which missed hold by 647 ps at SS
