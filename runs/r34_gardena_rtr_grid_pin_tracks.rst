@@ -138,3 +138,17 @@ misses, each read from the reports named in the log:
   shift mode; the functional repair left scan_in[32]'s path with a few ps.
 
 Run r35 carries a fix for each (commit 04df0c6).
+
+drc on the ECO database ran on its own
+(``signoff run signoff/gardena_rtr.toml -D stage=9_eco --only drc -j 4``, 3,268 s), with the
+repository's state at a341d34 except for the pending list:
+
+.. code-block:: text
+
+   FAIL  drc   3 of 4 items passed, 3268 s
+               fail pending/*: nothing fails under the pending row gardena_rtr:drc: remove the row
+               note: the deck ran on 273 of the die's 1364 windows; --seed draws others
+               note: 309779 markers lie in 20 rules that stock blocks break too, and are not judged
+
+drc passes on a routed top of the frozen RTL for the first time (the trunk's wide-wire markers, the
+M9.W.5 strap and gds/cells of r26 are gone), so its pending row is removed.

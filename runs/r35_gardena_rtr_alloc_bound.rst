@@ -1,0 +1,62 @@
+gardena_rtr: the allocator's x-link inputs bound to its core, and the ECO's sign-off fixes
+===========================================================================================
+
+Run r35 rebuilds the top from its floorplan at commit 04df0c6, on r28's partition views, at 14
+threads. It carries two changes from run r34, both read from sign-off on r34's ECO database (record
+r34):
+
+- the allocator's inputs 0 and 1 (the x links) are bound to the allocator's core during global
+  placement (``flow/place_bound.tcl``, ``place_bounds`` in ``flow/gardena_rtr/config.tcl``);
+- the ECO stage upsizes inverters and buffers that stay over 288 ps of slew (and clock drivers over
+  70 ps) on the extracted parasitics, keeps registers at the ports out of useful skew, and gives
+  paths from the data inputs 20 ps of hold at both corners.
+
+The partition's placement stamp changed with ``flow/place.tcl``. The partition sets no bound, and its
+placement at 8 threads with the new script gave a DEF byte for byte equal to r28's
+(sha256 286cb7c2...), so its later stages and views stand and were not rebuilt.
+
+Placement trials
+----------------
+
+Placement alone, at 8 threads in a separate build folder:
+
+.. code-block:: text
+
+   bound                                    box (um)                    result
+   whole allocator, 17,194 cells, 2,412 um2 119.5-189.0 x 182-248       GPL-0301: utilization 100.9% of the region
+   whole allocator                          119.5-189.0 x 155-285       no convergence: overflow 0.73, HPWL 20x at 1,330 iterations; stopped
+   inputs 0 and 1, 4,650 cells, 585 um2     140-180 x 275-320           GPL-0301: 197.8%
+   inputs 0 and 1                           128-183 x 262-332           converged; WNS -17.1 ps, TNS -68.8 ps (ideal clocks)
+
+Global placement counts 1,374 um2 of fixed cells against each region whatever its size (it reported
+the same figure for boxes of 1,800, 3,850, 4,587 and 9,035 um2), which is why the small boxes were
+refused.
+
+Placement
+---------
+
+The last trial's box went into the flow. At 14 threads placement read as the trial (882.7 s):
+
+.. code-block:: text
+
+   setup WNS  -17.1 ps   TNS -68.8 ps   (r34: -12.5 ps, -14.3 ps)
+   -17.1  u_spine.u_alloc.g_output[2].u_output.masked_reg -> g_output[2].shared_free_reg
+   -12.6  g_output[6].shared_free_reg -> g_input[0].last[1]_reg
+   cells 53,667 (10,287 flops), SLVT 15.2% (r34: 53,904, 13.7%)
+
+Where the allocator's input and output registers lie (5% to 95% of each unit's registers in y, in um):
+
+.. code-block:: text
+
+            r32/r34 placement          r35
+   input0   82.6 - 291.3 (med 267.3)   264.1 - 290.0 (med 269.5)
+   input1   78.6 - 286.7 (med 266.8)   263.8 - 294.6 (med 278.1)
+   input2  190.1 - 283.0               190.1 - 261.6
+   input3  190.1 - 289.7               190.1 - 268.1
+   outputs 240   - 370                 240   - 370
+
+At placement the loop's paths read about as before, since the placement estimate saw little of the
+long wires' cost; the gain is for the tree, global route and extraction to show.
+
+.. image:: images/r35_gardena_rtr_place.png
+   :width: 60%
