@@ -133,7 +133,9 @@ set eco_useful_skew 0
 # register's scan input by 14.9 ps at FF (run r34). This stage times the functional mode only, so
 # each endpoint of such a path with less than the allowance at either corner gets delay cells
 # ahead of its pin, as the shift-hold stage gives them, as long as its setup slack at SS keeps
-# three times the added delay.
+# three times the added delay. Paths from the partitions' outputs get the same: flat timing of r34's
+# ECO database read hold -4.3 ps at SS from u_link_yn/sp_next_len[17]_reg into the allocator, where
+# this stage, through the partition's timing view, had left +8.4 ps.
 proc port_hold_allowance {allowance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -142,6 +144,11 @@ proc port_hold_allowance {allowance} {
   set skipped 0
   # The partitions' inputs keep the allowance that the shift-hold stage gave them (flow/shift_hold.tcl).
   set ports [delete_from_list [all_inputs -no_clocks] [get_ports {test_mode scan_en rst_n ref_clk}]]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rtr_link" *] -filter "direction == output"] {
+    if {![string match *clk* [get_name $pin]]} {
+      lappend ports $pin
+    }
+  }
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
   foreach corner {ff ss} {
     set step [dict get $steps $corner]
@@ -174,7 +181,7 @@ proc port_hold_allowance {allowance} {
           -buffer_name port_hold_$corner$added -net_name port_hold_$corner${added}_net
       }
     }
-    puts "eco: port hold at $corner: [expr {[llength $ends] / 2}] endpoints under $allowance ps, $added delay cells in all, $skipped left for setup"
+    puts "eco: hold from ports and partitions at $corner: [expr {[llength $ends] / 2}] endpoints under $allowance ps, $added delay cells in all, $skipped left for setup"
   }
   set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
 }
