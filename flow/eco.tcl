@@ -358,12 +358,62 @@ set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -v
 if {[info exists eco_route_end_iteration]} {
   lappend route_args -droute_end_iter $eco_route_end_iteration
 }
-detailed_route {*}$route_args
+# Route, clearing the nets around a pin that the router finds no access point for
+# r35's ECO stopped 2 minutes into its detailed route with DRT-1231 at a register's D pin whose net
+# the stage had not touched. Each such stop takes the wires off every net of the pin's cell and of
+# the cells beside it, routes them globally again and starts the detailed route over, up to five
+# times. The router's message names the pin only in the stage's log.
+proc eco_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  set log $::build/logs/9_eco.log
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {$attempt >= 5 || ![string match *DRT-1231* $message] || ![file exists $log]} {
+      error $message
+    }
+    set pin_name ""
+    set file [open $log]
+    while {[gets $file line] >= 0} {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $file
+    set inst [$block findInst [file dirname [string map {\\ ""} $pin_name]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $pin_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 at $pin_name, whose cell is not found"
+    }
+    global_route -start_incremental
+    set box [$inst getBBox]
+    set reach [ord::microns_to_dbu 2.0]
+    set cleared 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
+          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    global_route -end_incremental
+    puts "eco: DRT-1231 at $pin_name, attempt $attempt: removed the wires of $cleared nets around it"
+  }
+}
+eco_detailed_route $route_args
 
 # Repair antennas on the new wires, at most twice
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  eco_detailed_route $route_args
 }
 check_antennas -report_file $reports/eco_antennas.txt
 foreach {net rule} $ruled_nets {
