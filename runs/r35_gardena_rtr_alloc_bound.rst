@@ -60,3 +60,27 @@ long wires' cost; the gain is for the tree, global route and extraction to show.
 
 .. image:: images/r35_gardena_rtr_place.png
    :width: 60%
+
+Tree, shift step, global route, detailed route and final
+--------------------------------------------------------
+
+.. code-block:: text
+
+   tree          setup -52.4 ps, TNS -13,236.7 ps; hold +9.6 ps SS, +2.4 ps FF (3,435.7 s)
+                 (r34: -66.1 ps, -9,761.9 ps)
+   shift step    19 reference-chain buffers, 2,666 delay cells; rounds 2 to 4 leave no endpoint short (129.5 s)
+   global route  setup -52.8 ps, TNS -7,726.1 ps after repair; hold +13.2 ps SS, +5.5 ps FF; no overflow
+                 (1,170.3 s; r34: -59.7 ps, -5,702.0 ps)
+   detailed route 2,092.9 s at up to 23.5 GB; markers by pass 30,422, 7,079, 6,066, 220, 4, 3, 3, 0
+   final         setup -79.9 ps, TNS -9,894.5 ps extracted at SS; hold +8.9 ps SS, -5.4 ps FF
+                 (r34: -99.6 ps, -21,835.8 ps)
+
+After the tree the x-link inputs no longer lead. At global route the worst paths all start at
+output 1's masked_reg and end at last[] registers of inputs 6, 4, 7, 0, 2, 3 and 8 alike, each at
+-48 to -53 ps: 925 ps of data through 27 cells, none of them a wire stage of more than 74 ps, with
+the launch leaf at 461.4 ps and the capture leaf at 402.2 ps (early, after derate; 29.3 ps of
+reconvergence credit). The loop is now bound by its logic, not its wire.
+
+On the extracted final database the loop reads -59.6 ps (r34: -99.6 ps). The worst paths there are
+new: from u_link_xn's sp_phit_port pins through the crossbar's select decode into out_phit
+registers, -79.9 ps, where two BUFx2 fanout buffers drive 24 loads each at 174 to 192 ps of slew.

@@ -16,13 +16,16 @@ The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 str
 
 **This design is not signed off.** The link partition `rtr_link` is signed off on the frozen RTL
 (b8fbfab): run r28 rebuilt it with a clock tree on leaf drivers and passed all 28 of sign-off's
-checks that apply to it (SIGNOFF PASS, setup +1.0 ps, hold +7.1 ps, IR drop 0.34%). The top level
-was last routed in r26 and taken through the ECO stage in r27, both on the RTL of 6ba7282 and r21's
-partition, and that layout failed sign-off on setup in the allocator's loop, shift-mode hold, slew,
-routing at the PLL and DRC, and its grid failed the project's IR check. Each of these has a fix in the flow: a spine clock tree on
-leaf drivers, a shift-mode hold repair, slew repair with margin, a grid redesigned from its current
-(0.96% and 0.82% of drop in psm on a trial placement, r29), the PLL's keep-out cleared of core
-straps, and a trunk rule the kit allows. The top was rebuilt with them on r28's views (r30 to r34) and routed: run r33 (r32's build) left 4 router markers, and run r34, with the PLL's pin tracks kept free of M5 straps, routed with none. On r34's final database sign-off's lvs passes, and on r33's rtl passes; the `gds/cells` mismatch of r26 came from a via of one name with different shapes in the two levels' DEFs and is fixed in the GDS merge. Setup still misses by 99.6 ps at SS (TNS -21.8 ns) on the extracted final database of r34, because the spine's clock leaves, balanced to 12 ps on placement parasitics, spread over 44 ps once extracted (record r33). After r34's ECO stage, setup misses by 75.8 ps (TNS -0.44 ns) and hold passes at both corners, from the flow's extraction. A leaf balance on the extracted parasitics is the next change.
+checks that apply to it (SIGNOFF PASS, setup +1.0 ps, hold +7.1 ps, IR drop 0.34%). The top was
+rebuilt on the frozen RTL and r28's views (r30 to r35). On run r34's ECO database sign-off passes
+routing, drc, lvs, power (318.4 mW), ir (VDD 1.00%, VSS 0.86%, VSSPLL 1.09% against 1.5%),
+placement, grid, macros, parasitics, corners, sdc, constrained and exceptions, and rtl passed on
+r33's. It fails on setup, -75.8 ps at SS in the allocator's one-cycle loop (30 endpoints), and on
+small misses for each of which the ECO stage now has a step: 15 pins 13 ps over the slew limit, one port register
+19 ps over the port-skew limit, three clock pins 2.9 ps over the clock-slew limit and shift-mode hold
+-14.9 ps at one scan input (record r34). Run r35 binds the allocator's x-link inputs, which sat
+200 um from the rest of the loop, to the allocator's core; at global route the loop then reads
+-52.8 ps, bound by its 27 levels of logic rather than by wire (record r35).
 The open items are listed in `signoff/pending`.
 
 ## RTL freeze
@@ -38,10 +41,14 @@ partition utilization, is:
 From here on, an RTL change needs a reason from a report, a review finding or a failing test,
 written in its commit. The last change before the freeze (b8fbfab) replaced the configuration read
 capture's priority chain across the eight partitions, which missed setup by 62.2 ps in flat timing
-(r26), with a one-hot AND-OR. The allocator's loop was left as it stands: after the ECO stage it
-misses by 38.9 ps, and its capture clock arrives 78 ps before its launch clock on the same spine
-tree (r27), so the miss is closed in the clock tree and not in the RTL. The top's layouts of r26
-and r27 were built from the RTL of 6ba7282 and do not yet carry b8fbfab.
+(r26), with a one-hot AND-OR. The allocator's loop was left as it stands at the freeze: after
+the ECO stage of r27 it missed by 38.9 ps, with its capture clock 78 ps before its launch clock, and
+the miss was to be closed in the clock tree. On the frozen RTL with the spine's leaf-driver tree and
+the x-link inputs bound to the allocator's core (r35), the loop still reads -52.8 ps at global
+route with the clock's share down to about 30 ps (skew and derate): 925 ps of data through 27
+cells from an output's masked_reg to an input's state. Closing it needs a change of the allocator's
+RTL, each channel's next request prepared for both outcomes of its own grant as its next states
+already are (record r04), with record r35 as its reason; it is not made yet.
 
 ## Targets and results
 
