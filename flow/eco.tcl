@@ -264,10 +264,15 @@ dict for {name record} $before {
 }
 puts "eco: [llength $changed_names] new, resized, moved or reconnected cells, $removed removed"
 
-# Widen each changed area by one site, to reach the cells that abut it in its row
+# Widen each changed area by one site and one row, to reach the cells that abut it in its row and
+# the rows above and below
+# With the row alone, r35's ECO stopped twice in its detailed route with DRT-1231 (no access point)
+# at u_spine.u_node.u_pool.entry_payload[1681]_reg/D, a pin whose net the stage had kept; the
+# router stops the session there, so the error cannot be caught and the nets cleared after it.
 # The areas go into buckets of 5 um, so that each cell is tested against a few only.
 set margin_x [[[lindex [$block getRows] 0] getSite] getWidth]
-set margin_y 0
+set margin_y [[lindex [$block getRows] 0] getBBox]
+set margin_y [$margin_y dy]
 set bucket [ord::microns_to_dbu 5]
 set buckets {}
 foreach area $areas {
@@ -321,6 +326,37 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $neighbours cells in or beside the changed areas"
 
+# Add the nets around the cells that a level names, where the router found a pin without an access
+# point in an earlier run of this stage (eco_clear_cells in flow/LEVEL/eco.tcl)
+if {[info exists eco_clear_cells]} {
+  set reach [ord::microns_to_dbu 2.0]
+  foreach name $eco_clear_cells {
+    set named [$block findInst $name]
+    if {$named eq "NULL"} {
+      set named [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$named eq "NULL"} {
+      error "eco: no cell $name to clear around"
+    }
+    lassign [outline $named] x0 y0 x1 y1
+    set around 0
+    foreach inst [$block getInsts] {
+      lassign [outline $inst] a0 b0 a1 b1
+      if {$a1 < $x0 - $reach || $a0 > $x1 + $reach || $b1 < $y0 - $reach || $b0 > $y1 + $reach} {
+        continue
+      }
+      incr around
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set nets_to_clear [$net getName] 1
+        }
+      }
+    }
+    puts "eco: $around cells within 2 um of $name cleared"
+  }
+}
+
 # Take the wires off the collected nets, so that they are routed afresh
 set cleared 0
 foreach net_name [dict keys $nets_to_clear] {
@@ -358,62 +394,12 @@ set route_args [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -v
 if {[info exists eco_route_end_iteration]} {
   lappend route_args -droute_end_iter $eco_route_end_iteration
 }
-# Route, clearing the nets around a pin that the router finds no access point for
-# r35's ECO stopped 2 minutes into its detailed route with DRT-1231 at a register's D pin whose net
-# the stage had not touched. Each such stop takes the wires off every net of the pin's cell and of
-# the cells beside it, routes them globally again and starts the detailed route over, up to five
-# times. The router's message names the pin only in the stage's log.
-proc eco_detailed_route {route_args} {
-  set block [ord::get_db_block]
-  set log $::build/logs/9_eco.log
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    if {$attempt >= 5 || ![string match *DRT-1231* $message] || ![file exists $log]} {
-      error $message
-    }
-    set pin_name ""
-    set file [open $log]
-    while {[gets $file line] >= 0} {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-    }
-    close $file
-    set inst [$block findInst [file dirname [string map {\\ ""} $pin_name]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [file dirname $pin_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 at $pin_name, whose cell is not found"
-    }
-    global_route -start_incremental
-    set box [$inst getBBox]
-    set reach [ord::microns_to_dbu 2.0]
-    set cleared 0
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach ||
-          [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
-    global_route -end_incremental
-    puts "eco: DRT-1231 at $pin_name, attempt $attempt: removed the wires of $cleared nets around it"
-  }
-}
-eco_detailed_route $route_args
+detailed_route {*}$route_args
 
 # Repair antennas on the new wires, at most twice
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
-  eco_detailed_route $route_args
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/eco_antennas.txt
 foreach {net rule} $ruled_nets {

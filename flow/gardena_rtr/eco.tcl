@@ -22,3 +22,7 @@ set eco_route_end_iteration 12
 
 # Paths from the input ports keep 20 ps of hold at both corners (flow/eco.tcl, port_hold_allowance).
 set eco_port_hold_allowance 20
+
+# The router found no access point at this register's D pin in r35's ECO, twice at the same place
+# (DRT-1231), so the nets around it are routed afresh.
+set eco_clear_cells {u_spine.u_node.u_pool.entry_payload\[1681\]_reg}
