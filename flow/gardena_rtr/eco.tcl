@@ -20,9 +20,13 @@ set skew_endpoints 300
 # The ECO's detailed route stops after 12 passes, as the stage's route does (flow/gardena_rtr/route.tcl).
 set eco_route_end_iteration 12
 
-# Paths from the input ports keep 20 ps of hold at both corners (flow/eco.tcl, port_hold_allowance).
-set eco_port_hold_allowance 20
+# Paths from the input ports and the partitions' outputs would keep 20 ps of hold at both corners
+# (flow/eco.tcl, port_hold_allowance). It is off for now: with it, r35's ECO put 159 delay cells in
+# at their endpoints' pins, and its detailed route stopped three times with DRT-1231 (no access
+# point) at registers of u_spine.u_node.u_pool, where node-port inputs end. Whether those cells
+# caused it is not established.
+# set eco_port_hold_allowance 20
 
 # The router found no access point at this register's D pin in r35's ECO, twice at the same place
 # (DRT-1231), so the nets around it are routed afresh.
-set eco_clear_cells {u_spine.u_node.u_pool.entry_payload\[1681\]_reg}
+set eco_clear_cells {u_spine.u_node.u_pool.entry_payload\[1681\]_reg u_spine.u_node.u_pool.entry_payload\[1452\]_reg}
