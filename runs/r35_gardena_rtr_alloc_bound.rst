@@ -84,3 +84,38 @@ reconvergence credit). The loop is now bound by its logic, not its wire.
 On the extracted final database the loop reads -59.6 ps (r34: -99.6 ps). The worst paths there are
 new: from u_link_xn's sp_phit_port pins through the crossbar's select decode into out_phit
 registers, -79.9 ps, where two BUFx2 fanout buffers drive 24 loads each at 174 to 192 ps of slew.
+
+ECO stage
+---------
+
+The ECO stage's repairs, from the resizer's own estimate before its detailed route (the same in
+each attempt below, since the stage is deterministic up to its route):
+
+.. code-block:: text
+
+   repair_design      93 cells resized, 8 buffers in 111 nets
+   upsizing           326 drivers over 288 ps and 6 clock drivers over 70 ps at SS in the first pass,
+                      105 drivers still over 288 ps after the fifth
+   useful skew        156 groups kept (96 sp_xin_phit, 85 allocator inputs, 24 out_phit registers);
+                      3 registers at ports skipped
+   repair_timing      610 endpoints; 322 cells resized, 2 pin swaps, 74 clones; WNS +5.1 ps (estimate)
+   repair_timing -hold   216 endpoints, 293 buffers; WNS +4.0 ps
+   port and partition hold   158 endpoints under 20 ps at FF, 159 delay cells at their pins
+   changes            1,942 cells new, resized, moved or reconnected
+
+Its detailed route did not finish:
+
+.. code-block:: text
+
+   attempt  cleared nets                          result
+   1        5,167 (changed cells and row neighbours)  DRT-1231 at u_spine.u_node.u_pool.entry_payload[1681]_reg/D, 2 min into pass 0
+   2        5,167, with a retry on DRT-1231           the same; the router ends the session, so the retry never ran
+   3        9,705 (rows above and below, and 122      passes 0 and 1 (27,182 and 2,327 markers), then DRT-1231 at
+            cells within 2 um of the first register)  u_spine.u_node.u_pool.entry_payload[1452]_reg/SI
+   4        as 3, with the second register named,     running at the landing
+            and without the port and partition
+            hold allowance
+
+The three stops were all at registers of the node port's entry pool; whether the allowance's delay
+cells, placed at their endpoints' pins, caused them is not established. Sign-off has not run on
+r35.

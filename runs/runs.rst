@@ -430,3 +430,13 @@ routing. The record of each run that decided something is beside this table.
      - 0 router markers, after the ECO too; lvs passes on the final database; drc not finished. Sign-off on the ECO database (drc, function and logic left out): routing, power (318.4 mW), ir (VDD 1.00%, VSS 0.86%), lvs pass; drc passes (273 of 1,364 windows); slack -75.8 ps, 15 slew pins, port skew and 3 clock-slew pins open
      - 96,435 design area, 73%
      - r34_gardena_rtr_grid_pin_tracks
+   * - r35
+     - gardena_rtr at 04df0c6 (allocator inputs 0 and 1 bound to its core in global placement), rebuilt from the floorplan
+     - placement trials, placement, clock tree, shift-mode hold, global route, detailed route, final; ECO stage (DRT-1231 in three attempts)
+     - -17.1 placed (ideal clocks); -52.4 after the tree; -52.8 at global route; -79.9 extracted on the final database
+     - -68.8 placed; -13,237 after the tree; -7,726 at global route; -9,895 extracted
+     - +5.5 at FF after global route; -5.4 at FF on the final database, before the ECO
+     - none
+     - 0 router markers on the final database; the ECO's route stopped at DRT-1231
+     - 8,613.6 cells and taps placed, 72.1% with partitions and PLL
+     - r35_gardena_rtr_alloc_bound

@@ -12,7 +12,7 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r28: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 straps over the die), of the frozen RTL.
+The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 straps over the die), of the frozen RTL; r35's placement is `runs/images/r35_gardena_rtr_place.png`.
 
 **This design is not signed off.** The link partition `rtr_link` is signed off on the frozen RTL
 (b8fbfab): run r28 rebuilt it with a clock tree on leaf drivers and passed all 28 of sign-off's
@@ -25,7 +25,10 @@ small misses for each of which the ECO stage now has a step: 15 pins 13 ps over 
 19 ps over the port-skew limit, three clock pins 2.9 ps over the clock-slew limit and shift-mode hold
 -14.9 ps at one scan input (record r34). Run r35 binds the allocator's x-link inputs, which sat
 200 um from the rest of the loop, to the allocator's core; at global route the loop then reads
--52.8 ps, bound by its 27 levels of logic rather than by wire (record r35).
+-52.8 ps, bound by its 27 levels of logic rather than by wire, and the extracted final database
+reads -79.9 ps (r34: -99.6 ps). r35's ECO stage has not yet finished a detailed route: the router
+stopped at DRT-1231 (no access point) at node-port registers in three attempts (record r35). The
+best routed and signed-off-checked top is therefore r34's ECO database.
 The open items are listed in `signoff/pending`.
 
 ## RTL freeze
