@@ -112,10 +112,24 @@ Its detailed route did not finish:
    2        5,167, with a retry on DRT-1231           the same; the router ends the session, so the retry never ran
    3        9,705 (rows above and below, and 122      passes 0 and 1 (27,182 and 2,327 markers), then DRT-1231 at
             cells within 2 um of the first register)  u_spine.u_node.u_pool.entry_payload[1452]_reg/SI
-   4        as 3, with the second register named,     running at the landing
-            and without the port and partition
-            hold allowance
+   4        8,921, as 3 with the second register     routed: 26,790, 2,365, 1,246, 52, 9, 9, 0 markers
+            named and without the port and partition
+            hold allowance (1,625 cells changed)
 
 The three stops were all at registers of the node port's entry pool; whether the allowance's delay
-cells, placed at their endpoints' pins, caused them is not established. Sign-off has not run on
-r35.
+cells, placed at their endpoints' pins, caused them is not established.
+
+Attempt 4 took 2,252.6 s at up to 26.2 GB. From the stage's own extraction
+(``reports/eco_summary.txt``):
+
+.. code-block:: text
+
+   ss  setup WNS    -22.6 ps  TNS   -409.2 ps   (final: -79.9 ps, -9,894.5 ps; r34 after its ECO: -75.8 ps)
+   ss  hold  WNS     +4.9 ps
+   ff  hold  WNS      0.0 ps
+   -22.6  u_spine.u_alloc.g_output[3].u_output.masked_reg -> g_output[2].shared_free_reg
+   -19.6  g_output[4].shared_free_reg -> g_output[8].shared_free_reg
+   -19.6  g_output[8].masked_reg -> g_input[8].skip_one[1]_reg
+
+Every missing path is in the allocator's loop. Sign-off has not run on r35's ECO database: the
+session ended before it could.

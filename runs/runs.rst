@@ -432,11 +432,11 @@ routing. The record of each run that decided something is beside this table.
      - r34_gardena_rtr_grid_pin_tracks
    * - r35
      - gardena_rtr at 04df0c6 (allocator inputs 0 and 1 bound to its core in global placement), rebuilt from the floorplan
-     - placement trials, placement, clock tree, shift-mode hold, global route, detailed route, final; ECO stage (DRT-1231 in three attempts)
-     - -17.1 placed (ideal clocks); -52.4 after the tree; -52.8 at global route; -79.9 extracted on the final database
-     - -68.8 placed; -13,237 after the tree; -7,726 at global route; -9,895 extracted
-     - +5.5 at FF after global route; -5.4 at FF on the final database, before the ECO
+     - placement trials, placement, clock tree, shift-mode hold, global route, detailed route, final; ECO stage (DRT-1231 in three attempts, routed in the fourth)
+     - -17.1 placed (ideal clocks); -52.4 after the tree; -52.8 at global route; -79.9 extracted on the final database; -22.6 after the ECO
+     - -68.8 placed; -13,237 after the tree; -7,726 at global route; -9,895 extracted; -409.2 after the ECO
+     - +5.5 at FF after global route; -5.4 at FF on the final database; +0.0 at FF and +4.9 at SS after the ECO
      - none
-     - 0 router markers on the final database; the ECO's route stopped at DRT-1231
+     - 0 router markers on the final database and after the ECO; sign-off not run
      - 8,613.6 cells and taps placed, 72.1% with partitions and PLL
      - r35_gardena_rtr_alloc_bound

@@ -26,9 +26,10 @@ small misses for each of which the ECO stage now has a step: 15 pins 13 ps over 
 -14.9 ps at one scan input (record r34). Run r35 binds the allocator's x-link inputs, which sat
 200 um from the rest of the loop, to the allocator's core; at global route the loop then reads
 -52.8 ps, bound by its 27 levels of logic rather than by wire, and the extracted final database
-reads -79.9 ps (r34: -99.6 ps). r35's ECO stage has not yet finished a detailed route: the router
-stopped at DRT-1231 (no access point) at node-port registers in three attempts (record r35). The
-best routed and signed-off-checked top is therefore r34's ECO database.
+reads -79.9 ps (r34: -99.6 ps). r35's ECO stage routed in its fourth attempt, after the router had
+stopped at DRT-1231 (no access point) at node-port registers in three, and the flow's extraction then
+reads -22.6 ps at SS (TNS -0.41 ns, all in the loop) and hold +0.0 ps at FF (record r35). Sign-off has
+not run on r35's ECO database; the last top with a sign-off run is r34's.
 The open items are listed in `signoff/pending`.
 
 ## RTL freeze
