@@ -604,6 +604,8 @@ module gardena_rtr_tb;
   int default_ring [4] = '{4, 4, 4, 4};
 
   `include "gardena_rtr_tb_tests.svh"
+  `include "gardena_rtr_tb_cuts.svh"
+  `include "gardena_rtr_tb_config.svh"
 
   // Watchdogs in core cycles and in time, the second for a stopped clock
   longint cycle_limit;

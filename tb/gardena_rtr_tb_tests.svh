@@ -1328,6 +1328,15 @@
       "commit": test_commit();
       "align_first": test_align(1);
       "align_last": test_align(0);
-      default: bench_log::error($sformatf("unknown run %s", name));
+      default: begin
+        bit known;
+        run_cut_test(name, known);
+        if (!known) begin
+          run_config_test(name, known);
+        end
+        if (!known) begin
+          bench_log::error($sformatf("unknown run %s", name));
+        end
+      end
     endcase
   endtask

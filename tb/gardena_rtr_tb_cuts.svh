@@ -1,0 +1,9 @@
+// Router testbench runs outside the sign-off list: cuts
+
+  // Dispatch
+  task automatic run_cut_test(input string name, output bit known);
+    known = 1'b1;
+    case (name)
+      default: known = 1'b0;
+    endcase
+  endtask
