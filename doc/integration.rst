@@ -225,9 +225,9 @@ a divider change or a loss of lock.
      - at the pins
      - what the chip does
    * - ``rst_n`` low
-     - Outputs take their reset values from the second rising core clock edge after ``rst_n`` falls.
-       Every ``link_*_tx_phit`` carries first-stage training idles and ``node_out_phit`` training idles
-       until the core reset ends.
+     - Outputs take their reset values from the second rising core clock edge after ``rst_n`` falls,
+       and ``node_out_phit`` from the first. Every ``link_*_tx_phit`` carries first-stage training
+       idles and ``node_out_phit`` training idles until the core reset ends.
      - Nothing but the reset. Do not act on the outputs before that edge.
    * - core reset by the PLL sequencer
      - As for ``rst_n``, and the links train once it ends.

@@ -319,7 +319,8 @@ CRC
 The CRC-32 uses the polynomial 0x04C11DB7 with the register preset to all ones, no reflection, and the
 result complemented (the parameters known as CRC-32/BZIP2, whose check value over the ASCII string
 "123456789" is 0xFC891918). Bits are fed most significant first. A packet feeds payload bits 127 to 0 of
-every phit but the tail, then bits 95 to 0 of the tail. Control bytes are not covered.
+every phit but the tail, then bits 95 to 0 of the tail. Control bytes are not covered. The node port
+does not check the CRC of packets from the node.
 
 For example, the reply to a read of ID (``NUM_VC`` 2) from the router at x 1, y 2, z 3, t 4 has the head
 payload 0x00000000_6A700002_00000402_04030201, and its tail carries 0xA0C41F40 in [127:96] with zeros
@@ -352,7 +353,8 @@ before the reset: by 1 as the reset ends, and by 1 more if a retrain cause (such
 after a core reset) follows. The first idle after the reset may still carry the old epoch. Only the
 configuration reset clears the epoch to 0.
 
-An ordinary idle has select 0 and carries the link's totals since it last came up.
+An ordinary idle has select 0 and carries the link's totals since it last came up. The payload of an
+idle on ``node_out_phit`` is undefined.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +437,8 @@ its select field, and keeps its payload. It is dropped and counted in the link's
 slot is not reserved, the connection is empty or no schedule is valid, and in counter 0x13 when the link
 is not aligned. A reserved phit from the node is dropped and counted in 0x000A while no schedule is
 valid. When two reserved phits reach one output in one cycle, the one from the lower-numbered input
-(the node is 8) leaves and the other is dropped and counted in 0x0009.
+(the node is 8) leaves and the other is dropped and counted in 0x0009. A reserved phit that arrives on
+a link that is not up, or that reaches an output link in training, is dropped without a count.
 
 Slot timing
 ~~~~~~~~~~~
@@ -510,7 +513,8 @@ Global registers
 
 Registers marked configuration are reset by ``rst_n`` only. Counters are 32 bits, stop at all ones,
 are cleared by any write, and are reset by the core reset. A read of a write-only or unused address
-returns 0, and a write to a read-only or unused address is ignored.
+returns 0, and a write to a read-only or unused address is ignored. Bits outside a register's fields
+read as 0 and are ignored when written.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +588,7 @@ returns 0, and a write to a read-only or unused address is ignored.
      - counter
      - rw
      - 0
-     - commands that waited for a swap
+     - table, FRAME or COMMIT writes held for a swap, one count each time a write meets the hold
    * - 0x000C
      - counter
      - rw
@@ -743,8 +747,9 @@ While the core reset is asserted, every ``link_*_tx_phit`` carries first-stage t
 returns no credits. When the core reset ends, every link trains.
 
 The core reset is distributed through registers, so the outputs hold their reset values from the
-second rising edge of the core clock after ``rst_n`` falls. Before that edge they go on as before the
-reset, and after power-up they are undefined, so you must not act on them until then.
+second rising edge of the core clock after ``rst_n`` falls, and ``node_out_phit`` from the first.
+Before that edge they go on as before the reset, and after power-up they are undefined, so you must not
+act on them until then.
 
 ``node_out_phit`` carries ordinary idles from the first cycle after the core reset. The node may drive
 phits from the cycle in which ``node_out_phit`` first carries something other than a training idle, and

@@ -74,7 +74,8 @@ wins and the other phit is dropped and counted.
 The slot tables hold arbitrary data after power-up, and such data could mask inputs and outputs and
 block best-effort traffic, configuration packets included. A schedule-valid bit, cleared by ``rst_n``,
 therefore marks every slot unreserved until the first commit swaps in a half that you have written.
-Reserved phits that arrive before then are dropped and counted.
+Reserved phits that arrive before then are dropped and counted. Leave the node output unreserved in at
+least one slot of the frame, or no configuration packet can reach the decoder.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -183,8 +184,8 @@ PHASE register, and the router's slot 0 follows that link's markers by this dela
 named one included, measures its delay from the first marker of each training. A link whose delay
 lies in the buffer's range of 0 to 15 cycles is aligned, except that the named link is aligned only if
 its measured delay equals D. A link that is not aligned carries best-effort traffic only, at delay 0,
-and reserved phits on it are dropped and counted. A link that is not aligned stays up, and nothing
-retrains it for that reason.
+or D for the named link, and reserved phits on it are dropped and counted. A link that is not aligned
+stays up, and nothing retrains it for that reason.
 
 D is what lets one buffer serve every choice of named link. If link i's markers reach the alignment
 buffer in cycle a(i) and link n is named, link i needs the delay d(i) = D + a(n) - a(i), which must lie
