@@ -20,10 +20,14 @@ checks that apply to it (SIGNOFF PASS, setup +1.0 ps, hold +7.1 ps, IR drop 0.34
 rebuilt on the frozen RTL and r28's views (r30 to r35). On run r34's ECO database sign-off passes
 routing, drc, lvs, power (318.4 mW), ir (VDD 1.00%, VSS 0.86%, VSSPLL 1.09% against 1.5%),
 placement, grid, macros, parasitics, corners, sdc, constrained and exceptions, and rtl passed on
-r33's. It fails on setup, -75.8 ps at SS in the allocator's one-cycle loop (30 endpoints), and on
-small misses for each of which the ECO stage now has a step: 15 pins 13 ps over the slew limit, one port register
-19 ps over the port-skew limit, three clock pins 2.9 ps over the clock-slew limit and shift-mode hold
--14.9 ps at one scan input (record r34). Run r35 binds the allocator's x-link inputs, which sat
+r33's. It fails on setup, -75.8 ps at SS in the allocator's one-cycle loop (30 endpoints), on three
+small misses for each of which the ECO stage now has a step (15 pins 13 ps over the slew limit, one
+port register 19 ps over the port-skew limit, three clock pins 2.9 ps over the clock-slew limit), and
+on shift-mode hold, -14.9 ps at FF at `scan_in[32]` (record r34). The ECO's step for that last miss,
+`port_hold_allowance` (20 ps of hold on paths from the data inputs and the partitions' outputs), is
+switched off in `flow/gardena_rtr/eco.tcl`: with it, r35's ECO route stopped three times at DRT-1231
+(no access point) at node-port registers, and whether its delay cells caused that is not established.
+The ECO stage therefore repairs functional-mode hold only, and the shift-mode miss stays open. Run r35 binds the allocator's x-link inputs, which sat
 200 um from the rest of the loop, to the allocator's core; at global route the loop then reads
 -52.8 ps, bound by its 27 levels of logic rather than by wire, and the extracted final database
 reads -79.9 ps (r34: -99.6 ps). r35's ECO stage routed in its fourth attempt, after the router had
