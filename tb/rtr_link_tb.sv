@@ -9,6 +9,7 @@ module rtr_link_tb;
   import rtr_pkg::NUM_PORTS;
   import rtr_pkg::SLOT_W;
   import rtr_tb_pkg::*;
+  import rtr_ref_model_pkg::*;
   import rtr_link_peer_pkg::*;
 
   // Clock, resets and test pins
@@ -148,6 +149,11 @@ module rtr_link_tb;
   int occupancy [NUM_VC];
   phit_t send_queue [$];
 
+  // Heads driven on the link pin and phits reported to the spine
+  bit rx_in_packet [8];
+  longint head_driven [8];
+  int arrived [NUM_VC];
+
   // Core clock
   initial begin
     period = 1.0;
@@ -167,6 +173,7 @@ module rtr_link_tb;
   always @(posedge clk) begin
     phit_t seen;
     phit_t xin;
+    phit_t driven;
     if (running) begin
       bench_log::cycle++;
       seen = seen_phit();
@@ -207,8 +214,20 @@ module rtr_link_tb;
         end
       end
 
-      // Feed the peer and the receive pin
-      link_rx_phit <= peer.step(seen);
+      // Count arrivals reported to the spine
+      if (outputs_defined && sp_arr_valid && int'(sp_arr_vc) < NUM_VC) begin
+        arrived[sp_arr_vc]++;
+      end
+
+      // Feed the peer and the receive pin, noting the cycle each head is driven
+      driven = peer.step(seen);
+      link_rx_phit <= driven;
+      if (is_packet_phit(driven)) begin
+        if (!rx_in_packet[select_of(driven)]) begin
+          head_driven[select_of(driven)] = bench_log::cycle;
+        end
+        rx_in_packet[select_of(driven)] = kind_of(driven) != KIND_TAIL;
+      end
       sp_slot <= sp_slot + 1'b1;
 
       // Send one queued phit toward the peer when its channel has a credit
@@ -353,6 +372,243 @@ module rtr_link_tb;
     cycles(100);
   endtask
 
+  // Routing register writes against heads in flight
+  rtr_ref_model routes;
+  int granted [NUM_VC];
+  int head_lag;
+  int link_delay;
+  int old_routes;
+  int new_routes;
+
+  function automatic string relative(input int offset);
+    int count;
+    string text;
+    count = offset < 0 ? -offset : offset;
+    text = count == 1 ? "1 cycle" : $sformatf("%0d cycles", count);
+    return {text, offset < 0 ? " before" : " after"};
+  endfunction
+
+  function automatic string coordinates(input logic [31:0] word);
+    return $sformatf("%0d,%0d,%0d,%0d", word[7:0], word[15:8], word[23:16], word[31:24]);
+  endfunction
+
+  // Route by the interface's rules from one value of each routing register
+  function automatic void expected_route(input logic [31:0] coord, input logic [31:0] ring, input logic [31:0] dest,
+                                         input int vc, output int port, output int ovc);
+    int destination [4];
+    for (int dimension = 0; dimension < 4; dimension++) begin
+      routes.coord[dimension] = int'(coord[8*dimension +: 8]);
+      routes.ring[dimension] = int'(ring[8*dimension +: 8]);
+      destination[dimension] = int'(dest[8*dimension +: 8]);
+    end
+    routes.route(int'(sp_port_id), vc, destination, 0, port, ovc);
+  endfunction
+
+  // Write one local register, or hold the bus idle when WRITE is 0
+  task automatic drive_bus(input bit write, input logic [7:0] address, input logic [31:0] data);
+    sp_cfg_valid = write;
+    sp_cfg_write = write;
+    sp_cfg_addr = address;
+    sp_cfg_wdata = data;
+  endtask
+
+  task automatic local_write(input logic [7:0] address, input logic [31:0] data);
+    @(negedge clk);
+    drive_bus(1, address, data);
+    @(negedge clk);
+    drive_bus(0, '0, '0);
+  endtask
+
+  // Read one local register, whose data comes exactly 2 cycles later
+  task automatic local_read(input logic [7:0] address, output logic [31:0] data);
+    @(negedge clk);
+    sp_cfg_valid = 1'b1;
+    sp_cfg_write = 1'b0;
+    sp_cfg_addr = address;
+    @(negedge clk);
+    sp_cfg_valid = 1'b0;
+    @(negedge clk);
+    if (sp_cfg_rvalid !== 1'b1) begin
+      bench_log::error($sformatf("no read data 2 cycles after a read of %h", address));
+    end
+    data = sp_cfg_rdata;
+  endtask
+
+  // Read every phit of a 2-phit packet on channel VC once it has arrived, then wait for its credits
+  task automatic grant_packet(input int vc);
+    for (int phit = 0; phit < 2; phit++) begin
+      for (int waited = 0; waited < 100 && arrived[vc] <= granted[vc]; waited++) begin
+        @(negedge clk);
+      end
+      if (arrived[vc] <= granted[vc]) begin
+        bench_log::error($sformatf("phit %0d of a packet on channel %0d was never reported", phit, vc));
+      end
+      @(negedge clk);
+      sp_grant_valid = 1'b1;
+      sp_grant_vc = VC_W'(vc);
+      granted[vc]++;
+      @(negedge clk);
+      sp_grant_valid = 1'b0;
+    end
+    for (int waited = 0; waited < 100 && (sp_head_valid[vc] || peer.router_outstanding() > 0); waited++) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Wait for the first route presented on channel VC
+  task automatic presented_route(input int vc, output int port, output int ovc);
+    port = -1;
+    ovc = -1;
+    for (int waited = 0; waited < 100; waited++) begin
+      @(negedge clk);
+      if (sp_head_valid[vc]) begin
+        port = int'(sp_head_port[vc]);
+        ovc = int'(sp_head_ovc[vc]);
+        return;
+      end
+    end
+    bench_log::error($sformatf("no route presented on channel %0d", vc));
+  endtask
+
+  function automatic rtr_packet head_packet(input int vc, input logic [31:0] dest);
+    int destination [4];
+    for (int dimension = 0; dimension < 4; dimension++) begin
+      destination[dimension] = int'(dest[8*dimension +: 8]);
+    end
+    return make_packet(0, int'(sp_port_id), vc, destination, 2, 0);
+  endfunction
+
+  // Measure the cycles from queueing a packet in the peer to its head on the pin
+  task automatic measure_head_lag();
+    longint queued;
+    int port;
+    int ovc;
+    head_driven[0] = -1;
+    @(negedge clk);
+    queued = bench_log::cycle;
+    peer.send_packet(head_packet(0, 32'h0));
+    presented_route(0, port, ovc);
+    grant_packet(0);
+    head_lag = int'(head_driven[0] - queued);
+    bench_log::note($sformatf("a head queued in the peer is driven %0d cycles later", head_lag));
+  endtask
+
+  // One head that leaves the alignment buffer OFFSET cycles after a write of ADDRESS is driven
+  // A head driven in cycle c leaves the buffer in cycle c + 2 + d.
+  task automatic route_trial(input string what, input logic [7:0] address, input logic [31:0] old_value,
+                             input logic [31:0] new_value, input logic [31:0] fixed, input logic [31:0] dest,
+                             input int vc, input int offset);
+    int drive_offset;
+    longint write_cycle;
+    longint queue_cycle;
+    int port;
+    int ovc;
+    int old_port;
+    int old_ovc;
+    int new_port;
+    int new_ovc;
+    logic [31:0] coord_before;
+    logic [31:0] coord_after;
+    logic [31:0] ring_before;
+    logic [31:0] ring_after;
+
+    // Derive both routes
+    coord_before = address == 8'h00 ? old_value : fixed;
+    coord_after = address == 8'h00 ? new_value : fixed;
+    ring_before = address == 8'h00 ? fixed : old_value;
+    ring_after = address == 8'h00 ? fixed : new_value;
+    expected_route(coord_before, ring_before, dest, vc, old_port, old_ovc);
+    expected_route(coord_after, ring_after, dest, vc, new_port, new_ovc);
+
+    // Restore the old value
+    local_write(address, old_value);
+    cycles(4);
+
+    // Queue the head and write the register in their planned cycles
+    @(negedge clk);
+    drive_offset = offset - 2 - link_delay;
+    write_cycle = bench_log::cycle + 40;
+    queue_cycle = write_cycle + drive_offset - head_lag;
+    while (bench_log::cycle <= write_cycle || bench_log::cycle <= queue_cycle) begin
+      if (bench_log::cycle == queue_cycle) begin
+        peer.send_packet(head_packet(vc, dest));
+      end
+      drive_bus(bench_log::cycle == write_cycle, address, new_value);
+      @(negedge clk);
+    end
+    drive_bus(0, '0, '0);
+
+    // Compare the first presentation with both routes
+    presented_route(vc, port, ovc);
+    if (head_driven[vc] - write_cycle != drive_offset) begin
+      bench_log::error($sformatf("head driven %s the write, planned %s", relative(int'(head_driven[vc] - write_cycle)),
+                                 relative(drive_offset)));
+    end
+    if (port == new_port && ovc == new_ovc) begin
+      new_routes++;
+    end else if (port == old_port && ovc == old_ovc) begin
+      old_routes++;
+
+      // A head that leaves the buffer after one that took the new route is routed after the write as well
+      if (new_routes > 0) begin
+        bench_log::error($sformatf(
+            "head for %s on channel %0d, leaving the alignment buffer %s the %s write (%s to %s), takes the old route after an earlier head took the new one",
+            coordinates(dest), vc, relative(offset), what, coordinates(old_value), coordinates(new_value)));
+      end
+    end else begin
+      bench_log::error($sformatf(
+          "head for %s on channel %0d, leaving the alignment buffer %s the %s write (%s to %s), is routed to %s channel %0d; the old value gives %s channel %0d and the new one %s channel %0d",
+          coordinates(dest), vc, relative(offset), what, coordinates(old_value), coordinates(new_value),
+          port < 0 ? "nothing" : port_name(port), ovc, port_name(old_port), old_ovc, port_name(new_port), new_ovc));
+    end
+    grant_packet(vc);
+  endtask
+
+  // Sweep the head from 6 cycles before the write to 10 after it
+  task automatic route_sweep(input string what, input logic [7:0] address, input logic [31:0] old_value,
+                             input logic [31:0] new_value, input logic [31:0] fixed, input logic [31:0] dest,
+                             input int vc);
+    bench_log::note($sformatf("%s %s to %s, heads for %s on channel %0d", what, coordinates(old_value),
+                              coordinates(new_value), coordinates(dest), vc));
+    local_write(address == 8'h00 ? 8'h01 : 8'h00, fixed);
+    old_routes = 0;
+    new_routes = 0;
+    for (int offset = -6; offset <= 10; offset++) begin
+      route_trial(what, address, old_value, new_value, fixed, dest, vc, offset);
+    end
+    bench_log::note($sformatf("%0d heads took the old route and %0d the new one", old_routes, new_routes));
+    if (new_routes == 0) begin
+      bench_log::error("the sweep did not reach the heads routed after the write");
+    end
+  endtask
+
+  // Heads from xn around COORD and RING writes
+  task automatic test_route_write();
+    @(negedge clk);
+    sp_port_id = 3'd1;
+    sp_phase_named = 1'b0;
+    reset_pulse(6, 1);
+    wait_up(600, "after the reset");
+    routes = new();
+    measure_head_lag();
+
+    // Take the link's alignment delay from STATUS
+    begin
+      logic [31:0] status;
+      local_read(8'h18, status);
+      link_delay = int'(status[7:4]);
+      bench_log::note($sformatf("STATUS %h, alignment delay %0d", status[7:0], link_delay));
+    end
+
+    // Move the router from 3,4,0,1 to 6,5,6,2 in rings of 8
+    route_sweep("COORD", 8'h00, 32'h0100_0403, 32'h0206_0506, 32'h0808_0808, 32'h0300_0506, 0);
+    route_sweep("COORD", 8'h00, 32'h0100_0403, 32'h0206_0506, 32'h0808_0808, 32'h0300_0506, 1);
+
+    // Grow one ring from 8 to 16, in z toward minus and in y where the old route takes the wrap link
+    route_sweep("RING", 8'h01, 32'h0808_0808, 32'h0810_0808, 32'h0105_0403, 32'h0102_0403, 0);
+    route_sweep("RING", 8'h01, 32'h0808_0808, 32'h0808_1008, 32'h0100_0703, 32'h0100_0103, 0);
+  endtask
+
   // Watchdogs in cycles and in time
   longint cycle_limit;
 
@@ -415,6 +671,12 @@ module rtr_link_tb;
       credits_reported[vc] = 0;
       phits_sent[vc] = 0;
       occupancy[vc] = 0;
+      arrived[vc] = 0;
+      granted[vc] = 0;
+    end
+    for (int vc = 0; vc < 8; vc++) begin
+      rx_in_packet[vc] = 0;
+      head_driven[vc] = -1;
     end
 
     // Peer two cycles away in each direction
@@ -428,6 +690,7 @@ module rtr_link_tb;
     case (test_name)
       "credits": test_credits();
       "named_hold": test_named_hold();
+      "route_write": test_route_write();
       default: bench_log::error($sformatf("unknown run %s", test_name));
     endcase
     $display("FIGURE cycles %0d", bench_log::cycle);
