@@ -497,8 +497,9 @@ as many phits as the node port's buffer, max(16, 8 + 2 ``NUM_VC``), and they are
 output's credits, so it cannot overflow.
 
 Each read command produces one reply packet on the node output, on channel 0, with the configuration
-flag set, in command order. Its head has this router's COORD in [31:0], length 2 in [41:32], the
-configuration flag in [42], the address in [61:48] and the data in [95:64], and all other bits are 0.
+flag set, in command order. Its head has this router's COORD, as it stands when the read is applied,
+in [31:0], length 2 in [41:32], the configuration flag in [42], the address in [61:48] and the data in
+[95:64], and all other bits are 0.
 Its tail carries only the CRC.
 
 The decoder works through its packets strictly in arrival order, and its replies need node-output
@@ -719,8 +720,9 @@ Where requests meet
    * - a counter event against a clearing write in one cycle
      - The order is free. The counter reads 0 or 1 afterwards.
    * - a COORD or RING write against packets in flight
-     - A head routed after the write uses the new value. The order against heads that arrive at the same
-       time is free.
+     - Every head takes its whole route, port and channel, from the values before the write or from
+       those after it. A head routed after the write uses the new values, and the order against heads
+       that arrive at the same time is free.
    * - a PLL write against later commands
      - The core goes into reset once the sequencer starts. Whether the commands after the PLL write in its
        packet, and later packets, are applied first is free, so you put the PLL write last.

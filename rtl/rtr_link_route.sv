@@ -32,10 +32,13 @@ module rtr_link_route
   logic [DIMS-1:0][COORD_W-1:0] coord;
   logic [DIMS-1:0][COORD_W-1:0] ring;
 
-  // Derived per dimension
+  // Terms of the first stage
+  logic [DIMS-1:0][COORD_W-1:0] own;
   logic [DIMS-1:0][COORD_W-1:0] ring_minus_own;
-  logic [DIMS-1:0][COORD_W-1:0] half_ring;
   logic [DIMS-1:0]              present;
+
+  // Terms of the second stage
+  logic [DIMS-1:0][COORD_W-1:0] half_ring;
   logic [DIMS-1:0]              own_last;
   logic [DIMS-1:0]              own_first;
 
@@ -72,25 +75,36 @@ module rtr_link_route
     end
   end
 
-  // Derive the static terms one cycle after a write
+  // Take the first stage's terms one cycle after a write
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin
+      own <= '0;
       ring_minus_own <= '0;
       present <= '0;
-      own_last <= '0;
-      own_first <= '0;
     end else begin
       for (int d = 0; d < DIMS; d++) begin
+        own[d] <= coord[d];
         ring_minus_own[d] <= ring[d] - coord[d];
         present[d] <= ring[d] > COORD_W'(1);
-        own_last[d] <= coord[d] == ring[d] - 1'b1;
-        own_first[d] <= coord[d] == '0;
       end
     end
   end
 
-  for (genvar d = 0; d < DIMS; d++) begin : g_half
-    assign half_ring[d] = ring[d] >> 1;
+  // Take the second stage's terms from the first stage's, one cycle later
+  // A head meets these terms a cycle after the first stage's, so all of its route comes from the same
+  // COORD and RING. RING is rebuilt from the first stage's terms to avoid keeping a copy of it.
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      half_ring <= '0;
+      own_last <= '0;
+      own_first <= '0;
+    end else begin
+      for (int d = 0; d < DIMS; d++) begin
+        half_ring[d] <= COORD_W'(ring_minus_own[d] + own[d]) >> 1;
+        own_last[d] <= ring_minus_own[d] == COORD_W'(1);
+        own_first[d] <= own[d] == '0;
+      end
+    end
   end
 
   // Subtract the own coordinate both ways round the ring
@@ -98,8 +112,8 @@ module rtr_link_route
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < DIMS; d++) begin
-      differs[d] <= present[d] && dest[d] != coord[d];
-      {below[d], forward[d]} <= {1'b0, dest[d]} - {1'b0, coord[d]};
+      differs[d] <= present[d] && dest[d] != own[d];
+      {below[d], forward[d]} <= {1'b0, dest[d]} - {1'b0, own[d]};
       wrapped[d] <= dest[d] + ring_minus_own[d];
     end
     length_in <= a_phit[8 + 32 +: LEN_W];

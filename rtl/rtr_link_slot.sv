@@ -73,7 +73,7 @@ module rtr_link_slot
   logic [INFO_W-1:0]          decoded_info;
   logic [INFO_W-1:0]          ahead [AHEAD_STAGES];
   logic [NUM_PORTS-1:0]       out_mask;
-  logic [ZERO_STAGES:1]       zero;
+  logic [ZERO_STAGES:2]       zero;
 
   // Table halves
   logic                       active_half;
@@ -123,13 +123,15 @@ module rtr_link_slot
     odd_3 <= slot_2[0];
   end
 
-  // Flag the start of slot 0 along the pipeline
-  // The broadcast holds slot 0 for a few cycles as the spine leaves reset, and only the first counts.
+  // Flag slot 0 along the pipeline as the broadcast moves on from it
+  // The broadcast shows 0 in several cycles running as the spine leaves reset, or when an adoption reloads
+  // 0, and only the last of them is slot 0. The flag is therefore raised one stage later, as the count
+  // leaves 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       zero <= '0;
     end else begin
-      zero <= {zero[ZERO_STAGES-1:1], sp_slot == '0 && slot_1 != '0};
+      zero <= {zero[ZERO_STAGES-1:2], slot_1 == '0 && sp_slot != '0};
     end
   end
 

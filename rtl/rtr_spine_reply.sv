@@ -38,6 +38,7 @@ module rtr_spine_reply
 
   logic [ENTRIES-1:0][13:0] entry_addr;
   logic [ENTRIES-1:0][31:0] entry_data;
+  logic [ENTRIES-1:0][31:0] entry_coord;
   logic [ENTRIES-1:0][31:0] entry_crc;
   logic [ENTRIES-1:0] entry_gated_clk;
   logic [ENTRIES-1:0] crc_gated_clk;
@@ -88,10 +89,13 @@ module rtr_spine_reply
 
   assign full = used == 2'(ENTRIES);
 
-  // Store the read address and data
+  // Store the read address, data and COORD
+  // COORD is taken with the read, because a write behind it in the packet can change the register before
+  // the head's CRC is computed or the head is sent.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic [13:0] addr;
     logic [31:0] data;
+    logic [31:0] own;
     logic [31:0] crc;
 
     rtr_clk_gate u_entry_gate (
@@ -104,6 +108,7 @@ module rtr_spine_reply
     always_ff @(posedge entry_gated_clk[entry]) begin
       addr <= push_addr;
       data <= push_data;
+      own <= coord;
     end
 
     rtr_clk_gate u_crc_gate (
@@ -119,12 +124,14 @@ module rtr_spine_reply
 
     assign entry_addr[entry] = addr;
     assign entry_data[entry] = data;
+    assign entry_coord[entry] = own;
     assign entry_crc[entry] = crc;
   end
 
   // Compute each tail CRC in two borrowed cycles
   // The first pass feeds the whole head, the second the tail's 96 zero bits.
-  assign calc_payload = reply_head(coord, entry_addr[calc_entry], entry_data[calc_entry]);
+  assign calc_payload = reply_head(entry_coord[calc_entry], entry_addr[calc_entry],
+                                  entry_data[calc_entry]);
   assign crc_request = entry_fresh[calc_entry] && !entry_done[calc_entry];
   assign crc_seed = calc_second ? calc_state : 32'hFFFF_FFFF;
   assign crc_data = calc_second ? '0 : calc_payload;
@@ -222,7 +229,8 @@ module rtr_spine_reply
 
   // Register the phit at P1
   assign read_payload = read_tail ? {entry_crc[read_entry], 96'd0}
-                                  : reply_head(coord, entry_addr[read_entry], entry_data[read_entry]);
+                                  : reply_head(entry_coord[read_entry], entry_addr[read_entry],
+                                               entry_data[read_entry]);
   assign phit_valid = read_valid && !read_drop;
 
   always_ff @(posedge clk) begin

@@ -56,7 +56,7 @@ module rtr_spine_slot
   logic [SLOT_W:0] frame_length;
   logic [SLOT_W:0] adopt_offset;
   logic [SLOT_W-1:0] adopt_value;
-  logic [MARKER_DELAY-1:0] frame_start;
+  logic [MARKER_DELAY-1:1] frame_start;
 
   logic [SLOT_W-1:0] stage_slot;
   logic stage_sched_valid;
@@ -164,8 +164,14 @@ module rtr_spine_slot
   assign swap_done = swap_now;
 
   // Delay slot 0 to the node output pin
+  // Slot 0 is flagged as the count leaves it, as in the partitions, because the counter shows 0 throughout
+  // a reset or twice when an adoption reloads 0, and only the last of those cycles is slot 0.
   always_ff @(posedge clk) begin
-    frame_start <= {frame_start[MARKER_DELAY-2:0], slot == '0};
+    if (!rst_n) begin
+      frame_start <= '0;
+    end else begin
+      frame_start <= {frame_start[MARKER_DELAY-2:1], stage_slot == '0 && slot != '0};
+    end
   end
 
   assign node_marker = frame_start[MARKER_DELAY-1];
