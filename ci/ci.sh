@@ -42,6 +42,9 @@ for level in rtr_link gardena_rtr; do
   step "$level-coverage" signoff run "signoff/$level.toml" --only coverage --out "$out/$level.coverage" -j "$threads"
 done
 
+# Run the defect runs outside the sign-off list
+step defects make defects
+
 # Place the partition, then hold it to its constraints and floorplan
 if step rtr_link-place make place LEVEL=rtr_link THREADS="$threads"; then
   step rtr_link-early signoff run signoff/rtr_link.toml --early build/rtr_link/4_place.odb --out "$out/rtr_link.early" -j "$threads"

@@ -1,6 +1,6 @@
 # Bench runs outside the sign-off list
 
-.PHONY: num-vc align-links
+.PHONY: num-vc align-links defects
 
 # Build the bench on a copy of the RTL at NUM_VC 6 and run every run of the list
 num-vc:
@@ -9,3 +9,7 @@ num-vc:
 # Run align_first and align_last with each link named
 align-links:
 	tests/align_links/run.sh
+
+# Build the benches and run the defect runs, with the node stream also at NUM_VC 4 and 6
+defects:
+	tests/defects/run.sh

@@ -25,12 +25,6 @@
     reset_window_open(0);
   endtask
 
-  function automatic void set_model_coord(input logic [31:0] word);
-    for (int dimension = 0; dimension < 4; dimension++) begin
-      model.coord[dimension] = int'(word[8*dimension +: 8]);
-    end
-  endfunction
-
   // Replies on node_out_phit
   typedef struct {
     int address;
@@ -114,6 +108,7 @@
     reply_expectation_t expected [$];
     logic [31:0] coord;
     int count;
+    int waited;
 
     // Work out each reply from the commands in packet order
     coord = coord_before;
@@ -140,18 +135,12 @@
     config_commands_send(commands);
     node_drain(200);
 
-    // Give the model the COORD that each read sees until that reply's head has passed
-    // The model checks every reply head against its single COORD, which already holds the packet's last write.
-    foreach (expected[index]) begin
-      int waited;
-      set_model_coord(expected[index].coord);
-      waited = 0;
-      while (model.replies.size() <= count + index && waited < 600) begin
-        cycles(1);
-        waited++;
-      end
+    // Wait for every reply head, then for the last tail
+    waited = 0;
+    while (model.replies.size() < count + expected.size() && waited < 600) begin
+      cycles(1);
+      waited++;
     end
-    set_model_coord(coord);
     cycles(8);
     check_replies(expected);
   endtask

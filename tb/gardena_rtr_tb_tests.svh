@@ -204,16 +204,6 @@
     return held;
   endfunction
 
-  // Wait up to LIMIT cycles for a held peer buffer to reach EXPECTED entries
-  task automatic wait_filled(input int link, input int expected, input int limit);
-    int waited;
-    waited = 0;
-    while (peer_held(link) < expected && waited < limit) begin
-      cycles(1);
-      waited++;
-    end
-  endtask
-
   // Held peer buffer at the credit limit
   function automatic void check_filled(input int link, input int expected, input string what);
     int held;
@@ -223,6 +213,72 @@
                                  held, expected, peers[link].own_occupancy));
     end else begin
       bench_log::note($sformatf("%s: router filled %0d entries of the peer", what, held));
+    end
+  endfunction
+
+  // Cycle of every phit on each output channel while phit_watch is set
+  // The array is sized to a power of two, as the model's queues are, so that Verilator pushes in place.
+  bit phit_watch = 0;
+  longint phit_cycles [128][$];
+
+  always @(negedge clk_out[0]) begin
+    #0.01;
+    if (running && phit_watch) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (is_packet_phit(tx[port])) begin
+          phit_cycles[port * 8 + int'(select_of(tx[port]))].push_back(bench_log::cycle);
+        end
+      end
+    end
+  end
+
+  // One channel carried LENGTH phits, one a cycle once its credits were flowing
+  // A stream that starts on an idle channel sends PRIVATE_ENTRIES + WAITING_SHARED phits, and its next phit reuses
+  // the first one's credit, one round trip R later. R is at most 51 + 2 L cycles at the largest alignment delay
+  // (specification, section "Input buffer and PHY latency"). Each credit stays recent for RECENT_CYCLES, longer
+  // than R, so from the first credit on the channel may take the whole shared part, which covers R, and every
+  // phit follows the one before.
+  function automatic void check_started_stream(input int port, input int vc, input int length, input string what);
+    int index;
+    int start;
+    int round_trip;
+    int gaps;
+    int first_gap;
+    longint first_wait;
+    index = port * 8 + vc;
+    start = PRIVATE_ENTRIES + WAITING_SHARED;
+    round_trip = 51 + 2 * PHY_LATENCY;
+    if (phit_cycles[index].size() != length) begin
+      bench_log::error($sformatf("%s: %0d phits on channel %0d, expected %0d", what, phit_cycles[index].size(), vc,
+                                 length));
+      return;
+    end
+
+    // First credit
+    first_wait = phit_cycles[index][start] - phit_cycles[index][0];
+    if (first_wait > round_trip) begin
+      bench_log::error($sformatf("%s: phit %0d left %0d cycles after the first on channel %0d, beyond the round trip of %0d",
+                                 what, start, first_wait, vc, round_trip));
+    end
+
+    // One phit a cycle from the first credit on
+    gaps = 0;
+    first_gap = -1;
+    for (int phit = start + 1; phit < length; phit++) begin
+      if (phit_cycles[index][phit] != phit_cycles[index][phit - 1] + 1) begin
+        gaps++;
+        if (first_gap < 0) begin
+          first_gap = phit;
+        end
+      end
+    end
+    if (gaps > 0) begin
+      bench_log::error($sformatf("%s: %0d gaps on channel %0d after phit %0d, the first before phit %0d",
+                                 what, gaps, vc, start, first_gap));
+    end else begin
+      bench_log::note($sformatf("%s: phit %0d after %0d cycles, then one a cycle, %0d phits in %0d cycles on channel %0d",
+                                what, start, first_wait, length,
+                                phit_cycles[index][length - 1] - phit_cycles[index][0] + 1, vc));
     end
   endfunction
 
@@ -489,13 +545,37 @@
       read_together(addresses, "two reads in one packet");
     end
 
+    // Fill the xp peer on one channel while its credits come back
+    // The peer frees an entry every fourth cycle, so the channel keeps a recent credit and may take the whole
+    // shared part. The peer then stops freeing, and once the credits on their way are used the router holds its
+    // two private entries and the whole shared part of the peer's buffer.
+    bench_log::note("filling the xp output on one channel, with a credit every fourth cycle");
+    peers[0].drain_period = 4;
+    neighbour(0, dest);
+    send(packet_to(1, 0, dest, 500, 0));
+    cycles(600);
+    peers[0].drain_period = 1000000;
+    cycles(200);
+    check_filled(0, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1), "xp output with its credits coming back");
+    peers[0].drain_period = 1;
+    drain(3000);
+
     // Fill the tp output and input buffers
+    // The tp and zn peers free nothing, so every channel that the router sends on there gets its two private
+    // entries and WAITING_SHARED shared ones, and no more.
     bench_log::note("filling the tp output and the tp input buffer");
     begin
       int trainings;
+      int waiting;
       trainings = peers[6].router_trainings;
+      waiting = PRIVATE_ENTRIES + WAITING_SHARED;
       peers[6].drain_period = 1000000;
       peers[5].drain_period = 1000000;
+
+      // Let the tp peer send by the router's buffer limits alone
+      // Every channel of tp waits for zn channel 0, and a peer that keeps the credit rule would stop each of them
+      // at the waiting channel's limit, short of the full input buffer that the router must take.
+      peers[6].buffer_limits_only = 1;
       neighbour(6, dest);
       send(packet_to(0, 0, dest, 90, 0));
       send(packet_to(NODE, 0, dest, 40, 0));
@@ -515,20 +595,19 @@
       peers[6].foreign_credits = 2 * (6 - NUM_VC);
       cycles(100);
 
-      // Channel 0 alone reaches zn
-      // Every channel of tp waits for zn channel 0, so the waiting channels fill the tp pool and the packet
-      // being served moves on its two private entries. The fill takes about 3,000 cycles at NUM_VC 6, and
-      // it gets 800 more cycles for each channel above two.
-      wait_filled(5, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1), 800 * (NUM_VC - 2));
-      check_filled(6, LINK_BUFFER, "tp output");
-      check_filled(5, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1), "zn output");
+      // Check each fill
+      check_filled(6, waiting * NUM_VC, "tp output");
+      check_filled(5, waiting, "zn output");
       if (peers[6].router_outstanding() != LINK_BUFFER) begin
         bench_log::error($sformatf("tp input buffer holds %0d phits, expected %0d", peers[6].router_outstanding(),
                                    LINK_BUFFER));
+      end else begin
+        bench_log::note($sformatf("tp input buffer holds %0d phits", LINK_BUFFER));
       end
       if (peers[6].router_trainings != trainings) begin
         bench_log::error("tp trained while its input buffer filled within its credits");
       end
+      peers[6].buffer_limits_only = 0;
       peers[6].drain_period = 1;
       peers[5].drain_period = 1;
       drain(4000);
@@ -558,7 +637,6 @@
   task automatic test_wrap();
     int coord [4] = '{0, 3, 1, 2};
     int dest [4];
-    int first_cycle;
     bring_up(coord, default_ring, 0, 4);
 
     // Long packets on one channel: xp to xn takes the x wrap link, node to yp the y wrap link
@@ -569,13 +647,12 @@
     send(packet_to(NODE, 1 % NUM_VC, dest, 1000, 1));
     neighbour(NODE, dest);
     send(packet_to(3, 0, dest, 1000, 0));
-    first_cycle = int'(bench_log::cycle);
-    stream_watch = 1;
+    phit_watch = 1;
     drain(4000);
-    stream_watch = 0;
-    check_stream(1, DATELINE, 1000, "xn wrap link");
-    check_stream(2, DATELINE, 1000, "yp wrap link from the node");
-    check_stream(NODE, 0, 1000, "node output");
+    phit_watch = 0;
+    check_started_stream(1, DATELINE, 1000, "xn wrap link");
+    check_started_stream(2, DATELINE, 1000, "yp wrap link from the node");
+    check_started_stream(NODE, 0, 1000, "node output");
 
     // Dateline channel kept within a dimension, left on a dimension change, classes clamped
     neighbour(1, dest);

@@ -33,6 +33,10 @@ package rtr_link_peer_pkg;
     bit ignore_credits;
     bit send_enable;
     bit check_epoch_step;
+    bit check_shared_limit;
+    bit buffer_limits_only;
+    int held_channel;
+    int cut_after_head;
 
     // Faults to inject
     int lose_credits;
@@ -93,6 +97,8 @@ package rtr_link_peer_pkg;
     int credits_due [$];
     int phits_sent;
     int reserved_sent;
+    longint credit_arrived [6];
+    longint cut_cycle;
 
     // Receive side
     int own_occupancy [6];
@@ -103,6 +109,7 @@ package rtr_link_peer_pkg;
     int total_mismatches;
     int overflow_errors;
     int markers_seen;
+    longint credit_driven [6];
 
     function new(input int port, input rtr_ref_model model);
       this.port = port;
@@ -131,6 +138,11 @@ package rtr_link_peer_pkg;
       foreign_credits = 0;
       corrupt_totals = 0;
       check_epoch_step = 0;
+      check_shared_limit = 1;
+      buffer_limits_only = 0;
+      held_channel = -1;
+      cut_after_head = -1;
+      cut_cycle = -1;
       router_in_reset = 0;
       epoch_step_due = 0;
       router_last_epoch = 0;
@@ -184,6 +196,8 @@ package rtr_link_peer_pkg;
         own_occupancy[vc] = 0;
         received_phits[vc] = 0;
         received_credits[vc] = 0;
+        credit_arrived[vc] = LONG_AGO;
+        credit_driven[vc] = LONG_AGO;
       end
       buffer_order = {};
       credits_due = {};
@@ -202,6 +216,20 @@ package rtr_link_peer_pkg;
     function void own_reset();
       bench_log::note($sformatf("%s peer resets its end of the link", port_name(port)));
       restart();
+    endfunction
+
+    // Change the PHY latency each way, keeping the phits already on the wire in order
+    // A shorter pipe loses its newest phits and a longer one gets training idles behind them, which is why the
+    // runs change it only as this end resets.
+    function void set_latency(input int latency);
+      latency_from_router = latency;
+      latency_to_router = latency - 1;
+      while (to_router.size() > latency_to_router) begin
+        void'(to_router.pop_back());
+      end
+      while (to_router.size() < latency_to_router) begin
+        to_router.push_back(make_training(0, epoch, echo, 3'd0));
+      end
     endfunction
 
     // Drive cycle of a phit entering the transmit pipe now
@@ -275,16 +303,22 @@ package rtr_link_peer_pkg;
 
       // Receive after the physical layer delay
       from_router.push_back(router_phit);
-      if (from_router.size() > latency_from_router) begin
+      while (from_router.size() > latency_from_router) begin
         receive(from_router.pop_front());
       end
 
-      // Free receive buffer entries
-      if (state == LINK_UP && buffer_order.size() > 0 && (step_count % drain_period) == 0) begin
-        int vc;
-        vc = buffer_order.pop_front();
-        own_occupancy[vc]--;
-        credits_due.push_back(vc);
+      // Free the oldest entry that is not held
+      if (state == LINK_UP && (step_count % drain_period) == 0) begin
+        for (int index = 0; index < buffer_order.size(); index++) begin
+          int vc;
+          vc = buffer_order[index];
+          if (vc != held_channel) begin
+            buffer_order.delete(index);
+            own_occupancy[vc]--;
+            credits_due.push_back(vc);
+            break;
+          end
+        end
       end
 
       // Transmit through the physical layer delay
@@ -351,6 +385,7 @@ package rtr_link_peer_pkg;
           bench_log::error($sformatf("%s: credit for channel %0d", port_name(port), vc));
         end else begin
           received_credits[vc]++;
+          credit_arrived[vc] = bench_log::cycle;
           if (router_occupancy[vc] == 0) begin
             bench_log::error($sformatf("%s: credit for channel %0d with nothing outstanding", port_name(port), vc));
           end else begin
@@ -366,11 +401,7 @@ package rtr_link_peer_pkg;
             return;
           end
           received_phits[vc]++;
-          if (!may_send(own_occupancy, vc, LINK_BUFFER)) begin
-            overflow_errors++;
-            bench_log::error($sformatf("%s: router sent on channel %0d without a credit (occupancy %0d)",
-                                       port_name(port), vc, own_occupancy[vc]));
-          end
+          check_credit_rule(vc);
           own_occupancy[vc]++;
           buffer_order.push_back(vc);
         end
@@ -379,6 +410,35 @@ package rtr_link_peer_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // Check the router's phit against the credit rule
+    // The router's count for a channel is never below this end's, since credits reach it later, so the check
+    // can only pass a phit that the router should have held. With check_shared_limit set, a channel holding
+    // WAITING_SHARED or more shared entries must have had a credit driven to the router at most
+    // RECENT_CYCLES + CREDIT_PATH_SLACK cycles before the phit left the router's transmit register.
+    function void check_credit_rule(input int vc);
+      longint sent;
+      bit recent;
+      sent = bench_log::cycle - latency_from_router;
+      recent = !check_shared_limit || sent - credit_driven[vc] <= RECENT_CYCLES + CREDIT_PATH_SLACK;
+      if (!credit_allows(own_occupancy, vc, LINK_BUFFER, 1)) begin
+        overflow_errors++;
+        bench_log::error($sformatf("%s: router sent on channel %0d without a credit (occupancy %0d)",
+                                   port_name(port), vc, own_occupancy[vc]));
+      end else if (!credit_allows(own_occupancy, vc, LINK_BUFFER, recent)) begin
+        overflow_errors++;
+        bench_log::error_of_kind($sformatf("waiting %0d", port), $sformatf(
+            "%s: router sent on channel %0d in cycle %0d while it held %0d shared entries, with no credit for it driven in the %0d cycles before",
+            port_name(port), vc, sent, own_occupancy[vc] - PRIVATE_ENTRIES, RECENT_CYCLES + CREDIT_PATH_SLACK));
+      end
+    endfunction
+
+    // Credit check for sending on VC, by the rule or, with buffer_limits_only set, by the buffer limits alone
+    function bit may_send_on(input int vc);
+      bit recent;
+      recent = buffer_limits_only || bench_log::cycle - credit_arrived[vc] < RECENT_CYCLES;
+      return ignore_credits || credit_allows(router_occupancy, vc, LINK_BUFFER, recent);
     endfunction
 
     // Check training idles
@@ -542,6 +602,12 @@ package rtr_link_peer_pkg;
       end
       slot = slot_of(cycle);
 
+      // Reset this end at the planned cut
+      if (cut_cycle >= 0 && cycle >= cut_cycle) begin
+        cut_cycle = -1;
+        own_reset();
+      end
+
       // Stale second-stage idles, as if sent before the router's reset
       if (stale_active && state != LINK_UP) begin
         if (stale_left > 0) begin
@@ -581,6 +647,7 @@ package rtr_link_peer_pkg;
         int vc;
         vc = credits_due.pop_front();
         returned_credits[vc]++;
+        credit_driven[vc] = cycle;
         credit = 3'(vc + 1);
       end else if (slot == 0 && send_markers) begin
         credit = CREDIT_MARKER;
@@ -617,15 +684,18 @@ package rtr_link_peer_pkg;
         for (int turn = 1; turn <= NUM_VC; turn++) begin
           int vc;
           vc = (last_vc + turn) % NUM_VC;
-          if (current[vc] == null && queue[vc].size() > 0 &&
-              (ignore_credits || may_send(router_occupancy, vc, LINK_BUFFER))) begin
+          if (current[vc] == null && queue[vc].size() > 0 && may_send_on(vc)) begin
             current[vc] = queue[vc].pop_front();
             position[vc] = 0;
             if (model != null) begin
               model.packet_sent(current[vc], cycle);
             end
+            if (cut_after_head >= 0) begin
+              cut_cycle = cycle + cut_after_head;
+              cut_after_head = -1;
+            end
           end
-          if (current[vc] != null && (ignore_credits || may_send(router_occupancy, vc, LINK_BUFFER))) begin
+          if (current[vc] != null && may_send_on(vc)) begin
             rtr_packet packet;
             logic [1:0] kind;
             packet = current[vc];

@@ -22,6 +22,8 @@ package rtr_node_peer_pkg;
     bit router_training;
     int forced_phits;
     int router_resets;
+    int credit_delay;
+    bit check_shared_limit;
 
     // Transmit side
     int pool_occupancy [6];
@@ -33,12 +35,15 @@ package rtr_node_peer_pkg;
     int credits_due [$];
     int phits_sent;
     int stream_phits [6];
+    longint credit_arrived [6];
 
     // Receive side
     int own_occupancy [6];
     int buffer_order [$];
     int credits_received;
     longint step_count;
+    int credit_line [$];
+    longint credit_driven [6];
 
     function new(input rtr_ref_model model);
       this.model = model;
@@ -47,6 +52,8 @@ package rtr_node_peer_pkg;
       router_training = 0;
       forced_phits = 0;
       router_resets = 0;
+      credit_delay = 0;
+      check_shared_limit = 1;
       phits_sent = 0;
       step_count = 0;
       last_vc = 0;
@@ -63,9 +70,12 @@ package rtr_node_peer_pkg;
         pool_occupancy[vc] = 0;
         own_occupancy[vc] = 0;
         stream_phits[vc] = 0;
+        credit_arrived[vc] = LONG_AGO;
+        credit_driven[vc] = LONG_AGO;
       end
       buffer_order = {};
       credits_due = {};
+      credit_line = {};
       credits_received = 0;
       for (int vc = 0; vc < 8; vc++) begin
         current[vc] = null;
@@ -128,12 +138,21 @@ package rtr_node_peer_pkg;
       step_count++;
       receive(router_phit);
 
-      // Free receive buffer entries
+      // Free receive buffer entries, each credit leaving credit_delay cycles later
       if (buffer_order.size() > 0 && (step_count % drain_period) == 0) begin
         int vc;
         vc = buffer_order.pop_front();
         own_occupancy[vc]--;
-        credits_due.push_back(vc);
+        credit_line.push_back(vc);
+      end else begin
+        credit_line.push_back(-1);
+      end
+      while (credit_line.size() > credit_delay) begin
+        int vc;
+        vc = credit_line.pop_front();
+        if (vc >= 0) begin
+          credits_due.push_back(vc);
+        end
       end
 
       outgoing = transmit(next);
@@ -168,6 +187,9 @@ package rtr_node_peer_pkg;
       if (credit != 0 && credit != int'(CREDIT_MARKER)) begin
         vc = credit - 1;
         credits_received++;
+        if (vc < NUM_VC) begin
+          credit_arrived[vc] = bench_log::cycle;
+        end
         if (vc >= NUM_VC || pool_occupancy[vc] == 0) begin
           bench_log::error($sformatf("node: credit for channel %0d with nothing outstanding", vc));
         end else begin
@@ -177,14 +199,29 @@ package rtr_node_peer_pkg;
       if (is_packet_phit(phit)) begin
         vc = int'(select_of(phit));
         if (vc < NUM_VC) begin
-          if (!may_send(own_occupancy, vc, NODE_BUFFER)) begin
-            bench_log::error($sformatf("node: router sent on channel %0d without a credit (occupancy %0d)", vc,
-                                       own_occupancy[vc]));
-          end
+          check_credit_rule(vc);
           own_occupancy[vc]++;
           buffer_order.push_back(vc);
         end
       end
+    endfunction
+
+    // Check the router's phit against the credit rule, as the link peer does
+    function void check_credit_rule(input int vc);
+      bit recent;
+      recent = !check_shared_limit || bench_log::cycle - credit_driven[vc] <= RECENT_CYCLES + CREDIT_PATH_SLACK;
+      if (!credit_allows(own_occupancy, vc, NODE_ENTRIES, 1)) begin
+        bench_log::error($sformatf("node: router sent on channel %0d without a credit (occupancy %0d)", vc,
+                                   own_occupancy[vc]));
+      end else if (!credit_allows(own_occupancy, vc, NODE_ENTRIES, recent)) begin
+        bench_log::error_of_kind("waiting node", $sformatf(
+            "node: router sent on channel %0d while it held %0d shared entries, with no credit for it driven in the %0d cycles before",
+            vc, own_occupancy[vc] - PRIVATE_ENTRIES, RECENT_CYCLES + CREDIT_PATH_SLACK));
+      end
+    endfunction
+
+    function bit credit_recent(input int vc);
+      return bench_log::cycle - credit_arrived[vc] < RECENT_CYCLES;
     endfunction
 
     // Choose the next phit to send
@@ -195,7 +232,10 @@ package rtr_node_peer_pkg;
       next = 2'd0;
       credit = 3'd0;
       if (credits_due.size() > 0) begin
-        credit = 3'(credits_due.pop_front() + 1);
+        int vc;
+        vc = credits_due.pop_front();
+        credit_driven[vc] = cycle;
+        credit = 3'(vc + 1);
       end
 
       // Reserved phit for this cycle
@@ -220,14 +260,15 @@ package rtr_node_peer_pkg;
         for (int turn = 1; turn <= NUM_VC; turn++) begin
           int vc;
           vc = (last_vc + turn) % NUM_VC;
-          if (current[vc] == null && queue[vc].size() > 0 && may_send(pool_occupancy, vc, NODE_BUFFER)) begin
+          if (current[vc] == null && queue[vc].size() > 0 &&
+              credit_allows(pool_occupancy, vc, NODE_ENTRIES, credit_recent(vc))) begin
             current[vc] = queue[vc].pop_front();
             position[vc] = 0;
             if (model != null) begin
               model.packet_sent(current[vc], cycle);
             end
           end
-          if (current[vc] != null && may_send(pool_occupancy, vc, NODE_BUFFER)) begin
+          if (current[vc] != null && credit_allows(pool_occupancy, vc, NODE_ENTRIES, credit_recent(vc))) begin
             rtr_packet packet;
             logic [1:0] kind;
             packet = current[vc];

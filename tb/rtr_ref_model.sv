@@ -4,6 +4,34 @@ package rtr_ref_model_pkg;
   import rtr_pkg::NUM_VC;
   import rtr_tb_pkg::*;
 
+  // Credit rule
+  localparam int NODE_ENTRIES = 10 + 2 * NUM_VC > 16 ? 10 + 2 * NUM_VC : 16;
+  localparam int WAITING_SHARED = 8;
+  localparam int RECENT_CYCLES = 128;
+  localparam longint LONG_AGO = -1000000;
+
+  // Slack on the recent window when a receiver checks the router as sender. It covers the router's 7 cycles from
+  // grant to transmit pin and a credit's path from the receive pin to the mirror at the largest alignment delay.
+  localparam int CREDIT_PATH_SLACK = 32;
+
+  // A channel without a recent credit keeps to WAITING_SHARED entries of the shared part
+  function automatic bit credit_allows(input int occupancy [6], input int vc, input int entries, input bit recent);
+    int shared_used;
+    if (occupancy[vc] < PRIVATE_ENTRIES) begin
+      return 1;
+    end
+    shared_used = 0;
+    for (int index = 0; index < NUM_VC; index++) begin
+      if (occupancy[index] > PRIVATE_ENTRIES) begin
+        shared_used += occupancy[index] - PRIVATE_ENTRIES;
+      end
+    end
+    if (shared_used >= entries - PRIVATE_ENTRIES * NUM_VC) begin
+      return 0;
+    end
+    return recent || occupancy[vc] - PRIVATE_ENTRIES < WAITING_SHARED;
+  endfunction
+
   // Reserved phit in flight
   class reserved_expectation;
     payload_t payload;
@@ -92,6 +120,7 @@ package rtr_ref_model_pkg;
     int packets_predicted;
     int packets_delivered;
     int packets_cut;
+    int packets_turned_back;
     int phits_delivered;
 
     function new();
@@ -111,6 +140,7 @@ package rtr_ref_model_pkg;
       packets_predicted = 0;
       packets_delivered = 0;
       packets_cut = 0;
+      packets_turned_back = 0;
       phits_delivered = 0;
       reserved_seen = 0;
       reserved_predicted = 0;
@@ -217,8 +247,11 @@ package rtr_ref_model_pkg;
         crc_errors[packet.source]++;
       end
       route(packet.source, packet.source_vc, packet.dest, packet.traffic_class, packet.out_port, packet.out_vc);
+
+      // Discard a packet routed back out of its own link
       if (packet.out_port == packet.source && packet.source < LINKS) begin
-        bench_log::error($sformatf("bench: packet %0d would turn back on %s", packet.id, port_name(packet.source)));
+        packets_turned_back++;
+        return;
       end
       expected[packet.out_port * 8 + packet.out_vc].push_back(packet);
       packets_predicted++;
@@ -513,7 +546,7 @@ package rtr_ref_model_pkg;
       if (position == 0) begin
         payload_t wanted;
         wanted = '0;
-        wanted[31:0] = {8'(coord[3]), 8'(coord[2]), 8'(coord[1]), 8'(coord[0])};
+        wanted[31:0] = packet.phits[0][31:0];
         wanted[41:32] = 10'd2;
         wanted[42] = 1'b1;
         wanted[61:48] = packet.phits[0][61:48];
@@ -546,7 +579,8 @@ package rtr_ref_model_pkg;
     endfunction
 
     // Expect a reply to a read command
-    function void expect_reply(input int address, input logic [31:0] data, input logic [31:0] mask);
+    function void expect_reply(input int address, input logic [31:0] head_coord, input logic [31:0] data,
+                               input logic [31:0] mask);
       rtr_packet packet;
       payload_t word;
       packet = new();
@@ -559,6 +593,7 @@ package rtr_ref_model_pkg;
       packet.out_port = NODE;
       packet.out_vc = 0;
       word = '0;
+      word[31:0] = head_coord;
       word[61:48] = 14'(address);
       word[95:64] = data;
       packet.phits.push_back(word);
@@ -703,7 +738,7 @@ package rtr_ref_model_pkg;
           end
         end
       endcase
-      expect_reply(address, data, mask);
+      expect_reply(address, {8'(coord[3]), 8'(coord[2]), 8'(coord[1]), 8'(coord[0])}, data, mask);
     endfunction
 
     // Swap the schedule halves as the router does at the frame start after a commit

@@ -13,7 +13,6 @@ package rtr_tb_pkg;
 
   // Buffers
   localparam int LINK_BUFFER = 128;
-  localparam int NODE_BUFFER = 8 + 2 * NUM_VC > 16 ? 8 + 2 * NUM_VC : 16;
   localparam int PRIVATE_ENTRIES = 2;
 
   // Phit fields

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Defect runs outside the sign-off list
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/defects
+mkdir -p "$out/logs"
+passed=0
+failed=0
+failures=()
+
+fail() {
+  echo "FAIL defects: $*"
+  exit 1
+}
+
+# Run one bench run and keep its verdict
+run() {
+  local bench=$1 name=$2
+  shift 2
+  if tests/bench/run.sh "$bench" "$out/logs/$name.log" "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    grep -m 3 'BENCH ERROR' "$out/logs/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# Build the top bench at the built NUM_VC and the partition bench
+tests/bench/build.sh rtl "$out/top" || fail "the top bench did not build"
+tests/defects/build_link.sh rtl "$out/link" || fail "the partition bench did not build"
+
+# Run the top bench's cut, credit, configuration and slot runs
+for test in input_cuts cut_twice turn_back waiting_channel waiting_output node_stream reply_coord \
+  node_markers reset_align; do
+  run "$out/top/obj/bench" "$test" +test=$test
+done
+
+# Run the partition bench's route run
+run "$out/link/obj/bench" route_write +test=route_write
+
+# Run the node stream on copies of the RTL at NUM_VC 4 and 6
+for num_vc in 4 6; do
+  copy=$out/num_vc_$num_vc
+  rm -rf "$copy/rtl"
+  mkdir -p "$copy"
+  cp -r rtl "$copy/rtl"
+  sed -i -E "s/^( *localparam int NUM_VC = )[0-9]+;/\1$num_vc;/" "$copy/rtl/rtr_pkg.sv"
+  grep -q "localparam int NUM_VC = $num_vc;" "$copy/rtl/rtr_pkg.sv" || fail "NUM_VC $num_vc was not set in the copy"
+  tests/bench/build.sh "$copy/rtl" "$copy" || fail "the bench at NUM_VC $num_vc did not build"
+  run "$copy/obj/bench" "node_stream_num_vc_$num_vc" +test=node_stream
+done
+
+echo "defects: $passed passed, $failed failed"
+(( failed == 0 )) || fail "${failures[*]}; logs in $out/logs"
+echo "PASS defects"
