@@ -400,10 +400,13 @@ A port returns one credit for each phit that leaves its input buffer, in the cre
 going the other way, never more than 4 cycles after the phit left the buffer. A credit always takes the
 credit field before a frame marker does.
 
-The sender keeps occ(v), its count of phits sent on channel v minus credits received for it. It may
-send on v when occ(v) < 2, or when the shared part in use, the sum over all channels of
-max(0, occ(c) - 2), is below 128 - 2 ``NUM_VC``. The node port follows the same rule in both
-directions with max(16, 8 + 2 ``NUM_VC``) entries in place of 128, which is 16 at the ``NUM_VC`` of 2
+The sender keeps occ(v), its count of phits sent on channel v minus credits received for it, and
+recent(v), whether a credit for v has arrived in the last 128 cycles. It may send on v when occ(v) < 2,
+or when the shared part in use, the sum over all channels of max(0, occ(c) - 2), is below
+128 - 2 ``NUM_VC`` and v either holds fewer than 8 shared entries (occ(v) - 2 < 8) or recent(v) holds.
+A channel whose packet cannot move therefore holds at most 10 entries. The receiver's buffer takes
+every phit that the first two conditions allow. The node port follows the same rule in both
+directions with max(16, 10 + 2 ``NUM_VC``) entries in place of 128, which is 16 at the ``NUM_VC`` of 2
 that is built. The router credits the node's injection pool toward the node, and the node must credit
 its own receive buffer to the router as the same number of entries with two private per channel.
 
@@ -413,7 +416,8 @@ Routing
 COORD holds this router's coordinates and RING the ring size k of each dimension, 8 bits each, x in the
 low byte. A dimension with k of 0 or 1 is absent, and its coordinate is not compared. A head routes in
 the first dimension d, in the order x, y, z, t, whose destination differs from COORD. If there is none,
-it goes to the node port. Otherwise plus = (dest - own) mod k and minus = k - plus, and the packet goes
+it goes to the node port. A head whose route leads back out of the link it arrived on is discarded
+through its tail, and its credits return. Otherwise plus = (dest - own) mod k and minus = k - plus, and the packet goes
 plus when plus is not above minus. A hop takes the wrap link when it goes plus from own = k - 1 or
 minus from own = 0.
 
@@ -493,7 +497,7 @@ Every packet with the configuration flag that reaches the node output goes to th
 the node, except the decoder's own replies. The decoder returns a node-output credit for every phit it
 takes. It applies the packet's commands in order, and only if the tail's CRC passes. A packet that
 fails its CRC, or that is longer than four phits, is discarded and counted in 0x0008. The decoder holds
-as many phits as the node port's buffer, max(16, 8 + 2 ``NUM_VC``), and they are charged to the node
+as many phits as the node port's buffer, max(16, 10 + 2 ``NUM_VC``), and they are charged to the node
 output's credits, so it cannot overflow.
 
 Each read command produces one reply packet on the node output, on channel 0, with the configuration
@@ -731,14 +735,20 @@ Where requests meet
        packet from that input sends a bad tail in place of the first granted phit that does not
        arrive, and nothing for the channel's later grants. No phit is repeated and no phit of another
        input is sent in its place. Toward a link the bad tail carries an inverted CRC, and toward the
-       node an all-zero payload. If the missing phit is the head, nothing is sent.
+       node an all-zero payload. If the missing phit is the head, nothing is sent. A granted phit that
+       is not sent takes no credit from the output.
+   * - a head routed back out of the link it arrived on
+     - The packet is discarded through its tail and its credits return, as for a packet whose output
+       link goes down. The channel then serves its next packet. Such heads follow a COORD or RING write
+       with packets in flight, or a neighbour whose settings differ.
    * - a training idle of an older training against the current one
      - An idle whose echo differs from the port's epoch never moves the port to the second stage or
        up, so stale second-stage idles still on the wire are ignored.
    * - grants against an output link that goes down
      - Phits already granted to that output are not sent. Each input channel whose packet was going there
        discards the rest of it through its tail, and its credits return. Packets that had not started
-       wait until the link is up again.
+       wait until the link is up again, and the first packet granted to a channel after the training is
+       sent whole.
 
 
 Reset at the pins

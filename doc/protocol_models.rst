@@ -30,7 +30,7 @@ Link model
    * - epoch
      - 4 bits, as in the design
 
-Routers 0 and 1 inject a packet at the node. The packet of router 0 passes through router 1 on channel 0 and the packet of router 1 takes the wrap link on the dateline channel, so both cross link 1. Routing, the dateline channel and the credit rule follow Interface_, sections "Routing" and "Credits".
+Routers 0 and 1 inject a packet at the node. The packet of router 0 passes through router 1 on channel 0 and the packet of router 1 takes the wrap link on the dateline channel, so both cross link 1. Routing, the dateline channel and the credit rule follow Interface_, sections "Routing" and "Credits", except that the models' buffers are too small for the rule's hold on a waiting channel (8 shared entries without a credit in 128 cycles), which they leave out. That hold only withholds sends that the models allow. Neither model has the credit return of a granted phit that the crossbar does not send, the crossbar's clear of its closed channels when an output trains, or the discard of a head routed back out of its own link; these are covered by the bench runs input_cuts, cut_twice and turn_back, and the models have not been run again since they were added to the design.
 
 The model contains:
 

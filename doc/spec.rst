@@ -40,7 +40,9 @@ the node's check exactly as it failed the partition's.
 
 Each input buffer is a pool of 128 entries in which every channel has two private entries and shares
 the rest. The sender mirrors the receiver's occupancy per channel from the phits it sent and the
-credits that came back, so it knows when a channel may use the shared part. One credit returns for
+credits that came back, so it knows when a channel may use the shared part. A channel that has had no
+credit for 128 cycles holds at most 8 shared entries, so a packet that cannot move leaves the rest of
+the pool to the channels that can. One credit returns for
 each phit read from the buffer, in the credit field of any phit going the other way. A phit that
 arrives for a full buffer is dropped and counted, and the link trains again.
 
@@ -104,7 +106,8 @@ Training
 
 A link trains after any reset at either end. While it trains, a port sends training idles, drops
 everything it receives, and flushes its buffer, lists and credit state for that link. The spine
-releases every output channel toward the link and clears its counts for the link's input. Both ends
+releases every output channel toward the link, in the allocator and in the crossbar alike, and clears
+its counts for the link's input. Both ends
 come out of training with empty buffers and full credits.
 
 A port starts training in these cases:
@@ -143,6 +146,9 @@ so no phit is repeated and no phit of another input appears in the packet. Towar
 leaves with an inverted CRC. Toward the node the close tail carries an all-zero payload, so its CRC
 field is zero, and the node also sees that the packet is shorter than its head's length. If the
 missing phit was the head, nothing is sent at all, because the packet never started at that output.
+A granted phit that is not sent returns its credit to the output's mirror, and the bad tail keeps the
+credit of the grant it replaces, so the output channel keeps its whole capacity after any number of
+cuts.
 
 When an output link trains, every input channel whose packet was going to it enters a discard state.
 The spine grants the packet's remaining phits through its tail with drop set, which frees their
@@ -255,7 +261,8 @@ Units and pipeline
        close when a link trains
    * - rtr_spine
      - ``rtr_spine_xbar_row``
-     - output multiplexers and S1 registers of one partition row, reserved conflicts
+     - output multiplexers and S1 registers of one partition row, reserved conflicts, credit returns for
+       granted phits that are not sent
    * - rtr_spine
      - ``rtr_spine_node``
      - node pin registers, injection pool in flip-flops, reserved delay line, ejection stage,
@@ -340,8 +347,9 @@ Input buffer and PHY latency
 
 A single channel must run at one phit per cycle, as every packet on a wrap link does, so its credit
 round trip must fit in what one channel can hold. A channel can hold its own two private entries and
-the whole shared pool, C = 128 - 2 (``NUM_VC`` - 1) entries. The round trip runs from the grant that
-charges an entry in the sender's mirror to the grant that reuses the returned credit.
+the whole shared pool, C = 128 - 2 (``NUM_VC`` - 1) entries, while its credits come back. The round
+trip runs from the grant that charges an entry in the sender's mirror to the grant that reuses the
+returned credit.
 
 .. list-table::
    :header-rows: 1
@@ -401,12 +409,20 @@ receive pin register, so a direct wire counts 1. The links in the testbench run 
 the bound of the built design. The two estimated steps come from the RTL's pipeline, and you update
 this table when they are measured.
 
+A channel holds more than 10 entries only while its credits come back (Interface_, section
+"Credits"). A stream that starts on an idle channel therefore sends 10 phits, waits one round trip
+for its first credit, and then runs at one phit per cycle. While other channels each hold up to 10
+entries because their packets wait, a moving channel keeps 128 - 10 (``NUM_VC`` - 1) entries, which
+covers the round trip up to L = 33 at ``NUM_VC`` 2 and L = 13 at ``NUM_VC`` 6.
+
 The node port is credited the same way in each direction, the router's injection pool toward the node
-and the node's receive buffer toward the router. Both hold max(16, 8 + 2 ``NUM_VC``) entries, which is
-16 up to ``NUM_VC`` 4 and 20 at ``NUM_VC`` 6. One channel then gets at least 10 entries (14 at
-``NUM_VC`` 2) against a node round trip of about 10 cycles, which includes the spine's input register
-on the credit and arrival paths. If the node's own latency makes the round trip longer than a
-channel's entries, the node must spread a stream over two channels to keep one phit per cycle.
+and the node's receive buffer toward the router. Both hold max(16, 10 + 2 ``NUM_VC``) entries, which is
+16 up to ``NUM_VC`` 3, 18 at 4 and 22 at 6. One channel then gets at least 12 entries (14 at
+``NUM_VC`` 2) against a node round trip of 11 cycles with a node that returns each credit in the cycle
+after its phit: the grant, 7 cycles to ``node_out_phit``, the node's credit on the pins a cycle later,
+the node pin register, the spine's input register, and the mirror's free bits registered for the next
+grant. If the node's own latency makes the round trip longer than a channel's entries, the node must
+spread a stream over two channels to keep one phit per cycle.
 
 Latency model and slot table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1036,7 +1052,8 @@ when their run is made.
      - the partition and spine RTL, in "Input buffer and PHY latency"
    * - node round trip
      - 10 cycles
-     - the node port RTL and the node's own latency
+     - 11 cycles, measured with a node that returns each credit one cycle after its phit (bench run
+       node_stream)
 
 .. _Interface: interface.html
 .. _Integration notes: integration.html

@@ -27,7 +27,11 @@ package rtr_pkg;
   localparam int BUF_ENTRIES = 128;
   localparam int BUF_PTR_W = 7;
   localparam int PRIVATE_ENTRIES = 2;
-  localparam int NODE_POOL = (8 + 2 * NUM_VC > 16) ? 8 + 2 * NUM_VC : 16;
+  localparam int NODE_POOL = (10 + 2 * NUM_VC > 16) ? 10 + 2 * NUM_VC : 16;
+
+  // Sender's hold on the shared part
+  localparam int RECENT_CREDIT_CYCLES = 128;
+  localparam int WAITING_SHARED_ENTRIES = 8;
 
   // Slot table
   localparam int SLOT_W = 8;

@@ -128,6 +128,8 @@ module rtr_spine
   logic [NUM_PORTS-1:0] xbar_head;
   logic [NUM_PORTS-1:0] xbar_tail;
   logic [NUM_PORTS-1:0] xbar_close;
+  logic [NUM_PORTS-1:0] xbar_clear;
+  logic [NUM_PORTS-1:0] xbar_refund;
 
   // P1 phits of every input
   logic [NUM_INPUTS-1:0][PHIT_W-1:0] in_phit;
@@ -337,6 +339,7 @@ module rtr_spine
     .credit_vc           (credit_vc),
     .decoder_credit_valid(decoder_credit_valid),
     .decoder_credit_vc   (decoder_credit_vc),
+    .xbar_refund         (xbar_refund),
     .grant_valid         (grant_valid),
     .grant_vc            (grant_vc),
     .grant_drop          (grant_drop),
@@ -344,7 +347,8 @@ module rtr_spine
     .xbar_vc             (xbar_vc),
     .xbar_head           (xbar_head),
     .xbar_tail           (xbar_tail),
-    .xbar_close          (xbar_close)
+    .xbar_close          (xbar_close),
+    .xbar_clear          (xbar_clear)
   );
 
   assign sp_grant_valid = grant_valid[NUM_LINKS-1:0];
@@ -369,8 +373,10 @@ module rtr_spine
       .xbar_head  (xbar_head[2 * row +: 2]),
       .xbar_tail  (xbar_tail[2 * row +: 2]),
       .xbar_close (xbar_close[2 * row +: 2]),
+      .xbar_clear (xbar_clear[2 * row +: 2]),
       .out_phit   (out_phit[2 * row +: 2]),
       .out_bad    (out_bad[2 * row +: 2]),
+      .refund     (xbar_refund[2 * row +: 2]),
       .resv_drops (resv_drops[2 * row +: 2])
     );
   end
@@ -392,8 +398,10 @@ module rtr_spine
     .xbar_head  (xbar_head[NODE_PORT +: 1]),
     .xbar_tail  (xbar_tail[NODE_PORT +: 1]),
     .xbar_close (xbar_close[NODE_PORT +: 1]),
+    .xbar_clear (xbar_clear[NODE_PORT +: 1]),
     .out_phit   (out_phit[NODE_PORT +: 1]),
     .out_bad    (out_bad[NODE_PORT +: 1]),
+    .refund     (xbar_refund[NODE_PORT +: 1]),
     .resv_drops (resv_drops[NODE_PORT +: 1])
   );
 

@@ -40,6 +40,9 @@ module rtr_spine_alloc
   input  logic decoder_credit_valid,
   input  logic [VC_W-1:0] decoder_credit_vc,
 
+  // Crossbar refunds
+  input  logic [NUM_PORTS-1:0] xbar_refund,
+
   // Grants
   output logic [NUM_INPUTS-1:0] grant_valid,
   output logic [NUM_INPUTS-1:0][VC_W-1:0] grant_vc,
@@ -50,7 +53,8 @@ module rtr_spine_alloc
   output logic [NUM_PORTS-1:0][VC_W-1:0] xbar_vc,
   output logic [NUM_PORTS-1:0] xbar_head,
   output logic [NUM_PORTS-1:0] xbar_tail,
-  output logic [NUM_PORTS-1:0] xbar_close
+  output logic [NUM_PORTS-1:0] xbar_close,
+  output logic [NUM_PORTS-1:0] xbar_clear
 );
 
 
@@ -60,6 +64,7 @@ module rtr_spine_alloc
   logic [NUM_INPUTS-1:0][NUM_VC-1:0] arrival;
   logic [NUM_INPUTS-1:0] arrival_tail;
   logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][NUM_PORTS-1:0] packet_port;
+  logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0] packet_illegal;
   logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][NUM_VC-1:0] packet_ovc;
   logic [NUM_INPUTS-1:0][2:0][NUM_VC-1:0][LEN_W-1:0] packet_len;
   logic [NUM_INPUTS-1:0] input_reserved;
@@ -68,6 +73,7 @@ module rtr_spine_alloc
   logic [NUM_PORTS-1:0][VC_W-1:0] returned_vc;
   logic decoder_returned_valid;
   logic [VC_W-1:0] decoder_returned_vc;
+  logic [NUM_PORTS-1:0] refunded;
 
   // Crossing wires
   logic [NUM_PORTS-1:0] mask_merged;
@@ -110,16 +116,28 @@ module rtr_spine_alloc
 
   // Decode a presented target
   // The port is one-hot and empty when the packet is absent or its target is illegal, so the loop
-  // reads readiness without a decoder.
-  function automatic logic [NUM_PORTS-1:0] target_port(input int index, input logic valid,
-                                                       input logic [PORT_W-1:0] port,
-                                                       input logic [VC_W-1:0] ovc);
+  // reads readiness without a decoder. A link's own output is illegal for its input.
+  function automatic logic target_legal(input int index, input logic [PORT_W-1:0] port,
+                                        input logic [VC_W-1:0] ovc);
     logic legal;
-    legal = valid && port < PORT_W'(NUM_PORTS) && ovc < VC_W'(NUM_VC);
+    legal = port < PORT_W'(NUM_PORTS) && ovc < VC_W'(NUM_VC);
     if (index < NUM_LINKS && port == PORT_W'(index)) begin
       legal = 1'b0;
     end
-    return legal ? NUM_PORTS'(1) << port : '0;
+    return legal;
+  endfunction
+
+  function automatic logic [NUM_PORTS-1:0] target_port(input int index, input logic valid,
+                                                       input logic [PORT_W-1:0] port,
+                                                       input logic [VC_W-1:0] ovc);
+    return valid && target_legal(index, port, ovc) ? NUM_PORTS'(1) << port : '0;
+  endfunction
+
+  // Flag a presented packet that no output may take, so that its input channel discards it
+  function automatic logic target_illegal(input int index, input logic valid,
+                                          input logic [PORT_W-1:0] port,
+                                          input logic [VC_W-1:0] ovc);
+    return valid && !target_legal(index, port, ovc);
   endfunction
 
   function automatic logic [NUM_VC-1:0] target_ovc(input logic [VC_W-1:0] ovc);
@@ -134,12 +152,16 @@ module rtr_spine_alloc
     arrival_tail <= arr_tail;
     returned_vc <= credit_vc;
     decoder_returned_vc <= decoder_credit_vc;
+    refunded <= xbar_refund;
     for (int i = 0; i < NUM_INPUTS; i++) begin
       for (int v = 0; v < NUM_VC; v++) begin
         arrival[i][v] <= arr_valid[i] && arr_vc[i] == VC_W'(v);
         packet_port[i][0][v] <= target_port(i, head_valid[i][v], head_port[i][v], head_ovc[i][v]);
         packet_port[i][1][v] <= target_port(i, next_valid[i][v], next_port[i][v], next_ovc[i][v]);
         packet_port[i][2][v] <= target_port(i, after_valid[i][v], after_port[i][v], after_ovc[i][v]);
+        packet_illegal[i][0][v] <= target_illegal(i, head_valid[i][v], head_port[i][v], head_ovc[i][v]);
+        packet_illegal[i][1][v] <= target_illegal(i, next_valid[i][v], next_port[i][v], next_ovc[i][v]);
+        packet_illegal[i][2][v] <= target_illegal(i, after_valid[i][v], after_port[i][v], after_ovc[i][v]);
         packet_ovc[i][0][v] <= target_ovc(head_ovc[i][v]);
         packet_ovc[i][1][v] <= target_ovc(next_ovc[i][v]);
         packet_ovc[i][2][v] <= target_ovc(after_ovc[i][v]);
@@ -179,12 +201,15 @@ module rtr_spine_alloc
       .arrival        (arrival[i][CHANNELS-1:0]),
       .arr_tail       (arrival_tail[i]),
       .head_port      (packet_port[i][0][CHANNELS-1:0]),
+      .head_illegal   (packet_illegal[i][0][CHANNELS-1:0]),
       .head_ovc       (packet_ovc[i][0][CHANNELS-1:0]),
       .head_len       (packet_len[i][0][CHANNELS-1:0]),
       .next_port      (packet_port[i][1][CHANNELS-1:0]),
+      .next_illegal   (packet_illegal[i][1][CHANNELS-1:0]),
       .next_ovc       (packet_ovc[i][1][CHANNELS-1:0]),
       .next_len       (packet_len[i][1][CHANNELS-1:0]),
       .after_port     (packet_port[i][2][CHANNELS-1:0]),
+      .after_illegal  (packet_illegal[i][2][CHANNELS-1:0]),
       .after_ovc      (packet_ovc[i][2][CHANNELS-1:0]),
       .after_len      (packet_len[i][2][CHANNELS-1:0]),
       .slot_in_resv   (input_reserved[i]),
@@ -233,6 +258,7 @@ module rtr_spine_alloc
       .credit_vc         (returned_vc[o]),
       .extra_credit_valid(extra_credit_valid),
       .extra_credit_vc   (extra_credit_vc),
+      .refund            (refunded[o]),
       .head_ready        (head_ready[o]),
       .body_ready        (body_ready[o]),
       .request           (port_request[o]),
@@ -245,7 +271,8 @@ module rtr_spine_alloc
       .xbar_vc           (xbar_vc[o]),
       .xbar_head         (xbar_head[o]),
       .xbar_tail         (xbar_tail[o]),
-      .xbar_close        (xbar_close[o])
+      .xbar_close        (xbar_close[o]),
+      .xbar_clear        (xbar_clear[o])
     );
   end
 

@@ -16,12 +16,15 @@ module rtr_spine_alloc_input
 
   // Presented packets
   input  logic [CHANNELS-1:0][NUM_PORTS-1:0] head_port,
+  input  logic [CHANNELS-1:0] head_illegal,
   input  logic [CHANNELS-1:0][NUM_VC-1:0] head_ovc,
   input  logic [CHANNELS-1:0][LEN_W-1:0] head_len,
   input  logic [CHANNELS-1:0][NUM_PORTS-1:0] next_port,
+  input  logic [CHANNELS-1:0] next_illegal,
   input  logic [CHANNELS-1:0][NUM_VC-1:0] next_ovc,
   input  logic [CHANNELS-1:0][LEN_W-1:0] next_len,
   input  logic [CHANNELS-1:0][NUM_PORTS-1:0] after_port,
+  input  logic [CHANNELS-1:0] after_illegal,
   input  logic [CHANNELS-1:0][NUM_VC-1:0] after_ovc,
   input  logic [CHANNELS-1:0][LEN_W-1:0] after_len,
   input  logic slot_in_resv,
@@ -66,6 +69,7 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0][LEN_W-1:0] present_len;
   logic [CHANNELS-1:0][NUM_PORTS-1:0] port_hot;
   logic [CHANNELS-1:0][NUM_VC-1:0] ovc_hot;
+  logic [CHANNELS-1:0] head_dropped;
   logic [CHANNELS-1:0] available;
   logic [CHANNELS-1:0] channel_drop;
   logic [CHANNELS-1:0] channel_request;
@@ -85,7 +89,8 @@ module rtr_spine_alloc_input
   logic [CHANNELS-1:0] last_take;
   logic [CHANNELS-1:0][COUNT_W-1:0] held;
   logic [CHANNELS-1:0][COUNT_W-1:0] count_next;
-  logic [CHANNELS-1:0] discard_next;
+  logic [CHANNELS-1:0] discard_kept;
+  logic [CHANNELS-1:0] discard_taken;
   logic [CHANNELS-1:0] tails_one;
   logic [CHANNELS-1:0] tails_two;
   logic [CHANNELS-1:0] filled_kept;
@@ -106,6 +111,7 @@ module rtr_spine_alloc_input
       logic [NUM_VC-1:0] body_ovc_hot;
       logic [NUM_PORTS-1:0] head_port_hot;
       logic [NUM_VC-1:0] head_ovc_hot;
+      logic [2:0] offer_illegal;
 
       // Skip the packets whose tails were granted in the last three cycles
       // The presentation reaches this register a cycle after the partition's, so up to two such tails
@@ -113,14 +119,19 @@ module rtr_spine_alloc_input
       skip = {skip_two[v], skip_one[v], skip_none[v]};
       offer_port_hot = {after_port[v], next_port[v], head_port[v]};
       offer_ovc_hot = {after_ovc[v], next_ovc[v], head_ovc[v]};
+      offer_illegal = {after_illegal[v], next_illegal[v], head_illegal[v]};
 
       // Select the presented packet by the skip
+      // A head with an illegal target has no port, so it never requests and is dropped instead.
       head_port_hot = '0;
       head_ovc_hot = '0;
+      head_dropped[v] = 1'b0;
       for (int s = 0; s < 3; s++) begin
         head_port_hot |= {NUM_PORTS{skip[s]}} & offer_port_hot[s];
         head_ovc_hot |= {NUM_VC{skip[s]}} & offer_ovc_hot[s];
+        head_dropped[v] |= skip[s] & offer_illegal[s];
       end
+      head_dropped[v] &= !in_packet[v];
 
       // Select the length by its own copy of the skip, to keep load off the route select
       case (skip_count[v])
@@ -149,11 +160,11 @@ module rtr_spine_alloc_input
       ovc_hot[v] = in_packet[v] ? body_ovc_hot : head_ovc_hot;
 
       available[v] = filled[v] && link_up && !slot_in_resv;
-      channel_drop[v] = available[v] & discard[v];
+      channel_drop[v] = available[v] & (discard[v] | head_dropped[v]);
       if (discard[v]) begin
         channel_request[v] = channel_drop[v];
       end else begin
-        channel_request[v] = available[v] & (in_packet[v] ? ready_body : ready_head);
+        channel_request[v] = channel_drop[v] | (available[v] & (in_packet[v] ? ready_body : ready_head));
       end
     end
   end
@@ -231,13 +242,9 @@ module rtr_spine_alloc_input
       tails_one[v] = tail_recent[v] ^ tail_older[v];
       tails_two[v] = tail_recent[v] & tail_older[v];
 
-      discard_next[v] = discard[v];
-      if (in_packet[v] && (route_port[v] & ~out_link_up) != '0) begin
-        discard_next[v] = 1'b1;
-      end
-      if (tail_grant[v]) begin
-        discard_next[v] = 1'b0;
-      end
+      // Discard the rest of a packet whose output went down, or of a dropped head, through its tail
+      discard_kept[v] = discard[v] | (in_packet[v] & ((route_port[v] & ~out_link_up) != '0));
+      discard_taken[v] = in_packet[v] ? discard_kept[v] & !last[v] : head_dropped[v];
     end
   end
 
@@ -259,12 +266,12 @@ module rtr_spine_alloc_input
       for (int v = 0; v < CHANNELS; v++) begin
         count[v] <= count_next[v];
         filled[v] <= channel_grant[v] ? filled_taken[v] : filled_kept[v];
+        discard[v] <= channel_grant[v] ? discard_taken[v] : discard_kept[v];
         if (channel_grant[v]) begin
           in_packet[v] <= !tail_grant[v];
         end
       end
       count_grant <= channel_grant;
-      discard <= discard_next;
       tail_recent <= tail_grant;
       tail_older <= tail_recent;
       // Count the tails of the last three cycles, the oldest leaving as the newest enters

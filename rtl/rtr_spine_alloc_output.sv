@@ -17,6 +17,7 @@ module rtr_spine_alloc_output
   input  logic [VC_W-1:0] credit_vc,
   input  logic extra_credit_valid,
   input  logic [VC_W-1:0] extra_credit_vc,
+  input  logic refund,
 
   // Output channel readiness
   output logic [NUM_VC-1:0] head_ready,
@@ -35,19 +36,28 @@ module rtr_spine_alloc_output
   output logic [VC_W-1:0] xbar_vc,
   output logic xbar_head,
   output logic xbar_tail,
-  output logic xbar_close
+  output logic xbar_close,
+  output logic xbar_clear
 );
 
   localparam int INDEX_W = $clog2(NUM_INPUTS);
   localparam int OCC_W = $clog2(CAPACITY + 1);
   localparam int SHARED = CAPACITY - PRIVATE_ENTRIES * NUM_VC;
   localparam int XBAR_DELAY = 3;
+  localparam int WAITING_LIMIT = PRIVATE_ENTRIES + WAITING_SHARED_ENTRIES;
+  localparam int RECENT_W = $clog2(RECENT_CREDIT_CYCLES + 1);
+
+  // The crossbar decides a refund at P1 and returns it through the row's register and the allocator's
+  // input register, so a refund names the grant made this many cycles earlier.
+  localparam int REFUND_DELAY = XBAR_DELAY + 3;
 
   // Mirror and ownership state
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy;
   logic [NUM_VC-1:0] occupancy_charge;
   logic [NUM_VC-1:0] private_free;
-  logic shared_free;
+  logic [NUM_VC-1:0] shared_free;
+  logic [NUM_VC-1:0][RECENT_W-1:0] recent_count;
+  logic [REFUND_DELAY-1:0][NUM_VC-1:0] charged;
   logic [NUM_VC-1:0] owned;
   logic [NUM_VC-1:0][INDEX_W-1:0] owner_input;
   logic [NUM_VC-1:0][VC_W-1:0] owner_channel;
@@ -57,11 +67,20 @@ module rtr_spine_alloc_output
   logic [VC_W-1:0] head_winner_channel;
 
   // Credit check
+  logic [NUM_VC-1:0] credited;
+  logic [NUM_VC-1:0] refunded;
   logic [NUM_VC-1:0][1:0] returned;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_held;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_kept;
   logic [NUM_VC-1:0] beyond_private;
   logic [OCC_W-1:0] shared_used;
+  logic pool_room;
+  logic pool_room_charged;
+  logic [NUM_VC-1:0] recent;
+  logic [NUM_VC-1:0] shared_allowed;
+  logic [NUM_VC-1:0] shared_allowed_charged;
+  logic [NUM_VC-1:0] shared_if_pool_charged;
+  logic [NUM_VC-1:0] shared_if_pool_kept;
   logic [NUM_VC-1:0] can_send;
   logic [NUM_VC-1:0] charge;
   logic charge_shared;
@@ -88,10 +107,11 @@ module rtr_spine_alloc_output
   logic [XBAR_DELAY-1:0] stage_head;
   logic [XBAR_DELAY-1:0] stage_tail;
   logic [XBAR_DELAY-1:0] stage_close;
+  logic [XBAR_DELAY-1:0] stage_clear;
 
   // Send on a free private entry or a free shared one
   // Both bits are registered from the next occupancy, so the loop reads them without arithmetic.
-  assign can_send = private_free | {NUM_VC{shared_free}};
+  assign can_send = private_free | shared_free;
 
   // Mark output channels that may take a phit this cycle
   assign open = link_up & !masked;
@@ -148,11 +168,18 @@ module rtr_spine_alloc_output
   end
 
   // Prepare both mirror values ahead of the late grant
-  // The shared pool holds what each channel has beyond its private entries.
+  // The shared pool holds what each channel has beyond its private entries. A refund returns the charge
+  // of a granted phit that the crossbar did not send.
   always_comb begin
     shared_used = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      returned[v] = 2'(credit_valid && credit_vc == VC_W'(v)) + 2'(extra_credit_valid && extra_credit_vc == VC_W'(v));
+      logic link_credit;
+      logic extra_credit;
+      link_credit = credit_valid && credit_vc == VC_W'(v);
+      extra_credit = extra_credit_valid && extra_credit_vc == VC_W'(v);
+      credited[v] = link_credit || extra_credit;
+      refunded[v] = refund && charged[REFUND_DELAY-1][v];
+      returned[v] = 2'(link_credit) + 2'(extra_credit) + 2'(refunded[v]);
       occupancy_held[v] = occupancy[v] + OCC_W'(occupancy_charge[v]);
       occupancy_kept[v] = occupancy_held[v] - OCC_W'(returned[v]);
       beyond_private[v] = occupancy_kept[v] >= OCC_W'(PRIVATE_ENTRIES);
@@ -164,21 +191,62 @@ module rtr_spine_alloc_output
     charge_shared = (charge & beyond_private) != '0;
   end
 
+  // Let a channel past its waiting share of the pool only while its credits flow
+  // Refunds do not count as credits here.
+  always_comb begin
+    pool_room = shared_used < OCC_W'(SHARED);
+    pool_room_charged = shared_used + OCC_W'(1) < OCC_W'(SHARED);
+    for (int v = 0; v < NUM_VC; v++) begin
+      recent[v] = credited[v] || recent_count[v] > RECENT_W'(1);
+      shared_allowed[v] = recent[v] || occupancy_kept[v] < OCC_W'(WAITING_LIMIT);
+      shared_allowed_charged[v] = recent[v] || occupancy_kept[v] < OCC_W'(WAITING_LIMIT - 1);
+      shared_if_pool_charged[v] = pool_room_charged && (charge[v] ? shared_allowed_charged[v] : shared_allowed[v]);
+      shared_if_pool_kept[v] = pool_room && (charge[v] ? shared_allowed_charged[v] : shared_allowed[v]);
+    end
+  end
+
   // Update mirrors
-  // The occupancy register takes each charge a cycle late, so only the two free bits wait for the grant.
+  // The occupancy register takes each charge a cycle late, so only the free bits wait for the grant. The
+  // grant's channel picks among values prepared for its own charge, and the pool's charge picks last.
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       occupancy <= '0;
       occupancy_charge <= '0;
       private_free <= '1;
-      shared_free <= 1'b1;
+      shared_free <= '1;
     end else begin
       occupancy <= occupancy_kept;
       occupancy_charge <= charge;
       for (int v = 0; v < NUM_VC; v++) begin
         private_free[v] <= charge[v] ? occupancy_kept[v] < OCC_W'(PRIVATE_ENTRIES - 1) : !beyond_private[v];
+        shared_free[v] <= charge_shared ? shared_if_pool_charged[v] : shared_if_pool_kept[v];
       end
-      shared_free <= charge_shared ? shared_used + OCC_W'(1) < OCC_W'(SHARED) : shared_used < OCC_W'(SHARED);
+    end
+  end
+
+  // Time the credits of each channel
+  // The count holds the cycles left in the window, and a channel is recent while it is not zero.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      recent_count <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (credited[v]) begin
+          recent_count[v] <= RECENT_W'(RECENT_CREDIT_CYCLES);
+        end else if (recent_count[v] != '0) begin
+          recent_count[v] <= recent_count[v] - RECENT_W'(1);
+        end
+      end
+    end
+  end
+
+  // Keep each charge until its refund is due
+  // The line clears with the mirror, so a refund for a grant made before the output trained is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      charged <= '0;
+    end else begin
+      charged <= {charged[REFUND_DELAY-2:0], charge};
     end
   end
 
@@ -224,20 +292,26 @@ module rtr_spine_alloc_output
   end
 
   // Delay the crossbar control to the P1 cycle of the granted phit
+  // A cycle of training travels with the grants, so the crossbar clears its closed channels after every
+  // grant made before the training and before any grant made after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_close <= '0;
+      stage_clear <= '0;
       xbar_select <= '0;
       xbar_close <= 1'b0;
+      xbar_clear <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[XBAR_DELAY-2:0], winner_valid};
       stage_close <= {stage_close[XBAR_DELAY-2:0], close_grant};
+      stage_clear <= {stage_clear[XBAR_DELAY-2:0], !link_up};
       xbar_select <= '0;
       if (stage_valid[XBAR_DELAY-1]) begin
         xbar_select <= NUM_INPUTS'(1) << stage_input[XBAR_DELAY-1];
       end
       xbar_close <= stage_close[XBAR_DELAY-1];
+      xbar_clear <= stage_clear[XBAR_DELAY-1];
     end
   end
 
@@ -254,6 +328,9 @@ module rtr_spine_alloc_output
   // Check grants against credits, ownership and masks
   logic owner_matches;
   logic [NUM_INPUTS:0] all_grants;
+  logic [REFUND_DELAY-1:0] grant_line;
+  logic [OCC_W-1:0] winner_occupancy;
+  logic winner_recent;
 
   always_comb begin
     owner_matches = 1'b0;
@@ -269,6 +346,24 @@ module rtr_spine_alloc_output
   end
 
   assign all_grants = {close_grant, grant};
+
+  // Follow each grant to the cycle of its refund
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_line <= '0;
+    end else begin
+      grant_line <= {grant_line[REFUND_DELAY-2:0], winner_valid || close_grant};
+    end
+  end
+
+  always_comb begin
+    winner_occupancy = '0;
+    winner_recent = 1'b0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      winner_occupancy |= {OCC_W{charge[v]}} & occupancy_held[v];
+      winner_recent |= charge[v] & (recent_count[v] != '0);
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -290,6 +385,10 @@ module rtr_spine_alloc_output
         else $error("output %0d channel %0d changed owner inside a packet", OUTPUT_ID, winner_ovc);
       assert (OUTPUT_ID >= NUM_LINKS || !grant[OUTPUT_ID % NUM_INPUTS])
         else $error("link %0d granted its own input", OUTPUT_ID);
+      assert (!(winner_valid || close_grant) || winner_occupancy < OCC_W'(WAITING_LIMIT) || winner_recent)
+        else $error("grant to output %0d past the waiting share without a recent credit", OUTPUT_ID);
+      assert (!refund || grant_line[REFUND_DELAY-1])
+        else $error("refund at output %0d for a cycle without a grant", OUTPUT_ID);
     end
   end
 

@@ -21,10 +21,14 @@ module rtr_spine_xbar_row
   input  logic [OUTPUTS-1:0] xbar_head,
   input  logic [OUTPUTS-1:0] xbar_tail,
   input  logic [OUTPUTS-1:0] xbar_close,
+  input  logic [OUTPUTS-1:0] xbar_clear,
 
   // S1 registers
   output logic [OUTPUTS-1:0][PHIT_W-1:0] out_phit,
   output logic [OUTPUTS-1:0] out_bad,
+
+  // Refunds of granted phits not sent
+  output logic [OUTPUTS-1:0] refund,
 
   // Reserved phits dropped per output
   output logic [OUTPUTS-1:0][3:0] resv_drops
@@ -54,6 +58,7 @@ module rtr_spine_xbar_row
     logic [NUM_VC-1:0] vc_hit;
     logic closed_hit;
     logic close_tail;
+    logic unsent;
     logic [7:0] next_control;
     logic next_bad;
     logic [NUM_VC-1:0] closed_next;
@@ -107,27 +112,36 @@ module rtr_spine_xbar_row
     // Add the close tail and track closed channels
     // The first granted phit that did not arrive (its input trains) becomes the bad close tail, and the
     // channel's later grants in flight send nothing until its tail grant or the allocator's close. A head
-    // that never left needs no close tail, as the packet has not started at this output.
+    // that never left needs no close tail, as the packet has not started at this output. Every grant or
+    // close that sends nothing is refunded, and the bad close tail keeps its credit. A training of the
+    // output clears the closed channels, as it clears the allocator's ownership.
     always_comb begin
       close_tail = 1'b0;
+      unsent = 1'b0;
       closed_next = closed[k];
       if (select_any) begin
         if (closed_hit) begin
+          unsent = 1'b1;
           if (xbar_tail[k]) begin
             closed_next &= ~vc_hit;
           end
         end else if (!selected_present) begin
           close_tail = !xbar_head[k];
+          unsent = xbar_head[k];
           if (!xbar_tail[k]) begin
             closed_next |= vc_hit;
           end
         end
       end else if (xbar_close[k]) begin
         if (closed_hit) begin
+          unsent = 1'b1;
           closed_next &= ~vc_hit;
         end else begin
           close_tail = 1'b1;
         end
+      end
+      if (xbar_clear[k]) begin
+        closed_next = '0;
       end
       next_control = selected_phit[7:0] | ({8{close_tail}} & {KIND_TAIL, xbar_vc[k], CREDIT_NONE});
       next_bad = close_tail || (!closed_hit && selected_bad);
@@ -148,11 +162,13 @@ module rtr_spine_xbar_row
         control[k] <= '0;
         out_bad[k] <= 1'b0;
         closed[k] <= '0;
+        refund[k] <= 1'b0;
         reserved_held <= '0;
       end else begin
         control[k] <= next_control;
         out_bad[k] <= next_bad;
         closed[k] <= closed_next;
+        refund[k] <= unsent;
         reserved_held <= reserved_hit;
       end
     end
@@ -171,6 +187,8 @@ module rtr_spine_xbar_row
         assert (!(!reserved_any && select_any && selected_present && !closed_hit)
                 || phit_kind(selected_phit) == (xbar_tail[k] ? KIND_TAIL : KIND_BODY))
           else $error("phit kind at output %0d differs from the grant", PORT);
+        assert (!xbar_clear[k] || !(select_any || xbar_close[k]))
+          else $error("grant at output %0d in a cycle of its training", PORT);
       end
     end
   end
