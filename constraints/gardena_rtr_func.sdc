@@ -44,14 +44,20 @@ set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
 
 # Reset pin
-# rst_n is asynchronous and reaches only the reference domain's reset synchronizer, which is bounded instead of timed.
+# rst_n is asynchronous. Besides the reference domain's reset synchronizer, it clears at once the core
+# domain's synchronizers and reset pipeline (28 flops), whose recovery and removal checks this replaces.
+# Each of them is released with D at 0, because the reference domain is still in reset, so a removal
+# miss only delays the release by a cycle. The bound keeps the assertion short.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # PLL lock
-# LOCK is asynchronous to both clocks and enters the reference domain through a synchronizer, which is bounded instead of timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/LOCK]
-set_false_path -hold -from [get_pins u_pll/LOCK]
+# LOCK is asynchronous to both clocks and enters the reference domain through a synchronizer. The
+# PLL's Liberty view gives it no timing arc, so an arrival at the reference clock's edge starts the
+# path, which is bounded to one core period to the synchronizer's first stage and not timed for hold.
+set_input_delay 0 -clock clk_ref [get_pins u_pll/LOCK]
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/LOCK]
+set_false_path -hold -through [get_pins u_pll/LOCK]
 
 # Scan ports
 # scan_in reaches only scan multiplexers, which scan_en holds on the functional input in this mode.

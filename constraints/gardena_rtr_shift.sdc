@@ -31,11 +31,17 @@ set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Reset pin
-# rst_n is asynchronous. In test mode it passes the bypassed synchronizers into the reset pipelines, which is bounded instead of timed.
+# rst_n is asynchronous. In test mode it passes the bypassed synchronizers into the reset pipelines'
+# D inputs, and it clears at once the core domain's synchronizers and reset pipeline (28 flops), whose
+# recovery and removal checks this replaces. Their D inputs are at 0 or rise with the release, so a
+# removal miss only delays the release by a cycle. The bound keeps both paths short.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # PLL lock
-# LOCK is asynchronous and enters the reference domain, now clocked by the test clock, through a synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/LOCK]
-set_false_path -hold -from [get_pins u_pll/LOCK]
+# LOCK is asynchronous and enters the reference domain, now clocked by the test clock, through a
+# synchronizer. The PLL's Liberty view gives it no timing arc, so an arrival at the test clock's edge
+# starts the path, which is bounded to one core period and not timed for hold.
+set_input_delay 0 -clock clk_test [get_pins u_pll/LOCK]
+set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/LOCK]
+set_false_path -hold -through [get_pins u_pll/LOCK]
