@@ -22,29 +22,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization
-# Taps are estimated at one per 25 um of row plus one at each end; the aspect
-# ratio of the first estimate (110 x 96 um) is kept.
-set aspect [expr {110.0 / 96.0}]
-set tap_area [expr {0.108 * $row_height}]
-set core_height 96.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {$aspect * $core_height}]
-  set taps [expr {($core_height / $row_height) * ($core_width / 25.0 + 2.0)}]
-  set needed [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
-  set core_height [expr {sqrt($needed / $aspect)}]
-}
-set core_width [expr {$aspect * $core_height}]
-
-# Snap the core to whole rows and to a grid that keeps macro pins on track
-# 0.432 um is the least common multiple of the site width and the M1, M3 and M5 pitches.
+# Take the outline frozen with the RTL
+# It was sized for the target utilization on the netlist of the freeze (b8fbfab). The mends since then
+# add about 200 cells and keep it, since the top's die is built around it.
 set core_margin 1.08
-set core_width [expr {[snap [expr {$core_width + 0.431}] 0.432]}]
-set core_height [expr {[snap [expr {$core_height + 0.539}] 0.54]}]
+set core_width 108.864
+set core_height 95.040
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, taps about %.0f x %.4f um2" $cell_area $macro_area $taps $tap_area]
-puts [format "outline: (cells + macros + taps) / %.2f = %.1f um2 core at aspect %.3f" $target_utilization $needed $aspect]
+puts [format "outline: cells %.1f um2, macros %.1f um2, %.1f%% of the core before taps" $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \

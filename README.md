@@ -171,7 +171,7 @@ in `tests/ir_check_test.sh`.
 | `make handoff` | the hand-off views of both levels with their read-back checks and a manifest (`make handoff-test` shows the read-back failing on bad views) |
 | `make model` | the Murphi models of the link protocol and the allocation pipeline |
 | `make num-vc`, `make align-links` | every bench run on a copy of the RTL at `NUM_VC` 6, and the alignment runs with each link named in turn (`+named=LINK`) |
-| `make signoff` | both levels to GDS, the sign-off command at each level and every check above (hours); the partition is built at 8 threads and the top at 14 (`LINK_THREADS`, `TOP_THREADS`), the counts of their recorded runs, since a placement or route repeats exactly only at the same count |
+| `make signoff` | both levels to GDS, the sign-off command at each level and every check above (hours); the partition is built at 8 threads and the top at 10 (`LINK_THREADS`, `TOP_THREADS`), the counts of their recorded runs, since a placement or route repeats exactly only at the same count |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
 `.ci/run` took 34 minutes on 3 threads, with an empty `HOME`, in a clean clone of f361c5c, beside
