@@ -58,6 +58,17 @@ cells from an output's masked_reg to an input's state. Closing it needs a change
 RTL, each channel's next request prepared for both outcomes of its own grant as its next states
 already are (record r04), with record r35 as its reason; it is not made yet.
 
+Two RTL changes have been made since the freeze, each with failing bench runs as its reason, and
+both levels are being laid out again on them (runs r36 and r37). 5c50e4d routes every head from one
+cycle's COORD and RING, keeps a read reply's COORD from the read, and mends the slot phase after a
+core reset (runs `route_write`, `reply_coord`, `node_markers` and `reset_align`). 83a289f returns the
+credit of a granted phit that the crossbar does not send, clears the crossbar's closed channels when
+an output trains, discards a head routed back out of its own link, holds a waiting channel to 10
+entries under the credit rule of the interface's "Credits" section, and sizes the node pool for the
+11-cycle node round trip (runs `input_cuts`, `cut_twice`, `turn_back`, `waiting_output` and
+`node_stream`). They add about 200 cells to each partition, which keeps its frozen outline
+(89e498a). The allocator's loop was not restructured.
+
 ## Targets and results
 
 | target | required | measured | run |
@@ -111,6 +122,23 @@ Its two runs take well under a second together.
 |---|---|
 | `credits` | 60 credits for absent channels (codes 3 to 6 at `NUM_VC` 2) among the credits for 84 phits sent on channels 0 and 1. No credit for a channel at or above `NUM_VC` reaches `sp_credit_valid`, every other credit does, and the link stays up |
 | `named_hold` | the named link stays in its first stage for 400 cycles with `sp_retrain` low after the first reset and again after a core reset alone, then comes up one epoch later once `sp_retrain` has been asserted |
+
+Runs outside the sign-off list cover defects found after the freeze. `make defects` (in CI) builds
+both benches, runs these, and runs `node_stream` again on copies of the RTL at `NUM_VC` 4 and 6. Each
+run failed on the RTL before its mend (commits 5c50e4d and 83a289f) and passes on it.
+
+| run | bench | what it covers |
+|---|---|---|
+| `input_cuts` | top | 75 node-bound packets cut by yn training 1 to 25 cycles after their heads, each followed by a node-to-node packet on channel 0 and at the end a configuration read, so that no cut may cost the node output a credit |
+| `cut_twice` | top | a 60-phit packet cut at xp and then at xn, with the two PHY latencies apart, then an 8-phit packet on the same channel, which must arrive whole |
+| `turn_back` | top | a head routed back out of its own link on each of the eight links, discarded through its tail with its credits back, and the next packet on the channel delivered |
+| `waiting_channel` | top | 300-phit packets on yp channels 0 and 1 for one node channel at L = 34, all 600 phits within 957 cycles with the peer sending by the credit rule |
+| `waiting_output` | top | the router sending on xp with the peer's channel 1 blocked, which may hold no more than 10 entries, while channel 0 keeps one phit per cycle |
+| `node_stream` | top | two 1,000-phit packets to one node channel with the node's credit one cycle after each phit, one phit per cycle after the first 200 |
+| `reply_coord` | top | a read of COORD before and after a COORD write in one packet, and a read of ID before one, each reply's tail CRC matching its head as sent |
+| `node_markers` | top | after power-up and a core reset, frame markers on `node_out_phit` only in the cycles of the links' markers |
+| `reset_align` | top | links at every delay from 0 to the frame length less one after a core reset, with 16-, 8- and 12-slot frames, each aligned at its delay |
+| `route_write` | partition | heads swept over the cycles around COORD and RING writes, each routed wholly by the old values or the new |
 
 The reserved bound (7 cycles from the alignment buffer to the transmit pin) and the credit bound (4
 cycles from the buffer read) are assertions on the ports in every run. The bench judges the pins from
@@ -170,6 +198,7 @@ in `tests/ir_check_test.sh`.
 | `make clock-image LEVEL=... STAGE=5_cts` | a picture of a level's clock tree |
 | `make handoff` | the hand-off views of both levels with their read-back checks and a manifest (`make handoff-test` shows the read-back failing on bad views) |
 | `make model` | the Murphi models of the link protocol and the allocation pipeline |
+| `make defects` | the defect runs of both benches, with `node_stream` also at `NUM_VC` 4 and 6 |
 | `make num-vc`, `make align-links` | every bench run on a copy of the RTL at `NUM_VC` 6, and the alignment runs with each link named in turn (`+named=LINK`) |
 | `make signoff` | both levels to GDS, the sign-off command at each level and every check above (hours); the partition is built at 8 threads and the top at 10 (`LINK_THREADS`, `TOP_THREADS`), the counts of their recorded runs, since a placement or route repeats exactly only at the same count |
 
