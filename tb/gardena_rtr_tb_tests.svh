@@ -545,20 +545,45 @@
       read_together(addresses, "two reads in one packet");
     end
 
-    // Fill the xp peer on one channel while its credits come back
-    // The peer frees an entry every fourth cycle, so the channel keeps a recent credit and may take the whole
-    // shared part. The peer then stops freeing, and once the credits on their way are used the router holds its
-    // two private entries and the whole shared part of the peer's buffer.
-    bench_log::note("filling the xp output on one channel, with a credit every fourth cycle");
-    peers[0].drain_period = 4;
-    neighbour(0, dest);
-    send(packet_to(1, 0, dest, 500, 0));
+    // Fill every link's peer on one channel while its credits come back
+    // Each peer frees an entry every fourth cycle, so the channel keeps a recent credit and may take the whole
+    // shared part. The peers then stop freeing, and once the credits on their way are used the router holds the
+    // channel's two private entries and the whole shared part of each peer's buffer. Each output is fed from the
+    // other link of its dimension.
+    bench_log::note("filling every link output on one channel, with a credit every fourth cycle");
+    for (int link = 0; link < LINKS; link++) begin
+      peers[link].drain_period = 4;
+      neighbour(link, dest);
+      send(packet_to(link ^ 1, 0, dest, 500, 0));
+    end
     cycles(600);
-    peers[0].drain_period = 1000000;
+    for (int link = 0; link < LINKS; link++) begin
+      peers[link].drain_period = 1000000;
+    end
     cycles(200);
-    check_filled(0, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1), "xp output with its credits coming back");
-    peers[0].drain_period = 1;
+    for (int link = 0; link < LINKS; link++) begin
+      check_filled(link, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1),
+                   $sformatf("%s output with its credits coming back", port_name(link)));
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      peers[link].drain_period = 1;
+    end
     drain(3000);
+
+    // Let every peer free its buffer and every channel's last credit age out of the rule's window
+    // A credit reaches the router's mirror within a PHY latency and 40 cycles of the pipelines after it is sent.
+    for (int waited = 0; waited < 1000; waited++) begin
+      int held;
+      held = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        held += peer_held(link);
+      end
+      if (held == 0) begin
+        break;
+      end
+      cycles(1);
+    end
+    cycles(RECENT_CYCLES + PHY_LATENCY + 40);
 
     // Fill the tp output and input buffers
     // The tp and zn peers free nothing, so every channel that the router sends on there gets its two private
