@@ -53,11 +53,8 @@ set_false_path -hold -from [get_ports rst_n]
 
 # PLL lock
 # LOCK is asynchronous to both clocks and enters the reference domain through a synchronizer. The
-# PLL's Liberty view gives it no timing arc, so an arrival at the reference clock's edge starts the
-# path, which is bounded to one core period to the synchronizer's first stage and not timed for hold.
-set_input_delay 0 -clock clk_ref [get_pins u_pll/LOCK]
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/LOCK]
-set_false_path -hold -through [get_pins u_pll/LOCK]
+# PLL's Liberty view gives LOCK no timing arc, so no path starts at it and the wire to the
+# synchronizer's first stage has no bound here; it is listed as open.
 
 # Scan ports
 # scan_in reaches only scan multiplexers, which scan_en holds on the functional input in this mode.

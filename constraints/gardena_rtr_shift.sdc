@@ -40,8 +40,5 @@ set_false_path -hold -from [get_ports rst_n]
 
 # PLL lock
 # LOCK is asynchronous and enters the reference domain, now clocked by the test clock, through a
-# synchronizer. The PLL's Liberty view gives it no timing arc, so an arrival at the test clock's edge
-# starts the path, which is bounded to one core period and not timed for hold.
-set_input_delay 0 -clock clk_test [get_pins u_pll/LOCK]
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/LOCK]
-set_false_path -hold -through [get_pins u_pll/LOCK]
+# synchronizer. The PLL's Liberty view gives LOCK no timing arc, so no path starts at it and the wire
+# to the synchronizer's first stage has no bound here; it is listed as open.

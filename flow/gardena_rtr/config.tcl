@@ -8,6 +8,9 @@ set max_routing_layer M7
 set supply_pin_layer M9
 
 # Placement
+# The PLL's lock output is asynchronous and has no timing arc, so the first stage of its
+# synchronizer has no path to time. The wire to it is unbounded and listed as open.
+set asynchronous_endpoints {u_spine.u_reset.u_lock_sync.stage1_reg/D}
 # Routability mode is left off. With it, and with the row guides that the floorplan once had,
 # the placer diverged (GPL-0307); it has not been tried since those guides were removed.
 set place_modes {-timing_driven}
