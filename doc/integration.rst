@@ -210,6 +210,11 @@ section "Resets").
 In ``test_mode`` the sequencer takes ``LOCK`` as present and forces bypass, so ``test_clk`` clocks the
 whole router.
 
+The wire from the PLL's ``LOCK`` to the first stage of its synchronizer has no timing bound. The PLL's
+Liberty view gives ``LOCK`` no timing arc, so no path starts at it, and the wire is listed as open in
+``signoff/pending``. ``LOCK`` must stay high for 16 reference cycles before the sequencer acts on it,
+so only a wire delay of a reference period or more would matter.
+
 Resets
 ------
 
