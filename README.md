@@ -145,10 +145,11 @@ cycles from the buffer read) are assertions on the ports in every run. The bench
 the second core clock edge after `rst_n` falls and writes every slot-table word before a commit, so
 that the gate-level runs may start from any flop and SRAM state; all 24 passed on the partition in
 sign-off run r13. The mutant draws catch 30 of 30 and 17 of 20 in `rtr_link` with the partition bench
-(28 of 30 and 17 of 20 by the top-level bench alone, the figure that binds at a release), and 26 of 30
-and 19 of 20 in `gardena_rtr` (`signoff run --only design,bench,mutants` on the frozen RTL). Coverage is
-98.8% of lines and 97.6% of branches in `rtr_link`, and 99.1% of lines and 97.8% of branches in
-`gardena_rtr` (`signoff run --only coverage` at 3fd9da8); it
+(28 of 30 and 17 of 20 by the top-level bench alone, the figure that binds at a release; sign-off run
+r36), and 26 of 30 and 18 of 20 in `gardena_rtr` (`signoff run --only lock,design,bench,mutants` at
+46f12d7). Coverage is 98.8% of lines and 97.6% of branches in `rtr_link`
+(sign-off run r36), and 99.1% of lines and 97.7% of branches in `gardena_rtr` (`signoff run --only
+coverage` in CI at 89e498a); it
 runs in CI. The bench does not exercise scan
 shift or `test_mode`; the scan shift simulation (`make scan-sim`) shifts a pattern through every
 chain of the final netlist instead, and passed on the routed partition (r09).
@@ -159,10 +160,12 @@ Mutants that survive, and why:
 |---|---|---|
 | `rtr_link` | 94, alignment prime count | the port starts to read its alignment buffer 14 cycles after a core reset ends instead of 16. With D at most 10 every entry it then reads was written after the reset, so only the echo of a training idle in those two cycles differs, and the specification does not say from which cycle after a core reset a port takes its peer's idles |
 | `rtr_link` | 96, 107, P1 loads and drop grants | change only P1 contents that the spine never forwards |
-| `gardena_rtr` | 2, reply spacing | changes only the gap between reply packets, which the specification leaves free |
-| `gardena_rtr` | 4, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
+| `gardena_rtr` | 3, reply spacing | the reply source never presents a second reply packet ahead, which changes only the gap between reply packets, which the specification leaves free |
+| `gardena_rtr` | 5, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
 | `gardena_rtr` | 16, counter clear address | adds a clear at a local address that the global map cannot reach |
 | `gardena_rtr` | 20, SRAM write clock inverted | the write lands half a cycle later with the same values in a zero-delay simulation |
+| `gardena_rtr` | 107 (control), node output's refund line cleared | the node output takes no refund, so each cut packet toward the node keeps its charges. The sign-off runs cut too few such packets to use up a node channel's credits; the defect run `input_cuts`, outside the sign-off list, catches it |
+| `gardena_rtr` | 93 (control), adoption flag | the same class as mutant 92 below |
 | `gardena_rtr` | 92, named link `tp` after a core reset | the mutant starts `tp` as if its phase were already adopted. A link is named only while PHASE is enabled, and the spine then raises `sp_retrain` in the first cycle after every core reset, so it reaches `tp` within 4 cycles, long before the 8-cycle settle and 16-cycle flush could let `tp` leave its first stage. The partition bench's `named_hold` run checks the rule at the partition's pins |
 
 Counter saturation (mutant 111) is caught by a second count. Saturation at 2^32 events is not
