@@ -440,3 +440,13 @@ routing. The record of each run that decided something is beside this table.
      - 0 router markers on the final database and after the ECO; sign-off not run
      - 8,613.6 cells and taps placed, 72.1% with partitions and PLL
      - r35_gardena_rtr_alloc_bound
+   * - r36
+     - rtr_link at 83a289f (mends of 5c50e4d), rebuilt from synthesis; second attempt with the frozen outline (89e498a)
+     - first attempt: final and sign-off (goals failed, die 10,894 um2); second: final, views, sign-off
+     - +11.0 by the flow's final report; +10.0 at sign-off
+     - 0
+     - +8.6 at FF by the flow; +8.4 at sign-off
+     - none
+     - 0 router markers; SIGNOFF PASS
+     - 4,721.2 cells, 57.8% of the core
+     - r36_rtr_link_mended

@@ -8,32 +8,29 @@ design is built in ASAP7 at two levels: the link partition `rtr_link`, hardened 
 times, and the top `gardena_rtr`, which holds the spine (crossbar, switch allocator, node port,
 configuration decoder, reset sequencer) and the PLL.
 
-![rtr_link routed](runs/images/r28_rtr_link_final.png)
+![rtr_link routed](runs/images/r36_rtr_link_final.png)
 
-The picture is the routed link partition from run r28: the three buffer SRAMs along the north edge,
+The picture is the routed link partition from run r36: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
 The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 straps over the die), of the frozen RTL; r35's placement is `runs/images/r35_gardena_rtr_place.png`.
 
-**This design is not signed off.** The link partition `rtr_link` is signed off on the frozen RTL
-(b8fbfab): run r28 rebuilt it with a clock tree on leaf drivers and passed all 28 of sign-off's
-checks that apply to it (SIGNOFF PASS, setup +1.0 ps, hold +7.1 ps, IR drop 0.34%). The top was
-rebuilt on the frozen RTL and r28's views (r30 to r35). On run r34's ECO database sign-off passes
-routing, drc, lvs, power (318.4 mW), ir (VDD 1.00%, VSS 0.86%, VSSPLL 1.09% against 1.5%),
-placement, grid, macros, parasitics, corners, sdc, constrained and exceptions, and rtl passed on
-r33's. It fails on setup, -75.8 ps at SS in the allocator's one-cycle loop (30 endpoints), on three
-small misses for each of which the ECO stage now has a step (15 pins 13 ps over the slew limit, one
-port register 19 ps over the port-skew limit, three clock pins 2.9 ps over the clock-slew limit), and
-on shift-mode hold, -14.9 ps at FF at `scan_in[32]` (record r34). The ECO's step for that last miss,
+**This design is not signed off.** The link partition `rtr_link` is signed off on the mended RTL
+(83a289f): run r36 rebuilt it and passed all 28 of sign-off's checks that apply to it (SIGNOFF PASS,
+setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). The top is being rebuilt on that RTL and
+r36's views as run r37; until its sign-off is recorded, the last top with a sign-off run is r34's ECO
+database, on the frozen RTL of b8fbfab and r28's views. There sign-off passed routing, drc, lvs, power
+(318.4 mW), ir (VDD 1.00%, VSS 0.86%, VSSPLL 1.09% against 1.5%), placement, grid, macros,
+parasitics, corners, sdc, constrained and exceptions, and rtl passed on r33's. It failed on setup,
+-75.8 ps at SS in the allocator's one-cycle loop (30 endpoints), on three small misses for each of
+which the ECO stage now has a step (15 pins 13 ps over the slew limit, one port register 19 ps over
+the port-skew limit, three clock pins 2.9 ps over the clock-slew limit), and on shift-mode hold,
+-14.9 ps at FF at `scan_in[32]` (record r34). The ECO's step for that last miss,
 `port_hold_allowance` (20 ps of hold on paths from the data inputs and the partitions' outputs), is
 switched off in `flow/gardena_rtr/eco.tcl`: with it, r35's ECO route stopped three times at DRT-1231
 (no access point) at node-port registers, and whether its delay cells caused that is not established.
-The ECO stage therefore repairs functional-mode hold only, and the shift-mode miss stays open. Run r35 binds the allocator's x-link inputs, which sat
-200 um from the rest of the loop, to the allocator's core; at global route the loop then reads
--52.8 ps, bound by its 27 levels of logic rather than by wire, and the extracted final database
-reads -79.9 ps (r34: -99.6 ps). r35's ECO stage routed in its fourth attempt, after the router had
-stopped at DRT-1231 (no access point) at node-port registers in three, and the flow's extraction then
-reads -22.6 ps at SS (TNS -0.41 ns, all in the loop) and hold +0.0 ps at FF (record r35). Sign-off has
-not run on r35's ECO database; the last top with a sign-off run is r34's.
+The ECO stage therefore repairs functional-mode hold only, and the shift-mode miss stays open. The
+wire from the PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's Liberty view
+gives `LOCK` no timing arc.
 The open items are listed in `signoff/pending`.
 
 ## RTL freeze
@@ -73,18 +70,18 @@ entries under the credit rule of the interface's "Credits" section, and sizes th
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +1.0 ps (r28; +7.9 ps in r19 and r21 on the old tree). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25); routed, sign-off: -67.7 ps, 189 endpoints, -4.07 ns, inside the allocator's loop (r26); after the ECO stage, sign-off: -38.9 ps, 19 endpoints, -0.23 ns (r27) | r19 at f57a0ba, r21 at 21c177e, r25, r26 and r27 at 6ba7282, r23 at 062b74f |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +7.1 ps (r28; +0.7 ps in r19 and r21); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25); routed, sign-off: -6.3 ps at FF in func (15 endpoints), -640 ps in shift at SS at the reset synchronizers (r26); after the ECO stage, func passes at every corner (+1.4 ps at FF by the flow), shift -647 ps at SS (r27) | r19, r21, r25, r26, r27 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, mended RTL; +1.0 ps in r28 on the frozen RTL). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25); routed, sign-off: -67.7 ps, 189 endpoints, -4.07 ns, inside the allocator's loop (r26); after the ECO stage, sign-off: -38.9 ps, 19 endpoints, -0.23 ns (r27) | r19 at f57a0ba, r21 at 21c177e, r25, r26 and r27 at 6ba7282, r23 at 062b74f |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36; +7.1 ps in r28); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25); routed, sign-off: -6.3 ps at FF in func (15 endpoints), -640 ps in shift at SS at the reset synchronizers (r26); after the ECO stage, func passes at every corner (+1.4 ps at FF by the flow), shift -647 ps at SS (r27) | r19, r21, r25, r26, r27 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
 | skew | 100 ps across both levels | 166.7 ps across both levels at SS from the PLL output, 419.6 to 586.2 ps, and 95.8 ps at FF (`make flat-timing` on r27's sign-off runs; 160.1 ps in r26, before the ECO's skew buffers). Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28; port skew 29.4 ps in r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20, r26, r27 |
-| partition utilization | 52% | 51.9% as the plan defines it (cells with scan flops, taps and macros after global placement, `make targets`); 57.1% routed, with 2,878 hold buffers and 214 clock delay buffers (62.2% routed with 8,164 hold buffers on the old tree, r26) | r28 |
+| partition utilization | 52% | 51.9% as the plan defines it (cells with scan flops, taps and macros after global placement, `make targets`, r28; the mends of r36 add about 200 cells in the same outline, 57.8% routed by sign-off's figure); 57.1% routed in r28, with 2,878 hold buffers and 214 clock delay buffers (62.2% routed with 8,164 hold buffers on the old tree, r26) | r28 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), frozen with the RTL at b8fbfab | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before); widest 10.13 um on the routed top (`make targets`) | top floorplan, r11, r23, r26 |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top routed on M2-M7 (875,751 um of wire, 104,200 um on M7) | r13, r26 |
 | SLVT share | at most 32% of cells | `rtr_link` 2.9% routed (`make targets`, r21's database); top 13.3% placed, 13.6% routed, 14.1% after the ECO stage | r21, r25, r26, r27 |
-| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.34% (2.41 mV) at 36.66 mW in the bench workload (sign-off r28); top: `make ir-check` with the new grid on a trial placement reads 0.96% on VDD, 0.82% on VSS and 1.28% on VSSPLL at TT (r29; 5.66% and 6.16% on r27's grid), sign-off not yet run on a layout of it | r28, r29 |
+| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.27% (1.87 mV) at 36.85 mW in the bench workload (sign-off r36; 0.34% in r28); top: `make ir-check` with the new grid on a trial placement reads 0.96% on VDD, 0.82% on VSS and 1.28% on VSSPLL at TT (r29; 5.66% and 6.16% on r27's grid), sign-off not yet run on a layout of it | r28, r29 |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
 | cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted); 337,232 routed with clock, hold and repair buffers: 8 x 34,490 and 61,312; 337,419 after the ECO stage (61,499 at the top) | r21, r25, r26, r27 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
