@@ -398,12 +398,12 @@ from this checkout.
 What is not signed off
 ----------------------
 
-The link partition is signed off (runs r19 and r21, and again in r26 and r27). The assembled router is
+The link partition is signed off on the RTL that this package holds (run r36). The assembled router is
 not. Each open item of the top stands in ``signoff/pending`` with its figure. They cover setup and hold
-at the top, slew, the router's last violations at the PLL, design rules on the top's wide wires, the
-top's power and static drop, and timing and skew across both levels. The top's last layouts also
-predate the frozen RTL. The top's views are handed off from its best routed database, after the ECO
-stage, and you should treat their timing as not signed off until ``signoff/pending`` is empty.
+at the top, slew, clock skew at the ports, timing and skew across both levels, and the unbounded wire
+from the PLL's ``LOCK`` to its synchronizer. The top's views are handed off from its best routed
+database, after the ECO stage, and you should treat their timing as not signed off until
+``signoff/pending`` is empty.
 
 .. _Specification: spec.html
 .. _Interface: interface.html

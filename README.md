@@ -92,15 +92,15 @@ The run records are in `runs/`, with the run table in `runs/runs.rst`.
 
 The top-level testbench (`tb/`) drives all nine ports through independent link and node peer models
 and checks every packet and reserved phit against a transaction-level reference model. Every run
-below passed in `signoff run signoff/gardena_rtr.toml --only lock,design,bench` at 3b40f61, at
-`NUM_VC` 2, in 9.1 s of simulation for all twelve.
+below passed at `NUM_VC` 2 in the partition's sign-off run r36, whose bench is this one, and in
+`signoff run signoff/gardena_rtr.toml --only lock,design,bench,mutants` at 46f12d7.
 
 | run | what it covers |
 |---|---|
 | `workload` | nine-port permutation of 250-phit packets; prints `FIGURE payload_gbps` (1152); power workload |
 | `reserved` | shared slots and next-hop selects, a node-injected connection, heads masked by reserved slots, reserved phits in unreserved slots (two on one link, so that its counter must read 2) and for empty connections, traffic before the first commit |
-| `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet, round-robin order at one output between a link streaming six packets and the node port |
-| `wrap` | one channel at one phit per cycle through wrap links and the node port, the dateline rule, routing over large rings in every dimension |
+| `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet, round-robin order at one output between a link streaming six packets and the node port, every link output filled to the whole shared part while its credits come back, and the 10-entry hold of channels whose packets wait |
+| `wrap` | one channel at one phit per cycle from its first credit on, through wrap links and the node port, the dateline rule, routing over large rings in every dimension |
 | `pin_reset` | `rst_n` alone in mid-traffic and the first access after it |
 | `core_reset` | loss of lock alone in mid-traffic at random phases, reserved slots kept, credits full afterwards; after the second reset, second-stage idles that echo the port's previous epoch, and the epoch's step at every core reset |
 | `link_reset` | a peer's own reset in mid-packet, cut packets ending with a bad CRC, stale training idles ignored |
