@@ -27,6 +27,7 @@ set eco_route_end_iteration 12
 # caused it is not established.
 # set eco_port_hold_allowance 20
 
-# The router found no access point at this register's D pin in r35's ECO, twice at the same place
-# (DRT-1231), so the nets around it are routed afresh.
-set eco_clear_cells {u_spine.u_node.u_pool.entry_payload\[1681\]_reg u_spine.u_node.u_pool.entry_payload\[1452\]_reg}
+# The router found no access point at these registers' pins in the ECOs of r35 (entry_payload, D and
+# SI) and r37 (free[14], SI), all in the node pool (DRT-1231), so the nets around them are routed afresh.
+set eco_clear_cells {u_spine.u_node.u_pool.entry_payload\[1681\]_reg u_spine.u_node.u_pool.entry_payload\[1452\]_reg
+  u_spine.u_node.u_pool.free\[14\]_reg}
