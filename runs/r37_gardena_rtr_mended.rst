@@ -40,3 +40,44 @@ as in r35.
 
 At global route the worst path runs from ``g_output[4].u_output.owned[1]_reg`` to
 ``g_input[8].u_input.last[1]_reg``, 1,442.5 ps of arrival, inside the allocator's loop as before.
+
+Sign-off on the final database
+------------------------------
+
+``signoff run signoff/gardena_rtr.toml -D stage=8_final``, in two runs side by side (``--only
+timing,layout,levels -j 3`` and ``--only decks -j 2``), while the ECO stage ran. At the time of this
+record:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  grid         11 of 11 items passed, 230 s
+   PASS  parasitics   3 of 3 items passed, 695 s
+   PASS  corners      11 of 11 items passed, 697 s
+   PASS  macros       11 of 11 items passed, 754 s
+   PASS  power        3 of 3 items passed, 832 s
+   FAIL  routing      4 of 8 items passed, 1595 s
+           fail rules/Metal_Spacing/M4: 1 ... VDD and sp_phit[856] at 188.163 419.835 um
+           fail rules/Short/M6: 2 ... VSS and net16919 at 189.694 208.080 um
+   PASS  ir           4 of 4 items passed, 1598 s
+   FAIL  lvs          6 of 7 items passed, 460 s
+           fail shorts: 1 shorts: VSS to net16919
+
+The drop is 7.06 mV on VDD (1.01%), 6.03 mV on VSS (0.86%), 7.64 mV on VSSPLL (1.09%) and 0.17 mV on
+VDDPLL, against 1.5%. The timing group had not finished; drc was not run.
+
+ECO stage
+---------
+
+The first attempt stopped in its detailed route after the first optimization pass (32,858 and 3,158
+violations):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_spine.u_node.u_pool.free\[14\]_reg/SI does not have access point
+
+This is the fourth DRT-1231 at a register of the node pool, and the first with the port and
+partition hold allowance off, so the allowance's delay cells are not its cause. Before the route the
+ECO had inserted 397 hold buffers and 36 slew buffers, repaired 403 setup endpoints, and its
+upsizing still left 111 drivers over 288 ps after five passes. The second attempt clears the nets
+around free[14] too (flow/gardena_rtr/eco.tcl).
