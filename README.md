@@ -12,13 +12,18 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r36: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 straps over the die), of the frozen RTL; r35's placement is `runs/images/r35_gardena_rtr_place.png`.
+The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 straps over the die), of the frozen RTL; r37's final database (partition and PLL outlines, spine cells) is `runs/images/r37_gardena_rtr_final.png`.
 
 **This design is not signed off.** The link partition `rtr_link` is signed off on the mended RTL
 (83a289f): run r36 rebuilt it and passed all 28 of sign-off's checks that apply to it (SIGNOFF PASS,
-setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). The top is being rebuilt on that RTL and
-r36's views as run r37; until its sign-off is recorded, the last top with a sign-off run is r34's ECO
-database, on the frozen RTL of b8fbfab and r28's views. There sign-off passed routing, drc, lvs, power
+setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). The top was rebuilt on that RTL and
+r36's views as run r37: -41.5 ps at global route with no overflow (r35: -52.8 ps), and -76.1 ps
+extracted on its final database, where the router left one M6 short. Its ECO stage stopped at
+DRT-1231 at a node-pool register in its first attempt, as r35's had, now with the hold allowance off;
+sign-off on its final database passes placement, grid, parasitics, corners, macros, power and ir
+(VDD 1.01%) and fails routing and lvs on that short (record r37). The last top with a full sign-off
+run of its timing is r34's ECO database, on the frozen RTL of b8fbfab and r28's views. There sign-off
+passed routing, drc, lvs, power
 (318.4 mW), ir (VDD 1.00%, VSS 0.86%, VSSPLL 1.09% against 1.5%), placement, grid, macros,
 parasitics, corners, sdc, constrained and exceptions, and rtl passed on r33's. It failed on setup,
 -75.8 ps at SS in the allocator's one-cycle loop (30 endpoints), on three small misses for each of
