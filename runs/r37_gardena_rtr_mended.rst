@@ -81,3 +81,15 @@ partition hold allowance off, so the allowance's delay cells are not its cause. 
 ECO had inserted 397 hold buffers and 36 slew buffers, repaired 403 setup endpoints, and its
 upsizing still left 111 drivers over 288 ps after five passes. The second attempt clears the nets
 around free[14] too (flow/gardena_rtr/eco.tcl).
+
+The second attempt stopped at the same point of its detailed route (32,952 and 3,204 violations), now
+outside the node pool:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_spine.u_alloc.g_output\[7\].u_output.stage_valid\[0\]_reg/SI does not have access point
+
+Clearing the nets around one named register at a time does not converge: each attempt stops at
+another register's pin in the second optimization pass, four of the five at a scan input (SI). The
+cause, in what the ECO leaves at those pins before its route, has not been found; no ECO database of
+r37 exists.
