@@ -90,6 +90,6 @@ outside the node pool:
    [ERROR DRT-1231] Pin u_spine.u_alloc.g_output\[7\].u_output.stage_valid\[0\]_reg/SI does not have access point
 
 Clearing the nets around one named register at a time does not converge: each attempt stops at
-another register's pin in the second optimization pass, four of the five at a scan input (SI). The
+another register's pin in the second optimization pass, three of the five at a scan input (SI). The
 cause, in what the ECO leaves at those pins before its route, has not been found; no ECO database of
 r37 exists.

@@ -19,7 +19,8 @@ The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 str
 setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). The top was rebuilt on that RTL and
 r36's views as run r37: -41.5 ps at global route with no overflow (r35: -52.8 ps), and -76.1 ps
 extracted on its final database, where the router left one M6 short. Its ECO stage stopped at
-DRT-1231 at a node-pool register in its first attempt, as r35's had, now with the hold allowance off;
+DRT-1231 in two attempts (a node-pool register, then an allocator register), as r35's had, now with
+the hold allowance off, so no ECO database of r37 exists;
 sign-off on its final database passes placement, grid, parasitics, corners, macros, power and ir
 (VDD 1.01%) and fails routing and lvs on that short (record r37). The last top with a full sign-off
 run of its timing is r34's ECO database, on the frozen RTL of b8fbfab and r28's views. There sign-off
