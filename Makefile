@@ -73,7 +73,7 @@ cts: build/$(LEVEL)/5_cts.odb
 grt: build/$(LEVEL)/6_grt.odb
 route: build/$(LEVEL)/7_route.odb
 final: build/$(LEVEL)/8_final.odb build/$(LEVEL)/8_final.gds
-eco: build/$(LEVEL)/9_eco.odb build/$(LEVEL)/9_eco.gds
+eco: build/$(LEVEL)/10_fix.odb build/$(LEVEL)/10_fix.gds
 clock-image: build/$(LEVEL)/$(STAGE)_clock.png
 abstract: $(foreach corner,ss tt ff,build/rtr_link/views/rtr_link_$(corner).lib) build/rtr_link/views/rtr_link.lef
 
@@ -177,11 +177,20 @@ build/$(1)/9_eco.sha: FORCE build/$(1)/8_final.odb
 build/$(1)/9_eco.odb: build/$(1)/9_eco.sha
 	$$(call run_openroad,$(1),eco,9_eco,ff)
 
+build/$(1)/10_fix.sha: FORCE build/$(1)/9_eco.odb
+	$$(call stamp,flow/common.tcl flow/fix.tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/fix.tcl) build/$(1)/9_eco.odb build/$(1)/reports/eco_drc.rpt $$($(1)_SDC))
+
+build/$(1)/10_fix.odb: build/$(1)/10_fix.sha
+	$$(call run_openroad,$(1),fix,10_fix,ff)
+
 build/$(1)/8_final.gds: build/$(1)/8_final.odb $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))
 	$$(call stream_gds,$(1),8_final)
 
 build/$(1)/9_eco.gds: build/$(1)/9_eco.odb $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))
 	$$(call stream_gds,$(1),9_eco)
+
+build/$(1)/10_fix.gds: build/$(1)/10_fix.odb $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))
+	$$(call stream_gds,$(1),10_fix)
 
 build/$(1)/4_place.png.sha: FORCE build/$(1)/4_place.odb
 	$$(call stamp,flow/image.py build/$(1)/4_place.def)

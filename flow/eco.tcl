@@ -326,34 +326,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $neighbours cells in or beside the changed areas"
 
-# Add the nets around the cells that a level names, where the router found a pin without an access
-# point in an earlier run of this stage (eco_clear_cells in flow/LEVEL/eco.tcl)
-if {[info exists eco_clear_cells]} {
-  set reach [ord::microns_to_dbu 2.0]
-  foreach name $eco_clear_cells {
-    set named [$block findInst $name]
-    if {$named eq "NULL"} {
-      set named [$block findInst [string map {[ \\[ ] \\]} $name]]
+# Add every other signal and clock net when the level asks for it (eco_clear_all in flow/LEVEL/eco.tcl)
+# The router can stop with DRT-1231 (a pin without an access point) at a pin whose net kept its
+# wires. With every wire taken off, each net is routed afresh along its kept guide.
+if {[info exists eco_clear_all] && $eco_clear_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets_to_clear [$net getName] 1
     }
-    if {$named eq "NULL"} {
-      error "eco: no cell $name to clear around"
-    }
-    lassign [outline $named] x0 y0 x1 y1
-    set around 0
-    foreach inst [$block getInsts] {
-      lassign [outline $inst] a0 b0 a1 b1
-      if {$a1 < $x0 - $reach || $a0 > $x1 + $reach || $b1 < $y0 - $reach || $b0 > $y1 + $reach} {
-        continue
-      }
-      incr around
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          dict set nets_to_clear [$net getName] 1
-        }
-      }
-    }
-    puts "eco: $around cells within 2 um of $name cleared"
   }
 }
 

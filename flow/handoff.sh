@@ -199,9 +199,9 @@ changed=$(git status --porcelain --untracked-files=no | awk '{print $2}' | tr '\
 
 # Compare the scripts that each stage recorded in its stamp with this checkout
 stamps=()
-for stamp in "$(dirname "$database")"/[0-9]_*.sha; do
+for stamp in "$(dirname "$database")"/[0-9]*_*.sha; do
   name=$(basename "$stamp" .sha)
-  if [[ -f $stamp && $name != *.* && ! $name > $stage ]]; then
+  if [[ -f $stamp && $name != *.* && $name =~ ^[0-9]+_ && ${name%%_*} -le ${stage%%_*} ]]; then
     stamps+=("$stamp")
   fi
 done

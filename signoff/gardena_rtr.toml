@@ -5,9 +5,9 @@ design = "designs/gardena_rtr.json"
 # The top's timing and drawing tools run on 61,000 cells and eight partitions
 patience = 4
 
-# The stage judged: 9_eco after the ECO stage, or 8_final from the flow (-D stage=8_final)
+# The stage judged: 10_fix after the ECO and its last repairs, or an earlier one (-D stage=9_eco)
 [vars]
-stage = "9_eco"
+stage = "10_fix"
 
 [files]
 synth = "build/gardena_rtr/1_synth.v"
@@ -89,8 +89,8 @@ reason = "the divider value stays still from its request toggle until the acknow
 [[crossing]]
 scheme = "static"
 from = ["u_link_tn.sp_phit", "u_link_tp.sp_phit", "u_link_xn.sp_phit", "u_link_xp.sp_phit", "u_link_yn.sp_phit", "u_link_yp.sp_phit", "u_link_zn.sp_phit", "u_link_zp.sp_phit"]
-to = ["sp_xin_phit[*]_reg"]
-reason = "bits 2 to 0 of each partition's spine phit are its credit field, which the partition always sends as no credit (zero); synthesis ties them low inside the partition, so its timing view gives them no arc and the spine's input register sees them as unclocked"
+to = ["sp_xin_phit[*]_reg", "u_spine.out_phit[*]_reg"]
+reason = "bits 2 to 0 of each partition's spine phit are its credit field, which the partition always sends as no credit (zero); synthesis ties them low inside the partition, so its timing view gives them no arc, and the link outputs' registers and the node output's crossbar register, whose bits 2 to 0 the node port never reads, see them as unclocked"
 
 [[crossing]]
 scheme = "static"

@@ -17,17 +17,15 @@ set skew_delay_ff 18
 set skew_margin 5
 set skew_endpoints 300
 
-# The ECO's detailed route stops after 12 passes, as the stage's route does (flow/gardena_rtr/route.tcl).
-set eco_route_end_iteration 12
+# The ECO's detailed route stops after 20 passes. From a handful of markers a pass takes seconds (run r37).
+set eco_route_end_iteration 20
 
-# Paths from the input ports and the partitions' outputs would keep 20 ps of hold at both corners
-# (flow/eco.tcl, port_hold_allowance). It is off for now: with it, r35's ECO put 159 delay cells in
-# at their endpoints' pins, and its detailed route stopped three times with DRT-1231 (no access
-# point) at registers of u_spine.u_node.u_pool, where node-port inputs end. Whether those cells
-# caused it is not established.
-# set eco_port_hold_allowance 20
+# Paths from the input ports and the partitions' outputs keep 20 ps of hold at both corners
+# (flow/eco.tcl, port_hold_allowance), which covers the shift mode's later mean clock arrival at
+# the ports.
+set eco_port_hold_allowance 20
 
-# The router found no access point at these registers' pins in the ECOs of r35 (entry_payload, D and
-# SI) and r37 (free[14], SI), all in the node pool (DRT-1231), so the nets around them are routed afresh.
-set eco_clear_cells {u_spine.u_node.u_pool.entry_payload\[1681\]_reg u_spine.u_node.u_pool.entry_payload\[1452\]_reg
-  u_spine.u_node.u_pool.free\[14\]_reg}
+# Every net is routed afresh. Clearing only the nets at the changed cells and their neighbours, and
+# then around each register that the router named, stopped five ECO routes at DRT-1231 (runs r35
+# and r37), each time at another register's pin whose net had kept its wires.
+set eco_clear_all 1
