@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
     [$inst getOrient] $nets]
 }
 
-# Repair slew and hold on the ECO's extracted parasitics, in both modes
+# Repair timing on the ECO's extracted parasitics, in both modes
 # Sign-off of the ECO database read the same slack as this extraction: setup -26.0 ps and hold
 # -3.3 ps at SS (four hold endpoints under 0 at FF, two of them scan hops), and four pins up to
 # 30 ps over the 320 ps slew limit at SS.
@@ -78,6 +78,39 @@ foreach {layer adjustment} $grt_adjustments {
 global_route -start_incremental
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
+if {[file exists flow/$level/fix.tcl]} {
+  source flow/$level/fix.tcl
+}
+
+# Clock the named launch registers from the net ahead of their leaf driver
+if {[info exists fix_early_registers]} {
+  foreach name $fix_early_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "fix: no register $name"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    set upstream [[$leaf_driver findITerm A] getNet]
+    set before_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    puts [format "fix: %s clocked from %s, %.1f ps before, %.1f ps after" $name [$upstream getName] \
+      $before_arrival [get_property [get_pins $name/CLK] arrival_max_rise]]
+  }
+}
+
+# Delay the clocks of early capture registers, then size cells on the paths that still miss
+if {[info exists fix_useful_skew] && $fix_useful_skew} {
+  source flow/skew.tcl
+  useful_skew $skew_buffer $skew_delay_ss $skew_delay_ff $skew_margin $skew_endpoints $reports/fix_skew.txt
+}
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+  -max_iterations 100
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin 4 -allow_setup_violations
 set_case_analysis 0 $test_ports
