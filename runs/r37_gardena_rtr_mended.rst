@@ -93,3 +93,64 @@ Clearing the nets around one named register at a time does not converge: each at
 another register's pin in the second optimization pass, three of the five at a scan input (SI). The
 cause, in what the ECO leaves at those pins before its route, has not been found; no ECO database of
 r37 exists.
+
+Third attempt, with every net routed afresh
+-------------------------------------------
+
+The ECO stage of 5922b26 takes the wires off every signal and clock net before its detailed route
+(``eco_clear_all``), switches the port and partition hold allowance back on and stops its route
+after 20 passes. At 10 threads it took 3,990 s at up to 25.1 GB:
+
+.. code-block:: text
+
+   repair_design        222 slew violations: 119 cells resized, 36 buffers
+   upsizing             111, then 33 drivers over 288 ps after its passes
+   useful skew          142 groups kept
+   setup repair         403 endpoints, -46.1 to -3.3 ps (the repair's own estimate); 326 resized, 70 pin swaps
+   hold repair          397 buffers; port hold allowance 395 delay cells at FF (323 endpoints), 3 at SS
+   route                wires of 68,330 nets cleared; violations by pass 32,723, 7,829, 6,559, 268, 21,
+                        10, 8, 8, 2 ... 2 (20 passes)
+   extraction           setup -26.0 ps, TNS -247.2 ps; hold -3.3 ps at SS, -1.3 ps at FF
+
+The two markers left are one M6 short between ``sp_xin_phit[976]`` and VDD at u_link_tn's edge
+(118.74, 379.60): the router dropped a via from M7 onto the first M7 track 64 nm inside the
+partition's outline. A sign-off run on this database (``-D stage=9_eco``, stopped once the timing
+and routing groups had reported) read setup -25.98 ps at SS on 31 of 24,392 endpoints (TNS
+-0.247 ns, worst ``g_output[8].u_output.link_up_reg`` to ``g_output[3].shared_free[1]``), hold
+-3.3 ps at SS and -1.3 ps at FF at the scan hop ``sp_xin_phit[227]_reg`` to ``[226]`` (shift-mode
+hold at the ports now passes), four pins over the 320 ps slew limit (worst 350 ps) and the short.
+
+Fix stage
+---------
+
+The fix stage (``10_fix``, flow/fix.tcl) starts from the ECO's database and extraction. Its first
+version bars V6 in bands along every partition's edges, repairs slew and hold in both modes, and
+reroutes the nets of changed cells, their neighbours and the ECO router's markers. A V6 bar over
+each whole partition outline made the router's set-up exceed 20 GB and was stopped; the bands did not.
+It changed 95 cells, touched 294 neighbours and rerouted 1,499 nets in 1,788 s, with 0 router
+markers; the flow's extraction read setup -26.0 ps (TNS -250.7 ps) and hold +8.8 ps at SS and
++3.1 ps at FF. The picture is ``runs/images/r37_gardena_rtr_fix.png``.
+
+Sign-off on that database, in split runs (``--only`` with an ``--out`` each):
+
+.. code-block:: text
+
+   PASS  placement, grid, parasitics, corners, macros, power, ir
+   PASS  size, structure, equiv, gatesim (24 of 24), rtl (7 of 7)
+   PASS  crossings (10 of 10, with the credit field's entry of 5922b26)
+   FAIL  routing, lvs, electrical, levels: every item passed; each failed only because its pending
+         row had nothing left to hold open
+   FAIL  slack   35 of 36 items passed: setup at SS -26.05 ps, 31 endpoints, TNS -0.2507 ns
+
+Every hold item passed, in both modes. Of the 31 endpoints, 27 were launched by three allocator
+registers: output 8's ``link_up`` (13 endpoints, worst -26.0 ps), output 1's ``private_free[0]``
+(10, -14.1 ps) and input 8's ``skip_none[1]`` (3, -5.7 ps); the rest by output 7's ``owned`` bits
+(5, -8.7 ps) and one partition output (-1.4 ps). The three registers sit at the ends of the spine's
+leaf delay chains (460 to 474 ps of clock at SS), and their own inputs keep 141.5, 54.5 and
+-5.7 ps. 41e31a4 clocks them from the net ahead of their leaf driver, runs the ECO's useful-skew
+step and a setup repair that only sizes cells. A second fix run with those steps moved their clocks
+from 464.9, 452.0 and 462.3 ps to 416.7, 424.9 and 432.8 ps, kept 9 useful-skew groups and read
++5.0 ps of setup by the repair's own estimate (56 endpoints from -30.6 ps), with 83 cells resized,
+47 hold buffers and 2,805 nets rerouted. The machine that held the run was replaced before the
+run's route ended, and none of r37's databases survived; run r38 rebuilds both levels from the
+committed flow.

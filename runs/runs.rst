@@ -452,11 +452,11 @@ routing. The record of each run that decided something is beside this table.
      - r36_rtr_link_mended
    * - r37
      - gardena_rtr at 83a289f on r36's views, rebuilt from synthesis at 10 threads
-     - placement, clock tree, shift-mode hold, global route, detailed route, final; ECO stage stopped twice at DRT-1231; sign-off in part on the final database
-     - -30.0 placed (ideal clocks); -63.8 after the tree; -41.5 at global route; -76.1 extracted on the final database
-     - -296.0 placed; -10,902 after the tree; -4,265 at global route; -7,525 extracted
-     - +5.1 at FF after global route; -3.0 at FF on the final database
+     - placement, clock tree, shift-mode hold, global route, detailed route, final; ECO stage (third attempt, every net routed afresh); fix stage; sign-off in split runs on the first fix-stage database
+     - -30.0 placed (ideal clocks); -63.8 after the tree; -41.5 at global route; -76.1 extracted on the final database; -26.0 after the ECO; -26.05 at sign-off on the fix-stage database
+     - -296.0 placed; -10,902 after the tree; -4,265 at global route; -7,525 extracted; -250.7 after the fix stage (sign-off -251)
+     - +3.1 at FF after the fix stage; every hold item passed at sign-off, in both modes
      - none
-     - 2 router markers (one M6 short at u_link_yp's edge); sign-off on the final database: routing and lvs fail on the short, ir passes (VDD 1.01%)
+     - 0 router markers after the fix stage; at sign-off every item of routing, lvs, electrical and ir passed, and every check that ran but slack; drc not run
      - 8,883.9 cells and taps placed, 72.3% with partitions and PLL
      - r37_gardena_rtr_mended

@@ -12,32 +12,23 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r36: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-The top's last routed picture is `runs/images/r33_gardena_rtr_final.png` (M9 straps over the die), of the frozen RTL; r37's final database (partition and PLL outlines, spine cells) is `runs/images/r37_gardena_rtr_final.png`.
+The top's latest picture is `runs/images/r37_gardena_rtr_fix.png`, r37's first fix-stage database
+(partition and PLL outlines, spine cells, M9 straps).
 
 **This design is not signed off.** The link partition `rtr_link` is signed off on the mended RTL
 (83a289f): run r36 rebuilt it and passed all 28 of sign-off's checks that apply to it (SIGNOFF PASS,
-setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). The top was rebuilt on that RTL and
-r36's views as run r37: -41.5 ps at global route with no overflow (r35: -52.8 ps), and -76.1 ps
-extracted on its final database, where the router left one M6 short. Its ECO stage stopped at
-DRT-1231 in two attempts (a node-pool register, then an allocator register), as r35's had, now with
-the hold allowance off, so no ECO database of r37 exists;
-sign-off on its final database passes placement, grid, parasitics, corners, macros, power and ir
-(VDD 1.01%) and fails routing and lvs on that short (record r37). The last top with a full sign-off
-run of its timing is r34's ECO database, on the frozen RTL of b8fbfab and r28's views. There sign-off
-passed routing, drc, lvs, power
-(318.4 mW), ir (VDD 1.00%, VSS 0.86%, VSSPLL 1.09% against 1.5%), placement, grid, macros,
-parasitics, corners, sdc, constrained and exceptions, and rtl passed on r33's. It failed on setup,
--75.8 ps at SS in the allocator's one-cycle loop (30 endpoints), on three small misses for each of
-which the ECO stage now has a step (15 pins 13 ps over the slew limit, one port register 19 ps over
-the port-skew limit, three clock pins 2.9 ps over the clock-slew limit), and on shift-mode hold,
--14.9 ps at FF at `scan_in[32]` (record r34). The ECO's step for that last miss,
-`port_hold_allowance` (20 ps of hold on paths from the data inputs and the partitions' outputs), is
-switched off in `flow/gardena_rtr/eco.tcl`: with it, r35's ECO route stopped three times at DRT-1231
-(no access point) at node-port registers, and whether its delay cells caused that is not established.
-The ECO stage therefore repairs functional-mode hold only, and the shift-mode miss stays open. The
-wire from the PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's Liberty view
-gives `LOCK` no timing arc.
-The open items are listed in `signoff/pending`.
+setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). The top was rebuilt on that RTL and r36's
+views as run r37. Its ECO stage, with every net routed afresh and the port hold allowance on, and
+the fix stage after it (`10_fix`) gave a database with no router marker, on which sign-off passed
+placement, grid, parasitics, corners, macros, power, ir, routing, lvs, electrical, levels, size,
+structure, equiv, gatesim, rtl and crossings, every hold item in both modes, shift-mode hold at
+the ports included, and failed only on setup: -26.05 ps at SS on 31 endpoints in the allocator's
+one-cycle loop, 27 of them launched by three registers at the ends of the spine's leaf delay
+chains (record r37). drc, clocks and the whole run were not run on it. The fix stage now clocks
+those three registers early; the machine that held r37 was replaced before that run ended, and
+run r38 rebuilds both levels from the committed flow. The wire from the PLL's `LOCK` to its
+synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no timing arc. The
+open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
