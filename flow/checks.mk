@@ -2,7 +2,7 @@
 
 .PHONY: scan-sim scan-sim-broken four-state
 
-scan_sim_dbs = build/rtr_link/8_final.odb $(if $(filter gardena_rtr,$(LEVEL)),build/gardena_rtr/8_final.odb)
+scan_sim_dbs = build/rtr_link/8_final.odb $(if $(filter gardena_rtr,$(LEVEL)),build/gardena_rtr/10_fix.odb)
 
 # Shift a pattern through every chain of the final netlists
 scan-sim: $(scan_sim_dbs)
