@@ -402,7 +402,7 @@ The link partition is signed off on the RTL that this package holds (run r36). T
 not. Each open item of the top stands in ``signoff/pending`` with its figure. They cover setup and hold
 at the top, slew, clock skew at the ports, timing and skew across both levels, and the unbounded wire
 from the PLL's ``LOCK`` to its synchronizer. The top's views are handed off from its best routed
-database, after the ECO stage, and you should treat their timing as not signed off until
+database, after the ECO and fix stages, and you should treat their timing as not signed off until
 ``signoff/pending`` is empty.
 
 .. _Specification: spec.html
