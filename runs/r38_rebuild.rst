@@ -22,3 +22,18 @@ Its figures equal r36's row of ``runs/signoff.csv`` (setup +9.975 ps, hold +8.41
 185,960 um of wire), so the file did not change. A first start of this run was stopped after its
 lvs check found no partition GDS: ``make abstract`` writes the views but not the GDS, which
 ``make build/rtr_link/8_final.gds`` then streamed.
+
+Top
+---
+
+``make eco LEVEL=gardena_rtr THREADS=10`` on the partition's new views rebuilt the top from
+synthesis. Each stage's figures so far equal r37's (record r37):
+
+.. code-block:: text
+
+   placement      setup -30.0 ps, TNS -296.0 ps (ideal clocks); 55,291 cells, 72.3%   949.5 s
+   clock tree     setup -63.8 ps, TNS -10,902.5 ps; hold +6.0 ps SS, +4.2 ps FF       3,426.9 s
+   global route   setup -41.5 ps, TNS -4,265.1 ps; hold +6.9 ps SS, +5.1 ps FF        1,524.2 s
+   route          violations by pass 31,616, 7,793, 6,156, 284, 7, 2, 2, 2
+   final          setup -76.1 ps, TNS -7,524.8 ps; hold -1.9 ps SS, -3.0 ps FF
+   ECO route      violations by pass 32,723, 7,829, 6,559, ...
