@@ -36,4 +36,54 @@ synthesis. Each stage's figures so far equal r37's (record r37):
    global route   setup -41.5 ps, TNS -4,265.1 ps; hold +6.9 ps SS, +5.1 ps FF        1,524.2 s
    route          violations by pass 31,616, 7,793, 6,156, 284, 7, 2, 2, 2
    final          setup -76.1 ps, TNS -7,524.8 ps; hold -1.9 ps SS, -3.0 ps FF
-   ECO route      violations by pass 32,723, 7,829, 6,559, ...
+   ECO            setup -26.0 ps, TNS -247.2 ps; hold -3.3 ps SS, -1.3 ps FF; violations by
+                  pass 32,723, 7,829, 6,559, ... 2 (20 passes), the M6 short at u_link_tn  4,914.2 s
+
+Fix stage
+---------
+
+The fix stage of 41e31a4 ran on that ECO database in 2,137 s at up to 25.1 GB. It moved the three
+registers' clocks as the interrupted run of r37 had (464.9 to 416.7 ps, 452.0 to 424.9 ps and
+462.3 to 432.8 ps at SS), kept 9 useful-skew groups, and its sizing-only setup repair took 56
+endpoints from -30.6 ps to +5.0 ps by its own estimate (83 cells resized, 68 of them by Vt, 34 pin
+swaps). Slew repair added 6 buffers and hold repair 47. The stage then rerouted 2,805 nets around
+240 changed cells. By its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO database
+     - fix stage
+   * - setup WNS, TNS at SS
+     - -26.0 ps, -247.2 ps
+     - -27.8 ps, -447.6 ps
+   * - hold WNS at SS, FF
+     - -3.3 ps, -1.3 ps
+     - +8.8 ps, +1.6 ps
+   * - router markers
+     - 2 (M6 short)
+     - 3 (the same M6 short, now also against the V6 band)
+
+.. code-block:: text
+
+   Startpoint: u_spine.u_alloc.g_output[1].u_output.shared_free[0]_reg   clock 466.0 ps
+   Endpoint: u_spine.u_alloc.g_output[3].u_output.shared_free[1]_reg     clock 394.7 ps, CRPR 35.3 ps
+    26 cells, 942.3 ps of data, setup 19.4 ps                            slack -27.8 ps
+
+The early clocks took link_up, private_free[0] and skip_none[1] off the worst paths, and every
+one of the ten worst now starts at output 1's ``shared_free[0]``, which is itself an endpoint of the
+loop at -15 to -21 ps and cannot be clocked earlier. The repair's estimate of +5.0 ps did not
+survive the reroute, which was not looked into further. With equal clocks at both ends the path
+would keep 8.3 ps (942.3 ps of data, 19.4 ps of setup, 30 ps of uncertainty); it loses 36 ps to its
+clocks, the launch at the late end of the spine's leaf delay chains and the capture early, with
+the 5% derate on the parts of the two clock paths that are not shared. This is the third
+well-founded attempt on the allocator's one-cycle loop, after r35 (its inputs bound to the
+allocator's core, -22.6 ps by the flow after its ECO) and r37 (useful skew and upsizing in the ECO,
+-26.05 ps at sign-off). What would close it is the allocator's RTL change in the README's freeze
+section, or a spine clock tree whose allocator leaves branch late from one trunk.
+
+The M6 short at (118.71, 379.58) is the ECO's, where a via from M7 sits on the first M7 track
+64 nm inside u_link_tn's edge. The first fix run of r37 had cleared it; this run rerouted
+``sp_xin_phit[976]`` into the V6 band that the stage now bars along the partitions' edges, and the
+router ended its 20 passes at 3 markers. The picture is ``runs/images/r38_gardena_rtr_fix.png``.

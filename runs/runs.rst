@@ -460,3 +460,23 @@ routing. The record of each run that decided something is beside this table.
      - 0 router markers after the fix stage; at sign-off every item of routing, lvs, electrical and ir passed, and every check that ran but slack; drc not run
      - 8,883.9 cells and taps placed, 72.3% with partitions and PLL
      - r37_gardena_rtr_mended
+   * - r38a
+     - rtr_link at 83a289f, rebuilt from the committed flow at 8 threads
+     - final database, views, sign-off
+     - +10.0 at sign-off (r36's figures)
+     - 0
+     - +8.4 at sign-off
+     - none
+     - 0 router markers; SIGNOFF PASS
+     - 4,721.2 cells, 57.8% of the core
+     - r38_rebuild
+   * - r38b
+     - gardena_rtr at 83a289f on r38a's views, rebuilt from synthesis at 10 threads
+     - every stage through the ECO and fix stages; sign-off on the fix-stage database running
+     - r37's figures through the ECO (-26.0); -27.8 after the fix stage
+     - -247.2 after the ECO; -447.6 after the fix stage
+     - +1.6 at FF, +8.8 at SS after the fix stage
+     - none
+     - 3 router markers (one M6 short at u_link_tn's edge)
+     - 8,883.9 cells and taps placed, 72.3% with partitions and PLL
+     - r38_rebuild

@@ -12,21 +12,24 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r36: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-The top's latest picture is `runs/images/r37_gardena_rtr_fix.png`, r37's first fix-stage database
-(partition and PLL outlines, spine cells, M9 straps).
+The top's latest picture is `runs/images/r38_gardena_rtr_fix.png`, r38's fix-stage database
+(partition and PLL outlines, spine cells).
 
 **This design is not signed off.** The link partition `rtr_link` is signed off on the mended RTL
-(83a289f): run r36 rebuilt it and passed all 28 of sign-off's checks that apply to it (SIGNOFF PASS,
-setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). The top was rebuilt on that RTL and r36's
-views as run r37. Its ECO stage, with every net routed afresh and the port hold allowance on, and
-the fix stage after it (`10_fix`) gave a database with no router marker, on which sign-off passed
-placement, grid, parasitics, corners, macros, power, ir, routing, lvs, electrical, levels, size,
-structure, equiv, gatesim, rtl and crossings, every hold item in both modes, shift-mode hold at
-the ports included, and failed only on setup: -26.05 ps at SS on 31 endpoints in the allocator's
-one-cycle loop, 27 of them launched by three registers at the ends of the spine's leaf delay
-chains (record r37). drc, clocks and the whole run were not run on it. The fix stage now clocks
-those three registers early; the machine that held r37 was replaced before that run ended, and
-run r38 rebuilds both levels from the committed flow. The wire from the PLL's `LOCK` to its
+(83a289f). Run r38 rebuilt it from the committed flow with the same figures as r36 and passed all
+28 of sign-off's checks that apply to it again (SIGNOFF PASS, setup +10.0 ps, hold +8.4 ps, IR drop
+0.27%, 36.85 mW). Run r38 also rebuilt the top on those views, stage by stage as r37, through
+its ECO and fix stages (`10_fix`). The top misses setup in the allocator's one-cycle loop: -27.8 ps
+at SS by the flow's extraction on r38's fix-stage database, and -26.05 ps at sign-off on r37's
+first fix-stage database, the best signed figure. Three well-founded attempts have missed it (the
+allocator's inputs bound to its core in r35, useful skew and upsizing in r37's ECO, and launch
+registers clocked early in r38's fix stage), so it stays listed with its cause: 942 ps of data
+through 26 cells leave 8 ps for the clocks, and the launch and capture clocks of the loop differ by
+36 ps after the derate. Closing it needs the allocator's RTL change described under "RTL freeze".
+Hold meets at every corner in both modes by the flow (+8.8 ps at SS, +1.6 ps at FF), shift-mode
+hold at the ports included. r38's fix stage left one M6 short at u_link_tn's edge, which r37's first
+fix run had cleared. On r37's first fix-stage database sign-off passed every check it ran but slack
+(record r37); drc has not run on a fix-stage database. The wire from the PLL's `LOCK` to its
 synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no timing arc. The
 open items are listed in `signoff/pending`.
 
