@@ -70,8 +70,8 @@ entries under the credit rule of the interface's "Credits" section, and sizes th
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, mended RTL; +1.0 ps in r28 on the frozen RTL). Top placed: WNS -17.1 ps, TNS -45.7 ps (r25; -7.1 ps on the earlier RTL, r23); after the tree, before setup repair: WNS -57.4 ps, TNS -3.8 ns (r25); at global route: WNS -92.9 ps, TNS -12.8 ns before repair, -51.5 ps and -1.03 ns after (r25); routed, sign-off: -67.7 ps, 189 endpoints, -4.07 ns, inside the allocator's loop (r26); after the ECO stage, sign-off: -38.9 ps, 19 endpoints, -0.23 ns (r27) | r19 at f57a0ba, r21 at 21c177e, r25, r26 and r27 at 6ba7282, r23 at 062b74f |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36; +7.1 ps in r28); top after the tree and hold repair: +2.5 ps at FF, +7.0 ps at SS, with 2,415 buffers on scan hops and 2,982 from repair (r25); routed, sign-off: -6.3 ps at FF in func (15 endpoints), -640 ps in shift at SS at the reset synchronizers (r26); after the ECO stage, func passes at every corner (+1.4 ps at FF by the flow), shift -647 ps at SS (r27) | r19, r21, r25, r26, r27 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, and r38 on its rebuild). Top sign-off: -26.05 ps on 31 endpoints, TNS -0.251 ns, all in the allocator's one-cycle loop (r37, first fix-stage database); by the flow -27.8 ps, TNS -0.448 ns after r38's fix stage, -41.5 ps at global route | r36, r37, r38 |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38). Top sign-off: every hold item passed in both modes, shift-mode hold at the ports included (r37, first fix-stage database); by the flow +1.6 ps at FF and +8.8 ps at SS after r38's fix stage | r36, r37, r38 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
