@@ -87,3 +87,21 @@ The M6 short at (118.71, 379.58) is the ECO's, where a via from M7 sits on the f
 64 nm inside u_link_tn's edge. The first fix run of r37 had cleared it; this run rerouted
 ``sp_xin_phit[976]`` into the V6 band that the stage now bars along the partitions' edges, and the
 router ended its 20 passes at 3 markers. The picture is ``runs/images/r38_gardena_rtr_fix.png``.
+
+Sign-off on the fix-stage database
+----------------------------------
+
+Two runs side by side, ``--only timing -j 4`` (``build/signoff_r38_t``) and ``--only routing,lvs
+-j 3`` (``build/signoff_r38_r``, 1,117 s):
+
+.. code-block:: text
+
+   PASS  parasitics, corners
+   FAIL  electrical   13 of 14 items passed: only its pending row, under which nothing failed
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.027776 ns, g_output[1].u_output.shared_free[0]_reg/QN to
+                g_output[3].u_output.shared_free[1]_reg/D; 50 of 24392 endpoints miss, by 0.4476 ns in all
+   OPEN  lvs          6 of 7 items passed: 1 short, VDD to sp_xin_phit[976]
+   OPEN  routing      4 of 7 items passed: Cut_Short/V6 1, Short/M6 2 at (118.74, 379.60)
+
+Sign-off's setup equals the flow's extraction, and every hold item passed in both modes.
