@@ -26,7 +26,12 @@ proc outline {inst} {
 # to M6 on the first M7 track inside a partition's edge, 64 nm in, whose M6 landing then shorted to
 # the obstruction; it marked the short but did not clear it in 8 passes (run r37's route) nor in 20
 # (its ECO). A bar over the whole partition made the router's set-up of V6 take over 20 GB.
+#
+# Bar M7 too on the tracks 0.5 um inside a block's east and west edges, which run along M7
+# The router still kept that via on the first track in one fix run (r38), with the V6 band as a
+# third marker, since its M7 wire ran 50 um along the track inside the edge.
 set v6 [$tech findLayer V6]
+set m7 [$tech findLayer M7]
 set inside [ord::microns_to_dbu 0.5]
 set outside [ord::microns_to_dbu 0.1]
 set barred 0
@@ -42,9 +47,11 @@ foreach inst [$block getInsts] {
       [list [expr {$x0 - $outside}] [expr {$y1 - $inside}] [expr {$x1 + $outside}] [expr {$y1 + $outside}]]] {
     odb::dbObstruction_create $block $v6 {*}$band
   }
+  odb::dbObstruction_create $block $m7 $x0 $y0 [expr {$x0 + $inside}] $y1
+  odb::dbObstruction_create $block $m7 [expr {$x1 - $inside}] $y0 $x1 $y1
   incr barred
 }
-puts "fix: V6 barred along the edges of $barred macros"
+puts "fix: V6 barred along the edges of $barred macros, M7 along their east and west edges"
 
 # Take out the fill and decap cells
 set fill_count 0

@@ -105,3 +105,21 @@ Two runs side by side, ``--only timing -j 4`` (``build/signoff_r38_t``) and ``--
    OPEN  routing      4 of 7 items passed: Cut_Short/V6 1, Short/M6 2 at (118.74, 379.60)
 
 Sign-off's setup equals the flow's extraction, and every hold item passed in both modes.
+
+Second fix run, with M7 barred along the partitions' east and west edges
+------------------------------------------------------------------------
+
+The short's net ran on M7 for 50 um along the first track inside u_link_tn's east edge, from the
+partition's south edge at y = 329.3 um, and dropped to M6 at (118.736, 379.600) for its M4 pin at
+y = 390.44 um. The V6 band barred the via but not the track, so the router kept the via in the band.
+The fix stage now also bars M7 from 0.5 um inside each block's east and west edges up to the edge,
+where M7 runs along the edge. The rest of the stage is unchanged, so the same 240 cells changed and
+the same 2,805 nets were rerouted (1,724 s):
+
+.. code-block:: text
+
+   violations by pass   9,257, 571, 287, 19, 2, 2, 0
+   setup at SS          -27.8 ps, TNS -448.1 ps (first fix run: -27.8 ps, -447.6 ps)
+   hold                 +8.8 ps at SS, +1.6 ps at FF
+
+The picture ``runs/images/r38_gardena_rtr_fix.png`` is of this database.
