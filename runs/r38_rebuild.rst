@@ -123,3 +123,17 @@ the same 2,805 nets were rerouted (1,724 s):
    hold                 +8.8 ps at SS, +1.6 ps at FF
 
 The picture ``runs/images/r38_gardena_rtr_fix.png`` is of this database.
+
+Sign-off on the second fix run's database, in three runs side by side (``--only routing,lvs -j 3``,
+``--only slack,electrical,clocks -j 4`` and ``--only drc -j 2``):
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 354 s: only its pending row, under which nothing failed
+   FAIL  routing      6 of 7 items passed, 831 s: only its pending row, under which nothing failed
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        35 of 36 items passed: setup/func/SS -0.027776 ns, 50 of 24392 endpoints, 0.4481 ns in all
+
+So the routing and lvs rows go. On the first fix run's database, clocks passed every item (11) and
+constrained failed on one endpoint in each mode, the LOCK synchronizer's first stage, which now has
+a pending row of its own.

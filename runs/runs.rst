@@ -472,11 +472,11 @@ routing. The record of each run that decided something is beside this table.
      - r38_rebuild
    * - r38b
      - gardena_rtr at 83a289f on r38a's views, rebuilt from synthesis at 10 threads
-     - every stage through the ECO and fix stages; sign-off on the fix-stage database running
-     - r37's figures through the ECO (-26.0); -27.8 after the fix stage
+     - every stage through the ECO and fix stages (two fix runs); sign-off in split runs on the fix-stage database
+     - r37's figures through the ECO (-26.0); -27.8 after the fix stage, by the flow and at sign-off
      - -247.2 after the ECO; -447.6 after the fix stage
      - +1.6 at FF, +8.8 at SS after the fix stage
      - none
-     - 3 router markers (one M6 short at u_link_tn's edge)
+     - 3 router markers after the first fix run (one M6 short at u_link_tn's edge), 0 after the second; sign-off's routing and lvs pass
      - 8,883.9 cells and taps placed, 72.3% with partitions and PLL
      - r38_rebuild

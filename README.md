@@ -20,16 +20,17 @@ The top's latest picture is `runs/images/r38_gardena_rtr_fix.png`, r38's fix-sta
 28 of sign-off's checks that apply to it again (SIGNOFF PASS, setup +10.0 ps, hold +8.4 ps, IR drop
 0.27%, 36.85 mW). Run r38 also rebuilt the top on those views, stage by stage as r37, through
 its ECO and fix stages (`10_fix`). The top misses setup in the allocator's one-cycle loop: -27.8 ps
-at SS by the flow's extraction on r38's fix-stage database, and -26.05 ps at sign-off on r37's
-first fix-stage database, the best signed figure. Three well-founded attempts have missed it (the
+at SS at sign-off on r38's fix-stage database (50 endpoints, as the flow's extraction reads), and
+-26.05 ps on r37's first fix-stage database, the best signed figure. Three well-founded attempts have missed it (the
 allocator's inputs bound to its core in r35, useful skew and upsizing in r37's ECO, and launch
 registers clocked early in r38's fix stage), so it stays listed with its cause: 942 ps of data
 through 26 cells leave 8 ps for the clocks, and the launch and capture clocks of the loop differ by
 36 ps after the derate. Closing it needs the allocator's RTL change described under "RTL freeze".
 Hold meets at every corner in both modes by the flow (+8.8 ps at SS, +1.6 ps at FF), shift-mode
-hold at the ports included. r38's fix stage left one M6 short at u_link_tn's edge, which r37's first
-fix run had cleared. On r37's first fix-stage database sign-off passed every check it ran but slack
-(record r37); drc has not run on a fix-stage database. The wire from the PLL's `LOCK` to its
+hold at the ports included. On r38's fix-stage database sign-off passes routing (0 markers), lvs, electrical and
+every hold item, and on the first of its two fix runs clocks, corners, parasitics, sdc and
+exceptions. drc and the rest of the checks have not yet run on it, and constrained fails on the
+LOCK synchronizer's input, which no path reaches. The wire from the PLL's `LOCK` to its
 synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no timing arc. The
 open items are listed in `signoff/pending`.
 
