@@ -137,3 +137,12 @@ Sign-off on the second fix run's database, in three runs side by side (``--only 
 So the routing and lvs rows go. On the first fix run's database, clocks passed every item (11) and
 constrained failed on one endpoint in each mode, the LOCK synchronizer's first stage, which now has
 a pending row of its own.
+
+``--only drc -j 10`` on the same database (``build/signoff_r38_d2``, 1,920 s; a first start at
+``-j 2`` was stopped as too slow):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed: only its pending row, under which nothing failed
+
+So the drc row goes too. A whole sign-off run of the top on this database has not been made.
