@@ -145,4 +145,5 @@ a pending row of its own.
 
    FAIL  drc          3 of 4 items passed: only its pending row, under which nothing failed
 
-So the drc row goes too. A whole sign-off run of the top on this database has not been made.
+So the drc row goes too. The ``--only slack,electrical,clocks`` run then also passed clocks (10 of
+10 items, 3,696 s) on this database. A whole sign-off run of the top on this database has not been made.

@@ -28,7 +28,7 @@ through 26 cells leave 8 ps for the clocks, and the launch and capture clocks of
 36 ps after the derate. Closing it needs the allocator's RTL change described under "RTL freeze".
 Hold meets at every corner in both modes by the flow (+8.8 ps at SS, +1.6 ps at FF), shift-mode
 hold at the ports included. On r38's fix-stage database sign-off passes routing (0 markers), lvs, drc, electrical and
-every hold item, and on the first of its two fix runs clocks, corners, parasitics, sdc and
+every hold item and clocks, and on the first of its two fix runs corners, parasitics, sdc and
 exceptions. The rest of the checks have not yet run on it, and constrained fails on the
 LOCK synchronizer's input, which no path reaches. The wire from the PLL's `LOCK` to its
 synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no timing arc. The
