@@ -373,17 +373,40 @@ module gardena_rtr_tb;
     end
   endfunction
 
-  // Configuration through the node port
+  // Configuration through the node port, seven commands to a packet
+  // A packet that follows a read packet waits until all of that packet's replies have arrived. Packets queued in
+  // the decoder behind the reads can otherwise hold every node-output credit of channel 0 that the replies need,
+  // and the decoder stops for good.
   task automatic config_commands_send(input logic [47:0] commands [$]);
     while (commands.size() > 0) begin
       logic [47:0] chunk [$];
       rtr_packet packet;
+      int reads;
+      int count;
+      int waited;
       chunk = {};
+      reads = 0;
       while (chunk.size() < 7 && commands.size() > 0) begin
+        reads += int'(commands[0][47] && commands[0][46]);
         chunk.push_back(commands.pop_front());
       end
+      count = model.replies.size();
       packet = make_config_packet(next_id++, model.coord, chunk);
       node.send_packet(packet);
+
+      // Wait for the replies before the next packet
+      if (reads > 0 && commands.size() > 0) begin
+        waited = 0;
+        while (model.replies.size() < count + reads && waited < 2000) begin
+          cycles(1);
+          waited++;
+        end
+        if (model.replies.size() < count + reads) begin
+          bench_log::error($sformatf("%0d of %0d replies to a read packet arrived, the %0d commands behind it not sent",
+                                     model.replies.size() - count, reads, commands.size()));
+          return;
+        end
+      end
     end
   endtask
 
@@ -401,6 +424,8 @@ module gardena_rtr_tb;
   endtask
 
   // Read a register and wait for its reply
+  // The reply can queue behind node-bound packets whose link channels are still in their ramp under the credit
+  // rule, each of which takes several round trips, so the wait is long.
   task automatic read_register(input int address, output logic [31:0] data);
     int count;
     int waited;
@@ -409,7 +434,7 @@ module gardena_rtr_tb;
     commands = {read_command(address)};
     config_commands_send(commands);
     waited = 0;
-    while (model.replies.size() == count && waited < 600) begin
+    while (model.replies.size() == count && waited < 2000) begin
       cycles(1);
       waited++;
     end

@@ -242,10 +242,10 @@
   endtask
 
   // Two long packets from yp for node channel 0, one on each channel, so one of them waits
-  // The yp PHY follows the credit rule, so the waiting channel holds at most 2 + WAITING_SHARED entries and the
-  // moving one keeps the other 118, more than its credit round trip at the alignment delay of 4. The link then
-  // idles only while no credit of the moving channel is back: once at the start, once when the second packet
-  // takes the node channel, and for the last phit's way to the node, each within one round trip (51 + 2 L).
+  // The yp PHY follows the credit rule, so the waiting channel, whose packet has not moved, holds its 2 private
+  // entries and the moving one keeps the other 126, more than its credit round trip at the alignment delay of 4.
+  // The bound lets the link idle for one round trip (51 + 2 L) at the start, once when the second packet takes
+  // the node channel, and for the last phit's way to the node.
   task automatic test_waiting_channel();
     rtr_packet packets [$];
     longint first;
@@ -279,8 +279,8 @@
   endtask
 
   // The router sends two long packets on xp while the xp peer holds every entry of the dateline channel
-  // While the dateline channel gets no credit it may take 2 + WAITING_SHARED entries, so channel 0 loses at
-  // most that many cycles to it and waits at most one round trip (51 + 2 L) for its own first credit.
+  // The bound gives channel 0 the 10 cycles that the dateline channel may take from it, and one round trip
+  // (51 + 2 L) for its own first credit.
   task automatic test_waiting_output();
     rtr_packet blocked [$];
     rtr_packet moving [$];
@@ -290,9 +290,9 @@
     longint took;
     bit done;
     bring_up(cut_coord, cut_ring, 0, 4);
-    peers[0].held_channel = DATELINE;
+    peers[0].held_channels[DATELINE] = 1;
     round_trip = 51 + 2 * peers[0].latency_from_router;
-    bound = 300 + round_trip + PRIVATE_ENTRIES + WAITING_SHARED;
+    bound = 300 + round_trip + 10;
     dest = cut_coord;
     dest[0] = 3;
 
@@ -319,42 +319,532 @@
                               DATELINE));
 
     // Release the held channel
-    peers[0].held_channel = -1;
+    peers[0].held_channels = '0;
     wait_delivered(blocked, 1000, "xp after the release", done);
   endtask
 
   // A stream of 1,000-phit packets from zn to node channel 0, with each credit one cycle after its phit
-  // The first 200 phits cover the start of the zn link's credit loop, and from then on node_out_phit must
-  // carry one phit every cycle.
+  // The zn link's ramp under the credit rule is over once its first phits have passed, at most as many as
+  // rule_ramp gives for the longest link round trip, and from then on node_out_phit must carry one phit every
+  // cycle.
   task automatic test_node_stream();
     rtr_packet packets [$];
+    int ramp;
+    int ramp_phits;
     int passed;
     int waited;
     bit done;
     bring_up(cut_coord, cut_ring, 0, 4);
     node.credit_delay = 1;
+    rule_ramp(link_round_trip(peers[5].latency_from_router), ramp, ramp_phits);
     for (int index = 0; index < 2; index++) begin
       packets.push_back(packet_to(5, 0, cut_coord, 1000, 0));
       send(packets[index]);
     end
     waited = 0;
-    while (!(model.receiving[NODE * 8] == packets[0] && model.receive_index[NODE * 8] >= 200) && waited < 1000) begin
+    while (!(model.receiving[NODE * 8] == packets[0] && model.receive_index[NODE * 8] >= ramp_phits) &&
+           waited < 2000) begin
       cycles(1);
       waited++;
     end
-    if (waited >= 1000) begin
+    if (waited >= 2000) begin
       bench_log::error("node output: the stream from zn did not start");
       return;
     end
     passed = model.receive_index[NODE * 8];
     stream_watch = 1;
-    bench_log::note($sformatf("node output: %0d phits of the stream passed, measuring the rest", passed));
+    bench_log::note($sformatf("node output: %0d phits of the stream passed in the zn link's ramp, measuring the rest",
+                              passed));
     wait_delivered(packets, 3000, "zn to the node", done);
     stream_watch = 0;
     if (done) begin
       check_stream(NODE, 0, 2000 - passed, $sformatf("node output at NUM_VC %0d", NUM_VC));
     end
   endtask
+
+  // Senders that the credit runs keep busy
+  typedef struct {
+    int port;
+    int vc;
+    int dest [4];
+    int length;
+    int traffic_class;
+  } feed_t;
+
+  feed_t feeds [$];
+
+  // Add a channel to keep busy
+  function automatic void add_feed(input int port, input int vc, input int dest [4], input int length,
+                                   input int traffic_class);
+    feed_t feed;
+    feed.port = port;
+    feed.vc = vc;
+    feed.dest = dest;
+    feed.length = length;
+    feed.traffic_class = traffic_class;
+    feeds.push_back(feed);
+  endfunction
+
+  // Keep two packets waiting behind the one in progress on every fed channel
+  function automatic void top_up();
+    foreach (feeds[index]) begin
+      feed_t feed;
+      int waiting;
+      feed = feeds[index];
+      waiting = feed.port < LINKS ? peers[feed.port].queue[feed.vc].size() : node.queue[feed.vc].size();
+      for (int count = waiting; count < 2; count++) begin
+        send(packet_to(feed.port, feed.vc, feed.dest, feed.length, feed.traffic_class));
+      end
+    end
+  endfunction
+
+  // Stop feeding, forget the packets not yet started, and let the rest drain
+  task automatic stop_feeds(input int limit);
+    foreach (feeds[index]) begin
+      if (feeds[index].port < LINKS) begin
+        peers[feeds[index].port].discard_queue();
+      end else begin
+        node.discard_queue();
+      end
+    end
+    feeds = {};
+    drain(limit);
+  endtask
+
+  // Run fed for LENGTH cycles, counting the phits on each output channel of PORT
+  task automatic feed_and_count(input int length, input int port, output int phits [8]);
+    for (int vc = 0; vc < 8; vc++) begin
+      phits[vc] = 0;
+    end
+    repeat (length) begin
+      top_up();
+      cycles(1);
+      if (is_packet_phit(tx[port])) begin
+        phits[select_of(tx[port])]++;
+      end
+    end
+  endtask
+
+  // A channel must carry one phit a cycle over a window
+  // A packet head may cost a cycle, so the figure may fall short by one for each head that the window can hold.
+  function automatic void check_rate(input string what, input int phits, input int length, input int packet_length);
+    int least;
+    least = length - length / packet_length - 1;
+    if (phits < least) begin
+      bench_log::error($sformatf("%s: %0d phits in %0d cycles (%0.3f a cycle), expected at least %0d", what, phits,
+                                 length, real'(phits) / length, least));
+    end else begin
+      bench_log::note($sformatf("%s: %0d phits in %0d cycles, at least %0d expected", what, phits, length, least));
+    end
+  endfunction
+
+  // Run fed until two channels of PORT share it at half a phit a cycle each, from cycle EARLIEST of the run on
+  // A window of 200 cycles must give both channels half its cycles but one, which a head may cost.
+  task automatic wait_sharing(input int port, input int vc_a, input int vc_b, input int earliest, input string what);
+    int window;
+    int phits [8];
+    int waited;
+    bit shared;
+    window = 200;
+    waited = 0;
+    shared = 0;
+    while (!shared && waited < earliest + 3000) begin
+      feed_and_count(window, port, phits);
+      waited += window;
+      shared = waited >= earliest && phits[vc_a] >= window / 2 - 1 && phits[vc_b] >= window / 2 - 1;
+      bench_log::note($sformatf("%s: channels %0d and %0d carried %0d and %0d phits in cycles %0d to %0d", what,
+                                vc_a, vc_b, phits[vc_a], phits[vc_b], waited - window, waited));
+    end
+    if (!shared) begin
+      bench_log::error($sformatf("%s: channels %0d and %0d never shared the port at half a phit a cycle each in %0d cycles",
+                                 what, vc_a, vc_b, waited));
+    end
+  endtask
+
+  // A link input took every phit that its peer sent without a drop or a retrain
+  task automatic check_took_all(input int link, input int trainings);
+    if (peers[link].router_trainings != trainings) begin
+      bench_log::error($sformatf("%s trained %0d times while its peer sent within its credits", port_name(link),
+                                 peers[link].router_trainings - trainings));
+    end
+    check_local(link, LOCAL_FULL_DROPS, 0, "buffer-full drop");
+  endtask
+
+  // Peers at the largest delays, every link but the named tn at alignment delay 15
+  // Each peer returns a credit 24 cycles after the phit reaches it and reuses a credit 27 cycles after it
+  // arrives, as the router does at the largest alignment delay, so every round trip is 51 + 2 L cycles.
+  task automatic bring_up_largest(input int latency);
+    set_link_latency(latency);
+    for (int link = 0; link < LINKS; link++) begin
+      peers[link].credit_delay = 24;
+      peers[link].credit_use_delay = 27;
+      peers[link].arrival_offset = link == 7 ? 5 : 0;
+    end
+    bring_up(cut_coord, cut_ring, 7, 10);
+    check_alignment();
+    bench_log::note($sformatf("largest delays: PHY latency %0d, round trip %0d cycles", latency,
+                              link_round_trip(latency)));
+  endtask
+
+  // Take the PHY latency of a run from +latency=CYCLES
+  function automatic void latency_from_plusarg(inout int latency);
+    void'($value$plusargs("latency=%d", latency));
+  endfunction
+
+  // The yp PHY streams to the node on channel 0 beside packets that moved and then wait for zn
+  // zn reads nothing, so the router lets each waiting packet's two private phits out on zn and no more. Its yp
+  // channel then has had two credits, which let it hold at most link_allowance(2, 2) = 10 entries of the yp
+  // buffer, and channel 0 keeps the rest. That covers its round trip of 51 + 2 L at L = 33 with one waiting
+  // channel and at L = 13 with five. The router must take every phit, keep channel 0 at one phit a cycle to the
+  // node, and hold each waiting channel to its private entries of the zn peer's buffer.
+  task automatic test_moved_then_waits();
+    int latency;
+    int dest [4];
+    int limit;
+    int most [6];
+    int node_phits;
+    int trainings;
+    latency = NUM_VC == 2 ? 33 : 13;
+    latency_from_plusarg(latency);
+    bring_up_largest(latency);
+    trainings = peers[2].router_trainings;
+    peers[5].drain_period = 1000000;
+    node.credit_delay = 1;
+    limit = link_allowance(PRIVATE_ENTRIES, PRIVATE_ENTRIES);
+
+    // Channel 0 to the node, the others toward zn on a channel each
+    neighbour(5, dest);
+    add_feed(2, 0, cut_coord, 1000, 0);
+    for (int vc = 1; vc < NUM_VC; vc++) begin
+      add_feed(2, vc, dest, 300, vc - 1);
+    end
+    bench_log::note($sformatf("yp: channel 0 to the node, channels 1 to %0d toward zn, which reads nothing",
+                              NUM_VC - 1));
+
+    // Let the waiting channels move and stop, then measure channel 0 at the node
+    for (int vc = 0; vc < 6; vc++) begin
+      most[vc] = 0;
+    end
+    for (int cycle = 0; cycle < 1500; cycle++) begin
+      top_up();
+      cycles(1);
+      for (int vc = 1; vc < NUM_VC; vc++) begin
+        most[vc] = peers[2].router_occupancy[vc] > most[vc] ? peers[2].router_occupancy[vc] : most[vc];
+      end
+    end
+    bench_log::note($sformatf("yp channel 0 round trip %0d cycles, measuring the node output in cycles 1500 to 4500",
+                              peers[2].round_trip[0]));
+    node_phits = 0;
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      top_up();
+      cycles(1);
+      if (is_packet_phit(tx[NODE]) && select_of(tx[NODE]) == 3'd0) begin
+        node_phits++;
+      end
+      for (int vc = 1; vc < NUM_VC; vc++) begin
+        most[vc] = peers[2].router_occupancy[vc] > most[vc] ? peers[2].router_occupancy[vc] : most[vc];
+      end
+    end
+    for (int vc = 1; vc < NUM_VC; vc++) begin
+      int held;
+      held = peers[2].sent_phits[vc] - peers[2].received_credits[vc];
+      if (most[vc] > limit) begin
+        bench_log::error($sformatf("yp channel %0d held up to %0d entries, beyond %0d", vc, most[vc], limit));
+      end else begin
+        bench_log::note($sformatf("yp channel %0d holds %0d entries (%0d at most), zn got %0d of its phits", vc, held,
+                                  most[vc], peers[2].sent_phits[vc] - held));
+      end
+    end
+    check_filled(5, PRIVATE_ENTRIES * (NUM_VC - 1), "zn output beside the stream");
+    check_rate("node channel 0 beside the waiting channels", node_phits, 3000, 1000);
+
+    // Release zn
+    peers[5].drain_period = 1;
+    stop_feeds(6000);
+    check_took_all(2, trainings);
+  endtask
+
+  // The router streams on zp channel 0 and the dateline channel, and the zp PHY then stops reading the latter
+  // Once the two share zp at half a phit a cycle, the dateline channel's credits stop. It keeps sending only
+  // while its windows allow, and channel 0 must then get every cycle of zp.
+  task automatic test_stopped_stream();
+    int latency;
+    int dest [4];
+    int phits [8];
+    latency = 12;
+    latency_from_plusarg(latency);
+    peers[4].set_latency(latency);
+    bring_up(cut_coord, cut_ring, 0, 4);
+    neighbour(4, dest);
+    add_feed(1, 0, dest, 1000, 0);
+    add_feed(5, DATELINE, dest, 1000, 0);
+    bench_log::note($sformatf("zp at PHY latency %0d: channel 0 from xn, channel %0d from zn", latency, DATELINE));
+
+    // Share zp, then stop reading the dateline channel
+    wait_sharing(4, 0, DATELINE, 800, "zp");
+    peers[4].held_channels[DATELINE] = 1;
+    bench_log::note($sformatf("zp PHY stops reading channel %0d", DATELINE));
+
+    // Measure channel 0 from 400 cycles after the stop
+    feed_and_count(400, 4, phits);
+    feed_and_count(1000, 4, phits);
+    bench_log::note($sformatf("zp peer holds %0d entries of channel %0d", peers[4].own_occupancy[DATELINE],
+                              DATELINE));
+    check_rate("zp channel 0 from 400 cycles after the stop", phits[0], 1000, 1000);
+
+    // Release the dateline channel
+    peers[4].held_channels = '0;
+    stop_feeds(4000);
+  endtask
+
+  // The node port both ways with a waiting channel beside a stream
+  // From the node, channel 1 waits for zn, whose PHY reads nothing, while channel 0 streams to zp. To the node,
+  // channels 0 and 1 share the port until the node stops reading channel 1. That channel then holds at most 9
+  // entries of the node's buffer (specification, section "Input buffer and PHY latency"), and channel 0 must
+  // keep one phit a cycle. Every class maps to node channel 0 at NUM_VC 2, so that half runs from NUM_VC 3 on.
+  task automatic test_node_waiting();
+    int dest [4];
+    int phits [8];
+    bring_up(cut_coord, cut_ring, 0, 4);
+    node.credit_delay = 1;
+
+    // Node to the router
+    peers[5].drain_period = 1000000;
+    neighbour(5, dest);
+    add_feed(NODE, 1, dest, 300, 0);
+    neighbour(4, dest);
+    add_feed(NODE, 0, dest, 1000, 0);
+    bench_log::note("node: channel 1 toward zn, which reads nothing, channel 0 to zp");
+    feed_and_count(800, 4, phits);
+    feed_and_count(1000, 4, phits);
+    bench_log::note($sformatf("node channel 1 holds %0d entries of the injection pool", node.pool_occupancy[1]));
+    if (node.pool_occupancy[1] > node_allowance(PRIVATE_ENTRIES)) begin
+      bench_log::error($sformatf("node channel 1 holds %0d entries of the injection pool, beyond %0d",
+                                 node.pool_occupancy[1], node_allowance(PRIVATE_ENTRIES)));
+    end
+    check_filled(5, PRIVATE_ENTRIES, "zn output beside the node stream");
+    check_rate("zp channel 0 from the node in cycles 800 to 1800", phits[0], 1000, 1000);
+    peers[5].drain_period = 1;
+    stop_feeds(4000);
+    if (NUM_VC < 3) begin
+      bench_log::note("router to the node: every class takes node channel 0 at NUM_VC 2, so that half is not run");
+      return;
+    end
+
+    // Router to the node
+    add_feed(3, 0, cut_coord, 1000, 0);
+    add_feed(1, 1, cut_coord, 1000, 1);
+    bench_log::note("node: channel 0 from yn, channel 1 from xn");
+    wait_sharing(NODE, 0, 1, 800, "node output");
+    node.held_channels[1] = 1;
+    bench_log::note("node stops reading channel 1");
+    feed_and_count(400, NODE, phits);
+    feed_and_count(1000, NODE, phits);
+    bench_log::note($sformatf("node holds %0d entries of channel 1", node.own_occupancy[1]));
+    if (node.own_occupancy[1] > 9) begin
+      bench_log::error($sformatf("node channel 1 stopped after half a phit a cycle holds %0d entries, beyond 9",
+                                 node.own_occupancy[1]));
+    end
+    check_rate("node channel 0 from 400 cycles after the stop", phits[0], 1000, 1000);
+    node.held_channels = '0;
+    stop_feeds(4000);
+  endtask
+
+  // Packets that never moved beside one that streams, at the largest delays and PHY latency
+  // The waiting channels hold their private entries only, so the moving one keeps 128 - 2 (NUM_VC - 1)
+  // entries, which covers its round trip of 51 + 2 L at L = 37 (NUM_VC 2) or 33 (NUM_VC 6).
+  //
+  // The first half has the yp peer send one 1,000-phit packet on every channel, all for node channel 0. The
+  // peer's own rule keeps the waiting channels small, so this half shows that the router takes every phit
+  // without a drop or a retrain and returns each credit in time for the stream to reach one phit a cycle. The
+  // stream's ramp is the peer's and the node output's, so it is reported against the rule's ramp of one stream
+  // but not bounded by it.
+  //
+  // The second half turns it round. The router sends one packet on every xp channel and the xp peer reads only
+  // channel 0, so the router's rule must keep the other channels to their private entries, and channel 0 must
+  // run at one phit a cycle once the rule's ramp of one stream is over.
+  task automatic test_never_moved();
+    rtr_packet packets [$];
+    rtr_packet waiting [$];
+    int latency;
+    int round_trip;
+    int ramp;
+    int ramp_phits;
+    int trainings;
+    int first_vc;
+    int sent_before [6];
+
+    // The array is sized to a power of two, as the model's queues are, so that Verilator pushes in place.
+    longint drive_cycles [8][$];
+    int dest [4];
+    bit done;
+    latency = NUM_VC == 2 ? 37 : NUM_VC == 6 ? 33 : 35;
+    latency_from_plusarg(latency);
+    bring_up_largest(latency);
+    node.credit_delay = 1;
+    round_trip = link_round_trip(latency);
+    rule_ramp(round_trip, ramp, ramp_phits);
+    trainings = peers[2].router_trainings;
+
+    // Router as the receiver: yp to node channel 0
+    // Let the last configuration reply leave the node output before its phits are timed.
+    cycles(40);
+    for (int vc = 0; vc < 8; vc++) begin
+      phit_cycles[NODE * 8 + vc] = {};
+    end
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      packets.push_back(packet_to(2, vc, cut_coord, 1000, 0));
+      send(packets[vc]);
+      sent_before[vc] = peers[2].sent_phits[vc];
+    end
+    bench_log::note($sformatf("yp: a 1,000-phit packet on each of %0d channels for node channel 0, ramp %0d cycles",
+                              NUM_VC, ramp));
+    phit_watch = 1;
+    for (int waited = 0; waited < 8000 && phit_cycles[NODE * 8].size() < 1000; waited++) begin
+      cycles(1);
+      #0.02;
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (peers[2].sent_phits[vc] != sent_before[vc]) begin
+          drive_cycles[vc].push_back(bench_log::cycle);
+          sent_before[vc] = peers[2].sent_phits[vc];
+        end
+      end
+    end
+    phit_watch = 0;
+    first_vc = -1;
+    foreach (packets[index]) begin
+      if (first_vc < 0 && delivered(packets[index])) begin
+        first_vc = index;
+      end
+    end
+    if (first_vc < 0) begin
+      bench_log::error($sformatf("node channel 0: %0d phits of the first packet in 8000 cycles",
+                                 phit_cycles[NODE * 8].size()));
+    end else begin
+      bench_log::note($sformatf("yp channel %0d moved first, round trip %0d cycles", first_vc,
+                                peers[2].round_trip[first_vc]));
+      check_settled(drive_cycles[first_vc], round_trip, ramp, $sformatf("yp link, channel %0d", first_vc));
+      check_settled(phit_cycles[NODE * 8], round_trip, ramp, "node channel 0, first packet");
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        if (vc != first_vc && drive_cycles[vc].size() > PRIVATE_ENTRIES) begin
+          bench_log::error($sformatf("yp channel %0d sent %0d phits while its packet waited", vc,
+                                     drive_cycles[vc].size()));
+        end
+      end
+    end
+    wait_delivered(packets, 20000, "yp to the node", done);
+    check_took_all(2, trainings);
+
+    // Router as the sender: every xp channel from its own input, with only channel 0 read
+    neighbour(0, dest);
+    packets = {packet_to(2, 0, dest, 1000, 0)};
+    waiting = {packet_to(1, DATELINE, dest, 300, 0)};
+    for (int vc = 1; vc < DATELINE; vc++) begin
+      waiting.push_back(packet_to(3 + vc, 0, dest, 300, vc));
+    end
+    for (int vc = 1; vc < NUM_VC; vc++) begin
+      peers[0].held_channels[vc] = 1;
+    end
+    phit_cycles[0] = {};
+    phit_watch = 1;
+    foreach (waiting[index]) begin
+      send(waiting[index]);
+    end
+    cycles(50);
+    send(packets[0]);
+    bench_log::note($sformatf("xp: channels 1 to %0d held by the xp PHY, a 1,000-phit packet on channel 0 from yp",
+                              NUM_VC - 1));
+    for (int waited = 0; waited < 8000 && phit_cycles[0].size() < 1000; waited++) begin
+      cycles(1);
+    end
+    phit_watch = 0;
+    for (int vc = 1; vc < NUM_VC; vc++) begin
+      if (peers[0].own_occupancy[vc] != PRIVATE_ENTRIES) begin
+        bench_log::error($sformatf("xp: router filled %0d entries of waiting channel %0d, expected %0d",
+                                   peers[0].own_occupancy[vc], vc, PRIVATE_ENTRIES));
+      end else begin
+        bench_log::note($sformatf("xp: router filled %0d entries of waiting channel %0d", PRIVATE_ENTRIES, vc));
+      end
+    end
+    if (phit_cycles[0].size() < 1000) begin
+      bench_log::error($sformatf("xp channel 0: %0d phits of the packet in 8000 cycles", phit_cycles[0].size()));
+    end else begin
+      check_after_ramp(phit_cycles[0], ramp, "xp channel 0");
+    end
+    peers[0].held_channels = '0;
+    wait_delivered(packets, 4000, "yp to xp", done);
+    wait_delivered(waiting, 4000, "to xp after the release", done);
+  endtask
+
+  // Cycles must follow one another once they have for a round trip and a long window
+  // From then on both of the sender's windows hold a full stream's credits, so the rule can no longer stop
+  // it, and every later gap is the receiver's.
+  function automatic void check_settled(input longint phit_cycle [$], input int round_trip, input int ramp,
+                                        input string what);
+    int run;
+    int settled;
+    int gaps;
+    settled = -1;
+    run = 1;
+    for (int phit = 1; phit < phit_cycle.size() && settled < 0; phit++) begin
+      run = phit_cycle[phit] == phit_cycle[phit - 1] + 1 ? run + 1 : 1;
+      if (run > round_trip + LINK_LONG_WINDOW) begin
+        settled = phit - run + 1;
+      end
+    end
+    if (settled < 0) begin
+      bench_log::error($sformatf("%s: never %0d phits in a row in %0d phits", what, round_trip + LINK_LONG_WINDOW + 1,
+                                 phit_cycle.size()));
+      return;
+    end
+    gaps = 0;
+    for (int phit = settled + 1; phit < phit_cycle.size(); phit++) begin
+      gaps += phit_cycle[phit] != phit_cycle[phit - 1] + 1;
+    end
+    if (gaps > 0) begin
+      bench_log::error($sformatf("%s: %0d gaps after phit %0d, from which it had run one phit a cycle for %0d cycles",
+                                 what, gaps, settled, round_trip + LINK_LONG_WINDOW));
+    end else begin
+      bench_log::note($sformatf("%s: one phit a cycle from phit %0d, %0d cycles after the first, to the last of %0d (the rule's ramp of one stream is %0d cycles)",
+                                what, settled, phit_cycle[settled] - phit_cycle[0], phit_cycle.size(), ramp));
+    end
+  endfunction
+
+  // Cycles must follow one another from RAMP cycles after the first on
+  function automatic void check_after_ramp(input longint phit_cycle [$], input int ramp, input string what);
+    int settled;
+    int gaps;
+    int first_gap;
+    int last_gap;
+    settled = 1;
+    while (settled < phit_cycle.size() && phit_cycle[settled] - phit_cycle[0] <= ramp) begin
+      settled++;
+    end
+    gaps = 0;
+    first_gap = -1;
+    last_gap = 0;
+    for (int phit = 1; phit < phit_cycle.size(); phit++) begin
+      if (phit_cycle[phit] != phit_cycle[phit - 1] + 1) begin
+        last_gap = phit;
+        if (phit >= settled) begin
+          gaps++;
+          first_gap = first_gap < 0 ? phit : first_gap;
+        end
+      end
+    end
+    if (settled >= phit_cycle.size() - 100) begin
+      bench_log::error($sformatf("%s: only %0d of %0d phits after the ramp of %0d cycles", what,
+                                 phit_cycle.size() - settled, phit_cycle.size(), ramp));
+    end else if (gaps > 0) begin
+      bench_log::error($sformatf("%s: %0d gaps after the ramp of %0d cycles, the first before phit %0d, %0d phits in %0d cycles",
+                                 what, gaps, ramp, first_gap, phit_cycle.size(),
+                                 phit_cycle[phit_cycle.size() - 1] - phit_cycle[0] + 1));
+    end else begin
+      bench_log::note($sformatf("%s: one phit a cycle from phit %0d, %0d cycles after the first, ramp %0d cycles, %0d phits in %0d cycles",
+                                what, last_gap, phit_cycle[last_gap] - phit_cycle[0], ramp, phit_cycle.size(),
+                                phit_cycle[phit_cycle.size() - 1] - phit_cycle[0] + 1));
+    end
+  endfunction
 
   // Dispatch
   task automatic run_cut_test(input string name, output bit known);
@@ -366,6 +856,10 @@
       "waiting_channel": test_waiting_channel();
       "waiting_output": test_waiting_output();
       "node_stream": test_node_stream();
+      "moved_then_waits": test_moved_then_waits();
+      "stopped_stream": test_stopped_stream();
+      "node_waiting": test_node_waiting();
+      "never_moved": test_never_moved();
       default: known = 1'b0;
     endcase
   endtask

@@ -170,7 +170,7 @@
     end
   endtask
 
-  // Read several registers in one packet
+  // Read several registers, seven to a packet
   task automatic read_together(input int addresses [$], input string what);
     logic [47:0] commands [$];
     int count;
@@ -232,22 +232,31 @@
     end
   end
 
-  // One channel carried LENGTH phits, one a cycle once its credits were flowing
-  // A stream that starts on an idle channel sends PRIVATE_ENTRIES + WAITING_SHARED phits, and its next phit reuses
-  // the first one's credit, one round trip R later. R is at most 51 + 2 L cycles at the largest alignment delay
-  // (specification, section "Input buffer and PHY latency"). Each credit stays recent for RECENT_CYCLES, longer
-  // than R, so from the first credit on the channel may take the whole shared part, which covers R, and every
-  // phit follows the one before.
+  // Longest round trip of a link credit at the bench's PHY latency and the largest alignment delay
+  // (specification, section "Input buffer and PHY latency")
+  function automatic int link_round_trip(input int latency);
+    return 51 + 2 * latency;
+  endfunction
+
+  // One channel carried LENGTH phits, and one a cycle once its ramp under the credit rule was over
+  // A stream that starts on an idle channel sends its PRIVATE_ENTRIES phits, and its next phit reuses the first
+  // one's credit, one round trip later. rule_ramp gives the cycles from the first phit after which a stream at
+  // the longest round trip never idles, and the ramp is no longer at a shorter round trip.
   function automatic void check_started_stream(input int port, input int vc, input int length, input string what);
     int index;
     int start;
+    int settled;
     int round_trip;
+    int ramp;
+    int ramp_phits;
     int gaps;
     int first_gap;
+    int last_gap;
     longint first_wait;
     index = port * 8 + vc;
-    start = PRIVATE_ENTRIES + WAITING_SHARED;
-    round_trip = 51 + 2 * PHY_LATENCY;
+    start = PRIVATE_ENTRIES;
+    round_trip = link_round_trip(PHY_LATENCY);
+    rule_ramp(round_trip, ramp, ramp_phits);
     if (phit_cycles[index].size() != length) begin
       bench_log::error($sformatf("%s: %0d phits on channel %0d, expected %0d", what, phit_cycles[index].size(), vc,
                                  length));
@@ -261,24 +270,34 @@
                                  what, start, first_wait, vc, round_trip));
     end
 
-    // One phit a cycle from the first credit on
+    // One phit a cycle once the ramp is over
+    settled = start + 1;
+    while (settled < length && phit_cycles[index][settled] - phit_cycles[index][0] <= ramp) begin
+      settled++;
+    end
+    if (settled >= length) begin
+      bench_log::error($sformatf("%s: no phits on channel %0d after the ramp of %0d cycles", what, vc, ramp));
+    end
     gaps = 0;
     first_gap = -1;
-    for (int phit = start + 1; phit < length; phit++) begin
+    last_gap = 0;
+    for (int phit = 1; phit < length; phit++) begin
       if (phit_cycles[index][phit] != phit_cycles[index][phit - 1] + 1) begin
-        gaps++;
-        if (first_gap < 0) begin
-          first_gap = phit;
+        last_gap = phit;
+        if (phit >= settled) begin
+          gaps++;
+          first_gap = first_gap < 0 ? phit : first_gap;
         end
       end
     end
     if (gaps > 0) begin
-      bench_log::error($sformatf("%s: %0d gaps on channel %0d after phit %0d, the first before phit %0d",
-                                 what, gaps, vc, start, first_gap));
+      bench_log::error($sformatf("%s: %0d gaps on channel %0d after the ramp of %0d cycles, the first before phit %0d, %0d phits in %0d cycles",
+                                 what, gaps, vc, ramp, first_gap, length,
+                                 phit_cycles[index][length - 1] - phit_cycles[index][0] + 1));
     end else begin
-      bench_log::note($sformatf("%s: phit %0d after %0d cycles, then one a cycle, %0d phits in %0d cycles on channel %0d",
-                                what, start, first_wait, length,
-                                phit_cycles[index][length - 1] - phit_cycles[index][0] + 1, vc));
+      bench_log::note($sformatf("%s: phit %0d after %0d cycles, one a cycle from phit %0d, %0d cycles after the first, ramp %0d cycles, %0d phits in %0d cycles on channel %0d",
+                                what, start, first_wait, last_gap, phit_cycles[index][last_gap] - phit_cycles[index][0],
+                                ramp, length, phit_cycles[index][length - 1] - phit_cycles[index][0] + 1, vc));
     end
   endfunction
 
@@ -546,10 +565,11 @@
     end
 
     // Fill every link's peer on one channel while its credits come back
-    // Each peer frees an entry every fourth cycle, so the channel keeps a recent credit and may take the whole
-    // shared part. The peers then stop freeing, and once the credits on their way are used the router holds the
-    // channel's two private entries and the whole shared part of each peer's buffer. Each output is fed from the
-    // other link of its dimension.
+    // Each peer frees an entry every fourth cycle, so once the credits flow the channel's short and long windows
+    // hold a quarter of their cycles in credits, and it may hold link_allowance of those. The router keeps the
+    // channel at that allowance, taking one entry for each credit. The peers then stop freeing, the windows only
+    // empty from then on, and the router is left holding that allowance. Each output is fed from the other link
+    // of its dimension.
     bench_log::note("filling every link output on one channel, with a credit every fourth cycle");
     for (int link = 0; link < LINKS; link++) begin
       peers[link].drain_period = 4;
@@ -562,15 +582,15 @@
     end
     cycles(200);
     for (int link = 0; link < LINKS; link++) begin
-      check_filled(link, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1),
-                   $sformatf("%s output with its credits coming back", port_name(link)));
+      check_filled(link, link_allowance(LINK_SHORT_WINDOW / 4, LINK_LONG_WINDOW / 4),
+                   $sformatf("%s output with a credit every fourth cycle", port_name(link)));
     end
     for (int link = 0; link < LINKS; link++) begin
       peers[link].drain_period = 1;
     end
     drain(3000);
 
-    // Let every peer free its buffer and every channel's last credit age out of the rule's window
+    // Let every peer free its buffer and every channel's last credit age out of the rule's long window
     // A credit reaches the router's mirror within a PHY latency and 40 cycles of the pipelines after it is sent.
     for (int waited = 0; waited < 1000; waited++) begin
       int held;
@@ -583,17 +603,17 @@
       end
       cycles(1);
     end
-    cycles(RECENT_CYCLES + PHY_LATENCY + 40);
+    cycles(LINK_LONG_WINDOW + PHY_LATENCY + 40);
 
     // Fill the tp output and input buffers
     // The tp and zn peers free nothing, so every channel that the router sends on there gets its two private
-    // entries and WAITING_SHARED shared ones, and no more.
+    // entries and no more.
     bench_log::note("filling the tp output and the tp input buffer");
     begin
       int trainings;
       int waiting;
       trainings = peers[6].router_trainings;
-      waiting = PRIVATE_ENTRIES + WAITING_SHARED;
+      waiting = PRIVATE_ENTRIES;
       peers[6].drain_period = 1000000;
       peers[5].drain_period = 1000000;
 
@@ -1385,6 +1405,9 @@
     logic [31:0] data;
     bench_log::note("yn named while its peer sends no markers");
     peers[3].send_markers = 0;
+
+    // Let the markers already on the yn wire arrive before the write, or the adoption can take one of them
+    cycles(peers[3].latency_to_router + 2);
     commands = {write_command(ADDRESS_PHASE, 32'((2 << 8) | 8 | 3))};
     config_commands_send(commands);
     node_drain(200);

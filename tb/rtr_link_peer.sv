@@ -35,8 +35,10 @@ package rtr_link_peer_pkg;
     bit check_epoch_step;
     bit check_shared_limit;
     bit buffer_limits_only;
-    int held_channel;
+    bit [7:0] held_channels;
     int cut_after_head;
+    int credit_delay;
+    int credit_use_delay;
 
     // Faults to inject
     int lose_credits;
@@ -97,8 +99,13 @@ package rtr_link_peer_pkg;
     int credits_due [$];
     int phits_sent;
     int reserved_sent;
-    longint credit_arrived [6];
     longint cut_cycle;
+    int credits_waiting [6];
+    int waiting_vc [$];
+    longint waiting_due [$];
+    credit_history credits_used;
+    longint send_cycles [8][$];
+    int round_trip [6];
 
     // Receive side
     int own_occupancy [6];
@@ -109,7 +116,9 @@ package rtr_link_peer_pkg;
     int total_mismatches;
     int overflow_errors;
     int markers_seen;
-    longint credit_driven [6];
+    int credit_line [$];
+    int driven_credits [6];
+    credit_history credits_driven;
 
     function new(input int port, input rtr_ref_model model);
       this.port = port;
@@ -140,8 +149,12 @@ package rtr_link_peer_pkg;
       check_epoch_step = 0;
       check_shared_limit = 1;
       buffer_limits_only = 0;
-      held_channel = -1;
+      held_channels = '0;
       cut_after_head = -1;
+      credit_delay = 0;
+      credit_use_delay = 0;
+      credits_used = new();
+      credits_driven = new();
       cut_cycle = -1;
       router_in_reset = 0;
       epoch_step_due = 0;
@@ -196,11 +209,18 @@ package rtr_link_peer_pkg;
         own_occupancy[vc] = 0;
         received_phits[vc] = 0;
         received_credits[vc] = 0;
-        credit_arrived[vc] = LONG_AGO;
-        credit_driven[vc] = LONG_AGO;
+        credits_waiting[vc] = 0;
+        driven_credits[vc] = 0;
+        send_cycles[vc] = {};
+        round_trip[vc] = 0;
       end
       buffer_order = {};
       credits_due = {};
+      credit_line = {};
+      waiting_vc = {};
+      waiting_due = {};
+      credits_used.clear();
+      credits_driven.clear();
       for (int vc = 0; vc < 8; vc++) begin
         if (current[vc] != null) begin
           current[vc] = null;
@@ -306,25 +326,64 @@ package rtr_link_peer_pkg;
       while (from_router.size() > latency_from_router) begin
         receive(from_router.pop_front());
       end
+      use_credits();
 
-      // Free the oldest entry that is not held
+      // Free the oldest entry that is not held, its credit leaving credit_delay cycles later
+      credit_line.push_back(-1);
       if (state == LINK_UP && (step_count % drain_period) == 0) begin
         for (int index = 0; index < buffer_order.size(); index++) begin
           int vc;
           vc = buffer_order[index];
-          if (vc != held_channel) begin
+          if (!held_channels[vc]) begin
             buffer_order.delete(index);
             own_occupancy[vc]--;
-            credits_due.push_back(vc);
+            credit_line[credit_line.size() - 1] = vc;
             break;
           end
         end
       end
+      while (credit_line.size() > credit_delay) begin
+        int vc;
+        vc = credit_line.pop_front();
+        if (vc >= 0) begin
+          credits_due.push_back(vc);
+        end
+      end
 
       // Transmit through the physical layer delay
-      to_router.push_back(transmit());
+      outgoing = transmit();
+      note_credit(outgoing);
+      to_router.push_back(outgoing);
       outgoing = to_router.pop_front();
       return outgoing;
+    endfunction
+
+    // Take the credits that have come through this end's own pipeline into the mirror and the window
+    // A phit sent now reuses a credit from credit_use_delay cycles ago, as one the router sends at its largest
+    // alignment delay reuses a credit that reached its pin register 27 cycles before.
+    function void use_credits();
+      while (waiting_due.size() > 0 && waiting_due[0] <= bench_log::cycle) begin
+        int vc;
+        vc = waiting_vc.pop_front();
+        void'(waiting_due.pop_front());
+        credits_waiting[vc]--;
+        router_occupancy[vc]--;
+        credits_used.add(vc, bench_log::cycle);
+        if (send_cycles[vc].size() > 0) begin
+          round_trip[vc] = int'(bench_log::cycle - send_cycles[vc].pop_front());
+        end
+      end
+    endfunction
+
+    // Count a credit for a present channel as it goes on the wire
+    function void note_credit(input phit_t phit);
+      int credit;
+      credit = int'(credit_of(phit));
+      if (is_training(phit) || credit == 0 || credit > NUM_VC) begin
+        return;
+      end
+      driven_credits[credit - 1]++;
+      credits_driven.add(credit - 1, drive_cycle());
     endfunction
 
     // Come up after an echoed second-stage idle
@@ -385,11 +444,12 @@ package rtr_link_peer_pkg;
           bench_log::error($sformatf("%s: credit for channel %0d", port_name(port), vc));
         end else begin
           received_credits[vc]++;
-          credit_arrived[vc] = bench_log::cycle;
-          if (router_occupancy[vc] == 0) begin
+          if (router_occupancy[vc] == credits_waiting[vc]) begin
             bench_log::error($sformatf("%s: credit for channel %0d with nothing outstanding", port_name(port), vc));
           end else begin
-            router_occupancy[vc]--;
+            credits_waiting[vc]++;
+            waiting_vc.push_back(vc);
+            waiting_due.push_back(bench_log::cycle + credit_use_delay);
           end
         end
       end
@@ -400,8 +460,8 @@ package rtr_link_peer_pkg;
           if (vc >= NUM_VC) begin
             return;
           end
-          received_phits[vc]++;
           check_credit_rule(vc);
+          received_phits[vc]++;
           own_occupancy[vc]++;
           buffer_order.push_back(vc);
         end
@@ -413,32 +473,52 @@ package rtr_link_peer_pkg;
     endfunction
 
     // Check the router's phit against the credit rule
-    // The router's count for a channel is never below this end's, since credits reach it later, so the check
-    // can only pass a phit that the router should have held. With check_shared_limit set, a channel holding
-    // WAITING_SHARED or more shared entries must have had a credit driven to the router at most
-    // RECENT_CYCLES + CREDIT_PATH_SLACK cycles before the phit left the router's transmit register.
+    // The router can have counted only credits that were on its receive pin before it sent, so its count for a
+    // channel is at least the phits that arrived here before this one minus those credits. With
+    // check_shared_limit set, its windows hold at most the credits driven in each window and CREDIT_PATH_SLACK
+    // cycles before the phit left its transmit register. The check can therefore only fail a phit that the
+    // router should have held.
     function void check_credit_rule(input int vc);
+      int occupancy [6];
+      int short_credits;
+      int long_credits;
+      int allowance;
       longint sent;
-      bit recent;
       sent = bench_log::cycle - latency_from_router;
-      recent = !check_shared_limit || sent - credit_driven[vc] <= RECENT_CYCLES + CREDIT_PATH_SLACK;
-      if (!credit_allows(own_occupancy, vc, LINK_BUFFER, 1)) begin
+      for (int channel = 0; channel < 6; channel++) begin
+        occupancy[channel] = 0;
+        if (channel < NUM_VC) begin
+          occupancy[channel] = received_phits[channel] - driven_credits[channel] +
+                               credits_driven.count(channel, sent + 1, sent + 1000);
+        end
+      end
+      short_credits = credits_driven.count(vc, sent - LINK_SHORT_WINDOW - CREDIT_PATH_SLACK, sent);
+      long_credits = credits_driven.count(vc, sent - LINK_LONG_WINDOW - CREDIT_PATH_SLACK, sent);
+      allowance = check_shared_limit ? link_allowance(short_credits, long_credits) : LINK_BUFFER;
+      if (!may_send(occupancy, vc, LINK_BUFFER, LINK_BUFFER)) begin
         overflow_errors++;
         bench_log::error($sformatf("%s: router sent on channel %0d without a credit (occupancy %0d)",
-                                   port_name(port), vc, own_occupancy[vc]));
-      end else if (!credit_allows(own_occupancy, vc, LINK_BUFFER, recent)) begin
+                                   port_name(port), vc, occupancy[vc]));
+      end else if (!may_send(occupancy, vc, LINK_BUFFER, allowance)) begin
         overflow_errors++;
-        bench_log::error_of_kind($sformatf("waiting %0d", port), $sformatf(
-            "%s: router sent on channel %0d in cycle %0d while it held %0d shared entries, with no credit for it driven in the %0d cycles before",
-            port_name(port), vc, sent, own_occupancy[vc] - PRIVATE_ENTRIES, RECENT_CYCLES + CREDIT_PATH_SLACK));
+        bench_log::error_of_kind($sformatf("share %0d", port), $sformatf(
+            "%s: router sent on channel %0d in cycle %0d while it held %0d entries, allowance at most %0d from %0d and %0d credits driven in the %0d and %0d cycles before",
+            port_name(port), vc, sent, occupancy[vc], allowance, short_credits, long_credits,
+            LINK_SHORT_WINDOW + CREDIT_PATH_SLACK, LINK_LONG_WINDOW + CREDIT_PATH_SLACK));
       end
     endfunction
 
     // Credit check for sending on VC, by the rule or, with buffer_limits_only set, by the buffer limits alone
+    // A credit counts in the windows from the cycle that it reaches the mirror.
     function bit may_send_on(input int vc);
-      bit recent;
-      recent = buffer_limits_only || bench_log::cycle - credit_arrived[vc] < RECENT_CYCLES;
-      return ignore_credits || credit_allows(router_occupancy, vc, LINK_BUFFER, recent);
+      int allowance;
+      allowance = LINK_BUFFER;
+      if (!buffer_limits_only) begin
+        allowance = link_allowance(
+            credits_used.count(vc, bench_log::cycle - LINK_SHORT_WINDOW + 1, bench_log::cycle),
+            credits_used.count(vc, bench_log::cycle - LINK_LONG_WINDOW + 1, bench_log::cycle));
+      end
+      return ignore_credits || may_send(router_occupancy, vc, LINK_BUFFER, allowance);
     endfunction
 
     // Check training idles
@@ -647,7 +727,6 @@ package rtr_link_peer_pkg;
         int vc;
         vc = credits_due.pop_front();
         returned_credits[vc]++;
-        credit_driven[vc] = cycle;
         credit = 3'(vc + 1);
       end else if (slot == 0 && send_markers) begin
         credit = CREDIT_MARKER;
@@ -703,6 +782,7 @@ package rtr_link_peer_pkg;
             last_vc = vc;
             router_occupancy[vc]++;
             sent_phits[vc]++;
+            send_cycles[vc].push_back(bench_log::cycle);
             phits_sent++;
             position[vc]++;
             if (position[vc] == packet.length) begin

@@ -24,6 +24,7 @@ package rtr_node_peer_pkg;
     int router_resets;
     int credit_delay;
     bit check_shared_limit;
+    bit [7:0] held_channels;
 
     // Transmit side
     int pool_occupancy [6];
@@ -35,7 +36,8 @@ package rtr_node_peer_pkg;
     int credits_due [$];
     int phits_sent;
     int stream_phits [6];
-    longint credit_arrived [6];
+    credit_history credits_used;
+    longint config_sent;
 
     // Receive side
     int own_occupancy [6];
@@ -43,7 +45,9 @@ package rtr_node_peer_pkg;
     int credits_received;
     longint step_count;
     int credit_line [$];
-    longint credit_driven [6];
+    int received_phits [6];
+    int driven_credits [6];
+    credit_history credits_driven;
 
     function new(input rtr_ref_model model);
       this.model = model;
@@ -54,6 +58,10 @@ package rtr_node_peer_pkg;
       router_resets = 0;
       credit_delay = 0;
       check_shared_limit = 1;
+      held_channels = '0;
+      credits_used = new();
+      credits_driven = new();
+      config_sent = -CONFIG_CREDIT_SPAN - 1;
       phits_sent = 0;
       step_count = 0;
       last_vc = 0;
@@ -70,9 +78,11 @@ package rtr_node_peer_pkg;
         pool_occupancy[vc] = 0;
         own_occupancy[vc] = 0;
         stream_phits[vc] = 0;
-        credit_arrived[vc] = LONG_AGO;
-        credit_driven[vc] = LONG_AGO;
+        received_phits[vc] = 0;
+        driven_credits[vc] = 0;
       end
+      credits_used.clear();
+      credits_driven.clear();
       buffer_order = {};
       credits_due = {};
       credit_line = {};
@@ -138,14 +148,19 @@ package rtr_node_peer_pkg;
       step_count++;
       receive(router_phit);
 
-      // Free receive buffer entries, each credit leaving credit_delay cycles later
-      if (buffer_order.size() > 0 && (step_count % drain_period) == 0) begin
-        int vc;
-        vc = buffer_order.pop_front();
-        own_occupancy[vc]--;
-        credit_line.push_back(vc);
-      end else begin
-        credit_line.push_back(-1);
+      // Free the oldest entry that is not held, its credit leaving credit_delay cycles later
+      credit_line.push_back(-1);
+      if ((step_count % drain_period) == 0) begin
+        for (int index = 0; index < buffer_order.size(); index++) begin
+          int vc;
+          vc = buffer_order[index];
+          if (!held_channels[vc]) begin
+            buffer_order.delete(index);
+            own_occupancy[vc]--;
+            credit_line[credit_line.size() - 1] = vc;
+            break;
+          end
+        end
       end
       while (credit_line.size() > credit_delay) begin
         int vc;
@@ -187,19 +202,18 @@ package rtr_node_peer_pkg;
       if (credit != 0 && credit != int'(CREDIT_MARKER)) begin
         vc = credit - 1;
         credits_received++;
-        if (vc < NUM_VC) begin
-          credit_arrived[vc] = bench_log::cycle;
-        end
         if (vc >= NUM_VC || pool_occupancy[vc] == 0) begin
           bench_log::error($sformatf("node: credit for channel %0d with nothing outstanding", vc));
         end else begin
           pool_occupancy[vc]--;
+          credits_used.add(vc, bench_log::cycle);
         end
       end
       if (is_packet_phit(phit)) begin
         vc = int'(select_of(phit));
         if (vc < NUM_VC) begin
           check_credit_rule(vc);
+          received_phits[vc]++;
           own_occupancy[vc]++;
           buffer_order.push_back(vc);
         end
@@ -207,21 +221,40 @@ package rtr_node_peer_pkg;
     endfunction
 
     // Check the router's phit against the credit rule, as the link peer does
+    // The decoder's credits for channel 0 reach the router's window without passing the node, so for
+    // CONFIG_CREDIT_SPAN cycles after a configuration phit the check takes the window as full of them.
     function void check_credit_rule(input int vc);
-      bit recent;
-      recent = !check_shared_limit || bench_log::cycle - credit_driven[vc] <= RECENT_CYCLES + CREDIT_PATH_SLACK;
-      if (!credit_allows(own_occupancy, vc, NODE_ENTRIES, 1)) begin
+      int occupancy [6];
+      int credits;
+      int allowance;
+      longint sent;
+      sent = bench_log::cycle;
+      for (int channel = 0; channel < 6; channel++) begin
+        occupancy[channel] = 0;
+        if (channel < NUM_VC) begin
+          occupancy[channel] = received_phits[channel] - driven_credits[channel];
+        end
+      end
+      credits = credits_driven.count(vc, sent - NODE_LONG_WINDOW - NODE_CREDIT_PATH_SLACK, sent);
+      if (vc == 0 && sent - config_sent <= CONFIG_CREDIT_SPAN) begin
+        credits += NODE_LONG_WINDOW;
+      end
+      allowance = check_shared_limit ? node_allowance(credits) : NODE_ENTRIES;
+      if (!may_send(occupancy, vc, NODE_ENTRIES, NODE_ENTRIES)) begin
         bench_log::error($sformatf("node: router sent on channel %0d without a credit (occupancy %0d)", vc,
-                                   own_occupancy[vc]));
-      end else if (!credit_allows(own_occupancy, vc, NODE_ENTRIES, recent)) begin
-        bench_log::error_of_kind("waiting node", $sformatf(
-            "node: router sent on channel %0d while it held %0d shared entries, with no credit for it driven in the %0d cycles before",
-            vc, own_occupancy[vc] - PRIVATE_ENTRIES, RECENT_CYCLES + CREDIT_PATH_SLACK));
+                                   occupancy[vc]));
+      end else if (!may_send(occupancy, vc, NODE_ENTRIES, allowance)) begin
+        bench_log::error_of_kind("share node", $sformatf(
+            "node: router sent on channel %0d while it held %0d entries, allowance at most %0d from %0d credits driven in the %0d cycles before",
+            vc, occupancy[vc], allowance, credits, NODE_LONG_WINDOW + NODE_CREDIT_PATH_SLACK));
       end
     endfunction
 
-    function bit credit_recent(input int vc);
-      return bench_log::cycle - credit_arrived[vc] < RECENT_CYCLES;
+    // Credit check for sending on VC
+    function bit may_send_on(input int vc);
+      return may_send(pool_occupancy, vc, NODE_ENTRIES,
+                      node_allowance(credits_used.count(vc, bench_log::cycle - NODE_LONG_WINDOW + 1,
+                                                        bench_log::cycle)));
     endfunction
 
     // Choose the next phit to send
@@ -234,7 +267,8 @@ package rtr_node_peer_pkg;
       if (credits_due.size() > 0) begin
         int vc;
         vc = credits_due.pop_front();
-        credit_driven[vc] = cycle;
+        driven_credits[vc]++;
+        credits_driven.add(vc, cycle);
         credit = 3'(vc + 1);
       end
 
@@ -260,20 +294,22 @@ package rtr_node_peer_pkg;
         for (int turn = 1; turn <= NUM_VC; turn++) begin
           int vc;
           vc = (last_vc + turn) % NUM_VC;
-          if (current[vc] == null && queue[vc].size() > 0 &&
-              credit_allows(pool_occupancy, vc, NODE_ENTRIES, credit_recent(vc))) begin
+          if (current[vc] == null && queue[vc].size() > 0 && may_send_on(vc)) begin
             current[vc] = queue[vc].pop_front();
             position[vc] = 0;
             if (model != null) begin
               model.packet_sent(current[vc], cycle);
             end
           end
-          if (current[vc] != null && credit_allows(pool_occupancy, vc, NODE_ENTRIES, credit_recent(vc))) begin
+          if (current[vc] != null && may_send_on(vc)) begin
             rtr_packet packet;
             logic [1:0] kind;
             packet = current[vc];
             kind = position[vc] == packet.length - 1 ? KIND_TAIL : KIND_BODY;
             last_vc = vc;
+            if (packet.config_flag) begin
+              config_sent = cycle;
+            end
             pool_occupancy[vc]++;
             stream_phits[vc]++;
             phits_sent++;

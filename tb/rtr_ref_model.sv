@@ -4,33 +4,20 @@ package rtr_ref_model_pkg;
   import rtr_pkg::NUM_VC;
   import rtr_tb_pkg::*;
 
-  // Credit rule
-  localparam int NODE_ENTRIES = 10 + 2 * NUM_VC > 16 ? 10 + 2 * NUM_VC : 16;
-  localparam int WAITING_SHARED = 8;
-  localparam int RECENT_CYCLES = 128;
-  localparam longint LONG_AGO = -1000000;
+  // Node port entries in each direction, as built in the RTL that the bench runs against
+  localparam int NODE_ENTRIES = rtr_pkg::NODE_POOL;
 
-  // Slack on the recent window when a receiver checks the router as sender. It covers the router's 7 cycles from
-  // grant to transmit pin and a credit's path from the receive pin to the mirror at the largest alignment delay.
+  // Slack on the credit windows when a receiver checks the router as sender
+  // On a link it covers the router's 7 cycles from grant to transmit pin and a credit's 5 + d cycles from the
+  // receive pin to the mirror at alignment delay d, 27 in all at the largest delay. At the node it covers the
+  // same 7 cycles and the node pin and spine input registers, 9 in all.
   localparam int CREDIT_PATH_SLACK = 32;
+  localparam int NODE_CREDIT_PATH_SLACK = 12;
 
-  // A channel without a recent credit keeps to WAITING_SHARED entries of the shared part
-  function automatic bit credit_allows(input int occupancy [6], input int vc, input int entries, input bit recent);
-    int shared_used;
-    if (occupancy[vc] < PRIVATE_ENTRIES) begin
-      return 1;
-    end
-    shared_used = 0;
-    for (int index = 0; index < NUM_VC; index++) begin
-      if (occupancy[index] > PRIVATE_ENTRIES) begin
-        shared_used += occupancy[index] - PRIVATE_ENTRIES;
-      end
-    end
-    if (shared_used >= entries - PRIVATE_ENTRIES * NUM_VC) begin
-      return 0;
-    end
-    return recent || occupancy[vc] - PRIVATE_ENTRIES < WAITING_SHARED;
-  endfunction
+  // Cycles after a configuration phit in which the decoder may still return node-output credits
+  // This covers the decoder's queue, its spacing of table writes and a commit's wait for the frame end, but
+  // not a divider write held for the sequencer.
+  localparam int CONFIG_CREDIT_SPAN = 1024;
 
   // Reserved phit in flight
   class reserved_expectation;

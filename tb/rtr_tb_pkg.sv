@@ -15,6 +15,14 @@ package rtr_tb_pkg;
   localparam int LINK_BUFFER = 128;
   localparam int PRIVATE_ENTRIES = 2;
 
+  // Credit rule: base allowance, and windows in cycles with the entries each credit in them adds
+  localparam int LINK_BASE_ENTRIES = 2;
+  localparam int LINK_SHORT_WINDOW = 32;
+  localparam int LINK_SHORT_ENTRIES_PER_CREDIT = 3;
+  localparam int LINK_LONG_WINDOW = 128;
+  localparam int NODE_BASE_ENTRIES = 4;
+  localparam int NODE_LONG_WINDOW = 16;
+
   // Phit fields
   localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_BODY = 2'd1;
@@ -229,8 +237,8 @@ package rtr_tb_pkg;
     return payload[127:96] == crc_finish(crc_engine::feed(CRC_PRESET, payload, 12));
   endfunction
 
-  // Credit rule
-  function automatic bit may_send(input int occupancy [6], input int vc, input int entries);
+  // Credit rule, where ALLOWANCE is what the channel's recent credits let it hold
+  function automatic bit may_send(input int occupancy [6], input int vc, input int entries, input int allowance);
     int shared_used;
     if (occupancy[vc] < PRIVATE_ENTRIES) begin
       return 1;
@@ -241,8 +249,97 @@ package rtr_tb_pkg;
         shared_used += occupancy[index] - PRIVATE_ENTRIES;
       end
     end
-    return shared_used < entries - PRIVATE_ENTRIES * NUM_VC;
+    return shared_used < entries - PRIVATE_ENTRIES * NUM_VC && occupancy[vc] < allowance;
   endfunction
+
+  function automatic int link_allowance(input int short_credits, input int long_credits);
+    return LINK_BASE_ENTRIES + LINK_SHORT_ENTRIES_PER_CREDIT * short_credits + long_credits;
+  endfunction
+
+  function automatic int node_allowance(input int long_credits);
+    return NODE_BASE_ENTRIES + long_credits;
+  endfunction
+
+  // Ramp of one link stream under the credit rule
+  // The stream sends whenever the rule lets it, and each credit comes back ROUND_TRIP cycles after its phit
+  // and counts from that cycle on. FIRST_CYCLE and FIRST_PHIT give the start of the run after which it never
+  // idles. Once it has sent every cycle for a round trip and a long window, both windows hold a full stream's
+  // credits, so the run never breaks while the allowance covers the round trip.
+  function automatic void rule_ramp(input int round_trip, output int first_cycle, output int first_phit);
+    bit sent [$];
+    int occupancy;
+    int short_credits;
+    int long_credits;
+    int phits;
+    occupancy = 0;
+    short_credits = 0;
+    long_credits = 0;
+    phits = 0;
+    first_cycle = 0;
+    first_phit = 0;
+    for (int cycle = 0; cycle < 100000; cycle++) begin
+      bit send;
+
+      // Take this cycle's credit into the count and both windows
+      if (cycle >= round_trip && sent[cycle - round_trip]) begin
+        occupancy--;
+        short_credits++;
+        long_credits++;
+      end
+      if (cycle >= round_trip + LINK_SHORT_WINDOW && sent[cycle - round_trip - LINK_SHORT_WINDOW]) begin
+        short_credits--;
+      end
+      if (cycle >= round_trip + LINK_LONG_WINDOW && sent[cycle - round_trip - LINK_LONG_WINDOW]) begin
+        long_credits--;
+      end
+
+      // Send by the rule, and restart the run after an idle cycle
+      send = occupancy < PRIVATE_ENTRIES || occupancy < link_allowance(short_credits, long_credits);
+      sent.push_back(send);
+      if (!send) begin
+        first_cycle = cycle + 1;
+        first_phit = phits;
+      end else begin
+        occupancy++;
+        phits++;
+      end
+      if (cycle - first_cycle >= round_trip + LINK_LONG_WINDOW) begin
+        return;
+      end
+    end
+  endfunction
+
+  // Credits of each channel by cycle
+  // The array is sized to a power of two, as the model's queues are, so that Verilator pushes in place.
+  class credit_history;
+    longint cycles [8][$];
+
+    function void clear();
+      for (int vc = 0; vc < 8; vc++) begin
+        cycles[vc] = {};
+      end
+    endfunction
+
+    // Keep 256 cycles, more than any window and PHY latency together
+    function void add(input int vc, input longint cycle);
+      cycles[vc].push_back(cycle);
+      while (cycles[vc][0] < cycle - 256) begin
+        void'(cycles[vc].pop_front());
+      end
+    endfunction
+
+    // Credits for VC in cycles FIRST to LAST, counted from the newest
+    function int count(input int vc, input longint first, input longint last);
+      int total;
+      total = 0;
+      for (int index = cycles[vc].size() - 1; index >= 0 && cycles[vc][index] >= first; index--) begin
+        if (cycles[vc][index] <= last) begin
+          total++;
+        end
+      end
+      return total;
+    endfunction
+  endclass
 
   // Configuration command
   function automatic logic [47:0] write_command(input int address, input logic [31:0] data);
