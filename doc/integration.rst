@@ -101,8 +101,9 @@ cycle is shared inside the router is derived in Specification_, section "Port bu
 A link's PHY and wire may take up to 37 cycles each way, from one router's transmit register to the
 neighbour's receive pin register, at the ``NUM_VC`` of 2 that is built. Beyond that a single channel
 can no longer run at one phit per cycle. The bound is derived in Specification_, section "Input buffer
-and PHY latency". The node must credit its receive buffer to the router as 16 entries with two private
-per channel (Interface_, section "Credits").
+and PHY latency". The node must credit its receive buffer to the router as 22 entries with two private
+per channel, and as a sender it must follow the same credit rule as the router (Interface_, section
+"Credits").
 
 Supplies
 --------

@@ -400,15 +400,23 @@ A port returns one credit for each phit that leaves its input buffer, in the cre
 going the other way, never more than 4 cycles after the phit left the buffer. A credit always takes the
 credit field before a frame marker does.
 
-The sender keeps occ(v), its count of phits sent on channel v minus credits received for it, and
-recent(v), whether a credit for v has arrived in the last 128 cycles. It may send on v when occ(v) < 2,
-or when the shared part in use, the sum over all channels of max(0, occ(c) - 2), is below
-128 - 2 ``NUM_VC`` and v either holds fewer than 8 shared entries (occ(v) - 2 < 8) or recent(v) holds.
-A channel whose packet cannot move therefore holds at most 10 entries. The receiver's buffer takes
-every phit that the first two conditions allow. The node port follows the same rule in both
-directions with max(16, 10 + 2 ``NUM_VC``) entries in place of 128, which is 16 at the ``NUM_VC`` of 2
-that is built. The router credits the node's injection pool toward the node, and the node must credit
-its own receive buffer to the router as the same number of entries with two private per channel.
+The sender keeps occ(v), its count of phits sent on channel v minus credits received for it, and two
+counts of the credits for v received before the cycle in which it sends: s(v) over the last 32 cycles
+and r(v) over the last 128. Its allowance for v is a(v) = 2 + 3 s(v) + r(v). It may send on v when
+occ(v) < 2, or when the shared part in use, the sum over all channels of max(0, occ(c) - 2), is below
+128 - 2 ``NUM_VC`` and occ(v) < a(v).
+
+A channel therefore holds shared entries only while its credits come back. A channel whose packet has
+not moved holds at most its 2 private entries, and one whose packet stops after its first c phits left
+the buffer holds at most 2 + 4 c. A channel whose credits stop sends no more once its allowance has
+fallen to what it holds. The receiver's buffer takes every phit that the first two conditions allow.
+
+The node port follows the same rule in both directions with 14 + 4 ``NUM_VC`` entries in place of 128
+and a(v) = 4 + r(v), where r(v) counts the credits of the last 16 cycles. A channel there may always
+hold 4 entries, 2 of them from the shared part while it has room, so a configuration packet of up to
+four phits always reaches the decoder whole. At the ``NUM_VC`` of 2 that is built the node port has 22
+entries. The router credits the node's injection pool toward the node, and the node must credit its
+own receive buffer to the router as the same number of entries with two private per channel.
 
 Routing
 ~~~~~~~
@@ -497,7 +505,7 @@ Every packet with the configuration flag that reaches the node output goes to th
 the node, except the decoder's own replies. The decoder returns a node-output credit for every phit it
 takes. It applies the packet's commands in order, and only if the tail's CRC passes. A packet that
 fails its CRC, or that is longer than four phits, is discarded and counted in 0x0008. The decoder holds
-as many phits as the node port's buffer, max(16, 10 + 2 ``NUM_VC``), and they are charged to the node
+as many phits as the node port's buffer, 14 + 4 ``NUM_VC``, and they are charged to the node
 output's credits, so it cannot overflow.
 
 Each read command produces one reply packet on the node output, on channel 0, with the configuration
@@ -507,11 +515,11 @@ in [31:0], length 2 in [41:32], the configuration flag in [42], the address in [
 Its tail carries only the CRC.
 
 The decoder works through its packets strictly in arrival order, and its replies need node-output
-credits on channel 0, which the packets waiting in the decoder also hold. Read packets sent back to
-back on channel 0 can therefore fill the decoder and leave its replies without credits, which stops
-the decoder for good. To avoid this, wait for the replies of one read packet before you send the next,
-and do not interleave configuration packets on one channel. The router does not protect against this
-case.
+credits on channel 0, which the packets waiting in the decoder also hold. A channel that has had no
+credit for 16 cycles may hold only 4 entries (section "Credits"), so configuration packets on channel 0
+waiting behind a read packet can take all of them and leave its replies without credits, which stops
+the decoder for good. To avoid this, send no further configuration packet until the replies of a read
+packet have arrived, and do not interleave configuration packets on one channel. The router does not protect against this case.
 
 Global registers
 ~~~~~~~~~~~~~~~~

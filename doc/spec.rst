@@ -40,10 +40,11 @@ the node's check exactly as it failed the partition's.
 
 Each input buffer is a pool of 128 entries in which every channel has two private entries and shares
 the rest. The sender mirrors the receiver's occupancy per channel from the phits it sent and the
-credits that came back, so it knows when a channel may use the shared part. A channel that has had no
-credit for 128 cycles holds at most 8 shared entries, so a packet that cannot move leaves the rest of
-the pool to the channels that can. One credit returns for
-each phit read from the buffer, in the credit field of any phit going the other way. A phit that
+credits that came back, so it knows when a channel may use the shared part. A channel takes shared
+entries only by the credits it received in the last 32 and 128 cycles, so a packet that has not moved
+keeps to its private entries and one that stops keeps little more than what was on its way. The rest
+of the pool stays with the channels that move. One credit returns for each phit read from the
+buffer, in the credit field of any phit going the other way. A phit that
 arrives for a full buffer is dropped and counted, and the link trains again.
 
 Reserved traffic
@@ -409,20 +410,45 @@ receive pin register, so a direct wire counts 1. The links in the testbench run 
 the bound of the built design. The two estimated steps come from the RTL's pipeline, and you update
 this table when they are measured.
 
-A channel holds more than 10 entries only while its credits come back (Interface_, section
-"Credits"). A stream that starts on an idle channel therefore sends 10 phits, waits one round trip
-for its first credit, and then runs at one phit per cycle. While other channels each hold up to 10
-entries because their packets wait, a moving channel keeps 128 - 10 (``NUM_VC`` - 1) entries, which
-covers the round trip up to L = 33 at ``NUM_VC`` 2 and L = 13 at ``NUM_VC`` 6.
+A channel goes past its two private entries only by the credits it received lately (Interface_,
+section "Credits"): its allowance is 2 + 3 s + r, where s counts its credits of the last 32 cycles and
+r those of the last 128. A channel that moves at f phits per cycle has s = 32 f and r = 128 f, so its
+allowance of 2 + 224 f covers the f (51 + 2 L) phits that it has in flight at every L of the table.
+The long window alone covers them, and it is at least one round trip long, so a gap in a channel's
+credits that its own sending caused a round trip earlier never stops it again, and a stream settles at
+one phit per cycle.
+
+A stream that starts on an idle channel sends its 2 private phits and waits one round trip for their
+credits. Its allowance then rises to 10, and each later round trip roughly doubles what it sends: the
+credits of a round come back in a burst, the short window lets the stream run on for up to 32 cycles
+after them, and the long window keeps what it has reached. At a round trip of 119 cycles (L = 34) the
+stream runs at one phit per cycle from 729 cycles after its first phit, about six round trips, and
+from 900 cycles at 125. These figures come from the testbench's model of the rule (``rule_ramp``),
+which ``check_started_stream`` uses as its bound.
+
+A channel whose packet has not moved holds only its 2 private entries, so a moving channel keeps the
+C entries of the table beside any number of waiting channels. A channel whose packet stops after its
+first c phits left the buffer holds at most 2 + 4 c entries, 10 when c is 2, which is what an output
+lets out toward a peer that returns no credit. A channel that streamed at f and stops keeps the f R
+phits that were on their way, for a round trip of R cycles, and adds what it sends while its allowance
+falls, at most 32 f while the short window empties and a few more while the long one does. In the
+testbench's ``stopped_stream`` run (f = 0.5, L = 12 and 15) it holds 43 and 44 entries, and the
+moving channel keeps one phit per cycle.
 
 The node port is credited the same way in each direction, the router's injection pool toward the node
-and the node's receive buffer toward the router. Both hold max(16, 10 + 2 ``NUM_VC``) entries, which is
-16 up to ``NUM_VC`` 3, 18 at 4 and 22 at 6. One channel then gets at least 12 entries (14 at
-``NUM_VC`` 2) against a node round trip of 11 cycles with a node that returns each credit in the cycle
-after its phit: the grant, 7 cycles to ``node_out_phit``, the node's credit on the pins a cycle later,
-the node pin register, the spine's input register, and the mirror's free bits registered for the next
-grant. If the node's own latency makes the round trip longer than a channel's entries, the node must
-spread a stream over two channels to keep one phit per cycle.
+and the node's receive buffer toward the router, with 14 + 4 ``NUM_VC`` entries (22 at ``NUM_VC`` 2,
+38 at 6) and an allowance of 4 + r, where r counts the credits of the last 16 cycles. The base of 4
+lets a configuration packet of up to four phits reach the decoder, which returns its credits only once
+it holds the whole packet. A channel that streams at one phit per cycle may hold 20 entries, against a
+node round trip of 11 cycles with a node that returns each credit in the cycle after its phit: the
+grant, 7 cycles to ``node_out_phit``, the node's credit on the pins a cycle later, the node pin
+register, the spine's input register, and the mirror's free bits registered for the next grant. A
+channel that stops after streaming at half rate or less holds at most 9 entries, and every other
+channel at most 4 without credits, so the moving channel keeps 14 + 4 ``NUM_VC`` - 9 - 4 (``NUM_VC`` - 2)
+= 13 entries. If the node's own latency makes the round trip 20 cycles or longer, the node must
+spread a stream over two channels to keep one phit per cycle. The node port's window empties in any
+gap of 16 cycles in a channel's credits, so a stream that reaches the node port with gaps from a link
+still ramping starts again from 4 entries after each gap and ramps more slowly than a link stream.
 
 Latency model and slot table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -27,11 +27,17 @@ package rtr_pkg;
   localparam int BUF_ENTRIES = 128;
   localparam int BUF_PTR_W = 7;
   localparam int PRIVATE_ENTRIES = 2;
-  localparam int NODE_POOL = (10 + 2 * NUM_VC > 16) ? 10 + 2 * NUM_VC : 16;
+  localparam int NODE_POOL = 14 + 4 * NUM_VC;
 
-  // Sender's hold on the shared part
-  localparam int RECENT_CREDIT_CYCLES = 128;
-  localparam int WAITING_SHARED_ENTRIES = 8;
+  // Sender's allowance from recent credits
+  localparam int LINK_BASE_ENTRIES = 2;
+  localparam int LINK_SHORT_WINDOW = 32;
+  localparam int LINK_SHORT_ENTRIES_PER_CREDIT = 3;
+  localparam int LINK_LONG_WINDOW = 128;
+  localparam int NODE_BASE_ENTRIES = 4;
+  localparam int NODE_SHORT_WINDOW = 16;
+  localparam int NODE_SHORT_ENTRIES_PER_CREDIT = 0;
+  localparam int NODE_LONG_WINDOW = 16;
 
   // Slot table
   localparam int SLOT_W = 8;

@@ -231,6 +231,12 @@ module rtr_spine_alloc
   // Output ports
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
     localparam int CAPACITY = (o == NODE_PORT) ? NODE_POOL : BUF_ENTRIES;
+    localparam int BASE_ENTRIES = (o == NODE_PORT) ? NODE_BASE_ENTRIES : LINK_BASE_ENTRIES;
+    localparam int SHORT_WINDOW = (o == NODE_PORT) ? NODE_SHORT_WINDOW : LINK_SHORT_WINDOW;
+    localparam int SHORT_ENTRIES_PER_CREDIT = (o == NODE_PORT) ? NODE_SHORT_ENTRIES_PER_CREDIT
+                                                               : LINK_SHORT_ENTRIES_PER_CREDIT;
+    localparam int LONG_WINDOW = (o == NODE_PORT) ? NODE_LONG_WINDOW : LINK_LONG_WINDOW;
+    localparam int CREDITS_PER_CYCLE = (o == NODE_PORT) ? 2 : 1;
 
     logic extra_credit_valid;
     logic [VC_W-1:0] extra_credit_vc;
@@ -245,34 +251,39 @@ module rtr_spine_alloc
     end
 
     rtr_spine_alloc_output #(
-      .NUM_INPUTS(NUM_INPUTS),
-      .OUTPUT_ID (o),
-      .CAPACITY  (CAPACITY)
+      .NUM_INPUTS              (NUM_INPUTS),
+      .OUTPUT_ID               (o),
+      .CAPACITY                (CAPACITY),
+      .BASE_ENTRIES            (BASE_ENTRIES),
+      .SHORT_WINDOW            (SHORT_WINDOW),
+      .SHORT_ENTRIES_PER_CREDIT(SHORT_ENTRIES_PER_CREDIT),
+      .LONG_WINDOW             (LONG_WINDOW),
+      .CREDITS_PER_CYCLE       (CREDITS_PER_CYCLE)
     ) u_output (
-      .clk               (clk),
-      .rst_n             (rst_n),
-      .link_up           (link_up_out[o]),
-      .in_link_up        (link_up_in),
-      .masked            (masked[o]),
-      .credit_valid      (returned_valid[o]),
-      .credit_vc         (returned_vc[o]),
-      .extra_credit_valid(extra_credit_valid),
-      .extra_credit_vc   (extra_credit_vc),
-      .refund            (refunded[o]),
-      .head_ready        (head_ready[o]),
-      .body_ready        (body_ready[o]),
-      .request           (port_request[o]),
-      .request_ovc       (request_ovc),
-      .request_head      (request_head),
-      .request_tail      (request_tail),
-      .request_channel   (request_channel),
-      .grant             (port_grant[o]),
-      .xbar_select       (xbar_select[o]),
-      .xbar_vc           (xbar_vc[o]),
-      .xbar_head         (xbar_head[o]),
-      .xbar_tail         (xbar_tail[o]),
-      .xbar_close        (xbar_close[o]),
-      .xbar_clear        (xbar_clear[o])
+      .clk                     (clk),
+      .rst_n                   (rst_n),
+      .link_up                 (link_up_out[o]),
+      .in_link_up              (link_up_in),
+      .masked                  (masked[o]),
+      .credit_valid            (returned_valid[o]),
+      .credit_vc               (returned_vc[o]),
+      .extra_credit_valid      (extra_credit_valid),
+      .extra_credit_vc         (extra_credit_vc),
+      .refund                  (refunded[o]),
+      .head_ready              (head_ready[o]),
+      .body_ready              (body_ready[o]),
+      .request                 (port_request[o]),
+      .request_ovc             (request_ovc),
+      .request_head            (request_head),
+      .request_tail            (request_tail),
+      .request_channel         (request_channel),
+      .grant                   (port_grant[o]),
+      .xbar_select             (xbar_select[o]),
+      .xbar_vc                 (xbar_vc[o]),
+      .xbar_head               (xbar_head[o]),
+      .xbar_tail               (xbar_tail[o]),
+      .xbar_close              (xbar_close[o]),
+      .xbar_clear              (xbar_clear[o])
     );
   end
 

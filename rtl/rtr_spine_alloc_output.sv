@@ -4,7 +4,12 @@ module rtr_spine_alloc_output
 #(
   parameter int NUM_INPUTS = NUM_PORTS + 1,
   parameter int OUTPUT_ID = 0,
-  parameter int CAPACITY = BUF_ENTRIES
+  parameter int CAPACITY = BUF_ENTRIES,
+  parameter int BASE_ENTRIES = LINK_BASE_ENTRIES,
+  parameter int SHORT_WINDOW = LINK_SHORT_WINDOW,
+  parameter int SHORT_ENTRIES_PER_CREDIT = LINK_SHORT_ENTRIES_PER_CREDIT,
+  parameter int LONG_WINDOW = LINK_LONG_WINDOW,
+  parameter int CREDITS_PER_CYCLE = 1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -44,8 +49,9 @@ module rtr_spine_alloc_output
   localparam int OCC_W = $clog2(CAPACITY + 1);
   localparam int SHARED = CAPACITY - PRIVATE_ENTRIES * NUM_VC;
   localparam int XBAR_DELAY = 3;
-  localparam int WAITING_LIMIT = PRIVATE_ENTRIES + WAITING_SHARED_ENTRIES;
-  localparam int RECENT_W = $clog2(RECENT_CREDIT_CYCLES + 1);
+  localparam int CREDIT_W = $clog2(CREDITS_PER_CYCLE + 1);
+  localparam int WINDOW_W = $clog2(CREDITS_PER_CYCLE * LONG_WINDOW + 1);
+  localparam int ALLOW_W = $clog2(BASE_ENTRIES + CREDITS_PER_CYCLE * (SHORT_ENTRIES_PER_CREDIT * SHORT_WINDOW + LONG_WINDOW) + 2);
 
   // The crossbar decides a refund at P1 and returns it through the row's register and the allocator's
   // input register, so a refund names the grant made this many cycles earlier.
@@ -56,7 +62,9 @@ module rtr_spine_alloc_output
   logic [NUM_VC-1:0] occupancy_charge;
   logic [NUM_VC-1:0] private_free;
   logic [NUM_VC-1:0] shared_free;
-  logic [NUM_VC-1:0][RECENT_W-1:0] recent_count;
+  logic [NUM_VC-1:0][LONG_WINDOW-1:0][CREDIT_W-1:0] credit_history;
+  logic [NUM_VC-1:0][WINDOW_W-1:0] short_credits;
+  logic [NUM_VC-1:0][WINDOW_W-1:0] long_credits;
   logic [REFUND_DELAY-1:0][NUM_VC-1:0] charged;
   logic [NUM_VC-1:0] owned;
   logic [NUM_VC-1:0][INDEX_W-1:0] owner_input;
@@ -67,7 +75,10 @@ module rtr_spine_alloc_output
   logic [VC_W-1:0] head_winner_channel;
 
   // Credit check
-  logic [NUM_VC-1:0] credited;
+  logic [NUM_VC-1:0][1:0] credited;
+  logic [NUM_VC-1:0][WINDOW_W-1:0] short_next;
+  logic [NUM_VC-1:0][WINDOW_W-1:0] long_next;
+  logic [NUM_VC-1:0][ALLOW_W-1:0] allowance;
   logic [NUM_VC-1:0] refunded;
   logic [NUM_VC-1:0][1:0] returned;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_held;
@@ -76,7 +87,6 @@ module rtr_spine_alloc_output
   logic [OCC_W-1:0] shared_used;
   logic pool_room;
   logic pool_room_charged;
-  logic [NUM_VC-1:0] recent;
   logic [NUM_VC-1:0] shared_allowed;
   logic [NUM_VC-1:0] shared_allowed_charged;
   logic [NUM_VC-1:0] shared_if_pool_charged;
@@ -177,9 +187,9 @@ module rtr_spine_alloc_output
       logic extra_credit;
       link_credit = credit_valid && credit_vc == VC_W'(v);
       extra_credit = extra_credit_valid && extra_credit_vc == VC_W'(v);
-      credited[v] = link_credit || extra_credit;
+      credited[v] = 2'(link_credit) + 2'(extra_credit);
       refunded[v] = refund && charged[REFUND_DELAY-1][v];
-      returned[v] = 2'(link_credit) + 2'(extra_credit) + 2'(refunded[v]);
+      returned[v] = credited[v] + 2'(refunded[v]);
       occupancy_held[v] = occupancy[v] + OCC_W'(occupancy_charge[v]);
       occupancy_kept[v] = occupancy_held[v] - OCC_W'(returned[v]);
       beyond_private[v] = occupancy_kept[v] >= OCC_W'(PRIVATE_ENTRIES);
@@ -191,15 +201,18 @@ module rtr_spine_alloc_output
     charge_shared = (charge & beyond_private) != '0;
   end
 
-  // Let a channel past its waiting share of the pool only while its credits flow
-  // Refunds do not count as credits here.
+  // Let a channel into the shared part by its recent credits
+  // Refunds do not count as credits here. The windows for the next cycle take this cycle's credits.
   always_comb begin
     pool_room = shared_used < OCC_W'(SHARED);
     pool_room_charged = shared_used + OCC_W'(1) < OCC_W'(SHARED);
     for (int v = 0; v < NUM_VC; v++) begin
-      recent[v] = credited[v] || recent_count[v] > RECENT_W'(1);
-      shared_allowed[v] = recent[v] || occupancy_kept[v] < OCC_W'(WAITING_LIMIT);
-      shared_allowed_charged[v] = recent[v] || occupancy_kept[v] < OCC_W'(WAITING_LIMIT - 1);
+      short_next[v] = short_credits[v] + WINDOW_W'(credited[v]) - WINDOW_W'(credit_history[v][SHORT_WINDOW-1]);
+      long_next[v] = long_credits[v] + WINDOW_W'(credited[v]) - WINDOW_W'(credit_history[v][LONG_WINDOW-1]);
+      allowance[v] = ALLOW_W'(BASE_ENTRIES) + ALLOW_W'(SHORT_ENTRIES_PER_CREDIT) * ALLOW_W'(short_next[v])
+                     + ALLOW_W'(long_next[v]);
+      shared_allowed[v] = ALLOW_W'(occupancy_kept[v]) < allowance[v];
+      shared_allowed_charged[v] = ALLOW_W'(occupancy_kept[v]) + ALLOW_W'(1) < allowance[v];
       shared_if_pool_charged[v] = pool_room_charged && (charge[v] ? shared_allowed_charged[v] : shared_allowed[v]);
       shared_if_pool_kept[v] = pool_room && (charge[v] ? shared_allowed_charged[v] : shared_allowed[v]);
     end
@@ -224,18 +237,17 @@ module rtr_spine_alloc_output
     end
   end
 
-  // Time the credits of each channel
-  // The count holds the cycles left in the window, and a channel is recent while it is not zero.
+  // Count each channel's credits over both windows
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      recent_count <= '0;
+      credit_history <= '0;
+      short_credits <= '0;
+      long_credits <= '0;
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
-        if (credited[v]) begin
-          recent_count[v] <= RECENT_W'(RECENT_CREDIT_CYCLES);
-        end else if (recent_count[v] != '0) begin
-          recent_count[v] <= recent_count[v] - RECENT_W'(1);
-        end
+        credit_history[v] <= {credit_history[v][LONG_WINDOW-2:0], CREDIT_W'(credited[v])};
+        short_credits[v] <= short_next[v];
+        long_credits[v] <= long_next[v];
       end
     end
   end
@@ -330,7 +342,7 @@ module rtr_spine_alloc_output
   logic [NUM_INPUTS:0] all_grants;
   logic [REFUND_DELAY-1:0] grant_line;
   logic [OCC_W-1:0] winner_occupancy;
-  logic winner_recent;
+  logic [ALLOW_W-1:0] winner_allowance;
 
   always_comb begin
     owner_matches = 1'b0;
@@ -358,10 +370,11 @@ module rtr_spine_alloc_output
 
   always_comb begin
     winner_occupancy = '0;
-    winner_recent = 1'b0;
+    winner_allowance = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       winner_occupancy |= {OCC_W{charge[v]}} & occupancy_held[v];
-      winner_recent |= charge[v] & (recent_count[v] != '0);
+      winner_allowance |= {ALLOW_W{charge[v]}} & (ALLOW_W'(BASE_ENTRIES)
+                          + ALLOW_W'(SHORT_ENTRIES_PER_CREDIT) * ALLOW_W'(short_credits[v]) + ALLOW_W'(long_credits[v]));
     end
   end
 
@@ -385,8 +398,9 @@ module rtr_spine_alloc_output
         else $error("output %0d channel %0d changed owner inside a packet", OUTPUT_ID, winner_ovc);
       assert (OUTPUT_ID >= NUM_LINKS || !grant[OUTPUT_ID % NUM_INPUTS])
         else $error("link %0d granted its own input", OUTPUT_ID);
-      assert (!(winner_valid || close_grant) || winner_occupancy < OCC_W'(WAITING_LIMIT) || winner_recent)
-        else $error("grant to output %0d past the waiting share without a recent credit", OUTPUT_ID);
+      assert (!(winner_valid || close_grant) || winner_occupancy < OCC_W'(PRIVATE_ENTRIES)
+              || ALLOW_W'(winner_occupancy) < winner_allowance)
+        else $error("grant to output %0d past the share that its recent credits allow", OUTPUT_ID);
       assert (!refund || grant_line[REFUND_DELAY-1])
         else $error("refund at output %0d for a cycle without a grant", OUTPUT_ID);
     end
