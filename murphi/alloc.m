@@ -16,6 +16,12 @@ const
   -- tails granted in the last cycles that the registered presentation cannot show yet
   WINDOW: 3;
   ROUTES: OUTPUTS * VCS;
+  -- credit windows in cycles, and shared entries per credit in the short window and after it
+  SHORT_WINDOW: 3;
+  LONG_WINDOW: 4;
+  SHORT_WEIGHT: 2;
+  LONG_WEIGHT: 1;
+  MOST_CREDITS: INPUTS * VCS * MOST_PHITS;
 
 type
   input: 0..INPUTS-1;
@@ -83,6 +89,9 @@ var
   spine_report: array [input] of report;
   spine_credit: 0..ROUTES;
 
+  -- credits applied to the mirror in the last cycles, newest first
+  credit_history: array [1..LONG_WINDOW] of 0..ROUTES;
+
   -- allocator
   count: array [input] of array [channel] of sequence;
   granted: array [input] of array [channel] of position;
@@ -121,16 +130,81 @@ begin
   return (traffic = ONE_CHANNEL ? LONG_QUEUE : SHORT_QUEUE);
 end;
 
-function may_send(m: array [channel] of level; v: channel): boolean;
+function shared_room(o: output; v: channel): boolean;
 var extra: 0..BUFFER;
 begin
   extra := 0;
   for c: channel do
-    if m[c] > PRIVATE then
-      extra := extra + m[c] - PRIVATE;
+    if mirror[o][c] > PRIVATE then
+      extra := extra + mirror[o][c] - PRIVATE;
     end;
   end;
-  return m[v] < PRIVATE | extra < SHARED;
+  return mirror[o][v] < PRIVATE | extra < SHARED;
+end;
+
+function credits_within(o: output; v: channel; span: 1..LONG_WINDOW): 0..LONG_WINDOW;
+var n: 0..LONG_WINDOW;
+begin
+  n := 0;
+  for s := 1 to LONG_WINDOW do
+    if s <= span & credit_history[s] = o * VCS + v + 1 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Weigh recent credits at the short weight and aged ones at the long weight
+function window_allows(o: output; v: channel; recent: 0..MOST_CREDITS; aged: 0..MOST_CREDITS): boolean;
+begin
+  return mirror[o][v] < PRIVATE + SHORT_WEIGHT * recent + LONG_WEIGHT * aged;
+end;
+
+function charged(g: grant; o: output; u: channel): 0..1;
+begin
+  return (g.valid & g.port = o & g.ovc = u ? 1 : 0);
+end;
+
+-- Phits granted to one output channel, read or still in G and the grant register
+function granted_to(o: output; u: channel): 0..MOST_CREDITS;
+var n: 0..MOST_CREDITS;
+    done: 0..MOST_PHITS;
+begin
+  n := 0;
+  for a: input do
+    for v: channel do
+      for k: packet do
+        if k < packets(a, v) & routes[a][v][k].port = o & routes[a][v][k].vc = u & applied[a][v] > k * LENGTH then
+          done := applied[a][v] - k * LENGTH;
+          n := n + (done > LENGTH ? LENGTH : done);
+        end;
+      end;
+    end;
+    n := n + charged(edge_grant[a], o, u) + charged(spine_grant[a], o, u);
+  end;
+  return n;
+end;
+
+-- Phits of all packets routed to one output channel
+function routed_to(o: output; u: channel): 0..MOST_CREDITS;
+var n: 0..MOST_CREDITS;
+begin
+  n := 0;
+  for a: input do
+    for v: channel do
+      for k: packet do
+        if k < packets(a, v) & routes[a][v][k].port = o & routes[a][v][k].vc = u then
+          n := n + LENGTH;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function credits_home(o: output; u: channel): 0..MOST_CREDITS;
+begin
+  return granted_to(o, u) - mirror[o][u];
 end;
 
 -- Partition presentation after this cycle's read and arrival
@@ -176,6 +250,8 @@ var g: grant;
     skip: 0..WINDOW;
     target: route;
     head: boolean;
+    short: 0..LONG_WINDOW;
+    long: 0..LONG_WINDOW;
 begin
   undefine g;
   g.valid := false;
@@ -215,10 +291,27 @@ begin
     cover "reserved slot masks the output" true;
     return g;
   end;
-  if !may_send(mirror[target.port], target.vc) then
+  if !shared_room(target.port, target.vc) then
     cover "phit waits for a downstream credit" true;
     return g;
   end;
+
+  -- a withheld phit is not grantable, so the stall check below does not count it
+  if mirror[target.port][target.vc] >= PRIVATE then
+    short := credits_within(target.port, target.vc, SHORT_WINDOW);
+    long := credits_within(target.port, target.vc, LONG_WINDOW);
+    if !window_allows(target.port, target.vc, short, long - short) then
+      cover "window withholds a shared entry" true;
+      cover "shared entry withheld after its credits left the short window" window_allows(target.port, target.vc, long, 0);
+      if !window_allows(target.port, target.vc, long, 0) then
+        cover "shared entry withheld after its credits left both windows" window_allows(target.port, target.vc, short, credits_home(target.port, target.vc) - short);
+      end;
+      return g;
+    end;
+    cover "window allows a shared entry" true;
+    cover "only a short-window credit allows the entry" !window_allows(target.port, target.vc, 0, long);
+  end;
+
   g.valid := true;
   g.vc := v;
   g.port := target.port;
@@ -425,6 +518,18 @@ ruleset arrival0: 0..VCS; arrival1: 0..1; credit: 0..1; mask: 0..1 do
       end;
       mirror[o][u] := mirror[o][u] - 1;
     end;
+    for s := LONG_WINDOW to 2 by -1 do
+      credit_history[s] := credit_history[s - 1];
+    end;
+
+    -- Record a credit only if its channel's occupancy and the phits left for it can still reach a grant beyond the
+    -- private entry, the only grant that reads the windows. Other credits would only multiply the states.
+    credit_history[1] := 0;
+    if spine_credit > 0 then
+      if mirror[o][u] + routed_to(o, u) - granted_to(o, u) > PRIVATE then
+        credit_history[1] := spine_credit;
+      end;
+    end;
     for i: input do
       if next_grant[i].valid then
         mirror[next_grant[i].port][next_grant[i].ovc] := mirror[next_grant[i].port][next_grant[i].ovc] + 1;
@@ -500,6 +605,9 @@ begin
     end;
   end;
   spine_credit := 0;
+  for s := 1 to LONG_WINDOW do
+    credit_history[s] := 0;
+  end;
 end;
 
 -- Fix the first packet's route, because the outputs and channels are alike up to renaming
@@ -516,7 +624,8 @@ end;
 end;
 
 -- Send the packets of channel 1 and input 1 to output 0, where they meet the first packet
-ruleset second: 0..ROUTES-1; fourth: 0..VCS-1; fifth: 0..VCS-1 do
+-- Only the second packet can use output 1, so its channel 1 there is channel 0 renamed and is left out.
+ruleset second: 0..ROUTES-2; fourth: 0..VCS-1; fifth: 0..VCS-1 do
 startstate "packets on two channels and two inputs"
 begin
   undefine routes;
@@ -534,11 +643,6 @@ end;
 function pending(g: grant; v: channel): 0..1;
 begin
   return (g.valid & g.vc = v ? 1 : 0);
-end;
-
-function charged(g: grant; o: output; u: channel): 0..1;
-begin
-  return (g.valid & g.port = o & g.ovc = u ? 1 : 0);
 end;
 
 invariant "count matches the phits reported and not yet granted"
@@ -577,3 +681,9 @@ invariant "drained router holds no credit or channel"
     end
   end;
 
+invariant "channel holds no more than its credits home allow"
+  forall o: output do
+    forall u: channel do
+      mirror[o][u] <= PRIVATE | mirror[o][u] <= PRIVATE + SHORT_WEIGHT * credits_home(o, u)
+    end
+  end;

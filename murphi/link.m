@@ -7,6 +7,14 @@ const
   PRIVATE: 1;
   SHARED: BUFFER - PRIVATE * VCS;
   QUEUE: PRIVATE + SHARED;
+  -- shared entries per credit, in the short window and after it
+  SHORT_WEIGHT: 2;
+  LONG_WEIGHT: 1;
+  -- A channel never holds more than QUEUE, so each count stops where it alone fills the allowance.
+  SHORT_LIMIT: (SHARED + SHORT_WEIGHT - 1) / SHORT_WEIGHT;
+  AGED_LIMIT: (SHARED + LONG_WEIGHT - 1) / LONG_WEIGHT;
+  -- Only link 1 carries two packets on one channel, so only there can a credit let a phit into the shared part.
+  COUNTED_LINK: 1;
   LENGTH: 2;
   PACKETS: 1;
   SOURCES: 2;
@@ -30,6 +38,8 @@ type
   totals: array [channel] of parity;
   level: 0..QUEUE;
   levels: array [channel] of level;
+  short_counts: array [channel] of 0..SHORT_LIMIT;
+  aged_counts: array [channel] of 0..AGED_LIMIT;
 
   message_kind: enum { DATA, CREDIT, IDLE, TRAIN1, TRAIN2 };
   message: record
@@ -100,6 +110,9 @@ var
   sender: array [router] of port;
   receiver: array [router] of port;
   mirror: array [router] of levels;
+  -- credits in the short window, and those that left it but are still in the long one
+  short_credits: array [router] of short_counts;
+  aged_credits: array [router] of aged_counts;
   buffer: array [router] of array [channel] of queue;
   arriving: array [router] of array [channel] of progress;
   discard: array [router] of array [channel] of boolean;
@@ -123,6 +136,12 @@ begin
   return l >= FAULT_FIRST & l <= FAULT_LAST;
 end;
 
+-- Count credits only where they can raise an allowance in use
+function counted(l: router): boolean;
+begin
+  return l = COUNTED_LINK;
+end;
+
 function input_link(r: router): router;
 begin
   return (r + ROUTERS - 1) % ROUTERS;
@@ -141,7 +160,7 @@ begin
   return 0;
 end;
 
-function may_send(m: levels; v: channel): boolean;
+function shared_room(m: levels; v: channel): boolean;
 var extra: 0..BUFFER;
 begin
   extra := 0;
@@ -151,6 +170,22 @@ begin
     end;
   end;
   return m[v] < PRIVATE | extra < SHARED;
+end;
+
+function allowance(r: router; v: channel): 0..PRIVATE + SHORT_WEIGHT * SHORT_LIMIT + LONG_WEIGHT * AGED_LIMIT;
+begin
+  return PRIVATE + SHORT_WEIGHT * short_credits[r][v] + LONG_WEIGHT * aged_credits[r][v];
+end;
+
+function window_allows(r: router; v: channel): boolean;
+begin
+  return mirror[r][v] < allowance(r, v);
+end;
+
+-- The same credits would allow the phit if none of them had left the short window
+function withheld_by_age(r: router; v: channel): boolean;
+begin
+  return mirror[r][v] >= allowance(r, v) & mirror[r][v] < PRIVATE + SHORT_WEIGHT * (short_credits[r][v] + aged_credits[r][v]);
 end;
 
 function fits(p: progress; h: phit): boolean;
@@ -456,6 +491,9 @@ ruleset l: router do
           error "credit for an empty channel";
         end;
         mirror[l][m.vc] := mirror[l][m.vc] - 1;
+        if counted(l) & short_credits[l][m.vc] < SHORT_LIMIT then
+          short_credits[l][m.vc] := short_credits[l][m.vc] + 1;
+        end;
         if checked(l) then
           sender[l].received[m.vc] := 1 - sender[l].received[m.vc];
         end;
@@ -525,15 +563,44 @@ ruleset l: router do
   end;
 end;
 
+-- Credit windows
+
+-- Age credits at any time, which covers every pair of window lengths and every timing of the credits.
+ruleset l: router; c: channel do
+  rule "credit leaves the short window"
+    short_credits[l][c] > 0
+  ==>
+  begin
+    short_credits[l][c] := short_credits[l][c] - 1;
+    if aged_credits[l][c] < AGED_LIMIT then
+      aged_credits[l][c] := aged_credits[l][c] + 1;
+    end;
+  end;
+
+  rule "credit leaves the long window"
+    aged_credits[l][c] > 0
+  ==>
+  begin
+    aged_credits[l][c] := aged_credits[l][c] - 1;
+  end;
+end;
+
 -- Switching
 
 function link_ready(r: router; u: channel): boolean;
 begin
-  return sender[r].state = UP & forward[r].size < DEPTH & may_send(mirror[r], u);
+  return sender[r].state = UP & forward[r].size < DEPTH & shared_room(mirror[r], u) & window_allows(r, u);
+end;
+
+function withheld(r: router; u: channel): boolean;
+begin
+  return sender[r].state = UP & forward[r].size < DEPTH & shared_room(mirror[r], u) & !window_allows(r, u);
 end;
 
 procedure send(r: router; u: channel; h: phit);
 begin
+  cover "window allows a shared entry" mirror[r][u] >= PRIVATE;
+  cover "only a short-window credit allows the entry" mirror[r][u] >= PRIVATE + LONG_WEIGHT * (short_credits[r][u] + aged_credits[r][u]);
   push(forward[r], data_message(h, u));
   mirror[r][u] := mirror[r][u] + 1;
   if checked(r) then
@@ -602,6 +669,8 @@ ruleset r: router; v: channel do
         delivered[h.pkt] := true;
       end;
     else
+      cover "window withholds a forwarded phit" withheld(r, u) & may_take(output[r][u], LINK, v, h);
+      cover "forwarded phit withheld after its credits aged" withheld(r, u) & withheld_by_age(r, u) & may_take(output[r][u], LINK, v, h);
       if !link_ready(r, u) | !may_take(output[r][u], LINK, v, h) then
         return;
       end;
@@ -638,6 +707,7 @@ ruleset r: router do
     h.bad := false;
     u := output_vc(r, 0, false);
     cover "node source drops the rest of a cut packet" source[r].dropping;
+    cover "window withholds a phit from the node" !source[r].dropping & withheld(r, u) & may_take(output[r][u], NODE, 0, h);
     if !source[r].dropping then
       if !link_ready(r, u) | !may_take(output[r][u], NODE, 0, h) then
         return;
@@ -738,6 +808,8 @@ begin
     source[r].dropping := false;
     for c: channel do
       mirror[r][c] := 0;
+      short_credits[r][c] := 0;
+      aged_credits[r][c] := 0;
       buffer[r][c].size := 0;
       arriving[r][c].busy := false;
       discard[r][c] := false;
