@@ -574,7 +574,7 @@
     for (int link = 0; link < LINKS; link++) begin
       peers[link].drain_period = 4;
       neighbour(link, dest);
-      send(packet_to(link ^ 1, 0, dest, 500, 0));
+      send(packet_to(link ^ 1, 0, dest, 700, 0));
     end
     cycles(600);
     for (int link = 0; link < LINKS; link++) begin
@@ -585,8 +585,35 @@
       check_filled(link, link_allowance(LINK_SHORT_WINDOW / 4, LINK_LONG_WINDOW / 4),
                    $sformatf("%s output with a credit every fourth cycle", port_name(link)));
     end
+
+    // Fill every link's peer on one channel to the whole shared part
+    // Each peer frees two entries in every three cycles, fewer than the router can send, so the channel's count
+    // rises while its allowance settles near 2 + 3 * 21 + 85 = 150. The shared part in use, the count less 2,
+    // must then stop it at 128 - 2 NUM_VC, a count of 128 - 2 (NUM_VC - 1). The peers then stop freeing, and the
+    // credits still on their way only replace entries. A channel at full rate would hold only its 84 or so phits
+    // in flight, and stop short of the limit as its allowance fell.
+    bench_log::note("filling every link output to the whole shared part, two credits in every three cycles");
     for (int link = 0; link < LINKS; link++) begin
+      peers[link].drain_period = 3;
+      peers[link].drain_count = 2;
+    end
+    cycles(500);
+
+    // Stop freeing channel 0 and check the fill
+    for (int link = 0; link < LINKS; link++) begin
+      peers[link].held_channels[0] = 1;
+    end
+    cycles(200);
+    for (int link = 0; link < LINKS; link++) begin
+      check_filled(link, LINK_BUFFER - PRIVATE_ENTRIES * (NUM_VC - 1),
+                   $sformatf("%s output with two credits in every three cycles", port_name(link)));
+    end
+
+    // Release the held channels
+    for (int link = 0; link < LINKS; link++) begin
+      peers[link].held_channels = '0;
       peers[link].drain_period = 1;
+      peers[link].drain_count = 1;
     end
     drain(3000);
 
@@ -956,6 +983,43 @@
     end
     model.drop_cut();
     check_local_at_least(0, LOCAL_RETRAINS, 1, "retrain");
+
+    // Reset the xp peer while it streams to the node
+    // The peer sends by the buffer limits alone, so its stream reaches the node output at once and the reset
+    // leaves grants toward the node for phits that never come.
+    bench_log::note("xp peer resets while it streams to the node");
+    peers[0].buffer_limits_only = 1;
+    neighbour(NODE, dest);
+    send(packet_to(0, 0, dest, 400, 0));
+    cycles(150);
+    peers[0].own_reset();
+    wait_links_up(3000, "the xp peer reset in the node stream");
+    peers[0].buffer_limits_only = 0;
+    drain(3000);
+    model.drop_cut();
+
+    // Fill the node output with the node reading nothing
+    // The grants for the missing phits must have taken no credit, so the channel still fills the 4 entries that
+    // the node port allows a channel without recent credits.
+    bench_log::note("node stops reading, yp sends it a packet");
+    node.held_channels = '1;
+    send(packet_to(2, 0, dest, 20, 0));
+    cycles(200);
+    begin
+      int held;
+      held = 0;
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        held += node.own_occupancy[vc];
+      end
+      if (held != node_allowance(0)) begin
+        bench_log::error($sformatf("node output after the cut stream: router filled %0d entries, expected %0d (%p)",
+                                   held, node_allowance(0), node.own_occupancy));
+      end else begin
+        bench_log::note($sformatf("node output after the cut stream: router filled %0d entries of the node", held));
+      end
+    end
+    node.held_channels = '0;
+    drain(3000);
 
     // Reset of a link that carries nothing, then traffic everywhere
     peers[5].own_reset();

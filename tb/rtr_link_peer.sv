@@ -28,6 +28,7 @@ package rtr_link_peer_pkg;
     int arrival_offset;
     int frame_length;
     int drain_period;
+    int drain_count;
     int minimum_training;
     bit check_totals;
     bit ignore_credits;
@@ -137,6 +138,7 @@ package rtr_link_peer_pkg;
       send_markers = 1;
       router_idle_seen = 0;
       drain_period = 1;
+      drain_count = 1;
       minimum_training = 8;
       check_totals = 1;
       ignore_credits = 0;
@@ -329,8 +331,9 @@ package rtr_link_peer_pkg;
       use_credits();
 
       // Free the oldest entry that is not held, its credit leaving credit_delay cycles later
+      // The peer frees in the first drain_count cycles of every drain_period.
       credit_line.push_back(-1);
-      if (state == LINK_UP && (step_count % drain_period) == 0) begin
+      if (state == LINK_UP && (step_count % drain_period) < drain_count) begin
         for (int index = 0; index < buffer_order.size(); index++) begin
           int vc;
           vc = buffer_order[index];

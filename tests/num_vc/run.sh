@@ -25,7 +25,7 @@ echo "num-vc: $(sed "s/^> *//" <<< "$changed")"
 tests/bench/build.sh "$out/rtl" "$out" || fail "the bench did not build"
 
 # Run every run of the sign-off list
-# The channels run takes about 13,600 cycles at NUM_VC 6, above the bench's default limit of 12,000,
+# The channels run takes about 16,000 cycles at NUM_VC 6, above the bench's default limit of 12,000,
 # because its buffer fills and drains grow with the number of channels.
 passed=0
 failed=0
