@@ -1,0 +1,92 @@
+The two-window credit rule laid out at the top
+==============================================
+
+Commit 8fa0859 replaced the credit rule's 128-cycle hold with an allowance of 2 + 3 s + r, from a
+channel's credits of the last 32 and 128 cycles, and sized the node port at 14 + 4 ``NUM_VC``
+entries (specification, section "Input buffer and PHY latency"). The rule lives in each output's
+credit mirror in the spine, so run r39 lays out the top again from synthesis on the partition's
+views of r38, at 10 threads as r37 and r38. The partition is not laid out again.
+
+Rule and testbench
+------------------
+
+Two drafts of the rule were tried on the bench before it landed, and neither was laid out. A single
+window of 32 cycles at 4 entries a credit settled into bursts once the round trip passed about 75
+cycles: a stream stalled in every gap of its own credits, and the gap came back a round trip later.
+The workload run carried 1,473 of 2,000 phits on each link output (881 Gb/s against the 1,150 Gb/s
+goal). A single window of 128 cycles at one entry a credit never stalled once streaming, but a fresh
+stream then grew by only a few phits a round trip and never reached one phit per cycle at a round
+trip of 125. The landed rule keeps both: the long window carries a steady stream through its own
+gaps, and the short window's weight sets the ramp. The node port's base of 4 entries came from the
+second draft, whose base of 2 stopped the configuration decoder on any packet longer than 2 phits.
+
+The four runs that the change answers fail on the RTL before it and pass on it (``make defects``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - run
+     - RTL before 8fa0859
+     - 8fa0859
+   * - ``moved_then_waits``
+     - zn took 10 and 50 entries; node channel 0 at 0.908 and 0.805 phits per cycle (``NUM_VC`` 2
+       and 6)
+     - 3,000 of 3,000 at both; waiting channels hold at most 10 and 7 entries
+   * - ``stopped_stream``
+     - the dateline channel took 83 entries; zp channel 0 at 0.912 and 0.736 (L = 15)
+     - 1,000 of 1,000 at L = 12 and 15; the dateline channel holds 43 and 44
+   * - ``node_waiting``
+     - zp channel 0 at 0.875 and node channel 0 at 0.182 (``NUM_VC`` 6)
+     - 1,000 of 1,000 both ways; the waiting injection channel holds 6
+   * - ``never_moved``
+     - xp's waiting channels held 10 entries each
+     - they hold their 2 private entries; the link runs gap-free from the rule's ramp on
+
+The fresh stream's slower ramp, about six round trips against one, makes ``waiting_channel`` and
+``waiting_output`` miss their bounds (1,166 cycles against 957 and 554 against 429). They keep
+their bounds and run in ``make defects`` as listed misses. The bench's sign-off list passes (12
+runs, workload 1,152 Gb/s). Sign-off's mutant check drew 30 mutants from the new RTL, and the
+benches first caught 25 of them, one short of the bar. The channels run no longer filled an
+output's whole shared part, and survivor 13 (output 6's shared part counted 2 entries high) lived
+on that. 73d9053 fills it again and also catches control survivor 108 in ``link_reset``.
+
+Partition
+---------
+
+The partition's synthesis gives the same 25,010 cells from the new package, so its r38 database and
+views stand. ``signoff run signoff/rtr_link.toml -j 3`` on 73d9053, with the new testbench, took
+2,054 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtr_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_payload_gbps=1152 ... power_mw=36.554 period_ns=1 setup_slack_ns=0.009975
+            hold_slack_ns=0.008417 timed_endpoints=26760
+
+Every figure of the layout equals r38's. Power reads 36.554 mW against 36.851 mW, from the
+workload's activity on the new bench.
+
+Top layout
+----------
+
+``make eco LEVEL=gardena_rtr THREADS=10`` from synthesis. A first start on the one-window draft was
+stopped in its clock-tree stage when that draft failed on the bench.
+
+.. code-block:: text
+
+   synthesis      61,339 cells (14,543 flops), 9,135.5 um2                              131 s
+   placement      setup -1.7 ps, TNS -13.4 ps (ideal clocks); 68,971 cells, 74.2%      1,277 s
+   clock tree     setup -43.5 ps, TNS -7,897.5 ps; hold +5.0 ps SS, +1.9 ps FF        4,779 s
+   shift hold     hold +6.6 ps SS, +6.0 ps FF in shift mode                             219 s
+
+Against r38 (55,291 cells, 10,719 flops, 72.3% at placement), the credit records add 3,824 flops
+and 13,680 cells at placement, and utilization rises by 1.9 points in the frozen outline. Setup at
+placement is -1.7 ps against -30.0 ps, and after the tree -43.5 ps against -63.8 ps; the worst
+path after the tree runs from the node input port to output 2's ``masked_reg``, and the allocator's
+loop follows at -41.7 ps (output 4's ``owned[1]`` to output 3's ``shared_free[1]``).
+
+.. figure:: images/r39_gardena_rtr_place.png
+
+   r39's placement: the spine between the partition columns, densest in its lower half, where the
+   allocator and crossbar sit.

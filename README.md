@@ -15,24 +15,21 @@ the slot-table SRAM at the south-west, the spine pins on the west edge and the l
 The top's latest picture is `runs/images/r38_gardena_rtr_fix.png`, r38's fix-stage database
 (partition and PLL outlines, spine cells).
 
-**This design is not signed off.** The link partition `rtr_link` is signed off on the mended RTL
-(83a289f). Run r38 rebuilt it from the committed flow with the same figures as r36 and passed all
-28 of sign-off's checks that apply to it again (SIGNOFF PASS, setup +10.0 ps, hold +8.4 ps, IR drop
-0.27%, 36.85 mW). Run r38 also rebuilt the top on those views, stage by stage as r37, through
-its ECO and fix stages (`10_fix`). The top misses setup in the allocator's one-cycle loop: -27.8 ps
-at SS at sign-off on r38's fix-stage database (50 endpoints, as the flow's extraction reads), and
--26.05 ps on r37's first fix-stage database, the best signed figure. Three well-founded attempts have missed it (the
-allocator's inputs bound to its core in r35, useful skew and upsizing in r37's ECO, and launch
-registers clocked early in r38's fix stage), so it stays listed with its cause: 942 ps of data
-through 26 cells leave 8 ps for the clocks, and the launch and capture clocks of the loop differ by
-36 ps after the derate. Closing it needs the allocator's RTL change described under "RTL freeze".
-Hold meets at every corner in both modes by the flow (+8.8 ps at SS, +1.6 ps at FF), shift-mode
-hold at the ports included. On r38's fix-stage database sign-off passes routing (0 markers), lvs, drc, electrical and
-every hold item and clocks, and on the first of its two fix runs corners, parasitics, sdc and
-exceptions. The rest of the checks have not yet run on it, and constrained fails on the
-LOCK synchronizer's input, which no path reaches. The wire from the PLL's `LOCK` to its
-synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no timing arc. The
-open items are listed in `signoff/pending`.
+**This design is not signed off.** Commit 8fa0859 changed the credit rule (the interface's
+"Credits" section): a channel now takes shared entries of its peer's buffer only by the credits it
+received in the last 32 and 128 cycles, so a packet that waits keeps to its private entries and one
+that stops keeps little more than what was on its way, and the node port grew to 22 entries. The
+rule lives in the spine, so the link partition `rtr_link` synthesizes to the same netlist and its
+layout of r38 stands: SIGNOFF PASS on the mended RTL of 83a289f (r36, and r38 on its rebuild: 28
+checks, setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). A whole sign-off of it on 73d9053,
+with the new testbench, passed again (SIGNOFF PASS rtr_link, 29 checks, setup +10.0 ps, hold
++8.4 ps, 36.55 mW from the new workload's activity; run r39). The top is being laid out again on the new RTL in run r39
+(`runs/r39_credit_window.rst`), which has not reached its ECO and fix stages, so no sign-off has
+run on it. The top's last layout, r38's on the RTL before the change, missed setup only in the
+allocator's one-cycle loop (-27.8 ps at SS at sign-off, -26.05 ps on r37's, the best signed figure,
+after three well-founded attempts); closing it needs the allocator's RTL change described under
+"RTL freeze". The wire from the PLL's `LOCK` to its synchronizer has no timing bound, because the
+PLL's Liberty view gives `LOCK` no timing arc. The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -56,8 +53,9 @@ cells from an output's masked_reg to an input's state. Closing it needs a change
 RTL, each channel's next request prepared for both outcomes of its own grant as its next states
 already are (record r04), with record r35 as its reason; it is not made yet.
 
-Two RTL changes have been made since the freeze, each with failing bench runs as its reason, and
-both levels are being laid out again on them (runs r36 and r37). 5c50e4d routes every head from one
+Three RTL changes have been made since the freeze, each with failing bench runs as its reason. The
+first two were laid out at both levels in runs r36 to r38, and the third is being laid out at the
+top in run r39. 5c50e4d routes every head from one
 cycle's COORD and RING, keeps a read reply's COORD from the read, and mends the slot phase after a
 core reset (runs `route_write`, `reply_coord`, `node_markers` and `reset_align`). 83a289f returns the
 credit of a granted phit that the crossbar does not send, clears the crossbar's closed channels when
@@ -65,7 +63,11 @@ an output trains, discards a head routed back out of its own link, holds a waiti
 entries under the credit rule of the interface's "Credits" section, and sizes the node pool for the
 11-cycle node round trip (runs `input_cuts`, `cut_twice`, `turn_back`, `waiting_output` and
 `node_stream`). They add about 200 cells to each partition, which keeps its frozen outline
-(89e498a). The allocator's loop was not restructured.
+(89e498a). 8fa0859 replaces the credit rule's 128-cycle hold with an allowance of 2 + 3 s + r from
+the credits of the last 32 and 128 cycles, and sizes the node port at 14 + 4 `NUM_VC` entries (runs
+`moved_then_waits`, `stopped_stream`, `node_waiting` and `never_moved`). It adds 3,824 flops to the
+top at placement, most of them the credit records, and none to the partition. The allocator's loop
+was not restructured.
 
 ## Targets and results
 
@@ -100,11 +102,11 @@ below passed at `NUM_VC` 2 in the partition's sign-off run r36, whose bench is t
 |---|---|
 | `workload` | nine-port permutation of 250-phit packets; prints `FIGURE payload_gbps` (1152); power workload |
 | `reserved` | shared slots and next-hop selects, a node-injected connection, heads masked by reserved slots, reserved phits in unreserved slots (two on one link, so that its counter must read 2) and for empty connections, traffic before the first commit |
-| `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet, round-robin order at one output between a link streaming six packets and the node port, every link output filled to the whole shared part while its credits come back, and the 10-entry hold of channels whose packets wait |
-| `wrap` | one channel at one phit per cycle from its first credit on, through wrap links and the node port, the dateline rule, routing over large rings in every dimension |
+| `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet, round-robin order at one output between a link streaming six packets and the node port, every link output filled to the allowance of a credit every fourth cycle (58 entries) and, with two credits in every three cycles, to the whole shared part (126 entries), and waiting channels held to their private entries |
+| `wrap` | one channel at one phit per cycle once the credit rule's ramp is over, through wrap links and the node port, the dateline rule, routing over large rings in every dimension |
 | `pin_reset` | `rst_n` alone in mid-traffic and the first access after it |
 | `core_reset` | loss of lock alone in mid-traffic at random phases, reserved slots kept, credits full afterwards; after the second reset, second-stage idles that echo the port's previous epoch, and the epoch's step at every core reset |
-| `link_reset` | a peer's own reset in mid-packet, cut packets ending with a bad CRC, stale training idles ignored |
+| `link_reset` | a peer's own reset in mid-packet and in a stream to the node, cut packets ending with a bad CRC, stale training idles ignored, the node output's 4 entries kept after grants for phits that never came |
 | `pll_divider` | divider changes with `test_clk` held low, traffic resuming |
 | `errors` | bit flips in configuration packets, CRC errors, lost and invented credits caught by the idle totals, buffer overrun, wrong head lengths, counter writes |
 | `commit` | commits 1 to 19 cycles before a frame start, writes after an armed commit, a 128-slot frame |
@@ -122,17 +124,23 @@ Its two runs take well under a second together.
 | `named_hold` | the named link stays in its first stage for 400 cycles with `sp_retrain` low after the first reset and again after a core reset alone, then comes up one epoch later once `sp_retrain` has been asserted |
 
 Runs outside the sign-off list cover defects found after the freeze. `make defects` (in CI) builds
-both benches, runs these, and runs `node_stream` again on copies of the RTL at `NUM_VC` 4 and 6. Each
-run failed on the RTL before its mend (commits 5c50e4d and 83a289f) and passes on it.
+both benches, runs these, and runs `node_stream` and the four credit-rule runs again on a copy of the
+RTL at `NUM_VC` 6 (`node_stream` also at 4). Each run failed on the RTL before its mend (commits
+5c50e4d, 83a289f and the two-window credit rule) and passes on it, except `waiting_channel` and
+`waiting_output`, which the two-window rule's slower ramp now fails.
 
 | run | bench | what it covers |
 |---|---|---|
 | `input_cuts` | top | 75 node-bound packets cut by yn training 1 to 25 cycles after their heads, each followed by a node-to-node packet on channel 0 and at the end a configuration read, so that no cut may cost the node output a credit |
 | `cut_twice` | top | a 60-phit packet cut at xp and then at xn, with the two PHY latencies apart, then an 8-phit packet on the same channel, which must arrive whole |
 | `turn_back` | top | a head routed back out of its own link on each of the eight links, discarded through its tail with its credits back, and the next packet on the channel delivered |
-| `waiting_channel` | top | 300-phit packets on yp channels 0 and 1 for one node channel at L = 34, all 600 phits within 957 cycles with the peer sending by the credit rule |
-| `waiting_output` | top | the router sending on xp with the peer's channel 1 blocked, which may hold no more than 10 entries, while channel 0 keeps one phit per cycle |
-| `node_stream` | top | two 1,000-phit packets to one node channel with the node's credit one cycle after each phit, one phit per cycle after the first 200 |
+| `waiting_channel` | top | 300-phit packets on yp channels 0 and 1 for one node channel at L = 34, all 600 phits within 957 cycles with the peer sending by the credit rule. Fails on the two-window rule (1,166 cycles), whose ramp takes about six round trips; the bound is kept and the miss listed |
+| `waiting_output` | top | the router sending on xp with the peer's channel 1 blocked while channel 0 sends 300 phits within 300 cycles, a round trip and 10. Fails on the two-window rule (554 cycles against 429) for the same ramp; the bound is kept and the miss listed |
+| `node_stream` | top | two 1,000-phit packets to one node channel with the node's credit one cycle after each phit, one phit per cycle after the credit rule's ramp (272 phits) |
+| `moved_then_waits` | top | yp channel 1 toward a zn peer that returns no credit beside channel 0 streaming to the node, at L = 33 with the largest delays (`NUM_VC` 2) and channels 1 to 5 at L = 13 (`NUM_VC` 6): each waiting channel holds at most 10 entries and node channel 0 carries one phit per cycle |
+| `stopped_stream` | top | zp shared at half rate by channel 0 and the dateline channel, whose peer then stops reading it, at L = 12 and 15 and `NUM_VC` 2 and 6: zp channel 0 goes on at one phit per cycle |
+| `node_waiting` | top | node channel 1 toward a dead zn beside node channel 0 streaming to zp, and at `NUM_VC` 6 the node stopping one of two channels it reads at half rate: the moving channel keeps one phit per cycle in both directions |
+| `never_moved` | top | one 1,000-phit packet on every yp channel for one node channel at L = 37 (`NUM_VC` 2) and 33 (`NUM_VC` 6) with the largest delays, and the router holding waiting channels on xp to their private entries |
 | `reply_coord` | top | a read of COORD before and after a COORD write in one packet, and a read of ID before one, each reply's tail CRC matching its head as sent |
 | `node_markers` | top | after power-up and a core reset, frame markers on `node_out_phit` only in the cycles of the links' markers |
 | `reset_align` | top | links at every delay from 0 to the frame length less one after a core reset, with 16-, 8- and 12-slot frames, each aligned at its delay |
