@@ -52,6 +52,8 @@ module rtr_spine_alloc_output
   localparam int CREDIT_W = $clog2(CREDITS_PER_CYCLE + 1);
   localparam int WINDOW_W = $clog2(CREDITS_PER_CYCLE * LONG_WINDOW + 1);
   localparam int ALLOW_W = $clog2(BASE_ENTRIES + CREDITS_PER_CYCLE * (SHORT_ENTRIES_PER_CREDIT * SHORT_WINDOW + LONG_WINDOW) + 2);
+  localparam int COMPARE_W = ALLOW_W + 2;
+  localparam int CREDIT_STEP = SHORT_ENTRIES_PER_CREDIT + 2;
 
   // The crossbar decides a refund at P1 and returns it through the row's register and the allocator's
   // input register, so a refund names the grant made this many cycles earlier.
@@ -78,7 +80,8 @@ module rtr_spine_alloc_output
   logic [NUM_VC-1:0][1:0] credited;
   logic [NUM_VC-1:0][WINDOW_W-1:0] short_next;
   logic [NUM_VC-1:0][WINDOW_W-1:0] long_next;
-  logic [NUM_VC-1:0][ALLOW_W-1:0] allowance;
+  logic [NUM_VC-1:0][COMPARE_W-1:0] allowance_before;
+  logic signed [COMPARE_W:0] margin [NUM_VC];
   logic [NUM_VC-1:0] refunded;
   logic [NUM_VC-1:0][1:0] returned;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_held;
@@ -202,17 +205,31 @@ module rtr_spine_alloc_output
   end
 
   // Let a channel into the shared part by its recent credits
-  // Refunds do not count as credits here. The windows for the next cycle take this cycle's credits.
+  // Refunds do not count as credits here. The windows for the next cycle take this cycle's credits: each
+  // credit adds SHORT_ENTRIES_PER_CREDIT + 1 to the allowance and takes one entry from the occupancy, and a
+  // refund takes one entry. The margin of the allowance over the occupancy comes from registers only, so
+  // the late credit and refund just pick a constant to compare it with.
   always_comb begin
     pool_room = shared_used < OCC_W'(SHARED);
     pool_room_charged = shared_used + OCC_W'(1) < OCC_W'(SHARED);
     for (int v = 0; v < NUM_VC; v++) begin
       short_next[v] = short_credits[v] + WINDOW_W'(credited[v]) - WINDOW_W'(credit_history[v][SHORT_WINDOW-1]);
       long_next[v] = long_credits[v] + WINDOW_W'(credited[v]) - WINDOW_W'(credit_history[v][LONG_WINDOW-1]);
-      allowance[v] = ALLOW_W'(BASE_ENTRIES) + ALLOW_W'(SHORT_ENTRIES_PER_CREDIT) * ALLOW_W'(short_next[v])
-                     + ALLOW_W'(long_next[v]);
-      shared_allowed[v] = ALLOW_W'(occupancy_kept[v]) < allowance[v];
-      shared_allowed_charged[v] = ALLOW_W'(occupancy_kept[v]) + ALLOW_W'(1) < allowance[v];
+      allowance_before[v] = COMPARE_W'(BASE_ENTRIES)
+                            + COMPARE_W'(SHORT_ENTRIES_PER_CREDIT)
+                              * COMPARE_W'(short_credits[v] - WINDOW_W'(credit_history[v][SHORT_WINDOW-1]))
+                            + COMPARE_W'(long_credits[v] - WINDOW_W'(credit_history[v][LONG_WINDOW-1]));
+      margin[v] = $signed({1'b0, allowance_before[v]}) - $signed((COMPARE_W + 1)'(occupancy_held[v]));
+      shared_allowed[v] = 1'b0;
+      shared_allowed_charged[v] = 1'b0;
+      for (int count = 0; count <= CREDITS_PER_CYCLE; count++) begin
+        for (int refund_count = 0; refund_count < 2; refund_count++) begin
+          if (credited[v] == 2'(count) && refunded[v] == 1'(refund_count)) begin
+            shared_allowed[v] = margin[v] > -(COMPARE_W + 1)'(refund_count + CREDIT_STEP * count);
+            shared_allowed_charged[v] = margin[v] > (COMPARE_W + 1)'(1 - refund_count - CREDIT_STEP * count);
+          end
+        end
+      end
       shared_if_pool_charged[v] = pool_room_charged && (charge[v] ? shared_allowed_charged[v] : shared_allowed[v]);
       shared_if_pool_kept[v] = pool_room && (charge[v] ? shared_allowed_charged[v] : shared_allowed[v]);
     end
