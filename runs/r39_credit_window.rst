@@ -71,7 +71,8 @@ Top layout
 ----------
 
 ``make eco LEVEL=gardena_rtr THREADS=10`` from synthesis. A first start on the one-window draft was
-stopped in its clock-tree stage when that draft failed on the bench.
+stopped in its clock-tree stage when that draft failed on the bench. Run r39a then laid out
+8fa0859's RTL through global route:
 
 .. code-block:: text
 
@@ -79,14 +80,32 @@ stopped in its clock-tree stage when that draft failed on the bench.
    placement      setup -1.7 ps, TNS -13.4 ps (ideal clocks); 68,971 cells, 74.2%      1,277 s
    clock tree     setup -43.5 ps, TNS -7,897.5 ps; hold +5.0 ps SS, +1.9 ps FF        4,779 s
    shift hold     hold +6.6 ps SS, +6.0 ps FF in shift mode                             219 s
+   global route   setup -92.0 ps, TNS -3,158.8 ps; hold +4.6 ps SS, -4.7 ps FF;       2,775 s
+                  no overflow, M2 29.3%, M3 38.4% used
 
 Against r38 (55,291 cells, 10,719 flops, 72.3% at placement), the credit records add 3,824 flops
 and 13,680 cells at placement, and utilization rises by 1.9 points in the frozen outline. Setup at
-placement is -1.7 ps against -30.0 ps, and after the tree -43.5 ps against -63.8 ps; the worst
-path after the tree runs from the node input port to output 2's ``masked_reg``, and the allocator's
-loop follows at -41.7 ps (output 4's ``owned[1]`` to output 3's ``shared_free[1]``).
+placement is -1.7 ps against -30.0 ps, and after the tree -43.5 ps against -63.8 ps. At global
+route the two worst paths were new, in the credit rule's own logic:
+
+.. code-block:: text
+
+   Startpoint: u_spine.u_alloc.g_output[0].u_output.credit_valid_reg   clock 543.8 ps
+   Endpoint: u_spine.u_alloc.g_output[0].u_output.shared_free[0]_reg    clock 455.4 ps
+    23 cells, 973.5 ps of data, setup 23.0 ps                           slack -92.0 ps
+
+The credit's decode fed the update of both window counts, the allowance's sum and its comparison
+with the occupancy after returns, all before the grant's late choice, and the credit register's
+clock arrived 88 ps after the capture clock. Commit 778f35a compares the allowance from registers
+instead: a credit of this cycle adds 4 to the allowance and takes one entry from the occupancy, and
+a refund takes one, so the registered margin of the allowance over the held occupancy is compared
+with a constant for each count, and the late credit and refund only pick the constant. The rule is
+unchanged (the 12 sign-off bench runs give the same cycle counts, and an exhaustive check of both
+comparisons over every reachable case found no difference). The next worst path, -46.8 ps, was the
+allocator's loop from output 0's ``private_free[1]`` to input 2's ``last[0]``. r39a was stopped in
+detailed route, and run r39b lays out 778f35a's RTL from synthesis (62,366 cells, 9,239.3 um2).
 
 .. figure:: images/r39_gardena_rtr_place.png
 
-   r39's placement: the spine between the partition columns, densest in its lower half, where the
+   r39a's placement: the spine between the partition columns, densest in its lower half, where the
    allocator and crossbar sit.

@@ -15,21 +15,22 @@ the slot-table SRAM at the south-west, the spine pins on the west edge and the l
 The top's latest picture is `runs/images/r38_gardena_rtr_fix.png`, r38's fix-stage database
 (partition and PLL outlines, spine cells).
 
-**This design is not signed off.** Commit 8fa0859 changed the credit rule (the interface's
-"Credits" section): a channel now takes shared entries of its peer's buffer only by the credits it
-received in the last 32 and 128 cycles, so a packet that waits keeps to its private entries and one
-that stops keeps little more than what was on its way, and the node port grew to 22 entries. The
-rule lives in the spine, so the link partition `rtr_link` synthesizes to the same netlist and its
-layout of r38 stands: SIGNOFF PASS on the mended RTL of 83a289f (r36, and r38 on its rebuild: 28
-checks, setup +10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). A whole sign-off of it on 73d9053,
-with the new testbench, passed again (SIGNOFF PASS rtr_link, 29 checks, setup +10.0 ps, hold
-+8.4 ps, 36.55 mW from the new workload's activity; run r39). The top is being laid out again on the new RTL in run r39
-(`runs/r39_credit_window.rst`), which has not reached its ECO and fix stages, so no sign-off has
-run on it. The top's last layout, r38's on the RTL before the change, missed setup only in the
-allocator's one-cycle loop (-27.8 ps at SS at sign-off, -26.05 ps on r37's, the best signed figure,
-after three well-founded attempts); closing it needs the allocator's RTL change described under
-"RTL freeze". The wire from the PLL's `LOCK` to its synchronizer has no timing bound, because the
-PLL's Liberty view gives `LOCK` no timing arc. The open items are listed in `signoff/pending`.
+**This design is not signed off.** Commit 8fa0859 changed the credit rule (the interface's "Credits"
+section): a channel now takes shared entries of its peer's buffer only by the credits it received in
+the last 32 and 128 cycles, so a packet that waits keeps to its private entries and one that stops
+keeps little more than what was on its way, and the node port grew to 22 entries. The rule lives in
+the spine, so the link partition `rtr_link` synthesizes to the same netlist and its layout of r38
+stands: SIGNOFF PASS on the mended RTL of 83a289f (r36, and r38 on its rebuild: 28 checks, setup
++10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). A whole sign-off of it on 73d9053, with the new
+testbench, passed again (SIGNOFF PASS rtr_link, 29 checks, setup +10.0 ps, hold +8.4 ps, 36.55 mW
+from the new workload's activity; run r39). The top is being laid out again on the new RTL
+(`runs/r39_credit_window.rst`): run r39a's global route found the rule's own comparison 92 ps short,
+778f35a compares it from registers, and run r39b lays out that RTL from synthesis. No sign-off has
+run on the new top. The top's last layout, r38's on the RTL before the change, missed setup only in
+the allocator's one-cycle loop (-27.8 ps at SS at sign-off, -26.05 ps on r37's, the best signed
+figure, after three well-founded attempts); closing it needs the allocator's RTL change described
+under "RTL freeze". The wire from the PLL's `LOCK` to its synchronizer has no timing bound, because
+the PLL's Liberty view gives `LOCK` no timing arc. The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
