@@ -67,8 +67,9 @@ entries under the credit rule of the interface's "Credits" section, and sizes th
 (89e498a). 8fa0859 replaces the credit rule's 128-cycle hold with an allowance of 2 + 3 s + r from
 the credits of the last 32 and 128 cycles, and sizes the node port at 14 + 4 `NUM_VC` entries (runs
 `moved_then_waits`, `stopped_stream`, `node_waiting` and `never_moved`). It adds 3,824 flops to the
-top at placement, most of them the credit records, and none to the partition. The allocator's loop
-was not restructured.
+top at placement, most of them the credit records, and none to the partition. 778f35a then compares
+the allowance from registers, with the same rule, because r39a's global route found that comparison
+92 ps short. The allocator's loop was not restructured.
 
 ## Targets and results
 
