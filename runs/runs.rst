@@ -480,3 +480,23 @@ routing. The record of each run that decided something is beside this table.
      - 3 router markers after the first fix run (one M6 short at u_link_tn's edge), 0 after the second; sign-off's routing and lvs pass
      - 8,883.9 cells and taps placed, 72.3% with partitions and PLL
      - r38_rebuild
+   * - r39
+     - rtr_link at 73d9053 (r38a's database; the two-window credit rule leaves its netlist unchanged)
+     - sign-off on the new testbench
+     - +10.0 at sign-off
+     - 0
+     - +8.4 at sign-off
+     - none
+     - SIGNOFF PASS, 29 checks
+     - 4,721.2 cells, 57.8% of the core
+     - r39_credit_window
+   * - r39a
+     - gardena_rtr at 8fa0859 on r38a's views, from synthesis at 10 threads
+     - placement, clock tree, shift-mode hold, global route; stopped in detailed route
+     - -1.7 placed (ideal clocks); -43.5 after the tree; -92.0 at global route, in the credit rule's comparison
+     - -13.4 placed; -7,897.5 after the tree; -3,158.8 at global route
+     - -4.7 at FF at global route
+     - none
+     - n/a
+     - 74.2% with partitions and PLL, 68,971 cells placed
+     - r39_credit_window
