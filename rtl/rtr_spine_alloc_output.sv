@@ -54,6 +54,9 @@ module rtr_spine_alloc_output
   localparam int ALLOW_W = $clog2(BASE_ENTRIES + CREDITS_PER_CYCLE * (SHORT_ENTRIES_PER_CREDIT * SHORT_WINDOW + LONG_WINDOW) + 2);
   localparam int COMPARE_W = ALLOW_W + 2;
   localparam int CREDIT_STEP = SHORT_ENTRIES_PER_CREDIT + 2;
+  localparam int RETURNS_MAX = CREDITS_PER_CYCLE + 1;
+  localparam int FREED_MAX = RETURNS_MAX * NUM_VC;
+  localparam int FREED_W = $clog2(FREED_MAX + 1);
 
   // The crossbar decides a refund at P1 and returns it through the row's register and the allocator's
   // input register, so a refund names the grant made this many cycles earlier.
@@ -87,7 +90,10 @@ module rtr_spine_alloc_output
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_held;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_kept;
   logic [NUM_VC-1:0] beyond_private;
-  logic [OCC_W-1:0] shared_used;
+  logic [NUM_VC-1:0][OCC_W-1:0] held_excess;
+  logic [OCC_W-1:0] shared_held;
+  logic [FREED_W-1:0] freed;
+  logic [NUM_VC-1:0] kept_empty;
   logic pool_room;
   logic pool_room_charged;
   logic [NUM_VC-1:0] shared_allowed;
@@ -182,9 +188,12 @@ module rtr_spine_alloc_output
 
   // Prepare both mirror values ahead of the late grant
   // The shared pool holds what each channel has beyond its private entries. A refund returns the charge
-  // of a granted phit that the crossbar did not send.
+  // of a granted phit that the crossbar did not send. The pool's use and each channel's private state
+  // are taken from the held occupancy, and this cycle's returns only select among them: a return frees a
+  // shared entry while its channel still holds one.
   always_comb begin
-    shared_used = '0;
+    shared_held = '0;
+    freed = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       logic link_credit;
       logic extra_credit;
@@ -195,9 +204,18 @@ module rtr_spine_alloc_output
       returned[v] = credited[v] + 2'(refunded[v]);
       occupancy_held[v] = occupancy[v] + OCC_W'(occupancy_charge[v]);
       occupancy_kept[v] = occupancy_held[v] - OCC_W'(returned[v]);
-      beyond_private[v] = occupancy_kept[v] >= OCC_W'(PRIVATE_ENTRIES);
-      if (beyond_private[v]) begin
-        shared_used += occupancy_kept[v] - OCC_W'(PRIVATE_ENTRIES);
+      held_excess[v] = occupancy_held[v] >= OCC_W'(PRIVATE_ENTRIES) ? occupancy_held[v] - OCC_W'(PRIVATE_ENTRIES) : '0;
+      shared_held += held_excess[v];
+      beyond_private[v] = 1'b0;
+      kept_empty[v] = 1'b0;
+      for (int count = 0; count <= RETURNS_MAX; count++) begin
+        if (count > 0 && returned[v] >= 2'(count) && held_excess[v] >= OCC_W'(count)) begin
+          freed += FREED_W'(1);
+        end
+        if (returned[v] == 2'(count)) begin
+          beyond_private[v] = occupancy_held[v] >= OCC_W'(PRIVATE_ENTRIES + count);
+          kept_empty[v] = occupancy_held[v] < OCC_W'(PRIVATE_ENTRIES - 1 + count);
+        end
       end
       charge[v] = winner_hit[v] | (close_grant & close_hit[v]);
     end
@@ -210,8 +228,14 @@ module rtr_spine_alloc_output
   // refund takes one entry. The margin of the allowance over the occupancy comes from registers only, so
   // the late credit and refund just pick a constant to compare it with.
   always_comb begin
-    pool_room = shared_used < OCC_W'(SHARED);
-    pool_room_charged = shared_used + OCC_W'(1) < OCC_W'(SHARED);
+    pool_room = 1'b0;
+    pool_room_charged = 1'b0;
+    for (int count = 0; count <= FREED_MAX; count++) begin
+      if (freed == FREED_W'(count)) begin
+        pool_room = (OCC_W + 1)'(shared_held) < (OCC_W + 1)'(SHARED + count);
+        pool_room_charged = (OCC_W + 1)'(shared_held) + (OCC_W + 1)'(1) < (OCC_W + 1)'(SHARED + count);
+      end
+    end
     for (int v = 0; v < NUM_VC; v++) begin
       short_next[v] = short_credits[v] + WINDOW_W'(credited[v]) - WINDOW_W'(credit_history[v][SHORT_WINDOW-1]);
       long_next[v] = long_credits[v] + WINDOW_W'(credited[v]) - WINDOW_W'(credit_history[v][LONG_WINDOW-1]);
@@ -248,7 +272,7 @@ module rtr_spine_alloc_output
       occupancy <= occupancy_kept;
       occupancy_charge <= charge;
       for (int v = 0; v < NUM_VC; v++) begin
-        private_free[v] <= charge[v] ? occupancy_kept[v] < OCC_W'(PRIVATE_ENTRIES - 1) : !beyond_private[v];
+        private_free[v] <= charge[v] ? kept_empty[v] : !beyond_private[v];
         shared_free[v] <= charge_shared ? shared_if_pool_charged[v] : shared_if_pool_kept[v];
       end
     end
