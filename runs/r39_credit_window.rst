@@ -109,3 +109,21 @@ detailed route, and run r39b lays out 778f35a's RTL from synthesis (62,366 cells
 
    r39a's placement: the spine between the partition columns, densest in its lower half, where the
    allocator and crossbar sit.
+
+Run r39b and r39c
+-----------------
+
+``make eco LEVEL=gardena_rtr THREADS=10`` from synthesis on 778f35a (r39b) placed at -14.4 ps with
+ideal clocks, and again from output 0's ``credit_valid_reg`` to its ``shared_free[0]_reg``, now
+through the other use of the credit in the same cycle: the occupancy after returns, each channel's
+share of the pool, their sum and its comparison with the pool (957.6 ps of data). With the credit
+register's clock 88 ps late, as in r39a, it would have come back near -100 ps after the tree.
+Commit 9348d17 sums the pool's use from the held occupancy instead: a return frees a shared entry
+while its channel still holds one, so every comparison for each count of returns and freed entries
+comes from registers and the returns only select. The 12 sign-off runs again give the same cycle
+counts, and an exhaustive check of the pool and private decisions found no difference. r39b was
+stopped in its clock tree, and run r39c lays out 9348d17 from synthesis:
+
+.. code-block:: text
+
+   synthesis      61,931 cells (14,543 flops), 9,195.4 um2                              137 s
