@@ -500,3 +500,13 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - 74.2% with partitions and PLL, 68,971 cells placed
      - r39_credit_window
+   * - r39b
+     - gardena_rtr at 778f35a on r38a's views, from synthesis at 10 threads
+     - placement; stopped in the clock tree
+     - -14.4 placed (ideal clocks), in the credit's pool comparison
+     - -49.0 placed
+     - n/a
+     - none
+     - n/a
+     - 74.2% with partitions and PLL, 70,034 cells placed
+     - r39_credit_window

@@ -25,12 +25,13 @@ stands: SIGNOFF PASS on the mended RTL of 83a289f (r36, and r38 on its rebuild: 
 testbench, passed again (SIGNOFF PASS rtr_link, 29 checks, setup +10.0 ps, hold +8.4 ps, 36.55 mW
 from the new workload's activity; run r39). The top is being laid out again on the new RTL
 (`runs/r39_credit_window.rst`): run r39a's global route found the rule's own comparison 92 ps short,
-778f35a compares it from registers, and run r39b lays out that RTL from synthesis. No sign-off has
-run on the new top. The top's last layout, r38's on the RTL before the change, missed setup only in
-the allocator's one-cycle loop (-27.8 ps at SS at sign-off, -26.05 ps on r37's, the best signed
-figure, after three well-founded attempts); closing it needs the allocator's RTL change described
-under "RTL freeze". The wire from the PLL's `LOCK` to its synchronizer has no timing bound, because
-the PLL's Liberty view gives `LOCK` no timing arc. The open items are listed in `signoff/pending`.
+778f35a and 9348d17 take the credit's comparisons from registers with the same rule, and run r39c
+lays out that RTL from synthesis. No sign-off has run on the new top. The top's last layout, r38's
+on the RTL before the change, missed setup only in the allocator's one-cycle loop (-27.8 ps at SS at
+sign-off, -26.05 ps on r37's, the best signed figure, after three well-founded attempts); closing it
+needs the allocator's RTL change described under "RTL freeze". The wire from the PLL's `LOCK` to its
+synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no timing arc. The
+open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -67,9 +68,9 @@ entries under the credit rule of the interface's "Credits" section, and sizes th
 (89e498a). 8fa0859 replaces the credit rule's 128-cycle hold with an allowance of 2 + 3 s + r from
 the credits of the last 32 and 128 cycles, and sizes the node port at 14 + 4 `NUM_VC` entries (runs
 `moved_then_waits`, `stopped_stream`, `node_waiting` and `never_moved`). It adds 3,824 flops to the
-top at placement, most of them the credit records, and none to the partition. 778f35a then compares
-the allowance from registers, with the same rule, because r39a's global route found that comparison
-92 ps short. The allocator's loop was not restructured.
+top at placement, most of them the credit records, and none to the partition. 778f35a and 9348d17
+then take the allowance's and the pool's comparisons from registers, with the same rule, because
+r39a's global route found the first 92 ps short and r39b's placement the second 14 ps short. The allocator's loop was not restructured.
 
 ## Targets and results
 
