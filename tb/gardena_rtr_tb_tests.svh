@@ -617,6 +617,40 @@
     end
     drain(3000);
 
+    // Resume the tp output on the credits of its last packet
+    // The tp peer frees a packet on the dateline channel and then holds that channel. Two short packets follow
+    // while the first packet's credits are still in the long window, so the router must send both. The pause
+    // between them leaves the channel beyond its private entries for cycles with no phit and no credit. The tn
+    // peer sends by the router's buffer limits alone, so only the tp output paces the first packet.
+    bench_log::note("resuming the tp output on the credits of its last packet");
+    begin
+      int received;
+      int waited;
+      received = peers[6].received_phits[DATELINE];
+      peers[7].buffer_limits_only = 1;
+      neighbour(6, dest);
+      send(packet_to(7, DATELINE, dest, 12, 0));
+      waited = 0;
+      while ((peers[6].received_phits[DATELINE] < received + 12 || peer_held(6) != 0) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+
+      // Hold the channel and send the short packets with a pause
+      peers[6].held_channels[DATELINE] = 1;
+      send(packet_to(7, DATELINE, dest, 4, 0));
+      cycles(20);
+      send(packet_to(7, DATELINE, dest, 4, 0));
+      waited = 0;
+      while (peer_held(6) < 8 && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      check_filled(6, 8, "tp output resumed on its last credits");
+      peers[6].held_channels = '0;
+      peers[7].buffer_limits_only = 0;
+    end
+
     // Let every peer free its buffer and every channel's last credit age out of the rule's long window
     // A credit reaches the router's mirror within a PHY latency and 40 cycles of the pipelines after it is sent.
     for (int waited = 0; waited < 1000; waited++) begin
