@@ -127,3 +127,15 @@ stopped in its clock tree, and run r39c lays out 9348d17 from synthesis:
 .. code-block:: text
 
    synthesis      61,931 cells (14,543 flops), 9,195.4 um2                              137 s
+   placement      setup -19.8 ps, TNS -39.0 ps (ideal clocks); 69,478 cells, 74.2%     1,315 s
+
+At placement no path through a credit is among the worst any more. The worst, -19.8 ps, runs from
+the node output's ``link_up`` to the reply input's ``last``, and the next ones from output 4's
+``shared_free[1]`` to inputs 2 and 7: the allocator's one-cycle loop, as in r37 and r38 (-30.0 ps
+placed there). The clock tree, global and detailed route, and the ECO and fix stages of r39c had
+not finished when this record was written, and no sign-off has run on the top.
+
+.. figure:: images/r39c_gardena_rtr_place.png
+
+   r39c's placement, on 9348d17.
+

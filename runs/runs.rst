@@ -510,3 +510,13 @@ routing. The record of each run that decided something is beside this table.
      - n/a
      - 74.2% with partitions and PLL, 70,034 cells placed
      - r39_credit_window
+   * - r39c
+     - gardena_rtr at 9348d17 on r38a's views, from synthesis at 10 threads
+     - placement; the clock tree was running when this row was written
+     - -19.8 placed (ideal clocks), in the allocator's loop
+     - -39.0 placed
+     - n/a
+     - none
+     - n/a
+     - 74.2% with partitions and PLL, 69,478 cells placed
+     - r39_credit_window
