@@ -105,7 +105,7 @@ below passed at `NUM_VC` 2 in the partition's sign-off run r36, whose bench is t
 |---|---|
 | `workload` | nine-port permutation of 250-phit packets; prints `FIGURE payload_gbps` (1152); power workload |
 | `reserved` | shared slots and next-hop selects, a node-injected connection, heads masked by reserved slots, reserved phits in unreserved slots (two on one link, so that its counter must read 2) and for empty connections, traffic before the first commit |
-| `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet, round-robin order at one output between a link streaming six packets and the node port, every link output filled to the allowance of a credit every fourth cycle (58 entries) and, with two credits in every three cycles, to the whole shared part (126 entries), and waiting channels held to their private entries |
+| `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet, round-robin order at one output between a link streaming six packets and the node port, every link output filled to the allowance of a credit every fourth cycle (58 entries) and, with two credits in every three cycles, to the whole shared part (126 entries), and waiting channels held to their private entries, and tp's dateline channel resuming on its last credits (8 entries) |
 | `wrap` | one channel at one phit per cycle once the credit rule's ramp is over, through wrap links and the node port, the dateline rule, routing over large rings in every dimension |
 | `pin_reset` | `rst_n` alone in mid-traffic and the first access after it |
 | `core_reset` | loss of lock alone in mid-traffic at random phases, reserved slots kept, credits full afterwards; after the second reset, second-stage idles that echo the port's previous epoch, and the epoch's step at every core reset |
@@ -154,11 +154,10 @@ cycles from the buffer read) are assertions on the ports in every run. The bench
 the second core clock edge after `rst_n` falls and writes every slot-table word before a commit, so
 that the gate-level runs may start from any flop and SRAM state; all 24 passed on the partition in
 sign-off run r13. The mutant draws catch 30 of 30 and 17 of 20 in `rtr_link` with the partition bench
-(28 of 30 and 17 of 20 by the top-level bench alone, the figure that binds at a release; sign-off run
-r36), and 26 of 30 and 18 of 20 in `gardena_rtr` (`signoff run --only lock,design,bench,mutants` at
-46f12d7). Coverage is 98.8% of lines and 97.6% of branches in `rtr_link`
-(sign-off run r36), and 99.1% of lines and 97.7% of branches in `gardena_rtr` (`signoff run --only
-coverage` in CI at 89e498a); it
+(28 of 30 and 17 of 20 by the top-level bench alone, the figure that binds at a release; sign-off runs
+r36 and r39), and 26 of 30 and 19 of 20 in `gardena_rtr` (`signoff run --only lock,design,bench,mutants`
+at a93f625). Coverage is 98.8% of lines and 97.6% of branches in `rtr_link` (sign-off run r36), and
+99.1% of lines and 97.8% of branches in `gardena_rtr` (`signoff run --only coverage` at a93f625); it
 runs in CI. The bench does not exercise scan
 shift or `test_mode`; the scan shift simulation (`make scan-sim`) shifts a pattern through every
 chain of the final netlist instead, and passed on the routed partition (r09).
@@ -173,9 +172,7 @@ Mutants that survive, and why:
 | `gardena_rtr` | 5, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
 | `gardena_rtr` | 16, counter clear address | adds a clear at a local address that the global map cannot reach |
 | `gardena_rtr` | 20, SRAM write clock inverted | the write lands half a cycle later with the same values in a zero-delay simulation |
-| `gardena_rtr` | 107 (control), node output's refund line cleared | the node output takes no refund, so each cut packet toward the node keeps its charges. The sign-off runs cut too few such packets to use up a node channel's credits; the defect run `input_cuts`, outside the sign-off list, catches it |
-| `gardena_rtr` | 93 (control), adoption flag | the same class as mutant 92 below |
-| `gardena_rtr` | 92, named link `tp` after a core reset | the mutant starts `tp` as if its phase were already adopted. A link is named only while PHASE is enabled, and the spine then raises `sp_retrain` in the first cycle after every core reset, so it reaches `tp` within 4 cycles, long before the 8-cycle settle and 16-cycle flush could let `tp` leave its first stage. The partition bench's `named_hold` run checks the rule at the partition's pins |
+| `gardena_rtr` | 93 (control), adoption flag | the mutant takes the named link `tp` as already adopted after a core reset. A link is named only while PHASE is enabled, and the spine then raises `sp_retrain` in the first cycle after every core reset, so it reaches `tp` within 4 cycles, long before the 8-cycle settle and 16-cycle flush could let `tp` leave its first stage. The partition bench's `named_hold` run checks the rule at the partition's pins |
 
 Counter saturation (mutant 111) is caught by a second count. Saturation at 2^32 events is not
 simulated, because the bench may not reach inside the design and no run is long enough.
