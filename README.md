@@ -82,14 +82,14 @@ r39a's global route found the first 92 ps short and r39b's placement the second 
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
 | skew | 100 ps across both levels | 166.7 ps across both levels at SS from the PLL output, 419.6 to 586.2 ps, and 95.8 ps at FF (`make flat-timing` on r27's sign-off runs; 160.1 ps in r26, before the ECO's skew buffers). Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28; port skew 29.4 ps in r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20, r26, r27 |
-| partition utilization | 52% | 51.9% as the plan defines it (cells with scan flops, taps and macros after global placement, `make targets`, r28; the mends of r36 add about 200 cells in the same outline, 57.8% routed by sign-off's figure); 57.1% routed in r28, with 2,878 hold buffers and 214 clock delay buffers (62.2% routed with 8,164 hold buffers on the old tree, r26) | r28 |
+| partition utilization | 52% | 52.3% as the plan defines it (cells with scan flops, taps and macros in the core at the power-grid stage), 57.8% routed (`make targets` on r38a's database, which the credit rule of r39 leaves unchanged); 51.9% and 57.1% in r28, before the mends of r36 | r38a, r39 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), frozen with the RTL at b8fbfab | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before); widest 10.13 um on the routed top (`make targets`) | top floorplan, r11, r23, r26 |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top routed on M2-M7 (875,751 um of wire, 104,200 um on M7) | r13, r26 |
-| SLVT share | at most 32% of cells | `rtr_link` 2.9% routed (`make targets`, r21's database); top 13.3% placed, 13.6% routed, 14.1% after the ECO stage | r21, r25, r26, r27 |
+| SLVT share | at most 32% of cells | `rtr_link` 4.0% routed (`make targets` on r38a's database); top 13.9% placed in r39c (place summary); 13.3% placed, 13.6% routed, 14.1% after the ECO stage in r25 to r27 | r38a, r39c, r25 to r27 |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.27% (1.87 mV) at 36.85 mW in the bench workload (sign-off r36; 0.34% in r28); top: `make ir-check` with the new grid on a trial placement reads 0.96% on VDD, 0.82% on VSS and 1.28% on VSSPLL at TT (r29; 5.66% and 6.16% on r27's grid), sign-off not yet run on a layout of it | r28, r29 |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted); 337,232 routed with clock, hold and repair buffers: 8 x 34,490 and 61,312; 337,419 after the ECO stage (61,499 at the top) | r21, r25, r26, r27 |
+| cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted); 337,232 routed with clock, hold and repair buffers: 8 x 34,490 and 61,312; 337,419 after the ECO stage (61,499 at the top); r39c: 69,478 cells placed at the top with the credit records (11,549 taps besides), so 269,558 placed in all | r21, r25, r26, r27, r39c |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
