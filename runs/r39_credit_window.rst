@@ -129,11 +129,21 @@ stopped in its clock tree, and run r39c lays out 9348d17 from synthesis:
    synthesis      61,931 cells (14,543 flops), 9,195.4 um2                              137 s
    placement      setup -19.8 ps, TNS -39.0 ps (ideal clocks); 69,478 cells, 74.2%     1,315 s
 
+   clock tree     setup -65.1 ps, TNS -11,544.5 ps; hold +5.9 ps SS, +2.4 ps FF       3,639 s
+
 At placement no path through a credit is among the worst any more. The worst, -19.8 ps, runs from
 the node output's ``link_up`` to the reply input's ``last``, and the next ones from output 4's
 ``shared_free[1]`` to inputs 2 and 7: the allocator's one-cycle loop, as in r37 and r38 (-30.0 ps
-placed there). The clock tree, global and detailed route, and the ECO and fix stages of r39c had
-not finished when this record was written, and no sign-off has run on the top.
+placed there). After the tree a credit path leads again, by a little: -65.1 ps from output 1's
+``credit_vc[2]`` register to its ``short_credits[6]``, the 32-cycle window's count, ahead of the
+allocator's loop at -61.6 ps (output 6's ``private_free[1]`` to the reply input's ``last``). That
+path is the count's plain update, which nothing reads before the next edge, but the decoded credit
+now fans out to every selection of the mirror, and placement buffered it through three cells
+(254 ps) before the adder, against a launch clock 77 ps after the capture clock. The ECO stage
+repairs such paths by sizing and buffering. The window counts could also be updated from a
+registered copy of the decoded credit, which the allowance would then have to add back; that RTL
+change is not made. Global and detailed route and the ECO and fix stages of r39c had not finished
+when this record was written, and no sign-off has run on the top.
 
 .. figure:: images/r39c_gardena_rtr_place.png
 
