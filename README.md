@@ -12,8 +12,9 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r36: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-The top's latest picture is `runs/images/r38_gardena_rtr_fix.png`, r38's fix-stage database
-(partition and PLL outlines, spine cells).
+The top's latest routed picture is `runs/images/r38_gardena_rtr_fix.png`, r38's fix-stage database
+(partition and PLL outlines, spine cells), and its placement on the current RTL is
+`runs/images/r39c_gardena_rtr_place.png`.
 
 **This design is not signed off.** Commit 8fa0859 changed the credit rule (the interface's "Credits"
 section): a channel now takes shared entries of its peer's buffer only by the credits it received in
