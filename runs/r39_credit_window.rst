@@ -130,6 +130,9 @@ stopped in its clock tree, and run r39c lays out 9348d17 from synthesis:
    placement      setup -19.8 ps, TNS -39.0 ps (ideal clocks); 69,478 cells, 74.2%     1,315 s
 
    clock tree     setup -65.1 ps, TNS -11,544.5 ps; hold +5.9 ps SS, +2.4 ps FF       3,639 s
+   shift hold                                                                             160 s
+   global route   setup -48.1 ps, TNS -5,681.8 ps; hold +6.0 ps SS, +5.2 ps FF;       1,751 s
+                  no overflow, M2 29.7%, M3 39.0% used
 
 At placement no path through a credit is among the worst any more. The worst, -19.8 ps, runs from
 the node output's ``link_up`` to the reply input's ``last``, and the next ones from output 4's
@@ -142,8 +145,10 @@ now fans out to every selection of the mirror, and placement buffered it through
 (254 ps) before the adder, against a launch clock 77 ps after the capture clock. The ECO stage
 repairs such paths by sizing and buffering. The window counts could also be updated from a
 registered copy of the decoded credit, which the allowance would then have to add back; that RTL
-change is not made. Global and detailed route and the ECO and fix stages of r39c had not finished
-when this record was written, and no sign-off has run on the top.
+change is not made. Global route's repair took it out of the worst paths: at global route every one
+of them is the allocator's loop again, -48.1 ps from output 7's ``private_free[1]`` to inputs 2 and
+3, against -41.5 ps in r38 at the same stage. Detailed route, the ECO and fix stages of r39c had not
+finished when this record was written, and no sign-off has run on the top.
 
 .. figure:: images/r39c_gardena_rtr_place.png
 

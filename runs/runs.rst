@@ -512,10 +512,10 @@ routing. The record of each run that decided something is beside this table.
      - r39_credit_window
    * - r39c
      - gardena_rtr at 9348d17 on r38a's views, from synthesis at 10 threads
-     - placement, clock tree; global route was running when this row was written
-     - -19.8 placed (ideal clocks), in the allocator's loop; -65.1 after the tree, in a window count's update
-     - -39.0 placed; -11,544.5 after the tree
-     - +2.4 at FF after the tree
+     - placement, clock tree, shift-mode hold, global route; detailed route was running when this row was written
+     - -19.8 placed (ideal clocks), in the allocator's loop; -65.1 after the tree, in a window count's update; -48.1 at global route, in the allocator's loop
+     - -39.0 placed; -11,544.5 after the tree; -5,681.8 at global route
+     - +5.2 at FF at global route
      - none
      - n/a
      - 74.2% with partitions and PLL, 69,478 cells placed
