@@ -212,6 +212,17 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
+# Add every other signal and clock net when the level asks for it (fix_clear_all in flow/LEVEL/fix.tcl)
+# As in the ECO stage, the router can stop with DRT-1231 (a pin without an access point) at a pin
+# whose net kept its wires; with every wire taken off, each net is routed afresh along its guide.
+if {[info exists fix_clear_all] && $fix_clear_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set fix_nets [$net getName] 1
+    }
+  }
+}
+
 # Take the wires off those nets, supplies aside
 set cleared 0
 foreach name [dict keys $fix_nets] {

@@ -147,10 +147,106 @@ repairs such paths by sizing and buffering. The window counts could also be upda
 registered copy of the decoded credit, which the allowance would then have to add back; that RTL
 change is not made. Global route's repair took it out of the worst paths: at global route every one
 of them is the allocator's loop again, -48.1 ps from output 7's ``private_free[1]`` to inputs 2 and
-3, against -41.5 ps in r38 at the same stage. Detailed route, the ECO and fix stages of r39c had not
-finished when this record was written, and no sign-off has run on the top.
+3, against -41.5 ps in r38 at the same stage.
 
 .. figure:: images/r39c_gardena_rtr_place.png
 
    r39c's placement, on 9348d17.
 
+
+Routing, ECO and fix stage of r39c
+----------------------------------
+
+The detailed route was stopped once by the end of a session and restarted from the global-route
+database with the same command. It ran 3,173 s and left 2 markers, a short on M6 at the east edge of
+``u_link_tn`` (118.71, 396.86), the same kind as r38's. The stages after it:
+
+.. code-block:: text
+
+   detailed route  1,057,055 um of wire, 948,163 vias; 2 markers                        3,173 s
+   final           setup -86.7 ps, TNS -15,503.6 ps; hold -3.6 ps SS, -7.1 ps FF           122 s
+   ECO             setup -37.5 ps, TNS -1,562.1 ps; hold +3.6 ps SS, -0.2 ps FF;       4,330 s
+                   3,136 cells changed, 502 delay cells for hold, 2 markers (29.0 GB)
+
+The ECO's worst paths fall into two groups. One runs from partition tp's ``sp_phit[7]`` into the
+spine's ``sp_xin_phit[435]`` register (-37.5 ps, and five more of the ten worst, down to -24.9 ps),
+with two wire buffers of 201 ps between the partition's pin and the first gate. The other is the
+allocator's loop, launched by output 4's ``link_up`` register, whose clock arrives 477 ps after the
+root, at the end of a leaf delay chain (-36.8 ps to -24.2 ps into the inputs' skip registers).
+
+The fix stage stopped ten minutes into its detailed route with the error below, on a pin whose net
+kept its wires, as the ECO stage had before it took every wire off:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_spine.u_node.u_pool.g_entry\\[12\\].tail_reg/D does not have access point
+
+The fix stage now takes every wire off at the top (``fix_clear_all``), as the ECO does, and clocks
+output 4's ``link_up`` register early with the other three launch registers (476.6 ps before,
+432.2 ps after). Its repair estimated setup at -32.5 ps before sizing and +4.0 ps after (118 cells
+resized, 92 of them by Vt), and added 65 hold buffers for the shift hops that the early clocks
+shortened.
+
+Cell count
+----------
+
+Sign-off's ``size`` check fails on r39c's synthesis (``signoff run --only
+lock,design,bench,coverage,mutants,size``, build/signoff_r39_fn):
+
+.. code-block:: text
+
+   FAIL  size         1 of 2 items passed, 20 s
+           fail cells: 57500 cells (at most 51000), buffers and ties aside; 34000 planned
+
+The top's ceiling is 1.5 times the limit of 34,000 cells. Before 8fa0859 the same synthesis gave
+44,786 cells. A synthesis of each spine module on its own, with the flow's steps and the hierarchy
+kept, shows where the new rule's 12,714 cells went (flops / cells, summed over the instances):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - module (instances)
+     - before 8fa0859
+     - 9348d17
+   * - ``rtr_spine_alloc_output``, links (8)
+     - 904 / 5,752
+     - 3,080 / 15,408
+   * - ``rtr_spine_alloc_output``, node (1)
+     - 107 / 656
+     - 179 / 1,093
+   * - ``rtr_spine_node_pool`` (1)
+     - 2,565 / 5,989
+     - 3,519 / 8,008
+   * - ``rtr_spine_cfg_rx`` (1)
+     - 1,735 / 3,944
+     - 2,357 / 5,035
+   * - whole top, flat as the flow maps it
+     - 10,719 / 44,786
+     - 14,543 / 57,500
+
+In each link output the credit history is 256 flops, and each of them has a gate for its clear,
+since the kit has no flop with a synchronous reset. The window counts take 1,663 cells over the
+eight outputs, and the shared-entry decision grew from 1,039 to 4,493 cells when 778f35a and
+9348d17 moved its comparisons onto registers. The node pool and the decoder's FIFO grew by 6 entries
+each. Eight RTL changes that keep every port's behaviour cycle for cycle were tried in a separate
+checkout and not landed: a history without the clear, its taps masked by an age count, one held
+allowance register in place of both counts, stores of the complement where the flops' inverted output
+otherwise costs an inverter, and the node's divert decided a cycle early. Together they gave 50,526
+cells, only 474 under the ceiling. Mapping runs of equivalent RTL moved the CRC engine's share by up to
+1,700 cells, so that margin does not hold. The checks behind them were model checking of the
+allocator output at reduced window lengths (the full 32 and 128 did not finish in an hour),
+co-simulation of old against new modules over 20 million cycles, and the 12 sign-off bench runs. The
+``size`` row stays in ``signoff/pending``.
+
+The second fix run took 3,558 s at up to 30.3 GB and routed to 0 markers:
+
+.. code-block:: text
+
+   fix             setup -20.6 ps, TNS -202.2 ps; hold +9.3 ps SS, +0.9 ps FF;          3,558 s
+                   0 markers; one slew of 335.8 ps against 320 ps at SS (_067710_/Y)
+
+Every path under -10 ps is the allocator's loop again, now launched by the ``masked`` registers of
+outputs 0 and 8 (-20.6 ps from output 8's ``masked`` to output 7's ``shared_free[1]``, -19.2 ps from
+output 0's to input 2's ``skip_two[1]``). The partition tp paths met. The picture is
+``runs/images/r39c_gardena_rtr_fix.png``.

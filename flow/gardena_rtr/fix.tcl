@@ -5,10 +5,13 @@
 # the allocator) were launched by these three registers, which sit at the end of the spine's leaf
 # delay chains (460 to 474 ps at SS). Their own inputs keep 54 ps or more at setup, and the scan
 # hops and short paths that they launch lose hold, which the hold repair below restores.
+# On r39c's ECO database output 4's link_up register, clocked 477 ps late, launched four of the ten
+# worst paths (-36.8 ps to -24.2 ps, into the inputs' skip registers).
 set fix_early_registers {
   u_spine.u_alloc.g_output[8].u_output.link_up_reg
   u_spine.u_alloc.g_output[1].u_output.private_free[0]_reg
   u_spine.u_alloc.g_input[8].u_input.skip_none[1]_reg
+  u_spine.u_alloc.g_output[4].u_output.link_up_reg
 }
 
 # Useful skew for what misses after that, with the ECO stage's settings (flow/gardena_rtr/eco.tcl)
@@ -20,3 +23,8 @@ set skew_delay_ss 30
 set skew_delay_ff 18
 set skew_margin 5
 set skew_endpoints 300
+
+# Route every net afresh
+# r39c's fix stopped ten minutes into its detailed route with DRT-1231 at
+# u_spine.u_node.u_pool.g_entry[12].tail_reg/D, a pin whose net kept its wires.
+set fix_clear_all 1
