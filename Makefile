@@ -73,7 +73,7 @@ cts: build/$(LEVEL)/5_cts.odb
 grt: build/$(LEVEL)/6_grt.odb
 route: build/$(LEVEL)/7_route.odb
 final: build/$(LEVEL)/8_final.odb build/$(LEVEL)/8_final.gds
-eco: build/$(LEVEL)/10_fix.odb build/$(LEVEL)/10_fix.gds
+eco: build/$(LEVEL)/11_swap.odb build/$(LEVEL)/11_swap.gds
 clock-image: build/$(LEVEL)/$(STAGE)_clock.png
 abstract: $(foreach corner,ss tt ff,build/rtr_link/views/rtr_link_$(corner).lib) build/rtr_link/views/rtr_link.lef
 
@@ -183,6 +183,12 @@ build/$(1)/10_fix.sha: FORCE build/$(1)/9_eco.odb
 build/$(1)/10_fix.odb: build/$(1)/10_fix.sha
 	$$(call run_openroad,$(1),fix,10_fix,ff)
 
+build/$(1)/11_swap.sha: FORCE build/$(1)/10_fix.odb
+	$$(call stamp,flow/common.tcl flow/swap.tcl flow/$(1)/config.tcl flow/$(1)/swap.tcl build/$(1)/10_fix.odb $$($(1)_SDC))
+
+build/$(1)/11_swap.odb: build/$(1)/11_swap.sha
+	$$(call run_openroad,$(1),swap,11_swap,ff)
+
 build/$(1)/8_final.gds: build/$(1)/8_final.odb $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))
 	$$(call stream_gds,$(1),8_final)
 
@@ -191,6 +197,9 @@ build/$(1)/9_eco.gds: build/$(1)/9_eco.odb $(if $(filter gardena_rtr,$(1)),$(PAR
 
 build/$(1)/10_fix.gds: build/$(1)/10_fix.odb $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))
 	$$(call stream_gds,$(1),10_fix)
+
+build/$(1)/11_swap.gds: build/$(1)/11_swap.odb $(if $(filter gardena_rtr,$(1)),$(PARTITION_GDS))
+	$$(call stream_gds,$(1),11_swap)
 
 build/$(1)/4_place.png.sha: FORCE build/$(1)/4_place.odb
 	$$(call stamp,flow/image.py build/$(1)/4_place.def)

@@ -315,7 +315,7 @@ Hand-off views
 
 ``make handoff`` builds the views of each level into ``build/handoff/rtr_link/`` and
 ``build/handoff/gardena_rtr/``, from the partition's ``build/rtr_link/8_final.odb`` and the top's
-``build/gardena_rtr/10_fix.odb``. It rebuilds neither. A database that is missing, or a GDS, SPEF or
+``build/gardena_rtr/11_swap.odb``. It rebuilds neither. A database that is missing, or a GDS, SPEF or
 partition view older than its database, stops that level with a message naming the make target that
 builds it. ``make handoff-rtr_link`` and ``make handoff-gardena_rtr`` build one level.
 

@@ -2,7 +2,7 @@
 
 .PHONY: scan-sim scan-sim-broken four-state
 
-scan_sim_dbs = build/rtr_link/8_final.odb $(if $(filter gardena_rtr,$(LEVEL)),build/gardena_rtr/10_fix.odb)
+scan_sim_dbs = build/rtr_link/8_final.odb $(if $(filter gardena_rtr,$(LEVEL)),build/gardena_rtr/11_swap.odb)
 
 # Shift a pattern through every chain of the final netlists
 scan-sim: $(scan_sim_dbs)
@@ -21,8 +21,8 @@ four-state: build/gardena_rtr/1_synth.v build/rtr_link/1_synth.v
 # The drop is judged at the typical corner, where the partition's power was signed off and the
 # specification's 0.7 V supply applies; IR_CORNER=SS runs it on the slow Liberty instead.
 IR_CORNER ?= TT
-IR_DESIGN ?= build/gardena_rtr/10_fix.odb
-IR_SPEF ?= build/gardena_rtr/10_fix.spef
+IR_DESIGN ?= build/gardena_rtr/11_swap.odb
+IR_SPEF ?= build/gardena_rtr/11_swap.spef
 IR_WORK ?= build/gardena_rtr/reports/ir_check
 ir_corner = $(shell echo $(IR_CORNER) | tr A-Z a-z)
 ir_libs = $(call lib_files,$(IR_CORNER)) $(SRAM_LIBS) $(call pll_lib,$(ir_corner)) build/rtr_link/views/rtr_link_$(ir_corner).lib

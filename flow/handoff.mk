@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_DB_rtr_link ?= build/rtr_link/8_final.odb
-HANDOFF_DB_gardena_rtr ?= build/gardena_rtr/10_fix.odb
+HANDOFF_DB_gardena_rtr ?= build/gardena_rtr/11_swap.odb
 LINK_VIEWS ?= build/rtr_link/views
 HANDOFF_RUN ?=
 

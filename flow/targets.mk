@@ -2,7 +2,7 @@
 
 TARGETS_PARTITION_DB ?= build/rtr_link/8_final.odb
 TARGETS_FLOORPLAN_DB ?= build/rtr_link/3_pdn.odb
-TARGETS_TOP_DB ?= build/gardena_rtr/10_fix.odb
+TARGETS_TOP_DB ?= build/gardena_rtr/11_swap.odb
 TARGETS_LOGS := build/targets
 STA ?= sta
 

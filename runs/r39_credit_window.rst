@@ -250,3 +250,53 @@ Every path under -10 ps is the allocator's loop again, now launched by the ``mas
 outputs 0 and 8 (-20.6 ps from output 8's ``masked`` to output 7's ``shared_free[1]``, -19.2 ps from
 output 0's to input 2's ``skip_two[1]``). The partition tp paths met. The picture is
 ``runs/images/r39c_gardena_rtr_fix.png``.
+
+Threshold swaps on the fix stage's database
+-------------------------------------------
+
+Sign-off on the fix stage's database (``--only corners,parasitics,slack,...``, stopped once these
+items had reported) found two misses besides the allocator's loop:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 367 s
+           fail slew/func/SS: 1 pins over; worst _067710_/Y 0.3358 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 368 s
+           fail setup/func/SS: -0.020593 ns (at least 0), u_spine.u_alloc.g_output[8].u_output.masked_reg/QN
+                to u_spine.u_alloc.g_output[7].u_output.shared_free[1]_reg/D; 35 of 32135 endpoints miss
+           fail hold/shift/SS: -0.014918 ns (at least 0), u_spine.pll_request_reg/QN
+                to u_spine.u_reset.u_request_sync.stage1_reg/D; 1 of 32132 endpoints miss
+
+The hold miss is a crossing in functional mode, where the fix stage repairs hold, and a timed path in
+shift mode, where both domains run on ``test_clk``. The slew is that of an INVx2 in RVT that drives
+one bit of ``sp_xin_phit`` into partition tp. Both are mended by a change of threshold voltage, which
+keeps every cell's outline and pins and so every wire: the new stage ``11_swap``
+(``flow/swap.tcl``, with its list in ``flow/gardena_rtr/swap.tcl``) makes ``pll_request_reg`` an RVT
+flop and the inverter an SLVT one. OpenSTA's ``replace_cell`` on sign-off's database and parasitics
+gave, before the stage was run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - check
+     - fix stage
+     - with the swaps
+   * - hold into ``u_request_sync.stage1_reg/D``, shift, SS
+     - -14.9 ps
+     - +12.0 ps
+   * - the same, shift, FF
+     - +11.5 ps
+     - +20.6 ps
+   * - setup from ``pll_request_reg``, func, SS
+     - +693.8 ps
+     - +651.4 ps
+   * - slew at ``_067710_/Y``, SS
+     - 335.8 ps
+     - under 320 ps
+   * - hold through ``_067710_`` into partition tp, func, FF
+     - +150.2 ps
+     - +142.7 ps
+
+The stage took 143 s at 2 threads, and its own extraction reads setup -20.6 ps, TNS -215.2 ps, hold
++0.9 ps at FF, with no slew or capacitance miss.

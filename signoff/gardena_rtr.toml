@@ -5,9 +5,9 @@ design = "designs/gardena_rtr.json"
 # The top's timing and drawing tools run on 61,000 cells and eight partitions
 patience = 4
 
-# The stage judged: 10_fix after the ECO and its last repairs, or an earlier one (-D stage=9_eco)
+# The stage judged: 11_swap after the ECO, its last repairs and threshold swaps, or an earlier one (-D stage=10_fix)
 [vars]
-stage = "10_fix"
+stage = "11_swap"
 
 [files]
 synth = "build/gardena_rtr/1_synth.v"

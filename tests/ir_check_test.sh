@@ -9,7 +9,7 @@ if [[ ${1:-} == --full ]]; then
 fi
 
 make -s libs
-db=${DESIGN:-build/gardena_rtr/10_fix.odb}
+db=${DESIGN:-build/gardena_rtr/11_swap.odb}
 if [[ ! -f $db ]]; then
   echo "FAIL    $db is missing: run make eco LEVEL=gardena_rtr first"
   exit 1

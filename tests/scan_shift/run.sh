@@ -10,7 +10,7 @@ threads=${THREADS:-4}
 out=build/$level/scan_sim_$case
 partition_db=${SCAN_DB_rtr_link:-build/rtr_link/8_final.odb}
 partition_chains=${SCAN_CHAINS_rtr_link:-build/rtr_link/reports/scan_chains.txt}
-top_db=${SCAN_DB_gardena_rtr:-build/gardena_rtr/10_fix.odb}
+top_db=${SCAN_DB_gardena_rtr:-build/gardena_rtr/11_swap.odb}
 top_chains=${SCAN_CHAINS_gardena_rtr:-build/gardena_rtr/reports/scan_chains.txt}
 # The broken case cuts chain 2 of the partition and must fail there alone. The odd case takes the last flop
 # off chain 1, so that the partition's chain 1 returns its stream inverted, and must pass.
