@@ -300,3 +300,55 @@ gave, before the stage was run:
 
 The stage took 143 s at 2 threads, and its own extraction reads setup -20.6 ps, TNS -215.2 ps, hold
 +0.9 ps at FF, with no slew or capacitance miss.
+
+Sign-off of r39c
+----------------
+
+The top was judged on ``11_swap`` in runs side by side, each with its own folder: the function
+checks on the synthesis (``build/signoff_r39_fn``, ``-j 4``), the logic checks (``_l2``, ``-j 3``),
+timing, layout and project checks (``_t2``, ``-j 6``) and the decks (``_d2``, ``-j 5``). The partition's
+whole sign-off of r39 stands for ``rtr_link``.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 172 s
+   PASS  coverage     3 of 3 items passed, 187 s
+   PASS  mutants      2 of 2 items passed, 1056 s
+   FAIL  size         1 of 2 items passed, 20 s
+   PASS  gatesim      24 of 24 items passed, 390 s
+   PASS  rtl          7 of 7 items passed, 753 s
+   PASS  electrical   13 of 13 items passed, 293 s
+   OPEN  slack        35 of 36 items passed, 294 s
+           fail setup/func/SS: -0.020593 ns (at least 0), u_spine.u_alloc.g_output[8].u_output.masked_reg/QN
+                to u_spine.u_alloc.g_output[7].u_output.shared_free[1]_reg/D; 35 of 32135 endpoints miss, by 0.2034 ns in all
+   PASS  ir           4 of 4 items passed, 765 s
+   PASS  routing      6 of 6 items passed, 1018 s
+   PASS  lvs          7 of 7 items passed, 466 s
+   PASS  drc          3 of 3 items passed, 2775 s
+
+The ``_t2`` run's clocks, sdc, constrained, exceptions, goals, levels and record checks had not
+reported when this record was written.
+
+Coverage is 99.1% of lines and 97.8% of branches, and mutants 26 of 30 and 19 of 20. The static drop
+is 1.00% on VDD, 0.85% on VSS, 0.02% on VDDPLL and 1.09% on VSSPLL against 1.5%. The setup miss,
+-20.6 ps, is the best signed figure of the allocator's loop so far (r37: -26.05 ps).
+
+The project's own checks on the same runs:
+
+.. code-block:: text
+
+   make targets      PASS  channels widest 10.13 um; SLVT 15.3% top, 4.0% partition; 312,484 cells
+   make flat-timing  FAIL  setup SS func: worst -10.9 ps through a partition pin, 11 of 6298 endpoints negative
+                     FAIL  skew SS: 209.6 ps (at most 100.0 ps); FF: 140.9 ps
+                     PASS  hold through the partitions' pins at SS and FF; forwarded clocks within 28.3 ps
+                           (shift mode at SS: hold WNS -11.6 ps over the router, off the partitions' pins)
+   make budgets      FAIL  worst setup margin -3.4 ps (u_link_zp sp_ outputs), worst hold margin -67.5 ps
+                           (u_link_yn sp_ outputs), SS func
+   make scan-sim     PASS  scan shift gardena_rtr: 36 chains (11_swap netlist; 14 s simulated, 144 s to build)
+   make four-state   PASS  no unknown control output after reset, and the unknown input was caught
+
+Flat timing reads the partitions' own registers and wires, where sign-off at the top reads the
+partition's timing view. The 11 setup misses run from a partition's ``sp_phit`` register into the
+spine's ``sp_xin_phit`` registers, the worst from ``u_link_zp/sp_phit[7]_reg``. The earliest register
+is clocked at 352.8 ps (in ``u_link_zp``'s alignment buffer) and the latest at 562.4 ps (in the node
+pool). Those paths, the skew and the budget table were not worked on in this run.

@@ -512,11 +512,11 @@ routing. The record of each run that decided something is beside this table.
      - r39_credit_window
    * - r39c
      - gardena_rtr at 9348d17 on r38a's views, from synthesis at 10 threads
-     - placement, clock tree, shift-mode hold, global route; detailed route was running when this row was written
-     - -19.8 placed (ideal clocks), in the allocator's loop; -65.1 after the tree, in a window count's update; -48.1 at global route, in the allocator's loop
-     - -39.0 placed; -11,544.5 after the tree; -5,681.8 at global route
-     - +5.2 at FF at global route
+     - GDS through the ECO, a second fix run (the first stopped with DRT-1231) and threshold swaps (``11_swap``); split sign-off runs
+     - -19.8 placed (ideal clocks); -65.1 after the tree; -48.1 at global route; -86.7 final; -37.5 after the ECO; -20.6 after the fix stage and at sign-off, in the allocator's loop
+     - -39.0 placed; -11,544.5 after the tree; -5,681.8 at global route; -1,562.1 after the ECO; -203.4 at sign-off
+     - +5.2 at FF at global route; -0.2 after the ECO; +0.9 at FF by the flow after the fix stage; every hold item passed at sign-off
      - none
-     - n/a
-     - 74.2% with partitions and PLL, 69,478 cells placed
+     - 2 after detailed route and after the ECO; 0 after the fix stage
+     - 74.2% with partitions and PLL, 69,478 cells placed; 75% after routing
      - r39_credit_window

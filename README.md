@@ -12,27 +12,26 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r36: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-The top's latest routed picture is `runs/images/r38_gardena_rtr_fix.png`, r38's fix-stage database
-(partition and PLL outlines, spine cells), and its placement on the current RTL is
-`runs/images/r39c_gardena_rtr_place.png`.
+The top's routed picture is `runs/images/r39c_gardena_rtr_fix.png` (run r39c's fix-stage database:
+partition and PLL outlines, spine cells).
 
 **This design is not signed off.** Commit 8fa0859 changed the credit rule (the interface's "Credits"
 section): a channel now takes shared entries of its peer's buffer only by the credits it received in
 the last 32 and 128 cycles, so a packet that waits keeps to its private entries and one that stops
 keeps little more than what was on its way, and the node port grew to 22 entries. The rule lives in
 the spine, so the link partition `rtr_link` synthesizes to the same netlist and its layout of r38
-stands: SIGNOFF PASS on the mended RTL of 83a289f (r36, and r38 on its rebuild: 28 checks, setup
-+10.0 ps, hold +8.4 ps, IR drop 0.27%, 36.85 mW). A whole sign-off of it on 73d9053, with the new
-testbench, passed again (SIGNOFF PASS rtr_link, 29 checks, setup +10.0 ps, hold +8.4 ps, 36.55 mW
-from the new workload's activity; run r39). The top is being laid out again on the new RTL
-(`runs/r39_credit_window.rst`): run r39a's global route found the rule's own comparison 92 ps short,
-778f35a and 9348d17 take the credit's comparisons from registers with the same rule, and run r39c
-lays out that RTL from synthesis. No sign-off has run on the new top. The top's last layout, r38's
-on the RTL before the change, missed setup only in the allocator's one-cycle loop (-27.8 ps at SS at
-sign-off, -26.05 ps on r37's, the best signed figure, after three well-founded attempts); closing it
-needs the allocator's RTL change described under "RTL freeze". The wire from the PLL's `LOCK` to its
-synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no timing arc. The
-open items are listed in `signoff/pending`.
+stands. A whole sign-off of it on 73d9053, with the new testbench, passed (SIGNOFF PASS rtr_link, 29
+checks, setup +10.0 ps, hold +8.4 ps, 36.55 mW; run r39). The top was laid out again on the new RTL
+in run r39c (`runs/r39_credit_window.rst`) and judged in split sign-off runs on its `11_swap`
+database. Every check that had reported at this writing passed but three (clocks, sdc, constrained,
+exceptions, goals and levels were still running). Setup misses by 20.6 ps at SS on 35 endpoints (TNS
+-0.203 ns), all in the allocator's one-cycle loop, the best signed figure after four well-founded
+attempts; closing it needs the allocator's RTL change described under "RTL freeze". The synthesized
+top has 57,500 cells against sign-off's ceiling of 51,000, since the new rule added 12,714. The wire
+from the PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's Liberty view gives
+`LOCK` no timing arc. Flat timing across both levels also misses: skew is 209.6 ps at SS against
+100 ps, and 11 paths from the partitions' pins into the spine miss setup by up to 10.9 ps. The open
+items are listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -57,8 +56,8 @@ RTL, each channel's next request prepared for both outcomes of its own grant as 
 already are (record r04), with record r35 as its reason; it is not made yet.
 
 Three RTL changes have been made since the freeze, each with failing bench runs as its reason. The
-first two were laid out at both levels in runs r36 to r38, and the third is being laid out at the
-top in run r39. 5c50e4d routes every head from one
+first two were laid out at both levels in runs r36 to r38, and the third at the top in run r39c.
+5c50e4d routes every head from one
 cycle's COORD and RING, keeps a read reply's COORD from the read, and mends the slot phase after a
 core reset (runs `route_write`, `reply_coord`, `node_markers` and `reset_align`). 83a289f returns the
 credit of a granted phit that the crossbar does not send, clears the crossbar's closed channels when
@@ -69,7 +68,8 @@ entries under the credit rule of the interface's "Credits" section, and sizes th
 (89e498a). 8fa0859 replaces the credit rule's 128-cycle hold with an allowance of 2 + 3 s + r from
 the credits of the last 32 and 128 cycles, and sizes the node port at 14 + 4 `NUM_VC` entries (runs
 `moved_then_waits`, `stopped_stream`, `node_waiting` and `never_moved`). It adds 3,824 flops to the
-top at placement, most of them the credit records, and none to the partition. 778f35a and 9348d17
+top at placement, most of them the credit records, and none to the partition, and it takes the
+synthesized top to 57,500 cells, over sign-off's ceiling of 51,000. 778f35a and 9348d17
 then take the allowance's and the pool's comparisons from registers, with the same rule, because
 r39a's global route found the first 92 ps short and r39b's placement the second 14 ps short. The allocator's loop was not restructured.
 
@@ -77,20 +77,20 @@ r39a's global route found the first 92 ps short and r39b's placement the second 
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, and r38 on its rebuild). Top sign-off: -26.05 ps on 31 endpoints, TNS -0.251 ns, all in the allocator's one-cycle loop (r37, first fix-stage database); by the flow -27.8 ps, TNS -0.448 ns after r38's fix stage, -41.5 ps at global route | r36, r37, r38 |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38). Top sign-off: every hold item passed in both modes, shift-mode hold at the ports included (r37, first fix-stage database); by the flow +1.6 ps at FF and +8.8 ps at SS after r38's fix stage | r36, r37, r38 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, r38, r39). Top sign-off: -20.6 ps on 35 endpoints, TNS -0.203 ns, all in the allocator's one-cycle loop (r39c, `11_swap` database); -26.05 ps in r37 on the RTL before the credit rule. Flat across both levels: -10.9 ps on 11 paths from the partitions' pins into the spine (`make flat-timing`, r39c) | r36, r37, r39, r39c |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38, r39). Top sign-off: every hold item passed in both modes at both corners (r39c, `11_swap` database, after its threshold swaps mended a 14.9 ps shift-mode miss). Flat: hold through the partitions' pins met; shift-mode hold -11.6 ps at SS elsewhere in the router, not traced (r39c) | r36, r39, r39c |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | 166.7 ps across both levels at SS from the PLL output, 419.6 to 586.2 ps, and 95.8 ps at FF (`make flat-timing` on r27's sign-off runs; 160.1 ps in r26, before the ECO's skew buffers). Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28; port skew 29.4 ps in r15); inside the spine, 10,174 of 10,200 registers arrive between 525 and 612 ps at SS (free 580.6 ps mean, gated 575.8 ps), against 573 ps for the partitions' registers; the other 26 are the reference domain's | r15, r20, r26, r27 |
+| skew | 100 ps across both levels | 209.6 ps at SS and 140.9 ps at FF across both levels from the PLL output, earliest 352.8 ps at a partition register and latest 562.4 ps at the spine's node pool (`make flat-timing` on r39c's sign-off runs); forwarded clocks within 28.3 ps of their ports' mean register arrival. Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28) | r28, r39c |
 | partition utilization | 52% | 52.3% as the plan defines it (cells with scan flops, taps and macros in the core at the power-grid stage), 57.8% routed (`make targets` on r38a's database, which the credit rule of r39 leaves unchanged); 51.9% and 57.1% in r28, before the mends of r36 | r38a, r39 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), frozen with the RTL at b8fbfab | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before); widest 10.13 um on the routed top (`make targets`) | top floorplan, r11, r23, r26 |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top routed on M2-M7 (875,751 um of wire, 104,200 um on M7) | r13, r26 |
-| SLVT share | at most 32% of cells | `rtr_link` 4.0% routed (`make targets` on r38a's database); top 13.9% placed in r39c (place summary); 13.3% placed, 13.6% routed, 14.1% after the ECO stage in r25 to r27 | r38a, r39c, r25 to r27 |
-| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.27% (1.87 mV) at 36.85 mW in the bench workload (sign-off r36; 0.34% in r28); top: `make ir-check` with the new grid on a trial placement reads 0.96% on VDD, 0.82% on VSS and 1.28% on VSSPLL at TT (r29; 5.66% and 6.16% on r27's grid), sign-off not yet run on a layout of it | r28, r29 |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 with M6 supply pins; top routed on M2-M7 (1,057,055 um of wire, 119,275 um on M7, after r39c's detailed route) | r13, r39c |
+| SLVT share | at most 32% of cells | `rtr_link` 4.0% routed (`make targets` on r38a's database); top 15.3% on r39c's `11_swap` database (`make targets`) | r38a, r39c |
+| static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.27% (1.87 mV) at 36.85 mW in the bench workload (sign-off r36); top sign-off on r39c's `11_swap` database: VDD 1.00%, VSS 0.85%, VDDPLL 0.02%, VSSPLL 1.09% against 1.5% | r36, r39c |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | 253,305 placed: 8 x 25,010 in `rtr_link` and 53,225 at the top (taps not counted); 337,232 routed with clock, hold and repair buffers: 8 x 34,490 and 61,312; 337,419 after the ECO stage (61,499 at the top); r39c: 69,478 cells placed at the top with the credit records (11,549 taps besides), so 269,558 placed in all | r21, r25, r26, r27, r39c |
+| cells | about 210,000 placed | r39c: 312,484 in the routed router, 78,172 at the top and 8 x 29,289 in `rtr_link` (`make targets`, taps and fill aside); 69,478 placed at the top (11,549 taps besides). The synthesized top has 57,500 cells with buffers and ties aside, over sign-off's ceiling of 51,000 | r39c |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
@@ -199,7 +199,7 @@ in `tests/ir_check_test.sh`.
 | `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the partition through placement (which stops on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or an unconnected supply pin), early sign-off at both levels, and the floorplan, placement-gate and target checks with their bad cases |
 | `make synth LEVEL=rtr_link` | synthesis of one level (`rtr_link` or `gardena_rtr`) |
 | `make place LEVEL=rtr_link` | floorplan, power grid and placement with scan insertion, a checkpoint after each stage |
-| `make cts`, `grt`, `route`, `final`, `eco` | clock tree, global route, detailed route and fill, final database with SPEF, netlist and GDS, and a timing ECO on the routed database |
+| `make cts`, `grt`, `route`, `final`, `eco` | clock tree, global route, detailed route and fill, final database with SPEF, netlist and GDS, and at the top the timing ECO, the fix stage and the threshold swaps on the routed database (`9_eco`, `10_fix`, `11_swap`, the stage that sign-off judges) |
 | `make abstract` | the partition's LEF and timing views for the top from its final database, one corner per session |
 | `make scan-sim LEVEL=rtr_link`, `make four-state` | the scan shift simulation of the final netlist, and the four-state reset check in Icarus |
 | `make targets`, `make flat-timing` | the targets that sign-off does not measure, and flat timing, skew and the forwarded clocks across both levels |
