@@ -326,8 +326,21 @@ whole sign-off of r39 stands for ``rtr_link``.
    PASS  lvs          7 of 7 items passed, 466 s
    PASS  drc          3 of 3 items passed, 2775 s
 
-The ``_t2`` run's clocks, sdc, constrained, exceptions, goals, levels and record checks had not
-reported when this record was written.
+   PASS  sdc          21 of 21 items passed, 3930 s
+   PASS  exceptions   3 of 3 items passed, 3928 s
+   OPEN  constrained  17 of 19 items passed, 3929 s
+           fail endpoints/func: 1 endpoints are unconstrained: u_spine.u_reset.u_lock_sync.stage1_reg/D
+   FAIL  clocks       8 of 10 items passed, 3929 s
+           fail slew/func/TT: 61.713 ps (at most 60), u_spine.u_node.delay_link[7]_reg/CLK; 3 of 14543 pins over
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail rtr_link: .../signoff_r39_link/report.json says PASS, but changed since: rtl/rtr_spine_alloc_output.sv
+   OPEN  goals        1 of 2 items passed, 0 s
+
+Four misses are new on this layout: the clock slew at three of the node port's registers, found
+after the swap stage; ``size``; ``levels``, since the partition's run of r39 predates 778f35a and
+9348d17, which change a spine file only; and ``goals``, whose payload figure the split runs measured
+in the function run (1152 Gb/s) and not in the run that reads it. The top's power is 322.5 mW, of
+which 296.4 mW is the eight partitions and the PLL.
 
 Coverage is 99.1% of lines and 97.8% of branches, and mutants 26 of 30 and 19 of 20. The static drop
 is 1.00% on VDD, 0.85% on VSS, 0.02% on VDDPLL and 1.09% on VSSPLL against 1.5%. The setup miss,

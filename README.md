@@ -23,13 +23,14 @@ the spine, so the link partition `rtr_link` synthesizes to the same netlist and 
 stands. A whole sign-off of it on 73d9053, with the new testbench, passed (SIGNOFF PASS rtr_link, 29
 checks, setup +10.0 ps, hold +8.4 ps, 36.55 mW; run r39). The top was laid out again on the new RTL
 in run r39c (`runs/r39_credit_window.rst`) and judged in split sign-off runs on its `11_swap`
-database. Every check that had reported at this writing passed but three (clocks, sdc, constrained,
-exceptions, goals and levels were still running). Setup misses by 20.6 ps at SS on 35 endpoints (TNS
+database. Its misses are these. Setup misses by 20.6 ps at SS on 35 endpoints (TNS
 -0.203 ns), all in the allocator's one-cycle loop, the best signed figure after four well-founded
 attempts; closing it needs the allocator's RTL change described under "RTL freeze". The synthesized
 top has 57,500 cells against sign-off's ceiling of 51,000, since the new rule added 12,714. The wire
 from the PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's Liberty view gives
-`LOCK` no timing arc. Flat timing across both levels also misses: skew is 209.6 ps at SS against
+`LOCK` no timing arc. Three clock pins in the node port see 61.7 ps of clock slew at TT, against
+60 ps. The partition's whole run of r39 no longer counts for the top's levels check, because a spine
+file changed after it. Flat timing across both levels also misses: skew is 209.6 ps at SS against
 100 ps, and 11 paths from the partitions' pins into the spine miss setup by up to 10.9 ps. The open
 items are listed in `signoff/pending`.
 
