@@ -23,7 +23,7 @@ the spine, so the link partition `rtr_link` synthesizes to the same netlist and 
 stands. A whole sign-off of it on 73d9053, with the new testbench, passed (SIGNOFF PASS rtr_link, 29
 checks, setup +10.0 ps, hold +8.4 ps, 36.55 mW; run r39). The top was laid out again on the new RTL
 in run r39c (`runs/r39_credit_window.rst`) and judged in split sign-off runs on its `11_swap`
-database. Its misses are these. Setup misses by 20.6 ps at SS on 35 endpoints (TNS
+database. Every other check that applies passed, and these missed. Setup misses by 20.6 ps at SS on 35 endpoints (TNS
 -0.203 ns), all in the allocator's one-cycle loop, the best signed figure after four well-founded
 attempts; closing it needs the allocator's RTL change described under "RTL freeze". The synthesized
 top has 57,500 cells against sign-off's ceiling of 51,000, since the new rule added 12,714. The wire
