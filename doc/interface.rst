@@ -406,10 +406,12 @@ and r(v) over the last 128. Its allowance for v is a(v) = 2 + 3 s(v) + r(v). It 
 occ(v) < 2, or when the shared part in use, the sum over all channels of max(0, occ(c) - 2), is below
 128 - 2 ``NUM_VC`` and occ(v) < a(v).
 
-A channel therefore holds shared entries only while its credits come back. A channel whose packet has
-not moved holds at most its 2 private entries, and one whose packet stops after its first c phits left
-the buffer holds at most 2 + 4 c. A channel whose credits stop sends no more once its allowance has
-fallen to what it holds. The receiver's buffer takes every phit that the first two conditions allow.
+A channel therefore holds shared entries only while its credits come back. A channel that had no
+credit in the 128 cycles before its packet's head holds at most its 2 private entries until that packet
+moves, and one whose packet stops after its first c phits left the buffer holds at most 2 + 4 c. A
+channel that was streaming when its packet, or the packet right behind it, stopped keeps what was on
+its way. A channel whose credits stop sends no more once its allowance has fallen to what it holds.
+The receiver's buffer takes every phit that the first two conditions allow.
 
 The node port follows the same rule in both directions with 14 + 4 ``NUM_VC`` entries in place of 128
 and a(v) = 4 + r(v), where r(v) counts the credits of the last 16 cycles. A channel there may always

@@ -41,9 +41,9 @@ the node's check exactly as it failed the partition's.
 Each input buffer is a pool of 128 entries in which every channel has two private entries and shares
 the rest. The sender mirrors the receiver's occupancy per channel from the phits it sent and the
 credits that came back, so it knows when a channel may use the shared part. A channel takes shared
-entries only by the credits it received in the last 32 and 128 cycles, so a packet that has not moved
-keeps to its private entries and one that stops keeps little more than what was on its way. The rest
-of the pool stays with the channels that move. One credit returns for each phit read from the
+entries only by the credits it received in the last 32 and 128 cycles, so a packet that waits on an
+idle channel keeps to its private entries, and a channel whose stream stops keeps what was on its way.
+The rest of the pool stays with the channels that move. One credit returns for each phit read from the
 buffer, in the credit field of any phit going the other way. A phit that
 arrives for a full buffer is dropped and counted, and the link trains again.
 
@@ -426,14 +426,20 @@ stream runs at one phit per cycle from 729 cycles after its first phit, about si
 from 900 cycles at 125. These figures come from the testbench's model of the rule (``rule_ramp``),
 which ``check_started_stream`` uses as its bound.
 
-A channel whose packet has not moved holds only its 2 private entries, so a moving channel keeps the
-C entries of the table beside any number of waiting channels. A channel whose packet stops after its
-first c phits left the buffer holds at most 2 + 4 c entries, 10 when c is 2, which is what an output
-lets out toward a peer that returns no credit. A channel that streamed at f and stops keeps the f R
-phits that were on their way, for a round trip of R cycles, and adds what it sends while its allowance
-falls, at most 32 f while the short window empties and a few more while the long one does. In the
-testbench's ``stopped_stream`` run (f = 0.5, L = 12 and 15) it holds 43 and 44 entries, and the
-moving channel keeps one phit per cycle.
+A channel that waited without moving, with no credit in the 128 cycles before its packet's head,
+holds only its 2 private entries, so a moving channel keeps the C entries of the table beside any
+number of such channels. A channel whose packet stops after its first c phits left the buffer holds at
+most 2 + 4 c entries, 10 when c is 2, which is what an output lets out toward a peer that returns no
+credit. A channel that was streaming when its packet, or the packet right behind it, stopped keeps
+what was on its way, since the credits it received still count and no sender can know that the next
+packet will wait. Streaming at f, it keeps the f R phits of a round trip of R cycles and adds what it
+sends while its allowance falls, at most 32 f while the short window empties and a few more while the
+long one does. In the testbench's ``stopped_stream`` run (f = 0.5, L = 12 and 15) it holds 43 and 44
+entries, and the moving channel keeps one phit per cycle.
+
+A moving channel therefore keeps one phit per cycle only while its round trip fits in the entries that
+such stopped channels leave. Several of them can hold most of the buffer, and the port then runs far
+below one phit per cycle.
 
 The node port is credited the same way in each direction, the router's injection pool toward the node
 and the node's receive buffer toward the router, with 14 + 4 ``NUM_VC`` entries (22 at ``NUM_VC`` 2,
