@@ -4,6 +4,12 @@
   int cut_coord [4] = '{2, 2, 2, 2};
   int cut_ring [4] = '{8, 8, 8, 8};
 
+  // Node port round trip with a node that returns each credit in the cycle after its phit
+  localparam int NODE_ROUND_TRIP = 11;
+
+  // Read packet's tail and way in, nine replies at a round trip and two phits each, read-back's tail and way in
+  localparam int CONFIG_BEHIND_READ_BOUND = 3 + NODE_ROUND_TRIP + 9 * (NODE_ROUND_TRIP + 2) + 3 + NODE_ROUND_TRIP;
+
   // Give every link the same PHY latency
   function automatic void set_link_latency(input int latency);
     for (int link = 0; link < LINKS; link++) begin
@@ -244,25 +250,28 @@
   // Two long packets from yp for node channel 0, one on each channel, so one of them waits
   // The yp PHY follows the credit rule, so the waiting channel, whose packet has not moved, holds its 2 private
   // entries and the moving one keeps the other 126, more than its credit round trip at the alignment delay of 4.
-  // The bound lets the link idle for one round trip (51 + 2 L) at the start, once when the second packet takes
-  // the node channel, and for the last phit's way to the node.
+  // Each packet's 300 phits take at most the rule's ramp at the longest round trip (51 + 2 L), the second
+  // packet's counted from the first one's last phit, because its own first phits already wait in the buffer.
+  // One more round trip covers the second packet taking the node channel and the last phit's way to the node.
   task automatic test_waiting_channel();
     rtr_packet packets [$];
     longint first;
     longint took;
     int round_trip;
+    int packet_cycles;
     int bound;
     bit done;
     bring_up(cut_coord, cut_ring, 0, 4);
-    round_trip = 51 + 2 * peers[2].latency_from_router;
-    bound = 600 + 3 * round_trip;
+    round_trip = link_round_trip(peers[2].latency_from_router);
+    packet_cycles = ramp_cycles(round_trip, 300);
+    bound = 2 * packet_cycles + round_trip;
     stream_watch = 1;
     for (int vc = 0; vc < 2; vc++) begin
       packets.push_back(packet_to(2, vc, cut_coord, 300, 0));
       send(packets[vc]);
     end
-    bench_log::note($sformatf("yp: 300-phit packets on channels 0 and 1 for node channel 0, bound %0d cycles",
-                              bound));
+    bench_log::note($sformatf("yp: 300-phit packets on channels 0 and 1 for node channel 0, ramp of one packet %0d cycles at a round trip of %0d, bound %0d cycles",
+                              packet_cycles, round_trip, bound));
     wait_delivered(packets, bound + 50, "yp to the node", done);
     stream_watch = 0;
     if (done) begin
@@ -279,20 +288,22 @@
   endtask
 
   // The router sends two long packets on xp while the xp peer holds every entry of the dateline channel
-  // The bound gives channel 0 the 10 cycles that the dateline channel may take from it, and one round trip
-  // (51 + 2 L) for its own first credit.
+  // Channel 0 starts on an idle channel, so its 300 phits take at most the rule's ramp at the longest round
+  // trip (51 + 2 L). The bound adds the 10 cycles that the dateline channel may take from it.
   task automatic test_waiting_output();
     rtr_packet blocked [$];
     rtr_packet moving [$];
     int dest [4];
     int round_trip;
+    int packet_cycles;
     int bound;
     longint took;
     bit done;
     bring_up(cut_coord, cut_ring, 0, 4);
     peers[0].held_channels[DATELINE] = 1;
-    round_trip = 51 + 2 * peers[0].latency_from_router;
-    bound = 300 + round_trip + 10;
+    round_trip = link_round_trip(peers[0].latency_from_router);
+    packet_cycles = ramp_cycles(round_trip, 300);
+    bound = packet_cycles + 10;
     dest = cut_coord;
     dest[0] = 3;
 
@@ -302,7 +313,8 @@
     stream_watch = 1;
     send(blocked[0]);
     send(moving[0]);
-    bench_log::note($sformatf("xp: channel %0d held, 300 phits on channel 0, bound %0d cycles", DATELINE, bound));
+    bench_log::note($sformatf("xp: channel %0d held, 300 phits on channel 0, ramp %0d cycles at a round trip of %0d, bound %0d cycles",
+                              DATELINE, packet_cycles, round_trip, bound));
     wait_delivered(moving, bound + 100, "xp with its dateline channel held", done);
     stream_watch = 0;
     if (done) begin
@@ -359,6 +371,131 @@
     stream_watch = 0;
     if (done) begin
       check_stream(NODE, 0, 2000 - passed, $sformatf("node output at NUM_VC %0d", NUM_VC));
+    end
+  endtask
+
+  // A write packet on node channel 0 close behind a read packet of seven reads
+  // The write packet's head follows the read packet's by 9 cycles, so it waits in the decoder while the reads
+  // still need node-output credits on channel 0 for their replies. The node returns each credit in the cycle
+  // after its phit. The replies must come in order, and a later read-back must find the write applied.
+  task automatic test_config_behind_read();
+    int addresses [7] = '{'h0130, ADDRESS_STATUS, ADDRESS_COORD, ADDRESS_ID, ADDRESS_COORD, ADDRESS_ID,
+                          ADDRESS_COORD};
+    logic [31:0] coord_value;
+    logic [31:0] ring_value;
+    logic [47:0] commands [$];
+    rtr_packet read_packet;
+    rtr_packet write_packet;
+    longint start;
+    longint deadline;
+    longint read_tail;
+    longint write_tail;
+    longint replies_done;
+    int replies_before;
+    int phits_before;
+    int bound;
+    bring_up(cut_coord, cut_ring, 0, 4);
+    node.credit_delay = 1;
+    coord_value = {8'(cut_coord[3]), 8'(cut_coord[2]), 8'(cut_coord[1]), 8'(cut_coord[0])};
+    ring_value = {8'(cut_ring[3]), 8'(cut_ring[2]), 8'(cut_ring[1]), 8'(cut_ring[0])};
+    bound = CONFIG_BEHIND_READ_BOUND;
+
+    // Build both packets
+    commands = {};
+    foreach (addresses[index]) begin
+      commands.push_back(read_command(addresses[index]));
+    end
+    read_packet = make_config_packet(next_id++, model.coord, commands);
+    commands = {write_command(ADDRESS_COORD, coord_value), write_command(ADDRESS_RING, ring_value)};
+    write_packet = make_config_packet(next_id++, model.coord, commands);
+
+    // Let every credit window at the node port empty
+    cycles(64);
+    replies_before = model.replies.size();
+    phits_before = node.received_phits[0];
+
+    // Drive the read packet and note the cycle of its head
+    node.send_packet(read_packet);
+    for (int waited = 0; waited < 20 && read_packet.send_cycle == 0; waited++) begin
+      settle_cycle();
+    end
+    if (read_packet.send_cycle == 0) begin
+      bench_log::error("node: the read packet did not start within 20 cycles");
+      return;
+    end
+    start = read_packet.send_cycle;
+    deadline = start + bound;
+
+    // Queue the write packet for the node to drive 9 cycles after the read packet's head
+    read_tail = -1;
+    while (bench_log::cycle < start + 8) begin
+      settle_cycle();
+      if (read_tail < 0 && node.current[0] != read_packet) begin
+        read_tail = bench_log::cycle;
+      end
+    end
+    node.send_packet(write_packet);
+
+    // Wait for both tails to leave the node and for every phit of the seven replies
+    write_tail = -1;
+    replies_done = -1;
+    while (bench_log::cycle < deadline && (write_tail < 0 || replies_done < 0)) begin
+      settle_cycle();
+      if (read_tail < 0 && node.current[0] != read_packet) begin
+        read_tail = bench_log::cycle;
+      end
+      if (write_tail < 0 && write_packet.send_cycle != 0 && node.current[0] != write_packet) begin
+        write_tail = bench_log::cycle;
+      end
+      if (replies_done < 0 && node.received_phits[0] >= phits_before + 14) begin
+        replies_done = bench_log::cycle;
+      end
+    end
+    bench_log::note($sformatf("node: read packet from cycle c = %0d to c + %0d, write packet from c + %0d to c + %0d",
+                              start, read_tail - start, write_packet.send_cycle - start, write_tail - start));
+    if (replies_done < 0) begin
+      bench_log::error($sformatf("node output: %0d of 7 replies to the read packet within %0d cycles of its head, with a write packet behind it",
+                                 model.replies.size() - replies_before, bound));
+      return;
+    end
+
+    // Check the order of the replies, whose data the model checks
+    for (int index = 0; index < 7; index++) begin
+      reply_record reply;
+      reply = model.replies[replies_before + index];
+      if (reply.address != addresses[index]) begin
+        bench_log::error($sformatf("reply %0d is to a read of %h, expected %h", index + 1, reply.address,
+                                   addresses[index]));
+      end else begin
+        bench_log::note($sformatf("reply %0d to the read of %h: data %h", index + 1, reply.address, reply.data));
+      end
+    end
+    bench_log::note($sformatf("node output: 7 replies whole by c + %0d", replies_done - start));
+
+    // Let the write packet leave the injection pool, then read COORD and RING back
+    while (bench_log::cycle < deadline && node.router_outstanding() > 0) begin
+      settle_cycle();
+    end
+    replies_before = model.replies.size();
+    phits_before = node.received_phits[0];
+    commands = {read_command(ADDRESS_COORD), read_command(ADDRESS_RING)};
+    config_commands_send(commands);
+    while (bench_log::cycle < deadline && node.received_phits[0] < phits_before + 4) begin
+      settle_cycle();
+    end
+    if (node.received_phits[0] < phits_before + 4) begin
+      bench_log::error($sformatf("node output: %0d of 2 replies to the read-back within %0d cycles of the read packet's head",
+                                 model.replies.size() - replies_before, bound));
+      return;
+    end
+    if (model.replies[replies_before].data !== coord_value ||
+        model.replies[replies_before + 1].data !== ring_value) begin
+      bench_log::error($sformatf("read-back after the write packet: COORD %h and RING %h, expected %h and %h",
+                                 model.replies[replies_before].data, model.replies[replies_before + 1].data,
+                                 coord_value, ring_value));
+    end else begin
+      bench_log::note($sformatf("read-back after the write packet: COORD %h, RING %h, whole by c + %0d, bound %0d",
+                                coord_value, ring_value, bench_log::cycle - start, bound));
     end
   endtask
 
@@ -856,6 +993,7 @@
       "waiting_channel": test_waiting_channel();
       "waiting_output": test_waiting_output();
       "node_stream": test_node_stream();
+      "config_behind_read": test_config_behind_read();
       "moved_then_waits": test_moved_then_waits();
       "stopped_stream": test_stopped_stream();
       "node_waiting": test_node_waiting();

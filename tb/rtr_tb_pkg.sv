@@ -309,6 +309,14 @@ package rtr_tb_pkg;
     end
   endfunction
 
+  // Cycles in which the rule's ramp sends the first LENGTH phits of a stream on an idle channel
+  function automatic int ramp_cycles(input int round_trip, input int length);
+    int first_cycle;
+    int first_phit;
+    rule_ramp(round_trip, first_cycle, first_phit);
+    return length > first_phit ? first_cycle + length - first_phit : first_cycle;
+  endfunction
+
   // Credits of each channel by cycle
   // The array is sized to a power of two, as the model's queues are, so that Verilator pushes in place.
   class credit_history;

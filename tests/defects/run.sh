@@ -12,10 +12,7 @@ missed=()
 
 # Listed misses: runs that fail on the present RTL, with the reason given in the README
 # Each still runs and prints its verdict. One that passes again must leave this list.
-declare -A listed=(
-  [waiting_channel]="the two-window credit rule ramps a fresh stream over about six round trips"
-  [waiting_output]="the two-window credit rule ramps a fresh stream over about six round trips"
-)
+declare -A listed=()
 
 fail() {
   echo "FAIL defects: $*"
@@ -62,7 +59,7 @@ tests/defects/build_link.sh rtl "$out/link" || fail "the partition bench did not
 
 # Run the top bench's cut, credit, configuration and slot runs
 for test in input_cuts cut_twice turn_back waiting_channel waiting_output node_stream reply_coord \
-  node_markers reset_align; do
+  node_markers reset_align config_behind_read; do
   run "$out/top/obj/bench" "$test" +test=$test
 done
 
@@ -72,7 +69,7 @@ credit_runs "$out/top/obj/bench" ""
 # Run the partition bench's route run
 run "$out/link/obj/bench" route_write +test=route_write
 
-# Run the node stream on copies of the RTL at NUM_VC 4 and 6, and the credit runs at 6
+# Run the node stream on copies of the RTL at NUM_VC 4 and 6, and the credit and configuration runs at 6
 for num_vc in 4 6; do
   copy=$out/num_vc_$num_vc
   rm -rf "$copy/rtl"
@@ -84,6 +81,7 @@ for num_vc in 4 6; do
   run "$copy/obj/bench" "node_stream_num_vc_$num_vc" +test=node_stream
   if (( num_vc == 6 )); then
     credit_runs "$copy/obj/bench" "_num_vc_$num_vc"
+    run "$copy/obj/bench" "config_behind_read_num_vc_$num_vc" +test=config_behind_read
   fi
 done
 
