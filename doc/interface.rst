@@ -507,8 +507,9 @@ Every packet with the configuration flag that reaches the node output goes to th
 the node, except the decoder's own replies. The decoder returns a node-output credit for every phit it
 takes. It applies the packet's commands in order, and only if the tail's CRC passes. A packet that
 fails its CRC, or that is longer than four phits, is discarded and counted in 0x0008. The decoder holds
-as many phits as the node port's buffer, 14 + 4 ``NUM_VC``, and they are charged to the node
-output's credits, so it cannot overflow.
+12 + 3 ``NUM_VC`` phits. Once more than 4 phits wait in it, the node output starts no packet other than
+a reply until the decoder has worked them down to 4, and it finishes the packets that it has started,
+so the decoder cannot overflow.
 
 Each read command produces one reply packet on the node output, on channel 0, with the configuration
 flag set, in command order. Its head has this router's COORD, as it stands when the read is applied,
@@ -517,11 +518,11 @@ in [31:0], length 2 in [41:32], the configuration flag in [42], the address in [
 Its tail carries only the CRC.
 
 The decoder works through its packets strictly in arrival order, and its replies need node-output
-credits on channel 0, which the packets waiting in the decoder also hold. A channel that has had no
-credit for 16 cycles may hold only 4 entries (section "Credits"), so configuration packets on channel 0
-waiting behind a read packet can take all of them and leave its replies without credits, which stops
-the decoder for good. To avoid this, send no further configuration packet until the replies of a read
-packet have arrived, and do not interleave configuration packets on one channel. The router does not protect against this case.
+credits on channel 0. It returns the credit of each phit when the phit arrives, so the packets waiting
+in the decoder hold none of the credits that its replies need, and you may send read packets back to
+back. A read waits while two earlier replies have not left. If the node stops crediting channel 0, the
+decoder therefore stops at a read, and once more than 4 phits wait in it, the other packets for the
+node output wait too.
 
 Global registers
 ~~~~~~~~~~~~~~~~

@@ -86,7 +86,7 @@ Configuration
 Configuration packets are best-effort packets of at most four phits with the configuration flag set.
 They route like any other packet. At the node output the spine diverts them to its configuration
 decoder instead of the node. The decoder holds each packet whole and applies its commands only if the
-CRC passes, and it returns the node-output credit of every phit it takes. Commands write the routing
+CRC passes, and it returns the node-output credit of every phit as the phit arrives. Commands write the routing
 registers, the PLL divider, the phase link, the frame length and the shadow half of each slot table,
 and they read any register. Each read is answered by a reply packet on the node output. Replies carry
 the configuration flag too, and they are never diverted.
@@ -444,9 +444,9 @@ below one phit per cycle.
 The node port is credited the same way in each direction, the router's injection pool toward the node
 and the node's receive buffer toward the router, with 14 + 4 ``NUM_VC`` entries (22 at ``NUM_VC`` 2,
 38 at 6) and an allowance of 4 + r, where r counts the credits of the last 16 cycles. The base of 4
-lets a configuration packet of up to four phits reach the decoder, which returns its credits only once
-it holds the whole packet. A channel that streams at one phit per cycle may hold 20 entries, against a
-node round trip of 11 cycles with a node that returns each credit in the cycle after its phit: the
+lets a configuration packet of up to four phits reach the decoder without waiting for a credit. A
+channel that streams at one phit per cycle may hold 20 entries, against a node round trip of 11
+cycles with a node that returns each credit in the cycle after its phit: the
 grant, 7 cycles to ``node_out_phit``, the node's credit on the pins a cycle later, the node pin
 register, the spine's input register, and the mirror's free bits registered for the next grant. A
 channel that stops after streaming at half rate or less holds at most 9 entries, and every other

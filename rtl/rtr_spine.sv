@@ -118,6 +118,7 @@ module rtr_spine
   logic [NUM_PORTS-1:0][VC_W-1:0] credit_vc;
   logic decoder_credit_valid;
   logic [VC_W-1:0] decoder_credit_vc;
+  logic decoder_backlog;
 
   // Allocator outputs
   logic [NUM_INPUTS-1:0] grant_valid;
@@ -339,6 +340,7 @@ module rtr_spine
     .credit_vc           (credit_vc),
     .decoder_credit_valid(decoder_credit_valid),
     .decoder_credit_vc   (decoder_credit_vc),
+    .decoder_backlog     (decoder_backlog),
     .xbar_refund         (xbar_refund),
     .grant_valid         (grant_valid),
     .grant_vc            (grant_vc),
@@ -487,6 +489,7 @@ module rtr_spine
     .rx_bad              (cfg_bad),
     .decoder_credit_valid(decoder_credit_valid),
     .decoder_credit_vc   (decoder_credit_vc),
+    .decoder_backlog     (decoder_backlog),
     .coord               (coord),
     .ring                (ring),
     .sched_valid         (sched_valid),

@@ -39,6 +39,7 @@ module rtr_spine_alloc
   input  logic [NUM_PORTS-1:0][VC_W-1:0] credit_vc,
   input  logic decoder_credit_valid,
   input  logic [VC_W-1:0] decoder_credit_vc,
+  input  logic decoder_backlog,
 
   // Crossbar refunds
   input  logic [NUM_PORTS-1:0] xbar_refund,
@@ -74,6 +75,7 @@ module rtr_spine_alloc
   logic decoder_returned_valid;
   logic [VC_W-1:0] decoder_returned_vc;
   logic [NUM_PORTS-1:0] refunded;
+  logic [NUM_INPUTS-1:0][NUM_PORTS-1:0] held_port;
 
   // Crossing wires
   logic [NUM_PORTS-1:0] mask_merged;
@@ -144,6 +146,15 @@ module rtr_spine_alloc
     return NUM_VC'(1) << ovc;
   endfunction
 
+  // Hold new heads for the node output while the decoder has a backlog
+  // Only the reply source goes on, because the decoder may be waiting for its replies to leave.
+  always_comb begin
+    for (int i = 0; i < NUM_INPUTS; i++) begin
+      held_port[i] = '0;
+      held_port[i][NODE_PORT] = decoder_backlog && i <= NODE_PORT;
+    end
+  end
+
   // Capture the presentation, arrivals and credits
   // Their sources are held in reset for several cycles with the spine, so these flops need no reset.
   always_ff @(posedge clk) begin
@@ -156,9 +167,9 @@ module rtr_spine_alloc
     for (int i = 0; i < NUM_INPUTS; i++) begin
       for (int v = 0; v < NUM_VC; v++) begin
         arrival[i][v] <= arr_valid[i] && arr_vc[i] == VC_W'(v);
-        packet_port[i][0][v] <= target_port(i, head_valid[i][v], head_port[i][v], head_ovc[i][v]);
-        packet_port[i][1][v] <= target_port(i, next_valid[i][v], next_port[i][v], next_ovc[i][v]);
-        packet_port[i][2][v] <= target_port(i, after_valid[i][v], after_port[i][v], after_ovc[i][v]);
+        packet_port[i][0][v] <= target_port(i, head_valid[i][v], head_port[i][v], head_ovc[i][v]) & ~held_port[i];
+        packet_port[i][1][v] <= target_port(i, next_valid[i][v], next_port[i][v], next_ovc[i][v]) & ~held_port[i];
+        packet_port[i][2][v] <= target_port(i, after_valid[i][v], after_port[i][v], after_ovc[i][v]) & ~held_port[i];
         packet_illegal[i][0][v] <= target_illegal(i, head_valid[i][v], head_port[i][v], head_ovc[i][v]);
         packet_illegal[i][1][v] <= target_illegal(i, next_valid[i][v], next_port[i][v], next_ovc[i][v]);
         packet_illegal[i][2][v] <= target_illegal(i, after_valid[i][v], after_port[i][v], after_ovc[i][v]);

@@ -16,6 +16,7 @@ module rtr_spine_cfg
   input  logic rx_bad,
   output logic decoder_credit_valid,
   output logic [VC_W-1:0] decoder_credit_vc,
+  output logic decoder_backlog,
 
   // Settings used in the spine
   output logic [31:0] coord,
@@ -74,6 +75,12 @@ module rtr_spine_cfg
   localparam logic [2:0] COMMIT_SETTLE = 3'd7;
   localparam logic [1:0] READ_WAIT = 2'd3;
   localparam int COUNTERS = 5;
+
+  // Size the packet FIFO
+  // The allocator holds new heads for the node output once more than BACKLOG phits wait. The 8 phits
+  // granted before the hold takes effect, and 3 more of the open packet on each channel, still arrive.
+  localparam int BACKLOG = 4;
+  localparam int FIFO_DEPTH = BACKLOG + 8 + 3 * NUM_VC;
 
   // Global addresses
   localparam logic [13:0] ADDR_ID = 14'h0000;
@@ -168,9 +175,9 @@ module rtr_spine_cfg
   logic bus_gated_clk;
 
   // Receive configuration packets
-  // The FIFO holds as many phits as the node output has credits, so it never overflows.
   rtr_spine_cfg_rx #(
-    .DEPTH(NODE_POOL)
+    .DEPTH  (FIFO_DEPTH),
+    .BACKLOG(BACKLOG)
   ) u_rx (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -187,6 +194,7 @@ module rtr_spine_cfg
     .front_vc   (front_vc),
     .front_data (front_data),
     .pop        (pop),
+    .backlog    (decoder_backlog),
     .crc_fail   (crc_fail),
     .crc_request(crc_request),
     .crc_seed   (crc_seed),
@@ -280,17 +288,18 @@ module rtr_spine_cfg
     end
   end
 
-  // Return a node-output credit per entry taken
+  // Return a node-output credit per phit received
+  // The FIFO keeps its own room, so its entries never hold the credits that the replies need.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decoder_credit_valid <= 1'b0;
     end else begin
-      decoder_credit_valid <= pop;
+      decoder_credit_valid <= rx_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    decoder_credit_vc <= front_vc;
+    decoder_credit_vc <= rx_vc;
   end
 
   // Read a partition register

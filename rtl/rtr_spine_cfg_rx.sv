@@ -2,7 +2,8 @@
 module rtr_spine_cfg_rx
   import rtr_pkg::*;
 #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int BACKLOG = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -23,6 +24,7 @@ module rtr_spine_cfg_rx
   output logic [VC_W-1:0] front_vc,
   output logic [95:0] front_data,
   input  logic pop,
+  output logic backlog,
 
   // Failed packets
   output logic crc_fail,
@@ -109,8 +111,12 @@ module rtr_spine_cfg_rx
   assign overlong = !in_tail && !discard_now && position == 2'(MAX_PHITS - 1);
   assign finish = (in_tail && !discard_now) || overlong;
   assign good = in_tail && !in_bad && ~crc_next == in_payload[127:96];
-  assign write = in_valid && count != (INDEX_W + 1)'(DEPTH);
   assign crc_fail = in_valid && finish && !good;
+
+  // Store no phit past the fourth of an overlong packet
+  // Heads are held only at packet boundaries, so the FIFO's spare room covers at most three more phits of
+  // each open packet.
+  assign write = in_valid && !discard_now && count != (INDEX_W + 1)'(DEPTH);
 
   // Track each channel's packet
   always_ff @(posedge clk) begin
@@ -234,5 +240,23 @@ module rtr_spine_cfg_rx
   end
 
   assign front_valid = count != '0;
+
+  // Flag a backlog for the allocator
+  // This cycle's write counts before the entry lands, so the flag reaches the allocator a cycle sooner.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog <= 1'b0;
+    end else begin
+      backlog <= count + (INDEX_W + 1)'(write) > (INDEX_W + 1)'(BACKLOG);
+    end
+  end
+
+  // Check the room that the hold leaves
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!in_valid || discard_now || count != (INDEX_W + 1)'(DEPTH))
+        else $error("configuration phit at a full decoder FIFO");
+    end
+  end
 
 endmodule

@@ -374,9 +374,8 @@ module gardena_rtr_tb;
   endfunction
 
   // Configuration through the node port, seven commands to a packet
-  // A packet that follows a read packet waits until all of that packet's replies have arrived. Packets queued in
-  // the decoder behind the reads can otherwise hold every node-output credit of channel 0 that the replies need,
-  // and the decoder stops for good.
+  // A packet that follows a read packet waits until all of that packet's replies have arrived, which keeps each
+  // run's replies in a known order. The run config_behind_read sends a packet right behind a read packet.
   task automatic config_commands_send(input logic [47:0] commands [$]);
     while (commands.size() > 0) begin
       logic [47:0] chunk [$];

@@ -147,6 +147,7 @@ RTL at `NUM_VC` 6 (`node_stream` also at 4). Each run failed on the RTL before i
 | `never_moved` | top | one 1,000-phit packet on every yp channel for one node channel at L = 37 (`NUM_VC` 2) and 33 (`NUM_VC` 6) with the largest delays, and the router holding waiting channels on xp to their private entries |
 | `reply_coord` | top | a read of COORD before and after a COORD write in one packet, and a read of ID before one, each reply's tail CRC matching its head as sent |
 | `node_markers` | top | after power-up and a core reset, frame markers on `node_out_phit` only in the cycles of the links' markers |
+| `config_behind_read` | top | a 4-phit packet of seven reads on node channel 0 and, 9 cycles behind its head, a 2-phit write packet on the same channel, with the node crediting each phit in the next cycle: the seven replies in order and a later read-back of the written COORD and RING, within 145 cycles of the read packet's head (also at `NUM_VC` 6) |
 | `reset_align` | top | links at every delay from 0 to the frame length less one after a core reset, with 16-, 8- and 12-slot frames, each aligned at its delay |
 | `route_write` | partition | heads swept over the cycles around COORD and RING writes, each routed wholly by the old values or the new |
 
