@@ -49,14 +49,15 @@ module rtr_spine_alloc_output
   localparam int OCC_W = $clog2(CAPACITY + 1);
   localparam int SHARED = CAPACITY - PRIVATE_ENTRIES * NUM_VC;
   localparam int XBAR_DELAY = 3;
+  localparam bit FIRST_STAGE_INVERTED = XBAR_DELAY % 2 == 1;
   localparam int CREDIT_W = $clog2(CREDITS_PER_CYCLE + 1);
-  localparam int WINDOW_W = $clog2(CREDITS_PER_CYCLE * LONG_WINDOW + 1);
   localparam int ALLOW_W = $clog2(BASE_ENTRIES + CREDITS_PER_CYCLE * (SHORT_ENTRIES_PER_CREDIT * SHORT_WINDOW + LONG_WINDOW) + 2);
-  localparam int COMPARE_W = ALLOW_W + 2;
   localparam int CREDIT_STEP = SHORT_ENTRIES_PER_CREDIT + 2;
   localparam int RETURNS_MAX = CREDITS_PER_CYCLE + 1;
   localparam int FREED_MAX = RETURNS_MAX * NUM_VC;
   localparam int FREED_W = $clog2(FREED_MAX + 1);
+  localparam int AGE_W = $clog2(LONG_WINDOW + 1);
+  localparam int MARGIN_W = (ALLOW_W > OCC_W ? ALLOW_W : OCC_W) + 2;
 
   // The crossbar decides a refund at P1 and returns it through the row's register and the allocator's
   // input register, so a refund names the grant made this many cycles earlier.
@@ -68,8 +69,8 @@ module rtr_spine_alloc_output
   logic [NUM_VC-1:0] private_free;
   logic [NUM_VC-1:0] shared_free;
   logic [NUM_VC-1:0][LONG_WINDOW-1:0][CREDIT_W-1:0] credit_history;
-  logic [NUM_VC-1:0][WINDOW_W-1:0] short_credits;
-  logic [NUM_VC-1:0][WINDOW_W-1:0] long_credits;
+  logic [AGE_W-1:0] history_age;
+  logic signed [MARGIN_W-1:0] headroom [NUM_VC];
   logic [REFUND_DELAY-1:0][NUM_VC-1:0] charged;
   logic [NUM_VC-1:0] owned;
   logic [NUM_VC-1:0][INDEX_W-1:0] owner_input;
@@ -81,13 +82,17 @@ module rtr_spine_alloc_output
 
   // Credit check
   logic [NUM_VC-1:0][1:0] credited;
-  logic [NUM_VC-1:0][WINDOW_W-1:0] short_next;
-  logic [NUM_VC-1:0][WINDOW_W-1:0] long_next;
-  logic [NUM_VC-1:0][COMPARE_W-1:0] allowance_before;
-  logic signed [COMPARE_W:0] margin [NUM_VC];
+  logic [NUM_VC-1:0][CREDIT_W-1:0] short_tap;
+  logic [NUM_VC-1:0][CREDIT_W-1:0] long_tap;
+  logic [NUM_VC-1:0][CREDIT_W-1:0] short_leaving;
+  logic [NUM_VC-1:0][CREDIT_W-1:0] long_leaving;
+  logic signed [MARGIN_W-1:0] headroom_next [NUM_VC];
   logic [NUM_VC-1:0] refunded;
   logic [NUM_VC-1:0][1:0] returned;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_held;
+  logic [NUM_VC-1:0] held_wrapped;
+  logic [NUM_VC-1:0] kept_below_zero;
+  logic [NUM_VC-1:0] kept_wrapped;
   logic [NUM_VC-1:0][OCC_W-1:0] occupancy_kept;
   logic [NUM_VC-1:0] beyond_private;
   logic [NUM_VC-1:0][OCC_W-1:0] held_excess;
@@ -186,6 +191,23 @@ module rtr_spine_alloc_output
     end
   end
 
+  // Read the credit history
+  // The history has no clear, because a clear costs a gate at every flop. Stages that the last clear has
+  // not refilled read as zero by the history's age, and odd stages hold the inverted count so that each
+  // flop takes the one before it without an inverter.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      short_tap[v] = history_age >= AGE_W'(SHORT_WINDOW)
+                     ? credit_history[v][SHORT_WINDOW-1] ^ {CREDIT_W{SHORT_WINDOW % 2 == 0}} : '0;
+      long_tap[v] = history_age >= AGE_W'(LONG_WINDOW)
+                    ? credit_history[v][LONG_WINDOW-1] ^ {CREDIT_W{LONG_WINDOW % 2 == 0}} : '0;
+      short_leaving[v] = history_age >= AGE_W'(SHORT_WINDOW - 1)
+                         ? credit_history[v][SHORT_WINDOW-2] ^ {CREDIT_W{SHORT_WINDOW % 2 == 1}} : '0;
+      long_leaving[v] = history_age >= AGE_W'(LONG_WINDOW - 1)
+                        ? credit_history[v][LONG_WINDOW-2] ^ {CREDIT_W{LONG_WINDOW % 2 == 1}} : '0;
+    end
+  end
+
   // Prepare both mirror values ahead of the late grant
   // The shared pool holds what each channel has beyond its private entries. A refund returns the charge
   // of a granted phit that the crossbar did not send. The pool's use and each channel's private state
@@ -208,6 +230,7 @@ module rtr_spine_alloc_output
       shared_held += held_excess[v];
       beyond_private[v] = 1'b0;
       kept_empty[v] = 1'b0;
+      kept_below_zero[v] = 1'b0;
       for (int count = 0; count <= RETURNS_MAX; count++) begin
         if (count > 0 && returned[v] >= 2'(count) && held_excess[v] >= OCC_W'(count)) begin
           freed += FREED_W'(1);
@@ -215,6 +238,7 @@ module rtr_spine_alloc_output
         if (returned[v] == 2'(count)) begin
           beyond_private[v] = occupancy_held[v] >= OCC_W'(PRIVATE_ENTRIES + count);
           kept_empty[v] = occupancy_held[v] < OCC_W'(PRIVATE_ENTRIES - 1 + count);
+          kept_below_zero[v] = occupancy_held[v] < OCC_W'(count);
         end
       end
       charge[v] = winner_hit[v] | (close_grant & close_hit[v]);
@@ -223,10 +247,11 @@ module rtr_spine_alloc_output
   end
 
   // Let a channel into the shared part by its recent credits
-  // Refunds do not count as credits here. The windows for the next cycle take this cycle's credits: each
-  // credit adds SHORT_ENTRIES_PER_CREDIT + 1 to the allowance and takes one entry from the occupancy, and a
-  // refund takes one entry. The margin of the allowance over the occupancy comes from registers only, so
-  // the late credit and refund just pick a constant to compare it with.
+  // Refunds do not count as credits here. The headroom register holds the allowance for the next cycle
+  // before this cycle's credits, less the occupancy register, so this cycle's credits, refund and held
+  // charge only pick a constant to compare it with: each credit adds SHORT_ENTRIES_PER_CREDIT + 1 to the
+  // allowance and takes one entry from the occupancy, and a refund takes one entry. The occupancy counts
+  // modulo its width, and the headroom follows it when a wrong credit or a full count wraps it.
   always_comb begin
     pool_room = 1'b0;
     pool_room_charged = 1'b0;
@@ -237,20 +262,30 @@ module rtr_spine_alloc_output
       end
     end
     for (int v = 0; v < NUM_VC; v++) begin
-      short_next[v] = short_credits[v] + WINDOW_W'(credited[v]) - WINDOW_W'(credit_history[v][SHORT_WINDOW-1]);
-      long_next[v] = long_credits[v] + WINDOW_W'(credited[v]) - WINDOW_W'(credit_history[v][LONG_WINDOW-1]);
-      allowance_before[v] = COMPARE_W'(BASE_ENTRIES)
-                            + COMPARE_W'(SHORT_ENTRIES_PER_CREDIT)
-                              * COMPARE_W'(short_credits[v] - WINDOW_W'(credit_history[v][SHORT_WINDOW-1]))
-                            + COMPARE_W'(long_credits[v] - WINDOW_W'(credit_history[v][LONG_WINDOW-1]));
-      margin[v] = $signed({1'b0, allowance_before[v]}) - $signed((COMPARE_W + 1)'(occupancy_held[v]));
+      held_wrapped[v] = occupancy_charge[v] && occupancy[v] == '1;
+      kept_wrapped[v] = held_wrapped[v] && returned[v] == 2'd0;
+      headroom_next[v] = headroom[v] + MARGIN_W'(CREDIT_STEP) * MARGIN_W'(credited[v]) + MARGIN_W'(refunded[v])
+                         - MARGIN_W'(occupancy_charge[v])
+                         - MARGIN_W'(SHORT_ENTRIES_PER_CREDIT) * MARGIN_W'(short_leaving[v])
+                         - MARGIN_W'(long_leaving[v]);
+      if (kept_wrapped[v]) begin
+        headroom_next[v] += MARGIN_W'(2 ** OCC_W);
+      end else if (kept_below_zero[v] && !held_wrapped[v]) begin
+        headroom_next[v] -= MARGIN_W'(2 ** OCC_W);
+      end
+
+      // A held occupancy that wrapped to zero leaves the whole allowance, which is above every threshold
       shared_allowed[v] = 1'b0;
       shared_allowed_charged[v] = 1'b0;
       for (int count = 0; count <= CREDITS_PER_CYCLE; count++) begin
         for (int refund_count = 0; refund_count < 2; refund_count++) begin
           if (credited[v] == 2'(count) && refunded[v] == 1'(refund_count)) begin
-            shared_allowed[v] = margin[v] > -(COMPARE_W + 1)'(refund_count + CREDIT_STEP * count);
-            shared_allowed_charged[v] = margin[v] > (COMPARE_W + 1)'(1 - refund_count - CREDIT_STEP * count);
+            shared_allowed[v] = held_wrapped[v]
+                                || headroom[v] > $signed(MARGIN_W'(int'(occupancy_charge[v]) - refund_count
+                                                                   - CREDIT_STEP * count));
+            shared_allowed_charged[v] = held_wrapped[v]
+                                        || headroom[v] > $signed(MARGIN_W'(int'(occupancy_charge[v]) + 1 - refund_count
+                                                                           - CREDIT_STEP * count));
           end
         end
       end
@@ -278,17 +313,26 @@ module rtr_spine_alloc_output
     end
   end
 
-  // Count each channel's credits over both windows
+  // Shift each channel's credits through the history
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      credit_history[v] <= {~credit_history[v][LONG_WINDOW-2:0], CREDIT_W'(credited[v])};
+    end
+  end
+
+  // Count the history's age and track the headroom
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      credit_history <= '0;
-      short_credits <= '0;
-      long_credits <= '0;
-    end else begin
+      history_age <= '0;
       for (int v = 0; v < NUM_VC; v++) begin
-        credit_history[v] <= {credit_history[v][LONG_WINDOW-2:0], CREDIT_W'(credited[v])};
-        short_credits[v] <= short_next[v];
-        long_credits[v] <= long_next[v];
+        headroom[v] <= MARGIN_W'(BASE_ENTRIES);
+      end
+    end else begin
+      if (history_age != AGE_W'(LONG_WINDOW)) begin
+        history_age <= history_age + AGE_W'(1);
+      end
+      for (int v = 0; v < NUM_VC; v++) begin
+        headroom[v] <= headroom_next[v];
       end
     end
   end
@@ -361,21 +405,23 @@ module rtr_spine_alloc_output
       stage_clear <= {stage_clear[XBAR_DELAY-2:0], !link_up};
       xbar_select <= '0;
       if (stage_valid[XBAR_DELAY-1]) begin
-        xbar_select <= NUM_INPUTS'(1) << stage_input[XBAR_DELAY-1];
+        xbar_select <= NUM_INPUTS'(1) << ~stage_input[XBAR_DELAY-1];
       end
       xbar_close <= stage_close[XBAR_DELAY-1];
       xbar_clear <= stage_clear[XBAR_DELAY-1];
     end
   end
 
+  // Each stage holds the inverse of the one before it, so no flop needs an inverter at its input, and the
+  // last stage always holds the inverted value.
   always_ff @(posedge clk) begin
-    stage_input <= {stage_input[XBAR_DELAY-2:0], winner};
-    stage_vc <= {stage_vc[XBAR_DELAY-2:0], close_grant ? close_vc : winner_ovc};
-    stage_head <= {stage_head[XBAR_DELAY-2:0], winner_head};
-    stage_tail <= {stage_tail[XBAR_DELAY-2:0], winner_tail};
-    xbar_vc <= stage_vc[XBAR_DELAY-1];
-    xbar_head <= stage_head[XBAR_DELAY-1];
-    xbar_tail <= stage_tail[XBAR_DELAY-1];
+    stage_input <= {~stage_input[XBAR_DELAY-2:0], winner ^ {INDEX_W{FIRST_STAGE_INVERTED}}};
+    stage_vc <= {~stage_vc[XBAR_DELAY-2:0], (close_grant ? close_vc : winner_ovc) ^ {VC_W{FIRST_STAGE_INVERTED}}};
+    stage_head <= {~stage_head[XBAR_DELAY-2:0], winner_head ^ FIRST_STAGE_INVERTED};
+    stage_tail <= {~stage_tail[XBAR_DELAY-2:0], winner_tail ^ FIRST_STAGE_INVERTED};
+    xbar_vc <= ~stage_vc[XBAR_DELAY-1];
+    xbar_head <= ~stage_head[XBAR_DELAY-1];
+    xbar_tail <= ~stage_tail[XBAR_DELAY-1];
   end
 
   // Check grants against credits, ownership and masks
@@ -383,7 +429,7 @@ module rtr_spine_alloc_output
   logic [NUM_INPUTS:0] all_grants;
   logic [REFUND_DELAY-1:0] grant_line;
   logic [OCC_W-1:0] winner_occupancy;
-  logic [ALLOW_W-1:0] winner_allowance;
+  int winner_allowance;
 
   always_comb begin
     owner_matches = 1'b0;
@@ -411,11 +457,13 @@ module rtr_spine_alloc_output
 
   always_comb begin
     winner_occupancy = '0;
-    winner_allowance = '0;
+    winner_allowance = 0;
     for (int v = 0; v < NUM_VC; v++) begin
       winner_occupancy |= {OCC_W{charge[v]}} & occupancy_held[v];
-      winner_allowance |= {ALLOW_W{charge[v]}} & (ALLOW_W'(BASE_ENTRIES)
-                          + ALLOW_W'(SHORT_ENTRIES_PER_CREDIT) * ALLOW_W'(short_credits[v]) + ALLOW_W'(long_credits[v]));
+      if (charge[v]) begin
+        winner_allowance = int'(headroom[v]) + int'(occupancy[v]) + SHORT_ENTRIES_PER_CREDIT * int'(short_tap[v])
+                           + int'(long_tap[v]);
+      end
     end
   end
 
@@ -440,7 +488,7 @@ module rtr_spine_alloc_output
       assert (OUTPUT_ID >= NUM_LINKS || !grant[OUTPUT_ID % NUM_INPUTS])
         else $error("link %0d granted its own input", OUTPUT_ID);
       assert (!(winner_valid || close_grant) || winner_occupancy < OCC_W'(PRIVATE_ENTRIES)
-              || ALLOW_W'(winner_occupancy) < winner_allowance)
+              || int'(winner_occupancy) < winner_allowance)
         else $error("grant to output %0d past the share that its recent credits allow", OUTPUT_ID);
       assert (!refund || grant_line[REFUND_DELAY-1])
         else $error("refund at output %0d for a cycle without a grant", OUTPUT_ID);

@@ -77,6 +77,7 @@ module rtr_spine_node
 
   logic [DELAY_STAGES-1:0] delay_valid;
   logic [DELAY_STAGES-1:0][PAYLOAD_W-1:0] delay_payload;
+  logic [PAYLOAD_W-1:0] delay_out;
   logic [DELAY_STAGES-1:0][2:0] delay_link;
   logic [DELAY_STAGES-1:0][1:0] delay_next;
   logic [DELAY_STAGES-1:0] delay_load;
@@ -99,7 +100,7 @@ module rtr_spine_node
   logic [VC_W-1:0] free_vc;
   logic p1_load;
   logic [PAYLOAD_W-1:0] p1_payload_next;
-  logic [PAYLOAD_W-1:0] p1_payload;
+  logic [PAYLOAD_W-1:0] p1_payload_inverted;
   logic [7:0] p1_control;
   logic p1_gated_clk;
 
@@ -118,7 +119,7 @@ module rtr_spine_node
   logic [NUM_VC-1:0] out_config;
   logic out_send;
   logic [PAYLOAD_W-1:0] out_payload;
-  logic [PAYLOAD_W-1:0] pin_out_payload;
+  logic [PAYLOAD_W-1:0] pin_out_payload_inverted;
   logic [7:0] pin_out_control;
   logic [2:0] out_credit;
   logic out_gated_clk;
@@ -165,6 +166,8 @@ module rtr_spine_node
   assign pin_select = phit_select(pin_phit);
 
   // Delay reserved phits to A
+  // Even stages hold the inverted payload, so each stage takes the inverted output of the one before it
+  // without an inverter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_valid <= '0;
@@ -185,18 +188,20 @@ module rtr_spine_node
 
     if (stage == 0) begin : g_first
       always_ff @(posedge delay_gated_clk[stage]) begin
-        delay_payload[stage] <= pin_phit[PHIT_W-1:8];
+        delay_payload[stage] <= ~pin_phit[PHIT_W-1:8];
         delay_link[stage] <= pin_select;
         delay_next[stage] <= pin_next;
       end
     end else begin : g_later
       always_ff @(posedge delay_gated_clk[stage]) begin
-        delay_payload[stage] <= delay_payload[stage - 1];
+        delay_payload[stage] <= ~delay_payload[stage - 1];
         delay_link[stage] <= delay_link[stage - 1];
         delay_next[stage] <= delay_next[stage - 1];
       end
     end
   end
+
+  assign delay_out = DELAY_STAGES % 2 == 1 ? ~delay_payload[DELAY_STAGES-1] : delay_payload[DELAY_STAGES-1];
 
   // Route heads and keep each packet's channel
   always_comb begin
@@ -291,7 +296,7 @@ module rtr_spine_node
 
   // Register P1, reserved phits first
   assign p1_load = delay_valid[DELAY_STAGES-1] || read_valid;
-  assign p1_payload_next = delay_valid[DELAY_STAGES-1] ? delay_payload[DELAY_STAGES-1] : read_payload;
+  assign p1_payload_next = delay_valid[DELAY_STAGES-1] ? delay_out : read_payload;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,11 +324,12 @@ module rtr_spine_node
     .gated_clk  (p1_gated_clk)
   );
 
+  // Store the P1 payload inverted, so that its flops drive the crossbar rows without inverters
   always_ff @(posedge p1_gated_clk) begin
-    p1_payload <= p1_payload_next;
+    p1_payload_inverted <= ~p1_payload_next;
   end
 
-  assign phit = {p1_payload, p1_control};
+  assign phit = {~p1_payload_inverted, p1_control};
 
   // Hold S1 one stage
   // The stage gives the node output the same four cycles from A to its pin as a link output.
@@ -429,10 +435,11 @@ module rtr_spine_node
     .gated_clk  (out_gated_clk)
   );
 
+  // Store the pin payload inverted, so that its flops drive the pins without inverters
   always_ff @(posedge out_gated_clk) begin
-    pin_out_payload <= out_payload;
+    pin_out_payload_inverted <= ~out_payload;
   end
 
-  assign node_out_phit = {pin_out_payload, pin_out_control};
+  assign node_out_phit = {~pin_out_payload_inverted, pin_out_control};
 
 endmodule

@@ -113,23 +113,24 @@ module rtr_spine_node_pool
       .gated_clk  (entry_gated_clk[entry])
     );
 
-    logic [PAYLOAD_W-1:0] payload;
+    logic [PAYLOAD_W-1:0] payload_inverted;
     logic tail;
     logic [VC_W-1:0] ovc;
     logic [PORT_W-1:0] port;
 
+    // Store the payload inverted, so that the entries take the pin register's inverted output directly
     always_ff @(posedge entry_gated_clk[entry]) begin
-      payload <= write_payload;
+      payload_inverted <= ~write_payload;
       tail <= write_tail;
       ovc <= write_ovc;
       port <= write_port;
     end
 
-    assign entry_payload[entry] = payload;
+    assign entry_payload[entry] = ~payload_inverted;
     assign entry_tail[entry] = tail;
     assign entry_ovc[entry] = ovc;
     assign entry_port[entry] = port;
-    assign entry_length[entry] = payload[41:32];
+    assign entry_length[entry] = ~payload_inverted[41:32];
   end
 
   // Report the arrival

@@ -35,7 +35,7 @@ module rtr_spine_xbar_row
 );
 
   // S1 state
-  logic [OUTPUTS-1:0][PHIT_W-1:8] payload;
+  logic [OUTPUTS-1:0][PHIT_W-1:8] payload_inverted;
   logic [OUTPUTS-1:0][7:0] control;
   logic [OUTPUTS-1:0][NUM_VC-1:0] closed;
 
@@ -173,11 +173,14 @@ module rtr_spine_xbar_row
       end
     end
 
+    // Store the payload inverted
+    // The flops have only an inverted output, so the inverted store drives the partition without an
+    // inverter and the select's last gate inverts instead.
     always_ff @(posedge clk) begin
-      payload[k] <= selected_phit[PHIT_W-1:8];
+      payload_inverted[k] <= ~selected_phit[PHIT_W-1:8];
     end
 
-    assign out_phit[k] = {payload[k], control[k]};
+    assign out_phit[k] = {~payload_inverted[k], control[k]};
 
     // Check that the schedule kept best-effort traffic off reserved cycles
     always @(posedge clk) begin
