@@ -187,8 +187,13 @@ module rtr_spine_alloc
   for (genvar i = 0; i < NUM_INPUTS; i++) begin : g_route
     logic [NUM_PORTS-1:0] granted_by;
 
+    // The reply source asks only for the node output, so the link outputs never see it
     for (genvar o = 0; o < NUM_PORTS; o++) begin : g_port
-      assign port_request[o][i] = request_valid[i] & request_port[i][o];
+      if (i > NODE_PORT && o != NODE_PORT) begin : g_none
+        assign port_request[o][i] = 1'b0;
+      end else begin : g_request
+        assign port_request[o][i] = request_valid[i] & request_port[i][o];
+      end
       assign granted_by[o] = port_grant[o][i];
     end
 

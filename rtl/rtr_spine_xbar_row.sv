@@ -36,7 +36,7 @@ module rtr_spine_xbar_row
 
   // S1 state
   logic [OUTPUTS-1:0][PHIT_W-1:8] payload_inverted;
-  logic [OUTPUTS-1:0][7:0] control;
+  logic [OUTPUTS-1:0][7:0] control_inverted;
   logic [OUTPUTS-1:0][NUM_VC-1:0] closed;
 
   for (genvar k = 0; k < OUTPUTS; k++) begin : g_output
@@ -86,10 +86,12 @@ module rtr_spine_xbar_row
     // Select the data of the winner or of the granted best-effort phit
     // The allocator never grants an output in a reserved cycle, so the best-effort source skips the
     // reserved check. A granted phit that did not reach P1, or one of a closed channel, takes no data.
+    // Replies go only to the node, so a link output also skips the reply source (the last input).
     always_comb begin
       select = xbar_select[k];
       if (PORT < NUM_LINKS) begin
         select[PORT] = 1'b0;
+        select[NUM_INPUTS-1] = 1'b0;
       end
       for (int v = 0; v < NUM_VC; v++) begin
         vc_hit[v] = xbar_vc[k] == VC_W'(v);
@@ -159,13 +161,13 @@ module rtr_spine_xbar_row
     // S1 registers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        control[k] <= '0;
+        control_inverted[k] <= '1;
         out_bad[k] <= 1'b0;
         closed[k] <= '0;
         refund[k] <= 1'b0;
         reserved_held <= '0;
       end else begin
-        control[k] <= next_control;
+        control_inverted[k] <= ~next_control;
         out_bad[k] <= next_bad;
         closed[k] <= closed_next;
         refund[k] <= unsent;
@@ -173,14 +175,14 @@ module rtr_spine_xbar_row
       end
     end
 
-    // Store the payload inverted
+    // Store the payload and control inverted
     // The flops have only an inverted output, so the inverted store drives the partition without an
     // inverter and the select's last gate inverts instead.
     always_ff @(posedge clk) begin
       payload_inverted[k] <= ~selected_phit[PHIT_W-1:8];
     end
 
-    assign out_phit[k] = {~payload_inverted[k], control[k]};
+    assign out_phit[k] = ~{payload_inverted[k], control_inverted[k]};
 
     // Check that the schedule kept best-effort traffic off reserved cycles
     always @(posedge clk) begin
