@@ -74,6 +74,14 @@ synthesized top to 57,500 cells, over sign-off's ceiling of 51,000. 778f35a and 
 then take the allowance's and the pool's comparisons from registers, with the same rule, because
 r39a's global route found the first 92 ps short and r39b's placement the second 14 ps short. The allocator's loop was not restructured.
 
+5ce7f66 mends a hang of the configuration decoder behind a read packet (run `config_behind_read`).
+The decoder now returns each phit's node-output credit as the phit arrives and keeps its own room:
+while more than 4 phits wait in it, no new head is taken for the node output. 60df16b then takes
+the spine back toward its cell ceiling without changing any port's behaviour: the credit histories
+lose their clear, one headroom register per channel replaces the two window counts, and wide
+registers store the complement where that saves an inverter. abd2b11 keeps the decoder's replies,
+which go only to the node, out of the link outputs' requests and crossbar selects.
+
 ## Targets and results
 
 | target | required | measured | run |
