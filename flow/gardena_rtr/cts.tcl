@@ -137,7 +137,7 @@ read_sdc $::env(SDC_FILE)
 
 # Size the spine's leaf drivers to one arrival
 # The spine's tree runs the die's height, and its leaves arrived 108 ps apart at SS before sizing.
-# The target is the upper quartile, and groups that stay early get delay buffers.
+# The target is the partitions' register arrival, and groups that stay early get delay buffers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set spine_leaves {}
@@ -156,6 +156,15 @@ set leaf_sizes {
     BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
     BUFx8_ASAP7_75t_SL}
 }
+
+# Hold the leaves' clock slew to 56 ps at SS on placement parasitics
+# Sign-off holds clock pins to 60 ps at TT. Three registers of the node port's delay stages read
+# 61.7 ps there on the routed top of run r39c. On placement parasitics their leaf slews 70.1 ps at SS
+# and 53.6 ps at TT at its strongest size, so routing added about 15%, and where the wire sets the
+# slew it is only 1.3 times as much at SS as at TT. 56 ps here is about 43 ps at TT, and about 50 ps
+# once routed.
+set leaf_slew_limit 56.0
+
 # Sink pins of a leaf driver
 proc spine_leaf_pins {inst} {
   set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
@@ -168,63 +177,159 @@ proc spine_leaf_pins {inst} {
   return $pins
 }
 
-# Size the spine's leaf drivers, delay the groups that stay early, and legalize before sizing again
-# Sized and delayed in one go, the leaves came within 32 ps of each other at SS, but legalizing the
-# 1,564 delay buffers, placed on their leaves, spread them to 66 ps again (run r30). Each round here
-# legalizes its delay buffers and reads the arrivals again before the next sizing.
-set spine_delays 0
-proc balance_spine_leaves {leaves sizes quantile rounds {tolerance 8.0}} {
-  global max_displacement
-  for {set round 0} {1} {incr round} {
-    estimate_parasitics -placement
-    size_leaf_drivers $leaves $sizes $quantile 0 $tolerance
-    set kept {}
-    set arrivals {}
-    foreach inst $leaves {
-      set pins [spine_leaf_pins $inst]
-      if {[llength $pins]} {
-        lappend kept $inst
-        lappend arrivals [leaf_mean_arrival $pins]
+# Split the leaves that slew over the limit even at their strongest size
+# Their registers are spread, so the wire rather than the driver sets the slew. The copies of the
+# node port's delay-stage gates each drive 17 registers over 50 um of the spine's height. Each such
+# leaf gets a copy of its gate or buffer on the same input and enables, and the two share its
+# registers by place. A half that stays over the limit is split again.
+set strongest [dict create ICG [lindex [dict get $leaf_sizes ICG] end] BUF [lindex [dict get $leaf_sizes BUF] end]]
+set splits 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set split_leaves {}
+  foreach inst $spine_leaves {
+    set pins [spine_leaf_pins $inst]
+    if {[llength $pins] < 2} {
+      continue
+    }
+    set master [$inst getMaster]
+    set kind [expr {[string match ICG* [$master getName]] ? "ICG" : "BUF"}]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $strongest $kind]]
+    set slew [leaf_worst_slew $pins]
+    $inst swapMaster $master
+    if {$slew > $leaf_slew_limit} {
+      lappend split_leaves $inst
+    }
+  }
+
+  # Estimate again, since the timer reads the arrivals stale after the trial sizes are swapped back
+  estimate_parasitics -placement
+  if {![llength $split_leaves]} {
+    break
+  }
+  foreach inst $split_leaves {
+    set output_pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    set output_net [[$inst findITerm $output_pin] getNet]
+    set sinks {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm {*}[leaf_inst_center [$iterm getInst]]]
       }
     }
-    set sorted [lsort -real $arrivals]
-    set target [lindex $sorted [expr {min([llength $sorted] - 1, int($quantile * [llength $sorted]))}]]
+    lassign [leaf_split_sinks $sinks [expr {([llength $sinks] + 1) / 2}]] kept moved
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split[incr splits]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    leaf_drive_group $inst $output_pin [$output_net getName] $kept
+    leaf_drive_group $copy $output_pin [$output_net getName]_split$splits $moved
+    lappend spine_leaves $copy
+  }
+  puts "spine leaves over $leaf_slew_limit ps of slew at their strongest size, round $round: [llength $split_leaves] split"
+  detailed_placement -max_displacement $max_displacement
+}
+
+# Mean arrival of each leaf driver's registers that has any
+proc spine_leaf_arrivals {leaves} {
+  set kept {}
+  set arrivals {}
+  foreach inst $leaves {
+    set pins [spine_leaf_pins $inst]
+    if {[llength $pins]} {
+      lappend kept $inst
+      lappend arrivals [leaf_mean_arrival $pins]
+    }
+  }
+  return [list $kept $arrivals]
+}
+
+# Move a late leaf one buffer up the tree: take its delay buffer out, or else hang its input on the
+# net ahead of the tree buffer that drives it
+# The builder hangs the leaves of the registers placed out in the channels between the partitions a
+# level deeper, and their inputs arrive about 60 ps after the median leaf's. At their strongest sizes
+# they stayed 50 to 60 ps after the median leaf. A buffer left without loads goes too. Only leaves
+# whose input comes late are moved, and each once, since leaves moved for lateness alone pile onto
+# the upper nets, slow them and make more leaves late.
+set raised_leaves {}
+proc raise_spine_leaf {inst} {
+  set input [leaf_input $inst]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if {[$buffer getName] eq "clk_spine" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    return 0
+  }
+  $input disconnect
+  $input connect [[$buffer findITerm A] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+# Size the spine's leaf drivers to a target arrival, delay the groups that stay early, and legalize
+# before sizing again
+# Sized and delayed in one go, the leaves came within 32 ps of each other at SS, but legalizing the
+# 1,564 delay buffers, placed on their leaves, spread them to 66 ps again (run r30). Each round here
+# legalizes its delay buffers and reads the arrivals again before the next sizing. The sizing aims at
+# the quantile of the leaves' arrivals that lies at the target.
+set spine_delays 0
+proc balance_spine_leaves {leaves sizes target rounds {tolerance 8.0}} {
+  global max_displacement leaf_slew_limit
+  for {set round 0} {1} {incr round} {
+    estimate_parasitics -placement
+    lassign [spine_leaf_arrivals $leaves] kept arrivals
+    set early 0
+    foreach arrival $arrivals {
+      if {$arrival < $target} {
+        incr early
+      }
+    }
+    set quantile [expr {double($early) / [llength $arrivals]}]
+    size_leaf_drivers $leaves $sizes $quantile 0 $tolerance $leaf_slew_limit
     if {$round >= $rounds} {
       break
     }
+    lassign [spine_leaf_arrivals $leaves] kept arrivals
+    set inputs [lmap inst $kept {get_property [get_pins [[leaf_input $inst] getName]] arrival_max_rise}]
+    set late_input [expr {[lindex [lsort -real $inputs] [expr {[llength $inputs] / 2}]] + 2 * $tolerance}]
     set count 0
-    foreach inst $kept arrival $arrivals {
+    set raised 0
+    foreach inst $kept arrival $arrivals input $inputs {
       if {$arrival < $target - $tolerance} {
         leaf_delay $inst BUFx2_ASAP7_75t_R spine_[incr ::spine_delays]
         incr count
+      } elseif {$arrival > $target + 2 * $tolerance && $input > $late_input && ![dict exists $::raised_leaves $inst]} {
+        dict set ::raised_leaves $inst [raise_spine_leaf $inst]
+        incr raised [dict get $::raised_leaves $inst]
       }
     }
-    puts [format "spine leaves, round %d: target %.1f ps, %d delay buffers (%d in all)" $round $target $count $::spine_delays]
-    if {$count == 0} {
+    puts [format "spine leaves, round %d: target %.1f ps, %d delay buffers (%d in all), %d leaves raised" \
+      $round $target $count $::spine_delays $raised]
+    if {$count + $raised == 0} {
       break
     }
     detailed_placement -max_displacement $max_displacement
   }
   detailed_placement -max_displacement $max_displacement
   estimate_parasitics -placement
-  set arrivals {}
-  foreach inst $leaves {
-    set pins [spine_leaf_pins $inst]
-    if {[llength $pins]} {
-      lappend arrivals [leaf_mean_arrival $pins]
-    }
-  }
+  lassign [spine_leaf_arrivals $leaves] kept arrivals
   puts [format "spine leaves legalized: mean arrivals %.1f to %.1f ps, %d delay buffers" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $::spine_delays]
 }
 
-# Report the leaf drivers' input arrivals as the tree builder left them, then balance the leaves
+# Report the leaf drivers' input arrivals as the tree builder left them
 set inputs [lmap inst $spine_leaves {
   get_property [get_pins [$inst getName]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] \
     arrival_max_rise
 }]
 puts [format "spine tree: leaf driver inputs arrive %.1f to %.1f ps at SS" [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs]]
-balance_spine_leaves $spine_leaves $leaf_sizes 0.75 4
 
 # Latest rising arrival at a pin over the loaded corners, in ps
 proc rise_arrival {pin_name} {
@@ -238,14 +343,52 @@ proc rise_arrival {pin_name} {
   return [sta::time_sta_ui $latest]
 }
 
-# Read the partition's own insertion delay at SS from its timing view
+# Mean arrival over a list of pins, in ps
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rise_arrival $pin]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Read the partition's own insertion delays at SS from its timing view
+# The view gives its earliest and latest registers (149.1 and 184.0 ps), and the spine aims at the
+# middle of that range, where the skew across both levels is least.
 set view [open build/rtr_link/views/rtr_link_ss.lib]
 set view_text [read $view]
 close $view
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $view_text -> insertion]} {
-  error "cts: no max_clock_tree_path in the partition's SS view"
+foreach kind {min max} {
+  if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" \
+      $view_text -> value]} {
+    error "cts: no ${kind}_clock_tree_path in the partition's SS view"
+  }
+  dict set insertion $kind $value
 }
-puts [format "partition insertion at SS: %.1f ps" $insertion]
+set insertion_middle [expr {([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
+puts [format "partition insertion at SS: %.1f to %.1f ps" [dict get $insertion min] [dict get $insertion max]]
+
+# Arrival of the partitions' registers: the taps' mean arrival at the clock pins plus the middle of
+# the partition's insertion
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_link_[xyzt][pn]$} [$inst getName]]} {
+    lappend partition_pins "[$inst getName]/clk"
+  }
+}
+proc partition_arrival {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [expr {[mean_arrival $::partition_pins] + $::insertion_middle}]
+}
+
+# Balance the leaves to the partitions' registers
+# Balanced to the spine's own upper quartile, the target crept from 454.4 to 509.2 ps over four rounds
+# as the delay buffers lifted the early leaves past it, and the leaves ended at 489.1 to 516.4 ps at
+# SS, all after the partitions' latest register (465.3 ps). The chain ahead of the spine root only
+# adds delay, so it could not bring them back. Across both levels the earliest register was then a
+# partition's and the latest the spine's, 209.6 ps apart at SS on the routed top of run r39c.
+balance_spine_leaves $spine_leaves $leaf_sizes [partition_arrival] 4
 
 # List the spine's registers, free and gated
 # A register is the spine's when its clock traces back to the spine root through buffers and gates.
@@ -280,47 +423,15 @@ if {[llength $spine_pins] == 0} {
   error "cts: no register traces back to the spine root"
 }
 
-# Mean arrival over a list of pins, in ps
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [rise_arrival $pin]}]
-  }
-  return [expr {$total / max(1, [llength $pins])}]
-}
-
-# Delay the spine root until its registers meet the partitions' registers
-# The spine's registers are timed against the partitions' at every boundary, so they are set to
-# arrive with the partitions' own registers on average: the taps' mean arrival at the clock pins plus
-# the partition's insertion delay. Each pass adds buffers to a chain ahead of the spine root, or
-# takes some off, by the step that the chain's buffers measure.
-set partition_pins {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_link_[xyzt][pn]$} [$inst getName]]} {
-    lappend partition_pins "[$inst getName]/clk"
-  }
-}
-set_propagated_clock [all_clocks]
-set step_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set step 25.0
-set delays 0
-set root [$block findInst clk_spine]
-lassign [$root getLocation] root_x root_y
-set input [$root findITerm A]
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set partition [expr {[mean_arrival $partition_pins] + $insertion}]
-  set free [mean_arrival [dict get $spine_sinks free]]
-  set gated [mean_arrival [dict get $spine_sinks gated]]
-  set spine [mean_arrival $spine_pins]
-  set count [expr {int(round(($partition - $spine) / $step))}]
-  puts [format "spine pass %d: partitions %.1f ps, spine registers %.1f ps (free %.1f, gated %.1f), %+d delay buffers" \
-    $pass $partition $spine $free $gated $count]
+# Add buffers to a chain ahead of a clock input, or take the chain's own buffers off again
+proc chain_delay {input count prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [[$input getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
-    set name clk_delay_[incr delays]
-    set buffer [odb::dbInst_create $block $step_master $name]
-    $buffer setLocation $root_x [expr {$root_y + 270}]
+    set name ${prefix}[incr ::chain_buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x [expr {$y + 270}]
     $buffer setPlacementStatus PLACED
     set feed [$input getNet]
     set net [odb::dbNet_create $block ${name}_clk]
@@ -333,7 +444,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   for {set index 0} {$index > $count} {incr index -1} {
     set net [$input getNet]
     set buffer [[$net getFirstOutput] getInst]
-    if {![string match clk_delay_* [$buffer getName]]} {
+    if {![string match ${prefix}* [$buffer getName]]} {
       break
     }
     set feed [[$buffer findITerm A] getNet]
@@ -342,13 +453,47 @@ for {set pass 0} {$pass < 3} {incr pass} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
   }
-  detailed_placement -max_displacement $max_displacement
 }
 
-# Balance the spine's leaf drivers again, to the median
-# The delay chain and legalization move the leaves' arrivals: after them, a spine register on the
+# Bring the spine's registers and the partitions' registers together
+# The spine's registers are timed against the partitions' at every boundary, so they are set to
+# arrive with the partitions' own registers on average. Each pass adds buffers to a chain ahead of
+# the spine root when the spine is early, and ahead of the four row taps when it is late, or takes
+# some off the other chain first, by the step that the chain's buffers measure. The taps' chains
+# serve where the spine's leaves cannot come down to the partitions' registers at their strongest
+# sizes.
+set step 25.0
+set chain_buffers 0
+set root_input [[$block findInst clk_spine] findITerm A]
+set tap_inputs [lmap row {x y z t} {[$block findInst clk_tap_$row] findITerm A}]
+set chains {spine 0 taps 0}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set partition [partition_arrival]
+  set free [mean_arrival [dict get $spine_sinks free]]
+  set gated [mean_arrival [dict get $spine_sinks gated]]
+  set spine [mean_arrival $spine_pins]
+  set count [expr {int(round(($partition - $spine) / $step))}]
+  puts [format "spine pass %d: partitions %.1f ps, spine registers %.1f ps (free %.1f, gated %.1f), %+d delay buffers" \
+    $pass $partition $spine $free $gated $count]
+  if {$count == 0} {
+    break
+  }
+  set spine_count [expr {$count > 0 ? $count - min($count, [dict get $chains taps]) : -min(-$count, [dict get $chains spine])}]
+  set taps_count [expr {$spine_count - $count}]
+  chain_delay $root_input $spine_count clk_delay_
+  foreach input $tap_inputs {
+    chain_delay $input $taps_count clk_tap_delay_
+  }
+  dict incr chains spine $spine_count
+  dict incr chains taps $taps_count
+  detailed_placement -max_displacement $max_displacement
+}
+puts "delay chains: [dict get $chains spine] buffers ahead of the spine root, [dict get $chains taps] ahead of each tap"
+
+# Balance the spine's leaf drivers again, to the partitions' registers
+# The delay chains and legalization move the leaves' arrivals: after them, a spine register on the
 # partition boundary was clocked 65 ps before the spine's mean in the trial r29.
-balance_spine_leaves $spine_leaves $leaf_sizes 0.5 2
+balance_spine_leaves $spine_leaves $leaf_sizes [partition_arrival] 2
 
 # Route the trunk at double spacing
 # At double width too, the trunk broke the wide-wire rules (widths an even multiple of the minimum,

@@ -14,6 +14,45 @@ set fix_early_registers {
   u_spine.u_alloc.g_output[4].u_output.link_up_reg
 }
 
+# Keep those that the netlist has and whose new clock stays after the partitions' earliest register
+# A register taken ahead of its leaf driver arrives 30 to 50 ps earlier. The tree sets the spine's
+# leaves among the partitions' registers, so such a register could become the earliest of both levels
+# and widen the skew across them. A name that the RTL no longer has is passed over too.
+set view [open build/rtr_link/views/rtr_link_ss.lib]
+if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) .\s*values\("([0-9.eE+-]+)"\)} \
+    [read $view] -> partition_insertion]} {
+  error "fix: no min_clock_tree_path in the partition's SS view"
+}
+close $view
+set partition_earliest 1e30
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtr_link"} {
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set partition_earliest [expr {min($partition_earliest, $arrival + $partition_insertion)}]
+  }
+}
+set kept {}
+foreach name $fix_early_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  set driver [expr {$inst eq "NULL" ? "NULL" : [[[$inst findITerm CLK] getNet] getFirstOutput]}]
+  set input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+  if {$input eq "NULL"} {
+    puts "fix: $name is no register behind a leaf buffer, passed over"
+    continue
+  }
+  set arrival [get_property [get_pins [$input getName]] arrival_max_rise]
+  if {$arrival < $partition_earliest} {
+    puts [format "fix: %s would be clocked at %.1f ps, before the partitions' earliest register at %.1f ps, passed over" \
+      $name $arrival $partition_earliest]
+    continue
+  }
+  lappend kept $name
+}
+set fix_early_registers $kept
+
 # Useful skew for what misses after that, with the ECO stage's settings (flow/gardena_rtr/eco.tcl)
 # The registers that output 7's owned bits feed missed by up to 8.7 ps, and owned's own inputs keep
 # only 38 ps, too little to clock them earlier.
