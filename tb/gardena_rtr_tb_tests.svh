@@ -1104,6 +1104,121 @@
   endtask
 
 
+  // Alternate passing and failing configuration packets through every decoder entry
+  // The decoder holds 12 + 3 NUM_VC phits, and a pair of packets of 2 and 3 phits moves its write position
+  // by 5. Up to a NUM_VC of 5 that step is prime to the depth, so as many pairs as there are entries start a
+  // packet of each verdict in every entry. The second round swaps the lengths. The replies of the passing
+  // packets must arrive in order, and the reads of the failing packets must produce none.
+  task automatic config_verdicts();
+    int depth;
+    logic [31:0] data;
+    depth = 12 + 3 * NUM_VC;
+    bench_log::note($sformatf("passing and failing configuration packets alternating through %0d decoder entries",
+                              depth));
+    for (int round = 0; round < 2; round++) begin
+      int replies_before;
+      int reads;
+      int waited;
+      replies_before = model.replies.size();
+      reads = 0;
+
+      // Queue the pairs, the passing packet first
+      for (int pair = 0; pair < depth; pair++) begin
+        for (int failing = 0; failing < 2; failing++) begin
+          logic [47:0] commands [$];
+          rtr_packet packet;
+          commands = {};
+          for (int command = 0; command < (failing == round ? 3 : 5); command++) begin
+            commands.push_back(read_command(command % 2 == 0 ? ADDRESS_RING : ADDRESS_ID));
+          end
+          packet = make_config_packet(next_id++, model.coord, commands);
+          if (failing) begin
+            packet.seal(1);
+          end else begin
+            reads += commands.size();
+          end
+          node.send_packet(packet);
+        end
+      end
+
+      // Wait for exactly the passing packets' replies
+      waited = 0;
+      while (model.replies.size() < replies_before + reads && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(40);
+      if (model.replies.size() != replies_before + reads) begin
+        bench_log::error($sformatf("alternating verdicts, round %0d: %0d replies, expected %0d", round,
+                                   model.replies.size() - replies_before, reads));
+      end else begin
+        bench_log::note($sformatf("alternating verdicts, round %0d: %0d replies after %0d cycles", round, reads,
+                                  waited));
+      end
+    end
+    read_register(ADDRESS_CONFIG_CRC_ERRORS, data);
+  endtask
+
+  // Hold node channel 0 under seven reads, then time the replies that waited
+  // Once the node stops crediting channel 0, the decoder stops at a read with two replies that have not
+  // left, one of them possibly cut short by the credits after its head. The reply source moves one phit
+  // every cycle like a partition, so whatever remains of those two replies must leave in consecutive
+  // cycles once the credits return.
+  task automatic replies_after_credit_stop();
+    int addresses [$] = '{ADDRESS_ID, ADDRESS_COORD, ADDRESS_RING, ADDRESS_PHASE, ADDRESS_FRAME, ADDRESS_PLL,
+                          ADDRESS_ID};
+    logic [47:0] commands [$];
+    longint first_phit;
+    int phits;
+    int tails;
+    int count;
+    int waited;
+    bench_log::note("seven reads while the node holds channel 0");
+    count = model.replies.size();
+    commands = {};
+    foreach (addresses[index]) begin
+      commands.push_back(read_command(addresses[index]));
+    end
+    node.held_channels[0] = 1;
+    node.send_packet(make_config_packet(next_id++, model.coord, commands));
+    cycles(300);
+    if (model.replies.size() - count >= addresses.size()) begin
+      bench_log::error("every reply left while the node held channel 0");
+    end
+
+    // Count the waiting replies' phits up to the second tail
+    node.held_channels[0] = 0;
+    phits = 0;
+    tails = 0;
+    waited = 0;
+    while (tails < 2 && waited < 200) begin
+      cycles(1);
+      waited++;
+      if (is_packet_phit(tx[NODE]) && select_of(tx[NODE]) == 3'd0) begin
+        if (phits == 0) begin
+          first_phit = bench_log::cycle;
+        end
+        phits++;
+        tails += int'(kind_of(tx[NODE]) == KIND_TAIL);
+      end
+    end
+    if (tails < 2) begin
+      bench_log::error("the waiting replies did not leave after the node's credits returned");
+    end else if (bench_log::cycle - first_phit + 1 != phits) begin
+      bench_log::error($sformatf("the %0d phits of the waiting replies took %0d cycles", phits,
+                                 bench_log::cycle - first_phit + 1));
+    end else begin
+      bench_log::note($sformatf("the %0d phits of the waiting replies left in consecutive cycles", phits));
+    end
+
+    // Collect the remaining replies
+    waited = 0;
+    while (model.replies.size() - count < addresses.size() && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
   // Corrupted configuration packets, CRC errors, lost and spurious credits, buffer overflow
   task automatic test_errors();
     int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
@@ -1136,6 +1251,8 @@
     read_register(ADDRESS_PHASE, data);
     read_register(ADDRESS_CONFIG_CRC_ERRORS, data);
     bench_log::note($sformatf("%0d corrupted configuration packets sent", flips));
+    config_verdicts();
+    replies_after_credit_stop();
     random_traffic(links, 3, 20);
     drain(2000);
 
