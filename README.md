@@ -121,7 +121,7 @@ below passed at `NUM_VC` 2 in the partition's sign-off run r36, whose bench is t
 | `core_reset` | loss of lock alone in mid-traffic at random phases, reserved slots kept, credits full afterwards; after the second reset, second-stage idles that echo the port's previous epoch, and the epoch's step at every core reset |
 | `link_reset` | a peer's own reset in mid-packet and in a stream to the node, cut packets ending with a bad CRC, stale training idles ignored, the node output's 4 entries kept after grants for phits that never came |
 | `pll_divider` | divider changes with `test_clk` held low, traffic resuming |
-| `errors` | bit flips in configuration packets, CRC errors, lost and invented credits caught by the idle totals, buffer overrun, wrong head lengths, counter writes |
+| `errors` | bit flips in configuration packets, passing and failing configuration packets in turn so that each verdict starts in every decoder entry, replies held by the node's credits and sent one phit a cycle once they return, CRC errors, lost and invented credits caught by the idle totals, buffer overrun, wrong head lengths, counter writes |
 | `commit` | commits 1 to 19 cycles before a frame start, writes after an armed commit, a 128-slot frame |
 | `align_first`, `align_last` | links 10 cycles apart with the named link earliest (D = 10) and latest (D = 0); `align_first` also names `tp` by a PHASE write and loses lock with `tp` named |
 
