@@ -131,3 +131,83 @@ when abd2b11 landed, and ``make place LEVEL=gardena_rtr THREADS=8`` placed abd2b
 The worst path is the allocator's one-cycle loop into the node input: from input 2's
 ``skip_none[0]`` through 25 cells to input 8's ``last[0]`` (1,004.1 ps of data), and from output 4's
 ``masked`` to input 8's ``remaining[3]``. r39c placed at -19.8 ps on the same loop.
+
+Probe: the allocator's tie-off and the loop
+--------------------------------------------
+
+The only file of abd2b11 that touches the allocator's loop is ``rtr_spine_alloc.sv``, which ties off
+the reply source's requests to the link outputs. A probe in a separate checkout put 60df16b's copy
+of that file back on abd2b11 and ran synthesis and placement at 2 threads:
+
+.. code-block:: text
+
+   synthesis      55,916 cells, 4,121 buffers and ties: 51,795, over the ceiling
+   placement      setup -5.6 ps, TNS -85.6 ps (ideal clocks)
+
+Five lines of RTL that remove logic thus move the loop by 57 ps at placement and the count by 2,081
+cells, both through the mapper's choices. The loop stays the design's limit until the allocator's
+RTL change described in the README ("RTL freeze") is made, and the probe's RTL was not landed.
+
+Clock tree
+----------
+
+Commit 03364f0 changes the top's tree stage, on evidence read from a tree of r39c's RTL on this
+machine (the flow of 03f15d0, tree stage at 4 threads, read at SS on placement parasitics): the leaf
+balance aimed at the spine's own upper quartile, which crept from 454.4 to 509.2 ps over four rounds,
+so the spine's leaves ended at 489.1 to 516.4 ps, after every partition register (381.8 to 465.3
+ps). The node port's delay-stage gate copies drove 17 registers over 50 um and slewed 53.6 ps at TT
+even at their strongest size. The stage now balances the leaves to the middle of the partitions'
+registers, holds every leaf to 56 ps of slew at SS and splits a leaf that exceeds it at its strongest
+size. On abd2b11:
+
+.. code-block:: text
+
+   spine leaves over 56.0 ps of slew at their strongest size, round 0: 6 split
+   spine leaves over 56.0 ps of slew at their strongest size, round 1: 1 split
+   spine tree: leaf driver inputs arrive 310.8 to 393.7 ps at SS
+   spine leaves, round 0: target 438.3 ps, 815 delay buffers (815 in all), 0 leaves raised
+   spine leaves, round 3: target 438.3 ps, 5 delay buffers (970 in all), 0 leaves raised
+   spine leaves legalized: mean arrivals 430.8 to 459.2 ps, 970 delay buffers
+   spine pass 0: partitions 438.3 ps, spine registers 440.9 ps (free 439.8, gated 442.2), +0 delay buffers
+   clock tree     setup -102.8 ps, TNS -20,830.4 ps; hold -9.0 ps SS, -13.6 ps FF      4,344 s
+   shift hold     hold +6.0 ps SS and FF in shift mode                                   310 s
+
+The tree database was read again at each corner by a script outside the flow, and the project's
+flat timing script (``tests/targets/flat_timing.tcl``) ran on its netlist and placement-estimated
+parasitics with the partition's routed netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r39c, routed and after the fix stage
+     - r40, tree stage
+   * - skew across both levels at SS
+     - 209.6 ps
+     - 97.8 ps (373.5 to 471.2 ps)
+   * - skew across both levels at FF
+     - 140.9 ps
+     - 80.2 ps
+   * - worst clock-pin slew at TT
+     - 61.7 ps (sign-off)
+     - 43.7 ps, no pin over 45 ps
+   * - forwarded clocks at SS
+     - within 28.3 ps
+     - 30.1 ps at ``clk_out_xn`` (limit 30)
+
+The tree-stage figures are estimates: the placement parasitics leave the PLL's output net without
+parasitics, which the flat script reports as a failed item, and in r39c routing, the ECO and the fix
+stage added 75 to 110 ps to the spread after its tree. They show where the tree starts, not what
+sign-off will read.
+
+Setup after the tree is -102.8 ps in the allocator's loop: output 7's ``shared_free[1]`` (clock
+454.0 ps, late) into input 8's ``last[0]`` (383.1 ps, early), the placement's path with the clock's
+share added. Hold after the tree misses by 13.6 ps at FF between neighbouring stages of the credit
+histories, which since 60df16b run flop to flop without a gate between them, and is left to the
+repair at global route.
+
+.. figure:: images/r40_gardena_rtr_cts_clock.png
+
+   r40's tree: the trunk up the spine, the leaf drivers, and the gated leaves of the node pool and
+   the decoder in the lower half.

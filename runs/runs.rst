@@ -520,3 +520,13 @@ routing. The record of each run that decided something is beside this table.
      - 2 after detailed route and after the ECO; 0 after the fix stage
      - 74.2% with partitions and PLL, 69,478 cells placed; 75% after routing
      - r39_credit_window
+   * - r40a
+     - rtr_link at abd2b11, rebuilt from the committed flow at 8 threads (every spine change leaves its netlist unchanged)
+     - final database, views, GDS, sign-off
+     - +11.0 by the flow; +10.0 at sign-off
+     - 0
+     - +8.6 at FF by the flow; +8.4 at sign-off
+     - none
+     - 0 router markers; SIGNOFF PASS (build/signoff_r40_link)
+     - 4,721.2 cells, 57.8% of the core
+     - r40_decoder_and_area

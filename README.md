@@ -13,26 +13,30 @@ configuration decoder, reset sequencer) and the PLL.
 The picture is the routed link partition from run r36: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
 The top's routed picture is `runs/images/r39c_gardena_rtr_fix.png` (run r39c's fix-stage database:
-partition and PLL outlines, spine cells).
+partition and PLL outlines, spine cells), and r40's clock tree is `runs/images/r40_gardena_rtr_cts_clock.png`.
 
-**This design is not signed off.** Commit 8fa0859 changed the credit rule (the interface's "Credits"
-section): a channel now takes shared entries of its peer's buffer only by the credits it received in
-the last 32 and 128 cycles, so a packet that waits keeps to its private entries and one that stops
-keeps little more than what was on its way, and the node port grew to 22 entries. The rule lives in
-the spine, so the link partition `rtr_link` synthesizes to the same netlist and its layout of r38
-stands. A whole sign-off of it on 73d9053, with the new testbench, passed (SIGNOFF PASS rtr_link, 29
-checks, setup +10.0 ps, hold +8.4 ps, 36.55 mW; run r39). The top was laid out again on the new RTL
-in run r39c (`runs/r39_credit_window.rst`) and judged in split sign-off runs on its `11_swap`
-database. Every other check that applies passed, and these missed. Setup misses by 20.6 ps at SS on 35 endpoints (TNS
--0.203 ns), all in the allocator's one-cycle loop, the best signed figure after four well-founded
-attempts; closing it needs the allocator's RTL change described under "RTL freeze". The synthesized
-top has 57,500 cells against sign-off's ceiling of 51,000, since the new rule added 12,714. The wire
-from the PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's Liberty view gives
-`LOCK` no timing arc. Three clock pins in the node port see 61.7 ps of clock slew at TT, against
-60 ps. The partition's whole run of r39 no longer counts for the top's levels check, because a spine
-file changed after it. Flat timing across both levels also misses: skew is 209.6 ps at SS against
-100 ps, and 11 paths from the partitions' pins into the spine miss setup by up to 10.9 ps. The open
-items are listed in `signoff/pending`.
+**This design is not signed off.** The RTL of abd2b11 mends a hang of the configuration decoder
+behind a read packet (5ce7f66) and brings the synthesized top under sign-off's cell ceiling with
+changes that keep every port's behaviour (60df16b, abd2b11): 49,714 cells against 51,000. On that RTL
+the link partition `rtr_link` was rebuilt and signed off (SIGNOFF PASS rtr_link, 29 checks, setup
++10.0 ps, hold +8.4 ps, 36.55 mW; run r40), and the top passes lock, size, design, bench, coverage
+and mutants. Its new layout, run r40 (`runs/r40_decoder_and_area.rst`), was not finished. It
+was stopped in global route, and no layout check has been run on the present RTL. Setup misses in
+the allocator's one-cycle loop by 62.8 ps at placement with ideal clocks and by 102.8 ps after the
+tree, against 19.8 and 65.1 ps in r39c. The tree, now balanced to the partitions' registers, puts
+the skew across both levels at 97.8 ps at SS on placement-estimated parasitics, with no clock pin
+over 45 ps of slew at TT.
+
+The last finished layout of the top is r39c, of the RTL of 9348d17 (`runs/r39_credit_window.rst`),
+judged in split sign-off runs on its `11_swap` database, whose figures the table below gives. There
+every other check that applied passed, and these missed. Setup missed by 20.6 ps at SS on 35
+endpoints (TNS -0.203 ns), all in the allocator's one-cycle loop; closing it needs the allocator's
+RTL change described under "RTL freeze". The synthesized top had 57,500 cells. The wire from the
+PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no
+timing arc. Three clock pins in the node port saw 61.7 ps of clock slew at TT, against 60 ps. Flat
+timing across both levels missed too: skew was 209.6 ps at SS against 100 ps, and 11 paths from the
+partitions' pins into the spine missed setup by up to 10.9 ps. The open items are listed in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -86,12 +90,12 @@ which go only to the node, out of the link outputs' requests and crossbar select
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, r38, r39). Top sign-off: -20.6 ps on 35 endpoints, TNS -0.203 ns, all in the allocator's one-cycle loop (r39c, `11_swap` database); -26.05 ps in r37 on the RTL before the credit rule. Flat across both levels: -10.9 ps on 11 paths from the partitions' pins into the spine (`make flat-timing`, r39c) | r36, r37, r39, r39c |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38, r39). Top sign-off: every hold item passed in both modes at both corners (r39c, `11_swap` database, after its threshold swaps mended a 14.9 ps shift-mode miss). Flat: hold through the partitions' pins met; shift-mode hold -11.6 ps at SS elsewhere in the router, not traced (r39c) | r36, r39, r39c |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, r38, r39). Top sign-off: -20.6 ps on 35 endpoints, TNS -0.203 ns, all in the allocator's one-cycle loop (r39c, `11_swap` database); -26.05 ps in r37 on the RTL before the credit rule. Flat across both levels: -10.9 ps on 11 paths from the partitions' pins into the spine (`make flat-timing`, r39c). r40 on abd2b11's RTL, not yet routed: -62.8 ps placed with ideal clocks and -102.8 ps after the tree, in the same loop | r36, r37, r39, r39c, r40 |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38, r39). Top sign-off: every hold item passed in both modes at both corners (r39c, `11_swap` database, after its threshold swaps mended a 14.9 ps shift-mode miss). Flat: hold through the partitions' pins met; shift-mode hold -11.6 ps at SS elsewhere in the router, not traced (r39c). r40 after the tree, before the repair at global route: -9.0 ps at SS and -13.6 ps at FF by the flow's own report, between stages of the credit histories | r36, r39, r39c, r40 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | 209.6 ps at SS and 140.9 ps at FF across both levels from the PLL output, earliest 352.8 ps at a partition register and latest 562.4 ps at the spine's node pool (`make flat-timing` on r39c's sign-off runs); forwarded clocks within 28.3 ps of their ports' mean register arrival. Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28) | r28, r39c |
+| skew | 100 ps across both levels | 209.6 ps at SS and 140.9 ps at FF across both levels from the PLL output, earliest 352.8 ps at a partition register and latest 562.4 ps at the spine's node pool (`make flat-timing` on r39c's sign-off runs); forwarded clocks within 28.3 ps of their ports' mean register arrival. Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28). r40's tree stage, which balances the spine's leaves to the partitions' registers: 97.8 ps at SS and 80.2 ps at FF on placement-estimated parasitics (the flat timing script on the tree database), forwarded clocks within 30.1 ps | r28, r39c, r40 |
 | partition utilization | 52% | 52.3% as the plan defines it (cells with scan flops, taps and macros in the core at the power-grid stage), 57.8% routed (`make targets` on r38a's database, which the credit rule of r39 leaves unchanged); 51.9% and 57.1% in r28, before the mends of r36 | r38a, r39 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), frozen with the RTL at b8fbfab | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before); widest 10.13 um on the routed top (`make targets`) | top floorplan, r11, r23, r26 |
@@ -99,7 +103,7 @@ which go only to the node, out of the link outputs' requests and crossbar select
 | SLVT share | at most 32% of cells | `rtr_link` 4.0% routed (`make targets` on r38a's database); top 15.3% on r39c's `11_swap` database (`make targets`) | r38a, r39c |
 | static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.27% (1.87 mV) at 36.85 mW in the bench workload (sign-off r36); top sign-off on r39c's `11_swap` database: VDD 1.00%, VSS 0.85%, VDDPLL 0.02%, VSSPLL 1.09% against 1.5% | r36, r39c |
 | payload throughput | at least 1150 Gb/s | 1152 Gb/s, bench workload run | bench at 3b40f61 |
-| cells | about 210,000 placed | r39c: 312,484 in the routed router, 78,172 at the top and 8 x 29,289 in `rtr_link` (`make targets`, taps and fill aside); 69,478 placed at the top (11,549 taps besides). The synthesized top has 57,500 cells with buffers and ties aside, over sign-off's ceiling of 51,000 | r39c |
+| cells | about 210,000 placed | r39c: 312,484 in the routed router, 78,172 at the top and 8 x 29,289 in `rtr_link` (`make targets`, taps and fill aside); 69,478 placed at the top (11,549 taps besides). r40 on abd2b11: 49,714 cells synthesized at the top with buffers and ties aside, under sign-off's ceiling of 51,000 (size passes), and 61,149 placed (11,549 taps besides) | r39c, r40 |
 | `NUM_VC` | 2 to 6, nearest 24,000 cells a partition | 2 (24,217 cells at 2, 26,309 at 3, 28,002 at 4) | r02 |
 
 The run records are in `runs/`, with the run table in `runs/runs.rst`.
