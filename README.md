@@ -35,8 +35,10 @@ RTL change described under "RTL freeze". The synthesized top had 57,500 cells. T
 PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no
 timing arc. Three clock pins in the node port saw 61.7 ps of clock slew at TT, against 60 ps. Flat
 timing across both levels missed too: skew was 209.6 ps at SS against 100 ps, and 11 paths from the
-partitions' pins into the spine missed setup by up to 10.9 ps. The open items are listed in
-`signoff/pending`.
+partitions' pins into the spine missed setup by up to 10.9 ps. The swaps of r39c's `11_swap` stage
+are kept in `flow/gardena_rtr/r39c/swap.tcl`, which the flow read as `flow/gardena_rtr/swap.tcl` from
+b8df955 to 7f48d33. The flow now keeps only the swap of the PLL request register, since the other
+names an inverter of that netlist. The open items are listed in `signoff/pending`.
 
 ## RTL freeze
 
