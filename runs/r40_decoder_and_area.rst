@@ -211,3 +211,29 @@ repair at global route.
 
    r40's tree: the trunk up the spine, the leaf drivers, and the gated leaves of the node pool and
    the decoder in the lower half.
+
+Global route
+------------
+
+The global-route stage read, before its repair:
+
+.. code-block:: text
+
+   global route   setup -111.9 ps, TNS -47,223.8 ps; hold -9.7 ps SS, -18.4 ps FF (before repair)
+
+Its repair was still running when the session ended, and the run was stopped there. Detailed route,
+the ECO, fix and swap stages, and every layout check of sign-off were not run on this RTL. The top's
+last finished layout stays r39c, of 9348d17's RTL.
+
+Not run or not checked
+----------------------
+
+- Sign-off of the top's layout on the present RTL, ``make flat-timing`` and ``make budgets`` on
+  routed databases.
+- A co-simulation of the merged RTL against 03f15d0: the decoder mend changes behaviour by design,
+  so the merged tree was checked by ``make defects``, the twelve sign-off runs and the function
+  sign-off instead.
+- Timing of the decoder's backlog flag, a new path from a decoder register to the allocator's
+  capture registers of every input.
+- The fix stage's list of early registers and the swap stage's list are r39c's and need this
+  layout's reports.
