@@ -215,15 +215,17 @@ repair at global route.
 Global route
 ------------
 
-The global-route stage read, before its repair:
-
 .. code-block:: text
 
    global route   setup -111.9 ps, TNS -47,223.8 ps; hold -9.7 ps SS, -18.4 ps FF (before repair)
+                  setup -63.5 ps, TNS -10,321.1 ps; hold +6.6 ps SS, +5.1 ps FF;         3,096 s
+                  no overflow, M2 26.1%, M3 37.1% used
 
-Its repair was still running when the session ended, and the run was stopped there. Detailed route,
-the ECO, fix and swap stages, and every layout check of sign-off were not run on this RTL. The top's
-last finished layout stays r39c, of 9348d17's RTL.
+Against r39c (-48.1 ps, TNS -5,681.8 ps), setup is 15 ps worse, again in the allocator's loop: from
+output 0's ``link_up`` to input 8's ``remaining[3]`` and ``last[1]``. The repair cleared hold,
+the credit histories' included. Detailed route had just started when the session ended, and the run
+was stopped there. The ECO, fix and swap stages and every layout check of sign-off were not run on
+this RTL. The top's last finished layout stays r39c, of 9348d17's RTL.
 
 Not run or not checked
 ----------------------

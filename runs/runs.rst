@@ -532,11 +532,11 @@ routing. The record of each run that decided something is beside this table.
      - r40_decoder_and_area
    * - r40b
      - gardena_rtr at abd2b11 on r40a's views, from synthesis at 10 threads, tree stage of 03364f0
-     - placement, clock tree, shift-mode hold; stopped in global route's repair
-     - -62.8 placed (ideal clocks); -102.8 after the tree; -111.9 at global route before repair, in the allocator's loop
-     - -1,524.7 placed; -20,830.4 after the tree; -47,223.8 at global route before repair
-     - -13.6 at FF after the tree; -18.4 at FF at global route before repair
-     - not read
+     - placement, clock tree, shift-mode hold, global route; stopped at the start of detailed route
+     - -62.8 placed (ideal clocks); -102.8 after the tree; -63.5 at global route, in the allocator's loop
+     - -1,524.7 placed; -20,830.4 after the tree; -10,321.1 at global route
+     - -13.6 at FF after the tree; +5.1 at FF at global route
+     - none
      - n/a
      - 73.5% with partitions and PLL, 61,149 cells placed
      - r40_decoder_and_area

@@ -21,9 +21,10 @@ changes that keep every port's behaviour (60df16b, abd2b11): 49,714 cells agains
 the link partition `rtr_link` was rebuilt and signed off (SIGNOFF PASS rtr_link, 29 checks, setup
 +10.0 ps, hold +8.4 ps, 36.55 mW; run r40), and the top passes lock, size, design, bench, coverage
 and mutants. Its new layout, run r40 (`runs/r40_decoder_and_area.rst`), was not finished. It
-was stopped in global route, and no layout check has been run on the present RTL. Setup misses in
-the allocator's one-cycle loop by 62.8 ps at placement with ideal clocks and by 102.8 ps after the
-tree, against 19.8 and 65.1 ps in r39c. The tree, now balanced to the partitions' registers, puts
+reached global route with no overflow and was stopped at the start of detailed route, so no layout
+check has been run on the present RTL. Setup misses in the allocator's one-cycle loop by 62.8 ps at
+placement with ideal clocks and by 63.5 ps at global route, against 19.8 and 48.1 ps in r39c, and
+hold meets there. The tree, now balanced to the partitions' registers, puts
 the skew across both levels at 97.8 ps at SS on placement-estimated parasitics, with no clock pin
 over 45 ps of slew at TT.
 
@@ -92,8 +93,8 @@ which go only to the node, out of the link outputs' requests and crossbar select
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, r38, r39). Top sign-off: -20.6 ps on 35 endpoints, TNS -0.203 ns, all in the allocator's one-cycle loop (r39c, `11_swap` database); -26.05 ps in r37 on the RTL before the credit rule. Flat across both levels: -10.9 ps on 11 paths from the partitions' pins into the spine (`make flat-timing`, r39c). r40 on abd2b11's RTL, not yet routed: -62.8 ps placed with ideal clocks and -102.8 ps after the tree, in the same loop | r36, r37, r39, r39c, r40 |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38, r39). Top sign-off: every hold item passed in both modes at both corners (r39c, `11_swap` database, after its threshold swaps mended a 14.9 ps shift-mode miss). Flat: hold through the partitions' pins met; shift-mode hold -11.6 ps at SS elsewhere in the router, not traced (r39c). r40 after the tree, before the repair at global route: -9.0 ps at SS and -13.6 ps at FF by the flow's own report, between stages of the credit histories | r36, r39, r39c, r40 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, r38, r39). Top sign-off: -20.6 ps on 35 endpoints, TNS -0.203 ns, all in the allocator's one-cycle loop (r39c, `11_swap` database); -26.05 ps in r37 on the RTL before the credit rule. Flat across both levels: -10.9 ps on 11 paths from the partitions' pins into the spine (`make flat-timing`, r39c). r40 on abd2b11's RTL, not yet routed: -62.8 ps placed with ideal clocks, -102.8 ps after the tree and -63.5 ps at global route, in the same loop | r36, r37, r39, r39c, r40 |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38, r39). Top sign-off: every hold item passed in both modes at both corners (r39c, `11_swap` database, after its threshold swaps mended a 14.9 ps shift-mode miss). Flat: hold through the partitions' pins met; shift-mode hold -11.6 ps at SS elsewhere in the router, not traced (r39c). r40: -13.6 ps at FF after the tree between stages of the credit histories, +5.1 ps at FF and +6.6 ps at SS after the repair at global route, by the flow's own report | r36, r39, r39c, r40 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
