@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Each level's runs repeat exactly only at the thread count its records name: 8 for the partition,
-# 14 for the top
+# 10 for the top
 link_threads=${LINK_THREADS:-8}
 top_threads=${TOP_THREADS:-10}
 threads=${THREADS:-8}

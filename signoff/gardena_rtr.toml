@@ -89,8 +89,8 @@ reason = "the divider value stays still from its request toggle until the acknow
 [[crossing]]
 scheme = "static"
 from = ["u_link_tn.sp_phit", "u_link_tp.sp_phit", "u_link_xn.sp_phit", "u_link_xp.sp_phit", "u_link_yn.sp_phit", "u_link_yp.sp_phit", "u_link_zn.sp_phit", "u_link_zp.sp_phit"]
-to = ["sp_xin_phit[*]_reg", "u_spine.out_phit[*]_reg"]
-reason = "bits 2 to 0 of each partition's spine phit are its credit field, which the partition always sends as no credit (zero); synthesis ties them low inside the partition, so its timing view gives them no arc, and the link outputs' registers and the node output's crossbar register, whose bits 2 to 0 the node port never reads, see them as unclocked"
+to = ["u_spine.g_row[*].u_xbar_row.control_inverted[*]_reg", "u_spine.u_xbar_node.control_inverted[*]_reg"]
+reason = "bits 2 to 0 of each partition's spine phit are its credit field, which the partition always sends as no credit (zero); synthesis ties them low inside the partition, so its timing view gives them no arc, and the crossbar's control registers of every link output and of the node output see them as unclocked; neither a partition's transmitter nor the node port reads bits 2 to 0 of what the crossbar sends"
 
 [[crossing]]
 scheme = "static"
