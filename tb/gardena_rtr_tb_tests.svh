@@ -2,6 +2,8 @@
 
   // Settings of the runs
   localparam int COMMIT_LATENCY = 12;
+  localparam int CONFLICT_FIRST_SLOT = 200;
+  localparam int CONFLICT_SLOTS = 8;
   int yp_outputs [8] = '{0, 1, 3, 4, 5, 6, 7, 8};
   int divider_steps [2] = '{8, 10};
 
@@ -78,7 +80,7 @@
   int trainings_before [LINKS];
   int epoch_checks_before [LINKS];
 
-  function automatic void reset_window_open(input bit pin_reset);
+  function automatic void reset_window_open(input bit pin_reset, input longint reserved_until = 0);
     for (int link = 0; link < LINKS; link++) begin
       peers[link].discard_queue();
       trainings_before[link] = peers[link].trainings;
@@ -86,7 +88,7 @@
       peers[link].check_epoch_step = !pin_reset;
     end
     node.discard_queue();
-    model.forget_reserved();
+    model.forget_reserved(reserved_until);
     if (pin_reset) begin
       model.reset_configuration();
     end else begin
@@ -318,7 +320,7 @@
   endtask
 
   // Schedule used by the reserved, alignment and reset runs
-  function automatic void base_schedule(output logic [47:0] writes [$]);
+  function automatic void base_schedule(output logic [47:0] writes [$], input bit conflict_burst = 0);
     logic [15:0] entries [LINKS][256];
     writes = {};
     for (int link = 0; link < LINKS; link++) begin
@@ -345,6 +347,14 @@
 
     // Reserved flag with every connection empty
     entries[4][170] = slot_entry(-1, 0, -1, 0, -1, 0, 4);
+
+    // Burst of slots in which xn and yn both reach xp
+    if (conflict_burst) begin
+      for (int slot = CONFLICT_FIRST_SLOT; slot < CONFLICT_FIRST_SLOT + CONFLICT_SLOTS; slot++) begin
+        entries[1][slot] = slot_entry(0, 0, -1, 0, -1, 0, 1);
+        entries[3][slot] = slot_entry(0, 0, -1, 0, -1, 0, 3);
+      end
+    end
 
     // Write every word, because the tables hold arbitrary data after power-up
     // The words go to the links in turn, so the decoder never has to space two writes to one partition.
@@ -396,7 +406,8 @@
     end
   endtask
 
-  // Shared slots, node connections, masking, unreserved slots, traffic before the first commit
+  // Shared slots, node connections, masking, unreserved slots, traffic before the first commit, and a pin reset
+  // amid reserved conflicts
   task automatic test_reserved();
     logic [47:0] writes [$];
     int links [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
@@ -423,7 +434,7 @@
     end
 
     // Commit the base schedule
-    base_schedule(writes);
+    base_schedule(writes, 1);
     commit_schedule(writes);
     bench_log::note("schedule committed");
 
@@ -463,13 +474,20 @@
       drain(3000);
     end
 
-    // Unreserved slots, empty connections and an out-of-range connection under load
+    // Unreserved slots, empty connections and selects 3 to 7 in reserved slots, under load
+    // A select above 2 names no connection, so the phit is dropped and counted as for an empty one, whatever
+    // the connections of its slot hold.
     random_traffic(links, 4, 60);
     reserve(0, 100, 0);
     reserve(3, 102, 0);
     reserve(4, 170, 0);
     reserve(4, 170, 2);
     reserve(2, 16 + 8 * 2, 1);
+    reserve(0, 16, 3);
+    reserve(6, 16 + 8 * 6, 4);
+    reserve(5, 16 + 8 * 5, 5);
+    reserve(1, 130, 6);
+    reserve(7, 16 + 8 * 7, 7);
     reserved_settle();
 
     // Node connections with their next-hop select
@@ -488,10 +506,49 @@
     for (int link = 0; link < LINKS; link++) begin
       check_local(link, LOCAL_UNRESERVED_DROPS, model.unreserved_drops[link], "unreserved-slot drop");
     end
-    begin
-      logic [31:0] data;
-      read_register(ADDRESS_RESERVED_CONFLICTS, data);
+    check_conflicts("reserved traffic");
+    pin_reset_in_conflicts();
+  endtask
+
+  // Read the reserved conflict counter and compare
+  task automatic check_conflicts(input string what);
+    logic [31:0] data;
+    read_register(ADDRESS_RESERVED_CONFLICTS, data);
+    if (data !== 32'(model.reserved_conflicts)) begin
+      bench_log::error($sformatf("after %s: reserved conflict counter is %0d, expected %0d", what, data,
+                                 model.reserved_conflicts));
+    end else begin
+      bench_log::note($sformatf("after %s: reserved conflict counter %0d as expected", what, data));
     end
+  endtask
+
+  // Pin reset in the middle of a burst of reserved conflicts at xp
+  // xn and yn both send to xp in every slot of the burst, and rst_n falls between two conflicts. Phits due at the
+  // pins before the reset reaches them still leave. The counter is core state, so it must read 0 afterwards.
+  task automatic pin_reset_in_conflicts();
+    longint first_due;
+    longint reset_cycle;
+    bench_log::note($sformatf("pin reset amid reserved conflicts at xp in slots %0d to %0d", CONFLICT_FIRST_SLOT,
+                              CONFLICT_FIRST_SLOT + CONFLICT_SLOTS - 1));
+    for (int slot = CONFLICT_FIRST_SLOT; slot < CONFLICT_FIRST_SLOT + CONFLICT_SLOTS; slot++) begin
+      reserve(1, slot, 0);
+      reserve(3, slot, 0);
+    end
+
+    // Let rst_n fall just after the falling edge of the cycle before the middle conflict is due at xp
+    first_due = slot_drive_cycle(1, CONFLICT_FIRST_SLOT, 1) + RX_TO_ALIGNED + model.link_delay[1] + RESERVED_TO_PIN;
+    reset_cycle = first_due + CONFLICT_SLOTS / 2 - 1;
+    while (bench_log::cycle < reset_cycle) begin
+      @(negedge clk_out[0]);
+      #0.01;
+    end
+    bench_log::note($sformatf("%0d reserved conflicts predicted before the pin reset", model.reserved_conflicts));
+    reset_window_open(1, reset_cycle + RESET_TO_PINS - 1);
+    rst_n = 1'b0;
+    #(ref_period * 5);
+    rst_n = 1'b1;
+    reset_window_close("the pin reset amid conflicts");
+    check_conflicts("the pin reset amid conflicts");
   endtask
 
   // Interleaved channels, contention, and configuration credits on the node channel

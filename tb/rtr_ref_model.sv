@@ -888,9 +888,14 @@ package rtr_ref_model_pkg;
     endfunction
 
     // Drop reserved expectations that a reset or retraining may cancel
-    function void forget_reserved();
+    // Phits due at the pins up to cycle keep_until still leave, because the reset reaches the pins after them.
+    function void forget_reserved(input longint keep_until = 0);
       for (int port = 0; port < PORTS; port++) begin
-        reserved[port] = {};
+        for (int position = reserved[port].size() - 1; position >= 0; position--) begin
+          if (reserved[port][position].due_cycle > keep_until) begin
+            reserved[port].delete(position);
+          end
+        end
       end
     endfunction
 

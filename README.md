@@ -121,7 +121,7 @@ below passed at `NUM_VC` 2 in the partition's sign-off run r36, whose bench is t
 | run | what it covers |
 |---|---|
 | `workload` | nine-port permutation of 250-phit packets; prints `FIGURE payload_gbps` (1152); power workload |
-| `reserved` | shared slots and next-hop selects, a node-injected connection, heads masked by reserved slots, reserved phits in unreserved slots (two on one link, so that its counter must read 2) and for empty connections, traffic before the first commit |
+| `reserved` | shared slots and next-hop selects, a node-injected connection, heads masked by reserved slots, reserved phits in unreserved slots (two on one link, so that its counter must read 2), for empty connections and with selects 3 to 7, which name no connection, traffic before the first commit, and a pin reset in the middle of a burst of reserved conflicts, after which the conflict counter must read 0 |
 | `channels` | interleaved channels of one input to one output, random all-to-all traffic, all eight shadow tables written then node traffic, full buffers, several reads in one packet, round-robin order at one output between a link streaming six packets and the node port, every link output filled to the allowance of a credit every fourth cycle (58 entries) and, with two credits in every three cycles, to the whole shared part (126 entries), and waiting channels held to their private entries, and tp's dateline channel resuming on its last credits (8 entries) |
 | `wrap` | one channel at one phit per cycle once the credit rule's ramp is over, through wrap links and the node port, the dateline rule, routing over large rings in every dimension |
 | `pin_reset` | `rst_n` alone in mid-traffic and the first access after it |
