@@ -860,6 +860,11 @@ the partitions' pins face the spine and the die's edges. The routed top of run r
 M7 wire against about 1.6 million um of M7 tracks, so the 11% of M7 that the pairs every 5.4 um take
 costs no routing.
 
+The spine's cells hang on M1 and M2 rails under M5 and M6 straps every 4.32 um. M5 straps are left
+out of a 3 um strip beyond the halo on each partition's east and west sides, where all its signal pins
+lie on M4. The M3 and M4 pads of those straps' vias down to the rails would otherwise stand across the
+pins' tracks within a micron of the edge. The rails in the strip reach the next strap within 4.32 um.
+
 The top's static drop was analysed with OpenROAD's psm (``make ir-check``) on a trial placement of the
 top (run r29), each partition lumped at 36.5 mW.
 psm puts each partition's whole current on one point of its supply pins, so its figures are high

@@ -94,6 +94,28 @@ foreach mterm [[$pll getMaster] getMTerms] {
   }
 }
 
+# Keep M5 straps out of a strip beside each partition's east and west edges
+# Every signal pin of a partition is an M4 pin on one of those edges. Where an M5 pair stood 1 um
+# from the edge, the M3/M4 pads of its vias down to the rails lay across the pins' tracks, and one
+# wire leaving a pin met a VDD pad there (Metal_Spacing and Lef58EolKeepOut on M4, with the kit's
+# M4.S.1, at 188.16 209.27 um in the run of 709753d). Beyond the halo, the strip is wider than the
+# straps' pitch less a pair, so the nearest pair stands 4 um or more from the pins.
+set pin_strip 3.0
+set strip_halo 1.08
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtr_link"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] - int($strip_halo * $dbu)}]
+  set y1 [expr {[$box yMax] + int($strip_halo * $dbu)}]
+  set reach [expr {int(($strip_halo + $pin_strip) * $dbu)}]
+  lappend blocked [odb::dbObstruction_create $block [$tech findLayer M5] \
+    [expr {[$box xMin] - $reach}] $y0 [$box xMin] $y1]
+  lappend blocked [odb::dbObstruction_create $block [$tech findLayer M5] \
+    [$box xMax] $y0 [expr {[$box xMax] + $reach}] $y1]
+}
+
 # Define the core grid
 # M8 and M9 carry VDD and VSS straps in pairs every 10 um, each pair centred on a bump row or
 # column, so that a 20 um bump pad lands on two straps of its own net on M9. M7 pairs every 5.4 um

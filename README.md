@@ -194,6 +194,12 @@ Mutants that survive, and why:
 Counter saturation (mutant 111) is caught by a second count. Saturation at 2^32 events is not
 simulated, because the bench may not reach inside the design and no run is long enough.
 
+Two gaps of the bench are known and not closed. In `reserved`, the node phit that is to meet a link
+phit at xp is timed from the slot's drive cycle, while the link peer sends at the slot's first
+occurrence after one cycle, so where slot 130 falls in that gap the two phits never meet and the
+case tests nothing; it was not checked which of the runs hit the gap. `core_reset` reads only xn's
+buffer-full counter after each loss of lock, and no global counter.
+
 ## Tools
 
 The flow needs the machine's installed tools: Yosys (with `read_slang`), OpenROAD, Verilator,
