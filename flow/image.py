@@ -35,7 +35,7 @@ layout.top_cell().flatten(True)
 view.max_hier()
 
 # Show outlines, pins, blockages, guides and the level's chosen metals only
-metal_colours = {"M5": 0x60a060, "M6": 0xc06060, "M7": 0x6080ff, "M8": 0xc080ff, "M9": 0xffa040}
+metal_colours = {"M4": 0x404040, "M5": 0x60a060, "M6": 0xc06060, "M7": 0x6080ff, "M8": 0xc080ff, "M9": 0xffa040}
 colours = {"OUTLINE": 0x8080a0, "PLACEMENT_BLK": 0xe0a000, "REGIONS": 0x00c0c0, "M4.PIN": 0x000000, "M5.PIN": 0x000000}
 for metal in os.environ.get("IMAGE_LAYERS", "").split():
     colours[metal] = metal_colours[metal]
@@ -60,6 +60,13 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("inst-visible", "false")
 view.set_config("min-inst-label-size", "100000")
-view.zoom_fit()
+# Show the whole die, or the window in microns that IMAGE_WINDOW gives ("x0 y0 x1 y1")
+window = os.environ.get("IMAGE_WINDOW")
+if window:
+    x0, y0, x1, y1 = (float(value) for value in window.split())
+    view.zoom_box(db.DBox(x0, y0, x1, y1))
+    png_file = os.path.join(build, stage + "_window.png")
+else:
+    view.zoom_fit()
 view.save_image(png_file, 1600, 1600)
 print(f"image: wrote {png_file}")

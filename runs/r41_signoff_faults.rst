@@ -1,0 +1,104 @@
+Faults of a full sign-off run: crossings, a pin strip in the top's grid, and slew after the fix stage
+=====================================================================================================
+
+A ``make signoff`` run of 709753d (the RTL of abd2b11) from a clean checkout took both levels through
+the committed flow, the top to its ``11_swap`` database, and failed on four items that
+``signoff/pending`` did not list. Run r41 mends or answers each of them on a new machine, on which
+both levels were rebuilt from the committed files: the partition at 8 threads and the top at 10, as
+for r40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item (709753d)
+     - what the run read
+     - answer
+   * - ``crossings:unlisted``, ``crossings:static``
+     - 192 crossings in each mode from the partitions' ``sp_phit[2:0]`` (asynchronous) to the
+       crossbar's ``control_inverted`` registers, and the static entry matching nothing
+     - the entry names the registers that abd2b11 introduced (56b42ce)
+   * - ``electrical:slew`` in both modes at SS
+     - 2 pins at 353.2 ps against 320: the QN of
+       ``u_spine.g_row[3].u_xbar_row.control_inverted[6]_reg`` and ``load_slew28393/A``
+     - a second round in the fix stage (4ca8c0e), not yet run on the top
+   * - ``routing:rules`` (Metal_Spacing, Lef58EolKeepOut) and ``drc:rule/M4.S.1``
+     - one M4 marker at 188.163 209.271 um between VDD and ``sp_phit[390]``
+     - no M5 strap beside the partitions' pin edges (4ca8c0e)
+
+Crossings
+---------
+
+Since abd2b11 the crossbar stores each output's control byte inverted, in
+``control_inverted`` registers of each row and of the node output. The static entry for the
+partitions' credit bits, which the partition ties low and whose timing view gives them no arc, still
+named ``sp_xin_phit[*]_reg`` and ``u_spine.out_phit[*]_reg``. On the top's floorplan database of
+this run (``-D stage=2_floorplan``, the synthesized netlist with this rebuild's partition views),
+``signoff run --only crossings`` with the old entry fails with the same 192 crossings in each mode;
+with the new entry it passes, 12 of 12 items (build/so_cross_fp).
+
+M4 marker at the partitions' pin edges
+--------------------------------------
+
+The marker lay 1.05 um west of ``u_link_yp``'s west edge (189.216 um), on the M4 pad of a via stack
+from the core grid's M5 VDD strap at x 188.052 to 188.172 um down to the M2 rail at y 209.25 um. The
+pin's M4 track at y 209.271 um crosses that pad. Every signal pin of a partition is an M4 pin on
+its east or west edge, and the core grid's M5 pairs stand every 4.32 um, so wherever a pair falls
+within a micron or two of the halo its pads lie across the pins' exits.
+
+The top's grid now obstructs M5 while ``pdngen`` runs in a strip from the halo to 3 um beyond it on
+both sides of every partition, so the nearest pair stands at least 4.08 um from the pins. On this
+run's ``3_pdn`` database the pair at x 187.86 to 188.172 um remains only in the channels between
+partition rows, and ``check_power_grid`` finds every supply net connected (PSM-0040). The picture
+shows that corner of ``u_link_yp`` after placement (x 180 to 196 um, y 200 to 216 um): the pair west
+of the edge stops at the channel, and the next pair, 4.3 um further west, runs on.
+
+.. image:: images/r41_gardena_rtr_pin_strip.png
+
+Placement, the tree and global route read as in r40 or within a few picoseconds, as M5 straps do not
+enter placement. Detailed route ended with no marker, against 2 in r39c. Signoff's routing and drc on
+the ``8_final`` database are recorded below. The ECO and fix stages route every net again, so the
+item is judged only on the ``11_swap`` database.
+
+Slew after the fix stage
+------------------------
+
+The fix stage repairs slew with ``repair_design`` on the ECO's extracted wires, and then routes every
+net afresh (``fix_clear_all``), so a net can leave it over the limit. The two pins of the 709753d
+run are the QN of an SDFHx1 and the input of the buffer on its net, at the same 353.2 ps, so the
+wire between them is short and the flop drives too much load. An SDFHx1 at SS gives 272 ps of output
+transition into 23 fF, its SLVT version 235 ps, and an SDFHx2 147 ps (Liberty of the kit).
+
+The stage now extracts after its first round. Where slew or capacitance still misses, or the router
+left a marker, a second round speeds up each driver over 304 ps (5% in hand): first to the SLVT cell
+of the same size, which keeps the outline, pins and wires, then up one size, at most three steps in
+all. It routes again only the nets of the cells that moved, of their neighbours and of the marked
+nets; should the router stop on a pin without an access point (DRT-1231), it routes every net
+afresh. A first version with ``repair_design`` in the second round stopped with RSZ-0074 (a net
+whose global route reached 2 of 12 pins) in the trial below, so the round adds no buffer.
+
+The trial ran the new stage on a scratch copy of rtr_link's routed database, with the first round's
+``repair_design`` left out and the limits lowered to 100 ps (SDC) and 95 ps (the round), so that the
+second round had work:
+
+::
+
+  fix: 16590 slew and capacitance misses and 0 marked nets after the first round
+  fix: 1059 drivers swapped to SLVT
+  fix: 1211 drivers upsized
+  fix: 800 new, resized, moved or reconnected cells
+  [ERROR DRT-1231] Pin u_align.entries\[479\]_reg/SE does not have access point
+  fix: a pin had no access point (DRT-1231), so every signal and clock net is routed afresh
+  fix: 4850 slew and capacitance misses after the second round
+
+The stage then wrote its database and ended normally after 4,100 s. The fallback's route of the
+whole partition after 20 passes kept 401 markers, where the flow's own route of the partition ends
+with none; at the top the first round's route of every net already takes that path. The trial
+shows the round's steps working; it does not show what the round does to the top's two pins.
+
+Partition
+---------
+
+The partition rebuilt on this machine reads as r40a: 25,010 cells, no router marker. Its sign-off,
+with the bench of 865d244, passes (build/signoff_r41_link, SIGNOFF PASS rtr_link, 29 checks): setup
++9.975 ps and hold +8.417 ps at the worst corner, 36.55 mW, skew 22.7 ps, clock slew 47.7 ps.

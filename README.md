@@ -28,6 +28,16 @@ hold meets there. The tree, now balanced to the partitions' registers, puts
 the skew across both levels at 97.8 ps at SS on placement-estimated parasitics, with no clock pin
 over 45 ps of slew at TT.
 
+A `make signoff` run of 709753d from a clean checkout took the top through r40's flow to its
+`11_swap` database and failed on four items that `signoff/pending` did not list (run r41,
+`runs/r41_signoff_faults.rst`). Crossings named registers that abd2b11 had renamed, which 56b42ce
+mends. Two pins missed the 320 ps slew limit at SS by 33 ps, and one M4 marker, in routing and in
+DRC, lay between a wire leaving `u_link_yp`'s pins and a via pad of a VDD strap on M5. The top's grid
+now keeps its M5 straps out of a 3 um strip beside every partition's pin edges, and the fix stage
+speeds up the drivers that still miss slew on its own extraction and routes marked nets again
+(4ca8c0e). Those two items stay in `signoff/pending` with the 709753d run's figures until a layout
+of the top reaches its `11_swap` database with these changes.
+
 The last finished layout of the top is r39c, of the RTL of 9348d17 (`runs/r39_credit_window.rst`),
 judged in split sign-off runs on its `11_swap` database, whose figures the table below gives. There
 every other check that applied passed, and these missed. Setup missed by 20.6 ps at SS on 35
