@@ -55,10 +55,42 @@ of the edge stops at the channel, and the next pair, 4.3 um further west, runs o
 
 .. image:: images/r41_gardena_rtr_pin_strip.png
 
-Placement, the tree and global route read as in r40 or within a few picoseconds, as M5 straps do not
-enter placement. Detailed route ended with no marker, against 2 in r39c. Signoff's routing and drc on
-the ``8_final`` database are recorded below. The ECO and fix stages route every net again, so the
-item is judged only on the ``11_swap`` database.
+Placement and the tree read exactly as r40's, as M5 straps do not enter placement; global route and
+later stages differ a little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - stage of the top
+     - setup WNS / TNS at SS (ps)
+     - hold WNS (ps)
+     - router markers
+   * - placement (ideal clocks)
+     - -62.8 / -1,524.7 (r40: the same)
+     - n/a
+     - n/a
+   * - clock tree
+     - -102.8 / -20,830.4 (r40: the same)
+     - -13.6 at FF
+     - n/a
+   * - global route, after repair
+     - -63.4 / -12,499.9 (r40: -63.5 / -10,321.1)
+     - +1.7 at FF
+     - no overflow
+   * - detailed route, extracted (8_final)
+     - -89.7 / -17,786.5
+     - -2.1 at FF
+     - 0 (r39c: 2)
+   * - ECO (9_eco)
+     - -82.0 / -3,266.7
+     - -0.5 at FF
+     - 0
+
+Sign-off's routing check on the ``8_final`` database finds no rule marker (build/signoff_r41_final):
+it fails only because the two M4 rows in ``signoff/pending`` have nothing under them. The ECO and fix
+stages route every net again, so the item is judged only on the ``11_swap`` database, which this run
+had not reached at landing.
 
 Slew after the fix stage
 ------------------------
@@ -96,9 +128,28 @@ whole partition after 20 passes kept 401 markers, where the flow's own route of 
 with none; at the top the first round's route of every net already takes that path. The trial
 shows the round's steps working; it does not show what the round does to the top's two pins.
 
+Read on this run's ECO database (``9_eco``, its own extraction, by a script outside the flow), 25
+pins miss the slew limit at SS, the worst by 60.2 ps at ``place18835/A``. Most are the QN pins of
+crossbar row flops (``payload_inverted``), the scan inputs that they feed, and the buffers on long
+spine wires that ``repair_design`` named ``wire`` and ``load_slew``; the ECO stage's own upsizing
+left 18 INV and BUF drivers over its 288 ps target. ``control_inverted[6]_reg/QN`` of row 3 reads
+32.4 ps there, so in the 709753d run its miss arose in the fix stage, which repairs these on the
+same extraction before it routes every net again.
+
 Partition
 ---------
 
 The partition rebuilt on this machine reads as r40a: 25,010 cells, no router marker. Its sign-off,
 with the bench of 865d244, passes (build/signoff_r41_link, SIGNOFF PASS rtr_link, 29 checks): setup
 +9.975 ps and hold +8.417 ps at the worst corner, 36.55 mW, skew 22.7 ps, clock slew 47.7 ps.
+
+Not run or not checked
+----------------------
+
+- The fix and swap stages of the top, and every sign-off check on its ``11_swap`` database: the fix
+  stage was running when the run was left. The second round of the fix stage has run only in the
+  partition trial above.
+- ``make flat-timing``, ``make budgets``, the scan simulations and ``make four-state`` on this
+  layout.
+- Setup in the allocator's loop (-82.0 ps after the ECO) is the subject of the allocator's RTL
+  change described in the README and was not worked on here.

@@ -552,11 +552,11 @@ routing. The record of each run that decided something is beside this table.
      - r41_signoff_faults
    * - r41b
      - gardena_rtr at abd2b11 on r41a's views, from synthesis at 10 threads, with the pin strip in the grid and the fix stage of 4ca8c0e
-     - placement, clock tree, global route, detailed route, final, ECO (started)
-     - -62.8 placed (ideal clocks); -102.8 after the tree; -63.4 at global route; -89.7 after detailed route (extracted), in the allocator's loop
-     - -1,524.7 placed; -20,830.4 after the tree; -12,499.9 at global route; -17,786.5 after detailed route
-     - +1.7 at FF at global route; -2.1 at FF after detailed route (TNS -5.9)
+     - placement, clock tree, global route, detailed route, final, ECO; the fix stage was running at landing
+     - -62.8 placed (ideal clocks); -102.8 after the tree; -63.4 at global route; -89.7 after detailed route (extracted); -82.0 after the ECO, in the allocator's loop
+     - -1,524.7 placed; -20,830.4 after the tree; -12,499.9 at global route; -17,786.5 after detailed route; -3,266.7 after the ECO
+     - +1.7 at FF at global route; -2.1 at FF after detailed route (TNS -5.9); -0.5 at FF after the ECO
      - none
-     - 0 after detailed route; signoff routing on 8_final: no rule marker (build/signoff_r41_final)
+     - 0 after detailed route and after the ECO; signoff routing on 8_final: no rule marker (build/signoff_r41_final)
      - 74% after detailed route, 61,149 cells placed
      - r41_signoff_faults
