@@ -87,8 +87,10 @@ later stages differ a little.
      - -0.5 at FF
      - 0
 
-Sign-off's routing check on the ``8_final`` database finds no rule marker (build/signoff_r41_final):
-it fails only because the two M4 rows in ``signoff/pending`` have nothing under them. The ECO and fix
+Sign-off's routing check on the ``8_final`` database finds no rule marker (build/signoff_r41_final),
+and its drc check finds no M4.S.1 marker and passes its other three items, with the GDS streamed by
+the flow's recipe (build/signoff_r41_final_drc, 4,912 s at -j 3). Both fail only because the M4 rows
+in ``signoff/pending`` have nothing under them. The ECO and fix
 stages route every net again, so the item is judged only on the ``11_swap`` database, which this run
 had not reached at landing.
 

@@ -557,6 +557,6 @@ routing. The record of each run that decided something is beside this table.
      - -1,524.7 placed; -20,830.4 after the tree; -12,499.9 at global route; -17,786.5 after detailed route; -3,266.7 after the ECO
      - +1.7 at FF at global route; -2.1 at FF after detailed route (TNS -5.9); -0.5 at FF after the ECO
      - none
-     - 0 after detailed route and after the ECO; signoff routing on 8_final: no rule marker (build/signoff_r41_final)
+     - 0 after detailed route and after the ECO; on 8_final, signoff routing no rule marker and drc no M4.S.1 marker (build/signoff_r41_final, build/signoff_r41_final_drc)
      - 74% after detailed route, 61,149 cells placed
      - r41_signoff_faults

@@ -35,8 +35,10 @@ mends. Two pins missed the 320 ps slew limit at SS by 33 ps, and one M4 marker, 
 DRC, lay between a wire leaving `u_link_yp`'s pins and a via pad of a VDD strap on M5. The top's grid
 now keeps its M5 straps out of a 3 um strip beside every partition's pin edges, and the fix stage
 speeds up the drivers that still miss slew on its own extraction and routes marked nets again
-(4ca8c0e). Those two items stay in `signoff/pending` with the 709753d run's figures until a layout
-of the top reaches its `11_swap` database with these changes.
+(4ca8c0e). With these changes r41 routed the top with no marker through its ECO stage, and sign-off's
+routing and drc find no M4 marker on its `8_final` database. Its fix stage, which routes every net
+again, had not ended, so the slew and M4 items stay in `signoff/pending` with the 709753d run's
+figures until a layout of the top reaches its `11_swap` database with these changes.
 
 The last finished layout of the top is r39c, of the RTL of 9348d17 (`runs/r39_credit_window.rst`),
 judged in split sign-off runs on its `11_swap` database, whose figures the table below gives. There
