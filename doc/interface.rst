@@ -160,7 +160,8 @@ and are named from the partition's side. V stands for ``NUM_VC``.
    * - ``sp_head_valid``, ``sp_head_port``, ``sp_head_ovc``, ``sp_head_len``
      - out
      - V x (1, 4, 3, 10)
-     - per channel, output port, output channel and length of the packet that holds the next phit to read
+     - per channel, output port, output channel and length of the packet that holds the next phit to read.
+       Port 9 is the node port for a packet with the configuration flag (Routing)
    * - ``sp_next_valid``, ``sp_next_port``, ``sp_next_ovc``, ``sp_next_len``
      - out
      - V x (1, 4, 3, 10)
@@ -426,10 +427,11 @@ Routing
 COORD holds this router's coordinates and RING the ring size k of each dimension, 8 bits each, x in the
 low byte. A dimension with k of 0 or 1 is absent, and its coordinate is not compared. A head routes in
 the first dimension d, in the order x, y, z, t, whose destination differs from COORD. If there is none,
-it goes to the node port. A head whose route leads back out of the link it arrived on is discarded
-through its tail, and its credits return. Otherwise plus = (dest - own) mod k and minus = k - plus, and the packet goes
-plus when plus is not above minus. A hop takes the wrap link when it goes plus from own = k - 1 or
-minus from own = 0.
+it goes to the node port, and the partition presents it as port 9 when its configuration flag is set,
+so that the spine knows which packets go to the decoder. A head whose route leads back out of the link
+it arrived on is discarded through its tail, and its credits return. Otherwise plus = (dest - own) mod
+k and minus = k - plus, and the packet goes plus when plus is not above minus. A hop takes the wrap
+link when it goes plus from own = k - 1 or minus from own = 0.
 
 The output channel is ``NUM_VC``-1 when the hop takes a wrap link, or when the packet arrived on
 channel ``NUM_VC``-1 over a link of dimension d. Otherwise it is the head's class, which also holds for
@@ -507,9 +509,9 @@ Every packet with the configuration flag that reaches the node output goes to th
 the node, except the decoder's own replies. The decoder returns a node-output credit for every phit it
 takes. It applies the packet's commands in order, and only if the tail's CRC passes. A packet that
 fails its CRC, or that is longer than four phits, is discarded and counted in 0x0008. The decoder holds
-12 + 3 ``NUM_VC`` phits. Once more than 4 phits wait in it, the node output starts no packet other than
-a reply until the decoder has worked them down to 4, and it finishes the packets that it has started,
-so the decoder cannot overflow.
+12 + 3 ``NUM_VC`` phits. Once more than 4 phits wait in it, no packet with the configuration flag starts
+on the node output until the decoder has worked them down to 4, and the packets that have started
+finish, so the decoder cannot overflow. The node's own packets and the decoder's replies go on.
 
 Each read command produces one reply packet on the node output, on channel 0, with the configuration
 flag set, in command order. Its head has this router's COORD, as it stands when the read is applied,
@@ -521,8 +523,8 @@ The decoder works through its packets strictly in arrival order, and its replies
 credits on channel 0. It returns the credit of each phit when the phit arrives, so the packets waiting
 in the decoder hold none of the credits that its replies need, and you may send read packets back to
 back. A read waits while two earlier replies have not left. If the node stops crediting channel 0, the
-decoder therefore stops at a read, and once more than 4 phits wait in it, the other packets for the
-node output wait too.
+decoder therefore stops at a read, and once more than 4 phits wait in it, the configuration packets
+behind it wait too.
 
 Global registers
 ~~~~~~~~~~~~~~~~

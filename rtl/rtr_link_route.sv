@@ -51,6 +51,7 @@ module rtr_link_route
   logic [CLASS_W-1:0]           class_in;
   logic [LEN_W-1:0]             length_in;
   logic [VC_W-1:0]              vc_in;
+  logic                         config_in;
 
   // Second stage
   logic [DIMS-1:0][COORD_W-1:0] plus_distance;
@@ -119,6 +120,7 @@ module rtr_link_route
     length_in <= a_phit[8 + 32 +: LEN_W];
     class_in <= a_phit[8 + 43 +: CLASS_W];
     vc_in <= a_phit[5:3];
+    config_in <= a_phit[8 + 42];
   end
 
   // Pick the direction in each dimension, ties toward plus
@@ -133,8 +135,9 @@ module rtr_link_route
   // Take the first dimension that differs
   assign class_used = class_in > TOP_CLASS ? TOP_CLASS : class_in;
 
+  // Mark a configuration packet for this router, so that only it waits for the decoder
   always_comb begin
-    port_next = PORT_W'(NODE_PORT);
+    port_next = config_in ? PORT_W'(DECODER_PORT) : PORT_W'(NODE_PORT);
     ovc_next = VC_W'(class_used);
     for (int d = DIMS - 1; d >= 0; d--) begin
       if (differs[d]) begin

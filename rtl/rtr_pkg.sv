@@ -8,6 +8,7 @@ package rtr_pkg;
   localparam int NUM_LINKS = 8;
   localparam int PORT_W = 4;
   localparam int NODE_PORT = 8;
+  localparam int DECODER_PORT = 9;
 
   // Phit
   localparam int PHIT_W = 136;

@@ -75,7 +75,6 @@ module rtr_spine_alloc
   logic decoder_returned_valid;
   logic [VC_W-1:0] decoder_returned_vc;
   logic [NUM_PORTS-1:0] refunded;
-  logic [NUM_INPUTS-1:0][NUM_PORTS-1:0] held_port;
 
   // Crossing wires
   logic [NUM_PORTS-1:0] mask_merged;
@@ -118,11 +117,13 @@ module rtr_spine_alloc
 
   // Decode a presented target
   // The port is one-hot and empty when the packet is absent or its target is illegal, so the loop
-  // reads readiness without a decoder. A link's own output is illegal for its input.
+  // reads readiness without a decoder. A link's own output is illegal for its input. A packet for the
+  // decoder asks for the node output, and while the decoder has a backlog it is held at its head; the
+  // node's own packets and the decoder's replies go on.
   function automatic logic target_legal(input int index, input logic [PORT_W-1:0] port,
                                         input logic [VC_W-1:0] ovc);
     logic legal;
-    legal = port < PORT_W'(NUM_PORTS) && ovc < VC_W'(NUM_VC);
+    legal = (port < PORT_W'(NUM_PORTS) || port == PORT_W'(DECODER_PORT)) && ovc < VC_W'(NUM_VC);
     if (index < NUM_LINKS && port == PORT_W'(index)) begin
       legal = 1'b0;
     end
@@ -131,8 +132,14 @@ module rtr_spine_alloc
 
   function automatic logic [NUM_PORTS-1:0] target_port(input int index, input logic valid,
                                                        input logic [PORT_W-1:0] port,
-                                                       input logic [VC_W-1:0] ovc);
-    return valid && target_legal(index, port, ovc) ? NUM_PORTS'(1) << port : '0;
+                                                       input logic [VC_W-1:0] ovc,
+                                                       input logic held);
+    logic to_decoder;
+    to_decoder = port == PORT_W'(DECODER_PORT);
+    if (!valid || !target_legal(index, port, ovc) || (to_decoder && held)) begin
+      return '0;
+    end
+    return to_decoder ? NUM_PORTS'(1) << NODE_PORT : NUM_PORTS'(1) << port;
   endfunction
 
   // Flag a presented packet that no output may take, so that its input channel discards it
@@ -146,15 +153,6 @@ module rtr_spine_alloc
     return NUM_VC'(1) << ovc;
   endfunction
 
-  // Hold new heads for the node output while the decoder has a backlog
-  // Only the reply source goes on, because the decoder may be waiting for its replies to leave.
-  always_comb begin
-    for (int i = 0; i < NUM_INPUTS; i++) begin
-      held_port[i] = '0;
-      held_port[i][NODE_PORT] = decoder_backlog && i <= NODE_PORT;
-    end
-  end
-
   // Capture the presentation, arrivals and credits
   // Their sources are held in reset for several cycles with the spine, so these flops need no reset.
   always_ff @(posedge clk) begin
@@ -167,9 +165,9 @@ module rtr_spine_alloc
     for (int i = 0; i < NUM_INPUTS; i++) begin
       for (int v = 0; v < NUM_VC; v++) begin
         arrival[i][v] <= arr_valid[i] && arr_vc[i] == VC_W'(v);
-        packet_port[i][0][v] <= target_port(i, head_valid[i][v], head_port[i][v], head_ovc[i][v]) & ~held_port[i];
-        packet_port[i][1][v] <= target_port(i, next_valid[i][v], next_port[i][v], next_ovc[i][v]) & ~held_port[i];
-        packet_port[i][2][v] <= target_port(i, after_valid[i][v], after_port[i][v], after_ovc[i][v]) & ~held_port[i];
+        packet_port[i][0][v] <= target_port(i, head_valid[i][v], head_port[i][v], head_ovc[i][v], decoder_backlog);
+        packet_port[i][1][v] <= target_port(i, next_valid[i][v], next_port[i][v], next_ovc[i][v], decoder_backlog);
+        packet_port[i][2][v] <= target_port(i, after_valid[i][v], after_port[i][v], after_ovc[i][v], decoder_backlog);
         packet_illegal[i][0][v] <= target_illegal(i, head_valid[i][v], head_port[i][v], head_ovc[i][v]);
         packet_illegal[i][1][v] <= target_illegal(i, next_valid[i][v], next_port[i][v], next_ovc[i][v]);
         packet_illegal[i][2][v] <= target_illegal(i, after_valid[i][v], after_port[i][v], after_ovc[i][v]);

@@ -216,12 +216,13 @@ module rtr_spine_node
   assign pin_tail = pin_kind == KIND_TAIL;
 
   rtr_spine_route u_route (
-    .dest    (pin_phit[39:8]),
-    .class_vc(pin_phit[53:51]),
-    .coord   (coord),
-    .ring    (ring),
-    .port    (route_port),
-    .ovc     (route_ovc)
+    .dest       (pin_phit[39:8]),
+    .class_vc   (pin_phit[53:51]),
+    .coord      (coord),
+    .ring       (ring),
+    .config_flag(pin_phit[8 + 42]),
+    .port       (route_port),
+    .ovc        (route_ovc)
   );
 
   assign route_len = pin_phit[49:40] < LEN_W'(2) ? LEN_W'(2) : pin_phit[49:40];

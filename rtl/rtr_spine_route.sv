@@ -6,6 +6,7 @@ module rtr_spine_route
   input  logic [2:0] class_vc,
   input  logic [31:0] coord,
   input  logic [31:0] ring,
+  input  logic config_flag,
   output logic [PORT_W-1:0] port,
   output logic [VC_W-1:0] ovc
 );
@@ -71,8 +72,9 @@ module rtr_spine_route
   // Take the first dimension that differs
   assign class_clamped = class_vc > VC_W'(NUM_VC - 2) ? VC_W'(NUM_VC - 2) : class_vc;
 
+  // Mark a configuration packet for this router, so that only it waits for the decoder
   always_comb begin
-    port = PORT_W'(NODE_PORT);
+    port = config_flag ? PORT_W'(DECODER_PORT) : PORT_W'(NODE_PORT);
     ovc = class_clamped;
     routed = 1'b0;
     for (int dim = 0; dim < 4; dim++) begin
