@@ -361,6 +361,150 @@
     end
   endtask
 
+  // Node port shared by node-bound streams and a stream of configuration packets
+  localparam int BESIDE_ALONE_FROM = 1000;
+  localparam int BESIDE_CONFIG_FROM = 3000;
+  localparam int BESIDE_FROM = 4000;
+  localparam int BESIDE_TO = 7000;
+  localparam real BESIDE_LEAST_RATE = 0.95;
+
+  int beside_writes;
+
+  // Table word pair for write N of the xp stream, to partition 0
+  // Each pass over the 128 words moves every connection to another output and next-hop select, so that a word
+  // left from an earlier pass sends its reserved phit elsewhere.
+  function automatic logic [47:0] beside_write(input int count);
+    int word;
+    int pass;
+    logic [15:0] entries [2];
+    word = count % 128;
+    pass = count / 128;
+    for (int half = 0; half < 2; half++) begin
+      int outputs [3];
+      for (int connection = 0; connection < 3; connection++) begin
+        outputs[connection] = 1 + (2 * word + half + pass + 3 * connection) % 8;
+      end
+      entries[half] = slot_entry(outputs[0], pass % 3, outputs[1], (pass + 1) % 3, outputs[2], (pass + 2) % 3, 0);
+    end
+    return table_write(0, word, entries[0], entries[1]);
+  endfunction
+
+  // Four-phit configuration packet of seven table writes, sent by the xp peer on channel 0
+  function automatic rtr_packet beside_config_packet();
+    logic [47:0] commands [$];
+    rtr_packet packet;
+    commands = {};
+    repeat (7) begin
+      commands.push_back(beside_write(beside_writes));
+      beside_writes++;
+    end
+    packet = make_config_packet(next_id++, model.coord, commands);
+    packet.source = 0;
+    return packet;
+  endfunction
+
+  function automatic real rate(input int phits, input int length);
+    return real'(phits) / real'(length);
+  endfunction
+
+  // yp and yn stream 3-phit packets to the node, and from cycle 3,000 xp streams configuration packets beside them
+  // The decoder takes the configuration phits as fast as it applies their table writes, which are spaced two
+  // cycles apart in one partition. The node output must give the node's packets the other cycles, so that in all
+  // it moves about a phit a cycle. The decoder's share is counted from the xp channel 0 credits, which leave
+  // within 4 cycles of each phit leaving the xp buffer for the decoder.
+  task automatic test_config_beside_node();
+    int alone_phits;
+    int node_phits;
+    int decoder_phits;
+    int predicted;
+    real alone_rate;
+    real node_rate;
+    real decoder_rate;
+    bring_up(cut_coord, cut_ring, 0, 4);
+    node.credit_delay = 1;
+    beside_writes = 0;
+    alone_phits = 0;
+    node_phits = 0;
+    decoder_phits = 0;
+
+    // Stream to the node from yp and yn
+    add_feed(2, 1, cut_coord, 3, 1);
+    add_feed(3, 1, cut_coord, 3, 1);
+    bench_log::note("yp and yn: 3-phit packets of class 1 on channel 1 to the node, each phit credited a cycle later");
+
+    // Count the node output alone, then beside the configuration stream
+    for (int cycle = 0; cycle < BESIDE_TO; cycle++) begin
+      top_up();
+      if (cycle == BESIDE_CONFIG_FROM) begin
+        bench_log::note("xp: configuration packets of seven table writes each on channel 0, back to back");
+      end
+
+      // Keep the xp stream full
+      // The decoder's credits for node channel 0 never pass the node, so its check counts them as a full window.
+      if (cycle >= BESIDE_CONFIG_FROM) begin
+        while (peers[0].queue[0].size() < 2) begin
+          peers[0].send_packet(beside_config_packet());
+        end
+        node.config_sent = bench_log::cycle;
+      end
+      cycles(1);
+      if (cycle >= BESIDE_ALONE_FROM && cycle < BESIDE_CONFIG_FROM) begin
+        alone_phits += int'(is_packet_phit(tx[NODE]));
+      end
+      if (cycle >= BESIDE_FROM) begin
+        node_phits += int'(is_packet_phit(tx[NODE]));
+        decoder_phits += int'(!is_training(tx[0]) && credit_of(tx[0]) == 3'd1);
+      end
+    end
+
+    // Report the node output's rates
+    alone_rate = rate(alone_phits, BESIDE_CONFIG_FROM - BESIDE_ALONE_FROM);
+    node_rate = rate(node_phits, BESIDE_TO - BESIDE_FROM);
+    decoder_rate = rate(decoder_phits, BESIDE_TO - BESIDE_FROM);
+    bench_log::note($sformatf("node output: %0d phits to the node in cycles %0d to %0d alone", alone_phits,
+                              BESIDE_ALONE_FROM, BESIDE_CONFIG_FROM));
+    bench_log::note($sformatf("node output: %0d phits to the decoder and %0d to the node in cycles %0d to %0d",
+                              decoder_phits, node_phits, BESIDE_FROM, BESIDE_TO));
+    $display("FIGURE node_alone_rate %0.3f", alone_rate);
+    $display("FIGURE decoder_rate %0.3f", decoder_rate);
+    $display("FIGURE node_rate %0.3f", node_rate);
+    $display("FIGURE node_output_rate %0.3f", decoder_rate + node_rate);
+    if (alone_rate < BESIDE_LEAST_RATE) begin
+      bench_log::error($sformatf("node output: %0.3f phits a cycle from yp and yn alone, expected at least %0.2f",
+                                 alone_rate, BESIDE_LEAST_RATE));
+    end
+    if (decoder_phits == 0) begin
+      bench_log::error("node output: the decoder took no phit beside the node's packets");
+    end
+    if (decoder_rate + node_rate < BESIDE_LEAST_RATE) begin
+      bench_log::error($sformatf("node output: %0.3f phits a cycle (decoder %0.3f, node %0.3f) beside the configuration stream, expected at least %0.2f",
+                                 decoder_rate + node_rate, decoder_rate, node_rate, BESIDE_LEAST_RATE));
+    end
+
+    // Stop every stream and let it drain
+    bench_log::note($sformatf("xp: %0d configuration packets started, %0d table writes",
+                              beside_writes / 7 - peers[0].queue[0].size(),
+                              beside_writes - 7 * peers[0].queue[0].size()));
+    peers[0].discard_queue();
+    stop_feeds(4000);
+
+    // Commit a 16-slot frame over the last values of partition 0's words 0 to 7
+    commit_short_frame(1);
+
+    // Send a reserved phit in every slot of xp, which the model routes by those values
+    predicted = model.reserved_predicted;
+    for (int slot = 0; slot < 16; slot++) begin
+      reserve(0, slot, slot % 3);
+    end
+    reserved_settle();
+    if (model.reserved_predicted - predicted != 16) begin
+      bench_log::error($sformatf("xp: %0d of 16 reserved phits expected to leave by the written words",
+                                 model.reserved_predicted - predicted));
+    end else begin
+      bench_log::note("xp: 16 reserved phits sent by the last values of table words 0 to 7");
+    end
+  endtask
+
   // Dispatch
   task automatic run_config_test(input string name, output bit known);
     known = 1'b1;
@@ -368,6 +512,7 @@
       "reply_coord": test_reply_coord();
       "node_markers": test_node_markers();
       "reset_align": test_reset_align();
+      "config_beside_node": test_config_beside_node();
       default: known = 1'b0;
     endcase
   endtask

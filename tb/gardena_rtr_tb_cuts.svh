@@ -58,14 +58,15 @@
     end
   endtask
 
-  // Commit a 16-slot frame with every slot unreserved, so that a training finds its marker within 16 cycles
-  task automatic commit_short_frame();
+  // Commit a 16-slot frame, so that a training finds its marker within 16 cycles
+  // Every slot is unreserved on the links from FIRST_LINK on. The links below keep the words that the run wrote.
+  task automatic commit_short_frame(input int first_link = 0);
     logic [47:0] writes [$];
     logic [31:0] status;
     int waited;
     writes = {};
     for (int word = 0; word < 8; word++) begin
-      for (int link = 0; link < LINKS; link++) begin
+      for (int link = first_link; link < LINKS; link++) begin
         writes.push_back(table_write(link, word, 16'h0000, 16'h0000));
       end
     end

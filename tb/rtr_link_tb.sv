@@ -392,9 +392,9 @@ module rtr_link_tb;
     return $sformatf("%0d,%0d,%0d,%0d", word[7:0], word[15:8], word[23:16], word[31:24]);
   endfunction
 
-  // Route by the interface's rules from one value of each routing register
+  // Route by the interface's rules from one value of each routing register, as the partition presents it
   function automatic void expected_route(input logic [31:0] coord, input logic [31:0] ring, input logic [31:0] dest,
-                                         input int vc, output int port, output int ovc);
+                                         input int vc, input bit config_flag, output int port, output int ovc);
     int destination [4];
     for (int dimension = 0; dimension < 4; dimension++) begin
       routes.coord[dimension] = int'(coord[8*dimension +: 8]);
@@ -402,6 +402,7 @@ module rtr_link_tb;
       destination[dimension] = int'(dest[8*dimension +: 8]);
     end
     routes.route(int'(sp_port_id), vc, destination, 0, port, ovc);
+    port = routes.presented_port(port, config_flag);
   endfunction
 
   // Write one local register, or hold the bus idle when WRITE is 0
@@ -470,12 +471,28 @@ module rtr_link_tb;
     bench_log::error($sformatf("no route presented on channel %0d", vc));
   endtask
 
-  function automatic rtr_packet head_packet(input int vc, input logic [31:0] dest);
+  function automatic rtr_packet head_packet(input int vc, input logic [31:0] dest, input bit config_flag);
     int destination [4];
+    rtr_packet packet;
     for (int dimension = 0; dimension < 4; dimension++) begin
       destination[dimension] = int'(dest[8*dimension +: 8]);
     end
-    return make_packet(0, int'(sp_port_id), vc, destination, 2, 0);
+    packet = make_packet(0, int'(sp_port_id), vc, destination, 2, 0);
+    packet.config_flag = config_flag;
+    packet.phits[0][42] = config_flag;
+    packet.seal(0);
+    return packet;
+  endfunction
+
+  function automatic string flag_text(input bit config_flag);
+    return config_flag ? " with the configuration flag" : "";
+  endfunction
+
+  function automatic string presented_name(input int port);
+    if (port < 0) begin
+      return "nothing";
+    end
+    return port == DECODER_PORT ? "port 9 (the decoder)" : port_name(port);
   endfunction
 
   // Measure the cycles from queueing a packet in the peer to its head on the pin
@@ -486,7 +503,7 @@ module rtr_link_tb;
     head_driven[0] = -1;
     @(negedge clk);
     queued = bench_log::cycle;
-    peer.send_packet(head_packet(0, 32'h0));
+    peer.send_packet(head_packet(0, 32'h0, 0));
     presented_route(0, port, ovc);
     grant_packet(0);
     head_lag = int'(head_driven[0] - queued);
@@ -497,7 +514,7 @@ module rtr_link_tb;
   // A head driven in cycle c leaves the buffer in cycle c + 2 + d.
   task automatic route_trial(input string what, input logic [7:0] address, input logic [31:0] old_value,
                              input logic [31:0] new_value, input logic [31:0] fixed, input logic [31:0] dest,
-                             input int vc, input int offset);
+                             input int vc, input bit config_flag, input int offset);
     int drive_offset;
     longint write_cycle;
     longint queue_cycle;
@@ -517,8 +534,8 @@ module rtr_link_tb;
     coord_after = address == 8'h00 ? new_value : fixed;
     ring_before = address == 8'h00 ? fixed : old_value;
     ring_after = address == 8'h00 ? fixed : new_value;
-    expected_route(coord_before, ring_before, dest, vc, old_port, old_ovc);
-    expected_route(coord_after, ring_after, dest, vc, new_port, new_ovc);
+    expected_route(coord_before, ring_before, dest, vc, config_flag, old_port, old_ovc);
+    expected_route(coord_after, ring_after, dest, vc, config_flag, new_port, new_ovc);
 
     // Restore the old value
     local_write(address, old_value);
@@ -531,7 +548,7 @@ module rtr_link_tb;
     queue_cycle = write_cycle + drive_offset - head_lag;
     while (bench_log::cycle <= write_cycle || bench_log::cycle <= queue_cycle) begin
       if (bench_log::cycle == queue_cycle) begin
-        peer.send_packet(head_packet(vc, dest));
+        peer.send_packet(head_packet(vc, dest, config_flag));
       end
       drive_bus(bench_log::cycle == write_cycle, address, new_value);
       @(negedge clk);
@@ -552,14 +569,16 @@ module rtr_link_tb;
       // A head that leaves the buffer after one that took the new route is routed after the write as well
       if (new_routes > 0) begin
         bench_log::error($sformatf(
-            "head for %s on channel %0d, leaving the alignment buffer %s the %s write (%s to %s), takes the old route after an earlier head took the new one",
-            coordinates(dest), vc, relative(offset), what, coordinates(old_value), coordinates(new_value)));
+            "head for %s on channel %0d%s, leaving the alignment buffer %s the %s write (%s to %s), takes the old route after an earlier head took the new one",
+            coordinates(dest), vc, flag_text(config_flag), relative(offset), what, coordinates(old_value),
+            coordinates(new_value)));
       end
     end else begin
       bench_log::error($sformatf(
-          "head for %s on channel %0d, leaving the alignment buffer %s the %s write (%s to %s), is routed to %s channel %0d; the old value gives %s channel %0d and the new one %s channel %0d",
-          coordinates(dest), vc, relative(offset), what, coordinates(old_value), coordinates(new_value),
-          port < 0 ? "nothing" : port_name(port), ovc, port_name(old_port), old_ovc, port_name(new_port), new_ovc));
+          "head for %s on channel %0d%s, leaving the alignment buffer %s the %s write (%s to %s), is routed to %s channel %0d; the old value gives %s channel %0d and the new one %s channel %0d",
+          coordinates(dest), vc, flag_text(config_flag), relative(offset), what, coordinates(old_value),
+          coordinates(new_value), presented_name(port), ovc, presented_name(old_port), old_ovc,
+          presented_name(new_port), new_ovc));
     end
     grant_packet(vc);
   endtask
@@ -567,14 +586,14 @@ module rtr_link_tb;
   // Sweep the head from 6 cycles before the write to 10 after it
   task automatic route_sweep(input string what, input logic [7:0] address, input logic [31:0] old_value,
                              input logic [31:0] new_value, input logic [31:0] fixed, input logic [31:0] dest,
-                             input int vc);
-    bench_log::note($sformatf("%s %s to %s, heads for %s on channel %0d", what, coordinates(old_value),
-                              coordinates(new_value), coordinates(dest), vc));
+                             input int vc, input bit config_flag = 0);
+    bench_log::note($sformatf("%s %s to %s, heads for %s on channel %0d%s", what, coordinates(old_value),
+                              coordinates(new_value), coordinates(dest), vc, flag_text(config_flag)));
     local_write(address == 8'h00 ? 8'h01 : 8'h00, fixed);
     old_routes = 0;
     new_routes = 0;
     for (int offset = -6; offset <= 10; offset++) begin
-      route_trial(what, address, old_value, new_value, fixed, dest, vc, offset);
+      route_trial(what, address, old_value, new_value, fixed, dest, vc, config_flag, offset);
     end
     bench_log::note($sformatf("%0d heads took the old route and %0d the new one", old_routes, new_routes));
     if (new_routes == 0) begin
@@ -603,6 +622,10 @@ module rtr_link_tb;
     // Move the router from 3,4,0,1 to 6,5,6,2 in rings of 8
     route_sweep("COORD", 8'h00, 32'h0100_0403, 32'h0206_0506, 32'h0808_0808, 32'h0300_0506, 0);
     route_sweep("COORD", 8'h00, 32'h0100_0403, 32'h0206_0506, 32'h0808_0808, 32'h0300_0506, 1);
+
+    // Move the router onto the heads' destination, where a configuration packet is presented for the decoder
+    route_sweep("COORD", 8'h00, 32'h0100_0403, 32'h0206_0506, 32'h0808_0808, 32'h0206_0506, 0, 1);
+    route_sweep("COORD", 8'h00, 32'h0100_0403, 32'h0206_0506, 32'h0808_0808, 32'h0206_0506, 0, 0);
 
     // Grow one ring from 8 to 16, in z toward minus and in y where the old route takes the wrap link
     route_sweep("RING", 8'h01, 32'h0808_0808, 32'h0810_0808, 32'h0105_0403, 32'h0102_0403, 0);

@@ -7,6 +7,9 @@ package rtr_ref_model_pkg;
   // Node port entries in each direction, as built in the RTL that the bench runs against
   localparam int NODE_ENTRIES = rtr_pkg::NODE_POOL;
 
+  // Port that a partition presents for a configuration packet routed to the node output
+  localparam int DECODER_PORT = 9;
+
   // Slack on the credit windows when a receiver checks the router as sender
   // On a link it covers the router's 7 cycles from grant to transmit pin and a credit's 5 + d cycles from the
   // receive pin to the mirror at alignment delay d, 27 in all at the largest delay. At the node it covers the
@@ -201,6 +204,11 @@ package rtr_ref_model_pkg;
       end
       out_port = NODE;
       out_vc = plain_vc;
+    endfunction
+
+    // Port that a partition presents for a head's route
+    function int presented_port(input int out_port, input bit config_flag);
+      return out_port == NODE && config_flag ? DECODER_PORT : out_port;
     endfunction
 
     function bit addressed_here(input rtr_packet packet);

@@ -59,7 +59,7 @@ tests/defects/build_link.sh rtl "$out/link" || fail "the partition bench did not
 
 # Run the top bench's cut, credit, configuration and slot runs
 for test in input_cuts cut_twice turn_back waiting_channel waiting_output node_stream reply_coord \
-  node_markers reset_align config_behind_read; do
+  node_markers reset_align config_behind_read config_beside_node; do
   run "$out/top/obj/bench" "$test" +test=$test
 done
 
@@ -82,6 +82,7 @@ for num_vc in 4 6; do
   if (( num_vc == 6 )); then
     credit_runs "$copy/obj/bench" "_num_vc_$num_vc"
     run "$copy/obj/bench" "config_behind_read_num_vc_$num_vc" +test=config_behind_read
+    run "$copy/obj/bench" "config_beside_node_num_vc_$num_vc" +test=config_beside_node
   fi
 done
 
