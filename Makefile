@@ -139,8 +139,11 @@ build/$(1)/3_pdn.sha: FORCE build/$(1)/2_floorplan.odb
 build/$(1)/3_pdn.odb: build/$(1)/3_pdn.sha
 	$$(call run_openroad,$(1),pdn,3_pdn)
 
-build/$(1)/4_place.sha: FORCE build/$(1)/3_pdn.odb
-	$$(call stamp,flow/common.tcl flow/place.tcl flow/place_bound.tcl flow/gates.tcl flow/scan.tcl flow/$(1)/config.tcl build/$(1)/3_pdn.odb $$($(1)_SDC))
+# Placement is the first stage that times the partitions through their views, and a new view can leave
+# the floorplan unchanged, so the stamp names the views too
+build/$(1)/4_place.sha: FORCE build/$(1)/3_pdn.odb $$($(1)_BLOCK_LIBS_SS)
+	$$(call stamp,flow/common.tcl flow/place.tcl flow/place_bound.tcl flow/gates.tcl flow/scan.tcl flow/$(1)/config.tcl build/$(1)/3_pdn.odb $$($(1)_SDC) \
+	  $$(filter build/%,$$($(1)_BLOCK_LIBS_SS)))
 
 build/$(1)/4_place.odb: build/$(1)/4_place.sha
 	$$(call run_openroad,$(1),place,4_place)
