@@ -27,19 +27,23 @@ if {[info exists macro_hold_allowance]} {
   widen_macro_hold $macro_hold_allowance
 }
 unset_case_analysis $test_ports
-# The 10% margin covers sign-off's view of the same nets: the clock gates' enable nets, fanned out
-# to the gates' copies, slewed 324.7 ps against the 320 ps limit there (run r28, first pass).
-repair_design -slew_margin 10 -cap_margin 10
-# The share of violating endpoints that setup repair works through, the most iterations it may
-# take (0 for no limit), and whether it ends with its last-gasp sizing pass, which visits every
-# violating endpoint whatever the share; a level may set them in flow/LEVEL/grt.tcl, which holds
-# its settings for this stage alone
+
+# Take this stage's settings
+# The slew margin, the share of violating endpoints that setup repair works through, the most
+# iterations it may take (0 for no limit), and whether it ends with its last-gasp sizing pass, which
+# visits every violating endpoint whatever the share. A level may set them in flow/LEVEL/grt.tcl,
+# which holds its settings for this stage alone.
+# The 10% slew margin covers sign-off's view of the same nets: the clock gates' enable nets, fanned
+# out to the gates' copies, slewed 324.7 ps against the 320 ps limit there (run r28, first pass).
+set grt_slew_margin 10
 set grt_repair_tns 100
 set grt_repair_iterations 0
 set grt_last_gasp 1
 if {[file exists flow/$level/grt.tcl]} {
   source flow/$level/grt.tcl
 }
+
+repair_design -slew_margin $grt_slew_margin -cap_margin 10
 if {![info exists grt_setup_repair] || $grt_setup_repair} {
   set limit [expr {$grt_repair_iterations > 0 ? [list -max_iterations $grt_repair_iterations] : {}}]
   if {!$grt_last_gasp} {
