@@ -414,7 +414,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/fix_first_dr
 # first by threshold voltage and then by size, and routes only the nets of the cells that moved,
 # together with every net that the first round's router left a marker on. The SLVT cell of an SDFHx1
 # gives about 14% less output transition at SS than the LVT one at 23 fF, and the next size about
-# half. The round adds no buffer, since repair_design buffering nets in this stage
+# half. The round buffers no net for slew, since repair_design buffering nets in this stage
 # stopped with RSZ-0074 (a net whose global route reached 2 of its 12 pins) in a trial on the
 # partition's routed database with a tighter slew limit.
 set fix_slew_limit 304
@@ -427,6 +427,13 @@ if {$drv_misses > 0 || [llength $marked] > 0} {
   puts "fix: [speed_up_drivers $fix_slew_limit swap] drivers swapped to SLVT"
   set before [cell_records]
   puts "fix: [speed_up_drivers $fix_slew_limit upsize] drivers upsized"
+
+  # Repair hold again, since a faster driver can break a scan hop
+  # On r41's database of this stage a crossbar flop that the round had made an SDFHx2 in SLVT missed
+  # hold by 13.5 ps at FF into the scan input of an allocator register beside it.
+  unset_case_analysis $test_ports
+  repair_timing -hold -hold_margin 4 -allow_setup_violations
+  set_case_analysis 0 $test_ports
   global_connect
   legalize_changes $before
   set second_nets [changed_nets $before]
