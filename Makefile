@@ -181,7 +181,7 @@ build/$(1)/9_eco.odb: build/$(1)/9_eco.sha
 	$$(call run_openroad,$(1),eco,9_eco,ff)
 
 build/$(1)/10_fix.sha: FORCE build/$(1)/9_eco.odb
-	$$(call stamp,flow/common.tcl flow/fix.tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/fix.tcl) build/$(1)/9_eco.odb build/$(1)/reports/eco_drc.rpt $$($(1)_SDC))
+	$$(call stamp,flow/common.tcl flow/fix.tcl flow/extract.tcl flow/$(1)/config.tcl $$(wildcard flow/$(1)/fix.tcl) build/$(1)/9_eco.odb build/$(1)/reports/eco_drc.rpt $$($(1)_SDC))
 
 build/$(1)/10_fix.odb: build/$(1)/10_fix.sha
 	$$(call run_openroad,$(1),fix,10_fix,ff)

@@ -320,9 +320,15 @@ proc fill_rows {} {
 }
 
 # Extract both corners and read the parasitics back
+# The extraction runs on a copy of the database in a session of its own, because extract_parasitics
+# drops the router's patch wires from the database that it reads. Extracted here, r41's database of
+# this stage went to sign-off's routing check with 28,330 Min_Area markers on M2 alone.
 proc extract_corners {spef_file} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef_file
+  set copy [file rootname $spef_file].odb
+  write_db $copy
+  exec env ODB_FILE=$copy SPEF_FILE=$spef_file openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    flow/extract.tcl -log $::build/logs/[file tail [file rootname $spef_file]]_extract.log >& /dev/null
+  file delete $copy
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef_file
   }
@@ -401,7 +407,6 @@ if {[info exists fix_clear_all] && $fix_clear_all} {
 # Route those nets and fill the rows
 route_nets [dict keys $fix_nets] $reports/fix_drc.rpt
 fill_rows
-define_process_corner -ext_model_index 0 X
 extract_corners $build/10_fix_first.spef
 report_check_types -max_slew -max_capacitance -violators > $reports/fix_first_drv.txt
 
