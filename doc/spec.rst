@@ -86,7 +86,9 @@ Configuration
 Configuration packets are best-effort packets of at most four phits with the configuration flag set.
 They route like any other packet. At the node output the spine diverts them to its configuration
 decoder instead of the node. The decoder holds each packet whole and applies its commands only if the
-CRC passes, and it returns the node-output credit of every phit as the phit arrives. Commands write the routing
+CRC passes, and it returns the node-output credit of every phit as the phit arrives. Route lookup marks a head
+that is bound for the decoder (port 9 on the partition's pins), so that while more than 4 phits wait in
+the decoder only such heads are held and the node's own packets go on. Commands write the routing
 registers, the PLL divider, the phase link, the frame length and the shadow half of each slot table,
 and they read any register. Each read is answered by a reply packet on the node output. Replies carry
 the configuration flag too, and they are never diverted.

@@ -145,13 +145,67 @@ The partition rebuilt on this machine reads as r40a: 25,010 cells, no router mar
 with the bench of 865d244, passes (build/signoff_r41_link, SIGNOFF PASS rtr_link, 29 checks): setup
 +9.975 ps and hold +8.417 ps at the worst corner, 36.55 mW, skew 22.7 ps, clock slew 47.7 ps.
 
+Fix and swap stages
+-------------------
+
+The fix stage was started again from the ECO database in a later session (``make eco
+LEVEL=gardena_rtr THREADS=10``). A first attempt was stopped by the kernel (signal 9) in its second
+round, when a partition rebuild ran beside it on the same 47 GB machine; alone, the stage peaked at
+44.2 GB and took 6,849 s. Its log:
+
+::
+
+  fix: 7 slew and capacitance misses and 0 marked nets after the first round
+  fix: 177 drivers swapped to SLVT
+  fix: 193 drivers upsized
+  fix: 108 new, resized, moved or reconnected cells
+  fix: removed the wires of 876 nets
+  fix: 0 slew and capacitance misses after the second round
+
+Sign-off on the ``11_swap`` database, in split runs (build/so_r41_swap, build/so_r41_swap_t,
+build/so_r41_swap_drc):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - electrical
+     - every slew, capacitance and fanout item met in both modes at all corners; worst slew 302.6 ps
+       at SS (``payload_inverted[170]_reg/SI`` of row 3) against 320 ps. It fails only because the two
+       slew rows in ``signoff/pending`` have nothing under them
+   * - routing
+     - no marker at the M4 pin exit of ``u_link_yp``, but 5 of 18 items pass: 28,330 Min_Area
+       markers on M2 and thousands more of Min_Area and Corner_Spacing on M2 to M7, and the note
+       "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before
+       it"
+   * - slack
+     - setup -74.4 ps at SS on 88 endpoints (TNS -1.392 ns), the allocator's loop from output 0's
+       ``link_up`` to input 8's ``skip_one[0]``; hold -13.5 ps at FF in both modes at one scan hop,
+       ``u_spine.g_row[3].u_xbar_row.payload_inverted[74]_reg/QN`` to
+       ``u_spine.u_alloc.g_input[2].u_input.remaining[9]_reg/SI``
+   * - clocks
+     - not ended when this record was written (build/so_r41_swap_t)
+   * - drc
+     - no M4.S.1 marker, but 2 of 8 items pass: 46,744 markers of V1.M2.EN.2, 3,400 of M3.S.6, 944
+       of M2.S.6 and 24 of V1.S.3, and 16 M2 wires of the database missing from the GDS (273 of the
+       die's 1,364 windows, 3,449 s at -j 5)
+
+Both new misses come from the fix stage of 4ca8c0e. Its first round now extracts the routed database
+to judge slew before the second round, and ``extract_parasitics`` drops the router's patch wires
+from the database in memory, which the stage then wrote as ``10_fix.odb``; the ECO and final stages
+write their databases before they extract. The stage now writes a copy and extracts it in a session
+of its own (5b3553e). The hold miss is a scan hop whose launch flop the second round made an SDFHx2
+in SLVT to meet slew on its long functional wire, so its QN reached the neighbouring scan input 13.5
+ps early; the second round now repairs hold after it speeds up drivers (a6519db). Neither change has
+run on the top yet.
+
 Not run or not checked
 ----------------------
 
-- The fix and swap stages of the top, and every sign-off check on its ``11_swap`` database: the fix
-  stage was running when the run was left. The second round of the fix stage has run only in the
-  partition trial above.
+- Sign-off checks on the ``11_swap`` database other than those in the table above.
 - ``make flat-timing``, ``make budgets``, the scan simulations and ``make four-state`` on this
   layout.
-- Setup in the allocator's loop (-82.0 ps after the ECO) is the subject of the allocator's RTL
-  change described in the README and was not worked on here.
+- Setup in the allocator's loop (-82.0 ps after the ECO, -74.4 ps on ``11_swap``) was not worked on
+  in this run.

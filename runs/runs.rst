@@ -552,11 +552,51 @@ routing. The record of each run that decided something is beside this table.
      - r41_signoff_faults
    * - r41b
      - gardena_rtr at abd2b11 on r41a's views, from synthesis at 10 threads, with the pin strip in the grid and the fix stage of 4ca8c0e
-     - placement, clock tree, global route, detailed route, final, ECO; the fix stage was running at landing
-     - -62.8 placed (ideal clocks); -102.8 after the tree; -63.4 at global route; -89.7 after detailed route (extracted); -82.0 after the ECO, in the allocator's loop
-     - -1,524.7 placed; -20,830.4 after the tree; -12,499.9 at global route; -17,786.5 after detailed route; -3,266.7 after the ECO
-     - +1.7 at FF at global route; -2.1 at FF after detailed route (TNS -5.9); -0.5 at FF after the ECO
+     - placement, clock tree, global route, detailed route, final, ECO, and in a later session the fix and swap stages (11_swap), judged in split sign-off runs
+     - -62.8 placed (ideal clocks); -102.8 after the tree; -63.4 at global route; -89.7 after detailed route (extracted); -82.0 after the ECO; -74.4 at sign-off on 11_swap, in the allocator's loop
+     - -1,524.7 placed; -20,830.4 after the tree; -12,499.9 at global route; -17,786.5 after detailed route; -3,266.7 after the ECO; -1,392 at sign-off on 11_swap
+     - +1.7 at FF at global route; -2.1 at FF after detailed route (TNS -5.9); -0.5 at FF after the ECO; -13.5 at FF at sign-off on 11_swap, one scan hop
      - none
-     - 0 after detailed route and after the ECO; on 8_final, signoff routing no rule marker and drc no M4.S.1 marker (build/signoff_r41_final, build/signoff_r41_final_drc)
+     - 0 after detailed route and after the ECO; on 8_final, signoff routing no rule marker and drc no M4.S.1 marker (build/signoff_r41_final, build/signoff_r41_final_drc); on 11_swap no M4 marker, but the fix stage's database lost the router's patches: 28,330 Min_Area markers on M2 and thousands more on M2 to M7 (build/so_r41_swap)
      - 74% after detailed route, 61,149 cells placed
      - r41_signoff_faults
+   * - r42 trials
+     - gardena_rtr at bb8fd79 on r41a's views, placement at 4 threads: t1 with the committed flow, t2 with the allocator loop's registers and cones bound to a 7,800 um2 box
+     - placement
+     - t1 -7.8, t2 -31.4 (ideal clocks)
+     - t1 -9.4, t2 -783.8
+     - n/a
+     - n/a
+     - n/a
+     - 61,431 and 61,156 cells placed, 73.5%
+     - r42_decoder_hold
+   * - r42a
+     - rtr_link at bb8fd79, at 8 threads
+     - final database, views, GDS, sign-off
+     - +12.7 at sign-off
+     - 0
+     - +7.1 at sign-off
+     - none
+     - 0 router markers; sign-off fails electrical alone, 12 clock-gate enable pins at up to 334.7 ps at SS (build/signoff_r42_link)
+     - 4,719.1 cells
+     - r42_decoder_hold
+   * - r42b
+     - rtr_link at bb8fd79 from global route with a 20% slew margin, at 8 threads
+     - final database, views, GDS, sign-off
+     - +12.8 at sign-off
+     - 0
+     - +7.5 at sign-off
+     - none
+     - 0 router markers; SIGNOFF PASS, 29 checks (build/signoff_r42b_link)
+     - 4,719.8 cells, 57.8% of the core
+     - r42_decoder_hold
+   * - r42c
+     - gardena_rtr at bb8fd79 on r42b's views, from synthesis at 10 threads
+     - placement; the clock tree was running at landing
+     - -49.2 placed (ideal clocks), in the configuration receiver
+     - -996.7 placed
+     - n/a
+     - n/a
+     - n/a
+     - 61,499 cells placed, 73.5%
+     - r42_decoder_hold

@@ -12,46 +12,52 @@ configuration decoder, reset sequencer) and the PLL.
 
 The picture is the routed link partition from run r36: the three buffer SRAMs along the north edge,
 the slot-table SRAM at the south-west, the spine pins on the west edge and the link pins on the east.
-The top's routed picture is `runs/images/r39c_gardena_rtr_fix.png` (run r39c's fix-stage database:
-partition and PLL outlines, spine cells), and r40's clock tree is `runs/images/r40_gardena_rtr_cts_clock.png`.
+The top's routed picture is `runs/images/r41_gardena_rtr_swap.png` (run r41's `11_swap` database:
+partition and PLL outlines, the filled core between them), and r40's clock tree is
+`runs/images/r40_gardena_rtr_cts_clock.png`.
 
-**This design is not signed off.** The RTL of abd2b11 mends a hang of the configuration decoder
-behind a read packet (5ce7f66) and brings the synthesized top under sign-off's cell ceiling with
-changes that keep every port's behaviour (60df16b, abd2b11): 49,714 cells against 51,000. On that RTL
-the link partition `rtr_link` was rebuilt and signed off (SIGNOFF PASS rtr_link, 29 checks, setup
-+10.0 ps, hold +8.4 ps, 36.55 mW; run r40), and the top passes lock, size, design, bench, coverage
-and mutants. Its new layout, run r40 (`runs/r40_decoder_and_area.rst`), was not finished. It
-reached global route with no overflow and was stopped at the start of detailed route, so no layout
-check has been run on the present RTL. Setup misses in the allocator's one-cycle loop by 62.8 ps at
-placement with ideal clocks and by 63.5 ps at global route, against 19.8 and 48.1 ps in r39c, and
-hold meets there. The tree, now balanced to the partitions' registers, puts
-the skew across both levels at 97.8 ps at SS on placement-estimated parasitics, with no clock pin
-over 45 ps of slew at TT.
+**This design is not signed off.** The present RTL, bb8fd79 on top of abd2b11, lets the node's own
+packets go on while the configuration decoder has a backlog, where 5ce7f66 held every new head for
+the node output and a stream of configuration writes cut the node port to 0.715 phit a cycle at
+`NUM_VC` 2 and 0.557 at `NUM_VC` 6 (bench run `config_beside_node`, now 1.000 at both). A head with the
+configuration flag that routes to the node is presented as port 9, so that only packets for the
+decoder wait for its backlog. The synthesized top has 50,052 cells against sign-off's ceiling of
+51,000, buffers and ties aside, and passes lock, size, design, bench, coverage and mutants
+(build/signoff_r42_fn). The link partition was rebuilt on this RTL, first with 12 clock-gate enable
+pins over the slew limit and then, with a 20% slew margin at global route, signed off (SIGNOFF PASS rtr_link, 29 checks, setup +12.8 ps, hold +7.5 ps, 36.54 mW) (runs r42a
+and r42b, `runs/r42_decoder_hold.rst`). The top's new layout on it, run r42c, was placed (setup -49.2 ps with ideal clocks, TNS -996.7 ps, in the configuration
+receiver's CRC check, 61,499 cells) and had started its clock tree when this was written, so no
+layout check has been run on the present RTL. A placement trial of the same RTL read -7.8 ps of
+setup with ideal clocks in the allocator's one-cycle loop, where abd2b11's read -62.8 ps.
 
-A `make signoff` run of 709753d from a clean checkout took the top through r40's flow to its
-`11_swap` database and failed on four items that `signoff/pending` did not list (run r41,
-`runs/r41_signoff_faults.rst`). Crossings named registers that abd2b11 had renamed, which 56b42ce
-mends. Two pins missed the 320 ps slew limit at SS by 33 ps, and one M4 marker, in routing and in
-DRC, lay between a wire leaving `u_link_yp`'s pins and a via pad of a VDD strap on M5. The top's grid
-now keeps its M5 straps out of a 3 um strip beside every partition's pin edges, and the fix stage
-speeds up the drivers that still miss slew on its own extraction and routes marked nets again
-(4ca8c0e). With these changes r41 routed the top with no marker through its ECO stage, and sign-off's
-routing and drc find no M4 marker on its `8_final` database. Its fix stage, which routes every net
-again, had not ended, so the slew and M4 items stay in `signoff/pending` with the 709753d run's
-figures until a layout of the top reaches its `11_swap` database with these changes.
+The last finished layout of the top is r41, of abd2b11's RTL (`runs/r41_signoff_faults.rst`),
+which a `make signoff` run of 709753d had failed on crossings, slew at two pins and one M4 marker
+at `u_link_yp`'s pin edge. Crossings name the crossbar's present registers since 56b42ce, and on
+r41's `11_swap` database sign-off finds every slew and capacitance item met (worst 302.6 ps against
+320 at SS) and no marker at that pin edge, after the top's grid kept its M5 straps out of a strip
+beside the partitions' pin edges and the fix stage gained a second round (4ca8c0e). That second
+round brought two faults, which sign-off found on the same database. The stage extracted its routed
+database before writing it, which drops the router's patch wires, so routing fails with 28,330
+Min_Area markers on M2 and thousands more of Min_Area and Corner_Spacing up to M7; and a crossbar
+flop that it made faster missed hold by 13.5 ps at FF into a neighbouring scan input. The stage now
+extracts a copy in a session of its own (5b3553e) and repairs hold after its second round (a6519db);
+neither has run on the top yet. Setup on r41's `11_swap` misses by 74.4 ps at SS on 88 endpoints
+(TNS -1.392 ns), all in the allocator's loop. Sign-off's drc on the same
+database finds no M4.S.1 marker, but 46,744 markers of V1.M2.EN.2 and thousands of M2 and M3
+corner spacing from the same lost patches. Its clocks check had not ended when this was written.
 
-The last finished layout of the top is r39c, of the RTL of 9348d17 (`runs/r39_credit_window.rst`),
+The last layout on which every check ran is r39c, of the RTL of 9348d17 (`runs/r39_credit_window.rst`),
 judged in split sign-off runs on its `11_swap` database, whose figures the table below gives. There
 every other check that applied passed, and these missed. Setup missed by 20.6 ps at SS on 35
-endpoints (TNS -0.203 ns), all in the allocator's one-cycle loop; closing it needs the allocator's
-RTL change described under "RTL freeze". The synthesized top had 57,500 cells. The wire from the
-PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's Liberty view gives `LOCK` no
-timing arc. Three clock pins in the node port saw 61.7 ps of clock slew at TT, against 60 ps. Flat
-timing across both levels missed too: skew was 209.6 ps at SS against 100 ps, and 11 paths from the
-partitions' pins into the spine missed setup by up to 10.9 ps. The swaps of r39c's `11_swap` stage
-are kept in `flow/gardena_rtr/r39c/swap.tcl`, which the flow read as `flow/gardena_rtr/swap.tcl` from
-b8df955 to 7f48d33. The flow now keeps only the swap of the PLL request register, since the other
-names an inverter of that netlist. The open items are listed in `signoff/pending`.
+endpoints (TNS -0.203 ns), all in the allocator's one-cycle loop. The synthesized top had 57,500
+cells. The wire from the PLL's `LOCK` to its synchronizer has no timing bound, because the PLL's
+Liberty view gives `LOCK` no timing arc. Three clock pins in the node port saw 61.7 ps of clock slew
+at TT, against 60 ps. Flat timing across both levels missed too: skew was 209.6 ps at SS against
+100 ps, and 11 paths from the partitions' pins into the spine missed setup by up to 10.9 ps. The
+swaps of r39c's `11_swap` stage are kept in `flow/gardena_rtr/r39c/swap.tcl`, which the flow read as
+`flow/gardena_rtr/swap.tcl` from b8df955 to 7f48d33. The flow now keeps only the swap of the PLL
+request register, since the other names an inverter of that netlist. The open items are listed in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -71,9 +77,11 @@ the ECO stage of r27 it missed by 38.9 ps, with its capture clock 78 ps before i
 the miss was to be closed in the clock tree. On the frozen RTL with the spine's leaf-driver tree and
 the x-link inputs bound to the allocator's core (r35), the loop still reads -52.8 ps at global
 route with the clock's share down to about 30 ps (skew and derate): 925 ps of data through 27
-cells from an output's masked_reg to an input's state. Closing it needs a change of the allocator's
-RTL, each channel's next request prepared for both outcomes of its own grant as its next states
-already are (record r04), with record r35 as its reason; it is not made yet.
+cells from an output's masked_reg to an input's state. A change of the allocator's RTL, each
+channel's next request prepared for both outcomes of its own grant as its next states already are
+(record r04), was proposed with record r35 as its reason and is not made. The loop's placed figure
+follows the mapper more than the RTL: the same allocator read -62.8 ps placed within abd2b11's spine
+and -7.8 ps within bb8fd79's (r40, r42).
 
 Three RTL changes have been made since the freeze, each with failing bench runs as its reason. The
 first two were laid out at both levels in runs r36 to r38, and the third at the top in run r39c.
@@ -105,8 +113,8 @@ which go only to the node, out of the link outputs' requests and crossbar select
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, r38, r39). Top sign-off: -20.6 ps on 35 endpoints, TNS -0.203 ns, all in the allocator's one-cycle loop (r39c, `11_swap` database); -26.05 ps in r37 on the RTL before the credit rule. Flat across both levels: -10.9 ps on 11 paths from the partitions' pins into the spine (`make flat-timing`, r39c). r40 on abd2b11's RTL, not yet routed: -62.8 ps placed with ideal clocks, -102.8 ps after the tree and -63.5 ps at global route, in the same loop | r36, r37, r39, r39c, r40 |
-| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38, r39). Top sign-off: every hold item passed in both modes at both corners (r39c, `11_swap` database, after its threshold swaps mended a 14.9 ps shift-mode miss). Flat: hold through the partitions' pins met; shift-mode hold -11.6 ps at SS elsewhere in the router, not traced (r39c). r40: -13.6 ps at FF after the tree between stages of the credit histories, +5.1 ps at FF and +6.6 ps at SS after the repair at global route, by the flow's own report | r36, r39, r39c, r40 |
+| core clock, setup at SS | 1.0 GHz with 30 ps uncertainty and 5% derate | `rtr_link` sign-off: setup slack +10.0 ps (r36, r38, r39). Top sign-off: -20.6 ps on 35 endpoints, TNS -0.203 ns, all in the allocator's one-cycle loop (r39c, `11_swap` database); -26.05 ps in r37 on the RTL before the credit rule. Flat across both levels: -10.9 ps on 11 paths from the partitions' pins into the spine (`make flat-timing`, r39c). r41 on abd2b11's RTL: -62.8 ps placed with ideal clocks, -74.4 ps on 88 endpoints (TNS -1.392 ns) at sign-off on its `11_swap` database, in the same loop. A placement trial of bb8fd79's RTL: -7.8 ps with ideal clocks (r42) | r36, r37, r39, r39c, r41, r42 |
+| hold at FF | 8 ps uncertainty | `rtr_link` sign-off: +8.4 ps (r36, r38, r39). Top sign-off: every hold item passed in both modes at both corners (r39c, `11_swap` database, after its threshold swaps mended a 14.9 ps shift-mode miss). Flat: hold through the partitions' pins met; shift-mode hold -11.6 ps at SS elsewhere in the router, not traced (r39c). r41 at sign-off on its `11_swap` database: -13.5 ps at FF in both modes at one scan hop, from a flop that the fix stage's second round made faster | r36, r39, r39c, r41 |
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
@@ -156,9 +164,9 @@ Its two runs take well under a second together.
 | `named_hold` | the named link stays in its first stage for 400 cycles with `sp_retrain` low after the first reset and again after a core reset alone, then comes up one epoch later once `sp_retrain` has been asserted |
 
 Runs outside the sign-off list cover defects found after the freeze. `make defects` (in CI) builds
-both benches, runs these, and runs `node_stream` and the four credit-rule runs again on a copy of the
-RTL at `NUM_VC` 6 (`node_stream` also at 4). Each run failed on the RTL before its mend (commits
-5c50e4d, 83a289f and the two-window credit rule) and passes on it.
+both benches, runs these, and runs `node_stream`, the two decoder runs and the four credit-rule runs
+again on a copy of the RTL at `NUM_VC` 6 (`node_stream` also at 4). Each run failed on the RTL before
+its mend (commits 5c50e4d, 83a289f, the two-window credit rule, 5ce7f66 and bb8fd79) and passes on it.
 
 | run | bench | what it covers |
 |---|---|---|
@@ -175,8 +183,9 @@ RTL at `NUM_VC` 6 (`node_stream` also at 4). Each run failed on the RTL before i
 | `reply_coord` | top | a read of COORD before and after a COORD write in one packet, and a read of ID before one, each reply's tail CRC matching its head as sent |
 | `node_markers` | top | after power-up and a core reset, frame markers on `node_out_phit` only in the cycles of the links' markers |
 | `config_behind_read` | top | a 4-phit packet of seven reads on node channel 0 and, 9 cycles behind its head, a 2-phit write packet on the same channel, with the node crediting each phit in the next cycle: the seven replies in order and a later read-back of the written COORD and RING, within 145 cycles of the read packet's head (also at `NUM_VC` 6) |
+| `config_beside_node` | top | yp and yn stream 3-phit packets to the node while xp sends back-to-back 4-phit configuration packets of seven table writes to partition 0, with the node crediting each phit in the next cycle: the node output moves at least 0.95 phit a cycle over cycles 4,000 to 7,000, decoder and node together (1.000 at `NUM_VC` 2 and 6, against 0.715 and 0.557 before the mend), and the last written table words route reserved phits after a 16-slot commit. While xp streams, the node peer's credit-rule check counts channel 0's window as full, because the decoder's credits never pass the node |
 | `reset_align` | top | links at every delay from 0 to the frame length less one after a core reset, with 16-, 8- and 12-slot frames, each aligned at its delay |
-| `route_write` | partition | heads swept over the cycles around COORD and RING writes, each routed wholly by the old values or the new |
+| `route_write` | partition | heads swept over the cycles around COORD and RING writes, each routed wholly by the old values or the new, and heads that COORD's move brings home presented as port 9 with the configuration flag and port 8 without |
 
 The reserved bound (7 cycles from the alignment buffer to the transmit pin) and the credit bound (4
 cycles from the buffer read) are assertions on the ports in every run. The bench judges the pins from
@@ -200,6 +209,7 @@ Mutants that survive, and why:
 | `gardena_rtr` | 3, reply spacing | the reply source never presents a second reply packet ahead, which changes only the gap between reply packets, which the specification leaves free |
 | `gardena_rtr` | 5, idle totals reset | the totals are also cleared while the link is down, so no idle is compared before they are zero |
 | `gardena_rtr` | 16, counter clear address | adds a clear at a local address that the global map cannot reach |
+| `gardena_rtr` | 17, decoder hold on every head | holds every presented head while the decoder has a backlog, the behaviour before bb8fd79. Sign-off's runs move no node traffic beside a configuration stream, and the design check allows at most 12 runs in the list. The defect run `config_beside_node` fails on it (0.715 phit a cycle at the node output, on a copy of the RTL with the mutation) |
 | `gardena_rtr` | 20, SRAM write clock inverted | the write lands half a cycle later with the same values in a zero-delay simulation |
 | `gardena_rtr` | 93 (control), adoption flag | the mutant takes the named link `tp` as already adopted after a core reset. A link is named only while PHASE is enabled, and the spine then raises `sp_retrain` in the first cycle after every core reset, so it reaches `tp` within 4 cycles, long before the 8-cycle settle and 16-cycle flush could let `tp` leave its first stage. The partition bench's `named_hold` run checks the rule at the partition's pins |
 
@@ -247,6 +257,8 @@ in `tests/ir_check_test.sh`.
 | `make signoff` | both levels to GDS, the sign-off command at each level and every check above (hours); the partition is built at 8 threads and the top at 10 (`LINK_THREADS`, `TOP_THREADS`), the counts of their recorded runs, since a placement or route repeats exactly only at the same count |
 
 A stage is rebuilt when the content of its inputs changes. `build/` may be a link to a cache folder.
+The top's fix stage peaked at 44.2 GB on 10 threads (run r41), and on a 47 GB machine a partition's
+detailed route beside it got it stopped by the kernel, so run nothing large beside that stage.
 `.ci/run` took 34 minutes on 3 threads, with an empty `HOME`, in a clean clone of f361c5c, beside
 the partition's rebuild on 10 threads, and all 12 steps passed. The later commits add the budget and
 hand-off cases to CI, which passed when run by hand.
