@@ -67,3 +67,66 @@ set skew_endpoints 300
 # r39c's fix stopped ten minutes into its detailed route with DRT-1231 at
 # u_spine.u_node.u_pool.g_entry[12].tail_reg/D, a pin whose net kept its wires.
 set fix_clear_all 1
+
+# Split the clock leaves that the routed wire slews past the limit
+# Sign-off holds clock pins to 60 ps at TT. On r41's 11_swap database the registers behind two copies
+# of node-pool entry gates slewed up to 61.9 ps and 55.6 ps at TT, 74.1 ps and 70.6 ps at SS, on
+# gates already at the strongest size (ICGx5 in SLVT): the tree stage had held them to 56 ps at SS
+# on placement parasitics. The stage's own extraction read the same slews as sign-off's at both
+# corners there, and TT read 0.79 to 0.84 of SS at the worst pins, so 64 ps at SS is about 54 ps at
+# TT. A leaf driver over the limit gets a copy on the same inputs, placed among the half of its
+# registers, split by place, that lies farther from it; that half moves to a net of the copy's own.
+# Every net is then routed afresh, and hold is repaired on the new arrivals.
+source flow/clock_leaves.tcl
+set fix_leaf_slew_limit 64.0
+set fix_leaf_splits 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    set output_pin GCLK
+  } elseif {[regexp {^clkbuf_(spine|ref)_[0-9]+} [$inst getName]]} {
+    set output_pin Y
+  } else {
+    continue
+  }
+  set output_net [[$inst findITerm $output_pin] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set pins {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[leaf_inst_center [$iterm getInst]]]
+      lappend pins [get_pins [$iterm getName]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set slew [leaf_worst_slew $pins]
+  if {$slew <= $fix_leaf_slew_limit} {
+    continue
+  }
+  lassign [leaf_split_sinks $sinks [expr {([llength $sinks] + 1) / 2}]] first second
+  lassign [leaf_inst_center $inst] x y
+  set distances {}
+  foreach group [list $first $second] {
+    set total 0.0
+    foreach sink $group {
+      set total [expr {$total + abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+    }
+    lappend distances [expr {$total / [llength $group]}]
+  }
+  set moved [expr {[lindex $distances 1] >= [lindex $distances 0] ? $second : $first}]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_fix_split[incr fix_leaf_splits]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  leaf_drive_group $copy $output_pin [$output_net getName]_fix_split$fix_leaf_splits $moved
+  puts [format "fix: clock leaf %s (%s) slews %.1f ps at SS over %d registers; %d moved to %s" \
+    [$inst getName] $master_name $slew [llength $sinks] [llength $moved] [$copy getName]]
+}
+puts "fix: $fix_leaf_splits clock leaves split at $fix_leaf_slew_limit ps of slew at SS"
