@@ -186,7 +186,13 @@ build/so_r41_swap_drc):
        ``u_spine.g_row[3].u_xbar_row.payload_inverted[74]_reg/QN`` to
        ``u_spine.u_alloc.g_input[2].u_input.remaining[9]_reg/SI``
    * - clocks
-     - not ended when this record was written (build/so_r41_swap_t)
+     - ended after 6,397 s (build/so_r41_swap_t, read before the machine that held it was
+       replaced): port skew met in both modes at every corner (at most 20.5 ps against 50 ps); clock
+       slew at TT 61.9 ps against 60 ps in both modes at
+       ``u_spine.u_node.u_pool.g_entry[17].payload_inverted[27]_reg/CLK``, 3 of 14,061 clock pins
+       over, behind the clock gate copy ``u_entry_gate.u_icg_clone6`` (an ICGx5). The same pin reads
+       74.1 ps at SS on the same parasitics; the tree stage had held that leaf to 56 ps at SS on
+       placement parasitics
    * - drc
      - no M4.S.1 marker, but 2 of 8 items pass: 46,744 markers of V1.M2.EN.2, 3,400 of M3.S.6, 944
        of M2.S.6 and 24 of V1.S.3, and 16 M2 wires of the database missing from the GDS (273 of the
@@ -205,6 +211,8 @@ Not run or not checked
 ----------------------
 
 - Sign-off checks on the ``11_swap`` database other than those in the table above.
+- The records of the split sign-off runs (build/so_r41_swap*) were lost with the machine that held
+  them; the figures above are those read from them before.
 - ``make flat-timing``, ``make budgets``, the scan simulations and ``make four-state`` on this
   layout.
 - Setup in the allocator's loop (-82.0 ps after the ECO, -74.4 ps on ``11_swap``) was not worked on

@@ -137,12 +137,51 @@ through the CRC comparison to each entry's good flag; the allocator's loop is no
 worst. The first trial placed the same netlist at -7.8 ps on r41's views and 4 threads, with the
 receiver's entry_good paths at -0.6 ps, so the placement moves these paths by 40 ps or more between
 runs.
-The clock tree stage was running when the session's work was landed, and the run stops there.
+The run went on after this record was first written, through its final stage and into the ECO
+stage, and stopped there when the machine that held it was replaced; its databases and logs went
+with it. The figures below were read from the stage logs before then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 36
+
+   * - stage
+     - time (s)
+     - setup WNS / TNS at SS (ps)
+     - hold at SS / FF (ps)
+     - worst path and notes
+   * - clock tree
+     - 3,158
+     - -74.1 / -12,719.4
+     - +3.7 / +4.1
+     - ``u_spine.cfg_vc[2]_reg`` to ``u_cfg.u_rx.entry_good[7]``, launch clock 435.3 ps, capture
+       379.2 ps; 7 and 2 leaves split at 56 ps, 1,047 delay buffers
+   * - global route
+     - 1,487
+     - -49.3 / -6,729.0 (-124.6 before repair)
+     - +9.3 / +5.4
+     - no overflow; the allocator's loop and ``u_node.out_expect_head[0]`` into the receiver's
+       ``entry_good`` (about -46)
+   * - detailed route
+     - 4,310
+     - n/a
+     - n/a
+     - 6 router markers at the end, 23.7 GB peak
+   * - final
+     - 176
+     - -71.0 / -9,595.9
+     - +6.5 / -12.3
+     - ``u_alloc.g_output[8].xbar_vc[0]`` to ``u_xbar_node.payload_inverted[71]``; then partition
+       outputs into the crossbar rows (-51 to -59) and the allocator's ``skip_none`` into
+       ``shared_free``
+
+r41's final stage read -89.7 ps and TNS -17,786.5 ps on abd2b11's RTL. The run is rebuilt as r43
+(``runs/r43_rebuild.rst``).
 
 Not run or not checked
 ----------------------
 
-- Every stage of r42c after placement, and every layout check of the top on bb8fd79's RTL.
+- r42c's ECO, fix and swap stages, and every layout check of the top on bb8fd79's RTL.
 - The fix stage's two changes (a6519db, 5b3553e): neither has run on the top.
 - The mutant draw with ``config_beside_node`` in the sign-off list: the design check allows at most
   12 runs, so it stays a defect run. Mutant 17 (every head held on a backlog) survives sign-off's

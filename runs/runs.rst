@@ -592,11 +592,31 @@ routing. The record of each run that decided something is beside this table.
      - r42_decoder_hold
    * - r42c
      - gardena_rtr at bb8fd79 on r42b's views, from synthesis at 10 threads
-     - placement; the clock tree was running at landing
-     - -49.2 placed (ideal clocks), in the configuration receiver
-     - -996.7 placed
-     - n/a
-     - n/a
-     - n/a
+     - final stage; stopped in its ECO stage when the machine was replaced
+     - -71.0 at the final stage (-49.2 placed, ideal clocks)
+     - -9,595.9 at the final stage
+     - -12.3 at FF
+     - 0 at global route
+     - 6 router markers
      - 61,499 cells placed, 73.5%
      - r42_decoder_hold
+   * - r43a
+     - rtr_link at bb8fd79 rebuilt on a new machine, at 8 threads
+     - final database, views, GDS, sign-off
+     - +12.8 at sign-off
+     - 0
+     - +7.5 at sign-off
+     - none
+     - SIGNOFF PASS, 29 checks (build/signoff_r43_link); repeats r42b
+     - 4,719.8 cells
+     - r43_rebuild
+   * - r43b
+     - gardena_rtr at bb8fd79 on r43a's views, rebuilt on a new machine at 10 threads
+     - global route; detailed route running at landing
+     - -49.3 at global route (-74.1 after the tree)
+     - -6,729.0 at global route
+     - +5.4 at FF
+     - 0
+     - n/a
+     - 61,499 cells placed, 73.5%
+     - r43_rebuild

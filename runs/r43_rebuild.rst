@@ -1,0 +1,88 @@
+Rebuild of both levels on a new machine, with the fix stage's mends
+===================================================================
+
+Run r42c stopped in its ECO stage when the machine that held it was replaced, and its databases
+went with it. Run r43 (r43a the partition, r43b the top) rebuilds both levels from the committed files of 36f5314 (the RTL of
+bb8fd79) on the new machine, at the thread counts of the records: 8 for the partition and 10 for
+the top (``make abstract``, ``make build/rtr_link/8_final.gds`` and ``make eco LEVEL=gardena_rtr``).
+Its stages after the final one are the first on the top to run the fix stage's three mends:
+5b3553e (extraction of a copy in a session of its own), a6519db (hold repair after the second
+round) and 36f5314 (clock leaves split at 64 ps at SS).
+
+The new machine has the same 15 cores and 47 GB, but the top's stages take a third to a half
+longer: the clock tree took 4,191 s against r42c's 3,158 s, and global route 2,302 s against 1,487 s,
+each with the same result.
+
+Partition
+---------
+
+The partition repeats r42b exactly: synthesis 25,123 cells, setup +10.7 ps and hold +7.5 ps at
+the final stage, the same views, in 55 minutes. Sign-off (build/signoff_r43_link, -j 4, 2,528 s):
+
+::
+
+  SIGNOFF PASS rtr_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  setup_slack_ns=0.012842 hold_slack_ns=0.007534 power_mw=36.537 cell_area_um2=4719.8
+  synth_cells=25123 bench_payload_gbps=1152
+
+Top
+---
+
+Synthesis gives 54,122 cells, 50,052 without buffers and ties, as in r42c. Placement and the tree
+repeat r42c's figures exactly, which confirms the figures that r42's record gives for r42c's
+later stages as far as this run repeats them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 16 36
+
+   * - stage
+     - time (s)
+     - setup WNS / TNS at SS (ps)
+     - hold at SS / FF (ps)
+     - notes
+   * - placement
+     - 2,569
+     - -49.2 / -996.7 (ideal clocks)
+     - n/a
+     - 61,499 cells, 73.5%
+   * - clock tree
+     - 4,191
+     - -74.1 / -12,719.4
+     - +3.7 / +4.1
+     - as r42c
+   * - global route
+     - 2,302
+     - -49.3 / -6,729.0 (-124.6 before repair)
+     - +9.3 / +5.4
+     - no overflow; as r42c. Worst: the allocator's loop, output 1's ``shared_free[0]`` to input
+       2's ``last[1]``
+
+Top function checks
+-------------------
+
+``signoff run signoff/gardena_rtr.toml --only lock,size,design,bench,coverage,mutants --out
+build/so_r43_fn -j 4`` on the synthesized netlist, beside the tree and global route:
+
+::
+
+  PASS  lock, size (54,122 cells, 50,052 without buffers and ties), design, bench (16 of 16),
+        coverage, mutants
+  figures: bench_payload_gbps=1152 bench_cycles=3930 synth_cells=54122
+
+The mutants that survive are those that the README lists (5, 16, 17, 20 and 93 in this draw).
+
+Where the rows of the clock tree and global route name r42c, the two runs agree to the printed
+digit; the clock tree's leaf figures (935 leaf drivers, mean arrivals 428.5 to 471.1 ps, 1,047 delay
+buffers, leaves held to 56 ps at SS) are r42c's too. The global route's worst paths are the
+allocator's loop (-49.3 and -48.7 ps), the configuration receiver's CRC check from
+``u_node.out_expect_head[0]`` to each ``entry_good`` (-45 to -47 ps: a fan-out of about 60 through
+four buffers, eight XOR levels of the CRC and a three-level OR compare whose result drives 19
+loads, captured 65 ps before launch, 36 ps of it returned by pessimism removal) and input 0's ``skip_none[0]`` to output 8's
+``shared_free[0]`` (-44.1 ps).
+
+Not run or not checked
+----------------------
+
+- Detailed route was running when this record was written; the final, ECO, fix and swap stages
+  and every layout check of the top follow it.

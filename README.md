@@ -23,11 +23,15 @@ the node output and a stream of configuration writes cut the node port to 0.715 
 configuration flag that routes to the node is presented as port 9, so that only packets for the
 decoder wait for its backlog. The synthesized top has 50,052 cells against sign-off's ceiling of
 51,000, buffers and ties aside, and passes lock, size, design, bench, coverage and mutants
-(build/signoff_r42_fn). The link partition was rebuilt on this RTL, first with 12 clock-gate enable
+(build/signoff_r42_fn; again in r43). The link partition was rebuilt on this RTL, first with 12 clock-gate enable
 pins over the slew limit and then, with a 20% slew margin at global route, signed off (SIGNOFF PASS rtr_link, 29 checks, setup +12.8 ps, hold +7.5 ps, 36.54 mW) (runs r42a
-and r42b, `runs/r42_decoder_hold.rst`). The top's new layout on it, run r42c, was placed (setup -49.2 ps with ideal clocks, TNS -996.7 ps, in the configuration
-receiver's CRC check, 61,499 cells) and had started its clock tree when this was written, so no
-layout check has been run on the present RTL. A placement trial of the same RTL read -7.8 ps of
+and r42b, `runs/r42_decoder_hold.rst`). The top's layout of this RTL, run r42c, reached its final stage (setup -71.0 ps at SS, TNS -9.596 ns,
+hold -12.3 ps at FF, ahead of the ECO) and stopped in its ECO stage when the machine that held it was
+replaced. Run r43 rebuilt both levels from the committed files on the new machine at the same thread
+counts (`runs/r43_rebuild.rst`): the partition repeats r42b and signs off again (build/signoff_r43_link,
+SIGNOFF PASS rtr_link, 29 checks), the top's synthesis passes lock, size, design, bench, coverage and
+mutants again (build/so_r43_fn), and the top repeats r42c's placement, tree and
+global route exactly. Its detailed route was running when this was written. No layout check of the top has run on the present RTL. A placement trial of the same RTL read -7.8 ps of
 setup with ideal clocks in the allocator's one-cycle loop, where abd2b11's read -62.8 ps.
 
 The last finished layout of the top is r41, of abd2b11's RTL (`runs/r41_signoff_faults.rst`),
@@ -44,7 +48,11 @@ extracts a copy in a session of its own (5b3553e) and repairs hold after its sec
 neither has run on the top yet. Setup on r41's `11_swap` misses by 74.4 ps at SS on 88 endpoints
 (TNS -1.392 ns), all in the allocator's loop. Sign-off's drc on the same
 database finds no M4.S.1 marker, but 46,744 markers of V1.M2.EN.2 and thousands of M2 and M3
-corner spacing from the same lost patches. Its clocks check had not ended when this was written.
+corner spacing from the same lost patches. Its clocks check met port skew, but clock slew at TT
+read 61.9 ps against 60 ps at three node-pool registers behind one copy of an entry's clock gate,
+whose leaf the tree stage had held to 56 ps at SS on placement parasitics and the routed wire took
+to 74.1 ps at SS; the fix stage now splits such leaves at 64 ps at SS (36f5314), not yet run on the
+top.
 
 The last layout on which every check ran is r39c, of the RTL of 9348d17 (`runs/r39_credit_window.rst`),
 judged in split sign-off runs on its `11_swap` database, whose figures the table below gives. There
