@@ -57,6 +57,31 @@ later stages as far as this run repeats them:
      - +9.3 / +5.4
      - no overflow; as r42c. Worst: the allocator's loop, output 1's ``shared_free[0]`` to input
        2's ``last[1]``
+   * - detailed route
+     - 6,327
+     - n/a
+     - n/a
+     - 6 router markers after the last pass (31,901 after the first), 24.0 GB peak; as r42c
+   * - final
+     - 172
+     - -71.0 / -9,595.9
+     - +6.5 / -12.3 (TNS -12.5)
+     - as r42c; the worst path is below
+
+The worst path at the final stage runs from output 8's crossbar channel register
+``u_alloc.g_output[8].xbar_vc[0]`` through the node row's closed-channel test and source select
+into ``u_xbar_node.payload_inverted[71]``. Its drivers are small for their wire: an AND2x2 with
+27.6 fF switches in 106.6 ps at a slew of 170.2 ps, and the last AOI21x1 with 10.8 fF at 188.6 ps,
+and the capture clock arrives 57.4 ps before the launch clock (20.8 ps of it returned by
+pessimism removal). Next come the partitions' outputs into the crossbar rows (-58.7 ps from
+``u_link_yp`` into row 0, -51 to -53 ps from ``u_link_xp``) and input 0's ``skip_none[0]`` into
+output 8's ``shared_free`` (-49.0 ps). The ECO stage, which repairs setup on the extracted
+parasitics with the clocks of early capture registers delayed first, started at once.
+
+The picture is the final database (``flow/image.py``): the eight partitions and the PLL, the
+filled core of the spine between them.
+
+.. image:: images/r43_gardena_rtr_final.png
 
 Top function checks
 -------------------
@@ -84,5 +109,6 @@ loads, captured 65 ps before launch, 36 ps of it returned by pessimism removal) 
 Not run or not checked
 ----------------------
 
-- Detailed route was running when this record was written; the final, ECO, fix and swap stages
-  and every layout check of the top follow it.
+- The ECO stage was running when this record was written; the fix and swap stages and every
+  layout check of the top's ``11_swap`` database follow it. Sign-off's slack, electrical and routing
+  checks were started on the final database (``-D stage=8_final``) beside it.

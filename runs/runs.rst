@@ -612,11 +612,11 @@ routing. The record of each run that decided something is beside this table.
      - r43_rebuild
    * - r43b
      - gardena_rtr at bb8fd79 on r43a's views, rebuilt on a new machine at 10 threads
-     - global route; detailed route running at landing
-     - -49.3 at global route (-74.1 after the tree)
-     - -6,729.0 at global route
-     - +5.4 at FF
-     - 0
-     - n/a
+     - final stage; ECO stage running at landing
+     - -71.0 at the final stage (-49.3 at global route)
+     - -9,595.9 at the final stage
+     - -12.3 at FF
+     - 0 at global route
+     - 6 router markers
      - 61,499 cells placed, 73.5%
      - r43_rebuild

@@ -30,8 +30,8 @@ hold -12.3 ps at FF, ahead of the ECO) and stopped in its ECO stage when the mac
 replaced. Run r43 rebuilt both levels from the committed files on the new machine at the same thread
 counts (`runs/r43_rebuild.rst`): the partition repeats r42b and signs off again (build/signoff_r43_link,
 SIGNOFF PASS rtr_link, 29 checks), the top's synthesis passes lock, size, design, bench, coverage and
-mutants again (build/so_r43_fn), and the top repeats r42c's placement, tree and
-global route exactly. Its detailed route was running when this was written. No layout check of the top has run on the present RTL. A placement trial of the same RTL read -7.8 ps of
+mutants again (build/so_r43_fn), and the top repeats r42c's placement, tree,
+global route and route to its final stage exactly. Its ECO stage was running when this was written. No layout check of the top has run on the present RTL. A placement trial of the same RTL read -7.8 ps of
 setup with ideal clocks in the allocator's one-cycle loop, where abd2b11's read -62.8 ps.
 
 The last finished layout of the top is r41, of abd2b11's RTL (`runs/r41_signoff_faults.rst`),
