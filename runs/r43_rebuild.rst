@@ -83,6 +83,42 @@ filled core of the spine between them.
 
 .. image:: images/r43_gardena_rtr_final.png
 
+Sign-off on the final database
+------------------------------
+
+Sign-off judged the final database, ahead of the ECO, beside the ECO stage (``-D stage=8_final``;
+build/so_r43_final_s with ``--only slack -j 2`` and build/so_r43_final_er with ``--only
+electrical,routing -j 3``, on ``make build/gardena_rtr/8_final.gds``). These are readings of a stage that the ECO and fix stages go on to
+repair, not of the layout to be signed off:
+
+::
+
+  OPEN  slack        31 of 36 items passed, 764 s
+        fail setup/func/SS: -0.07104 ns, u_spine.u_alloc.g_output[8].u_output.xbar_vc[0]_reg/QN to
+             u_spine.u_xbar_node.payload_inverted[71]_reg/D; 626 of 31147 endpoints miss, by 9.596 ns in all
+        fail hold/func/FF:   -0.009515 ns, scan_in[32] to u_spine.u_node.pin_phit[44]_reg/SI; 2 endpoints
+        fail hold/shift/SS:  -0.002416 ns, the same path; 1 endpoint
+        fail hold/shift/TT:  -0.0159 ns, the same path; 1 endpoint
+        fail hold/shift/FF:  -0.024058 ns, the same path; 2 endpoints
+  FAIL  electrical   11 of 13 items passed, 664 s
+        fail slew/func/SS: 236 pins over; worst u_spine.g_row[3].u_xbar_row.payload_inverted[246]_reg/SI
+             0.4338 ns (at most 0.32); the same in shift mode
+
+  OPEN  routing      4 of 6 items passed, 2387 s
+        fail rules/Short/M6: 6 markers, VDD and net26628 at 118.755 396.944 um, VSS and sp_phit[156]
+             at 118.722 92.048 um and 96.336 um, and 3 more
+        fail shorts: 2 shorts, VSS to sp_phit[156] on V6 at 118.672 92.048 um, VDD to net26628 on V6 at
+             118.736 396.944 um
+
+Setup equals the flow's own figure. The routing markers are the router's 6, at three places on M6 at x
+118.7 um, the east edges of ``u_link_xn`` and ``u_link_tn``: each place is a short to a supply and
+to the partition's obstruction, from a via down from M7 just inside the edge, where the fix stage
+bars vias from M7 to M6; the
+routed database has none of the Min_Area and Corner_Spacing markers that r41's fix stage brought
+by extracting before it wrote. The hold misses are all from the scan input ``scan_in[32]``,
+which the ECO stage's port allowance (20 ps at both corners) is there to cover, and the slew misses
+are those that the ECO stage's first repair takes on, on the routed wire.
+
 Top function checks
 -------------------
 
@@ -110,5 +146,5 @@ Not run or not checked
 ----------------------
 
 - The ECO stage was running when this record was written; the fix and swap stages and every
-  layout check of the top's ``11_swap`` database follow it. Sign-off's slack, electrical and routing
-  checks were started on the final database (``-D stage=8_final``) beside it.
+  layout check of the top's ``11_swap`` database follow it. Of sign-off, only slack, electrical and
+  routing ran, on the final database.
