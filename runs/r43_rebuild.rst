@@ -119,6 +119,30 @@ by extracting before it wrote. The hold misses are all from the scan input ``sca
 which the ECO stage's port allowance (20 ps at both corners) is there to cover, and the slew misses
 are those that the ECO stage's first repair takes on, on the routed wire.
 
+ECO stage
+---------
+
+The ECO stage stopped with an error after 2,083 s, in its hold repair:
+
+::
+
+  eco: upsizing, pass 4: 30 drivers over 288 ps and 0 clock drivers over 70 ps at SS
+     final |       0 |     588 |        0 |      4 |    52 |    +0.0% |   -5.854 |      -65.8 |      -11.3 |      4 | u_spine.u_alloc.g_output\[8\].u_output.shared_free\[0\]_reg/D
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 114 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -22.229 | -517.990 | u_spine.g_row[2].u_xbar_row.payload_inverted[249]_reg/SI
+  [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+  [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'scan_hold_87221718/Y'.
+
+Setup repair had ended at -5.9 ps on 4 endpoints by its own estimate, which counts the wire of the
+nets that it changed by wire load models (EST-0027), so it is no sign-off figure. Hold repair
+then found 114 endpoints, the worst a scan hop at -22.2 ps, and stopped at its first buffer: it
+was to buffer the loads of ``scan_hold_87221718``, one of the delay cells that the tree stage's
+shift-hold repair put ahead of scan inputs, and passed none. r41's ECO stage ran the same script
+to its end on abd2b11's netlist on the machine before; whether this netlist or the tool on this
+machine makes the difference was not found before this record was written, and no ECO database
+exists.
+
 Top function checks
 -------------------
 
@@ -145,6 +169,6 @@ loads, captured 65 ps before launch, 36 ps of it returned by pessimism removal) 
 Not run or not checked
 ----------------------
 
-- The ECO stage was running when this record was written; the fix and swap stages and every
-  layout check of the top's ``11_swap`` database follow it. Of sign-off, only slack, electrical and
+- The ECO stage stopped in its hold repair (above); the fix and swap stages and every layout
+  check of the top's ``11_swap`` database have not run. Of sign-off, only slack, electrical and
   routing ran, on the final database.

@@ -612,7 +612,7 @@ routing. The record of each run that decided something is beside this table.
      - r43_rebuild
    * - r43b
      - gardena_rtr at bb8fd79 on r43a's views, rebuilt on a new machine at 10 threads
-     - final stage; ECO stage running at landing
+     - final stage; the ECO stage stopped in its hold repair (RSZ-3009)
      - -71.0 at the final stage (-49.3 at global route)
      - -9,595.9 at the final stage
      - -12.3 at FF
