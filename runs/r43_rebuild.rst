@@ -119,6 +119,26 @@ by extracting before it wrote. The hold misses are all from the scan input ``sca
 which the ECO stage's port allowance (20 ps at both corners) is there to cover, and the slew misses
 are those that the ECO stage's first repair takes on, on the routed wire.
 
+Flat timing of the final database across both levels (``make -k flat-timing
+TOP_RUN=build/so_r43_final_er LINK_RUN=build/signoff_r43_link THREADS=4``):
+
+::
+
+  FAIL    setup        SS func: worst -67.4 ps through a partition pin, 315 of 6298 endpoints negative
+  FAIL    skew         SS: 124.5 ps, latest late arrival less earliest early one (at most 100.0 ps)
+                       earliest 356.9 ps at u_spine.u_alloc.g_output[4].u_output.credit_history[199]_reg/CLK,
+                       latest 481.4 ps at u_spine.u_node.u_pool.entry_port[78]_reg/CLK
+  PASS    skew         FF: 93.0 ps
+  PASS    forwarded    SS: worst 25.4 ps at clk_out_yn; FF: worst 17.3 ps at clk_out_node
+  PASS    hold         SS func and shift, through the partitions' pins (worst 9.0 ps)
+  FAIL    hold         FF func and shift: worst -4.0 ps through a partition pin, 4 of 6298 endpoints;
+                       over the router -4.0 ps (func) and -17.3 ps (shift)
+
+Skew across both levels, from the PLL's output, is 124.5 ps at SS against 209.6 ps on r39c and
+166.7 ps as the figure stated, with the spine's leaves balanced to the partitions' registers since
+r40; both ends of it now lie in the spine. This is the final database ahead of the ECO, whose hold
+repair is to take the FF misses.
+
 ECO stage
 ---------
 
