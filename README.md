@@ -128,7 +128,7 @@ which go only to the node, out of the link outputs' requests and crossbar select
 | reference clock | 100 MHz, asynchronous | constrained; crossings bounded by maximum delay | early sign-off in CI |
 | modes | functional, and scan shift at 200 MHz | SDC for both modes at both levels; four scan chains in the partition and four in the spine, 36 chain pairs at the top | r09, r11 |
 | port delays | 400 ps links, 500 ps node | in the SDCs from the mean clock arrival, read again after the tree | r09 |
-| skew | 100 ps across both levels | 209.6 ps at SS and 140.9 ps at FF across both levels from the PLL output, earliest 352.8 ps at a partition register and latest 562.4 ps at the spine's node pool (`make flat-timing` on r39c's sign-off runs); forwarded clocks within 28.3 ps of their ports' mean register arrival. Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28). r40's tree stage, which balances the spine's leaves to the partitions' registers: 97.8 ps at SS and 80.2 ps at FF on placement-estimated parasitics (the flat timing script on the tree database), forwarded clocks within 30.1 ps | r28, r39c, r40 |
+| skew | 100 ps across both levels | 209.6 ps at SS and 140.9 ps at FF across both levels from the PLL output, earliest 352.8 ps at a partition register and latest 562.4 ps at the spine's node pool (`make flat-timing` on r39c's sign-off runs); forwarded clocks within 28.3 ps of their ports' mean register arrival. Partition: clock skew 21.3 ps and port skew 11.7 ps at SS, 203.8 ps of clock latency (sign-off r28). r40's tree stage, which balances the spine's leaves to the partitions' registers: 97.8 ps at SS and 80.2 ps at FF on placement-estimated parasitics (the flat timing script on the tree database), forwarded clocks within 30.1 ps. r43b's final database of bb8fd79, ahead of the ECO: 124.5 ps at SS and 93.0 ps at FF (`make flat-timing`), forwarded clocks within 25.4 ps | r28, r39c, r40, r43 |
 | partition utilization | 52% | 52.3% as the plan defines it (cells with scan flops, taps and macros in the core at the power-grid stage), 57.8% routed (`make targets` on r38a's database, which the credit rule of r39 leaves unchanged); 51.9% and 57.1% in r28, before the mends of r36 | r38a, r39 |
 | die outline | from 52% partition utilization | partition 111.024 x 97.200 um; die 308.448 x 435.240 um (134,249 um2), frozen with the RTL at b8fbfab | r09, r11 |
 | channels between partitions | at most 12 um | 10.1 um between rows; east and west strips 7.776 um, mirrored about the die centre from commit 062b74f (the east strip was 8.208 um before); widest 10.13 um on the routed top (`make targets`) | top floorplan, r11, r23, r26 |
