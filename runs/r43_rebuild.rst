@@ -160,8 +160,15 @@ then found 114 endpoints, the worst a scan hop at -22.2 ps, and stopped at its f
 was to buffer the loads of ``scan_hold_87221718``, one of the delay cells that the tree stage's
 shift-hold repair put ahead of scan inputs, and passed none. r41's ECO stage ran the same script
 to its end on abd2b11's netlist on the machine before; whether this netlist or the tool on this
-machine makes the difference was not found before this record was written, and no ECO database
-exists.
+machine makes the difference was not found, and no ECO database exists.
+
+``scan_hold_87221718`` is the BUFx2 at the port ``scan_in[32]``, and its only load is the shift-hold
+delay cell ``shift_hold_310726587`` (HB1xp67, which the ECO stage bars from its own use) ahead of
+``u_spine.u_node.pin_phit[44]_reg/SI``. A scratch session on the final database (scripts outside the
+repository) with the ECO stage's set-up and only its hold repair, ``repair_timing -hold -hold_margin
+4 -allow_setup_violations``, did not fail: 2 endpoints at up to -12.3 ps at FF, mended with 20
+buffers to +4.1 ps. The failure therefore needs the repairs that run ahead of it in the stage
+(slew, upsizing and setup, which left 114 hold endpoints), and was not traced further.
 
 Top function checks
 -------------------
