@@ -157,8 +157,7 @@ The ECO stage stopped with an error after 2,083 s, in its hold repair:
 Setup repair had ended at -5.9 ps on 4 endpoints by its own estimate, which counts the wire of the
 nets that it changed by wire load models (EST-0027), so it is no sign-off figure. Hold repair
 then found 114 endpoints, the worst a scan hop at -22.2 ps, and stopped at its first buffer: it
-was to buffer the loads of ``scan_hold_87221718``, one of the delay cells that the tree stage's
-shift-hold repair put ahead of scan inputs, and passed none. r41's ECO stage ran the same script
+was to buffer the loads of ``scan_hold_87221718`` and passed none. r41's ECO stage ran the same script
 to its end on abd2b11's netlist on the machine before; whether this netlist or the tool on this
 machine makes the difference was not found, and no ECO database exists.
 

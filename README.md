@@ -31,9 +31,11 @@ replaced. Run r43 rebuilt both levels from the committed files on the new machin
 counts (`runs/r43_rebuild.rst`): the partition repeats r42b and signs off again (build/signoff_r43_link,
 SIGNOFF PASS rtr_link, 29 checks), the top's synthesis passes lock, size, design, bench, coverage and
 mutants again (build/so_r43_fn), and the top repeats r42c's placement, tree,
-global route and route to its final stage exactly. Its ECO stage then stopped with an error in its hold repair (RSZ-3009, at one of
-the tree stage's shift-hold delay cells), so no ECO database exists; on the final database, ahead of
-the ECO, sign-off reads setup -71.0 ps at SS and routing only the router's 6 markers. No layout check of the top has run on the present RTL. A placement trial of the same RTL read -7.8 ps of
+global route and route to its final stage exactly. Its ECO stage then stopped with an error in its hold repair (RSZ-3009, at the
+port buffer of `scan_in[32]`, ahead of a shift-hold delay cell), so no ECO database exists. Only
+sign-off's slack, electrical and routing checks and flat timing have run on a layout of the present
+RTL, on that final database ahead of the ECO: setup -71.0 ps at SS, 236 slew pins over the limit,
+routing only the router's 6 markers, skew 124.5 ps at SS across both levels. A placement trial of the same RTL read -7.8 ps of
 setup with ideal clocks in the allocator's one-cycle loop, where abd2b11's read -62.8 ps.
 
 The last finished layout of the top is r41, of abd2b11's RTL (`runs/r41_signoff_faults.rst`),
